@@ -1,0 +1,468 @@
+Interface
+=========
+
+This document gives what is seen at the ports and registers of ``dsk_top`` and ``dsk_slice``. It is written so that a testbench can be built from it alone. Numbers that verification needs are given here once, and the plan (``doc/plan.rst``) derives them.
+
+Conventions
+-----------
+
+Every core-domain port is sampled at, and every core-domain output changes after, a rising edge of ``core_clk``. A value is "in cycle t" when it is driven after the edge that starts the cycle whose chip time is t, and sampled at the edge that ends it. Chip time is the 16-bit count of core cycles that the top keeps (see `Chip time`_). All arithmetic on chip time, send times and latencies is modulo 65,536.
+
+``DELAY_DEPTH`` is the number of entries of each delay line. It is set in ``rtl/dsk_pkg.sv`` through the macro ``DSK_DELAY_DEPTH`` (128 unless defined), and may be 96 to 128. The derived constants are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``D_MIN``
+     - 3
+     - least accepted distance, in cycles
+   * - ``D_MAX``
+     - ``DELAY_DEPTH - 1``
+     - greatest accepted distance
+   * - ``EGRESS_OFFSET``
+     - 5
+     - egress chip time minus release time
+   * - ``LOOKUP_LATENCY``
+     - 3
+     - response cycle minus request cycle
+   * - ``CFG_LATENCY``
+     - 2
+     - slice register read latency, in cycles
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - 1
+     - in
+     -
+     - core clock, 1.0625 GHz
+   * - ``core_rst_n``
+     - 1
+     - in
+     - async
+     - core reset, active low
+   * - ``ring_clk``
+     - 1
+     - in
+     -
+     - register ring clock, 200 MHz, asynchronous to ``core_clk``
+   * - ``ring_rst_n``
+     - 1
+     - in
+     - async
+     - ring reset, active low
+   * - ``link_valid``
+     - 16
+     - in
+     - core
+     - bit i: link i carries a word in this cycle
+   * - ``link_data``
+     - 1,600
+     - in
+     - core
+     - bits ``100*i+99 : 100*i`` are link i's word
+   * - ``egress_valid``
+     - 16
+     - out
+     - core
+     - bit i: link i's egress word is valid in this cycle
+   * - ``egress_data``
+     - 1,600
+     - out
+     - core
+     - bits ``100*i+99 : 100*i``, zero while ``egress_valid[i]`` is 0
+   * - ``lookup_req_valid``
+     - 1
+     - in
+     - core
+     - lookup request
+   * - ``lookup_req_flow``
+     - 9
+     - in
+     - core
+     - flow number, 0 to 511
+   * - ``lookup_rsp_valid``
+     - 1
+     - out
+     - core
+     - response, exactly ``LOOKUP_LATENCY`` cycles after the request
+   * - ``lookup_rsp_mask``
+     - 64
+     - out
+     - core
+     - path mask, bit p for path p; zero while ``lookup_rsp_valid`` is 0
+   * - ``ring_in_valid``
+     - 1
+     - in
+     - ring
+     - a flit arrives
+   * - ``ring_in_data``
+     - 64
+     - in
+     - ring
+     - flit
+   * - ``ring_out_valid``
+     - 1
+     - out
+     - ring
+     - a flit leaves
+   * - ``ring_out_data``
+     - 64
+     - out
+     - ring
+     - flit, zero while ``ring_out_valid`` is 0
+   * - ``ring_irq``
+     - 1
+     - out
+     - ring
+     - interrupt, level, active high
+   * - ``scan_en``
+     - 1
+     - in
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - 1
+     - in
+     -
+     - 1 in scan modes: reset synchronizers pass their port
+   * - ``scan_in``
+     - 40
+     - in
+     -
+     - bits 7:0 the top's chains, bits ``8+8k+7 : 8+8k`` slice k's
+   * - ``scan_out``
+     - 40
+     - out
+     -
+     - as ``scan_in``; driven by the chains once they are stitched
+
+Slice k (``u_slice0`` to ``u_slice3``) serves links ``4k`` to ``4k+3``. Its link j is link ``4k+j`` of the top.
+
+Word format
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - 99:98
+     - kind
+     - 0 idle, 1 data, 2 probe, 3 reserved (treated as idle)
+   * - 97:94
+     - source
+     - ingress source, 0 to 15
+   * - 93:88
+     - path
+     - fabric path, 0 to 63
+   * - 87:72
+     - send time
+     - chip time at the source
+   * - 71:0
+     - payload
+     - carried unchanged
+
+Link words
+----------
+
+A word is taken from link i when ``link_valid[i]`` is 1, link i is enabled (``LINK_ENABLE``), and the core domain is out of reset. Other words, idle and reserved words are ignored and counted nowhere.
+
+A data word that arrives in cycle a with send time s has release time ``r = s + L``, where ``L`` is ``FABRIC_LATENCY``, and distance ``d = r - a`` read as a signed 16-bit number.
+
+- If ``D_MIN <= d <= D_MAX``, the word is accepted into the entry of release time r. If that entry already holds a word, the new word is dropped, the link's ``DROPS`` counter counts it and ``event_drop`` pulses; the stored word is kept. Otherwise the word leaves on ``egress_data`` of the same link in the cycle of chip time ``r + EGRESS_OFFSET``, with ``egress_valid`` set, all 100 bits unchanged.
+- Otherwise the word is late: it is discarded, the link's ``LATE`` counter counts it and ``event_late`` pulses. Words too early (d above ``D_MAX``) count as late too, because they also miss their entry.
+
+An entry holds one word. Two words of one link with the same release time are therefore resolved in arrival order: the first is kept and every later one is dropped, whatever the cycles between them, as long as the first has not left yet. A word whose release time equals that of a word that has already left is a new word for a new entry and is accepted.
+
+Every enabled link may carry a data word in every cycle, and the delay lines accept them all when their release times differ, so the block carries 16 words a cycle (1.7 Tb/s at 1.0625 GHz).
+
+The four links of one slice leave in the same cycle when their release times are equal. Words of different links are independent.
+
+A probe word (kind 2) that arrives in cycle a with send time s measures the latency ``a - s`` of its (source, path). A link forwards at most one probe in 64 cycles: a probe that arrives less than 64 cycles after the last forwarded probe of its link is discarded, the link's ``PROBE_DISCARDS`` counter counts it and ``event_probe_discard`` pulses. The first probe after reset, and the first after the link is enabled, is forwarded. Probes are never delayed, and leave no word on egress. A forwarded probe updates the path-latency table (see `Path-latency table`_).
+
+Chip time and ``L`` may be changed only while every link is disabled and the delay lines are empty (``DELAY_DEPTH + 8`` cycles after the last word was taken), because both move the release time of every stored word. A word that is stored when either changes may leave at any time or not at all. Disabling a link stops new words, and stored words still leave at their release time.
+
+Chip time
+---------
+
+The chip time counter is 0 in the first cycle after the core reset ends and counts up by one every cycle, wrapping at 65,536. The core reset ends (see `Resets`_) in the cycle that begins at the third rising edge of ``core_clk`` that samples ``core_rst_n`` high: if ``core_rst_n`` is high at edges n, n+1 and n+2, the cycle after edge n+2 has chip time 0.
+
+A write of ``CHIP_TIME`` loads the counter: the cycle in which the core side carries out the write is followed by a cycle whose chip time is the written value. Because the write crosses from ``ring_clk``, that cycle is known only to within the crossing's latency. A chip time load also marks every path-latency record not live and restarts the flow-table build (see `Builder and flow table`_).
+
+Lookups
+-------
+
+A request in cycle t (``lookup_req_valid`` 1, flow f) is answered in cycle ``t + 3`` with ``lookup_rsp_valid`` 1 and the mask of flow f in the copy of the flow table that was active in cycle t. If that copy is not valid, the mask is zero. A request can be made in every cycle. Requests in reset, including the cycle in which the reset ends, are ignored; a request in the first cycle of chip time 0 is answered.
+
+Flow f belongs to source ``f[8:5]``, and every flow of a source holds the same mask.
+
+Path-latency table
+------------------
+
+The table has 1,024 records, one for each source and path. A record holds the least, greatest and filtered latency, a live flag and the 15-bit epoch number of its last update.
+
+A forwarded probe for (s, p) with latency x updates record (s, p):
+
+- If the record is not live, or its last update lies in another restart window (see ``RESTART_SHIFT``), then min, max and filtered latency all become x.
+- Otherwise min becomes ``min(min, x)``, max becomes ``max(max, x)``, and the filtered latency f becomes ``f + ((x - f) >>> 3)``, computed in 17-bit signed arithmetic and kept to 16 bits.
+- The record becomes live, and its epoch becomes the current epoch number.
+
+Updates to one record are carried out in probe order. Reports from different links that reach the top in the same cycle are taken in an order that is free.
+
+After a core reset, and after a chip time load, every record is marked not live. This takes 256 cycles. Probe reports that reach the table meanwhile are discarded: ``INIT_DISCARDS`` counts them and the status bit ``init_discard`` is set.
+
+A record is stale when its epoch lies more than ``AGE_LIMIT`` epochs behind the current epoch number (modulo 32,768). The builder writes a stale record back as not live, unless a probe has updated that record since the builder read it, in which case the update stands.
+
+Builder and flow table
+----------------------
+
+An epoch is ``EPOCH_LENGTH`` cycles. The epoch counter starts at the end of the core reset; each time it has counted ``EPOCH_LENGTH`` cycles there is an epoch boundary, the 15-bit epoch number increments, and the counter starts again with the value of ``EPOCH_LENGTH`` at that time.
+
+The flow table has two copies, active and shadow, each with a valid flag. Both flags are cleared by a core reset. The builder runs passes over all 16 sources. For source s, path p is set in the mask when record (s, p) is live, not stale, and
+
+- ``min + D_MAX >= L`` and
+- ``max + D_MIN <= L``,
+
+computed without wrap. The mask is written to all 32 flows of source s in the shadow copy. The same pass reduces the live, not stale records of each source to their least min and greatest max, which ``SOURCE_RANGE`` shows once the source is done.
+
+When a pass has written all 16 sources, the shadow copy becomes valid, and at the next epoch boundary the copies swap and ``swap_done`` is set. A lookup registered before the swap reads the old copy, and one registered after it the new copy. The next pass starts only after every lookup that chose the old active copy has read it.
+
+A pass that is still running at an epoch boundary sets ``build_overrun``, and that boundary swaps nothing.
+
+The first pass starts when the path-latency table has been marked not live after reset. A write of ``FABRIC_LATENCY`` or ``CHIP_TIME`` stops the pass that is running, clears both valid flags, so that lookups return zero masks until a new table is swapped in, and starts a new pass.
+
+Registers
+---------
+
+Registers are reached over the ring (see `Ring node`_) and are 32 bits wide. Addresses are 16-bit register numbers. A read of an unused address returns 0, and a write to it is ignored; both get a normal response. Bits not listed read 0 and ignore writes.
+
+.. list-table:: Top registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x0000
+     - ``FABRIC_LATENCY``
+     - RW
+     - 0
+     - 15:0 L
+   * - 0x0001
+     - ``CHIP_TIME``
+     - RW
+     - 0
+     - 15:0 read: chip time when the core side carries out the read; write: loads the counter
+   * - 0x0002
+     - ``EPOCH_LENGTH``
+     - RW
+     - 4096
+     - 15:0 cycles per epoch; 0 reads as 0 and acts as 65,536
+   * - 0x0003
+     - ``AGE_LIMIT``
+     - RW
+     - 8
+     - 14:0 epochs
+   * - 0x0004
+     - ``RESTART_SHIFT``
+     - RW
+     - 2
+     - 3:0 k: min and max restart when bits 14:k of the record's epoch differ from the current epoch number's; 15 never restarts
+   * - 0x0005
+     - ``DEPTH``
+     - RO
+     -
+     - 7:0 ``DELAY_DEPTH``, 15:8 ``D_MIN``, 23:16 ``D_MAX``
+   * - 0x0008
+     - ``STATUS``
+     - W1C
+     - 0
+     - 0 drop, 1 late, 2 probe_discard, 3 swap_done, 4 build_overrun, 5 init_discard
+   * - 0x0009
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - bits as ``STATUS``
+   * - 0x000A
+     - ``BUILD_STATE``
+     - RO
+     - 0
+     - 0 active copy, 1 copy 0 valid, 2 copy 1 valid, 3 pass running, 4 table marking running
+   * - 0x000B
+     - ``EPOCH``
+     - RO
+     - 0
+     - 14:0 current epoch number
+   * - 0x000C
+     - ``INIT_DISCARDS``
+     - RW
+     - 0
+     - 15:0 saturating count; a write clears it
+   * - 0x0020 + s
+     - ``SOURCE_RANGE[s]``
+     - RO
+     - 0x0000FFFF
+     - 15:0 least min, 31:16 greatest max, of source s in the last pass; 0xFFFF and 0 when it had no live record
+
+.. list-table:: Slice registers, at 0x1000 + 0x100 k for slice k
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x00
+     - ``LINK_ENABLE``
+     - RW
+     - 0
+     - 3:0 enable of links 4k to 4k+3
+   * - 0x10 + 4j
+     - ``DROPS[j]``
+     - RW
+     - 0
+     - 15:0 words of link j dropped for an occupied entry; saturating; a write clears it
+   * - 0x11 + 4j
+     - ``LATE[j]``
+     - RW
+     - 0
+     - 15:0 words of link j that missed their entry
+   * - 0x12 + 4j
+     - ``PROBE_DISCARDS[j]``
+     - RW
+     - 0
+     - 15:0 probes of link j discarded by the rate limit
+
+Counters saturate at 0xFFFF. A write clears a counter whatever the data, and an event in the same cycle as the clear is counted after it, so the counter then reads 1.
+
+``STATUS`` bits are sticky. Writing 1 to a bit clears it, and an event in the same cycle as that write sets it again, so set wins. Bits 0 to 2 are set by an event on any link. ``IRQ_ENABLE`` does not change ``STATUS``; it only selects which bits drive the interrupt. ``ring_irq`` is 1 while ``STATUS & IRQ_ENABLE`` is not zero, after a synchronizer of two ``ring_clk`` stages.
+
+Ring node
+---------
+
+The ring is slotted: a flit moves by one node in each ``ring_clk`` cycle. A flit is 64 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - opcode: 0x1 read, 0x2 write, 0x8 read response, 0x9 write response, 0xA error response, 0xB busy response
+   * - 59:54
+     - destination node
+   * - 53:48
+     - source node
+   * - 47:32
+     - register address
+   * - 31:0
+     - data: write data, read data, or 0
+
+The node's number is the parameter ``RING_NODE`` of ``dsk_top``, 1 unless overridden. A flit whose destination is another node leaves on ``ring_out`` one ``ring_clk`` cycle after it arrived, unchanged. A flit addressed to this node is taken off the ring, and its slot leaves empty unless the node fills it. A response carries the request's address, has the request's source as its destination and ``RING_NODE`` as its source.
+
+The node serves one request at a time:
+
+- A read or write addressed to the node while it is idle and the core domain is out of reset is carried out in the core domain. Its response (read or write response, with read data) leaves in the first empty slot after the core side has finished. The slot of a flit taken off the ring counts as empty.
+- A read or write that arrives while the node is serving another request leaves at once, in its own slot, as a busy response, and is not carried out.
+- A read or write that arrives while the core domain is in reset leaves at once, in its own slot, as an error response, and is not carried out.
+- A request that is being served when the core reset starts is ended with an error response. Whether a write that was under way at that moment took effect is not defined.
+- Any other flit addressed to the node is removed.
+
+A response that waits for a slot has priority over none: busy and error responses take the slot of their own request, and a waiting response takes the next empty slot.
+
+Interrupt and ring outputs are 0 while the ring domain is in reset.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it resets
+     - Effect on the other domain
+   * - ``core_rst_n``
+     - 8 rising edges of ``core_clk`` and 4 of ``ring_clk``
+     - chip time, epoch, links, delay lines (occupancy), counters, status, enables, the table and the core half of the crossing
+     - the ring node answers requests with errors while it lasts and ends one under way with an error; it keeps forwarding flits
+   * - ``ring_rst_n``
+     - 4 rising edges of ``ring_clk``
+     - the ring node and the ring half of the crossing
+     - none: the core domain goes on, a transfer under way ends without effect on later requests
+
+Both resets are asserted asynchronously. A reset that is low for less than its minimum may leave the design in any state and must be followed by a full reset.
+
+In the core domain, outputs ``egress_valid``, ``lookup_rsp_valid`` and their data are 0 from the second rising edge of ``core_clk`` after ``core_rst_n`` falls, and stay so until the reset ends. No port of a domain accepts a transfer while that domain is in reset, and a transfer in the first cycle after the reset ends is accepted.
+
+The core side of the crossing takes a request only once it has seen the request line low since its reset ended, so a request is never carried out twice. The ring side likewise starts a new request only after it has seen the acknowledge line low since its reset ended; a request that arrives meanwhile gets a busy response. The held read data is not reset.
+
+With ``test_mode`` at 1 the reset synchronizers pass ``core_rst_n`` and ``ring_rst_n`` straight through.
+
+Slice ports
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Meaning
+   * - ``core_clk``, ``core_rst_n``
+     - 1, 1
+     - in
+     - as at the top; the slice has its own reset synchronizer
+   * - ``link_valid``, ``link_data``
+     - 4, 400
+     - in
+     - links 4k to 4k+3
+   * - ``egress_valid``, ``egress_data``
+     - 4, 400
+     - out
+     - as at the top
+   * - ``chip_time``
+     - 16
+     - in
+     - the top's chip time one cycle late (chip time t - 1 in cycle t)
+   * - ``fabric_latency``
+     - 16
+     - in
+     - L
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_address``, ``cfg_write_data``
+     - 1, 1, 8, 32
+     - in
+     - register access, one per cycle at most
+   * - ``cfg_read_data``
+     - 32
+     - out
+     - read data, valid ``CFG_LATENCY`` cycles after ``cfg_valid``; 0 otherwise
+   * - ``probe_valid``, ``probe_link``, ``probe_source``, ``probe_path``, ``probe_latency``
+     - 1, 2, 4, 6, 16
+     - out
+     - one forwarded probe report a cycle at most
+   * - ``event_drop``, ``event_late``, ``event_probe_discard``
+     - 1, 1, 1
+     - out
+     - one-cycle pulse for each cycle with such an event on any link
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 1, 1, 8, 8
+     - in, in, in, out
+     - scan
+
+The slice is verified where it stands, through the top's ports.
