@@ -738,11 +738,13 @@ class Check:
             for component in left:
                 facing = self.pin_facing(macro, component.orientation)
                 if component.orientation not in MIRRORED or facing != "east":
-                    wrong.append(f"{component.name} {component.orientation} pins {facing} (left, mirrored, east)")
+                    wrong.append(f"{component.name} is {component.orientation} with pins {facing}, "
+                                 f"left column wants mirrored with pins east")
             for component in right:
                 facing = self.pin_facing(macro, component.orientation)
                 if component.orientation in MIRRORED or facing != "west":
-                    wrong.append(f"{component.name} {component.orientation} pins {facing} (right, unmirrored, west)")
+                    wrong.append(f"{component.name} is {component.orientation} with pins {facing}, "
+                                 f"right column wants unmirrored with pins west")
         if wrong:
             self.report("macro orientation", False, f"{len(wrong)} faults ({examples(wrong)})")
         else:
