@@ -60,6 +60,12 @@ def bus_bit(name):
     return name, None
 
 
+def endpoint_name(end):
+    if end[0] == "block":
+        return f"{end[1]}/{end[2]}"
+    return end[1]
+
+
 def examples(items, count=4):
     items = list(items)
     text = ", ".join(str(item) for item in items[:count])
@@ -972,11 +978,13 @@ class Check:
                 start = self.design.connections.get(("PIN", f"{scan_in}[{bit}]"))
                 ends = self.endpoints(start)
                 if ends != [("block", instance, f"{scan_in}[{chain}]")]:
-                    problems.append(f"{scan_in}[{bit}] reaches {examples(ends, 2) or 'nothing'}")
+                    reached = examples(map(endpoint_name, ends), 2) or "nothing"
+                    problems.append(f"{scan_in}[{bit}] reaches {reached}, not {instance}/{scan_in}[{chain}]")
                 net = self.design.connections.get((instance, f"{scan_out}[{chain}]"))
                 ends = self.endpoints(net)
                 if ends != [("port", f"{scan_out}[{bit}]")]:
-                    problems.append(f"{instance}/{scan_out}[{chain}] reaches {examples(ends, 2) or 'nothing'}")
+                    reached = examples(map(endpoint_name, ends), 2) or "nothing"
+                    problems.append(f"{instance}/{scan_out}[{chain}] reaches {reached}, not {scan_out}[{bit}]")
         width = len([name for name in self.design.pins if bus_bit(name)[0] == scan_in])
         expected = self.targets["scan"]["chains"] + len(rule["instances"]) * rule["per_block"]
         if width != expected:
