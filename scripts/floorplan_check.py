@@ -719,8 +719,6 @@ class Check:
         if len(macros) != expected:
             self.report("macro orientation", False, f"{len(macros)} {rule['master']} placed, {expected} planned")
             return
-        if rule["columns"] != 2:
-            raise InputError("macro_groups: only groups of two columns are supported")
         macro = self.library.macros[rule["master"]]
         macros.sort(key=lambda component: component.x)
         columns = []
@@ -1035,6 +1033,41 @@ class Check:
                     f"{self.options.config}, {rule['max_layer']} planned")
 
 
+def validate_targets(targets):
+    edges = {"north", "south", "east", "west"}
+
+    def need(condition, text):
+        if not condition:
+            raise InputError(f"targets: {text}")
+
+    need(isinstance(targets.get("keepout_um"), list) and len(targets["keepout_um"]) == 2, "keepout_um wants [x, y]")
+    need(targets.get("pins"), "pins missing")
+    for rule in targets["pins"]:
+        need(rule.get("ports") and rule.get("edge") in edges, f"pin rule {rule} wants ports and an edge")
+    for rule in targets.get("lanes", []):
+        need(rule.get("edge") in edges and rule.get("count", 0) > 0 and rule.get("buses"), f"lane rule {rule}")
+        if "blocks" in rule:
+            need(rule["count"] % len(rule["blocks"]) == 0, "lanes must share out evenly over the blocks")
+    if "utilization_percent" in targets:
+        band = targets["utilization_percent"]
+        need(0 < band.get("min", 0) < band.get("max", 0) <= 100, "utilization_percent wants min below max")
+    if "macro_groups" in targets:
+        rule = targets["macro_groups"]
+        need(rule.get("master") and rule.get("groups", 0) > 0 and rule.get("rows", 0) > 0, "macro_groups")
+        need(rule.get("columns") == 2, "macro_groups: only groups of two columns are supported")
+    if "blocks" in targets:
+        rule = targets["blocks"]
+        need(rule.get("master") and rule.get("instances") and "max_channel_um" in rule, "blocks")
+    scan = targets.get("scan", {})
+    for key in ("chains", "scan_in", "scan_out", "scan_enable", "balance_percent"):
+        need(key in scan, f"scan.{key} missing")
+    need("default" in scan.get("clocks", {}), "scan.clocks.default missing")
+    if "block_chains" in scan:
+        rule = scan["block_chains"]
+        need(rule.get("instances") and "first_bit" in rule and "per_block" in rule, "scan.block_chains")
+    need(targets.get("routing", {}).get("max_layer"), "routing.max_layer missing")
+
+
 def read_make_settings(path):
     settings = {}
     with open(path) as handle:
@@ -1068,18 +1101,25 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed or routed DEF and the flow settings to the "
                                      "floorplan and scan targets of its level.")
     parser.add_argument("--targets", required=True, help="targets JSON of the level")
-    parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
-    parser.add_argument("--config", required=True, help="the flow's config.mk of the level")
-    parser.add_argument("--lef", action="append", required=True, help="LEF file or folder, repeatable")
+    parser.add_argument("--def", dest="def_file", help="placed or routed DEF")
+    parser.add_argument("--config", help="the flow's config.mk of the level")
+    parser.add_argument("--lef", action="append", default=[], help="LEF file or folder, repeatable")
     parser.add_argument("--routed", action="store_true", help="the DEF must carry signal wires")
+    parser.add_argument("--targets-only", action="store_true", help="only see that the targets are complete")
     options = parser.parse_args()
+    if not options.targets_only and not (options.def_file and options.config and options.lef):
+        parser.error("--def, --config and --lef are needed")
 
     try:
-        for path in [options.targets, options.def_file, options.config]:
+        for path in [options.targets] + ([] if options.targets_only else [options.def_file, options.config]):
             if not os.path.isfile(path):
                 raise InputError(f"{path} not found")
         with open(options.targets) as handle:
             targets = json.load(handle)
+        validate_targets(targets)
+        if options.targets_only:
+            print(f"PASS targets: {options.targets} is complete")
+            return 0
         library = Library()
         files = lef_files(options.lef)
         if not files:

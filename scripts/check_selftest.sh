@@ -1,0 +1,101 @@
+#!/usr/bin/env bash
+set -u
+
+cd "$(dirname "$0")/.."
+python=${PYTHON_EXE:-python3}
+platform_lef=${FLOW_HOME:?FLOW_HOME must point at the flow scripts}/platforms/asap7/lef
+cases=tests/cases
+work=build/checks
+mkdir -p "$work"
+passed=0
+failed=0
+
+# expect pass|fail ITEM NAME COMMAND...
+# a bad case must fail on its own item, not on some other fault
+expect() {
+    local want=$1 item=$2 name=$3
+    shift 3
+    local output status
+    output=$("$@" 2>&1)
+    status=$?
+    if [ "$want" = pass ] && [ $status -eq 0 ]; then
+        echo "ok $name passes"
+        passed=$((passed + 1))
+    elif [ "$want" = fail ] && [ $status -ne 0 ] && grep -q "^FAIL $item" <<<"$output"; then
+        echo "ok $name fails on $item"
+        passed=$((passed + 1))
+    else
+        echo "not ok $name, expected to $want${item:+ on $item}, exit $status:"
+        sed 's/^/    /' <<<"$output"
+        failed=$((failed + 1))
+    fi
+}
+
+# release check
+"$python" $cases/release_gds.py $work/release_clean.gds
+"$python" $cases/release_gds.py $work/release_withdrawn.gds --withdrawn
+release="$python scripts/release_check.py"
+expect pass "" "release clean netlist and layout" $release $cases/release_clean.v $work/release_clean.gds \
+    "$platform_lef/fakeregfile_64x64.lef"
+expect fail "release $cases/release_withdrawn.v" "release netlist with the withdrawn macro" \
+    $release $cases/release_withdrawn.v
+expect fail "release $work/release_withdrawn.gds" "release layout with the withdrawn macro" \
+    $release $work/release_withdrawn.gds
+expect fail "release $platform_lef" "release on the unmodified platform LEFs" $release "$platform_lef"
+expect fail "release $work/missing.v" "release on a missing netlist" $release $work/missing.v
+
+# slvt share
+expect pass "" "slvt hierarchical netlist" python3 scripts/slvt_share.py $cases/slvt_mixed.v \
+    --targets scripts/targets/dsk_slice.json
+expect fail "slvt" "slvt heavy netlist" python3 scripts/slvt_share.py $cases/slvt_heavy.v \
+    --targets scripts/targets/dsk_slice.json
+expect fail "slvt" "slvt netlist without standard cells" python3 scripts/slvt_share.py \
+    $cases/release_withdrawn.v --limit 28
+
+# floorplan targets of both levels
+for level in dsk_slice dsk_top; do
+    expect pass "" "targets of $level" python3 scripts/floorplan_check.py \
+        --targets scripts/targets/$level.json --targets-only
+done
+
+# floorplan, miniature slice
+lefs="--lef $platform_lef/asap7_tech_1x_201209.lef --lef $platform_lef/asap7sc7p5t_28_L_1x_220121a.lef"
+lefs="$lefs --lef $platform_lef/fakeregfile_64x64.lef"
+slice="python3 scripts/floorplan_check.py --targets $cases/floorplan_slice.json $lefs"
+slice_config=$cases/floorplan_slice_config.mk
+expect pass "" "floorplan slice good" $slice --def $cases/floorplan_slice_good.def --config $slice_config --routed
+while read -r name item; do
+    expect fail "$item" "floorplan slice $name" $slice --def $cases/floorplan_slice_$name.def --config $slice_config
+done <<'EOF'
+pin_side pin sides
+lane_order lane order
+orientation macro orientation
+keepout keep-outs
+utilization utilization
+broken_chain scan chains
+unbalanced chain balance
+scan_enable scan enable
+high_wire routing layers
+EOF
+expect fail "flow settings" "floorplan slice layer setting" $slice --def $cases/floorplan_slice_good.def \
+    --config $cases/floorplan_slice_wrong_layer_config.mk
+expect fail "input" "floorplan slice missing DEF" $slice --def $work/missing.def --config $slice_config
+
+# floorplan, miniature top with two blocks
+top="python3 scripts/floorplan_check.py --targets $cases/floorplan_top.json $lefs"
+top="$top --lef $cases/floorplan_block.lef --config $cases/floorplan_top_config.mk"
+expect pass "" "floorplan top good" $top --def $cases/floorplan_top_good.def
+expect fail "routing layers" "floorplan top unrouted where routing is expected" $top \
+    --def $cases/floorplan_top_good.def --routed
+while read -r name item; do
+    expect fail "$item" "floorplan top $name" $top --def $cases/floorplan_top_$name.def
+done <<'EOF'
+channel blocks
+block_chain block chains
+mixed_clock chain clocks
+egress_lane lane order
+clock_pin pin sides
+EOF
+
+echo "checks: $passed passed, $failed failed"
+[ $failed -eq 0 ]
