@@ -41,23 +41,23 @@ module dsk_top_builder (
   localparam logic [2:0] STATE_HANDOFF = 3'd4;
   localparam logic [2:0] STATE_FINISH = 3'd5;
 
-  logic       abort;
-  logic [2:0] state;
-  logic       pass_request;
-  logic [3:0] source_index;
-  logic [3:0] row_count;
-  logic [3:0] source;
-  logic       running;
-  logic       lookup_clear;
-  logic       pass_start;
-  logic       swap;
-  logic       pipeline_busy;
-  logic       handoff;
-  logic       read_issue;
-  logic       clean_issue;
-  logic       clean_any;
-  logic [3:0] clean_row;
-  logic [63:0] pending;
+  logic             abort;
+  logic [2:0]       state;
+  logic             pass_request;
+  logic [3:0]       source_index;
+  logic [3:0]       row_count;
+  logic [3:0]       source;
+  logic             running;
+  logic             lookup_clear;
+  logic             pass_start;
+  logic             swap;
+  logic             pipeline_busy;
+  logic             handoff;
+  logic             read_issue;
+  logic             clean_issue;
+  logic             clean_any;
+  logic [3:0]       clean_row;
+  logic [PATHS-1:0] pending;
 
   assign abort = chip_time_written | fabric_latency_written;
 
@@ -130,11 +130,14 @@ module dsk_top_builder (
             state <= (source_index == 4'd15) ? STATE_FINISH : STATE_READ;
           end
         end
-        default: begin
+        STATE_FINISH: begin
           if (~(|writer_busy)) begin
             copy_valid[~active_copy] <= 1'b1;
             state <= STATE_IDLE;
           end
+        end
+        default: begin
+          state <= STATE_IDLE;
         end
       endcase
     end
@@ -290,8 +293,8 @@ module dsk_top_builder (
   end
 
   // path mask, row 0 ends in bits 3:0
-  logic mask_clk;
-  logic [63:0] mask;
+  logic             mask_clk;
+  logic [PATHS-1:0] mask;
 
   dsk_clock_gate u_mask_gate (
     .clk(core_clk),
@@ -301,16 +304,16 @@ module dsk_top_builder (
   );
 
   always_ff @(posedge mask_clk) begin
-    mask <= {b3_mask, mask[63:4]};
+    mask <= {b3_mask, mask[PATHS-1:4]};
   end
 
   // stale records, cleared as they are written back
-  logic        stale_clk;
-  logic [63:0] stale;
-  logic [63:0] clean_clear;
+  logic             stale_clk;
+  logic [PATHS-1:0] stale;
+  logic [PATHS-1:0] clean_clear;
 
   always_comb begin
-    clean_clear = 64'd0;
+    clean_clear = '0;
     clean_clear[4*clean_row +: 4] = 4'hF;
   end
 
@@ -323,22 +326,22 @@ module dsk_top_builder (
 
   always_ff @(posedge stale_clk) begin
     if (b3_valid) begin
-      stale <= {b3_expired, stale[63:4]};
+      stale <= {b3_expired, stale[PATHS-1:4]};
     end else begin
       stale <= stale & ~clean_clear;
     end
   end
 
   // records a probe update started on since the builder read them
-  logic [63:0] touched;
-  logic [63:0] touched_set;
-  logic [63:0] touched_keep;
-  logic [63:0] touched_row;
+  logic [PATHS-1:0] touched;
+  logic [PATHS-1:0] touched_set;
+  logic [PATHS-1:0] touched_keep;
+  logic [PATHS-1:0] touched_row;
 
   always_comb begin
-    touched_set = 64'd0;
-    touched_keep = 64'd0;
-    touched_row = 64'd0;
+    touched_set = '0;
+    touched_keep = '0;
+    touched_row = '0;
     if (update_valid[0] & (update_source[3:0] == source)) begin
       touched_set[update_path[5:0]] = 1'b1;
     end
@@ -355,7 +358,7 @@ module dsk_top_builder (
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      touched <= 64'd0;
+      touched <= '0;
     end else begin
       touched <= (touched & ~touched_row) | touched_set | (touched_keep & touched_row);
     end
@@ -385,7 +388,7 @@ module dsk_top_builder (
   assign writer_mask = mask;
 
   // source ranges
-  for (genvar s = 0; s < 16; s++) begin : gen_source_range
+  for (genvar s = 0; s < SOURCES; s++) begin : gen_source_range
     logic        source_range_clk;
     logic [31:0] source_range_value;
 

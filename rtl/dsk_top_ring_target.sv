@@ -10,10 +10,12 @@ module dsk_top_ring_target (
   output logic [31:0] acknowledge_data
 );
 
-  logic       request_sync;
-  logic       access_done;
-  logic       request_seen_low;
-  logic [2:0] access_stage;
+  import dsk_pkg::*;
+
+  logic                 request_sync;
+  logic                 access_done;
+  logic                 request_seen_low;
+  logic [CFG_LATENCY:0] access_stage;
 
   dsk_sync #(
     .WIDTH(1)
@@ -26,18 +28,18 @@ module dsk_top_ring_target (
   // a request still up from before the reset is not taken again
   assign access_start = request_sync & request_seen_low & ~acknowledge & ~(|access_stage);
   assign access_active = access_stage[0];
-  assign access_done = access_stage[2];
+  assign access_done = access_stage[CFG_LATENCY];
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       request_seen_low <= 1'b0;
-      access_stage <= 3'd0;
+      access_stage <= '0;
       acknowledge <= 1'b0;
     end else begin
       if (~request_sync) begin
         request_seen_low <= 1'b1;
       end
-      access_stage <= {access_stage[1:0], access_start};
+      access_stage <= {access_stage[CFG_LATENCY-1:0], access_start};
       if (access_done) begin
         acknowledge <= 1'b1;
       end else if (~request_sync) begin
