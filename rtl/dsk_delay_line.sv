@@ -26,13 +26,13 @@ module dsk_delay_line #(
   logic [7:0] entry_sum;
   logic [6:0] entry_wrapped;
   logic [6:0] entry;
-  logic write_clock;
+  logic w2_clock;
   logic w2_valid;
   logic [6:0] w2_entry;
   logic [99:0] w2_word;
   logic [127:0] occupancy_table;
   logic entry_occupied;
-  logic store_clock;
+  logic w3_clock;
   logic w3_write;
   logic [6:0] w3_entry;
   logic [99:0] w3_word;
@@ -81,10 +81,10 @@ module dsk_delay_line #(
     .clk(clk),
     .enable(word_valid),
     .test_enable(scan_en),
-    .gated_clk(write_clock)
+    .gated_clk(w2_clock)
   );
 
-  always_ff @(posedge write_clock) begin
+  always_ff @(posedge w2_clock) begin
     w2_entry <= entry;
     w2_word <= word_data;
   end
@@ -108,15 +108,15 @@ module dsk_delay_line #(
     .clk(clk),
     .enable(w2_valid),
     .test_enable(scan_en),
-    .gated_clk(store_clock)
+    .gated_clk(w3_clock)
   );
 
-  always_ff @(posedge store_clock) begin
+  always_ff @(posedge w3_clock) begin
     w3_entry <= w2_entry;
     w3_word <= w2_word;
   end
 
-  // occupancy, set by w3 and cleared one cycle after the read address
+  // occupancy, set by w3 and cleared behind the read
   always_comb begin
     for (int i = 0; i < DELAY_DEPTH; i++) begin
       occupancy_set[i] = w3_write && w3_entry == 7'(i);
@@ -132,7 +132,8 @@ module dsk_delay_line #(
     end
   end
 
-  // r0
+  // r0: an entry is never set again before its clear, so its bit is read with the
+  // read address, where it also enables the bank read
   assign slot_occupied = occupancy_table[slot];
   assign bank_read[0] = slot_occupied & ~slot[6];
   assign bank_read[1] = slot_occupied & slot[6];

@@ -48,7 +48,7 @@ module dsk_link #(
   logic egress_load;
   logic egress_clock;
 
-  // chip time copy, chip_time holds this cycle's time
+  // chip time copies, one cycle behind the input, hold the arrival time of the word in w0
   always_ff @(posedge clk) begin
     link_time <= chip_time;
     release_offset <= fabric_latency - chip_time;
@@ -105,6 +105,7 @@ module dsk_link #(
   end
 
   // probe rate limit, restarted while the link is disabled
+  // a probe that finds the buffer entry still full, which only re-enabling the link can cause, is discarded too
   assign probe_ready = probe_holdoff == 6'd0 && (!probe_pending || probe_grant);
   assign probe_forward = is_probe & probe_ready;
 
