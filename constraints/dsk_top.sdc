@@ -1,0 +1,170 @@
+# The mode files set top_mode and the two periods before sourcing this file. Without them it is
+# the layout flow's file, which leaves scan_en and test_mode free so that shift paths are timed
+# and get hold repair beside the functional ones.
+if {![info exists top_mode]} {
+  set top_mode flow
+}
+if {![info exists core_period]} {
+  set core_period 941
+}
+if {![info exists ring_period]} {
+  set ring_period 5000
+}
+
+# clocks
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 28 [get_clocks {core_clk ring_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk ring_clk}]
+
+# scan_en and test_mode are held by case analysis in each mode, which selects the functional
+# data, the clock gates' enables and the reset synchronizers' outputs
+switch $top_mode {
+  func {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+  }
+  shift {
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+  }
+}
+
+# outside drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The flow and latency tables have typical views only, so they take twice the derate of the cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set ring [at_mean_arrival ring_clk]
+if {$top_mode eq "shift"} {
+  set link_budget [expr {0.4 * $core_period}]
+  set egress_budget [expr {0.4 * $core_period}]
+  set lookup_budget [expr {0.4 * $core_period}]
+  set ring_budget [expr {0.4 * $ring_period}]
+  set core_share [expr {0.4 * $core_period}]
+  set ring_share [expr {0.4 * $ring_period}]
+} else {
+  set link_budget 376
+  set egress_budget 470
+  set lookup_budget 425
+  set ring_budget 2250
+  set core_share [expr {0.5 * $core_period}]
+  set ring_share [expr {0.5 * $ring_period}]
+}
+
+# fabric links
+set_input_delay {*}$core -max $link_budget [get_ports {link_valid[*] link_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {link_valid[*] link_data[*]}]
+
+# egress
+set_output_delay {*}$core -max $egress_budget [get_ports {egress_valid[*] egress_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {egress_valid[*] egress_data[*]}]
+
+# sprayer lookup
+set_input_delay {*}$core -max $lookup_budget [get_ports {lookup_req_valid lookup_req_flow[*]}]
+set_input_delay {*}$core -min 0 [get_ports {lookup_req_valid lookup_req_flow[*]}]
+set_output_delay {*}$core -max $lookup_budget [get_ports {lookup_rsp_valid lookup_rsp_mask[*]}]
+set_output_delay {*}$core -min 0 [get_ports {lookup_rsp_valid lookup_rsp_mask[*]}]
+
+# register ring
+set_input_delay {*}$ring -max $ring_budget [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay {*}$ring -max $ring_budget [get_ports {ring_out_valid ring_out_data[*] ring_irq}]
+set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*] ring_irq}]
+
+# scan: chain 7 of the top holds the ring_clk registers, every other chain core_clk ones
+set core_scan_in {}
+set core_scan_out {}
+for {set bit 0} {$bit < 40} {incr bit} {
+  if {$bit != 7} {
+    lappend core_scan_in "scan_in\[$bit\]"
+    lappend core_scan_out "scan_out\[$bit\]"
+  }
+}
+set_input_delay {*}$core -max $core_share [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max $core_share [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$ring -max $ring_share [get_ports {scan_in[7]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$ring -max $ring_share [get_ports {scan_out[7]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]
+
+# scan_en and test_mode reach the registers of both clocks
+set_input_delay {*}$core -max $core_share [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$ring -max $ring_share -add_delay [get_ports {scan_en test_mode}]
+set_input_delay {*}$ring -min 0 -add_delay [get_ports {scan_en test_mode}]
+
+# resets
+# Both resets are asserted asynchronously and released through a reset synchronizer in each
+# domain and each slice. Assertion must arrive within one period of the clock it resets, and
+# release is resynchronized, so they have no hold check.
+set_input_delay {*}$core -max $core_share [get_ports core_rst_n]
+set_input_delay {*}$core -min 0 [get_ports core_rst_n]
+set_input_delay {*}$ring -max $ring_budget [get_ports ring_rst_n]
+set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# ring node crossing
+# A request is held up until it is acknowledged, and both lines pass two-stage synchronizers.
+# The request, the acknowledge, the interrupt and the core reset seen from the ring each need
+# only to reach their synchronizer's first stage within one core period, whatever the tree's
+# latency on either side.
+set_max_delay -ignore_clock_latency $core_period \
+  -from [get_cells {u_ring_node.request*}] \
+  -to [get_cells {u_ring_target.u_request_sync.first_stage*}]
+set_false_path -hold \
+  -from [get_cells {u_ring_node.request*}] \
+  -to [get_cells {u_ring_target.u_request_sync.first_stage*}]
+set_max_delay -ignore_clock_latency $core_period \
+  -from [get_cells {u_ring_target.acknowledge*}] \
+  -to [get_cells {u_ring_node.u_acknowledge_sync.first_stage*}]
+set_false_path -hold \
+  -from [get_cells {u_ring_target.acknowledge*}] \
+  -to [get_cells {u_ring_node.u_acknowledge_sync.first_stage*}]
+set_max_delay -ignore_clock_latency $core_period \
+  -from [get_cells {u_registers.core_irq*}] \
+  -to [get_cells {u_ring_node.u_irq_sync.first_stage*}]
+set_false_path -hold \
+  -from [get_cells {u_registers.core_irq*}] \
+  -to [get_cells {u_ring_node.u_irq_sync.first_stage*}]
+set_max_delay -ignore_clock_latency $core_period \
+  -from [get_cells {core_reset*}] \
+  -to [get_clocks ring_clk]
+set_false_path -hold \
+  -from [get_cells {core_reset*}] \
+  -to [get_clocks ring_clk]
+
+# The address, write data and write flag of a request are loaded before the request rises and
+# held until the acknowledge has fallen, and the read data is loaded before the acknowledge
+# rises and held until the next request. Bounding them to one core period, like the request
+# and acknowledge lines, makes them settle at least one core cycle before the synchronized
+# line that samples them.
+set_max_delay -ignore_clock_latency $core_period \
+  -from [get_cells {u_ring_node.request_write* u_ring_node.request_address* u_ring_node.request_data*}] \
+  -to [get_clocks core_clk]
+set_false_path -hold \
+  -from [get_cells {u_ring_node.request_write* u_ring_node.request_address* u_ring_node.request_data*}] \
+  -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period \
+  -from [get_cells {u_ring_target.acknowledge_data*}] \
+  -to [get_clocks ring_clk]
+set_false_path -hold \
+  -from [get_cells {u_ring_target.acknowledge_data*}] \
+  -to [get_clocks ring_clk]
