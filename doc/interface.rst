@@ -192,7 +192,7 @@ Every enabled link may carry a data word in every cycle, and the delay lines acc
 
 The four links of one slice leave in the same cycle when their release times are equal. Words of different links are independent.
 
-A probe word (kind 2) that arrives in cycle a with send time s measures the latency ``a - s`` of its (source, path). A link forwards at most one probe in 64 cycles: a probe that arrives less than 64 cycles after the last forwarded probe of its link is discarded, the link's ``PROBE_DISCARDS`` counter counts it and ``event_probe_discard`` pulses. The first probe after reset, and the first after the link is enabled, is forwarded. Probes are never delayed, and leave no word on egress. A forwarded probe updates the path-latency table (see `Path-latency table`_).
+A probe word (kind 2) that arrives in cycle a with send time s measures the latency ``a - s`` of its (source, path). A link forwards at most one probe in 64 cycles: a probe that arrives less than 64 cycles after the last forwarded probe of its link is discarded, the link's ``PROBE_DISCARDS`` counter counts it and ``event_probe_discard`` pulses. The first probe after reset, and the first after the link is enabled, is forwarded. Each link holds one forwarded probe until the slice's report port takes it, within four cycles, and a probe that finds that buffer still full (possible only just after the link is enabled again) is discarded and counted in the same way. Probes are never delayed, and leave no word on egress. A forwarded probe updates the path-latency table (see `Path-latency table`_).
 
 Chip time and ``L`` may be changed only while every link is disabled and the delay lines are empty (``DELAY_DEPTH + 8`` cycles after the last word was taken), because both move the release time of every stored word. A word that is stored when either changes may leave at any time or not at all. Disabling a link stops new words, and stored words still leave at their release time.
 
@@ -348,7 +348,7 @@ Registers are reached over the ring (see `Ring node`_) and are 32 bits wide. Add
      - 0
      - 15:0 probes of link j discarded by the rate limit
 
-Counters saturate at 0xFFFF. A write clears a counter whatever the data, and an event in the same cycle as the clear is counted after it, so the counter then reads 1.
+Counters saturate at 0xFFFF. A write clears a counter whatever the data, and an event in the same cycle as the clear is counted after it, so the counter then reads 1. Seen from the ports, an event caused by a word within a few cycles of the write may fall on either side of the clear, because the write's cycle is set by the crossing; a test leaves the link quiet for 16 cycles around a clear, or accepts both outcomes. A write of ``LINK_ENABLE`` acts likewise within the crossing's latency.
 
 ``STATUS`` bits are sticky. Writing 1 to a bit clears it, and an event in the same cycle as that write sets it again, so set wins. Bits 0 to 2 are set by an event on any link. ``IRQ_ENABLE`` does not change ``STATUS``; it only selects which bits drive the interrupt. ``ring_irq`` is 1 while ``STATUS & IRQ_ENABLE`` is not zero, after a synchronizer of two ``ring_clk`` stages.
 
@@ -373,7 +373,7 @@ The ring is slotted: a flit moves by one node in each ``ring_clk`` cycle. A flit
    * - 31:0
      - data: write data, read data, or 0
 
-The node's number is the parameter ``RING_NODE`` of ``dsk_top``, 1 unless overridden. A flit whose destination is another node leaves on ``ring_out`` one ``ring_clk`` cycle after it arrived, unchanged. A flit addressed to this node is taken off the ring, and its slot leaves empty unless the node fills it. A response carries the request's address, has the request's source as its destination and ``RING_NODE`` as its source.
+The node's number is the parameter ``RING_NODE`` of ``dsk_top``, 1 unless overridden. A flit whose destination is another node leaves on ``ring_out`` one ``ring_clk`` cycle after it arrived, unchanged. A flit addressed to this node is taken off the ring, and its slot leaves empty unless the node fills it. A response carries the request's address, has the request's source as its destination and ``RING_NODE`` as its source. Its data is the read data for a read response and 0 for every other response.
 
 The node serves one request at a time:
 
