@@ -182,6 +182,17 @@ module dsk_top_builder (
     window_high <= $signed({1'b0, fabric_latency}) - $signed(17'(D_MIN));
   end
 
+  // epochs counted as fresh, newest back to oldest, modulo 32,768
+  logic [14:0] newest_epoch;
+  logic [14:0] oldest_epoch;
+  logic        epochs_wrap;
+
+  always_ff @(posedge core_clk) begin
+    newest_epoch <= epoch;
+    oldest_epoch <= epoch - age_limit;
+    epochs_wrap <= (age_limit > epoch);
+  end
+
   // record checks
   logic [3:0][15:0] candidate_min;
   logic [3:0][15:0] candidate_max;
@@ -194,16 +205,18 @@ module dsk_top_builder (
       logic [14:0] record_epoch;
       logic [15:0] record_max;
       logic [15:0] record_min;
-      logic [14:0] age;
+      logic        after_oldest;
+      logic        before_newest;
       logic        fresh;
 
       live = bank_data[64*b + 63];
       record_epoch = bank_data[64*b + 48 +: 15];
       record_max = bank_data[64*b + 16 +: 16];
       record_min = bank_data[64*b +: 16];
-      age = epoch - record_epoch;
-      fresh = live & (age <= age_limit);
-      expired[b] = live & (age > age_limit);
+      after_oldest = (record_epoch >= oldest_epoch);
+      before_newest = (record_epoch <= newest_epoch);
+      fresh = live & (epochs_wrap ? (after_oldest | before_newest) : (after_oldest & before_newest));
+      expired[b] = live & ~fresh;
       candidate_min[b] = fresh ? record_min : 16'hFFFF;
       candidate_max[b] = fresh ? record_max : 16'h0000;
       path_ok[b] = fresh
