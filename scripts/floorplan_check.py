@@ -19,6 +19,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x")
 FLOP = re.compile(r"^(SDF|DFF)")
 REPEATER = re.compile(r"^(BUF|HB\d|INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
+REPEATER_DEPTH = 32
 
 
 def transform(orientation, x, y):
@@ -46,11 +47,6 @@ def placed_size(orientation, width, height):
     if orientation in ("E", "W", "FE", "FW"):
         return height, width
     return width, height
-
-
-def overlap(first, second):
-    return (min(first[2], second[2]) > max(first[0], second[0])
-            and min(first[3], second[3]) > max(first[1], second[1]))
 
 
 def bus_bit(name):
@@ -86,9 +82,6 @@ class Macro:
         self.pin_shapes = defaultdict(list)
         self.pin_use = {}
 
-    def pins_of(self, direction):
-        return [pin for pin, pin_direction in self.pins.items() if pin_direction == direction]
-
 
 class Library:
     def __init__(self):
@@ -96,7 +89,6 @@ class Library:
         self.sites = {}
         self.routing_layers = []
         self.via_layers = {}
-        self.units = None
 
     def layer_rank(self, layer):
         if layer in self.routing_layers:
@@ -160,8 +152,6 @@ class Library:
                 self.via_layers[stack[-1][1]].add(tokens[1])
             elif context == "SITE" and keyword == "SIZE":
                 self.sites[stack[-1][1]] = (float(tokens[1]), float(tokens[3]))
-            elif context == "UNITS" and keyword == "DATABASE":
-                self.units = float(tokens[2])
             elif context == "MACRO" and keyword == "CLASS":
                 macro.macro_class = " ".join(token for token in tokens[1:] if token != ";")
             elif context == "MACRO" and keyword == "SIZE":
@@ -226,8 +216,13 @@ def def_statements(path):
     tokens = []
     with open(path, errors="replace") as handle:
         for number, line in enumerate(handle, 1):
-            line = re.sub(r'(^|\s)#.*$', "", line)
-            for token in re.findall(r'"[^"]*"|;|[^\s;]+', line):
+            if "#" in line:
+                line = re.sub(r'(^|\s)#.*$', "", line)
+            if '"' in line:
+                found = re.findall(r'"[^"]*"|;|[^\s;]+', line)
+            else:
+                found = line.replace(";", " ; ").split()
+            for token in found:
                 if token == ";":
                     yield number, tokens
                     tokens = []
@@ -465,6 +460,10 @@ class Check:
         self.units = design.units
         self.results = []
         self.chains = {}
+        self.settings = read_make_settings(options.config)
+        self.drivers = {}
+        self.kinds = {}
+        self.sources = {}
 
     def report(self, name, passed, text):
         self.results.append(passed)
@@ -480,6 +479,8 @@ class Check:
         macro = self.library.macros.get(component.master)
         if macro is None:
             raise InputError(f"no LEF macro {component.master} for instance {component.name}")
+        if macro.width is None:
+            raise InputError(f"LEF macro {component.master} has no SIZE")
         return macro
 
     def box(self, component):
@@ -494,6 +495,26 @@ class Check:
 
     def is_block(self, component):
         return self.master(component).macro_class.startswith("BLOCK")
+
+    def kind(self, master):
+        # what a master is to the tracing, once per master
+        if master not in self.kinds:
+            macro = self.library.macros.get(master)
+            if macro is None:
+                raise InputError(f"no LEF macro {master}")
+            signal = [pin for pin in macro.pins if macro.pin_use.get(pin) not in ("POWER", "GROUND")]
+            inputs = [pin for pin in signal if macro.pins[pin] == "INPUT"]
+            outputs = [pin for pin in signal if macro.pins[pin] == "OUTPUT"]
+            if SCAN_FLOP.match(master):
+                kind = ("flop", None, None)
+            elif REPEATER.match(master) and len(inputs) == 1 and len(outputs) == 1:
+                kind = ("repeater", inputs[0], outputs[0])
+            elif macro.macro_class.startswith("BLOCK"):
+                kind = ("block", None, None)
+            else:
+                kind = ("other", None, None)
+            self.kinds[master] = kind
+        return self.kinds[master]
 
     def core(self):
         boxes = []
@@ -558,7 +579,12 @@ class Check:
         self.report("utilization", passed, f"{text}, band {band['min']} to {band['max']}%")
 
     def keepouts(self):
-        halo_x, halo_y = (value * self.units for value in self.targets["keepout_um"])
+        # the flow's row halo keeps cells out too, so the wider of it and the target holds
+        keepout = []
+        for target, name in zip(self.targets["keepout_um"], ("MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y")):
+            setting = self.settings.get(name)
+            keepout.append(max(target, float(setting)) if setting else target)
+        halo_x, halo_y = (value * self.units for value in keepout)
         blocks = []
         cells = []
         for component in self.placed():
@@ -579,13 +605,12 @@ class Check:
             return
         intruders = []
         for cell in cells:
-            box = self.box(cell)
+            left, bottom, right, top = self.box(cell)
             for name, zone in blocks:
-                if overlap(box, zone):
+                if right > zone[0] and left < zone[2] and top > zone[1] and bottom < zone[3]:
                     intruders.append(f"{cell.name} at {name}")
                     break
-        keepout = self.targets["keepout_um"]
-        text = f"{len(cells)} cells against {len(blocks)} macros with {keepout[0]} by {keepout[1]} um halos"
+        text = f"{len(cells)} cells against {len(blocks)} macros with {keepout[0]:g} by {keepout[1]:g} um halos"
         if intruders:
             self.report("keep-outs", False, f"{len(intruders)} cells inside a halo ({examples(intruders)})")
         else:
@@ -800,53 +825,73 @@ class Check:
             return None
         return self.master(component).pins.get(pin)
 
-    def single_pin(self, instance, direction):
-        macro = self.master(self.design.components[instance])
-        pins = [pin for pin in macro.pins_of(direction) if macro.pin_use.get(pin) not in ("POWER", "GROUND")]
-        return pins[0] if len(pins) == 1 else None
-
-    def endpoints(self, net, seen=None):
+    def endpoints(self, net):
         # only scan ports and block scan inputs end a chain, since a flop also feeds functional outputs
-        seen = seen if seen is not None else set()
-        if net is None or net in seen:
+        if net is None:
             return []
-        seen.add(net)
-        found = []
         scan_in = self.targets["scan"]["scan_in"]
         scan_out = self.targets["scan"]["scan_out"]
-        for instance, pin in self.design.nets.get(net, []):
-            if instance == "PIN":
-                if self.direction("PIN", pin) == "OUTPUT" and bus_bit(pin)[0] == scan_out:
-                    found.append(("port", pin))
-                continue
-            component = self.design.components.get(instance)
-            if component is None:
-                continue
-            master = component.master
-            if SCAN_FLOP.match(master) and pin == "SI":
-                found.append(("flop", instance))
-            elif REPEATER.match(master) and self.direction(instance, pin) == "INPUT":
-                output = self.single_pin(instance, "OUTPUT")
-                found.extend(self.endpoints(self.design.connections.get((instance, output)), seen))
-            elif self.is_block(component) and bus_bit(pin)[0] == scan_in:
-                found.append(("block", instance, pin))
+        components = self.design.components
+        connections = self.design.connections
+        found = []
+        seen = {net}
+        level = [net]
+        for _ in range(REPEATER_DEPTH):
+            following = []
+            for current in level:
+                for instance, pin in self.design.nets.get(current, ()):
+                    if instance == "PIN":
+                        if bus_bit(pin)[0] == scan_out and self.direction("PIN", pin) == "OUTPUT":
+                            found.append(("port", pin))
+                        continue
+                    component = components.get(instance)
+                    if component is None:
+                        continue
+                    kind, input_pin, output_pin = self.kind(component.master)
+                    if kind == "flop":
+                        if pin == "SI":
+                            found.append(("flop", instance))
+                    elif kind == "repeater":
+                        if pin == input_pin:
+                            output = connections.get((instance, output_pin))
+                            if output is not None and output not in seen:
+                                seen.add(output)
+                                following.append(output)
+                    elif kind == "block" and bus_bit(pin)[0] == scan_in:
+                        found.append(("block", instance, pin))
+            level = following
+            if not level:
+                break
         return found
 
-    def source(self, net, through_gates):
-        for _ in range(64):
-            if net is None:
-                return None
+    def driver(self, net):
+        if net not in self.drivers:
             drivers = [(instance, pin) for instance, pin in self.design.nets.get(net, [])
                        if (instance == "PIN" and self.direction("PIN", pin) == "INPUT")
                        or (instance != "PIN" and self.direction(instance, pin) == "OUTPUT")]
-            if len(drivers) != 1:
+            self.drivers[net] = drivers[0] if len(drivers) == 1 else None
+        return self.drivers[net]
+
+    def source(self, net, through_gates):
+        key = (net, through_gates)
+        if key not in self.sources:
+            self.sources[key] = self.find_source(net, through_gates)
+        return self.sources[key]
+
+    def find_source(self, net, through_gates):
+        for _ in range(REPEATER_DEPTH * 2):
+            if net is None:
                 return None
-            instance, pin = drivers[0]
+            driver = self.driver(net)
+            if driver is None:
+                return None
+            instance, pin = driver
             if instance == "PIN":
                 return pin
             master = self.design.components[instance].master
-            if REPEATER.match(master):
-                net = self.design.connections.get((instance, self.single_pin(instance, "INPUT")))
+            kind, input_pin, _ = self.kind(master)
+            if kind == "repeater":
+                net = self.design.connections.get((instance, input_pin))
             elif through_gates and CLOCK_GATE.match(master):
                 net = self.design.connections.get((instance, "CLK"))
             else:
@@ -1026,8 +1071,7 @@ class Check:
 
     def flow_settings(self):
         rule = self.targets["routing"]
-        settings = read_make_settings(self.options.config)
-        value = settings.get("MAX_ROUTING_LAYER")
+        value = self.settings.get("MAX_ROUTING_LAYER")
         passed = value == rule["max_layer"]
         self.report("flow settings", passed, f"MAX_ROUTING_LAYER {value or 'not set'} in "
                     f"{self.options.config}, {rule['max_layer']} planned")
