@@ -66,13 +66,7 @@ module dsk_top_ring_node #(
     .q(irq_sync)
   );
 
-  always_ff @(posedge ring_clk) begin
-    if (ring_reset) begin
-      ring_irq <= 1'b0;
-    end else begin
-      ring_irq <= irq_sync;
-    end
-  end
+  assign ring_irq = irq_sync & ~ring_reset;
 
   // incoming flit
   logic [3:0]  in_opcode;
