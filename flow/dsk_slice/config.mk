@@ -1,0 +1,44 @@
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
+
+export DESIGN_NAME = dsk_slice
+export DESIGN_NICKNAME = dsk_slice
+export PLATFORM = asap7
+export SDC_FILE = $(PROJECT_DIR)/constraints/dsk_slice.sdc
+
+# libraries: LVT gives flip-flops, taps, fill and clock buffers, SLVT and RVT are for repair
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan
+# Core of 1944 sites by 380 rows (105.0 x 102.6 um), 56% used by cells, taps and register
+# files once scan, port buffers, the clock tree and about 2,000 hold buffers are in.
+export DIE_AREA = 0 0 107.136 104.76
+export CORE_AREA = 1.08 1.08 106.056 103.68
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export SCAN_EXCLUDE = *u_sync.*
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/columns.tcl
+export SLICE_MACRO_PATTERN = g_link\\?\[([0-9]+)\\?\]\.u_link\.u_delay_line\.g_bank\\?\[([01])\\?\]\.u_(low|high)\.u_macro$$
+export SLICE_CHANNEL_DENSITY = 70
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/common/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# placement
+# The ports are buffered by the global placement's hook, once the scan chains have given
+# scan_in and scan_out their loads and drivers.
+export PLACE_DENSITY = 0.62
+export DONT_BUFFER_PORTS = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export SKIP_REPORT_METRICS = 1
