@@ -8,7 +8,7 @@ DIEAREA ( 0 0 ) ( 40000 70000 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 N DO 700 BY 1 STEP 54 0 ;
 ROW ROW_249 asap7sc7p5t 1080 68310 FS DO 700 BY 1 STEP 54 0 ;
 VIAS 1 ;
-    - via45_wide + VIARULE M4_M5 + CUTSIZE 24 24 + LAYERS M4 V4 M5 + CUTSPACING 24 24 + ENCLOSURE 0 0 0 0 ;
+    - via45_wide + RECT M4 ( -36 -12 ) ( 36 12 ) + RECT V4 ( -12 -12 ) ( 12 12 ) + RECT M5 ( -12 -36 ) ( 12 36 ) ;
 END VIAS
 COMPONENTS 25 ;
     - u_link0_low_bank0 fakeregfile_64x64 + FIXED ( 5000 5000 ) FN ;
