@@ -1070,11 +1070,17 @@ class Check:
             self.report("routing layers", True, f"pins and {routed} routed nets up to {rule['max_layer']}")
 
     def flow_settings(self):
-        rule = self.targets["routing"]
-        value = self.settings.get("MAX_ROUTING_LAYER")
-        passed = value == rule["max_layer"]
-        self.report("flow settings", passed, f"MAX_ROUTING_LAYER {value or 'not set'} in "
-                    f"{self.options.config}, {rule['max_layer']} planned")
+        wanted = {"MAX_ROUTING_LAYER": self.targets["routing"]["max_layer"]}
+        # a level that stitches its chains in its own script leaves SCAN_CHAINS unset
+        if "SCAN_CHAINS" in self.settings:
+            wanted["SCAN_CHAINS"] = str(self.targets["scan"]["chains"])
+        wrong = [f"{name} {self.settings.get(name) or 'not set'}, {value} planned"
+                 for name, value in wanted.items() if self.settings.get(name) != value]
+        if wrong:
+            self.report("flow settings", False, f"{self.options.config}: {', '.join(wrong)}")
+        else:
+            settings = ", ".join(f"{name} {value}" for name, value in wanted.items())
+            self.report("flow settings", True, f"{settings} in {self.options.config}")
 
 
 def validate_targets(targets):
