@@ -81,7 +81,9 @@ module dsk_top_latency_table (
   assign issue = head_valid & ~closed & ~hazard & ~bank_conflict;
   assign head_pop = head_valid & (issue | closed);
   assign init_discard = head_valid & closed;
-  assign builder_grant = ~issue & ~u2_valid & ~marking;
+
+  // the builder yields to any waiting report, which keeps the issue decision off its path
+  assign builder_grant = ~head_valid & ~u2_valid & ~marking;
 
   always_ff @(posedge core_clk) begin
     if (core_reset | chip_time_written) begin
