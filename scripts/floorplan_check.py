@@ -610,9 +610,9 @@ class Check:
                 if right > zone[0] and left < zone[2] and top > zone[1] and bottom < zone[3]:
                     intruders.append(f"{cell.name} at {name}")
                     break
-        text = f"{len(cells)} cells against {len(blocks)} macros with {keepout[0]:g} by {keepout[1]:g} um halos"
+        text = f"{len(cells):,} cells against {len(blocks)} macros with {keepout[0]:g} by {keepout[1]:g} um halos"
         if intruders:
-            self.report("keep-outs", False, f"{len(intruders)} cells inside a halo ({examples(intruders)})")
+            self.report("keep-outs", False, f"{len(intruders):,} cells inside a halo ({examples(intruders)})")
         else:
             self.report("keep-outs", True, text)
 
@@ -956,7 +956,7 @@ class Check:
             self.report("scan chains", False, f"{len(problems)} faults ({examples(problems)})")
         else:
             self.report("scan chains", True, f"{rule['chains']} chains of {lengths} flops hold all "
-                        f"{len(flops)} scan flops ({len(others)} other flops off the chains)")
+                        f"{len(flops):,} scan flops ({len(others)} other flops off the chains)")
 
     def chain_balance(self):
         rule = self.targets["scan"]
@@ -967,8 +967,8 @@ class Check:
             return
         spread = 100.0 * (max(lengths) - min(lengths)) / max(lengths)
         passed = spread <= rule["balance_percent"]
-        self.report("chain balance", passed, f"chains {examples(chains, 8)} hold {min(lengths)} to "
-                    f"{max(lengths)} flops, {spread:.1f}% apart (limit {rule['balance_percent']}%)")
+        self.report("chain balance", passed, f"chains {chains[0]} to {chains[-1]} hold {min(lengths):,} to "
+                    f"{max(lengths):,} flops, {spread:.1f}% apart (limit {rule['balance_percent']}%)")
 
     def chain_clocks(self):
         rule = self.targets["scan"]
@@ -1006,7 +1006,7 @@ class Check:
             self.report("scan enable", False, f"{len(wrong)} scan flops not on {rule['scan_enable']} "
                         f"({examples(wrong)})")
         else:
-            self.report("scan enable", True, f"{len(flops)} SE pins reach {rule['scan_enable']} through buffers")
+            self.report("scan enable", True, f"{len(flops):,} SE pins reach {rule['scan_enable']} through buffers")
 
     def block_chains(self):
         rule = self.targets["scan"].get("block_chains")
@@ -1067,7 +1067,7 @@ class Check:
         elif routed == 0:
             self.report("routing layers", True, f"pins up to {rule['max_layer']}, not routed yet")
         else:
-            self.report("routing layers", True, f"pins and {routed} routed nets up to {rule['max_layer']}")
+            self.report("routing layers", True, f"pins and {routed:,} routed nets up to {rule['max_layer']}")
 
     def flow_settings(self):
         wanted = {"MAX_ROUTING_LAYER": self.targets["routing"]["max_layer"]}
