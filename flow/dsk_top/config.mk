@@ -1,0 +1,46 @@
+export DESIGN_NAME = dsk_top
+export DESIGN_NICKNAME = dsk_top
+export PLATFORM = asap7
+export PLATFORM_DIR = $(DSK_ROOT)/build/kit/asap7
+
+# synthesis
+export SYNTH_NETLIST_FILES = $(DSK_ROOT)/build/dsk_top/synth/dsk_top.v
+export SDC_FILE = $(DSK_ROOT)/constraints/dsk_top.sdc
+export TOP_SDC = $(SDC_FILE)
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+# slice views: the hardened slice's own once it has them, else the stand-in
+SLICE_LEF ?= $(DSK_ROOT)/build/dsk_top/slice_abstract/dsk_slice.lef
+SLICE_LIB ?= $(DSK_ROOT)/build/dsk_top/slice_abstract/dsk_slice.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(SLICE_LIB)
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan: 2.5 to 1, slices along the south edge, the strip along the north edge
+export DIE_AREA = 0 0 460.08 184.14
+export CORE_AREA = 1.08 1.08 459.0 183.06
+export TAPCELL_TCL = $(DSK_ROOT)/flow/common/tapcell.tcl
+
+# routing on M2 to M7, M8 and M9 left to the power grid
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export POST_FLOORPLAN_TCL = $(DSK_ROOT)/flow/dsk_top/floorplan.tcl
+export SCAN_SYNCHRONIZERS = *_sync.*
+export SCAN_EXCLUDE = $(SCAN_SYNCHRONIZERS) u_ring_node.* ring_reset*
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MACRO_PLACE_HALO = 2 2
+
+# power grid
+export PDN_TCL = $(DSK_ROOT)/flow/dsk_top/pdn.tcl
+export POST_PDN_TCL = $(DSK_ROOT)/flow/dsk_top/bumps.tcl
+export BUMP_FILE = $(DSK_ROOT)/build/dsk_top/bumps
+
+# placement
+export PLACE_DENSITY = 0.60
+export DONT_BUFFER_PORTS = 1
+export POST_GLOBAL_PLACE_TCL = $(DSK_ROOT)/flow/dsk_top/scan_stitch.tcl
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1

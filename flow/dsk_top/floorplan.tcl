@@ -1,0 +1,129 @@
+set block [ord::get_db_block]
+set um [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+# grids: sites and rows for cells; the slices go on a common multiple of the site width and the
+# M5 track pitch, so that their pins stay on the top's tracks
+set first_row [lindex [$block getRows] 0]
+set site_width [[$first_row getSite] getWidth]
+set row_height [[$first_row getSite] getHeight]
+set slice_grid [expr {round(0.432 * $um)}]
+
+# slices along the south edge in link order, one orientation, channels of at most 10 um
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dsk_slice"} { lappend slices $inst }
+}
+set slices [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $slices]
+if {[llength $slices] != 4} { error "floorplan: [llength $slices] instances of dsk_slice, 4 planned" }
+set slice_master [[lindex $slices 0] getMaster]
+set slice_width [$slice_master getWidth]
+set slice_height [$slice_master getHeight]
+set slice_step [expr {$slice_grid * int(($slice_width + 10.0 * $um) / $slice_grid)}]
+set row_width [expr {3 * $slice_step + $slice_width}]
+set slice_x [expr {$slice_grid * round(([$die xMin] + [$die xMax] - $row_width) / 2.0 / $slice_grid)}]
+
+# a band of rows under the slices holds the link port buffers
+set south_band [expr {round(6.2 * $um)}]
+set slice_y [expr {[$core yMin] + $row_height * int(ceil(double($south_band) / $row_height))}]
+set slice_top [expr {$slice_y + $slice_height}]
+
+foreach inst $slices {
+  $inst setOrient R0
+  $inst setLocation $slice_x $slice_y
+  $inst setPlacementStatus FIRM
+  set slice_x [expr {$slice_x + $slice_step}]
+}
+set channel [expr {$slice_step - $slice_width}]
+puts "floorplan: slices [expr {$slice_width / $um}] x [expr {$slice_height / $um}] um at y [expr {$slice_y / $um}], channels [expr {$channel / $um}] um"
+
+# The top's own cells stay out of the slice band: rows between the south band and the strip go,
+# which keeps cells out of the channels and leaves no short rows there for the tap rule.
+set keepout [expr {round(2.0 * $um)}]
+set strip_y [expr {$slice_top + $keepout}]
+set strip_y [expr {[$core yMin] + $row_height * int(ceil(double($strip_y - [$core yMin]) / $row_height))}]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > $slice_y - $keepout && [$box yMin] < $strip_y} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+set strip_height [expr {[$core yMax] - $strip_y}]
+puts "floorplan: removed $removed rows beside the slices, strip [expr {$strip_height / $um}] um high from y [expr {$strip_y / $um}]"
+
+# Strip memories: the four flow-table macros at the west end beside the lookup and ring ports,
+# the four path-latency macros at the east end, each set as two mirrored pairs whose pins face
+# a logic channel. They stand against the north edge, so that the rows under them join the
+# strip from end to end beside the slices' north pins.
+set flow_macros {}
+set latency_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  if {[string match "u_flow_table.*" [$inst getName]]} {
+    lappend flow_macros $inst
+  } elseif {[string match "u_latency_table.*" [$inst getName]]} {
+    lappend latency_macros $inst
+  } else {
+    error "floorplan: fakeram_256x64 [$inst getName] belongs to no table"
+  }
+}
+set flow_macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flow_macros]
+set latency_macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $latency_macros]
+if {[llength $flow_macros] != 4 || [llength $latency_macros] != 4} {
+  error "floorplan: [llength $flow_macros] flow-table and [llength $latency_macros] latency-table macros, 4 and 4 planned"
+}
+
+set memory_master [[lindex $flow_macros 0] getMaster]
+set memory_width [$memory_master getWidth]
+set memory_height [$memory_master getHeight]
+set pin_channel [expr {round(18.0 * $um)}]
+set back_to_back [expr {2 * $keepout}]
+set group_width [expr {4 * $memory_width + 2 * $pin_channel + $back_to_back}]
+set memory_y [expr {[$core yMax] - $memory_height}]
+if {$memory_y - $keepout - $strip_y < 8 * $row_height} { error "floorplan: no rows left under the strip memories" }
+
+# MY keeps the origin at the lower left of the placed outline
+set west_logic [expr {round(28.0 * $um)}]
+set east_logic [expr {round(8.0 * $um)}]
+set flow_x [expr {[$core xMin] + $west_logic}]
+set latency_x [expr {[$core xMax] - $east_logic - $group_width}]
+set offsets [list 0 \
+  [expr {$memory_width + $pin_channel}] \
+  [expr {2 * $memory_width + $pin_channel + $back_to_back}] \
+  [expr {3 * $memory_width + 2 * $pin_channel + $back_to_back}]]
+foreach macros [list $flow_macros $latency_macros] x [list $flow_x $latency_x] {
+  foreach inst $macros offset $offsets orient {MY R0 MY R0} {
+    $inst setOrient $orient
+    $inst setLocation [expr {$site_width * round(double($x + $offset) / $site_width)}] $memory_y
+    $inst setPlacementStatus FIRM
+  }
+}
+puts "floorplan: flow table from x [expr {$flow_x / $um}], latency table from x [expr {$latency_x / $um}], [expr {$group_width / $um}] um each"
+
+source [file join [file dirname [info script]] pins.tcl]
+
+# scan flip-flops for the core_clk registers; the ring_clk ones follow after global placement
+source [file join [file dirname [file dirname [info script]]] common scan_swap.tcl]
+
+# The swap makes the flip-flops anew, which drops the crossing exceptions that name them, so
+# the constraints are read again before the stage writes them out.
+read_sdc $::env(TOP_SDC)
+
+# The chip-time counter and probe collector serve all four slices alike, so they are held in the
+# middle of the strip, between slices 1 and 2.
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set half_width [expr {round(20.0 * $um)}]
+set region [odb::dbRegion_create $block middle]
+odb::dbBox_create $region [expr {$middle - $half_width}] $strip_y [expr {$middle + $half_width}] [$core yMax]
+set group [odb::dbGroup_create $region middle]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match "u_chip_time.*" [$inst getName]] || [string match "u_probe_queue.*" [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts "floorplan: $members cells of the chip-time counter and probe collector held in the middle"
