@@ -221,7 +221,7 @@ A forwarded probe for (s, p) with latency x updates record (s, p):
 - Otherwise min becomes ``min(min, x)``, max becomes ``max(max, x)``, and the filtered latency f becomes ``f + ((x - f) >>> 3)``, computed in 17-bit signed arithmetic and kept to 16 bits.
 - The record becomes live, and its epoch becomes the current epoch number.
 
-Updates to one record are carried out in probe order. Reports from different links that reach the top in the same cycle are taken in an order that is free.
+Updates to one record are carried out in probe order. Reports from different links that reach the top in the same cycle are taken in an order that is free. The top queues up to 16 reports. The rate limit lets the 16 links send at most 16 reports in 64 cycles, and the table takes a report at least every 4 cycles even when all of them are for one record, so the queue cannot overflow.
 
 After a core reset, and after a chip time load, every record is marked not live. This takes 256 cycles. Probe reports that reach the table meanwhile are discarded: ``INIT_DISCARDS`` counts them and the status bit ``init_discard`` is set.
 
@@ -230,7 +230,7 @@ A record is stale when its epoch lies more than ``AGE_LIMIT`` epochs behind the 
 Builder and flow table
 ----------------------
 
-An epoch is ``EPOCH_LENGTH`` cycles. The epoch counter starts at the end of the core reset; each time it has counted ``EPOCH_LENGTH`` cycles there is an epoch boundary, the 15-bit epoch number increments, and the counter starts again with the value of ``EPOCH_LENGTH`` at that time.
+An epoch is ``EPOCH_LENGTH`` cycles. The epoch counter starts at the end of the core reset and is not changed by a chip time load; each time it has counted ``EPOCH_LENGTH`` cycles there is an epoch boundary, the 15-bit epoch number increments, and the counter starts again with the value of ``EPOCH_LENGTH`` at that time.
 
 The flow table has two copies, active and shadow, each with a valid flag. Both flags are cleared by a core reset. The builder runs passes over all 16 sources. For source s, path p is set in the mask when record (s, p) is live, not stale, and
 
@@ -239,7 +239,7 @@ The flow table has two copies, active and shadow, each with a valid flag. Both f
 
 computed without wrap. The mask is written to all 32 flows of source s in the shadow copy. The same pass reduces the live, not stale records of each source to their least min and greatest max, which ``SOURCE_RANGE`` shows once the source is done.
 
-When a pass has written all 16 sources, the shadow copy becomes valid, and at the next epoch boundary the copies swap and ``swap_done`` is set. A lookup registered before the swap reads the old copy, and one registered after it the new copy. The next pass starts only after every lookup that chose the old active copy has read it.
+When a pass has written all 16 sources, the shadow copy becomes valid, and at the next epoch boundary the copies swap and ``swap_done`` is set. The copy that becomes the shadow copy at a swap loses its valid flag, because the next pass rewrites it. A lookup registered before the swap reads the old copy, and one registered after it the new copy. The next pass starts only after every lookup that chose the old active copy has read it.
 
 A pass that is still running at an epoch boundary sets ``build_overrun``, and that boundary swaps nothing.
 
@@ -385,7 +385,9 @@ The node serves one request at a time:
 
 A response that waits for a slot has priority over none: busy and error responses take the slot of their own request, and a waiting response takes the next empty slot.
 
-Interrupt and ring outputs are 0 while the ring domain is in reset.
+``ring_out_valid``, ``ring_out_data`` and ``ring_irq`` are 0 from the second rising edge of ``ring_clk`` after ``ring_rst_n`` falls until the ring reset ends.
+
+The ring side learns that the core reset has ended through a synchronizer, so requests that arrive up to 4 ``ring_clk`` cycles after the core reset ends may still get error responses. Software that resets the core domain waits that long, or retries on an error response.
 
 Resets
 ------
