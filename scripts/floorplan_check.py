@@ -672,7 +672,7 @@ class Check:
         elif wrong:
             self.report("pin sides", False, f"{len(wrong)} of {count} pins misplaced ({examples(wrong)})")
         else:
-            self.report("pin sides", True, f"{count} pins on their edges")
+            self.report("pin sides", True, f"{count:,} pins on their edges")
 
     def lane_order(self):
         problems = []
@@ -716,7 +716,7 @@ class Check:
         elif problems:
             self.report("lane order", False, f"{len(problems)} faults ({examples(problems)})")
         else:
-            self.report("lane order", True, f"{checked} pins in lane order")
+            self.report("lane order", True, f"{checked:,} pins in lane order")
 
     def pin_facing(self, macro, orientation):
         vectors = []
