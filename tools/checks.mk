@@ -1,0 +1,103 @@
+# Simulation checks of the project's own: the four-state reset run of the RTL and the scan
+# shift through the stitched netlists.
+ifndef CHECKS_MK
+CHECKS_MK := 1
+
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS_BUILD := $(PROJECT_ROOT)/build/sim_checks
+POPPY ?= poppy
+SIM_THREADS ?= 2
+SIM_CPUS ?= 12-13
+SEED ?= 1
+SIM = taskset -c $(SIM_CPUS) $(POPPY) sim --threads $(SIM_THREADS) --seed $(SEED)
+
+# report the run's own lines, pass only on a clean exit and its closing line
+# $(call sim_result,log,closing line)
+sim_result = grep -v -e ': warning' -e '^ *Time:' $(1) | tail -n 60; grep -q '^exit 0$$' $(1) && grep -q '^$(2)' $(1)
+
+.PHONY: xprop xprop-selftest scan-shift-slice scan-shift-top scan-shift-selftest
+
+# four-state reset run
+XPROP_SOURCES := -f rtl/top.f sim/fakeregfile_64x64.v sim/fakeram_256x64.v sim/ICGx1_ASAP7_75t_L.sv tests/xprop_tb.sv
+
+xprop:
+	mkdir -p $(CHECKS_BUILD)
+	cd $(PROJECT_ROOT) && $(SIM) $(XPROP_SOURCES) --top xprop_tb > $(CHECKS_BUILD)/xprop.log 2>&1; echo "exit $$?" >> $(CHECKS_BUILD)/xprop.log
+	@$(call sim_result,$(CHECKS_BUILD)/xprop.log,xprop: PASS)
+
+# Each patch breaks a copy of the RTL, and the run on that copy must fail on its own checks,
+# not on a patch that no longer applies or a copy that does not compile.
+XPROP_CASES := $(sort $(wildcard $(PROJECT_ROOT)/tests/cases/xprop_*.patch))
+
+xprop-selftest:
+	@test -n "$(XPROP_CASES)" || { echo "xprop-selftest: no tests/cases/xprop_*.patch"; exit 1; }
+	@for case in $(XPROP_CASES); do \
+	  name=$$(basename $$case .patch); \
+	  copy=$(CHECKS_BUILD)/selftest/$$name; \
+	  rm -rf $$copy && mkdir -p $$copy/tests && \
+	  cp -r $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/sim $$copy/ && cp $(PROJECT_ROOT)/tests/xprop_tb.sv $$copy/tests/ && \
+	  patch -s -p1 -d $$copy < $$case || { echo "$$name: the patch does not apply"; exit 1; }; \
+	  (cd $$copy && $(SIM) $(XPROP_SOURCES) --top xprop_tb > xprop.log 2>&1); \
+	  if grep -q '^xprop: PASS' $$copy/xprop.log || ! grep -q 'xprop: FAIL' $$copy/xprop.log; then \
+	    tail -n 20 $$copy/xprop.log; echo "$$name: not caught"; exit 1; \
+	  fi; \
+	  grep -m 3 'ERROR' $$copy/xprop.log; \
+	  echo "$$name: caught"; \
+	done
+
+# scan shift
+# The kit models only the RVT cells. The other flavours behave alike, so they get copies of
+# those models under their own names; the primitives are guarded against a second definition.
+CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_SOURCES = $(sort $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_*.v)) $(CELL_MODELS)/empty.v
+CELLS := $(CHECKS_BUILD)/cells/asap7_cells.v
+
+$(CELLS): $(CELL_SOURCES)
+	mkdir -p $(@D)
+	for flavour in R L SL; do \
+	  for model in $^; do sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model; echo; done; \
+	done > $@.new
+	mv $@.new $@
+
+# the latest netlist that the layout wrote
+NETLIST_STAGES ?= final route cts place
+SLICE_NETLIST ?= $(firstword $(wildcard $(foreach stage,$(NETLIST_STAGES),$(PROJECT_ROOT)/build/dsk_slice/$(stage)/dsk_slice.v)))
+TOP_NETLIST ?= $(firstword $(wildcard $(foreach stage,$(NETLIST_STAGES),$(PROJECT_ROOT)/build/dsk_top/$(stage)/dsk_top.v)))
+scan_flops = $$(grep -c '^ *SDFH' $(1))
+
+# A broken chain never settles, so the run stops after as many cycles as the level has scan
+# flip-flops, which no chain can exceed.
+# $(call scan_shift,netlists,module,chains)
+scan_shift = $(SIM) -nospecify +define+SCAN_DUT=$(2) -G CHAINS=$(3) $(CELLS) $(PROJECT_ROOT)/sim/fakeregfile_64x64.v \
+  $(PROJECT_ROOT)/sim/fakeram_256x64.v $(1) $(PROJECT_ROOT)/tests/scan_shift_tb.sv --top scan_shift_tb
+
+scan-shift-slice: $(CELLS)
+	@test -f "$(SLICE_NETLIST)" || { echo "scan-shift-slice: no slice netlist under build/dsk_slice/{$(NETLIST_STAGES)}"; exit 1; }
+	cd $(CHECKS_BUILD) && flops=$(call scan_flops,$(SLICE_NETLIST)) && \
+	  $(call scan_shift,$(SLICE_NETLIST),dsk_slice,8) \
+	  +scan_flops=$$flops +shift_limit=$$((flops + 256)) > scan_slice.log 2>&1; echo "exit $$?" >> scan_slice.log
+	@echo "netlist: $(SLICE_NETLIST)"
+	@$(call sim_result,$(CHECKS_BUILD)/scan_slice.log,scan shift: PASS)
+
+scan-shift-top: $(CELLS)
+	@test -f "$(TOP_NETLIST)" || { echo "scan-shift-top: no top netlist under build/dsk_top/{$(NETLIST_STAGES)}"; exit 1; }
+	@test -f "$(SLICE_NETLIST)" || { echo "scan-shift-top: no slice netlist under build/dsk_slice/{$(NETLIST_STAGES)}"; exit 1; }
+	cd $(CHECKS_BUILD) && top=$(call scan_flops,$(TOP_NETLIST)) && slice=$(call scan_flops,$(SLICE_NETLIST)) && \
+	  $(call scan_shift,$(SLICE_NETLIST) $(TOP_NETLIST),dsk_top,40) -G RING=1 \
+	  +scan_flops=$$((top + 4 * slice)) +shift_limit=$$((top + slice + 256)) > scan_top.log 2>&1; echo "exit $$?" >> scan_top.log
+	@echo "netlists: $(TOP_NETLIST) $(SLICE_NETLIST)"
+	@$(call sim_result,$(CHECKS_BUILD)/scan_top.log,scan shift: PASS)
+
+# the hand-written netlist with chain 1 cut must fail on that chain
+scan-shift-selftest: $(CELLS)
+	mkdir -p $(CHECKS_BUILD)/selftest
+	cd $(CHECKS_BUILD)/selftest && flops=$(call scan_flops,$(PROJECT_ROOT)/tests/cases/scan_broken_chain.v) && \
+	  $(call scan_shift,$(PROJECT_ROOT)/tests/cases/scan_broken_chain.v,scan_broken_chain,2) \
+	  +scan_flops=$$flops +shift_limit=$$((flops + 256)) > scan_broken_chain.log 2>&1; echo "exit $$?" >> scan_broken_chain.log
+	@grep -v ': warning' $(CHECKS_BUILD)/selftest/scan_broken_chain.log | grep -v '^ *Time:'
+	@grep -q 'scan shift: FAIL' $(CHECKS_BUILD)/selftest/scan_broken_chain.log && \
+	  grep -q 'chain 1: scan_out does not repeat' $(CHECKS_BUILD)/selftest/scan_broken_chain.log && \
+	  grep -q '^chain 0: 3 flip-flops' $(CHECKS_BUILD)/selftest/scan_broken_chain.log && \
+	  echo "scan_broken_chain: caught" || { echo "scan_broken_chain: not caught"; exit 1; }
+
+endif
