@@ -2,9 +2,11 @@
 set kit $::env(KIT_DIR)
 set place $::env(SLICE_BUILD)/place
 
+# the kit's releases of each library group, as the platform names them
+set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
 foreach flavour {LVT SLVT RVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty {*}[glob $kit/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]
+  dict for {group release} $releases {
+    read_liberty $kit/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_$release
   }
 }
 read_liberty $kit/lib/NLDM/fakeregfile_64x64.lib
