@@ -101,18 +101,33 @@ module xprop_tb;
     end
   end
 
-  // resets: unknown for a few cycles, then low for the minimum, then released
+  // Resets are unknown for a few cycles, then low for their minimum, then released. One of
+  // them may start up to RESET_SKEW core cycles after the other, which keeps them overlapping
+  // and lets either end first.
+  localparam int RESET_SKEW = 8;
+
   int core_low_core_edges = 0;
   int core_low_ring_edges = 0;
   int ring_low_ring_edges = 0;
+  int reset_skew;
 
   initial begin
     core_rst_n = 1'bx;
     ring_rst_n = 1'bx;
+    reset_skew = int'($urandom % (2 * RESET_SKEW + 1)) - RESET_SKEW;
     repeat (3) @(posedge core_clk);
+    $display("ring clock phase %.3f ns, %s reset asserted %0d core cycles after the %s reset", ring_phase,
+             reset_skew >= 0 ? "ring" : "core", reset_skew >= 0 ? reset_skew : -reset_skew, reset_skew >= 0 ? "core" : "ring");
     #(CORE_PERIOD / 4);
-    core_rst_n = 1'b0;
-    ring_rst_n = 1'b0;
+    if (reset_skew >= 0) begin
+      core_rst_n = 1'b0;
+      #(reset_skew * CORE_PERIOD);
+      ring_rst_n = 1'b0;
+    end else begin
+      ring_rst_n = 1'b0;
+      #(-reset_skew * CORE_PERIOD);
+      core_rst_n = 1'b0;
+    end
   end
 
   always @(posedge core_clk) begin
