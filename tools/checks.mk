@@ -9,7 +9,7 @@ POPPY ?= poppy
 SIM_THREADS ?= 2
 SIM_CPUS ?= 12-13
 SEED ?= 1
-SIM = taskset -c $(SIM_CPUS) $(POPPY) sim --threads $(SIM_THREADS) --seed $(SEED)
+SIM = taskset -c $(SIM_CPUS) $(POPPY) sim --threads $(SIM_THREADS)
 
 # report the run's own lines, pass only on a clean exit and its closing line
 # $(call sim_result,log,closing line)
@@ -17,13 +17,21 @@ sim_result = grep -v -e ': warning' -e '^ *Time:' $(1) | tail -n 60; grep -q '^e
 
 .PHONY: xprop xprop-selftest scan-shift-slice scan-shift-top scan-shift-selftest
 
-# four-state reset run
+# four-state reset run, the seed setting the ring clock's phase and the order of the resets
 XPROP_SOURCES := -f rtl/top.f sim/fakeregfile_64x64.v sim/fakeram_256x64.v sim/ICGx1_ASAP7_75t_L.sv tests/xprop_tb.sv
+XPROP_SEEDS ?= 1 2 3 4 5 6 7 8
 
 xprop:
-	mkdir -p $(CHECKS_BUILD)
-	cd $(PROJECT_ROOT) && $(SIM) $(XPROP_SOURCES) --top xprop_tb > $(CHECKS_BUILD)/xprop.log 2>&1; echo "exit $$?" >> $(CHECKS_BUILD)/xprop.log
-	@$(call sim_result,$(CHECKS_BUILD)/xprop.log,xprop: PASS)
+	@mkdir -p $(CHECKS_BUILD)
+	@cd $(PROJECT_ROOT) && failed=0 && for seed in $(XPROP_SEEDS); do \
+	  log=$(CHECKS_BUILD)/xprop_seed$$seed.log; \
+	  $(SIM) --seed $$seed $(XPROP_SOURCES) --top xprop_tb > $$log 2>&1; echo "exit $$?" >> $$log; \
+	  if grep -q '^exit 0$$' $$log && grep -q '^xprop: PASS' $$log; then \
+	    echo "seed $$seed: $$(grep -h -e '^ring clock' -e '^xprop: [0-9]' $$log | tr '\n' ' ')"; \
+	  else \
+	    grep -v -e ': warning' -e '^ *Time:' $$log | tail -n 40; echo "seed $$seed: FAIL"; failed=1; \
+	  fi; \
+	done; test $$failed = 0
 
 # Each patch breaks a copy of the RTL, and the run on that copy must fail on its own checks,
 # not on a patch that no longer applies or a copy that does not compile.
@@ -37,7 +45,7 @@ xprop-selftest:
 	  rm -rf $$copy && mkdir -p $$copy/tests && \
 	  cp -r $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/sim $$copy/ && cp $(PROJECT_ROOT)/tests/xprop_tb.sv $$copy/tests/ && \
 	  patch -s -p1 -d $$copy < $$case || { echo "$$name: the patch does not apply"; exit 1; }; \
-	  (cd $$copy && $(SIM) $(XPROP_SOURCES) --top xprop_tb > xprop.log 2>&1); \
+	  (cd $$copy && $(SIM) --seed $(SEED) $(XPROP_SOURCES) --top xprop_tb > xprop.log 2>&1); \
 	  if grep -q '^xprop: PASS' $$copy/xprop.log || ! grep -q 'xprop: FAIL' $$copy/xprop.log; then \
 	    tail -n 20 $$copy/xprop.log; echo "$$name: not caught"; exit 1; \
 	  fi; \
@@ -68,7 +76,7 @@ scan_flops = $$(grep -c '^ *SDFH' $(1))
 # A broken chain never settles, so the run stops after as many cycles as the level has scan
 # flip-flops, which no chain can exceed.
 # $(call scan_shift,netlists,module,chains)
-scan_shift = $(SIM) -nospecify +define+SCAN_DUT=$(2) -G CHAINS=$(3) $(CELLS) $(PROJECT_ROOT)/sim/fakeregfile_64x64.v \
+scan_shift = $(SIM) --seed $(SEED) -nospecify +define+SCAN_DUT=$(2) -G CHAINS=$(3) $(CELLS) $(PROJECT_ROOT)/sim/fakeregfile_64x64.v \
   $(PROJECT_ROOT)/sim/fakeram_256x64.v $(1) $(PROJECT_ROOT)/tests/scan_shift_tb.sv --top scan_shift_tb
 
 scan-shift-slice: $(CELLS)
