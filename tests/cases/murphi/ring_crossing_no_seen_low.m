@@ -10,7 +10,7 @@ const
 
   -- least reset lengths that pass, in ring edges while the port is low;
   -- a reset may last longer, so the required 4 and 4 are covered too
-  CORE_RESET_RING_EDGES: 3;
+  CORE_RESET_RING_EDGES: 2;
   RING_RESET_RING_EDGES: 2;
 
 type
@@ -51,6 +51,7 @@ var
   acknowledge_first: boolean;
   acknowledge_seen: boolean;
   core_reset_ring_first: boolean;
+  core_reset_ring_second: boolean;
   core_reset_seen: boolean;
   request: boolean;
   ring_state: ring_state_t;
@@ -102,8 +103,13 @@ begin
   reset_now := core_reset;
   request_now := request_seen;
 
-  -- reset synchronizer and its retiming flop
+  -- reset synchronizer and its retiming flop; the ring side's reset
+  -- synchronizer of it is set at once
   core_reset := !core_reset_second;
+  if core_reset then
+    core_reset_ring_first := true;
+    core_reset_ring_second := true;
+  end;
   core_reset_second := core_reset_first;
   core_reset_first := core_rst_n;
 
@@ -183,7 +189,8 @@ ruleset slot: slot_t do
     ring_reset_first := ring_rst_n;
     acknowledge_seen := acknowledge_first;
     acknowledge_first := acknowledge();
-    core_reset_seen := core_reset_ring_first;
+    core_reset_seen := core_reset_ring_second;
+    core_reset_ring_second := core_reset_ring_first | core_reset;
     core_reset_ring_first := core_reset;
 
     if reset_now then
@@ -200,18 +207,19 @@ ruleset slot: slot_t do
         tracked := ABANDONED;
       end;
     else
-      -- handshake; the core reset wins over an acknowledge seen at the same edge
+      -- handshake; an acknowledge seen with the core reset wins, because the
+      -- access has ended and its held data is not reset
       switch ring_state
       case RING_REQUEST:
-        if core_in_reset then
-          request := false;
-          response := ERROR_RESPONSE;
-          response_tracked := held;
-          ring_state := RING_WAIT_LOW;
-        elsif acknowledged then
+        if acknowledged then
           assert read_data = held "read data of another request returned";
           request := false;
           response := DONE_RESPONSE;
+          response_tracked := held;
+          ring_state := RING_WAIT_LOW;
+        elsif core_in_reset then
+          request := false;
+          response := ERROR_RESPONSE;
           response_tracked := held;
           ring_state := RING_WAIT_LOW;
         end;
@@ -311,10 +319,10 @@ begin
   resets_allowed := false;
 end;
 
--- power-up: both resets low, synchronizer flops without reset in any state
+-- power-up: both resets low, flops without a reset in any state
 ruleset request_first_start: boolean; request_seen_start: boolean;
         acknowledge_first_start: boolean; acknowledge_seen_start: boolean;
-        core_reset_ring_first_start: boolean; core_reset_seen_start: boolean do
+        core_reset_seen_start: boolean do
   startstate "power-up"
     core_rst_n := false;
     ring_rst_n := false;
@@ -338,7 +346,8 @@ ruleset request_first_start: boolean; request_seen_start: boolean;
     ring_reset := true;
     acknowledge_first := acknowledge_first_start;
     acknowledge_seen := acknowledge_seen_start;
-    core_reset_ring_first := core_reset_ring_first_start;
+    core_reset_ring_first := true;
+    core_reset_ring_second := true;
     core_reset_seen := core_reset_seen_start;
     request := false;
     ring_state := RING_WAIT_LOW;
