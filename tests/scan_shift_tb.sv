@@ -157,7 +157,7 @@ module scan_shift_tb #(
             $display("chain %0d: an odd number of inverters besides the flip-flops", chain);
           end
         end else begin
-          fail($sformatf("chain %0d: scan_out does not repeat scan_in within %0d cycles, so it is cut, stuck or longer (unknown in %0d cycles, last %b)",
+          fail($sformatf("chain %0d: scan_out does not repeat scan_in within %0d cycles, so it is cut, crossed, stuck or longer (unknown in %0d cycles, last %b)",
                          chain, cycle, unknown_samples[chain], out_window[chain][0]));
         end
       end
