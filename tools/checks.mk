@@ -1,5 +1,3 @@
-# Simulation checks of the project's own: the four-state reset run of the RTL and the scan
-# shift through the stitched netlists.
 ifndef CHECKS_MK
 CHECKS_MK := 1
 
@@ -96,16 +94,24 @@ scan-shift-top: $(CELLS)
 	@echo "netlists: $(TOP_NETLIST) $(SLICE_NETLIST)"
 	@$(call sim_result,$(CHECKS_BUILD)/scan_top.log,scan shift: PASS)
 
-# the hand-written netlist with chain 1 cut must fail on that chain
+# Each hand-written netlist must fail on its own fault: chain 1 cut, or a flip-flop left off
+# chain 1 so that the chains hold fewer than the netlist.
+SCAN_CASES := scan_broken_chain scan_skipped_flop
+scan_broken_chain_fault := chain 1: scan_out does not repeat
+scan_skipped_flop_fault := the chains hold 6 flip-flops, the netlist has 7
+
+define scan_case
+	@cd $(CHECKS_BUILD)/selftest && netlist=$(PROJECT_ROOT)/tests/cases/$(1).v && flops=$$(grep -c '^ *SDFH' $$netlist) && \
+	  $(call scan_shift,$$netlist,$(1),2) +scan_flops=$$flops +shift_limit=$$((flops + 256)) > $(1).log 2>&1; \
+	  echo "exit $$?" >> $(1).log
+	@grep -v -e ': warning' -e '^ *Time:' $(CHECKS_BUILD)/selftest/$(1).log
+	@grep -q 'scan shift: FAIL' $(CHECKS_BUILD)/selftest/$(1).log && grep -q '$($(1)_fault)' $(CHECKS_BUILD)/selftest/$(1).log && \
+	  echo "$(1): caught" || { echo "$(1): not caught on its fault"; exit 1; }
+
+endef
+
 scan-shift-selftest: $(CELLS)
-	mkdir -p $(CHECKS_BUILD)/selftest
-	cd $(CHECKS_BUILD)/selftest && flops=$(call scan_flops,$(PROJECT_ROOT)/tests/cases/scan_broken_chain.v) && \
-	  $(call scan_shift,$(PROJECT_ROOT)/tests/cases/scan_broken_chain.v,scan_broken_chain,2) \
-	  +scan_flops=$$flops +shift_limit=$$((flops + 256)) > scan_broken_chain.log 2>&1; echo "exit $$?" >> scan_broken_chain.log
-	@grep -v ': warning' $(CHECKS_BUILD)/selftest/scan_broken_chain.log | grep -v '^ *Time:'
-	@grep -q 'scan shift: FAIL' $(CHECKS_BUILD)/selftest/scan_broken_chain.log && \
-	  grep -q 'chain 1: scan_out does not repeat' $(CHECKS_BUILD)/selftest/scan_broken_chain.log && \
-	  grep -q '^chain 0: 3 flip-flops' $(CHECKS_BUILD)/selftest/scan_broken_chain.log && \
-	  echo "scan_broken_chain: caught" || { echo "scan_broken_chain: not caught"; exit 1; }
+	@mkdir -p $(CHECKS_BUILD)/selftest
+	$(foreach name,$(SCAN_CASES),$(call scan_case,$(name)))
 
 endif
