@@ -412,7 +412,7 @@ Both resets are asserted asynchronously. A reset that is low for less than its m
 
 In the core domain, outputs ``egress_valid``, ``lookup_rsp_valid`` and their data are 0 from the second rising edge of ``core_clk`` after ``core_rst_n`` falls, and stay so until the reset ends. No port of a domain accepts a transfer while that domain is in reset, and a transfer in the first cycle after the reset ends is accepted.
 
-The core side of the crossing takes a request only once it has seen the request line low since its reset ended, so a request is never carried out twice. The ring side likewise starts a new request only after it has seen the acknowledge line low since its reset ended; a request that arrives meanwhile gets a busy response. The held read data is not reset.
+The core side of the crossing takes a request only once it has seen the request line low since its reset ended, so a request is never carried out twice. The ring side likewise starts a new request only after it has seen the acknowledge line low since its reset ended. That takes one ``ring_clk`` cycle when the core side is idle, so a request in the first cycle after the ring reset ends gets a busy response, and one in the second cycle is carried out. Busy and error responses count as accepted transfers: the flit is taken and answered. The held read data is not reset.
 
 With ``test_mode`` at 1 the reset synchronizers pass ``core_rst_n`` and ``ring_rst_n`` straight through.
 
