@@ -1,0 +1,43 @@
+# Salema-DSK: fabric deskew and path equalizer
+.DEFAULT_GOAL := all
+SHELL := /bin/bash
+
+include tools/tools.mk
+include murphi/model.mk
+
+SIGNOFF ?= signoff
+PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+.PHONY: all test test-checks test-function test-flow test-early test-floorplan signoff-function
+
+all: place-slice place-top
+
+# the landing test: what CI runs
+test: test-checks test-function test-flow test-early test-floorplan
+	@echo "test: all steps passed"
+
+# the project's own checks on their good and bad cases
+test-checks:
+	bash scripts/check_selftest.sh
+
+# specification lock, design description and the bench at both levels
+test-function:
+	$(SIGNOFF) run signoff/dsk_slice.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/dsk_top.toml --only lock,design,bench
+
+# the slice through global placement, then equivalence of its netlist with the RTL
+test-flow: place-slice eqcheck-slice
+	$(PYTHON) scripts/release_check.py build/dsk_slice/synth/dsk_slice.v build/dsk_slice/place/dsk_slice.v
+	$(PYTHON) scripts/slvt_share.py build/dsk_slice/place/dsk_slice.v --targets scripts/targets/dsk_slice.json
+
+# constraints and taps of each level before routing
+test-early: place-slice synth-top
+	$(SIGNOFF) run signoff/dsk_slice.toml --early build/dsk_slice/place/dsk_slice.def
+	$(SIGNOFF) run signoff/dsk_top.toml --early build/dsk_top/synth/dsk_top.v
+
+# floorplan and scan targets of the placed slice
+test-floorplan: place-slice
+	$(PYTHON) scripts/floorplan_check.py --targets scripts/targets/dsk_slice.json \
+	  --def build/dsk_slice/place/dsk_slice.def --config flow/dsk_slice/config.mk \
+	  --lef build/kit/asap7/lef
