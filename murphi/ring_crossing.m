@@ -176,11 +176,13 @@ ruleset slot: slot_t do
     reset_now: boolean;
     acknowledged: boolean;
     core_in_reset: boolean;
+    idle: boolean;
     waiting: response_t;
   begin
     reset_now := ring_reset;
     acknowledged := acknowledge_seen;
     core_in_reset := core_reset_seen;
+    idle := ring_state = RING_IDLE & response = NO_RESPONSE;
     waiting := response;
 
     -- synchronizers
@@ -239,7 +241,7 @@ ruleset slot: slot_t do
             tracked := OUTSTANDING;
             send_response(ERROR_RESPONSE, true);
           end;
-        elsif ring_state != RING_IDLE | response != NO_RESPONSE then
+        elsif !idle then
           if slot = SLOT_TRACKED then
             tracked := OUTSTANDING;
             send_response(BUSY_RESPONSE, true);
