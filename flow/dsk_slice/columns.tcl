@@ -55,18 +55,6 @@ dict for {link banks} $macros {
   }
 }
 
-# channel keep-outs: room for hold buffers
-# They stop short of the end caps at the macros' halos, which are fixed cells.
-set inset [expr {$::env(MACRO_ROWS_HALO_X) + 0.216}]
-dict for {link banks} $macros {
-  set west [lindex [dict values [dict get $banks 0]] 0]
-  set east [lindex [dict values [dict get $banks 1]] 0]
-  set left [expr {[[$west getBBox] xMax] / double($dbu) + $inset}]
-  set right [expr {[[$east getBBox] xMin] / double($dbu) - $inset}]
-  set top [expr {$band_bottom + 2 * $macro_height}]
-  create_blockage -region [list $left $band_bottom $right $top] -max_density $::env(SLICE_CHANNEL_DENSITY)
-}
-
 # Receive and egress strips
 # Each link's receive registers are held in a strip of its column by the link pins, and its
 # egress register in a strip by the egress pins. Without them the per-link copies of chip

@@ -6,8 +6,8 @@ export DESIGN_NICKNAME = dsk_slice
 export PLATFORM = asap7
 export SDC_FILE = $(PROJECT_DIR)/constraints/dsk_slice.sdc
 
-# libraries: LVT gives flip-flops, taps, fill and clock buffers, SLVT and RVT are for repair
-export ASAP7_USE_VT = LVT SLVT RVT
+# libraries: LVT gives flip-flops, taps, fill and clock buffers, SLVT is for repair
+export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
@@ -23,7 +23,10 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 export SCAN_EXCLUDE = *u_sync.*
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/columns.tcl
 export SLICE_MACRO_PATTERN = g_link\\?\[([0-9]+)\\?\]\.u_link\.u_delay_line\.g_bank\\?\[([01])\\?\]\.u_(low|high)\.u_macro$$
-export SLICE_CHANNEL_DENSITY = 70
+
+# Rows stop 1.08 um short of the register files, which keeps their pin edges free for the
+# wires into the channels. A partial blockage over the channels kept the placer out of them
+# altogether, so the channels have none.
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/common/tapcell.tcl
