@@ -2,15 +2,18 @@
 set kit $::env(KIT_DIR)
 set place $::env(SLICE_BUILD)/place
 
-# the kit's releases of each library group, as the platform names them
+read_db $place/dsk_slice.odb
+
+# the kit's releases of each library group, as the platform names them, for the flavours
+# that the layout holds
 set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
-foreach flavour {LVT SLVT RVT} {
+foreach {flavour suffix} {LVT L SLVT SL RVT R} {
+  if {[[ord::get_db] findMaster INVx1_ASAP7_75t_$suffix] eq "NULL"} continue
   dict for {group release} $releases {
     read_liberty $kit/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_$release
   }
 }
 read_liberty $kit/lib/NLDM/fakeregfile_64x64.lib
-read_db $place/dsk_slice.odb
 read_sdc constraints/dsk_slice_func.sdc
 source $kit/setRC.tcl
 estimate_parasitics -placement
