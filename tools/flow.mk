@@ -12,7 +12,10 @@ EQCHECK ?= eqcheck
 SLICE_CONFIG := $(DSK_ROOT)/flow/dsk_slice/config.mk
 SLICE_WORK := $(SLICE_BUILD)/orfs
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/dsk_slice/base
-SLICE_FLOW_SCRIPTS := $(wildcard $(DSK_ROOT)/flow/common/*.tcl $(DSK_ROOT)/flow/dsk_slice/*)
+SLICE_FLOORPLAN_SCRIPTS := $(addprefix $(DSK_ROOT)/flow/,dsk_slice/config.mk dsk_slice/pins.tcl \
+  dsk_slice/columns.tcl dsk_slice/pdn.tcl common/tapcell.tcl common/scan_swap.tcl)
+SLICE_PLACE_SCRIPTS := $(addprefix $(DSK_ROOT)/flow/,dsk_slice/config.mk common/scan_stitch.tcl \
+  dsk_slice/report_place.tcl)
 LAYPNR_VERSION = $(shell $(LAYPNR) --version 2>&1 | head -1)
 
 # The platform's config sets DONT_USE_CELLS, so the list goes on the command line. Besides
@@ -29,7 +32,7 @@ SLICE_LAYPNR = KIT_DIR=$(DSK_KIT) SLICE_BUILD=$(SLICE_BUILD) $(LAYPNR) -threads 
 floorplan-slice: $(SLICE_BUILD)/floorplan/dsk_slice.odb
 
 $(SLICE_BUILD)/floorplan.stamp: $(SLICE_BUILD)/synth/dsk_slice.v FORCE
-	@$(call content_stamp,$@,$< $(SLICE_SYNTH_SDC) $(SLICE_FLOW_SCRIPTS) $(DSK_KIT).source \
+	@$(call content_stamp,$@,$< $(SLICE_SYNTH_SDC) $(SLICE_FLOORPLAN_SCRIPTS) $(DSK_KIT).source \
 	  $(DSK_ROOT)/tools/flow.mk,$(LAYPNR_VERSION))
 
 $(SLICE_BUILD)/floorplan/dsk_slice.odb: $(SLICE_BUILD)/floorplan.stamp
@@ -45,7 +48,7 @@ $(SLICE_BUILD)/floorplan/dsk_slice.odb: $(SLICE_BUILD)/floorplan.stamp
 place-slice: $(SLICE_BUILD)/place/dsk_slice.odb
 
 $(SLICE_BUILD)/place.stamp: $(SLICE_BUILD)/floorplan/dsk_slice.odb FORCE
-	@$(call content_stamp,$@,$< $(SLICE_FLOW_SCRIPTS) $(DSK_ROOT)/constraints/dsk_slice_func.sdc,$(LAYPNR_VERSION))
+	@$(call content_stamp,$@,$< $(SLICE_PLACE_SCRIPTS) $(DSK_ROOT)/constraints/dsk_slice_func.sdc,$(LAYPNR_VERSION))
 
 $(SLICE_BUILD)/place/dsk_slice.odb: $(SLICE_BUILD)/place.stamp
 	rm -rf $(SLICE_BUILD)/place $(SLICE_RESULTS)/3_*
