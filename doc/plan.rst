@@ -1,0 +1,436 @@
+Plan
+====
+
+Salema-DSK is the fabric deskew and path equalizer of the OTN switch chip. Cells arrive on 16 fabric links, one 100-bit word and a valid per link and core cycle, after crossing up to 64 fabric paths of different latency. Each data word waits in a delay line of its link until its release time, its send timestamp plus the programmed fabric latency ``L``, so that the four links of a slice leave together as one aligned 400-bit group. Probe words measure the paths. The top keeps the measurements in a path-latency table, builds from it the 512-flow path-selection table that the ingress sprayer reads, distributes chip time and connects the block to the register ring.
+
+This release rebanks every delay line from the withdrawn two-clock 128x64 register file onto four ``fakeregfile_64x64`` macros, two deep and two wide, at the same depth and latency. The ports, registers and resets as seen from outside are specified in *Interface*. This plan gives the structure behind them and derives its sizes, margins and budgets.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros
+   * - Slice, hardened
+     - ``dsk_slice``
+     - ``u_slice0`` to ``u_slice3``, links 0 to 3, 4 to 7, 8 to 11, 12 to 15
+     - about 24,000
+     - 16 ``fakeregfile_64x64``
+   * - Top
+     - ``dsk_top``
+     - one
+     - about 16,000 of its own
+     - 8 ``fakeram_256x64``
+
+The slice is hardened once and placed four times in the same orientation. The top instantiates it without a parameter override, so the defaults in ``rtl/dsk_pkg.sv`` are the released values.
+
+Function
+--------
+
+A data word of link i that arrives in cycle a with send time s has release time ``r = s + L`` and distance ``d = r - a``, read as a signed 16-bit number. A word with ``D_MIN <= d <= D_MAX`` is written into the entry of its release time and leaves on the egress of the same link in cycle ``r + EGRESS_OFFSET``. A word outside that window misses its entry and is counted late. A word whose entry already holds a word is dropped and counted, and the stored word is kept.
+
+A probe word carries no payload to the egress. Its latency ``a - s`` is reported to the top, at most once in 64 cycles per link, and updates the record of its source and path. The builder turns the records into one 64-bit path mask per source, in which a path is set when all its measured latencies fall inside the window that ``L`` gives. The sprayer looks a flow up once per cycle and gets the mask of the flow's source.
+
+Software reaches the registers of both levels over the register ring. It programs ``L`` from the ranges the builder reports (``SOURCE_RANGE``), enables the links, and watches the sticky status bits and the counters.
+
+Slice
+-----
+
+Link pipeline
+~~~~~~~~~~~~~
+
+Each of the four links has its own pipeline, delay line and occupancy bits. The stages below are timed from the arrival cycle a of a word and from the read cycle ``cr = r + 2`` of its entry. A stage's cycle is the cycle in which its register holds the word.
+
+.. list-table:: Stages of one link
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - W0
+     - a+1
+     - Input register at the slice's south edge, ``link_valid`` and ``link_data``.
+   * - W1
+     - a+2
+     - Header parse. ``r = send + L``, ``d = r - a`` (signed 16-bit), probe latency ``a - send``.
+   * - W2
+     - a+3
+     - Range check ``D_MIN <= d <= D_MAX``. Entry ``(slot + d) mod DELAY_DEPTH`` with one add and one conditional subtract, where slot is the link's slot counter in cycle a+2. In cycle a+3 the entry's occupancy bit is read, and a hit on the entry held by W3 counts as occupied (the bypass).
+   * - W3
+     - a+4
+     - If the entry is occupied the word is dropped, the drop counter counts and ``event_drop`` pulses. Otherwise the write is on the macro pins in cycle a+4 (bank ``entry >= 64``, row ``entry mod 64``, both 64-bit halves, bits 127:100 written as zero with their mask clear) and is latched at the end of a+4, together with the occupancy bit.
+   * - R0
+     - cr
+     - Read address register, which is the link's slot counter. It counts modulo ``DELAY_DEPTH`` every cycle and drives both banks of its link. The macros latch the address at the end of cr.
+   * - R1
+     - cr+1
+     - Macro data (218 ps after the edge), bank select from the read address registered at the end of cr, 2:1 mux into the read register at the end of cr+1. The entry's occupancy bit becomes the word's valid and is cleared at the end of cr+1.
+   * - R2
+     - cr+2
+     - Merge and egress register at the slice's north edge, 400 bits and 4 valids, forced to zero where the valid is 0.
+
+Words of a link are independent of the other links, and the four R2 registers of a slice are loaded in the same cycle, so equal release times leave together.
+
+Delay line
+~~~~~~~~~~
+
+A delay line is two banks of 64 rows. Bank 0 holds entries 0 to 63 and bank 1 entries 64 to ``DELAY_DEPTH - 1``. Each bank is two macros side by side for bits 63:0 and 127:64. Both clock pins of every macro are on ``core_clk``, and every macro is read in every cycle and written in every cycle that a word is accepted. The read of a macro shows the data stored before the edge, so a write and a read of one row at one edge return the old word. The window below keeps that case out.
+
+Occupancy is ``DELAY_DEPTH`` flip-flops per link. W3 sets a bit and R1 clears it. The two never meet on one entry at one edge, because that would need a distance of 1 or ``DELAY_DEPTH + 1``.
+
+Accepted window
+~~~~~~~~~~~~~~~
+
+The window follows from the stage timing above.
+
+- Lower edge. The word is latched at the end of a+4 and its entry is read at the end of ``r + 2``. The write must come first, ``a + 4 < r + 2``, so ``d >= 3``. At ``d = 2`` both happen at one edge and the read returns the previous content.
+- Upper edge. The entry of release time r last held the word of release time ``r - DELAY_DEPTH``, whose occupancy bit is cleared at the end of ``r - DELAY_DEPTH + 3``. The W2 check in cycle a+3 sees that clear only if ``r - DELAY_DEPTH + 3 <= a + 2``, so ``d <= DELAY_DEPTH - 1``. At ``d = DELAY_DEPTH`` the entry still looks occupied and a word would be dropped without a collision.
+
+So ``D_MIN = 3`` and ``D_MAX = DELAY_DEPTH - 1``, and a link accepts ``DELAY_DEPTH - 3`` distances (125 at 128). The write also follows the previous word's read by at least three edges, so no unread word is overwritten.
+
+The bypass covers the one case the occupancy bits cannot. Two words of one release time one cycle apart reach W2 and W3 together, and the first word's bit is set only at the end of the cycle in which the second is checked. Two cycles apart the bit is already visible. Without the bypass the second word is accepted over the first (see `Models`_).
+
+Egress offset
+~~~~~~~~~~~~~
+
+The read address is presented in cycle ``r + 2``, the read register loads at the end of ``r + 3`` and the egress register at the end of ``r + 4``, so the word is on the egress in cycle ``r + 5``. The read-ahead of two cycles trades against the lower window edge. A word is written at the fifth edge after it was on the port and reaches the egress three cycles after its read address, so ``D_MIN + EGRESS_OFFSET = 8`` for any read-ahead, and the window keeps ``DELAY_DEPTH - 3`` distances. A read-ahead of 2 gives ``EGRESS_OFFSET = 5``, one cycle inside the limit of 6 cycles beyond the fabric latency, and keeps ``D_MAX`` below ``DELAY_DEPTH``.
+
+Skew bound
+~~~~~~~~~~
+
+A path of latency x gives ``d = L - x``, so a link accepts every word of paths with ``L - D_MAX <= x <= L - D_MIN``. That is ``DELAY_DEPTH - 3`` entries of one core period (0.941 ns) each, 117.6 ns at 128 and 87.5 ns at 96, and the latencies of the admitted paths of one fabric latency differ by at most ``DELAY_DEPTH - 4`` cycles. The builder applies the same bounds to each path's least and greatest measured latency (see `Builder`_).
+
+Slot counter
+~~~~~~~~~~~~
+
+Entries are selected by a slot counter that counts modulo ``DELAY_DEPTH`` in every cycle, and not by ``r mod DELAY_DEPTH``. Chip time wraps at 65,536, which is a multiple of 128 but not of 96 (65,536 = 682 x 96 + 64) or 112 (65,536 = 585 x 112 + 16). With ``r mod 96``, release times 65,535 and 63 both map to entry 63 although they are only 64 cycles apart, so words would be dropped or released 64 cycles early once every 61.7 us. The slot counter advances by one entry per cycle whatever the chip time, and the entry of a word is its distance ahead of the entry being read. Every value from 96 to 128 therefore works, and nothing depends on a power of two.
+
+Chip time in the slice
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ``chip_time`` port carries the top's chip time one cycle late, ``t - 1`` in cycle t. The slice registers it at its north edge and copies it once per link, so that each value drives only one link's parse logic. The link adds back the constant number of register stages between the top's counter and its parse stage, so that ``d`` is computed from the true arrival cycle. ``fabric_latency`` is registered the same way.
+
+Probes, counters and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A probe is forwarded when at least 64 cycles have passed since the last forwarded probe of its link, and otherwise discarded and counted. A forwarded probe waits in a one-entry buffer of its link, and the slice sends at most one report per cycle on ``probe_*``, taking the links in turn, so a buffer is emptied within four cycles.
+
+Each link has three 16-bit saturating counters (drops, late, probe discards). A cfg write clears a counter, and an event in the same cycle counts after the clear. ``event_drop``, ``event_late`` and ``event_probe_discard`` pulse for one cycle for each cycle with such an event on any link. Slice registers are read over ``cfg_*`` with ``CFG_LATENCY = 2``. Every slice output is driven from a register and every input except the reset and scan ports is registered at the slice's edge, which the port budgets below assume.
+
+Top
+---
+
+Chip time
+~~~~~~~~~
+
+A 16-bit counter, 0 in the first cycle after the core reset and loaded by a write of ``CHIP_TIME``. It is registered at the top's output and sent to the four slices through equal register stages, so every slice sees the same value. The counter sits at the middle of the strip, equally far from the four slices.
+
+Probe collector
+~~~~~~~~~~~~~~~
+
+The four ``probe_*`` ports feed a 16-entry queue. The rate limit lets the 16 links forward at most 16 probes in any 64 cycles, and a slice delivers its four links' reports over four cycles, so the worst burst is 16 reports in four cycles. The update engine takes a report every two cycles when the reports are for different records, and at least every four cycles when they are all for one record, because a report waits while its record is still in the update pipeline. Sixteen reports are thus served within 64 cycles before the next burst can start, and 16 entries never overflow.
+
+Path-latency table and update engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table has 1,024 records of 64 bits (least, greatest and filtered latency, and a status field with a live flag and a 15-bit epoch stamp) in four ``fakeram_256x64`` banks selected by ``path[1:0]``, row ``{source, path[5:2]}``. An update is a read and a write of one bank, and updates have priority over the builder. The update rule, including the restart of least and greatest latency when the stored epoch leaves the current restart window (``RESTART_SHIFT``), is given in *Interface*, section Path-latency table.
+
+After a core reset and after a chip time load every record is written not live, all four banks at once, in 256 cycles. Reports that arrive meanwhile are discarded and counted in ``INIT_DISCARDS``. A chip time load marks the records because it moves every measured latency, and a record from before the load would widen every range.
+
+Builder
+~~~~~~~
+
+A pass visits the 16 sources. For each source it reads the 16 rows of its 64 records, four records per cycle, sets a path's bit when the record is live, not stale, ``min + D_MAX >= L`` and ``max + D_MIN <= L`` (compared without wrap), and reduces the live, not stale records to their least min and greatest max for ``SOURCE_RANGE``. The reduction is a pipelined tree with at most two comparator levels a stage. A stale record is written back not live, so that a wrapped stamp never revives a dead path. The write-back is cancelled for a record on which a probe update started after the builder read it, so that a fresh measurement stands. The 64-bit mask is written to the source's 32 flows in the shadow copy, and sources alternate between the two halves of the copy so that one half's writes overlap the next source's reads.
+
+Pass length. A source takes 16 read cycles, the pipeline's drain, its write-backs and a hand-over to the flow-table writer, and its 32 flow writes overlap the next source. With no probes and no stale records a pass takes about 16 x 23 = 370 cycles. Probe updates can take up to half of the table's cycles at the full probe rate, and write-backs add up to 16 cycles a source, which gives about 600 to 1,000 cycles in operation. These figures are estimates until the testbench measures them. The default epoch of 4,096 cycles leaves four times the longest. A pass still running at an epoch boundary sets ``build_overrun`` and that boundary swaps nothing.
+
+A write of ``FABRIC_LATENCY`` or ``CHIP_TIME`` stops the running pass, clears both valid flags and starts a new pass. Without that, the two copies would keep masks for the old ``L`` through two more swaps.
+
+Flow table and swap
+~~~~~~~~~~~~~~~~~~~
+
+Two copies of 512 entries by 64 bits, each two ``fakeram_256x64`` (flows 0 to 255 and 256 to 511). Lookups read only the active copy and the builder writes only the shadow copy. When a pass has written all 16 sources the shadow copy's valid flag is set, and at the next epoch boundary the copies swap. The copy that becomes the shadow copy loses its flag. The next pass starts only after every lookup that chose the old active copy has read it, two cycles at most. A lookup in a copy that is not valid returns a zero mask without reading the macro, which keeps the macros' power-up contents from ever reaching the port.
+
+Epoch boundaries come from an epoch counter of their own, reloaded with ``EPOCH_LENGTH`` at each boundary, so that a length that does not divide 65,536 still gives equal epochs across a chip time wrap.
+
+Lookup
+~~~~~~
+
+``LOOKUP_LATENCY = 3``. A request on the port in cycle t is registered at the west edge at the end of t, where the active copy is chosen. In t+1 the request register drives the address and enable of the one macro that holds the flow, which latches them at the end of t+1. In t+2 the macro's data (218 ps after the edge) passes the copy select, or zero for a copy that is not valid, into the response register, which drives the port in t+3. This is one cycle inside the limit of four, and each end of the path gives the 425 ps port budget a whole register stage.
+
+Ring node and crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ring node forwards flits for other nodes one ``ring_clk`` cycle later and takes off flits addressed to it. A read or write for this node crosses to ``core_clk`` by a four-phase handshake. The ring side holds the request's opcode, address, data and source in registers that load only when a request starts, raises ``request``, and lowers it when it has seen the acknowledge. The core side synchronizes ``request`` in two stages, carries out the access, stores the read data in a held register that no reset clears, raises ``acknowledge``, and lowers it once it sees ``request`` low. The ring side synchronizes ``acknowledge`` in two stages and sees the core reset through a reset synchronizer of the core's retimed reset, which is set at once when that reset rises and cleared two ring edges after it falls, followed by a retiming flop.
+
+The crossing's rules, all checked by the model:
+
+- The ring side starts a request only when it is idle, has no response waiting, sees the core out of reset, and has seen ``acknowledge`` low since its reset and since its previous request.
+- The core side takes a request only when it has seen ``request`` low since its own reset ended, has no access running and has ``acknowledge`` low. A request that was up across a core reset is therefore never carried out again.
+- An access ends within 16 core cycles (a slice register read takes ``CFG_LATENCY + 1``).
+- When the ring side sees the acknowledge, it takes the held read data and the response waits for the first empty slot. When it sees the core reset instead, it lowers ``request`` and answers with an error. When it sees both in the same ring cycle the acknowledge wins, because the access has ended and its held data is not reset, so that response is exact.
+- A read or write that arrives while the node is not idle gets a busy response in its own slot, and one that arrives while the core is seen in reset an error response in its own slot. The error wins over busy. Whether the node is idle is taken from its registers at the start of the ring cycle, so a request in the first ring cycle after the ring reset is busy.
+
+``request``, ``acknowledge``, the held fields and the core reset into the ring side are constrained to one core period with ``-ignore_clock_latency`` and have no hold check across. The held fields are stable for at least two core cycles before the core side reads them and for at least two ring cycles before the ring side takes the read data.
+
+The crossing needs ``core_clk`` to run at least four times as fast as ``ring_clk`` at the minimum reset lengths. A ring reset drops ``request`` at once, but the core side finishes an access it has started. The ring side must still be in reset, or waiting for ``acknowledge`` low, when that access ends, or the next request takes the old acknowledge. At the functional clocks, 5.3 core cycles per ring cycle, accesses up to 26 core cycles would pass.
+
+Status and interrupt
+~~~~~~~~~~~~~~~~~~~~
+
+``STATUS`` bits are sticky and write-1-to-clear, and an event in the cycle of the clear sets the bit again. ``IRQ_ENABLE`` gates only the interrupt. The OR of ``STATUS & IRQ_ENABLE`` is registered in the core domain and crosses to ``ring_clk`` through a two-stage synchronizer to ``ring_irq``.
+
+Clocks and resets
+-----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Domain
+   * - ``core_clk``
+     - 0.941 ns (1.0625 GHz)
+     - 10 ns
+     - everything but the ring node
+   * - ``ring_clk``
+     - 5.0 ns (200 MHz)
+     - 10 ns
+     - ring node, its half of the crossing, ``ring_irq``
+
+The clocks are asynchronous to each other. Uncertainty is 28 ps for setup and 8 ps for hold in every mode. Setup is signed off at SS (0.63 V, 100 C) and hold at FF as well, with 5% OCV on cells and nets and 10% on the memories, whose views are typical only. The core clock enters at the north edge's centre and ``ring_clk`` at the west edge.
+
+Reset structure
+~~~~~~~~~~~~~~~
+
+Each level has a reset synchronizer for each clock it uses (``dsk_reset_sync``, two flops cleared asynchronously), followed by one plain flip-flop, ``core_reset <= ~rst_n_sync``. Every synchronous reset and every clock-gate enable is driven from that flop, so that the assertion of a reset is timed like any other path. The top has one for each clock and every slice has its own for ``core_clk``. No other flip-flop has an asynchronous reset. Control registers take a synchronous reset and pure data registers may have none. With ``test_mode`` at 1 the synchronizers pass the port.
+
+A domain's logic is reset from the second rising edge after its port falls, because the first edge loads the retiming flop, and it leaves reset at the third edge that samples the port high (two synchronizer stages and the retiming flop).
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+The lengths are set in *Interface*, section Resets: ``core_rst_n`` low across 8 ``core_clk`` and 4 ``ring_clk`` edges, ``ring_rst_n`` across 4 ``ring_clk`` edges. They are derived as follows.
+
+- One domain alone needs three edges of its clock. The synchronizer's output falls asynchronously, so the retiming flop may miss it at the first edge and takes it at the second, and the synchronous resets act at the third.
+- The ring side must see a core reset before it can take a request for a core that has just been reset. Its view rises at once and acts at the next ring edge. The crossing model passes with the core reset low across 2 ring edges and fails at 1, where a request taken just after a short reset is carried out and also answered with an error. With a plain two-stage synchronizer and the retiming flop instead, the view rises two ring edges later and the model needs 4, which would leave no margin.
+- The ring side must stay in reset until an access that the core side started before the ring reset has ended and its acknowledge has fallen. The model passes with the ring reset low across 2 ring edges and fails at 1.
+
+The required lengths leave two ring edges of margin on both resets. At the functional clocks a port low across 4 ring edges is low for more than three ring periods, at least 15 core edges, so the ``core_clk`` figure never governs in functional mode.
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+A core reset alone clears chip time, the epoch counter, the links' pipelines and occupancy bits (stored words are lost and the egress goes to zero), counters, status, enables, both flow-table valid flags, the builder and the core half of the crossing. The memories keep their contents, which no read reaches again before they are rewritten. After the reset the table is marked not live for 256 cycles, lookups return zero masks until the first swap, and the links stay disabled until software enables them. Meanwhile the ring node keeps forwarding flits, answers requests for the core with errors, and ends a request under way with an error unless the ring side sees its acknowledge no later than the reset.
+
+A ring reset alone clears the ring node and its half of the crossing. A request under way gets no response. The core side finishes an access it has started, so a write under way may take effect, and its acknowledge is not taken for any later request. The core domain goes on unchanged.
+
+Modes, scan and clock gating
+----------------------------
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. In ``func`` both are 0 by case analysis.
+
+Every functional flip-flop is a scan flip-flop. Each slice has 8 chains and the top 8. At the top, ``scan_in`` and ``scan_out`` bits 7:0 are the top's own chains and bits ``8+8k+7 : 8+8k`` those of slice k. The top's chain 7 holds only the ``ring_clk`` registers, so that no chain mixes clocks. The synchronizers and reset synchronizers are the only flip-flops off the chains. Chains are stitched by location after the first global placement, and the RTL ties ``scan_out`` to 0.
+
+Registers that load on an enable are clock gated through ``dsk_clock_gate`` on ``ICGx1_ASAP7_75t_L``, whose test enable is ``scan_en``. A gated register with a reset has the enable ``load | reset``, so that it is reset although nothing loads it. Gates serve groups of about eight registers or more. The memories' clocks are not gated, because every delay line is read in every cycle.
+
+Floorplan
+---------
+
+The die is about 460 by 184 um (2.5:1). The four slices stand in a row along the south edge in link order from the west, about 105 by 125 um each, with channels of at most 10 um between them. A strip about 53 um high runs along the north edge over the whole width and holds the top's logic and its eight macros. These are the first estimates, set again after the first synthesis (see `Sizing and freeze`_).
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Order
+   * - ``link_valid``, ``link_data``
+     - south
+     - lane order from the west, each link's 100 bits and valid together below its slice
+   * - ``egress_valid``, ``egress_data``
+     - north
+     - above the slice that drives them, in the same order
+   * - ``lookup_*``, ``ring_*``, ``ring_clk``, ``ring_rst_n``
+     - west
+     - next to the flow-table macros and the ring node
+   * - ``core_clk``, ``core_rst_n``
+     - north
+     - centre
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - east
+     -
+
+A slice has its link pins on its south edge and every other pin on its north edge. Inside a slice each link owns a column in lane order. Its four macros form a 2 by 2 group in the middle band, the left pair mirrored so that the pins of both pairs face a logic channel between them, which holds the write registers, occupancy bits, read mux and read register. The receive stages sit below the group next to the link pins, and the merge and egress register above it next to the egress pins.
+
+The top's macros are placed by data flow. The four flow-table macros sit at the west end beside the lookup registers and the ring node, next to their ports. The four path-latency macros follow to the east with the update engine and the builder between them and the flow table. The chip time counter and the probe collector sit at the middle, above the inner slice edges. The 1,600 egress bits cross the strip straight north on M5 and M7.
+
+Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power. The slice's grid ends in M6 straps, which are its power pins, and the top reaches them with M7 straps and vias over the slices. The top's mesh is M8 and M9, fed from flip-chip bumps over the block, VDD and VSS alternating on a 20 um grid, and the sign-off configuration takes the points of each bump's pad footprint on the M9 straps as sources. Of the 3% static drop allowed per rail the top has 2% and the slice 1%, because their drops add.
+
+Power
+~~~~~
+
+The memories' Liberty gives 1.345 pJ for each rising and each falling transition of a clock pin, 2.86 mW per clock pin at 1.0625 GHz. A ``fakeregfile_64x64`` has two clock pins (5.72 mW) and a ``fakeram_256x64`` one (2.86 mW). Leakage adds 0.13 mW each, and the signal pins at 0.013 pJ per transition bring them to about 7.0 mW and 3.9 mW at the activity of the full workload. The 64 register files and 8 RAMs draw about 0.48 W, about 5.7 W/mm2 over the die, and a slice's 16 register files about 112 mW in 0.013 mm2. For the IR analysis sign-off adds 1.1 mW per register file and 0.9 mW per RAM to the Liberty figures. These figures are estimates, because the memory views are typical only, and the grid is sized for them.
+
+Timing budgets
+--------------
+
+.. list-table:: Top port budgets (specification)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside
+     - Left inside, after 28 ps uncertainty
+   * - ``link_valid``, ``link_data`` in
+     - core
+     - 376 ps
+     - 537 ps
+   * - ``egress_valid``, ``egress_data`` out
+     - core
+     - 470 ps
+     - 443 ps
+   * - ``lookup_*`` in and out
+     - core
+     - 425 ps
+     - 488 ps
+   * - ``ring_*`` in and out, ``ring_irq``
+     - ring
+     - 2.25 ns
+     - 2.72 ns
+
+Ports use ``BUFx4_ASAP7_75t_L`` as the outside driver and 5 fF as the outside load. A slice port's budget is the top's budget plus the top-level wire between the top pin and the slice pin. Ports between the top's registers and the slice's registers get a share of the period.
+
+.. list-table:: Slice port budgets
+   :header-rows: 1
+
+   * - Slice ports
+     - Budget outside the slice
+     - Reason
+   * - ``link_valid``, ``link_data``
+     - 400 ps, input
+     - 376 ps plus 24 ps for the top-level wire of a few micrometres from the die's south pins to the slice's south pins (estimate)
+   * - ``egress_valid``, ``egress_data``
+     - 520 ps, output
+     - 470 ps plus 50 ps for about 55 um across the top's strip to the north pins (estimate)
+   * - ``chip_time``, ``fabric_latency``, ``cfg_valid``, ``cfg_write``, ``cfg_address``, ``cfg_write_data``
+     - 470.5 ps, input
+     - half the period, because both ends are registers and the route crosses at most the strip
+   * - ``cfg_read_data``, ``probe_*``, ``event_*``
+     - 470.5 ps, output
+     - half the period, as above
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - half the period
+     - registers at both ends in shift
+   * - ``core_rst_n``
+     - one period, maximum delay
+     - asynchronous assertion, released through the slice's synchronizer
+
+The estimates are replaced by the flat timing across the hierarchy on the routed top, which checks each sum.
+
+Inside the slice the delay-line read is the critical path. The macro's output comes 218 ps after the edge, 240 ps with the 10% memory derate, which leaves 673 ps for the wire to the read register in the logic channel, the bank select and the 2:1 mux and setup. The memories need 50 ps of hold at every corner, so their clock pins hang on the register tree and each write bus is delayed once ahead of its fork to the two banks. The slot address is registered per link, so that each copy drives one link's 128 occupancy bits and four macros.
+
+Verification
+------------
+
+The self-checking top-level testbench is written from *Interface* and this plan, and the slice is tested where it stands, through the top's ports. Its runs, selected with ``+test=NAME``, and the design review findings they cover are listed in *Design review*. The workload run keeps all 16 links full with a lookup every cycle and prints the figures that the top's limits hold as goals.
+
+Models
+~~~~~~
+
+The slot pipeline and the ring crossing were model-checked in Murphi before their RTL was written. ``make model`` runs both with rumur and fails if either fails, and ``make model-faults`` runs the two broken variants in ``tests/cases/murphi/`` and fails unless each gives its counterexample. Neither runs in CI.
+
+The slot pipeline model (``murphi/slot_pipeline.m``) follows one link from the W1 register to the egress register, cycle by cycle, with the slot counter, W2's occupancy read and its bypass from W3, the W3 write and set, the R0 address, the R1 bank select, valid and clear, and both banks. A word of any distance from ``D_MIN - 1`` to ``D_MAX + 1``, or none, arrives in every cycle. Chip time wraps at 16, which ``DELAY_DEPTH`` does not divide, and the model runs at depths 7 (bank 1 three quarters used, as at 112) and 6 (half used, as at 96) with banks of 4 rows. It checks that every accepted word leaves exactly once at ``r + 5``, that no unread word is overwritten and no entry is read before it is written, that no entry is read and written or set and cleared at one edge, and that a word is dropped exactly when an accepted word of the same release time has not been read. A macro row holds the release time of its word, which identifies the word because two stored words never share one, and becomes undefined once read.
+
+The crossing model (``murphi/ring_crossing.m``) has both reset synchronizers with their retiming flops, the two handshake synchronizers, the ring side's reset synchronizer of the core reset, both state machines, the held request and the held read data, with 5 or 6 core edges between ring edges, accesses of 1 to 16 core cycles, and either reset asserted at any edge and held low across at least 2 ring edges. A ring slot is empty, holds another node's flit, or holds a request for the node. One request, chosen freely, is followed from arrival to response. The model checks that no request is carried out twice, that every request gets exactly one response unless a ring reset drops it, that a done response follows exactly one access and returns the data read for that request, that the held request does not change while the core side may read it, and that a message a state does not expect is an error (an acknowledge while the ring side is idle, a request withdrawn during an access without a ring reset). Once resets stop, the node must always be able to return to idle.
+
+.. list-table:: Model runs, two threads
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+   * - slot pipeline, depth 7
+     - 277,760
+     - 1,944,320
+     - 5 s
+   * - slot pipeline, depth 6
+     - 39,936
+     - 239,616
+     - under 1 s
+   * - ring crossing
+     - 84,205
+     - 236,593
+     - 1 s
+
+The models leave out what does not touch the state they check. The slot model starts at W1, because W0 and W1 are pure delays, and has one link, no payload, no probes or counters, and no change of ``L`` or chip time, which *Interface* allows only while the delay lines are empty. The crossing model does not tell reads from writes, since both use the same handshake and only a read returns data, carries no addresses or values, and leaves out the interrupt synchronizer. A synchronizer stage takes the value its input has at the edge, and the order of the two clocks' edges is free within the ratio, which covers an input that changes at the sampling edge.
+
+What the models decided:
+
+- The window is exactly ``[3, DELAY_DEPTH - 1]``, W2 adds the slot counter of cycle a+2 with no offset, and the W3 bypass is needed.
+- The bank select comes from the read address registered with the macro's address, not from the current slot counter.
+- The slot counter is needed at every depth that does not divide 65,536.
+- An acknowledge seen together with the core reset gives a normal response.
+- The ring side sees the core reset through a reset synchronizer, which lets the crossing pass at 2 ring edges of core reset where a plain synchronizer needs 3.
+- Whether the node is idle is decided from its registers, so the first ring cycle after its reset answers busy.
+- An access ends within 16 core cycles, and ``core_clk`` runs at least four times as fast as ``ring_clk``.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Each counterexample met while the models were written is a testbench case. The first and the sixth are kept as the variants that ``make model-faults`` runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Failing case
+     - Testbench case
+   * - Slot pipeline without the W3 bypass
+     - Words with d = 4 and d = 3 arrive in consecutive cycles with one release time. The second finds the entry free and is accepted as well.
+     - Two words of one release time one cycle apart give one egress word, with the first word's payload, and ``DROPS`` 1.
+   * - ``D_MAX = DELAY_DEPTH``
+     - A word with ``d = DELAY_DEPTH`` arrives in the cycle that its entry's previous word is released, sees the bit not yet cleared and is dropped without a collision.
+     - An entry reused with ``d = D_MAX`` one cycle after its previous word was read is accepted, and a word with ``d = D_MAX + 1`` is late.
+   * - ``D_MIN = 2``
+     - A word with d = 2 is written at the edge at which its entry is read.
+     - A word with ``d = D_MIN`` leaves at ``r + 5`` and one with ``d = D_MIN - 1`` is late.
+   * - Entry offset 1
+     - Every word is read one cycle late.
+     - Every run checks egress at exactly ``r + 5``.
+   * - Bank select from the current slot counter
+     - At the bank boundary R1 takes the word from the other bank, because the slot counter has already moved to the next entry.
+     - Words whose entries are 63, 64, ``DELAY_DEPTH - 1`` and 0, and a random mix that reaches every entry.
+   * - Entry ``r mod DELAY_DEPTH``
+     - Release times 15 and 1 share an entry across the model's wrap at 16, as 65,535 and 63 do at 96.
+     - Full load across a chip time wrap at 128 and at 96.
+   * - Crossing without the core side's seen-low rule
+     - A core reset of 2 ring edges starts just as the ring side takes a request. The ring side answers it with an error, and the core side, out of reset and still seeing the request up, carries it out.
+     - A core reset in each core cycle of a write, after which the register reads its reset value, because a write carried out before the reset is cleared by it and none may be carried out after it.
+   * - Core reset across 1 ring edge
+     - The reset ends before the ring side acts on it. A request taken after it is carried out and also answered with an error.
+     - Core reset at the minimum length in each core cycle of a read and a write.
+   * - Ring reset across 1 ring edge, or 3 core cycles per ring cycle, or accesses of 20 core cycles at 2 ring edges
+     - The ring side leaves reset, sees the acknowledge low while the core side still runs the access of the dropped request, and takes the late acknowledge as its next request's.
+     - A ring reset in each ring cycle of a read, then a read of another register returns that register's value.
+   * - Ring side without the seen-acknowledge-low rule, ring reset of 2 ring edges
+     - As above.
+     - As above.
+   * - Held read data cleared by the core reset
+     - The acknowledge and the core reset reach the ring side in one cycle, and the read returns the cleared data as good data.
+     - A core reset in each core cycle of a read, where a read response carries the register's value.
+   * - No abort on a seen core reset
+     - A request taken just before a core reset is never answered.
+     - Every request around a core reset gets a response.
+   * - No busy response
+     - A second request rewrites the held request during the first one's access.
+     - Back-to-back requests, of which the later ones are busy in their own slots and not carried out and the first gets its own data.
+
+Sizing and freeze
+-----------------
+
+``DELAY_DEPTH`` is chosen between 96 and 128 after the first synthesis, to bring the slice nearest 24,000 cells. The slice and die outlines, the channel widths and the strip height are then set so that the slice reaches 56% utilization (cells, taps and macros over its core) at RTL freeze, and the figures of this section are written here at that point.
