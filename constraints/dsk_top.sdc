@@ -107,6 +107,19 @@ set_input_delay {*}$core -max $core_share [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$ring -max $ring_share -add_delay [get_ports {scan_en test_mode}]
 set_input_delay {*}$ring -min 0 -add_delay [get_ports {scan_en test_mode}]
+if {$top_mode eq "flow"} {
+  # Left free in the layout flow, each of them is timed only to the registers of the clock
+  # that its delay names. The modes hold both by case analysis, which leaves no such path.
+  set_false_path -from [get_clocks ring_clk] -through [get_ports {scan_en test_mode}] -to [get_clocks core_clk]
+  set_false_path -from [get_clocks core_clk] -through [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
+
+  # They change only between shift and capture, which run at the 10 ns shift clock, so the flow
+  # gives them that time and keeps their hold check at the launching edge.
+  set_multicycle_path 10 -setup -from [get_ports {scan_en test_mode}] -to [get_clocks core_clk]
+  set_multicycle_path 9 -hold -from [get_ports {scan_en test_mode}] -to [get_clocks core_clk]
+  set_multicycle_path 2 -setup -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
+  set_multicycle_path 1 -hold -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
+}
 
 # resets
 # Both resets are asserted asynchronously and released through a reset synchronizer in each
