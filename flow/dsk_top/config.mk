@@ -17,9 +17,16 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SLICE_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(SLICE_LIB)
 export GDS_ALLOW_EMPTY = fake.*
 
-# floorplan: 2.5 to 1, slices along the south edge, the strip along the north edge
-export DIE_AREA = 0 0 460.08 184.14
-export CORE_AREA = 1.08 1.08 459.0 183.06
+# Die: the four slices in a row with channels of about 10 um and 5 um at each end, in a 2.5 to 1
+# outline on whole sites and rows. The slices stand along the south edge and the strip above
+# them takes the rest of the height.
+SLICE_WIDTH := $(shell awk '$$1 == "SIZE" { print $$2; exit }' $(SLICE_LEF))
+DIE_SIZE := $(shell awk -v slice=$(SLICE_WIDTH) 'BEGIN { \
+  width = 0.054 * int((4 * slice + 3 * 10 + 2 * 5) / 0.054 + 0.999); \
+  printf "%.3f %.3f", width, 0.27 * int(width / 2.5 / 0.27 + 0.5) }')
+export DIE_AREA := 0 0 $(DIE_SIZE)
+export CORE_AREA := 1.08 1.08 $(shell awk -v die="$(DIE_SIZE)" 'BEGIN { split(die, size, " "); \
+  printf "%.3f %.3f", size[1] - 1.08, size[2] - 1.08 }')
 export TAPCELL_TCL = $(DSK_ROOT)/flow/common/tapcell.tcl
 
 # routing on M2 to M7, M8 and M9 left to the power grid
