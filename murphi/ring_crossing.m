@@ -1,5 +1,3 @@
--- ring node crossing with both resets
-
 const
   -- 5.0 ns over 0.941 ns: 5 or 6 core edges between two ring edges
   CORE_PER_RING_MIN: 5;

@@ -1,5 +1,3 @@
--- one link of a slice, W1 to egress
-
 const
   DEPTH: 7;
   ROWS: 4;
