@@ -169,13 +169,13 @@ The crossing's rules, all checked by the model:
 
 - The ring side starts a request only when it is idle, has no response waiting, sees the core out of reset, and has seen ``acknowledge`` low since its reset and since its previous request.
 - The core side takes a request only when it has seen ``request`` low since its own reset ended, has no access running and has ``acknowledge`` low. A request that was up across a core reset is therefore never carried out again.
-- An access ends within 16 core cycles (a slice register read takes ``CFG_LATENCY + 1``).
+- An access ends within 16 core cycles. A slice register read, the longest, takes a few cycles more than ``CFG_LATENCY``.
 - When the ring side sees the acknowledge, it takes the held read data and the response waits for the first empty slot. When it sees the core reset instead, it lowers ``request`` and answers with an error. When it sees both in the same ring cycle the acknowledge wins, because the access has ended and its held data is not reset, so that response is exact.
 - A read or write that arrives while the node is not idle gets a busy response in its own slot, and one that arrives while the core is seen in reset an error response in its own slot. The error wins over busy. Whether the node is idle is taken from its registers at the start of the ring cycle, so a request in the first ring cycle after the ring reset is busy.
 
 ``request``, ``acknowledge``, the held fields and the core reset into the ring side are constrained to one core period with ``-ignore_clock_latency`` and have no hold check across. The held fields are stable for at least two core cycles before the core side reads them and for at least two ring cycles before the ring side takes the read data.
 
-The crossing needs ``core_clk`` to run at least four times as fast as ``ring_clk`` at the minimum reset lengths. A ring reset drops ``request`` at once, but the core side finishes an access it has started. The ring side must still be in reset, or waiting for ``acknowledge`` low, when that access ends, or the next request takes the old acknowledge. At the functional clocks, 5.3 core cycles per ring cycle, accesses up to 26 core cycles would pass.
+The crossing needs ``core_clk`` to run at least four times as fast as ``ring_clk`` at the minimum reset lengths. A ring reset drops ``request``, but the core side finishes an access it has started. The ring side must still be in reset, or waiting for ``acknowledge`` low, when that access ends, or the next request takes the old acknowledge. At the functional clocks, 5.3 core cycles per ring cycle, accesses up to 26 core cycles would pass.
 
 Status and interrupt
 ~~~~~~~~~~~~~~~~~~~~
@@ -312,10 +312,10 @@ Ports use ``BUFx4_ASAP7_75t_L`` as the outside driver and 5 fF as the outside lo
      - Reason
    * - ``link_valid``, ``link_data``
      - 400 ps, input
-     - 376 ps plus 24 ps for the top-level wire of a few micrometres from the die's south pins to the slice's south pins (estimate)
+     - 376 ps plus 24 ps for the top-level buffer and wire of a few micrometres from the die's south pins to the slice's south pins (estimate)
    * - ``egress_valid``, ``egress_data``
      - 520 ps, output
-     - 470 ps plus 50 ps for about 55 um across the top's strip to the north pins (estimate)
+     - 470 ps plus 50 ps for the buffer and about 55 um of wire across the top's strip to the north pins (estimate)
    * - ``chip_time``, ``fabric_latency``, ``cfg_valid``, ``cfg_write``, ``cfg_address``, ``cfg_write_data``
      - 470.5 ps, input
      - half the period, because both ends are registers and the route crosses at most the strip
