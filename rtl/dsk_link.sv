@@ -48,10 +48,11 @@ module dsk_link #(
   logic egress_load;
   logic egress_clock;
 
-  // chip time copies, one cycle behind the input, hold the arrival time of the word in w0
+  // chip time copies hold the arrival time of the word in w0
+  // the port lags the top by one cycle and the input and copy registers add two more
   always_ff @(posedge clk) begin
-    link_time <= chip_time;
-    release_offset <= fabric_latency - chip_time;
+    link_time <= chip_time + 16'd2;
+    release_offset <= fabric_latency - chip_time - 16'd2;
   end
 
   // w0: receive register

@@ -59,9 +59,8 @@ module dsk_slice #(
   end
 
   // chip time and latency inputs
-  // the port carries the previous cycle's time and this register adds one more stage
   always_ff @(posedge core_clk) begin
-    time_now <= chip_time + 16'd2;
+    time_now <= chip_time;
     latency <= fabric_latency;
   end
 
