@@ -379,8 +379,8 @@ The node serves one request at a time:
 
 - A read or write addressed to the node while it is idle and the core domain is out of reset is carried out in the core domain. Its response (read or write response, with read data) leaves in the first empty slot after the core side has finished. The slot of a flit taken off the ring counts as empty.
 - A read or write that arrives while the node is serving another request leaves at once, in its own slot, as a busy response, and is not carried out.
-- A read or write that arrives while the core domain is in reset leaves at once, in its own slot, as an error response, and is not carried out.
-- A request that is being served when the core reset starts is ended with an error response. Whether a write that was under way at that moment took effect is not defined.
+- A read or write that arrives while the core domain is in reset leaves at once, in its own slot, as an error response, and is not carried out. The ring side sees the core reset one ``ring_clk`` cycle late, so a request in that cycle is taken and then ended with an error response.
+- A request that is being served when the core reset starts is ended with an error response, unless the core side had already answered it, in which case its normal response leaves. After an error response, whether a write took effect is not defined.
 - Any other flit addressed to the node is removed.
 
 A response that waits for a slot has priority over none: busy and error responses take the slot of their own request, and a waiting response takes the next empty slot.
@@ -404,13 +404,13 @@ Resets
      - chip time, epoch, links, delay lines (occupancy), counters, status, enables, the table and the core half of the crossing
      - the ring node answers requests with errors while it lasts and ends one under way with an error; it keeps forwarding flits
    * - ``ring_rst_n``
-     - 4 rising edges of ``ring_clk``
+     - 4 rising edges of ``ring_clk``, with ``core_clk`` at least 4 times as fast as ``ring_clk``
      - the ring node and the ring half of the crossing
      - none: the core domain goes on, a transfer under way ends without effect on later requests
 
 Both resets are asserted asynchronously. A reset that is low for less than its minimum may leave the design in any state and must be followed by a full reset.
 
-In the core domain, outputs ``egress_valid``, ``lookup_rsp_valid`` and their data are 0 from the second rising edge of ``core_clk`` after ``core_rst_n`` falls, and stay so until the reset ends. No port of a domain accepts a transfer while that domain is in reset, and a transfer in the first cycle after the reset ends is accepted.
+In the core domain, outputs ``egress_valid``, ``lookup_rsp_valid`` and their data are 0 from the second rising edge of ``core_clk`` after ``core_rst_n`` falls, and stay so until the reset ends. No port of a domain accepts a transfer while that domain is in reset, and a transfer in the first cycle after the reset ends is accepted. For inputs, a domain is in reset from the second rising edge of its clock after its reset port falls, as for outputs: a transfer sampled at the first edge may still be taken, and is then lost or ended with an error response.
 
 The core side of the crossing takes a request only once it has seen the request line low since its reset ended, so a request is never carried out twice. The ring side likewise starts a new request only after it has seen the acknowledge line low since its reset ended. That takes one ``ring_clk`` cycle when the core side is idle, so a request in the first cycle after the ring reset ends gets a busy response, and one in the second cycle is carried out. Busy and error responses count as accepted transfers: the flit is taken and answered. The held read data is not reset.
 
