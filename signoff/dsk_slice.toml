@@ -35,3 +35,38 @@ scheme = "other"
 from = ["core_rst_n"]
 modes = ["shift"]
 reason = "test_mode passes the reset port straight through in scan modes"
+
+# the slice's own port budgets, derived from the top's in doc/plan.rst
+[[timing.port]]
+name = ["link_valid", "link_data"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+against = "mean"
+
+[[timing.port]]
+name = ["egress_valid", "egress_data"]
+modes = ["func"]
+output_ns = [0.0, 0.520]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+against = "mean"
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+against = "mean"
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+against = "mean"
