@@ -113,9 +113,10 @@ source [file join [file dirname [file dirname [info script]]] common scan_swap.t
 read_sdc $::env(TOP_SDC)
 
 # The chip-time counter and probe collector serve all four slices alike, so they are held in the
-# middle of the strip, between slices 1 and 2.
+# middle of the strip, over the inner edges of slices 1 and 2. A region of 40 um pressed the
+# builder's cells against its sides and cost the queue 40 ps; 80 um leaves them room.
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
-set half_width [expr {round(20.0 * $um)}]
+set half_width [expr {round(40.0 * $um)}]
 set region [odb::dbRegion_create $block middle]
 odb::dbBox_create $region [expr {$middle - $half_width}] $strip_y [expr {$middle + $half_width}] [$core yMax]
 set group [odb::dbGroup_create $region middle]
