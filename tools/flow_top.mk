@@ -33,6 +33,10 @@ TOP_SLICE_LEF := $(TOP_BUILD)/slice_abstract/dsk_slice.lef
 TOP_SLICE_LIB := $(TOP_BUILD)/slice_abstract/dsk_slice.lib
 endif
 
+# The slice's views are copied when the top is synthesized, so that one run of the top sees one
+# set of views while the slice is rebuilt beside it.
+TOP_SLICE_COPY := $(TOP_BUILD)/slice
+
 # top sources: the top's list with the slice's own modules left out
 TOP_LIST_FILES = $(shell awk '/^-f /{ while ((getline line < $$2) > 0) print line; next } { print }' $(TOP_FILELIST) 2>/dev/null \
   | sed -e 's|//.*||' -e 's|#.*||')
@@ -51,14 +55,20 @@ $(TOP_BUILD)/synth.stamp: $(TOP_SLICE_LEF) kit FORCE
 	@$(call content_stamp,$@,$(TOP_FILELIST) $(TOP_SOURCES) $(TOP_SYNTH_SDC) $(TOP_ROOT)/constraints/dsk_top.sdc \
 	  /opt/signoff/sdc.tcl $(TOP_ROOT)/tools/synth.tcl $(TOP_KIT).source $(TOP_SLICE_LEF) $(TOP_SLICE_LIB),$(TOP_SYNTH_SETTINGS))
 
-$(TOP_BUILD)/synth/dsk_top.v: $(TOP_BUILD)/synth.stamp
+$(TOP_SLICE_COPY)/dsk_slice.lef: $(TOP_BUILD)/synth.stamp
+	rm -rf $(TOP_SLICE_COPY)
+	mkdir -p $(TOP_SLICE_COPY)
+	cp $(TOP_SLICE_LIB) $(TOP_SLICE_COPY)/dsk_slice.lib
+	cp $(TOP_SLICE_LEF) $(TOP_SLICE_COPY)/dsk_slice.lef
+
+$(TOP_BUILD)/synth/dsk_top.v: $(TOP_SLICE_COPY)/dsk_slice.lef
 	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/kit
 	mkdir -p $(TOP_BUILD)/synth $(TOP_BUILD)/kit/lib/NLDM $(TOP_BUILD)/kit/lef
 	ln -s $(TOP_KIT)/lib/NLDM/* $(TOP_BUILD)/kit/lib/NLDM/
 	ln -s $(TOP_KIT)/lef/* $(TOP_BUILD)/kit/lef/
 	ln -s $(TOP_KIT)/setRC.tcl $(TOP_BUILD)/kit/setRC.tcl
-	ln -s $(TOP_SLICE_LIB) $(TOP_BUILD)/kit/lib/NLDM/dsk_slice.lib
-	ln -s $(TOP_SLICE_LEF) $(TOP_BUILD)/kit/lef/dsk_slice.lef
+	ln -s $(TOP_SLICE_COPY)/dsk_slice.lib $(TOP_BUILD)/kit/lib/NLDM/dsk_slice.lib
+	ln -s $(TOP_SLICE_COPY)/dsk_slice.lef $(TOP_BUILD)/kit/lef/dsk_slice.lef
 	printf '%s\n' $(patsubst $(TOP_ROOT)/%,%,$(TOP_SOURCES)) > $(TOP_BUILD)/synth/top.f
 	cd $(TOP_ROOT) && \
 	  SYNTH_TOP=dsk_top SYNTH_FILELIST=$(TOP_BUILD)/synth/top.f SYNTH_SDC=$(TOP_SYNTH_SDC) \
@@ -77,17 +87,17 @@ TOP_FLOW_SCRIPTS := $(wildcard $(TOP_ROOT)/flow/common/*.tcl $(TOP_ROOT)/flow/ds
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* DFFHQx4* ICG*DC*
 ORFS_TOP = $(PINNED) $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) DSK_ROOT=$(TOP_ROOT) WORK_HOME=$(TOP_WORK) PLATFORM_DIR=$(TOP_KIT) \
-  SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) \
+  SLICE_LEF=$(TOP_SLICE_COPY)/dsk_slice.lef SLICE_LIB=$(TOP_SLICE_COPY)/dsk_slice.lib \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)'
 TOP_LAYPNR = cd $(TOP_ROOT) && KIT_DIR=$(TOP_KIT) TOP_BUILD=$(TOP_BUILD) \
-  SLICE_LIB=$(TOP_SLICE_LIB) $(PINNED) $(LAYPNR) -threads $(TOP_THREADS) -no_splash -exit
+  SLICE_LIB=$(TOP_SLICE_COPY)/dsk_slice.lib $(PINNED) $(LAYPNR) -threads $(TOP_THREADS) -no_splash -exit
 
 # floorplan, slices and memories, taps, power grid and bumps, scan flip-flops
 floorplan-top: $(TOP_BUILD)/floorplan/dsk_top.odb
 
 $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth/dsk_top.v FORCE
 	@$(call content_stamp,$@,$< $(TOP_ROOT)/constraints/dsk_top.sdc $(TOP_FLOW_SCRIPTS) $(TOP_KIT).source \
-	  $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_ROOT)/tools/flow_top.mk,$(LAYPNR_VERSION))
+	  $(TOP_SLICE_COPY)/dsk_slice.lef $(TOP_SLICE_COPY)/dsk_slice.lib $(TOP_ROOT)/tools/flow_top.mk,$(LAYPNR_VERSION))
 
 $(TOP_BUILD)/floorplan/dsk_top.odb: $(TOP_BUILD)/floorplan.stamp
 	rm -rf $(TOP_WORK) $(TOP_BUILD)/floorplan
