@@ -53,12 +53,20 @@ set half_period [expr {$slice_period / 2.0}]
 
 # fabric links
 # 376 ps outside the top, and 24 ps for the top's port buffer and its wire to the slice's south edge
-set_input_delay {*}$outside -max 400 [get_ports {link_valid[*] link_data[*]}]
+# in shift every port takes half the 10 ns period, like the other ports
+if {$slice_mode eq "shift"} {
+  set link_budget $half_period
+  set egress_budget $half_period
+} else {
+  set link_budget 400
+  set egress_budget 520
+}
+set_input_delay {*}$outside -max $link_budget [get_ports {link_valid[*] link_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {link_valid[*] link_data[*]}]
 
 # egress
 # 470 ps outside the top, and 50 ps for the wire across the top's strip and its port buffer
-set_output_delay {*}$outside -max 520 [get_ports {egress_valid[*] egress_data[*]}]
+set_output_delay {*}$outside -max $egress_budget [get_ports {egress_valid[*] egress_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {egress_valid[*] egress_data[*]}]
 
 # chip time, fabric latency and register access from the top's registers, half the period each side
