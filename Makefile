@@ -14,11 +14,11 @@ KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 all: place-slice place-top
 
 # the landing test: what CI runs
-test: test-checks test-function test-flow test-early test-floorplan
-	@echo "test: all steps passed"
+test:
+	bash scripts/test_steps.sh test-checks test-function test-flow test-early test-floorplan
 
 # the project's own checks on their good and bad cases
-test-checks:
+test-checks: xprop xprop-selftest scan-shift-selftest
 	bash scripts/check_selftest.sh
 
 # specification lock, design description and the bench at both levels
