@@ -119,6 +119,13 @@ if {$top_mode eq "flow"} {
   set_multicycle_path 9 -hold -from [get_ports {scan_en test_mode}] -to [get_clocks core_clk]
   set_multicycle_path 2 -setup -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
   set_multicycle_path 1 -hold -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
+
+  # test_mode gates every scan output at its chain end, so the outputs carry data only in
+  # shift, and the flow gives them the shift clock's time as well.
+  set_multicycle_path 10 -setup -to [get_ports $core_scan_out]
+  set_multicycle_path 9 -hold -to [get_ports $core_scan_out]
+  set_multicycle_path 2 -setup -to [get_ports {scan_out[7]}]
+  set_multicycle_path 1 -hold -to [get_ports {scan_out[7]}]
 }
 
 # resets

@@ -46,6 +46,18 @@ Results
      - -27.4
      - +29.5
      - 16,101
+   * - 5
+     - scan outputs gated by ``test_mode``, slice views of the slice's second placement, repair at SS and FF
+     - -103.4
+     - -359.7
+     - -103.4
+     - 14,033
+   * - 6
+     - as run 5, repair at SS alone
+     - +42.4
+     - 0
+     - +42.4
+     - 16,180
 
 Cells exclude the 4,365 tap and end cells. In the final run synthesis gave 8,585 cells (2,609 registers, the 12 macros among them), and placement adds 1,694 input and 1,786 output port buffers, about 1,900 repeaters on the slices' north-edge nets across the strip, and the scan_en tree. SLVT is 12.3% of the cells, global placement ended at an overflow of 0.10, and the strip's rows are 8.0% used (1,681 um2 of cells in 26,310 um2 of rows). No slew, capacitance or fanout limit is broken, and ``check_setup`` is clean.
 
@@ -69,6 +81,20 @@ The worst paths of run 2 were in the RTL: ``u_probe_queue.read_pointer`` to ``u_
 In run 3 the 40 um middle region pressed the builder's cells against its sides. Without a region the queue met with 35 ps but the chip-time counter drifted 110 um east. The 80 um region keeps both in the middle and the queue met with 29.5 ps.
 
 The remaining miss is the scan output of slice 0. The slice gives ``scan_out`` 184 ps after its clock pin, and the east-edge port is about 450 um away, which nine repeaters cross in about 270 ps, against 442.5 ps left by the half-period output budget and the uncertainty. It meets the placed target of -47 ps but will get worse with the clock tree's latency inside the slice.
+
+Scan outputs
+------------
+
+Runs 5 and 6 gate every ``scan_out`` port with ``test_mode`` by an ``AND2x2`` that the stitching places at the chain end (the last flip-flop of a top chain, or the slice's ``scan_out`` pin), followed by a buffer at the east-edge port. In func ``test_mode`` is 0 by case analysis, so each port is constant and the wire across the strip never switches, and the path from slice 0 no longer exists in that mode. In shift the gate passes the chain, and the shift simulation of the placed netlist found all 40 chains (17,317 flip-flops, the longest 460) with no error. The flow's own constraints, which leave ``test_mode`` free, give the scan outputs the 10 ns of the shift clock, as they do for ``scan_en`` and ``test_mode``.
+
+Run 5 also read the slice's views of its second placement, and its placement repaired at both corners. The repair reached +2 ps at SS and was then taken back whole, because the tool timed the result at -131.8 ps, although a check of both corners on the unrepaired database found -107.7 ps at SS and +114.8 ps at FF. Run 6, with the same inputs and the repair at SS alone, met with 42.4 ps, so placement repairs at SS alone and both corners start at the clock tree. Its worst paths are in the builder's reduction tree and the probe queue::
+
+     slack  logic  rep.    cells    wires  path (worst bit of each RTL path, ps)
+      42.4    16     5    740.7      1.8  u_builder.b3_max[*] -> u_builder.b4_max[*]
+      43.0     0     8    208.1     82.9  scan_in[*] -> u_slice0/scan_in[*]
+      46.6    14     7    723.1      9.6  u_probe_queue.read_pointer[*] -> u_probe_queue.count[*]
+
+The scan inputs still cross the strip from the east edge in func, where the scan flip-flops' ``SI`` setup is timed although ``scan_en`` is 0. They meet with 43 ps and more.
 
 Not checked
 -----------

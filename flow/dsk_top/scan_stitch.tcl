@@ -91,11 +91,83 @@ $scan_out connect $previous
 odb::dbNet_destroy $old
 odb::dbInst_destroy $tie
 
-# The core stitching buffered the other ports while these two were still constant or open.
+# The core stitching buffered the other ports while this one was still open.
 if {!$buffered} {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[[$block findBTerm {scan_in[7]}] getNet] getName] \
     -buffer_name scan_in_7_buffer -net_name scan_in_7_buffered
 }
-insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$previous getName] \
-  -buffer_name scan_out_7_buffer -net_name scan_out_7_buffered
 utl::info FLW 932 "scan chain 7: [llength $order] ring_clk flip-flops"
+
+# Every scan output is gated by test_mode at its chain end, with a buffer at the port. In func
+# test_mode is 0, so the port is constant and the wire across the strip to the east edge never
+# switches. The longest of these, from slice 0, missed the half-period budget by 27 ps when it
+# was timed in func.
+set db [ord::get_db]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
+
+# test_mode as the logic sees it, behind its port buffer
+set test_mode [[$block findBTerm test_mode] getNet]
+foreach iterm [$test_mode getITerms] {
+  if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set test_mode [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+
+# a start inside the core, 2 um from its edge, for the legal placement to settle
+proc inside_core {core x y} {
+  set margin [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  list [expr {max([$core xMin] + $margin, min([$core xMax] - $margin, $x))}] \
+    [expr {max([$core yMin] + $margin, min([$core yMax] - $margin, $y))}]
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+for {set bit 0} {$bit < 40} {incr bit} {
+  set port [$block findBTerm "scan_out\[$bit\]"]
+  set net [$port getNet]
+
+  # the chain end, found behind a buffer that serves the port alone
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
+  }
+  if {$driver ne "" && !$loads && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set buffer [$driver getInst]
+    set chain_end [[$buffer findITerm A] getNet]
+    $port disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  } else {
+    set chain_end $net
+    $port disconnect
+  }
+  set source ""
+  foreach iterm [$chain_end getITerms] {
+    if {[$iterm isOutputSignal]} { set source $iterm }
+  }
+  if {$source eq ""} { error "scan: scan_out\[$bit\] has no chain end" }
+
+  set gate [odb::dbInst_create $block $gate_master scan_out_${bit}_gate]
+  set gated [odb::dbNet_create $block scan_out_${bit}_gated]
+  [$gate findITerm A] connect $chain_end
+  [$gate findITerm B] connect $test_mode
+  [$gate findITerm Y] connect $gated
+  $gate setLocation {*}[inside_core $core {*}[pin_centre $source]]
+  $gate setPlacementStatus PLACED
+
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_${bit}_buffer]
+  set output [odb::dbNet_create $block scan_out_${bit}_port]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $output
+  $port connect $output
+  set box [$port getBBox]
+  $buffer setLocation {*}[inside_core $core [$box xMin] [$box yMin]]
+  $buffer setPlacementStatus PLACED
+}
+utl::info FLW 933 "scan outputs: 40 gated by [$test_mode getName] at their chain ends"
