@@ -1509,10 +1509,10 @@ module dsk_tb;
     u_core.lookup_every_cycle = 1;
     repeat (60) begin
       case ($urandom_range(5))
-        0: reg_check(counter_address($urandom_range(15), 8'($urandom_range(2))));
+        0: reg_check(counter_address($urandom_range(15), OFFSET_DROPS + 8'($urandom_range(2))));
         1: reg_check(REG_STATUS);
         2: reg_write(REG_STATUS, $urandom());
-        3: reg_write(counter_address($urandom_range(15), 8'($urandom_range(2))), $urandom());
+        3: reg_write(counter_address($urandom_range(15), OFFSET_DROPS + 8'($urandom_range(2))), $urandom());
         4: reg_check(REG_SOURCE_RANGE + 16'($urandom_range(15)));
         default: reg_check(REG_CHIP_TIME);
       endcase
