@@ -49,7 +49,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=delay_line",
+      "+test=wrap",
+      "+test=probes",
+      "+test=build",
+      "+test=epoch",
+      "+test=stale",
+      "+test=ring",
+      "+test=resets",
+      "+test=crossing",
+      "+test=random",
+      "+test=write_back"
     ],
     "instance": "dut.u_slice0"
   },

@@ -61,7 +61,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=delay_line",
+      "+test=wrap",
+      "+test=probes",
+      "+test=build",
+      "+test=epoch",
+      "+test=stale",
+      "+test=ring",
+      "+test=resets",
+      "+test=crossing",
+      "+test=random",
+      "+test=write_back"
     ]
   },
   "spec": "doc/plan.rst",

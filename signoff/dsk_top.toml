@@ -45,3 +45,9 @@ scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode passes the reset ports straight through in scan modes"
+
+[[extra_bench]]
+top = "dsk_tb"
+files = ["model/dsk_model_pkg.sv", "tb/dsk_tb_pkg.sv", "tb/dsk_tb_ring.sv", "tb/dsk_tb_core.sv", "tb/dsk_tb.sv"]
+plusargs = ["+test=delay_line", "+test=wrap"]
+defines = ["DSK_DELAY_DEPTH=96"]
