@@ -796,6 +796,8 @@ module dsk_tb;
   // stops the pass and clears both copies), R11 (a chip time load builds again); swap with lookups
   // in flight
   task automatic test_build();
+    longint start;
+    bit [31:0] value;
     longint boundary;
     int low;
     int high;
@@ -826,7 +828,16 @@ module dsk_tb;
     add_probe(3, 5, high);
     add_probe(3, 6, high + 1);
     send_probes();
-    restart_build(1000, '1);
+    enable_links(0);
+    start = u_core.model.cycle;
+    reg_write(REG_FABRIC_LATENCY, 1000);
+
+    // the pass length, to within a register access
+    do begin
+      reg_read(REG_BUILD_STATE, value);
+    end while (value[3] && u_core.model.cycle - start < 4 * PASS_MAX);
+    $display("pass length: at most %0d cycles", u_core.model.cycle - start);
+    enable_links('1);
 
     // first swap: the table becomes valid while lookups run every cycle
     u_core.lookup_sources = 16'h1088;
