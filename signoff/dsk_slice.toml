@@ -18,6 +18,11 @@ sdc = ["constraints/dsk_slice_shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
 
+# the top's memories, for the bench that tests the slice where it stands
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
