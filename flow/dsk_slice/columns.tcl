@@ -31,9 +31,14 @@ set master [[lindex [dict values [dict get $macros 0 0]] 0] getMaster]
 set macro_width [expr {[$master getWidth] / double($dbu)}]
 set macro_height [expr {[$master getHeight] / double($dbu)}]
 
+# Register files of one pair, and of neighbouring columns, stand at least 0.1 um apart,
+# because their obstructions on M1 to M4 break the spacing rules where they nearly abut.
+set gap 0.1
+
 # the group sits in the middle band, its pins on the M4 tracks (48 nm)
-set band_bottom [expr {$core_bottom + ($core_height - 2 * $macro_height) / 2}]
+set band_bottom [expr {$core_bottom + ($core_height - 2 * $macro_height - $gap) / 2}]
 set band_bottom [expr {round($band_bottom / 0.048) * 0.048}]
+set band_middle [expr {ceil(($band_bottom + $macro_height + $gap) / 0.048) * 0.048}]
 
 dict for {link banks} $macros {
   set column_left [expr {$core_left + $link * $column_width}]
@@ -42,13 +47,13 @@ dict for {link banks} $macros {
     dict for {half inst} $halves {
       # on the site grid, inside the column
       if {$bank == 0} {
-        set x [expr {ceil($column_left / 0.054 - 1e-6) * 0.054}]
+        set x [expr {ceil(($column_left + $gap / 2) / 0.054 - 1e-6) * 0.054}]
         set orientation MY
       } else {
-        set x [expr {floor(($column_right - $macro_width) / 0.054 + 1e-6) * 0.054}]
+        set x [expr {floor(($column_right - $macro_width - $gap / 2) / 0.054 + 1e-6) * 0.054}]
         set orientation R0
       }
-      set y [expr {$band_bottom + $half * $macro_height}]
+      set y [expr {$half ? $band_middle : $band_bottom}]
       place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
       $inst setPlacementStatus FIRM
     }
