@@ -13,6 +13,14 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
+# corners
+# Setup is repaired at SS and hold at FF as well. The register files have a typical view
+# only, which both corners read.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+
 # floorplan
 # Core of 1944 sites by 380 rows (105.0 x 102.6 um), 56% used by cells, taps and register
 # files once scan, port buffers, the clock tree and about 2,000 hold buffers are in.
@@ -45,3 +53,8 @@ export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export SCAN_CHAINS = 8
 export SKIP_REPORT_METRICS = 1
+
+# later stages, each in a file of its own
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk
+

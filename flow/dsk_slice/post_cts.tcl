@@ -1,0 +1,132 @@
+# Register files onto the register tree
+# The ungated leaves lie where the ungated flip-flops are, up to 45 um from the lower
+# register files, and the two clock pins of a register file (25 fF each) load a leaf as much
+# as a hundred flip-flops do. So each link's four register files get a branch of their own,
+# built like the others: a buffer in the middle of the group, on the net that feeds the
+# branch of the nearest ungated leaf, and a leaf buffer beside each register file's clock
+# pins. The memories are then clocked at the depth, and about the latency, of the
+# flip-flops that write and read them.
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm core_clk] getNet]
+
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# ungated leaves: buffers behind the clock port, buffers and pairs of inverters that
+# drive flip-flop clock pins
+set leaves {}
+set queue [list [list $clock_net 0]]
+while {[llength $queue]} {
+  set queue [lassign $queue item]
+  lassign $item net inverted
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDFH|DFF)} $master]} {
+      incr registers
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {$inverted ^ [string match *INV* $master]}]]
+        }
+      }
+    }
+  }
+  if {$registers && !$inverted && $net ne $clock_net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend leaves [$iterm getInst]
+      }
+    }
+  }
+}
+if {![llength $leaves]} {
+  utl::error FLW 942 "no leaf of the register tree found under [$clock_net getName]"
+}
+
+# register files by link, with the middle of their clock pins
+set groups [dict create]
+set pins [dict create]
+foreach iterm $::detached_clock_pins {
+  set inst [$iterm getInst]
+  if {![regexp $::env(SLICE_MACRO_PATTERN) [$inst getName] -> link bank half]} {
+    utl::error FLW 944 "[$inst getName] does not name its link"
+  }
+  dict set groups $link $inst [centre [$iterm getBBox]]
+  dict lappend pins $inst $iterm
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set group_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+dict for {link members} $groups {
+  set x [expr {round([tcl::mathop::+ {*}[lmap {inst place} $members { lindex $place 0 }]] / [dict size $members])}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap {inst place} $members { lindex $place 1 }]] / [dict size $members])}]
+
+  # the nearest ungated leaf, and the net that feeds its branch
+  set nearest ""
+  foreach leaf $leaves {
+    lassign [centre [$leaf getBBox]] leaf_x leaf_y
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $leaf]
+    }
+  }
+  set branch [input_net [lindex $nearest 1]]
+  set feed $branch
+  foreach iterm [$branch getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set feed [input_net [$iterm getInst]]
+    }
+  }
+
+  set group_buffer [odb::dbInst_create $block $group_master clkbuf_register_files_$link]
+  set group_net [odb::dbNet_create $block clknet_register_files_$link]
+  $group_net setSigType CLOCK
+  [$group_buffer findITerm A] connect $feed
+  [$group_buffer findITerm Y] connect $group_net
+  $group_buffer setLocation [expr {$x - [$group_master getWidth] / 2}] [expr {$y - [$group_master getHeight] / 2}]
+  $group_buffer setPlacementStatus PLACED
+  utl::info FLW 943 [format "register files of link %d on %s, beside %s (%.1f um)" $link [$feed getName] \
+    [[lindex $nearest 1] getName] [expr {[lindex $nearest 0] / double($dbu)}]]
+
+  set index 0
+  dict for {inst place} $members {
+    lassign $place pin_x pin_y
+    set buffer [odb::dbInst_create $block $leaf_master clkbuf_register_file_${link}_$index]
+    set net [odb::dbNet_create $block clknet_register_file_${link}_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $group_net
+    [$buffer findITerm Y] connect $net
+    foreach iterm [dict get $pins $inst] {
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {$pin_x - [$leaf_master getWidth] / 2}] [expr {$pin_y - [$leaf_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# constraints behind the tree
+# The port budgets count from the registers' mean clock arrival, which exists only now.
+set ::clock_tree_built 1
+source $::env(SLICE_SDC)
+
+# timing repair and legal placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
