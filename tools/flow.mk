@@ -9,31 +9,37 @@ include $(dir $(lastword $(MAKEFILE_LIST)))synth.mk
 
 LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
+SLICE_CPUS ?= 0-7
+SLICE_PINNED = taskset -c $(SLICE_CPUS)
 SLICE_CONFIG := $(DSK_ROOT)/flow/dsk_slice/config.mk
 SLICE_WORK := $(SLICE_BUILD)/orfs
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/dsk_slice/base
 SLICE_FLOORPLAN_SCRIPTS := $(addprefix $(DSK_ROOT)/flow/,dsk_slice/config.mk dsk_slice/pins.tcl \
-  dsk_slice/columns.tcl dsk_slice/pdn.tcl common/tapcell.tcl common/scan_swap.tcl)
+  dsk_slice/columns.tcl dsk_slice/pdn.tcl dsk_slice/parasitics.tcl common/tapcell.tcl common/scan_swap.tcl)
 SLICE_PLACE_SCRIPTS := $(addprefix $(DSK_ROOT)/flow/,dsk_slice/config.mk common/scan_stitch.tcl \
   dsk_slice/report_place.tcl)
+SLICE_CTS_SCRIPTS := $(addprefix $(DSK_ROOT)/flow/dsk_slice/,cts.mk pre_cts.tcl post_cts.tcl) $(SLICE_SYNTH_SDC)
+SLICE_ROUTE_SCRIPTS := $(addprefix $(DSK_ROOT)/flow/dsk_slice/,route.mk pre_grt.tcl)
 LAYPNR_VERSION = $(shell $(LAYPNR) --version 2>&1 | head -1)
 
-# The platform's config sets DONT_USE_CELLS, so the list goes on the command line. Besides
-# the platform's own, it bars the flip-flops that have no scan twin.
-SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* DFFHQx4* ICG*DC*
-ORFS_SLICE = $(MAKE) --no-print-directory -C $(SLICE_WORK) -f $(FLOW_HOME)/Makefile \
+# The platform's config sets DONT_USE_CELLS, so the list goes on the command line. It bars
+# the platform's small cells but for the delay cells HB1xp67 to HB4xp67, which mend a hold
+# miss of 20 to 60 ps in one cell, and the flip-flops that have no scan twin.
+SLICE_DONT_USE := *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+  AOI31xp67* INVxp67* NAND2xp67* NOR2xp67* OAI31xp67* SDFL* DFFL* DFFHQx4* ICG*DC*
+ORFS_SLICE = $(SLICE_PINNED) $(MAKE) --no-print-directory -C $(SLICE_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) PLATFORM_DIR=$(DSK_KIT) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(SLICE_DONT_USE)'
-SLICE_LAYPNR = KIT_DIR=$(DSK_KIT) SLICE_BUILD=$(SLICE_BUILD) $(LAYPNR) -threads $(FLOW_THREADS) -no_splash -exit
+SLICE_LAYPNR = KIT_DIR=$(DSK_KIT) SLICE_BUILD=$(SLICE_BUILD) $(SLICE_PINNED) $(LAYPNR) -threads $(FLOW_THREADS) -no_splash -exit
 
-.PHONY: floorplan-slice place-slice abstract-slice eqcheck-slice
+.PHONY: floorplan-slice place-slice cts-slice grt-slice route-slice final-slice abstract-slice eqcheck-slice
 
 # floorplan, register files, taps, power grid and scan flip-flops
 floorplan-slice: $(SLICE_BUILD)/floorplan/dsk_slice.odb
 
 $(SLICE_BUILD)/floorplan.stamp: $(SLICE_BUILD)/synth/dsk_slice.v FORCE
-	@$(call content_stamp,$@,$< $(SLICE_SYNTH_SDC) $(SLICE_FLOORPLAN_SCRIPTS) $(DSK_KIT).source \
-	  $(DSK_ROOT)/tools/flow.mk,$(LAYPNR_VERSION))
+	@$(call content_stamp,$@,$< $(SLICE_SYNTH_SDC) $(SLICE_FLOORPLAN_SCRIPTS) $(DSK_KIT).source,\
+	  $(LAYPNR_VERSION) $(SLICE_DONT_USE))
 
 $(SLICE_BUILD)/floorplan/dsk_slice.odb: $(SLICE_BUILD)/floorplan.stamp
 	rm -rf $(SLICE_WORK) $(SLICE_BUILD)/floorplan
@@ -56,11 +62,103 @@ $(SLICE_BUILD)/place/dsk_slice.odb: $(SLICE_BUILD)/place.stamp
 	cp $(SLICE_BUILD)/floorplan/dsk_slice.odb $(SLICE_RESULTS)/2_floorplan.odb
 	cp $(SLICE_BUILD)/floorplan/dsk_slice.sdc $(SLICE_RESULTS)/2_floorplan.sdc
 	$(ORFS_SLICE) do-place
+	cp $(SLICE_RESULTS)/3_place.sdc $(SLICE_BUILD)/place/dsk_slice.sdc
 	cp $(SLICE_RESULTS)/3_place.odb $(SLICE_BUILD)/place/dsk_slice.odb
 	cd $(DSK_ROOT) && $(SLICE_LAYPNR) flow/dsk_slice/report_place.tcl > $(SLICE_BUILD)/place/report.log 2>&1 || \
 	  { tail -20 $(SLICE_BUILD)/place/report.log; exit 1; }
 	grep "^placed:" $(SLICE_BUILD)/place/report.log
 
+# The tree builder's own options: a bounded skew, so that it spends none on timing, and the
+# clock-pin slew it aims at, in ps.
+SLICE_CTS_ARGS := -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -root_buf BUFx24_ASAP7_75t_L -tree_buf BUFx16f_ASAP7_75t_L -no_inverters -max_skew 30 -max_slew 60
+
+# clock tree, register files on its leaves, constraints read again behind it, timing repair
+cts-slice: $(SLICE_BUILD)/cts/dsk_slice.odb
+
+$(SLICE_BUILD)/cts.stamp: $(SLICE_BUILD)/place/dsk_slice.odb FORCE
+	@$(call content_stamp,$@,$< $(SLICE_CTS_SCRIPTS),$(LAYPNR_VERSION) $(SLICE_CTS_ARGS))
+
+$(SLICE_BUILD)/cts/dsk_slice.odb: $(SLICE_BUILD)/cts.stamp
+	rm -rf $(SLICE_BUILD)/cts $(SLICE_RESULTS)/[3-6]_* $(SLICE_WORK)/logs/asap7/dsk_slice/base/[4-6]_*
+	mkdir -p $(SLICE_BUILD)/cts
+	cp $(SLICE_BUILD)/place/dsk_slice.odb $(SLICE_RESULTS)/3_place.odb
+	cp $(SLICE_BUILD)/place/dsk_slice.sdc $(SLICE_RESULTS)/3_place.sdc
+	$(ORFS_SLICE) do-cts CTS_ARGS='$(SLICE_CTS_ARGS)'
+	cp $(SLICE_WORK)/logs/asap7/dsk_slice/base/4_1_cts.log $(SLICE_BUILD)/cts/cts.log
+	cp $(SLICE_RESULTS)/4_cts.sdc $(SLICE_BUILD)/cts/dsk_slice.sdc
+	cp $(SLICE_RESULTS)/4_cts.odb $@
+	cd $(DSK_ROOT) && REPORT_STAGE=cts $(SLICE_LAYPNR) flow/dsk_slice/report_timing.tcl > $(SLICE_BUILD)/cts/report.log 2>&1 || \
+	  { tail -20 $(SLICE_BUILD)/cts/report.log; exit 1; }
+	grep "^cts:" $(SLICE_BUILD)/cts/report.log
+
+# global route with repair at its parasitics
+grt-slice: $(SLICE_BUILD)/grt/dsk_slice.odb
+
+$(SLICE_BUILD)/grt.stamp: $(SLICE_BUILD)/cts/dsk_slice.odb FORCE
+	@$(call content_stamp,$@,$< $(SLICE_ROUTE_SCRIPTS),$(LAYPNR_VERSION))
+
+$(SLICE_BUILD)/grt/dsk_slice.odb: $(SLICE_BUILD)/grt.stamp
+	rm -rf $(SLICE_BUILD)/grt $(SLICE_RESULTS)/[4-6]_* $(SLICE_WORK)/logs/asap7/dsk_slice/base/[5-6]_*
+	mkdir -p $(SLICE_BUILD)/grt
+	cp $(SLICE_BUILD)/cts/dsk_slice.odb $(SLICE_RESULTS)/4_cts.odb
+	cp $(SLICE_BUILD)/cts/dsk_slice.sdc $(SLICE_RESULTS)/4_cts.sdc
+	$(ORFS_SLICE) do-grt
+	cp $(SLICE_WORK)/logs/asap7/dsk_slice/base/5_1_grt.log $(SLICE_BUILD)/grt/grt.log
+	cp $(SLICE_WORK)/reports/asap7/dsk_slice/base/congestion*.rpt $(SLICE_BUILD)/grt/ 2>/dev/null || true
+	cp $(SLICE_RESULTS)/5_1_grt.sdc $(SLICE_BUILD)/grt/dsk_slice.sdc
+	cp $(SLICE_RESULTS)/route.guide $(SLICE_BUILD)/grt/route.guide
+	cp $(SLICE_RESULTS)/5_1_grt.odb $@
+	cd $(DSK_ROOT) && REPORT_STAGE=grt $(SLICE_LAYPNR) flow/dsk_slice/report_timing.tcl > $(SLICE_BUILD)/grt/report.log 2>&1 || \
+	  { tail -20 $(SLICE_BUILD)/grt/report.log; exit 1; }
+	grep "^grt:" $(SLICE_BUILD)/grt/report.log
+
+# detailed route and fill cells
+route-slice: $(SLICE_BUILD)/route/dsk_slice.odb
+
+$(SLICE_BUILD)/route.stamp: $(SLICE_BUILD)/grt/dsk_slice.odb FORCE
+	@$(call content_stamp,$@,$< $(SLICE_ROUTE_SCRIPTS),$(LAYPNR_VERSION))
+
+$(SLICE_BUILD)/route/dsk_slice.odb: $(SLICE_BUILD)/route.stamp
+	rm -rf $(SLICE_BUILD)/route $(SLICE_RESULTS)/5_[2-9]* $(SLICE_RESULTS)/5_route* $(SLICE_RESULTS)/6_* \
+	  $(SLICE_WORK)/logs/asap7/dsk_slice/base/5_[2-9]* $(SLICE_WORK)/logs/asap7/dsk_slice/base/6_*
+	mkdir -p $(SLICE_BUILD)/route
+	cp $(SLICE_BUILD)/grt/dsk_slice.odb $(SLICE_RESULTS)/5_1_grt.odb
+	cp $(SLICE_BUILD)/grt/dsk_slice.sdc $(SLICE_RESULTS)/5_1_grt.sdc
+	cp $(SLICE_BUILD)/grt/route.guide $(SLICE_RESULTS)/route.guide
+	$(ORFS_SLICE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(SLICE_WORK)/logs/asap7/dsk_slice/base/5_2_route.log $(SLICE_BUILD)/route/route.log
+	cp $(SLICE_WORK)/reports/asap7/dsk_slice/base/5_route_drc.rpt $(SLICE_BUILD)/route/drc.rpt
+	cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_BUILD)/route/dsk_slice.sdc
+	cp $(SLICE_RESULTS)/5_route.odb $@
+	cd $(DSK_ROOT) && export REPORT_STAGE=route && $(SLICE_LAYPNR) flow/dsk_slice/extract.tcl > $(SLICE_BUILD)/route/extract.log 2>&1 && \
+	  $(SLICE_LAYPNR) flow/dsk_slice/report_timing.tcl > $(SLICE_BUILD)/route/report.log 2>&1 || \
+	  { tail -20 $(SLICE_BUILD)/route/extract.log $(SLICE_BUILD)/route/report.log; exit 1; }
+	grep "^route:" $(SLICE_BUILD)/route/report.log
+	echo "router violations: $$(grep -c 'violation type' $(SLICE_BUILD)/route/drc.rpt)"
+
+# final database, DEF, netlist and GDS, with each corner's parasitics
+final-slice: $(SLICE_BUILD)/final/dsk_slice.gds
+
+$(SLICE_BUILD)/final.stamp: $(SLICE_BUILD)/route/dsk_slice.odb FORCE
+	@$(call content_stamp,$@,$< $(DSK_ROOT)/flow/dsk_slice/extract.tcl,$(LAYPNR_VERSION))
+
+$(SLICE_BUILD)/final/dsk_slice.gds: $(SLICE_BUILD)/final.stamp
+	rm -rf $(SLICE_BUILD)/final $(SLICE_RESULTS)/6_* $(SLICE_WORK)/logs/asap7/dsk_slice/base/6_*
+	mkdir -p $(SLICE_BUILD)/final
+	cp $(SLICE_BUILD)/route/dsk_slice.odb $(SLICE_RESULTS)/5_route.odb
+	cp $(SLICE_BUILD)/route/dsk_slice.sdc $(SLICE_RESULTS)/5_route.sdc
+	$(ORFS_SLICE) do-final do-gds
+	cp $(SLICE_WORK)/logs/asap7/dsk_slice/base/6_report.log $(SLICE_BUILD)/final/final.log
+	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_BUILD)/final/dsk_slice.odb
+	cp $(SLICE_RESULTS)/6_final.def $(SLICE_BUILD)/final/dsk_slice.def
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_BUILD)/final/dsk_slice.v
+	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_BUILD)/final/dsk_slice.sdc
+	cd $(DSK_ROOT) && export REPORT_STAGE=final && $(SLICE_LAYPNR) flow/dsk_slice/extract.tcl > $(SLICE_BUILD)/final/extract.log 2>&1 && \
+	  $(SLICE_LAYPNR) flow/dsk_slice/report_timing.tcl > $(SLICE_BUILD)/final/report.log 2>&1 || \
+	  { tail -20 $(SLICE_BUILD)/final/extract.log $(SLICE_BUILD)/final/report.log; exit 1; }
+	grep "^final:" $(SLICE_BUILD)/final/report.log
+	cp $(SLICE_RESULTS)/6_final.gds $@
 
 # views for the top: abstract and timing models of the placed slice, one corner a session
 abstract-slice: $(SLICE_BUILD)/views/dsk_slice.lef
