@@ -120,8 +120,12 @@ if {$top_mode eq "flow"} {
   set_multicycle_path 2 -setup -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
   set_multicycle_path 1 -hold -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
 
-  # test_mode gates every scan output at its chain end, so the outputs carry data only in
-  # shift, and the flow gives them the shift clock's time as well.
+  # test_mode gates every scan input at its port and every scan output at its chain end, so
+  # they carry data only in shift, and the flow gives them the shift clock's time as well.
+  set_multicycle_path 10 -setup -from [get_ports $core_scan_in]
+  set_multicycle_path 9 -hold -from [get_ports $core_scan_in]
+  set_multicycle_path 2 -setup -from [get_ports {scan_in[7]}]
+  set_multicycle_path 1 -hold -from [get_ports {scan_in[7]}]
   set_multicycle_path 10 -setup -to [get_ports $core_scan_out]
   set_multicycle_path 9 -hold -to [get_ports $core_scan_out]
   set_multicycle_path 2 -setup -to [get_ports {scan_out[7]}]
@@ -131,11 +135,13 @@ if {$top_mode eq "flow"} {
 # resets
 # Both resets are asserted asynchronously and released through a reset synchronizer in each
 # domain and each slice. Assertion must arrive within one period of the clock it resets, and
-# release is resynchronized, so they have no hold check.
-set_input_delay {*}$core -max $core_share [get_ports core_rst_n]
-set_input_delay {*}$core -min 0 [get_ports core_rst_n]
-set_input_delay {*}$ring -max $ring_budget [get_ports ring_rst_n]
-set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
+# release is resynchronized, so they have no hold check. The bound ignores clock latency, so
+# their delays count from the clock's own edge: from the registers' mean arrival they would
+# bring the tree's latency in at the port, which at SS took 430 of the 941 ps.
+set_input_delay -clock core_clk -max $core_share [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
+set_input_delay -clock ring_clk -max $ring_budget [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]

@@ -13,9 +13,21 @@ export CORNER = WC
 # slice views: the hardened slice's own once it has them, else the stand-in
 SLICE_LEF ?= $(DSK_ROOT)/build/dsk_top/slice_abstract/dsk_slice.lef
 SLICE_LIB ?= $(DSK_ROOT)/build/dsk_top/slice_abstract/dsk_slice.lib
+SLICE_FAST_LIB ?= $(SLICE_LIB)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SLICE_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(SLICE_LIB)
 export GDS_ALLOW_EMPTY = fake.*
+
+# corners
+# From the clock tree on, setup is repaired at SS and hold at FF as well. The RAMs have a
+# typical view only, which both corners read, and each corner takes the slice's own view.
+# Placement repairs at SS alone, because its setup repair at both corners was taken back
+# whole, at -132 ps, where SS alone reached +53 ps.
+ifeq ($(filter floorplan place,$(TOP_STAGE)),)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(SLICE_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(SLICE_FAST_LIB)
+endif
 
 # Die: the four slices in a row with channels of about 10 um and 5 um at each end, in a 2.5 to 1
 # outline on whole sites and rows. The slices stand along the south edge and the strip above
@@ -51,3 +63,6 @@ export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(DSK_ROOT)/flow/dsk_top/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
+
+# later stages, each in a file of its own
+include $(DSK_ROOT)/flow/dsk_top/cts.mk

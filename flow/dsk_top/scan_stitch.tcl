@@ -98,10 +98,10 @@ if {!$buffered} {
 }
 utl::info FLW 932 "scan chain 7: [llength $order] ring_clk flip-flops"
 
-# Every scan output is gated by test_mode at its chain end, with a buffer at the port. In func
-# test_mode is 0, so the port is constant and the wire across the strip to the east edge never
-# switches. The longest of these, from slice 0, missed the half-period budget by 27 ps when it
-# was timed in func.
+# Every scan output is gated by test_mode at its chain end, with a buffer at the port, and every
+# scan input right behind its port buffer. In func test_mode is 0, so the wires across the strip
+# from and to the east edge are constant. Timed in func, the longest of them, to and from slice
+# 0, missed the half-period budgets by 27 and 82 ps.
 set db [ord::get_db]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
@@ -170,4 +170,33 @@ for {set bit 0} {$bit < 40} {incr bit} {
   $buffer setLocation {*}[inside_core $core [$box xMin] [$box yMin]]
   $buffer setPlacementStatus PLACED
 }
-utl::info FLW 933 "scan outputs: 40 gated by [$test_mode getName] at their chain ends"
+
+for {set bit 0} {$bit < 40} {incr bit} {
+  set port [$block findBTerm "scan_in\[$bit\]"]
+  set net [$port getNet]
+  set buffer ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer ne ""} { set net [[$buffer findITerm Y] getNet] }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+
+  set gate [odb::dbInst_create $block $gate_master scan_in_${bit}_gate]
+  set gated [odb::dbNet_create $block scan_in_${bit}_gated]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $gated
+  }
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $test_mode
+  [$gate findITerm Y] connect $gated
+  set box [$port getBBox]
+  $gate setLocation {*}[inside_core $core [$box xMin] [$box yMin]]
+  $gate setPlacementStatus PLACED
+}
+utl::info FLW 933 "scan ports: 40 outputs gated by [$test_mode getName] at their chain ends, 40 inputs at their ports"
