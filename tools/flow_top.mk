@@ -22,15 +22,22 @@ TOP_FLAVOURS ?= L R SL
 TOP_SYNTH_SETTINGS = $(GATESYN_VERSION) flavours=$(TOP_FLAVOURS)
 
 # The slices are cells of the top. Their views are the hardened slice's once it has written
-# them, else a stand-in from the slice's ports and planned outline.
-SLICE_VIEW_LEF := $(TOP_ROOT)/build/dsk_slice/views/dsk_slice.lef
-SLICE_VIEW_LIB := $(TOP_ROOT)/build/dsk_slice/views/dsk_slice_slow.lib
+# them, else a stand-in from the slice's ports and planned outline, whose one Liberty view
+# serves every corner.
+SLICE_VIEWS := $(TOP_ROOT)/build/dsk_slice/views
+SLICE_VIEW_LEF := $(SLICE_VIEWS)/dsk_slice.lef
+SLICE_VIEW_LIB := $(SLICE_VIEWS)/dsk_slice_slow.lib
 ifeq ($(words $(wildcard $(SLICE_VIEW_LEF) $(SLICE_VIEW_LIB))),2)
 TOP_SLICE_LEF := $(SLICE_VIEW_LEF)
 TOP_SLICE_LIB := $(SLICE_VIEW_LIB)
+TOP_SLICE_FAST_LIB := $(SLICE_VIEWS)/dsk_slice_fast.lib
+TOP_SLICE_TYPICAL_LIB := $(SLICE_VIEWS)/dsk_slice_typical.lib
 else
 TOP_SLICE_LEF := $(TOP_BUILD)/slice_abstract/dsk_slice.lef
 TOP_SLICE_LIB := $(TOP_BUILD)/slice_abstract/dsk_slice.lib
+TOP_SLICE_FAST_LIB := $(TOP_SLICE_LIB)
+TOP_SLICE_TYPICAL_LIB := $(TOP_SLICE_LIB)
+TOP_SLICE_STAND_IN := $(TOP_SLICE_LEF)
 endif
 
 # The slice's views are copied when the top is synthesized, so that one run of the top sees one
@@ -51,14 +58,19 @@ $(TOP_BUILD)/slice_abstract/dsk_slice.lef: $(TOP_ROOT)/rtl/dsk_slice.sv $(TOP_RO
 # synthesis reads the kit through a folder of links that adds the slice's views
 synth-top: $(TOP_BUILD)/synth/dsk_top.v
 
-$(TOP_BUILD)/synth.stamp: $(TOP_SLICE_LEF) kit FORCE
+# The top reads the slice's views as they stand and never asks make to build them, which
+# would rerun the slice's own rules.
+$(TOP_BUILD)/synth.stamp: $(TOP_SLICE_STAND_IN) kit FORCE
 	@$(call content_stamp,$@,$(TOP_FILELIST) $(TOP_SOURCES) $(TOP_SYNTH_SDC) $(TOP_ROOT)/constraints/dsk_top.sdc \
-	  /opt/signoff/sdc.tcl $(TOP_ROOT)/tools/synth.tcl $(TOP_KIT).source $(TOP_SLICE_LEF) $(TOP_SLICE_LIB),$(TOP_SYNTH_SETTINGS))
+	  /opt/signoff/sdc.tcl $(TOP_ROOT)/tools/synth.tcl $(TOP_KIT).source $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) \
+	  $(TOP_SLICE_FAST_LIB) $(TOP_SLICE_TYPICAL_LIB),$(TOP_SYNTH_SETTINGS))
 
 $(TOP_SLICE_COPY)/dsk_slice.lef: $(TOP_BUILD)/synth.stamp
 	rm -rf $(TOP_SLICE_COPY)
 	mkdir -p $(TOP_SLICE_COPY)
 	cp $(TOP_SLICE_LIB) $(TOP_SLICE_COPY)/dsk_slice.lib
+	cp $(TOP_SLICE_FAST_LIB) $(TOP_SLICE_COPY)/dsk_slice_fast.lib
+	cp $(TOP_SLICE_TYPICAL_LIB) $(TOP_SLICE_COPY)/dsk_slice_typical.lib
 	cp $(TOP_SLICE_LEF) $(TOP_SLICE_COPY)/dsk_slice.lef
 
 $(TOP_BUILD)/synth/dsk_top.v: $(TOP_SLICE_COPY)/dsk_slice.lef
@@ -83,49 +95,111 @@ $(TOP_BUILD)/synth/dsk_top.v: $(TOP_SLICE_COPY)/dsk_slice.lef
 TOP_CONFIG := $(TOP_ROOT)/flow/dsk_top/config.mk
 TOP_WORK := $(TOP_BUILD)/orfs
 TOP_RESULTS := $(TOP_WORK)/results/asap7/dsk_top/base
-TOP_FLOW_SCRIPTS := $(wildcard $(TOP_ROOT)/flow/common/*.tcl $(TOP_ROOT)/flow/dsk_top/*)
+TOP_FLOW := $(TOP_ROOT)/flow/dsk_top
+TOP_SLICE_VIEWS = $(addprefix $(TOP_SLICE_COPY)/,dsk_slice.lef dsk_slice.lib dsk_slice_fast.lib dsk_slice_typical.lib)
+TOP_FLOORPLAN_SCRIPTS := $(addprefix $(TOP_FLOW)/,config.mk floorplan.tcl pins.tcl pdn.tcl bumps.tcl) \
+  $(addprefix $(TOP_ROOT)/flow/common/,tapcell.tcl scan_swap.tcl)
+TOP_PLACE_SCRIPTS := $(TOP_CONFIG) $(TOP_FLOW)/scan_stitch.tcl $(TOP_ROOT)/flow/common/scan_stitch.tcl $(TOP_FLOW)/report_place.tcl
+TOP_MODE_SDC := $(addprefix $(TOP_ROOT)/constraints/,dsk_top.sdc dsk_top_func.sdc dsk_top_shift.sdc)
+TOP_REPORT_SCRIPTS := $(TOP_FLOW)/report_timing.tcl $(TOP_MODE_SDC)
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* DFFHQx4* ICG*DC*
 ORFS_TOP = $(PINNED) $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) DSK_ROOT=$(TOP_ROOT) WORK_HOME=$(TOP_WORK) PLATFORM_DIR=$(TOP_KIT) \
   SLICE_LEF=$(TOP_SLICE_COPY)/dsk_slice.lef SLICE_LIB=$(TOP_SLICE_COPY)/dsk_slice.lib \
+  SLICE_FAST_LIB=$(TOP_SLICE_COPY)/dsk_slice_fast.lib \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)'
-TOP_LAYPNR = cd $(TOP_ROOT) && KIT_DIR=$(TOP_KIT) TOP_BUILD=$(TOP_BUILD) \
+TOP_LAYPNR = cd $(TOP_ROOT) && KIT_DIR=$(TOP_KIT) TOP_BUILD=$(TOP_BUILD) SLICE_COPY=$(TOP_SLICE_COPY) \
   SLICE_LIB=$(TOP_SLICE_COPY)/dsk_slice.lib $(PINNED) $(LAYPNR) -threads $(TOP_THREADS) -no_splash -exit
+
+# $(call top_report,stage): timing of a saved stage in both modes, one session a mode
+top_report = for mode in func shift; do \
+  export REPORT_STAGE=$(1) REPORT_MODE=$$mode; $(TOP_LAYPNR) $(TOP_FLOW)/report_timing.tcl \
+    > $(TOP_BUILD)/$(1)/report_$$mode.log 2>&1 || { tail -20 $(TOP_BUILD)/$(1)/report_$$mode.log; exit 1; }; \
+  grep "^$(1) $$mode:" $(TOP_BUILD)/$(1)/report_$$mode.log; \
+done
 
 # floorplan, slices and memories, taps, power grid and bumps, scan flip-flops
 floorplan-top: $(TOP_BUILD)/floorplan/dsk_top.odb
 
 $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth/dsk_top.v FORCE
-	@$(call content_stamp,$@,$< $(TOP_ROOT)/constraints/dsk_top.sdc $(TOP_FLOW_SCRIPTS) $(TOP_KIT).source \
-	  $(TOP_SLICE_COPY)/dsk_slice.lef $(TOP_SLICE_COPY)/dsk_slice.lib $(TOP_ROOT)/tools/flow_top.mk,$(LAYPNR_VERSION))
+	@$(call content_stamp,$@,$< $(TOP_ROOT)/constraints/dsk_top.sdc $(TOP_FLOORPLAN_SCRIPTS) $(TOP_KIT).source \
+	  $(TOP_SLICE_VIEWS),$(LAYPNR_VERSION) $(TOP_DONT_USE))
 
 $(TOP_BUILD)/floorplan/dsk_top.odb: $(TOP_BUILD)/floorplan.stamp
 	rm -rf $(TOP_WORK) $(TOP_BUILD)/floorplan
 	mkdir -p $(TOP_RESULTS) $(TOP_BUILD)/floorplan
 	cp $(TOP_BUILD)/synth/dsk_top.v $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_ROOT)/constraints/dsk_top.sdc $(TOP_RESULTS)/1_2_yosys.sdc
-	$(ORFS_TOP) do-1_synth do-floorplan
+	$(ORFS_TOP) TOP_STAGE=floorplan do-1_synth do-floorplan
+	$(call bumps_compare,$(TOP_BUILD)/bumps.toml,$(TOP_BUMPS))
 	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_BUILD)/floorplan/
 	mv $(TOP_BUILD)/floorplan/2_floorplan.odb $(TOP_BUILD)/floorplan/dsk_top.odb
 	cp $(TOP_BUILD)/bumps.json $(TOP_BUILD)/bumps.toml $(TOP_BUILD)/floorplan/
+
+# The sign-off configuration takes the bump sources from a committed copy of the table that
+# the floorplan writes, which must equal the table but for its first line. A floorplan whose
+# bumps moved stops here until the copy is renewed.
+TOP_BUMPS := $(TOP_FLOW)/bumps.toml
+bumps_compare = tail -n +2 $(2) | cmp -s - $(1) || \
+  { echo "bumps: $(2) differs from $(1)"; exit 1; }
+
+.PHONY: bumps-check bumps-check-selftest
+bumps-check:
+	@$(call bumps_compare,$(TOP_BUILD)/bumps.toml,$(TOP_BUMPS))
+	@echo "bumps: $(TOP_BUMPS) equals $(TOP_BUILD)/bumps.toml"
+
+# a copy with one source point moved must fail
+bumps-check-selftest:
+	@$(MAKE) --no-print-directory bumps-check TOP_BUMPS=$(TOP_ROOT)/tests/cases/dsk_top_bumps_moved.toml \
+	  > $(TOP_BUILD)/bumps_selftest.log 2>&1 && { cat $(TOP_BUILD)/bumps_selftest.log; echo "bumps-check-selftest: not caught"; exit 1; } || \
+	  { grep "^bumps:" $(TOP_BUILD)/bumps_selftest.log; echo "bumps-check-selftest: caught"; }
 
 # global placement with the scan chains, repair, legal placement and setup repair, then the
 # placed timing at the slow corner and the DEF for the early sign-off
 place-top: $(TOP_BUILD)/place/dsk_top.odb
 
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/floorplan/dsk_top.odb FORCE
-	@$(call content_stamp,$@,$< $(TOP_FLOW_SCRIPTS) $(TOP_ROOT)/constraints/dsk_top_func.sdc,$(LAYPNR_VERSION))
+	@$(call content_stamp,$@,$< $(TOP_PLACE_SCRIPTS) $(TOP_ROOT)/constraints/dsk_top_func.sdc,$(LAYPNR_VERSION))
 
 $(TOP_BUILD)/place/dsk_top.odb: $(TOP_BUILD)/place.stamp
-	rm -rf $(TOP_BUILD)/place $(TOP_RESULTS)/3_*
+	rm -rf $(TOP_BUILD)/place $(TOP_RESULTS)/[3-6]_*
 	mkdir -p $(TOP_BUILD)/place
 	cp $(TOP_BUILD)/floorplan/dsk_top.odb $(TOP_RESULTS)/2_floorplan.odb
 	cp $(TOP_BUILD)/floorplan/2_floorplan.sdc $(TOP_RESULTS)/2_floorplan.sdc
-	$(ORFS_TOP) do-place do-3_6_place_repair_timing
+	$(ORFS_TOP) TOP_STAGE=place do-place do-3_6_place_repair_timing
+	cp $(TOP_RESULTS)/3_place.sdc $(TOP_BUILD)/place/dsk_top.sdc
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_BUILD)/place/dsk_top.odb
 	$(TOP_LAYPNR) $(TOP_ROOT)/flow/dsk_top/report_place.tcl > $(TOP_BUILD)/place/report.log 2>&1 || \
 	  { tail -20 $(TOP_BUILD)/place/report.log; exit 1; }
 	grep "^placed:" $(TOP_BUILD)/place/report.log
+
+# The tree builder's own options: a bounded skew, so that it spends none on timing, and the
+# clock-pin slew it aims at, in ps.
+TOP_CTS_ARGS := -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -no_inverters -max_skew 30 -max_slew 60
+TOP_CTS_SCRIPTS := $(addprefix $(TOP_FLOW)/,cts.mk pre_cts.tcl post_cts.tcl) $(TOP_REPORT_SCRIPTS)
+TOP_LOGS := $(TOP_WORK)/logs/asap7/dsk_top/base
+TOP_REPORTS := $(TOP_WORK)/reports/asap7/dsk_top/base
+
+.PHONY: cts-top grt-top route-top final-top
+
+# clock trees of both clocks, RAMs on the register tree, constraints read again behind the
+# tree, setup and hold repair at both corners
+cts-top: $(TOP_BUILD)/cts/dsk_top.odb
+
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place/dsk_top.odb FORCE
+	@$(call content_stamp,$@,$< $(TOP_CTS_SCRIPTS),$(LAYPNR_VERSION) $(TOP_CTS_ARGS))
+
+$(TOP_BUILD)/cts/dsk_top.odb: $(TOP_BUILD)/cts.stamp
+	rm -rf $(TOP_BUILD)/cts $(TOP_RESULTS)/[4-6]_* $(TOP_LOGS)/[4-6]_*
+	mkdir -p $(TOP_BUILD)/cts
+	cp $(TOP_BUILD)/place/dsk_top.odb $(TOP_RESULTS)/3_place.odb
+	cp $(TOP_BUILD)/place/dsk_top.sdc $(TOP_RESULTS)/3_place.sdc
+	$(ORFS_TOP) TOP_STAGE=cts do-cts CTS_ARGS='$(TOP_CTS_ARGS)'
+	cp $(TOP_LOGS)/4_1_cts.log $(TOP_BUILD)/cts/cts.log
+	cp $(TOP_RESULTS)/4_cts.sdc $(TOP_BUILD)/cts/dsk_top.sdc
+	cp $(TOP_RESULTS)/4_cts.odb $@
+	$(call top_report,cts)
 
 .DEFAULT_GOAL := $(flow_top_mk_goal)
 endif
