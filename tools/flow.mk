@@ -9,8 +9,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))synth.mk
 
 LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
-SLICE_CPUS ?= 0-7
-SLICE_PINNED = taskset -c $(SLICE_CPUS)
 SLICE_CONFIG := $(DSK_ROOT)/flow/dsk_slice/config.mk
 SLICE_WORK := $(SLICE_BUILD)/orfs
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/dsk_slice/base
@@ -32,7 +30,7 @@ ORFS_SLICE = $(SLICE_PINNED) $(MAKE) --no-print-directory -C $(SLICE_WORK) -f $(
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(SLICE_DONT_USE)'
 SLICE_LAYPNR = KIT_DIR=$(DSK_KIT) SLICE_BUILD=$(SLICE_BUILD) $(SLICE_PINNED) $(LAYPNR) -threads $(FLOW_THREADS) -no_splash -exit
 
-.PHONY: floorplan-slice place-slice cts-slice grt-slice route-slice final-slice abstract-slice eqcheck-slice
+.PHONY: floorplan-slice place-slice cts-slice grt-slice route-slice eco-slice final-slice abstract-slice views-slice picture-slice eqcheck-slice
 
 # floorplan, register files, taps, power grid and scan flip-flops
 floorplan-slice: $(SLICE_BUILD)/floorplan/dsk_slice.odb
@@ -137,17 +135,36 @@ $(SLICE_BUILD)/route/dsk_slice.odb: $(SLICE_BUILD)/route.stamp
 	grep "^route:" $(SLICE_BUILD)/route/report.log
 	echo "router violations: $$(grep -c 'violation type' $(SLICE_BUILD)/route/drc.rpt)"
 
+# hold repair on the routed slice at its extracted parasitics, of the ends under the margin
+# alone: without -hold_missed_only the repair also pads ends that meet it, against coupling
+# that sign-off does not count, which took 504 cells for 11 ends
+SLICE_HOLD_OPTIONS := -hold_missed_only
+
+eco-slice: $(SLICE_BUILD)/eco/dsk_slice.odb
+
+$(SLICE_BUILD)/eco.stamp: $(SLICE_BUILD)/route/dsk_slice.odb FORCE
+	@$(call content_stamp,$@,$< $(DSK_ROOT)/flow/dsk_slice/eco.tcl $(SLICE_SYNTH_SDC),$(LAYPNR_VERSION) $(SLICE_DONT_USE) $(SLICE_HOLD_OPTIONS))
+
+$(SLICE_BUILD)/eco/dsk_slice.odb: $(SLICE_BUILD)/eco.stamp
+	rm -rf $(SLICE_BUILD)/eco
+	mkdir -p $(SLICE_BUILD)/eco
+	cd $(DSK_ROOT) && DONT_USE_CELLS='$(SLICE_DONT_USE)' SLICE_HOLD_OPTIONS='$(SLICE_HOLD_OPTIONS)' \
+	  $(SLICE_LAYPNR) flow/dsk_slice/eco.tcl > $(SLICE_BUILD)/eco/eco.log 2>&1 || \
+	  { tail -20 $(SLICE_BUILD)/eco/eco.log; exit 1; }
+	grep "FLW-0951\|RSZ-0032\|DRT-0199" $(SLICE_BUILD)/eco/eco.log | tail -3
+	echo "router violations: $$(grep -c 'violation type' $(SLICE_BUILD)/eco/drc.rpt)"
+
 # final database, DEF, netlist and GDS, with each corner's parasitics
 final-slice: $(SLICE_BUILD)/final/dsk_slice.gds
 
-$(SLICE_BUILD)/final.stamp: $(SLICE_BUILD)/route/dsk_slice.odb FORCE
+$(SLICE_BUILD)/final.stamp: $(SLICE_BUILD)/eco/dsk_slice.odb FORCE
 	@$(call content_stamp,$@,$< $(DSK_ROOT)/flow/dsk_slice/extract.tcl,$(LAYPNR_VERSION))
 
 $(SLICE_BUILD)/final/dsk_slice.gds: $(SLICE_BUILD)/final.stamp
 	rm -rf $(SLICE_BUILD)/final $(SLICE_RESULTS)/6_* $(SLICE_WORK)/logs/asap7/dsk_slice/base/6_*
 	mkdir -p $(SLICE_BUILD)/final
-	cp $(SLICE_BUILD)/route/dsk_slice.odb $(SLICE_RESULTS)/5_route.odb
-	cp $(SLICE_BUILD)/route/dsk_slice.sdc $(SLICE_RESULTS)/5_route.sdc
+	cp $(SLICE_BUILD)/eco/dsk_slice.odb $(SLICE_RESULTS)/5_route.odb
+	cp $(SLICE_BUILD)/eco/dsk_slice.sdc $(SLICE_RESULTS)/5_route.sdc
 	$(ORFS_SLICE) do-final do-gds
 	cp $(SLICE_WORK)/logs/asap7/dsk_slice/base/6_report.log $(SLICE_BUILD)/final/final.log
 	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_BUILD)/final/dsk_slice.odb
@@ -160,20 +177,42 @@ $(SLICE_BUILD)/final/dsk_slice.gds: $(SLICE_BUILD)/final.stamp
 	grep "^final:" $(SLICE_BUILD)/final/report.log
 	cp $(SLICE_RESULTS)/6_final.gds $@
 
-# views for the top: abstract and timing models of the placed slice, one corner a session
-abstract-slice: $(SLICE_BUILD)/views/dsk_slice.lef
+# Views for the top: abstract, pin order, constraints and the timing model of each corner,
+# one corner a session. They come from the routed slice once it exists, and always for
+# views-slice, else from the placed one.
+SLICE_VIEW_SOURCE := $(if $(or $(filter views-slice,$(MAKECMDGOALS)),$(wildcard $(SLICE_BUILD)/final/dsk_slice.odb)),final,place)
+SLICE_SPEF := $(foreach corner,slow fast typical,$(SLICE_BUILD)/final/dsk_slice_$(corner).spef)
+SLICE_VIEW_INPUTS := $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE)/dsk_slice.odb $(if $(filter final,$(SLICE_VIEW_SOURCE)),$(SLICE_SPEF))
+SLICE_VIEW_SDC := $(addprefix $(DSK_ROOT)/constraints/,dsk_slice.sdc dsk_slice_func.sdc dsk_slice_shift.sdc)
 
-$(SLICE_BUILD)/views.stamp: $(SLICE_BUILD)/place/dsk_slice.odb FORCE
-	@$(call content_stamp,$@,$< $(SLICE_SYNTH_SDC) $(DSK_ROOT)/flow/dsk_slice/abstract.tcl,$(LAYPNR_VERSION))
+abstract-slice views-slice: $(SLICE_BUILD)/views/dsk_slice.lef
+
+$(SLICE_BUILD)/final/dsk_slice.odb $(SLICE_SPEF): $(SLICE_BUILD)/final/dsk_slice.gds ;
+
+$(SLICE_BUILD)/views.stamp: $(SLICE_VIEW_INPUTS) FORCE
+	@$(call content_stamp,$@,$(SLICE_VIEW_INPUTS) $(SLICE_VIEW_SDC) $(DSK_ROOT)/flow/dsk_slice/abstract.tcl,\
+	  $(LAYPNR_VERSION) $(SLICE_VIEW_SOURCE))
 
 $(SLICE_BUILD)/views/dsk_slice.lef: $(SLICE_BUILD)/views.stamp
 	rm -rf $(SLICE_BUILD)/views
 	mkdir -p $(SLICE_BUILD)/views
 	cd $(DSK_ROOT) && for corner in SS FF TT; do \
-	  VIEW_CORNER=$$corner $(SLICE_LAYPNR) flow/dsk_slice/abstract.tcl \
+	  VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_CORNER=$$corner $(SLICE_LAYPNR) flow/dsk_slice/abstract.tcl \
 	    > $(SLICE_BUILD)/views/$$corner.log 2>&1 || { tail -20 $(SLICE_BUILD)/views/$$corner.log; exit 1; }; \
 	done
-	ls $(SLICE_BUILD)/views
+	cp $(SLICE_VIEW_SDC) $(SLICE_BUILD)/views/
+	echo "views from the $(SLICE_VIEW_SOURCE) slice:" $$(ls $(SLICE_BUILD)/views)
+
+# picture of the routed slice, drawn by OpenROAD's viewer
+OPENROAD ?= openroad
+SLICE_PICTURE := $(DSK_ROOT)/doc/images/dsk_slice.png
+
+picture-slice: $(SLICE_BUILD)/final/dsk_slice.gds $(DSK_ROOT)/flow/dsk_slice/picture.tcl
+	mkdir -p $(dir $(SLICE_PICTURE))
+	cd $(DSK_ROOT) && KIT_DIR=$(DSK_KIT) SLICE_BUILD=$(SLICE_BUILD) PICTURE=$(SLICE_PICTURE) QT_QPA_PLATFORM=offscreen \
+	  $(SLICE_PINNED) $(OPENROAD) -no_init -no_splash -exit flow/dsk_slice/picture.tcl > $(SLICE_BUILD)/final/picture.log 2>&1 || \
+	  { tail -20 $(SLICE_BUILD)/final/picture.log; exit 1; }
+	ls -l $(SLICE_PICTURE)
 
 # equivalence of the placed netlist with the RTL, scan held off; eqcheck refuses paths through
 # links and inputs in its own folder, so it runs in the real folder with the inputs below it
@@ -184,17 +223,17 @@ eqcheck-slice: $(SLICE_BUILD)/place/dsk_slice.odb
 	set -e; work=$$(realpath -m $(SLICE_BUILD)/eqcheck); kit=$$(realpath $(DSK_KIT)/lib/NLDM); \
 	rm -rf $$work; mkdir -p $$work/in; \
 	cd $(DSK_ROOT); \
-	$(GATESYN) ref --top dsk_slice --lib $$kit/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	$(SLICE_PINNED) $(GATESYN) ref --top dsk_slice --lib $$kit/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 	  --lib $$kit/fakeregfile_64x64.lib --remove-port scan_out --findings $$work/in/findings.txt \
 	  -o $$work/in/reference.v $(SLICE_SOURCES) > $$work/reference.log 2>&1; \
-	EQ_DATABASE=$< EQ_NETLIST=$$work/in/netlist.v $(LAYPNR) -no_splash -exit tools/eqcheck/netlist.tcl \
+	EQ_DATABASE=$< EQ_NETLIST=$$work/in/netlist.v $(SLICE_PINNED) $(LAYPNR) -no_splash -exit tools/eqcheck/netlist.tcl \
 	  > $$work/netlist.log 2>&1; \
 	cp -r $(SLICE_BUILD)/synth/stages $$work/in/stages; \
 	libs=; for flavour in LVT SLVT RVT; do for group in $(SLICE_EQ_GROUPS); do \
 	  libs="$$libs'$$kit/asap7sc7p5t_$$(echo $$group | sed s/@/$$flavour/)', "; done; done; \
 	sed -e "s|@LIBERTY@|$$libs'$$kit/fakeregfile_64x64.lib'|" -e "s|@THREADS@|$(FLOW_THREADS)|" \
 	  tools/eqcheck/dsk_slice.yaml > $$work/job.yaml; \
-	cd $$work && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }; \
+	cd $$work && $(SLICE_PINNED) $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }; \
 	grep "Verdict" run.log
 
 .DEFAULT_GOAL := $(flow_mk_goal)

@@ -8,6 +8,8 @@ DSK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 DSK_BUILD := $(DSK_ROOT)/build
 DSK_KIT := $(DSK_BUILD)/kit/asap7
 FLOW_THREADS ?= 8
+SLICE_CPUS ?= 0-7
+SLICE_PINNED = taskset -c $(SLICE_CPUS)
 GATESYN ?= gatesyn
 
 # $(call content_stamp,stamp,files,settings)
@@ -44,7 +46,7 @@ $(SLICE_BUILD)/synth/dsk_slice.v: $(SLICE_BUILD)/synth.stamp
 	  SYNTH_OUT=$(SLICE_BUILD)/synth SYNTH_THREADS=$(FLOW_THREADS) KIT_DIR=$(DSK_KIT) \
 	  SYNTH_FLAVOURS='$(SLICE_FLAVOURS)' SYNTH_DEFINES='$(SLICE_DEFINES)' \
 	  SYNTH_MACROS=fakeregfile_64x64 SYNTH_RESETS=core_rst_n \
-	  $(GATESYN) tools/synth.tcl > $(SLICE_BUILD)/synth/synth.log 2>&1 || \
+	  $(SLICE_PINNED) $(GATESYN) tools/synth.tcl > $(SLICE_BUILD)/synth/synth.log 2>&1 || \
 	  { tail -20 $(SLICE_BUILD)/synth/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(SLICE_BUILD)/synth/synth.log
 	awk '/_ASAP7_75t_/ { n = split($$3, part, "_"); count[part[n]] += $$1; total += $$1 } \
