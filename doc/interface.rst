@@ -313,6 +313,21 @@ Registers are reached over the ring (see `Ring node`_) and are 32 bits wide. Add
      - RW
      - 0
      - 15:0 saturating count; a write clears it
+   * - 0x0010
+     - ``PATH_SELECT``
+     - RW
+     - 0
+     - 9:0 record number, source in 9:6 and path in 5:0; a write reads that record into ``PATH_LATENCY`` and ``PATH_STATE``
+   * - 0x0011
+     - ``PATH_LATENCY``
+     - RO
+     - 0
+     - 15:0 min, 31:16 max of the record last selected
+   * - 0x0012
+     - ``PATH_STATE``
+     - RO
+     - 0
+     - 15:0 filtered latency, 30:16 epoch, 31 live, of the record last selected
    * - 0x0020 + s
      - ``SOURCE_RANGE[s]``
      - RO
@@ -348,6 +363,8 @@ Registers are reached over the ring (see `Ring node`_) and are 32 bits wide. Add
      - 0
      - 15:0 probes of link j discarded by the rate limit
 
+A write of ``PATH_SELECT`` reads the selected record from the table within 16 core cycles, so a read of ``PATH_LATENCY`` or ``PATH_STATE`` that follows the write over the ring returns the record as it was at some cycle between the write and the read. The read waits behind probe updates, and comes before the builder's reads.
+
 Counters saturate at 0xFFFF. A write clears a counter whatever the data, and an event in the same cycle as the clear is counted after it, so the counter then reads 1. Seen from the ports, an event caused by a word within a few cycles of the write may fall on either side of the clear, because the write's cycle is set by the crossing; a test leaves the link quiet for 16 cycles around a clear, or accepts both outcomes. A write of ``LINK_ENABLE`` acts likewise within the crossing's latency.
 
 ``STATUS`` bits are sticky. Writing 1 to a bit clears it, and an event in the same cycle as that write sets it again, so set wins. Bits 0 to 2 are set by an event on any link. ``IRQ_ENABLE`` does not change ``STATUS``; it only selects which bits drive the interrupt. ``ring_irq`` is 1 while ``STATUS & IRQ_ENABLE`` is not zero, after a synchronizer of two ``ring_clk`` stages.
@@ -375,7 +392,7 @@ The ring is slotted: a flit moves by one node in each ``ring_clk`` cycle. A flit
 
 The node's number is the parameter ``RING_NODE`` of ``dsk_top``, 1 unless overridden. A flit whose destination is another node leaves on ``ring_out`` one ``ring_clk`` cycle after it arrived, unchanged. A flit addressed to this node is taken off the ring, and its slot leaves empty unless the node fills it. A response carries the request's address, has the request's source as its destination and ``RING_NODE`` as its source. Its data is the read data for a read response and 0 for every other response.
 
-The node serves one request at a time:
+The node serves one request at a time. It is serving from the cycle after it takes a request until the cycle after its response has left and the core side has dropped its acknowledge, which is up to 8 ``ring_clk`` cycles after the response:
 
 - A read or write addressed to the node while it is idle and the core domain is out of reset is carried out in the core domain. Its response (read or write response, with read data) leaves in the first empty slot after the core side has finished. The slot of a flit taken off the ring counts as empty.
 - A read or write that arrives while the node is serving another request leaves at once, in its own slot, as a busy response, and is not carried out.
@@ -408,7 +425,7 @@ Resets
      - the ring node and the ring half of the crossing
      - none: the core domain goes on, a transfer under way ends without effect on later requests
 
-Both resets are asserted asynchronously. A reset that is low for less than its minimum may leave the design in any state and must be followed by a full reset.
+Both resets are asserted asynchronously. The ring reset ends, like the core reset, in the cycle that begins at the third rising edge of ``ring_clk`` that samples ``ring_rst_n`` high. A reset that is low for less than its minimum may leave the design in any state and must be followed by a full reset.
 
 In the core domain, outputs ``egress_valid``, ``lookup_rsp_valid`` and their data are 0 from the second rising edge of ``core_clk`` after ``core_rst_n`` falls, and stay so until the reset ends. No port of a domain accepts a transfer while that domain is in reset, and a transfer in the first cycle after the reset ends is accepted. For inputs, a domain is in reset from the second rising edge of its clock after its reset port falls, as for outputs: a transfer sampled at the first edge may still be taken, and is then lost or ended with an error response.
 
