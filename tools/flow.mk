@@ -214,12 +214,14 @@ picture-slice: $(SLICE_BUILD)/final/dsk_slice.gds $(DSK_ROOT)/flow/dsk_slice/pic
 	  { tail -20 $(SLICE_BUILD)/final/picture.log; exit 1; }
 	ls -l $(SLICE_PICTURE)
 
-# equivalence of the placed netlist with the RTL, scan held off; eqcheck refuses paths through
-# links and inputs in its own folder, so it runs in the real folder with the inputs below it
+# equivalence of the placed netlist (or of another stage's, SLICE_EQ_STAGE=final) with the RTL,
+# scan held off; eqcheck refuses paths through links and inputs in its own folder, so it runs
+# in the real folder with the inputs below it
+SLICE_EQ_STAGE ?= place
 SLICE_EQ_GROUPS := AO_@_SS_nldm_211120.lib.gz INVBUF_@_SS_nldm_220122.lib.gz OA_@_SS_nldm_211120.lib.gz \
   SEQ_@_SS_nldm_220123.lib SIMPLE_@_SS_nldm_211120.lib.gz
 
-eqcheck-slice: $(SLICE_BUILD)/place/dsk_slice.odb
+eqcheck-slice: $(SLICE_BUILD)/$(SLICE_EQ_STAGE)/dsk_slice.odb
 	set -e; work=$$(realpath -m $(SLICE_BUILD)/eqcheck); kit=$$(realpath $(DSK_KIT)/lib/NLDM); \
 	rm -rf $$work; mkdir -p $$work/in; \
 	cd $(DSK_ROOT); \

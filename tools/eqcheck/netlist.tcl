@@ -1,5 +1,6 @@
-# The placed netlist for the equivalence check: without the scan outputs, which the RTL ties
-# to 0 and the layout drives from the chains, and without the tap cells, which have no pins.
+# The laid-out netlist for the equivalence check: without the scan outputs, which the RTL ties
+# to 0 and the layout drives from the chains, and without the tap, fill and decap cells, which
+# have no signal pins.
 read_db $::env(EQ_DATABASE)
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
@@ -7,4 +8,4 @@ foreach bterm [$block getBTerms] {
     odb::dbBTerm_destroy $bterm
   }
 }
-write_verilog -remove_cells {TAPCELL*} $::env(EQ_NETLIST)
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(EQ_NETLIST)
