@@ -163,11 +163,8 @@ module dsk_top_latency_table (
   assign record = bank_data[64 * u2_path[1:0] +: 64];
   assign {record_live, record_epoch, record_filtered, record_max, record_min} = record;
 
-  always_comb begin
-    for (int i = 0; i < 15; i++) begin
-      restart_mask[i] = (4'(i) >= restart_shift);
-    end
-  end
+  // epoch bits from restart_shift up
+  assign restart_mask = 15'h7fff << restart_shift;
 
   assign restart = ~record_live | (|((record_epoch ^ epoch) & restart_mask));
 
