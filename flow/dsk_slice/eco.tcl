@@ -21,7 +21,10 @@ foreach {corner tag} {slow SS fast FF} {
   }
   read_liberty -corner $corner $kit/lib/NLDM/fakeregfile_64x64.lib
 }
+
+# the layout flow's cells, and the delay cells for hold as behind the tree
 set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # the layout flow's constraints behind the tree, which time the shift paths too
 proc parasitics {route} {
@@ -37,7 +40,7 @@ parasitics $route
 report_worst_slack -min
 report_tns -min
 
-# Hold repair with new cells placed legally among the old ones. The 5 ps margin covers
+# Slew, load and hold repair with new cells placed legally among the old ones. The 5 ps margin covers
 # what sign-off's own extraction read below this one on the same layout (2 ps). The place
 # and route tool's own options (SLICE_HOLD_OPTIONS) keep it to the ends under that margin.
 set places [dict create]
@@ -46,6 +49,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -hold -hold_margin 5 {*}$::env(SLICE_HOLD_OPTIONS)
 detailed_placement
 check_placement

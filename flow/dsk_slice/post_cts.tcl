@@ -125,8 +125,14 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(SLICE_SDC)
 
-# timing repair and legal placement
-repair_timing_helper
+# Timing repair and legal placement. Hold repair alone may use the kit's delay cells
+# (HB1xp67 to HB4xp67), which mend a miss of 20 to 60 ps in one cell where a buffer mends
+# 8 ps. The platform bars them with its other small cells, and setup repair would take the
+# smallest of them for port buffers that have slack.
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

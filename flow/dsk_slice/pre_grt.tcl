@@ -1,4 +1,4 @@
-# Hold is repaired with a margin behind the tree. At global route only the ends that miss
-# are mended: a margin of 0 or more also pads every end that meets narrowly, against
-# coupling that no sign-off limit asks for, which took 400 to 700 more delay cells.
-set ::env(HOLD_SLACK_MARGIN) -0.1
+# No hold repair at global route. Ends that missed hold by a few ps at these estimates, or met
+# it within the margin, took 200 to 800 cells of padding here, and most of them meet it at the
+# extracted parasitics of the routed slice, where eco.tcl mends the rest.
+set ::env(HOLD_SLACK_MARGIN) -1000
