@@ -20,11 +20,9 @@ SLICE_CTS_SCRIPTS := $(addprefix $(DSK_ROOT)/flow/dsk_slice/,cts.mk pre_cts.tcl 
 SLICE_ROUTE_SCRIPTS := $(addprefix $(DSK_ROOT)/flow/dsk_slice/,route.mk pre_grt.tcl)
 LAYPNR_VERSION = $(shell $(LAYPNR) --version 2>&1 | head -1)
 
-# The platform's config sets DONT_USE_CELLS, so the list goes on the command line. It bars
-# the platform's small cells but for the delay cells HB1xp67 to HB4xp67, which mend a hold
-# miss of 20 to 60 ps in one cell, and the flip-flops that have no scan twin.
-SLICE_DONT_USE := *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
-  AOI31xp67* INVxp67* NAND2xp67* NOR2xp67* OAI31xp67* SDFL* DFFL* DFFHQx4* ICG*DC*
+# The platform's config sets DONT_USE_CELLS, so the list goes on the command line. Besides
+# the platform's own, it bars the flip-flops that have no scan twin.
+SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* DFFHQx4* ICG*DC*
 ORFS_SLICE = $(SLICE_PINNED) $(MAKE) --no-print-directory -C $(SLICE_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) PLATFORM_DIR=$(DSK_KIT) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(SLICE_DONT_USE)'
@@ -52,7 +50,8 @@ $(SLICE_BUILD)/floorplan/dsk_slice.odb: $(SLICE_BUILD)/floorplan.stamp
 place-slice: $(SLICE_BUILD)/place/dsk_slice.odb
 
 $(SLICE_BUILD)/place.stamp: $(SLICE_BUILD)/floorplan/dsk_slice.odb FORCE
-	@$(call content_stamp,$@,$< $(SLICE_PLACE_SCRIPTS) $(DSK_ROOT)/constraints/dsk_slice_func.sdc,$(LAYPNR_VERSION))
+	@$(call content_stamp,$@,$< $(SLICE_PLACE_SCRIPTS) $(DSK_ROOT)/constraints/dsk_slice_func.sdc,\
+	  $(LAYPNR_VERSION) $(SLICE_DONT_USE))
 
 $(SLICE_BUILD)/place/dsk_slice.odb: $(SLICE_BUILD)/place.stamp
 	rm -rf $(SLICE_BUILD)/place $(SLICE_RESULTS)/3_*
@@ -75,7 +74,7 @@ SLICE_CTS_ARGS := -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_7
 cts-slice: $(SLICE_BUILD)/cts/dsk_slice.odb
 
 $(SLICE_BUILD)/cts.stamp: $(SLICE_BUILD)/place/dsk_slice.odb FORCE
-	@$(call content_stamp,$@,$< $(SLICE_CTS_SCRIPTS),$(LAYPNR_VERSION) $(SLICE_CTS_ARGS))
+	@$(call content_stamp,$@,$< $(SLICE_CTS_SCRIPTS),$(LAYPNR_VERSION) $(SLICE_DONT_USE) $(SLICE_CTS_ARGS))
 
 $(SLICE_BUILD)/cts/dsk_slice.odb: $(SLICE_BUILD)/cts.stamp
 	rm -rf $(SLICE_BUILD)/cts $(SLICE_RESULTS)/[3-6]_* $(SLICE_WORK)/logs/asap7/dsk_slice/base/[4-6]_*
@@ -94,7 +93,7 @@ $(SLICE_BUILD)/cts/dsk_slice.odb: $(SLICE_BUILD)/cts.stamp
 grt-slice: $(SLICE_BUILD)/grt/dsk_slice.odb
 
 $(SLICE_BUILD)/grt.stamp: $(SLICE_BUILD)/cts/dsk_slice.odb FORCE
-	@$(call content_stamp,$@,$< $(SLICE_ROUTE_SCRIPTS),$(LAYPNR_VERSION))
+	@$(call content_stamp,$@,$< $(SLICE_ROUTE_SCRIPTS),$(LAYPNR_VERSION) $(SLICE_DONT_USE))
 
 $(SLICE_BUILD)/grt/dsk_slice.odb: $(SLICE_BUILD)/grt.stamp
 	rm -rf $(SLICE_BUILD)/grt $(SLICE_RESULTS)/[4-6]_* $(SLICE_WORK)/logs/asap7/dsk_slice/base/[5-6]_*
@@ -115,7 +114,7 @@ $(SLICE_BUILD)/grt/dsk_slice.odb: $(SLICE_BUILD)/grt.stamp
 route-slice: $(SLICE_BUILD)/route/dsk_slice.odb
 
 $(SLICE_BUILD)/route.stamp: $(SLICE_BUILD)/grt/dsk_slice.odb FORCE
-	@$(call content_stamp,$@,$< $(SLICE_ROUTE_SCRIPTS),$(LAYPNR_VERSION))
+	@$(call content_stamp,$@,$< $(SLICE_ROUTE_SCRIPTS),$(LAYPNR_VERSION) $(SLICE_DONT_USE))
 
 $(SLICE_BUILD)/route/dsk_slice.odb: $(SLICE_BUILD)/route.stamp
 	rm -rf $(SLICE_BUILD)/route $(SLICE_RESULTS)/5_[2-9]* $(SLICE_RESULTS)/5_route* $(SLICE_RESULTS)/6_* \
@@ -158,7 +157,7 @@ $(SLICE_BUILD)/eco/dsk_slice.odb: $(SLICE_BUILD)/eco.stamp
 final-slice: $(SLICE_BUILD)/final/dsk_slice.gds
 
 $(SLICE_BUILD)/final.stamp: $(SLICE_BUILD)/eco/dsk_slice.odb FORCE
-	@$(call content_stamp,$@,$< $(DSK_ROOT)/flow/dsk_slice/extract.tcl,$(LAYPNR_VERSION))
+	@$(call content_stamp,$@,$< $(DSK_ROOT)/flow/dsk_slice/extract.tcl,$(LAYPNR_VERSION) $(SLICE_DONT_USE))
 
 $(SLICE_BUILD)/final/dsk_slice.gds: $(SLICE_BUILD)/final.stamp
 	rm -rf $(SLICE_BUILD)/final $(SLICE_RESULTS)/6_* $(SLICE_WORK)/logs/asap7/dsk_slice/base/6_*
