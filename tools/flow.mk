@@ -70,7 +70,8 @@ $(SLICE_BUILD)/place/dsk_slice.odb: $(SLICE_BUILD)/place.stamp
 SLICE_CTS_ARGS := -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -root_buf BUFx24_ASAP7_75t_L -tree_buf BUFx16f_ASAP7_75t_L -no_inverters -max_skew 30 -max_slew 60
 
-# clock tree, register files on its leaves, constraints read again behind it, timing repair
+# clock tree, register files on branches of their own, constraints read again behind it,
+# setup and hold repair
 cts-slice: $(SLICE_BUILD)/cts/dsk_slice.odb
 
 $(SLICE_BUILD)/cts.stamp: $(SLICE_BUILD)/place/dsk_slice.odb FORCE
@@ -89,7 +90,7 @@ $(SLICE_BUILD)/cts/dsk_slice.odb: $(SLICE_BUILD)/cts.stamp
 	  { tail -20 $(SLICE_BUILD)/cts/report.log; exit 1; }
 	grep "^cts:" $(SLICE_BUILD)/cts/report.log
 
-# global route with repair at its parasitics
+# global route with slew, load and setup repair at its parasitics
 grt-slice: $(SLICE_BUILD)/grt/dsk_slice.odb
 
 $(SLICE_BUILD)/grt.stamp: $(SLICE_BUILD)/cts/dsk_slice.odb FORCE
