@@ -82,7 +82,23 @@ set memory_height [$memory_master getHeight]
 set pin_channel [expr {round(18.0 * $um)}]
 set back_to_back [expr {2 * $keepout}]
 set group_width [expr {4 * $memory_width + 2 * $pin_channel + $back_to_back}]
+# The RAMs' pins are M4 stubs on one edge, which the router reaches only when they lie on M4
+# tracks: the row of RAMs goes down to the first height that puts its lowest pin on one.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] track_origin track_count track_step
+set pin_offset ""
+foreach mterm [$memory_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "M4"} continue
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$pin_offset eq "" || $centre < $pin_offset} { set pin_offset $centre }
+    }
+  }
+}
 set memory_y [expr {[$core yMax] - $memory_height}]
+set memory_y [expr {$memory_y - (($memory_y + $pin_offset - $track_origin) % $track_step)}]
 if {$memory_y - $keepout - $strip_y < 8 * $row_height} { error "floorplan: no rows left under the strip memories" }
 
 # MY keeps the origin at the lower left of the placed outline
