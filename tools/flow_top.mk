@@ -123,7 +123,7 @@ floorplan-top: $(TOP_BUILD)/floorplan/dsk_top.odb
 
 $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth/dsk_top.v FORCE
 	@$(call content_stamp,$@,$< $(TOP_ROOT)/constraints/dsk_top.sdc $(TOP_FLOORPLAN_SCRIPTS) $(TOP_KIT).source \
-	  $(TOP_SLICE_VIEWS),$(LAYPNR_VERSION) $(TOP_DONT_USE))
+	  $(TOP_SLICE_VIEWS) $(TOP_ROOT)/tools/top_parts.tcl,$(LAYPNR_VERSION) $(TOP_DONT_USE))
 
 $(TOP_BUILD)/floorplan/dsk_top.odb: $(TOP_BUILD)/floorplan.stamp
 	rm -rf $(TOP_WORK) $(TOP_BUILD)/floorplan
@@ -131,6 +131,8 @@ $(TOP_BUILD)/floorplan/dsk_top.odb: $(TOP_BUILD)/floorplan.stamp
 	cp $(TOP_BUILD)/synth/dsk_top.v $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_ROOT)/constraints/dsk_top.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	$(ORFS_TOP) TOP_STAGE=floorplan do-1_synth do-floorplan
+	PARTS_DB=$(TOP_RESULTS)/2_floorplan.odb $(PINNED) $(LAYPNR) -no_splash -exit $(TOP_ROOT)/tools/top_parts.tcl \
+	  > $(TOP_BUILD)/floorplan_parts.log 2>&1 || { tail -5 $(TOP_BUILD)/floorplan_parts.log; exit 1; }
 	$(call bumps_compare,$(TOP_BUILD)/bumps.toml,$(TOP_BUMPS))
 	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_BUILD)/floorplan/
 	mv $(TOP_BUILD)/floorplan/2_floorplan.odb $(TOP_BUILD)/floorplan/dsk_top.odb
@@ -200,6 +202,114 @@ $(TOP_BUILD)/cts/dsk_top.odb: $(TOP_BUILD)/cts.stamp
 	cp $(TOP_RESULTS)/4_cts.sdc $(TOP_BUILD)/cts/dsk_top.sdc
 	cp $(TOP_RESULTS)/4_cts.odb $@
 	$(call top_report,cts)
+
+# global route, setup and hold repair on its wires
+TOP_GRT_SCRIPTS := $(TOP_REPORT_SCRIPTS)
+grt-top: $(TOP_BUILD)/grt/dsk_top.odb
+
+$(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/cts/dsk_top.odb FORCE
+	@$(call content_stamp,$@,$< $(TOP_GRT_SCRIPTS),$(LAYPNR_VERSION))
+
+$(TOP_BUILD)/grt/dsk_top.odb: $(TOP_BUILD)/grt.stamp
+	rm -rf $(TOP_BUILD)/grt $(TOP_RESULTS)/[5-6]_* $(TOP_LOGS)/[5-6]_*
+	mkdir -p $(TOP_BUILD)/grt
+	cp $(TOP_BUILD)/cts/dsk_top.odb $(TOP_RESULTS)/4_cts.odb
+	cp $(TOP_BUILD)/cts/dsk_top.sdc $(TOP_RESULTS)/4_cts.sdc
+	$(ORFS_TOP) TOP_STAGE=grt do-grt
+	cp $(TOP_LOGS)/5_1_grt.log $(TOP_REPORTS)/congestion*.rpt $(TOP_BUILD)/grt/
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_BUILD)/grt/dsk_top.sdc
+	cp $(TOP_RESULTS)/route.guide $(TOP_BUILD)/grt/
+	cp $(TOP_RESULTS)/5_1_grt.odb $@
+	$(call top_report,grt)
+
+# fill, detailed route on M2 to M7 with the pins on M1
+TOP_ROUTE_SCRIPTS := $(TOP_FLOW)/route.mk $(TOP_FLOW)/fill.tcl $(TOP_REPORT_SCRIPTS)
+route-top: $(TOP_BUILD)/route/dsk_top.odb
+
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/grt/dsk_top.odb FORCE
+	@$(call content_stamp,$@,$< $(TOP_ROUTE_SCRIPTS),$(LAYPNR_VERSION))
+
+$(TOP_BUILD)/route/dsk_top.odb: $(TOP_BUILD)/route.stamp
+	rm -rf $(TOP_BUILD)/route $(TOP_RESULTS)/5_[2-3]_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_* \
+	  $(TOP_LOGS)/5_[2-3]_* $(TOP_LOGS)/6_*
+	mkdir -p $(TOP_BUILD)/route
+	cp $(TOP_BUILD)/grt/dsk_top.odb $(TOP_RESULTS)/5_1_grt.odb
+	cp $(TOP_BUILD)/grt/dsk_top.sdc $(TOP_RESULTS)/5_1_grt.sdc
+	cp $(TOP_BUILD)/grt/route.guide $(TOP_RESULTS)/route.guide
+	$(ORFS_TOP) TOP_STAGE=route do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_LOGS)/5_2_route.log $(TOP_REPORTS)/5_route_drc.rpt $(TOP_BUILD)/route/
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_BUILD)/route/dsk_top.sdc
+	cp $(TOP_RESULTS)/5_route.odb $@
+	$(call top_report,route)
+
+# final database, DEF and netlist, GDS merged with the slice's, parasitics of each corner
+# under the names that flat timing reads; the kit's extraction rules hold one model, so the
+# three files are one extraction
+TOP_FINAL := $(TOP_BUILD)/final
+SLICE_GDS := $(TOP_ROOT)/build/dsk_slice/final/dsk_slice.gds
+TOP_FINAL_SCRIPTS := $(TOP_FLOW)/final.mk $(TOP_FLOW)/pre_final.tcl $(TOP_REPORT_SCRIPTS)
+final-top: $(TOP_FINAL)/dsk_top.gds
+
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route/dsk_top.odb FORCE
+	@$(call content_stamp,$@,$< $(TOP_FINAL_SCRIPTS) $(wildcard $(SLICE_GDS)),$(LAYPNR_VERSION))
+
+$(TOP_FINAL)/dsk_top.gds: $(TOP_BUILD)/final.stamp
+	@test -f $(SLICE_GDS) || { echo "final-top: no slice layout at $(SLICE_GDS)"; exit 1; }
+	rm -rf $(TOP_FINAL) $(TOP_RESULTS)/6_* $(TOP_LOGS)/6_*
+	mkdir -p $(TOP_FINAL)
+	cp $(SLICE_GDS) $(TOP_FINAL)/dsk_slice.gds
+	cp $(TOP_BUILD)/route/dsk_top.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_BUILD)/route/dsk_top.sdc $(TOP_RESULTS)/5_route.sdc
+	$(ORFS_TOP) TOP_STAGE=final SLICE_GDS=$(TOP_FINAL)/dsk_slice.gds do-finish do-gds
+	cp $(TOP_LOGS)/6_report.log $(TOP_LOGS)/6_1_merge.log $(TOP_FINAL)/
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_FINAL)/dsk_top.odb
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/dsk_top.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/dsk_top.v
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/dsk_top.sdc
+	for corner in slow fast typical; do cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/dsk_top_$$corner.spef; done
+	$(call top_report,final)
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+# picture of the routed top from its final DEF, drawn by OpenROAD
+OPENROAD ?= openroad
+TOP_PICTURE := $(TOP_ROOT)/doc/images/dsk_top.png
+.PHONY: picture-top
+picture-top:
+	@test -f $(TOP_FINAL)/dsk_top.def || { echo "picture-top: no $(TOP_FINAL)/dsk_top.def"; exit 1; }
+	mkdir -p $(dir $(TOP_PICTURE))
+	cd $(TOP_ROOT) && QT_QPA_PLATFORM=offscreen KIT_DIR=$(TOP_KIT) SLICE_LEF=$(TOP_SLICE_COPY)/dsk_slice.lef \
+	  PICTURE_DEF=$(TOP_FINAL)/dsk_top.def PICTURE=$(TOP_PICTURE) $(PINNED) $(OPENROAD) -no_splash -exit \
+	  flow/dsk_top/picture.tcl > $(TOP_FINAL)/picture.log 2>&1 || { tail -5 $(TOP_FINAL)/picture.log; exit 1; }
+
+# Flat timing across the hierarchy, from the final files of both levels as they stand: each
+# mode in a session of its own, at SS, FF and TT, failing on any negative slack.
+FLAT_OUT := $(TOP_BUILD)/flat
+SLICE_FINAL := $(TOP_ROOT)/build/dsk_slice/final
+FLAT_INPUTS = $(TOP_FINAL)/dsk_top.v $(SLICE_FINAL)/dsk_slice.v \
+  $(foreach corner,slow fast typical,$(TOP_FINAL)/dsk_top_$(corner).spef $(SLICE_FINAL)/dsk_slice_$(corner).spef)
+FLAT_RUN = cd $(TOP_ROOT) && KIT_DIR=$(TOP_KIT) TOP_FINAL=$(TOP_FINAL) SLICE_FINAL=$(SLICE_FINAL) \
+  $(PINNED) $(LAYPNR) -threads $(TOP_THREADS) -no_splash -exit scripts/flat_timing.tcl
+
+.PHONY: flat-timing flat-timing-selftest
+flat-timing:
+	@for file in $(FLAT_INPUTS); do test -f $$file || { echo "flat-timing: no $$file"; exit 1; }; done
+	@mkdir -p $(FLAT_OUT)
+	@failed=0; for mode in func shift; do \
+	  export FLAT_MODE=$$mode FLAT_OUT=$(FLAT_OUT); $(FLAT_RUN) > $(FLAT_OUT)/$$mode.log 2>&1 || failed=1; \
+	  grep "^flat " $(FLAT_OUT)/$$mode.log || tail -5 $(FLAT_OUT)/$$mode.log; \
+	done; test $$failed = 0
+
+# the functional mode at a core clock of 700 ps must fail on setup at SS
+flat-timing-selftest:
+	@for file in $(FLAT_INPUTS); do test -f $$file || { echo "flat-timing-selftest: no $$file"; exit 1; }; done
+	@export FLAT_MODE=func FLAT_OUT=$(TOP_BUILD)/flat_selftest FLAT_SDC=tests/cases/dsk_top_flat_tight.sdc; \
+	mkdir -p $$FLAT_OUT; \
+	if $(FLAT_RUN) > $$FLAT_OUT/func.log 2>&1; then \
+	  tail -5 $$FLAT_OUT/func.log; echo "flat-timing-selftest: not caught"; exit 1; \
+	fi; \
+	grep "^flat " $$FLAT_OUT/func.log; \
+	grep -q "^flat func slow (SS): setup WNS -" $$FLAT_OUT/func.log || { echo "flat-timing-selftest: not caught on setup"; exit 1; }; \
+	echo "flat-timing-selftest: caught"
 
 .DEFAULT_GOAL := $(flow_top_mk_goal)
 endif
