@@ -40,9 +40,10 @@ parasitics $route
 report_worst_slack -min
 report_tns -min
 
-# Slew, load and hold repair with new cells placed legally among the old ones. The 5 ps margin covers
-# what sign-off's own extraction read below this one on the same layout (2 ps). The place
-# and route tool's own options (SLICE_HOLD_OPTIONS) keep it to the ends under that margin.
+# Slew, load and hold repair with new cells placed legally among the old ones. The 10 ps
+# margin covers what sign-off's own extraction read below this one on the same layout (2 ps)
+# and what flat timing of the top reads below the slice alone (4 to 6 ps). The place and
+# route tool's own options (SLICE_HOLD_OPTIONS) keep the repair to the ends under it.
 set places [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -50,7 +51,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -hold -hold_margin 5 {*}$::env(SLICE_HOLD_OPTIONS)
+repair_timing -hold -hold_margin 10 {*}$::env(SLICE_HOLD_OPTIONS)
 detailed_placement
 check_placement
 
