@@ -26,6 +26,9 @@ package dsk_model_pkg;
   localparam bit [15:0] REG_BUILD_STATE = 16'h000A;
   localparam bit [15:0] REG_EPOCH = 16'h000B;
   localparam bit [15:0] REG_INIT_DISCARDS = 16'h000C;
+  localparam bit [15:0] REG_PATH_SELECT = 16'h0010;
+  localparam bit [15:0] REG_PATH_LATENCY = 16'h0011;
+  localparam bit [15:0] REG_PATH_STATE = 16'h0012;
   localparam bit [15:0] REG_SOURCE_RANGE = 16'h0020;
 
   // slice registers
@@ -51,7 +54,7 @@ package dsk_model_pkg;
     return slice_address(link / 4, offset + 8'((link % 4) * 4));
   endfunction
 
-  // register read expectation: bits or a range
+  // register read expectation: bits, a range, or up to four options (none when unknown)
   typedef struct {
     bit [31:0] value;
     bit [31:0] known;
@@ -59,6 +62,10 @@ package dsk_model_pkg;
     longint lo;
     longint hi;
     longint modulus;
+    bit is_options;
+    int count;
+    bit [3:0][31:0] option_value;
+    bit [3:0][31:0] option_known;
   } read_expect_t;
 
   // one-candidate-or-more expectation of a lookup response
@@ -78,7 +85,16 @@ package dsk_model_pkg;
     bit unknown;
     longint touch_end;
     longint stale_since;
+    longint land_first;
+    longint land_last;
   } record_t;
+
+  // a state of the selected record, held in the table from some cycle in [first, last] on
+  typedef struct {
+    record_t state;
+    longint first;
+    longint last;
+  } version_t;
 
   // what a lookup can see
   typedef struct {
@@ -221,6 +237,16 @@ package dsk_model_pkg;
     longint mark_start_late;
     longint table_clear_cycle;
 
+    // path record registers, with the states that the selected record has had since the select
+    record_t record_before [1024];
+    bit [9:0] path_select;
+    bit path_select_pending;
+    bit path_selected;
+    bit path_open;
+    int path_index;
+    longint path_issue;
+    version_t path_version [$];
+
     // forwarded probes still on their way to the table
     longint report_cycle [$];
 
@@ -297,7 +323,14 @@ package dsk_model_pkg;
       for (int i = 0; i < 1024; i++) begin
         record[i] = '{default: 0};
         record[i].unknown = 1;
+        record_before[i] = record[i];
       end
+      path_select = 0;
+      path_select_pending = 0;
+      path_selected = 0;
+      path_open = 0;
+      path_index = 0;
+      path_version.delete();
       marking = 0;
       report_cycle.delete();
       build_lost = 0;
@@ -357,6 +390,7 @@ package dsk_model_pkg;
       if (build_lost && !epoch_lost) begin
         age_lost_records();
       end
+      track_selection();
     endfunction
 
     // an EPOCH_LENGTH write that lands among one-cycle epochs leaves the boundaries to the crossing
@@ -439,11 +473,14 @@ package dsk_model_pkg;
     endfunction
 
     function void finish_marking();
+      record_t marked;
       marking = 0;
       for (int i = 0; i < 1024; i++) begin
         if (record[i].touch_end < mark_start_early + MARK_CYCLES) begin
-          record[i].live = 0;
-          record[i].unknown = 0;
+          marked = record[i];
+          marked.live = 0;
+          marked.unknown = 0;
+          change_record(i, marked, mark_start_early, cycle);
         end
       end
       if (first_pass_pending) begin
@@ -547,7 +584,126 @@ package dsk_model_pkg;
       end
       as_live.touch_end = reach_last;
       as_live.stale_since = -1;
-      record[index] = as_live;
+      change_record(index, as_live, cycle + 1, reach_last);
+    endfunction
+
+    // every change of a record that can be seen passes here, with the cycles in which it can land
+    function void change_record(int index, record_t next, longint first, longint last);
+      record_before[index] = record[index];
+      next.land_first = first;
+      next.land_last = last;
+      record[index] = next;
+      if ((path_selected || path_select_pending) && index == path_index) begin
+        track_selection();
+      end
+    endfunction
+
+    function bit same_record(record_t a, record_t b);
+      return a.unknown == b.unknown && a.live == b.live && a.min == b.min && a.max == b.max &&
+             a.filter == b.filter && a.epoch == b.epoch;
+    endfunction
+
+    // changes made without change_record (records made unknown) are caught here
+    function void track_selection();
+      record_t now;
+      if (!(path_selected || path_select_pending) || path_open) begin
+        return;
+      end
+      now = record[path_index];
+      if (path_version.size() > 0 && same_record(path_version[$].state, now)) begin
+        return;
+      end
+      if (path_version.size() >= 16) begin
+        path_open = 1;
+        return;
+      end
+      path_version.push_back('{state: now, first: now.land_first, last: (now.land_last > cycle) ? now.land_last : cycle});
+    endfunction
+
+    // a write of PATH_SELECT reads the record at some cycle from here to the read that follows
+    function void select_record(int index);
+      record_t now;
+      record_t previous;
+      path_select_pending = 1;
+      path_index = index;
+      path_issue = cycle;
+      path_open = 0;
+      path_version.delete();
+      now = record[index];
+      previous = record_before[index];
+      if (now.land_last >= cycle) begin
+        if (previous.land_last >= cycle) begin
+          path_open = 1;
+        end
+        path_version.push_back('{state: previous, first: previous.land_first, last: previous.land_last});
+      end
+      path_version.push_back('{state: now, first: now.land_first, last: now.land_last});
+    endfunction
+
+    // only the live flag of a record that is not live is defined
+    function void record_fields(record_t r, bit [15:0] address, output bit [31:0] value, output bit [31:0] known);
+      value = 0;
+      known = 0;
+      if (address == REG_PATH_LATENCY) begin
+        if (r.live) begin
+          value = {r.max, r.min};
+          known = '1;
+        end
+      end else begin
+        known[31] = 1;
+        if (r.live) begin
+          value = {1'b1, r.epoch, r.filter};
+          known = '1;
+        end
+      end
+    endfunction
+
+    // returns 0 when the options run out
+    function bit add_option(ref read_expect_t result, input record_t r, input bit [15:0] address);
+      bit [31:0] value;
+      bit [31:0] known;
+      record_fields(r, address, value, known);
+      for (int i = 0; i < result.count; i++) begin
+        if (result.option_value[i] == value && result.option_known[i] == known) return 1;
+      end
+      if (result.count == 4) return 0;
+      result.option_value[result.count] = value;
+      result.option_known[result.count] = known;
+      result.count++;
+      return 1;
+    endfunction
+
+    // the record as it was at some cycle from the select to now
+    function read_expect_t path_expect(bit [15:0] address);
+      read_expect_t result;
+      record_t aged;
+      result = '{default: 0};
+      result.is_options = 1;
+      if (path_select_pending || path_open) begin
+        return result;
+      end
+      if (!path_selected) begin
+        result.count = 1;
+        result.option_known[0] = '1;
+        return result;
+      end
+      track_selection();
+      for (int k = 0; k < path_version.size(); k++) begin
+        if (path_version[k].first > cycle) continue;
+        if (k + 1 < path_version.size() && path_version[k + 1].last < path_issue) continue;
+        if (path_version[k].state.unknown || !add_option(result, path_version[k].state, address)) begin
+          result.count = 0;
+          return result;
+        end
+      end
+
+      // a running pass may write a stale record back in any of its cycles
+      aged = record[path_index];
+      if ((pass_on || build_lost) && aged.live && (stale(aged, epoch) || stale(aged, pass_epoch))) begin
+        aged.live = 0;
+        if (!add_option(result, aged, address)) result.count = 0;
+      end
+      return result;
     endfunction
 
     // builder
@@ -586,6 +742,7 @@ package dsk_model_pkg;
     endfunction
 
     function void complete_pass();
+      record_t aged;
       bit shadow;
       bit [15:0] dirty;
       bit [63:0] mask;
@@ -621,7 +778,9 @@ package dsk_model_pkg;
             continue;
           end
           if (stale(record[index], epoch)) begin
-            record[index].live = 0;
+            aged = record[index];
+            aged.live = 0;
+            change_record(index, aged, pass_start_early, cycle);
             continue;
           end
           if (record[index].min < least) least = record[index].min;
@@ -643,6 +802,7 @@ package dsk_model_pkg;
 
     // records left stale long enough while passes ran are written back
     function void age_lost_records();
+      record_t aged;
       longint limit;
       limit = 2 * ((epoch_length == 0) ? 65536 : longint'(epoch_length)) + 2 * PASS_MAX;
       for (int i = 0; i < 1024; i++) begin
@@ -653,7 +813,9 @@ package dsk_model_pkg;
           if (record[i].stale_since < 0) begin
             record[i].stale_since = cycle;
           end else if (cycle - record[i].stale_since > limit) begin
-            record[i].live = 0;
+            aged = record[i];
+            aged.live = 0;
+            change_record(i, aged, record[i].stale_since, cycle);
           end
         end else if (record[i].stale_since >= 0) begin
           record[i].unknown = 1;
@@ -1010,6 +1172,11 @@ package dsk_model_pkg;
           result.modulus = 32768;
         end
         REG_INIT_DISCARDS: return counter_expect(init_discards);
+        REG_PATH_SELECT: begin
+          result.value = 32'(path_select);
+          if (path_select_pending) result.known = 0;
+        end
+        REG_PATH_LATENCY, REG_PATH_STATE: return path_expect(address);
         default: ;
       endcase
       return result;
@@ -1064,6 +1231,7 @@ package dsk_model_pkg;
         end
         REG_STATUS, REG_IRQ_ENABLE: irq_write_pending = 1;
         REG_INIT_DISCARDS: init_discards.clear_issue();
+        REG_PATH_SELECT: select_record(int'(data[9:0]));
         default: ;
       endcase
     endfunction
@@ -1137,6 +1305,11 @@ package dsk_model_pkg;
           irq_write_pending = 0;
         end
         REG_INIT_DISCARDS: init_discards.clear_done();
+        REG_PATH_SELECT: begin
+          path_select = data[9:0];
+          path_select_pending = 0;
+          path_selected = 1;
+        end
         default: ;
       endcase
     endfunction
@@ -1154,6 +1327,10 @@ package dsk_model_pkg;
       if (address == REG_EPOCH_LENGTH) epoch_write_pending = 0;
       if (address == REG_STATUS || address == REG_IRQ_ENABLE) irq_write_pending = 0;
       if (address == REG_FABRIC_LATENCY || address == REG_CHIP_TIME) clear_pending = 0;
+      if (address == REG_PATH_SELECT) begin
+        path_select_pending = 0;
+        path_open = 1;
+      end
     endfunction
   endclass
 
