@@ -117,6 +117,9 @@ module dsk_top #(
   logic [15:0]  chip_time_load_value;
   logic         fabric_latency_written;
   logic         chip_time_written;
+  logic         path_select_write;
+  logic [9:0]   path_select;
+  logic [63:0]  path_record;
   logic [15:0]  chip_time;
   logic [15:0]  slice_chip_time;
   logic         epoch_boundary;
@@ -153,6 +156,9 @@ module dsk_top #(
     .chip_time_load_value(chip_time_load_value),
     .fabric_latency_written(fabric_latency_written),
     .chip_time_written(chip_time_written),
+    .path_select_write(path_select_write),
+    .path_select(path_select),
+    .path_record(path_record),
     .chip_time(chip_time),
     .epoch(epoch),
     .build_state(build_state),
@@ -238,6 +244,9 @@ module dsk_top #(
     .builder_read(builder_read),
     .builder_write(builder_write),
     .builder_row(builder_row),
+    .path_select_write(path_select_write),
+    .path_select(path_select),
+    .path_record(path_record),
     .bank_data(bank_data),
     .update_valid(update_valid),
     .update_source(update_source),

@@ -21,6 +21,9 @@ module dsk_top_registers (
   output logic [15:0]  chip_time_load_value,
   output logic         fabric_latency_written,
   output logic         chip_time_written,
+  output logic         path_select_write,
+  output logic [9:0]   path_select,
+  input  logic [63:0]  path_record,
   input  logic [15:0]  chip_time,
   input  logic [14:0]  epoch,
   input  logic [4:0]   build_state,
@@ -47,6 +50,9 @@ module dsk_top_registers (
   localparam logic [15:0] ADDRESS_BUILD_STATE = 16'h000A;
   localparam logic [15:0] ADDRESS_EPOCH = 16'h000B;
   localparam logic [15:0] ADDRESS_INIT_DISCARDS = 16'h000C;
+  localparam logic [15:0] ADDRESS_PATH_SELECT = 16'h0010;
+  localparam logic [15:0] ADDRESS_PATH_LATENCY = 16'h0011;
+  localparam logic [15:0] ADDRESS_PATH_STATE = 16'h0012;
 
   localparam logic [31:0] DEPTH_VALUE = {8'd0, 8'(D_MAX), 8'(D_MIN), 8'(DELAY_DEPTH)};
 
@@ -103,6 +109,7 @@ module dsk_top_registers (
   assign write_status = write_access & (access_address == ADDRESS_STATUS);
   assign write_irq_enable = write_access & (access_address == ADDRESS_IRQ_ENABLE);
   assign write_init_discards = write_access & (access_address == ADDRESS_INIT_DISCARDS);
+  assign path_select_write = write_access & (access_address == ADDRESS_PATH_SELECT);
   assign chip_time_load_value = access_write_data[15:0];
 
   always_ff @(posedge core_clk) begin
@@ -227,6 +234,24 @@ module dsk_top_registers (
     end
   end
 
+  // record number for the path record read
+  logic path_select_clk;
+
+  dsk_clock_gate u_path_select_gate (
+    .clk(core_clk),
+    .enable(path_select_write | core_reset),
+    .test_enable(scan_en),
+    .gated_clk(path_select_clk)
+  );
+
+  always_ff @(posedge path_select_clk) begin
+    if (core_reset) begin
+      path_select <= 10'd0;
+    end else begin
+      path_select <= access_write_data[9:0];
+    end
+  end
+
   // init discard counter
   logic        init_discards_clk;
   logic [15:0] init_discards;
@@ -265,6 +290,9 @@ module dsk_top_registers (
       ADDRESS_BUILD_STATE: top_read_value = {27'd0, build_state};
       ADDRESS_EPOCH: top_read_value = {17'd0, epoch};
       ADDRESS_INIT_DISCARDS: top_read_value = {16'd0, init_discards};
+      ADDRESS_PATH_SELECT: top_read_value = {22'd0, path_select};
+      ADDRESS_PATH_LATENCY: top_read_value = path_record[31:0];
+      ADDRESS_PATH_STATE: top_read_value = path_record[63:32];
       default: begin
         if (access_address[15:4] == 12'h002) begin
           top_read_value = source_range[32 * access_address[3:0] +: 32];
