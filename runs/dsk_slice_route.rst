@@ -107,19 +107,40 @@ registers (``fabric_latency``, ``chip_time``) into their registers by the north 
 The input budgets count from the register nearest the mean clock arrival, and these
 registers are clocked 16 ps after it. The global route's estimate had them met by 3 ps or
 more. ``eco.tcl`` reads the routed slice with its extracted parasitics and the layout
-flow's constraints behind the tree, repairs slew, load and hold with a 5 ps margin (the
-routed report read 2 ps above sign-off on the same layout), places the new cells legally,
-takes the wires off every net whose pins were added, moved or resized, and routes them
-again. Run with the repair's default padding, it added 504 cells for 11 ends. It now mends
-the ends under the margin alone:
+flow's constraints behind the tree, repairs slew, load and hold, places the new cells
+legally, takes the wires off every net whose pins were added, moved or resized, and routes
+them again. Run with the repair's default padding, it added 504 cells for 11 ends, so it now
+mends the ends under the margin alone. A margin of 5 ps, for the 2 ps that sign-off read
+below the routed report on the same layout, left 5.0 ps at sign-off. Flat timing of a top
+reads hold inside a block 4 to 6 ps worse than the block alone, so the margin is now 10 ps:
 
 .. code-block:: text
 
    worst slack min -4.42
-   [INFO RSZ-0046] Found 8 endpoints with hold violations.
-   [INFO RSZ-0132] Resized 2 instances.
-   [INFO RSZ-0032] Inserted 6 hold buffers.
-   [INFO FLW-0951] 15 nets routed again
+   [INFO RSZ-0046] Found 64 endpoints with hold violations.
+   [INFO RSZ-0132] Resized 10 instances.
+   [INFO RSZ-0032] Inserted 55 hold buffers.
+   [INFO FLW-0951] 130 nets routed again
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed hold repair
+     - Cells added or resized
+     - Hold, report (SS / FF)
+     - Hold at sign-off (FF)
+   * - none
+     - 0
+     - -0.4 / -4.4 ps
+     - -5.1 ps at 5 ends, on an earlier placement
+   * - 5 ps margin
+     - 6 added, 2 resized
+     - 17.5 / 5.8 ps
+     - 5.0 ps
+   * - 10 ps margin (present)
+     - 55 added, 10 resized
+     - 21.4 / 10.0 ps
+     - 9.0 ps
 
 Sign-off
 --------
@@ -135,7 +156,7 @@ Sign-off
      - Present
    * - slack
      - FAIL: hold -5.1 ps at FF, 5 ends, both modes
-     - PASS, 45 items: setup 112.7 ps (SS), hold 5.0 ps (FF, ``scan_in[3]`` to an SI pin)
+     - PASS, 45 items: setup 112.7 ps (SS), hold 9.0 ps (FF, a scan path into an SI pin)
    * - electrical
      - PASS
      - PASS, 13 items
@@ -152,7 +173,7 @@ Sign-off
      - not run
      - N/A, the kit has no antenna rules
 
-Sign-off reads a mean clock latency of 165.5 ps at SS and a skew of 15.2 ps. The routed netlist
+Sign-off reads a mean clock latency of 164.1 ps at SS and a skew of 15.2 ps. The routed netlist
 (``make eqcheck-slice SLICE_EQ_STAGE=final``) was proved equal to the RTL with ``scan_en`` at 0.
 
 Hand-off views
@@ -210,10 +231,10 @@ Runs table
    * - routed hold repair, final
      - 0 (107.0 ps; sign-off 112.7 ps)
      - 0
-     - 17.5 ps SS, 5.8 ps FF (sign-off 16.1 ps SS, 5.0 ps FF)
+     - 21.4 ps SS, 10.0 ps FF (sign-off 19.4 ps SS, 9.0 ps FF)
      - 0
      - 0 markers (sign-off routing PASS)
-     - 17,224 cells with 1,336 hold cells, 56.3%
+     - 17,273 cells with 1,385 hold cells, 56.3%
 
 Not checked
 -----------
