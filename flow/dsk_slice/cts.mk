@@ -8,4 +8,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # constraints have been read again behind the tree (post_cts.tcl).
 export SKIP_CTS_REPAIR_TIMING = 1
 export SLICE_SDC = $(PROJECT_DIR)/constraints/dsk_slice.sdc
+
+# Hold is repaired with 10 ps in hand, of which the routed parasitics take up to 15 ps back
+# at a few ends (eco.tcl).
 export HOLD_SLACK_MARGIN = 10
