@@ -295,6 +295,19 @@ module dsk_tb;
     longint high;
     longint offset;
     longint span;
+    bit matched;
+    if (later.is_options) begin
+      matched = (later.count == 0);
+      for (int i = 0; i < later.count; i++) begin
+        if (((value ^ later.option_value[i]) & later.option_known[i]) == 0) matched = 1;
+      end
+      if (!matched) begin
+        fail($sformatf("register %h read %h, expected %h (bits %h)%s", address, value, later.option_value[0],
+                       later.option_known[0], (later.count > 1) ? $sformatf(" or %h (bits %h)", later.option_value[1],
+                       later.option_known[1]) : ""));
+      end
+      return;
+    end
     if (earlier.is_range && later.is_range) begin
       if (earlier.modulus != 0) begin
         span = (later.hi - earlier.lo + earlier.modulus) % earlier.modulus;
@@ -374,14 +387,18 @@ module dsk_tb;
   endtask
 
   // a read that the model must predict in full
-  task automatic reg_check_known(bit [15:0] address);
-    bit [31:0] value;
+  task automatic reg_read_known(bit [15:0] address, output bit [31:0] value);
     read_expect_t expected;
     expected = u_core.model.read_expect(address);
-    if (!expected.is_range && expected.known != '1) begin
+    if (expected.is_options ? expected.count != 1 : (!expected.is_range && expected.known != '1)) begin
       fail($sformatf("bench scenario: register %h is not predictable here (bits %h)", address, expected.known));
     end
     reg_read(address, value);
+  endtask
+
+  task automatic reg_check_known(bit [15:0] address);
+    bit [31:0] value;
+    reg_read_known(address, value);
   endtask
 
   // the builder's state must be known where a test checks masks
@@ -398,6 +415,49 @@ module dsk_tb;
     if (value !== expected) begin
       fail($sformatf("%s: register %h read %h, expected %h", what, address, value, expected));
     end
+  endtask
+
+  // select a record and read both of its registers, which the model must predict in full
+  task automatic read_record(int source, int path, output bit [31:0] latency, output bit [31:0] state);
+    reg_write(REG_PATH_SELECT, 32'(source * 64 + path));
+    reg_read_known(REG_PATH_LATENCY, latency);
+    reg_read_known(REG_PATH_STATE, state);
+  endtask
+
+  // the same against values worked out by hand, which the model must give too; a record that is not
+  // live defines only its live flag
+  task automatic expect_record(int source, int path, bit live, int least = 0, int greatest = 0, int filter = 0,
+                               int epoch = 0);
+    bit [31:0] latency;
+    bit [31:0] state;
+    bit [31:0] known;
+    read_expect_t predicted [2];
+    reg_write(REG_PATH_SELECT, 32'(source * 64 + path));
+    predicted[0] = u_core.model.read_expect(REG_PATH_LATENCY);
+    predicted[1] = u_core.model.read_expect(REG_PATH_STATE);
+    latency = {16'(greatest), 16'(least)};
+    state = {live, 15'(epoch), 16'(filter)};
+    known = live ? '1 : 32'h8000_0000;
+    if (predicted[1].count != 1 || ((predicted[1].option_value[0] ^ state) & known) != 0 ||
+        (live && (predicted[0].count != 1 || predicted[0].option_value[0] != latency))) begin
+      fail($sformatf("bench: the model predicts record (%0d, %0d) as %h %h, the test as %h %h", source, path,
+                     predicted[0].option_value[0], predicted[1].option_value[0], latency, state));
+    end
+    reg_read_known(REG_PATH_LATENCY, latency);
+    reg_read_known(REG_PATH_STATE, state);
+    if (state[31] != live) begin
+      fail($sformatf("record (%0d, %0d) live %b, expected %b", source, path, state[31], live));
+    end else if (live && (latency != {16'(greatest), 16'(least)} || state[30:0] != {15'(epoch), 16'(filter)})) begin
+      fail($sformatf("record (%0d, %0d) min %0d max %0d filtered %0d epoch %0d, expected %0d %0d %0d %0d", source, path,
+                     latency[15:0], latency[31:16], state[15:0], state[30:16], least, greatest, filter, epoch));
+    end
+  endtask
+
+  // a select whose record may be changing, checked against every state it had since the select
+  task automatic check_record(int source, int path);
+    reg_write(REG_PATH_SELECT, 32'(source * 64 + path));
+    reg_check(REG_PATH_LATENCY);
+    reg_check(REG_PATH_STATE);
   endtask
 
   task automatic enable_links(bit [15:0] mask);
@@ -503,7 +563,7 @@ module dsk_tb;
 
   // tests
 
-  localparam bit [15:0] UNUSED [20] = '{16'h0006, 16'h0007, 16'h000D, 16'h000E, 16'h001F, 16'h0030, 16'h0FFF,
+  localparam bit [15:0] UNUSED [21] = '{16'h0006, 16'h0007, 16'h000D, 16'h000E, 16'h0013, 16'h001F, 16'h0030, 16'h0FFF,
                                         16'h1001, 16'h100F, 16'h1013, 16'h101F, 16'h1020, 16'h10FF, 16'h1113,
                                         16'h1201, 16'h13FF, 16'h1400, 16'h2000, 16'h8000, 16'hFFFF};
   localparam bit [3:0] OTHER_OPCODES [10] = '{4'h0, 4'h3, 4'h4, 4'h7, 4'h8, 4'h9, 4'hA, 4'hB, 4'hC, 4'hF};
@@ -690,7 +750,7 @@ module dsk_tb;
 
   // R7 (two probes 30 cycles apart: counter, status bit, interrupt once enabled), R3 (probes while the
   // table is marked after reset), R11 (a chip time load marks the table again); rate limit edges,
-  // re-enabled link, sixteen reports in one cycle
+  // re-enabled link, sixteen reports in one cycle, path records read over PATH_SELECT
   task automatic test_probes();
     longint start;
     bit [31:0] value;
@@ -709,6 +769,9 @@ module dsk_tb;
     reg_check(REG_INIT_DISCARDS);
     reg_check(REG_STATUS);
     reg_check(REG_BUILD_STATE);
+    reg_expect(REG_PATH_SELECT, 0, "path select after reset");
+    reg_expect(REG_PATH_LATENCY, 0, "path latency after reset");
+    reg_expect(REG_PATH_STATE, 0, "path state after reset");
 
     // two probes 30 cycles apart: one discard, its status bit, and the interrupt once enabled
     reg_write(slice_address(0, OFFSET_LINK_ENABLE), 32'hF);
@@ -777,19 +840,89 @@ module dsk_tb;
     end
     check_counters();
     reg_check(REG_STATUS);
+    path_records();
 
-    // after a chip time load the table is marked again
+    // after a chip time load the table is marked again, and probes of four links meanwhile are counted
     enable_links(0);
     reg_write(REG_CHIP_TIME, 16'd12345);
-    reg_write(slice_address(2, OFFSET_LINK_ENABLE), 32'h1);
-    u_core.plan_word(8, u_core.model.cycle + 2, make_word(KIND_PROBE, 4'd5, 6'd5, 16'($urandom()), 0));
+    reg_write(slice_address(2, OFFSET_LINK_ENABLE), 32'hF);
+    for (int i = 8; i < 12; i++) begin
+      u_core.plan_word(i, u_core.model.cycle + 2, make_word(KIND_PROBE, 4'd5, 6'(i), 16'($urandom()), 0));
+    end
     u_core.wait_cycles(MARK_CYCLES + MARK_SLACK + 80);
-    reg_check(REG_INIT_DISCARDS);
+    reg_read(REG_INIT_DISCARDS, value);
+    if (value != 5) fail($sformatf("INIT_DISCARDS %0d after one probe in each marking and four in the second", value));
+    expect_record(11, 40, 0);
     u_core.calibrate(8);
     reg_check(REG_CHIP_TIME);
     reg_write(REG_INIT_DISCARDS, 32'hFFFF);
     reg_check(REG_INIT_DISCARDS);
     reg_check(REG_STATUS);
+  endtask
+
+  // path records: the filtered latency rising and falling, also across most of the 16-bit range,
+  // a restart, ageing, a record never probed; selects meet a probe burst and a running pass
+  localparam int FILTER_PROBES [9] = '{1000, 1045, 1010, 998, 990, 1100, 40, 65000, 3};
+
+  task automatic path_records();
+    bit [14:0] first;
+    longint start;
+    longint boundary;
+    if (next_boundary() - u_core.model.cycle < 100) u_core.wait_until(next_boundary() + 10);
+    reg_write(REG_EPOCH_LENGTH, 2500);
+    reg_write(REG_AGE_LIMIT, 1);
+    reg_write(REG_RESTART_SHIFT, 0);
+    reg_write(REG_PATH_SELECT, 32'hFFFF_F000 | 32'(11 * 64 + 40));
+    reg_check(REG_PATH_SELECT);
+
+    // epoch e: the filtered latency rises, then falls by less than 8 and by less than 16
+    u_core.wait_until(next_boundary() + 20);
+    first = u_core.model.epoch;
+    start = u_core.model.cycle + 4;
+    for (int k = 0; k < 5; k++) u_core.send_probe(0, start + 70 * k, FILTER_PROBES[k], 4'd6, 6'd17);
+    u_core.send_probe(1, start, 65000, 4'd6, 6'd18);
+    u_core.send_probe(1, start + 70, 100, 4'd6, 6'd18);
+    u_core.send_probe(1, start + 140, 100, 4'd6, 6'd18);
+    u_core.send_probe(2, start, 700, 4'd11, 6'd40);
+    u_core.send_probe(2, start + 70, 760, 4'd11, 6'd40);
+    u_core.send_probe(3, start, 900, 4'd12, 6'd9);
+    u_core.wait_until(start + 70 * 4 + 60);
+    expect_record(6, 17, 1, 990, 1045, 1002, first);
+    expect_record(6, 18, 1, 100, 65000, 49788, first);
+    expect_record(11, 40, 1, 700, 760, 707, first);
+    expect_record(12, 9, 1, 900, 900, 900, first);
+    expect_record(13, 50, 0);
+
+    // differences beyond 16 bits signed, both ways
+    start = u_core.model.cycle + 4;
+    for (int k = 5; k < 9; k++) u_core.send_probe(0, start + 70 * (k - 5), FILTER_PROBES[k], 4'd6, 6'd17);
+    u_core.wait_until(start + 70 * 3 + 60);
+    expect_record(6, 17, 1, 3, 65000, 7792, first);
+
+    // a select while sixteen reports of one record queue up, which take 64 cycles, is read in time
+    start = u_core.model.cycle + 20;
+    for (int i = 0; i < LINKS; i++) u_core.send_probe(i, start, 500, 4'd14, 6'd60);
+    expect_record(11, 40, 1, 700, 760, 707, first);
+    u_core.wait_cycles(40);
+    expect_record(14, 60, 1, 500, 500, 500, first);
+    if (u_core.model.epoch != first) fail("bench scenario: epoch e ended before its checks");
+
+    // epoch e + 1: min and max of source 11's record restart, and source 12's record is still live
+    u_core.wait_until(next_boundary() + 20);
+    u_core.send_probe(2, u_core.model.cycle + 4, 650, 4'd11, 6'd40);
+    u_core.wait_cycles(70);
+    expect_record(11, 40, 1, 650, 650, 650, first + 1);
+    expect_record(12, 9, 1, 900, 900, 900, first);
+
+    // epoch e + 2: selects in the pass that ages the records of epoch e
+    boundary = next_boundary();
+    u_core.wait_until(boundary + 10);
+    expect_record(11, 40, 1, 650, 650, 650, first + 1);
+    check_record(12, 9);
+    u_core.wait_until(boundary + PASS_MAX + 40);
+    expect_record(12, 9, 0);
+    expect_record(6, 17, 0);
+    expect_record(11, 40, 1, 650, 650, 650, first + 1);
   endtask
 
   // R1 (paths at both window edges and one just outside, comparisons without wrap), R12 (an L write
@@ -895,11 +1028,13 @@ module dsk_tb;
     end
   endtask
 
-  // R8: epoch length 5,000 across a chip-time wrap, swaps exactly 5,000 cycles apart, no overrun
+  // R8: epoch length 5,000 across a chip-time wrap, swaps exactly 5,000 cycles apart, no overrun;
+  // then a length of 0
   task automatic test_epoch();
     longint boundary [3];
     longint switched [3];
     bit [15:0] load;
+    bit [31:0] value;
     power_up();
     reg_write(REG_EPOCH_LENGTH, 5000);
     reg_write(REG_RESTART_SHIFT, 0);
@@ -946,6 +1081,17 @@ module dsk_tb;
     reg_check(REG_STATUS);
     reg_check(REG_EPOCH);
     reg_check(REG_BUILD_STATE);
+
+    // EPOCH_LENGTH 0 reads as 0 and acts as 65,536: no boundary in the next 8,192 cycles
+    reg_write(REG_EPOCH_LENGTH, 0);
+    reg_check(REG_EPOCH_LENGTH);
+    boundary[0] = next_boundary();
+    u_core.wait_until(boundary[0] + 20);
+    reg_read(REG_EPOCH, value);
+    u_core.wait_until(boundary[0] + 8192 + 20);
+    reg_expect(REG_EPOCH, value, "epoch 8,192 cycles into an epoch of length 0");
+    reg_check(REG_EPOCH);
+    reg_check(REG_STATUS);
   endtask
 
   // R9 (a path without probes loses its bit after the age limit and stays clear past a stamp wrap,
@@ -956,6 +1102,7 @@ module dsk_tb;
     longint switched;
     int latency;
     bit [31:0] value;
+    bit [31:0] state;
     power_up();
     reg_write(REG_EPOCH_LENGTH, 2500);
     reg_write(REG_AGE_LIMIT, 2);
@@ -985,6 +1132,8 @@ module dsk_tb;
       u_core.wait_until(boundary + PASS_MAX + 30);
       reg_check_known(REG_SOURCE_RANGE + 16'd9);
       reg_check_known(REG_SOURCE_RANGE + 16'd10);
+      read_record(10, 0, value, state);
+      if (epoch == 3) read_record(9, 20, value, state);
       if (epoch == 3) begin
         reg_write(REG_RESTART_SHIFT, 0);
       end
@@ -1008,6 +1157,7 @@ module dsk_tb;
     u_core.wait_until(boundary + PASS_MAX + 30);
     reg_check_known(REG_SOURCE_RANGE + 16'd10);
     reg_check_known(REG_SOURCE_RANGE + 16'd9);
+    read_record(10, 0, value, state);
     u_core.lookup_every_cycle = 0;
 
     // one-cycle epochs until the 15-bit stamp of path 22 comes round again
@@ -1048,6 +1198,9 @@ module dsk_tb;
     if (switched < 0) fail("no swap after the epoch length was restored");
     reg_expect(REG_SOURCE_RANGE + 16'd9, 32'h0000_FFFF, "source range of the stale source");
     reg_expect(REG_SOURCE_RANGE + 16'd8, {16'd950, 16'd950}, "source range of the fresh source");
+    reg_write(REG_PATH_SELECT, 32'(9 * 64 + 22));
+    reg_read(REG_PATH_STATE, state);
+    if (state[31]) fail("the record of a stale path is live again after its stamp came round");
   endtask
 
   // R14: a probe between the builder's read of a stale record and its write-back stands; the
@@ -1116,6 +1269,7 @@ module dsk_tb;
 
     // every register at its reset value
     for (int a = 0; a < 16'h0D; a++) reg_check(16'(a));
+    for (int a = 16'h10; a < 16'h13; a++) reg_check(16'(a));
     for (int s = 0; s < 16; s++) reg_check(REG_SOURCE_RANGE + 16'(s));
     for (int k = 0; k < 4; k++) reg_check(slice_address(k, OFFSET_LINK_ENABLE));
     check_counters();
@@ -1137,8 +1291,12 @@ module dsk_tb;
     reg_write(REG_BUILD_STATE, 32'hFFFF_FFFF);
     reg_write(REG_EPOCH, 32'hFFFF_FFFF);
     reg_write(REG_SOURCE_RANGE + 16'd5, 32'h1234_5678);
+    reg_write(REG_PATH_SELECT, 32'hFFFF_FFFF);
+    reg_write(REG_PATH_LATENCY, 32'hFFFF_FFFF);
+    reg_write(REG_PATH_STATE, 32'hFFFF_FFFF);
     for (int k = 0; k < 4; k++) reg_write(slice_address(k, OFFSET_LINK_ENABLE), 32'hFFFF_FFF0 | (k + 1));
     for (int a = 0; a < 16'h0D; a++) reg_check(16'(a));
+    for (int a = 16'h10; a < 16'h13; a++) reg_check(16'(a));
     reg_check(REG_SOURCE_RANGE + 16'd5);
     for (int k = 0; k < 4; k++) reg_check(slice_address(k, OFFSET_LINK_ENABLE));
     enable_links(0);
@@ -1355,6 +1513,7 @@ module dsk_tb;
       u_core.wait_cycles(300);
 
       // core reset alone: the ring keeps forwarding, requests meanwhile get errors
+      reg_write(REG_PATH_SELECT, 32'($urandom_range(1023)));
       stop = 0;
       fork
         begin
@@ -1372,6 +1531,7 @@ module dsk_tb;
       for (int a = 0; a < 16'h0D; a++) begin
         if (a != REG_BUILD_STATE) reg_check(16'(a));
       end
+      for (int a = 16'h10; a < 16'h13; a++) reg_check(16'(a));
       for (int k = 0; k < 4; k++) reg_check(slice_address(k, OFFSET_LINK_ENABLE));
       check_counters();
 
@@ -1519,12 +1679,14 @@ module dsk_tb;
     u_core.traffic = 2;
     u_core.lookup_every_cycle = 1;
     repeat (60) begin
-      case ($urandom_range(5))
+      case ($urandom_range(7))
         0: reg_check(counter_address($urandom_range(15), OFFSET_DROPS + 8'($urandom_range(2))));
         1: reg_check(REG_STATUS);
         2: reg_write(REG_STATUS, $urandom());
         3: reg_write(counter_address($urandom_range(15), OFFSET_DROPS + 8'($urandom_range(2))), $urandom());
         4: reg_check(REG_SOURCE_RANGE + 16'($urandom_range(15)));
+        5: reg_write(REG_PATH_SELECT, $urandom());
+        6: reg_check(REG_PATH_LATENCY + 16'($urandom_range(1)));
         default: reg_check(REG_CHIP_TIME);
       endcase
       u_core.wait_cycles($urandom_range(40));
