@@ -39,7 +39,7 @@ timed() { \
 }
 endef
 
-.PHONY: bench bench-verilator
+.PHONY: bench bench-verilator bench-selftest
 
 # four-state runs, several at once
 bench:
@@ -85,5 +85,28 @@ bench-verilator: $(SIM_BUILD)/verilator/obj/Vdsk_tb $(SIM_BUILD)/verilator96/obj
 	    +test=$$run +period_ns=$(BENCH_PERIOD_NS); \
 	done
 	@test ! -f $(SIM_BUILD)/verilator/failed -a ! -f $(SIM_BUILD)/verilator96/failed
+
+# Each patch breaks a copy of the RTL, and the run that its Run: line names must then fail on a
+# mismatch of the design, not on a patch that no longer applies, a copy that does not compile or
+# a complaint of the bench about its own scenario.
+BENCH_CASES := $(sort $(wildcard $(SIM_ROOT)/tests/cases/bench_*.patch))
+
+bench-selftest:
+	@test -n "$(BENCH_CASES)" || { echo "bench-selftest: no tests/cases/bench_*.patch"; exit 1; }
+	@for case in $(BENCH_CASES); do \
+	  name=$$(basename $$case .patch); \
+	  run=$$(sed -n 's/^Run: *//p' $$case | head -n 1); \
+	  copy=$(SIM_BUILD)/selftest/$$name; \
+	  rm -rf $$copy && mkdir -p $$copy && cp -r $(SIM_ROOT)/rtl $(SIM_ROOT)/sim $$copy/ && \
+	  patch -s -p1 -d $$copy < $$case || { echo "$$name: the patch does not apply"; exit 1; }; \
+	  (cd $$copy && $(POPPY_BENCH) -f rtl/top.f $$(ls sim/*.v sim/*.sv 2>/dev/null) $(BENCH_SOURCES) \
+	    +test=$$run +period_ns=$(BENCH_PERIOD_NS)) > $$copy/bench.log 2>&1; \
+	  grep '^MISMATCH' $$copy/bench.log | grep -v ' ps: bench' > $$copy/caught; \
+	  if grep -q '^BENCH PASS' $$copy/bench.log || [ ! -s $$copy/caught ]; then \
+	    tail -n 20 $$copy/bench.log; echo "$$name: not caught by the $$run run"; exit 1; \
+	  fi; \
+	  head -n 3 $$copy/caught; \
+	  echo "$$name: caught by the $$run run"; \
+	done
 
 endif
