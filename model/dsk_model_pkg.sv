@@ -673,19 +673,25 @@ package dsk_model_pkg;
       return 1;
     endfunction
 
-    // the record as it was at some cycle from the select to now
+    // the record as it was at some cycle from the select to now, or zero while the table is marked
     function read_expect_t path_expect(bit [15:0] address);
       read_expect_t result;
       record_t aged;
+      bit marked;
       result = '{default: 0};
       result.is_options = 1;
       if (path_select_pending || path_open) begin
         return result;
       end
-      if (!path_selected) begin
+      marked = path_issue <= mark_start_late + MARK_CYCLES + MARK_SLACK && cycle >= mark_start_early;
+      if (!path_selected || (path_issue >= mark_start_late && cycle < mark_start_early + MARK_CYCLES)) begin
         result.count = 1;
         result.option_known[0] = '1;
         return result;
+      end
+      if (marked) begin
+        result.count = 1;
+        result.option_known[0] = '1;
       end
       track_selection();
       for (int k = 0; k < path_version.size(); k++) begin
