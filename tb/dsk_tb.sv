@@ -842,9 +842,13 @@ module dsk_tb;
     reg_check(REG_STATUS);
     path_records();
 
-    // after a chip time load the table is marked again, and probes of four links meanwhile are counted
+    // after a chip time load the table is marked again: a record read meanwhile is zero, and probes
+    // of four links are counted
     enable_links(0);
     reg_write(REG_CHIP_TIME, 16'd12345);
+    reg_write(REG_PATH_SELECT, 32'(11 * 64 + 40));
+    reg_read_known(REG_PATH_STATE, value);
+    if (value != 0) fail($sformatf("record read while the table is marked: state %h", value));
     reg_write(slice_address(2, OFFSET_LINK_ENABLE), 32'hF);
     for (int i = 8; i < 12; i++) begin
       u_core.plan_word(i, u_core.model.cycle + 2, make_word(KIND_PROBE, 4'd5, 6'(i), 16'($urandom()), 0));
