@@ -918,6 +918,13 @@ module dsk_tb;
     expect_record(11, 40, 1, 650, 650, 650, first + 1);
     expect_record(12, 9, 1, 900, 900, 900, first);
 
+    // selects that meet an update of their own record, at several cycles of the crossing
+    for (int k = 0; k < 10; k++) begin
+      u_core.send_probe(4 + k % 2, u_core.model.cycle + 6 + 7 * k, 300 + 40 * k, 4'd10, 6'd33);
+      check_record(10, 33);
+    end
+    if (u_core.model.epoch != first + 1) fail("bench scenario: epoch e + 1 ended before its checks");
+
     // epoch e + 2: selects in the pass that ages the records of epoch e
     boundary = next_boundary();
     u_core.wait_until(boundary + 10);
@@ -927,6 +934,12 @@ module dsk_tb;
     expect_record(12, 9, 0);
     expect_record(6, 17, 0);
     expect_record(11, 40, 1, 650, 650, 650, first + 1);
+
+    // both record registers ignore writes
+    reg_write(REG_PATH_LATENCY, 32'hFFFF_FFFF);
+    reg_write(REG_PATH_STATE, 32'hFFFF_FFFF);
+    reg_check_known(REG_PATH_LATENCY);
+    reg_check_known(REG_PATH_STATE);
   endtask
 
   // R1 (paths at both window edges and one just outside, comparisons without wrap), R12 (an L write
