@@ -27,7 +27,7 @@ test-function:
 	$(SIGNOFF) run signoff/dsk_top.toml --only lock,design,bench
 
 # the slice through global placement, then equivalence of its netlist with the RTL
-test-flow: place-slice eqcheck-slice
+test-flow: place-slice gate-slice gate-slice-selftest eqcheck-slice
 	$(PYTHON) scripts/release_check.py build/dsk_slice/synth/dsk_slice.v build/dsk_slice/place/dsk_slice.v
 	$(PYTHON) scripts/slvt_share.py build/dsk_slice/place/dsk_slice.v --targets scripts/targets/dsk_slice.json
 
