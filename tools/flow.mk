@@ -240,3 +240,49 @@ eqcheck-slice: $(SLICE_BUILD)/$(SLICE_EQ_STAGE)/dsk_slice.odb
 
 .DEFAULT_GOAL := $(flow_mk_goal)
 endif
+
+# the placed slice held to its constraints, macros and supplies: fails on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply
+GATE_SLICE = KIT_DIR=$(DSK_KIT) GATE_DATABASE=$(SLICE_BUILD)/place/dsk_slice.odb \
+  GATE_MACRO_LIBERTY=$(DSK_KIT)/lib/NLDM/fakeregfile_64x64.lib $(SLICE_PINNED) $(LAYPNR) -threads $(FLOW_THREADS) \
+  -no_splash -exit flow/common/place_gate.tcl
+# $(call gate_run,sdc,log): passes only on a clean exit with no name that matched nothing
+gate_run = cd $(DSK_ROOT) && GATE_SDC=$(1) $(GATE_SLICE) > $(2) 2>&1; status=$$?; \
+  grep -h "GATE FAIL\|^gate:\|WARNING STA-.*not found" $(2); \
+  test $$status -eq 0 && ! grep -q "WARNING STA-.*not found" $(2)
+
+.PHONY: gate-slice gate-slice-selftest
+
+gate-slice: $(SLICE_BUILD)/place/dsk_slice.odb
+	@for mode in func shift; do \
+	  echo "gate $$mode"; \
+	  $(call gate_run,constraints/dsk_slice_$$mode.sdc,$(SLICE_BUILD)/place/gate_$$mode.log) || exit 1; \
+	done
+
+# each bad case must fail the gate
+gate-slice-selftest: $(SLICE_BUILD)/place/dsk_slice.odb
+	@for case in $(DSK_ROOT)/tests/cases/place_gate_*.sdc; do \
+	  name=$$(basename $$case .sdc); \
+	  if ( $(call gate_run,$$case,$(SLICE_BUILD)/place/$$name.log) ) > /dev/null; then \
+	    echo "gate self-test: $$name passed but must fail"; exit 1; \
+	  else \
+	    echo "gate self-test: $$name fails as it must"; \
+	  fi; \
+	done
+
+# a damaged copy of the placed slice must fail the gate on its macros and supplies
+gate-slice-selftest: gate-slice-damaged
+.PHONY: gate-slice-damaged
+gate-slice-damaged: $(SLICE_BUILD)/place/dsk_slice.odb
+	@cd $(DSK_ROOT) && GATE_SOURCE=$< GATE_DAMAGED=$(SLICE_BUILD)/place/damaged.odb $(LAYPNR) -no_splash -exit \
+	  tests/cases/place_gate_damage.tcl > $(SLICE_BUILD)/place/damage.log 2>&1
+	@cd $(DSK_ROOT) && GATE_SDC=constraints/dsk_slice_func.sdc KIT_DIR=$(DSK_KIT) GATE_DATABASE=$(SLICE_BUILD)/place/damaged.odb \
+	  GATE_MACRO_LIBERTY=$(DSK_KIT)/lib/NLDM/fakeregfile_64x64.lib $(SLICE_PINNED) $(LAYPNR) -threads $(FLOW_THREADS) \
+	  -no_splash -exit flow/common/place_gate.tcl > $(SLICE_BUILD)/place/gate_damaged.log 2>&1; \
+	grep -h "GATE FAIL" $(SLICE_BUILD)/place/gate_damaged.log | head -4; \
+	if grep -q "GATE FAIL macro.*overlaps" $(SLICE_BUILD)/place/gate_damaged.log && \
+	   grep -q "GATE FAIL supply pin" $(SLICE_BUILD)/place/gate_damaged.log; then \
+	  echo "gate self-test: damaged layout fails on its macro and its supply as it must"; \
+	else \
+	  echo "gate self-test: damaged layout was not caught"; exit 1; \
+	fi
