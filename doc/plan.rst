@@ -433,4 +433,6 @@ Each counterexample met while the models were written is a testbench case. The f
 Sizing and freeze
 -----------------
 
-``DELAY_DEPTH`` is chosen between 96 and 128 after the first synthesis, to bring the slice nearest 24,000 cells. The slice and die outlines, the channel widths and the strip height are then set so that the slice reaches 56% utilization (cells, taps and macros over its core) at RTL freeze, and the figures of this section are written here at that point.
+``DELAY_DEPTH`` is chosen between 96 and 128 after the first synthesis, to bring the slice nearest 24,000 cells. The first synthesis of the slice (``runs/dsk_slice_synthesis.rst``) gave 10,780 cells at 128 and 10,075 at 96, both far below the planned size, because only the occupancy bits and the entry arithmetic grow with the depth while the 16 register files, the four 100-bit pipelines and the counters do not. ``DELAY_DEPTH`` therefore stays at 128, the value nearest 24,000 cells, which also gives the longest skew bound (125 entries, 117.6 ns).
+
+The slice outline is set for 56% utilization (cells, taps and macros over the core). The routed slice of ``runs/dsk_slice_route.rst`` holds 17,273 cells, clock tree and about 1,400 hold cells included, in a die of 107.136 by 104.76 um (core 104.976 by 102.6 um, 10,771 um2) at 56.3%. The slice is therefore about 20 um lower than the first estimate of 125 um. The die of the top keeps the 2.5:1 outline at 468.6 by 187.4 um: four slices of 107.136 um with three channels of at most 10 um fill the width, and the strip above the slices is about 72 um high instead of 53 um, which leaves its cells sparse (about 8% of its rows at placement) and the 1,600 egress wires about 75 um to cross.
