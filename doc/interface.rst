@@ -363,7 +363,7 @@ Registers are reached over the ring (see `Ring node`_) and are 32 bits wide. Add
      - 0
      - 15:0 probes of link j discarded by the rate limit
 
-A write of ``PATH_SELECT`` reads the selected record from the table within 16 core cycles, so a read of ``PATH_LATENCY`` or ``PATH_STATE`` that follows the write over the ring returns the record as it was at some cycle between the write and the read. The record read includes every probe update that has started by then. Probe reports that have not started go first for up to 7 cycles and then wait for the read, and the builder waits for it. While the table is being marked not live, the read returns zero. The two registers hold a copy of the record as it was read, and change only at the next write of ``PATH_SELECT``. Of a record that is not live only the live bit has a meaning: its other fields read zero after a marking and keep their last values after the builder has aged the record.
+A write of ``PATH_SELECT`` reads the selected record from the table within 16 core cycles, so a read of ``PATH_LATENCY`` or ``PATH_STATE`` that follows the write over the ring returns the record as it was at some cycle between the write and the read. The record read includes every probe update that has started by then. Probe reports that have not started go first for up to 7 cycles and then wait for the read, and the builder waits for it. While the table is being marked not live, the read returns zero. The two registers hold a copy of the record as it was read, and change only at the next write of ``PATH_SELECT``. A record that is not live reads zero in every field, because both the marking and the builder's ageing write it as zero.
 
 Counters saturate at 0xFFFF. A write clears a counter whatever the data, and an event in the same cycle as the clear is counted after it, so the counter then reads 1. Seen from the ports, an event caused by a word within a few cycles of the write may fall on either side of the clear, because the write's cycle is set by the crossing; a test leaves the link quiet for 16 cycles around a clear, or accepts both outcomes. A write of ``LINK_ENABLE`` acts likewise within the crossing's latency.
 
