@@ -75,3 +75,13 @@ output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 against = "mean"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_write_data"]
+reason = "the register bus from the top is 32 bits wide, the slice takes only the four bits of LINK_ENABLE, and a write clears a counter whatever its data"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_read_data"]
+reason = "the slice's registers are at most 16 bits wide, so the upper half of the 32-bit read bus reads zero"
