@@ -41,3 +41,26 @@ test-floorplan: place-slice
 	$(PYTHON) scripts/floorplan_check.py --targets scripts/targets/dsk_slice.json \
 	  --def build/dsk_slice/place/dsk_slice.def --config flow/dsk_slice/config.mk \
 	  --lef build/kit/asap7/lef
+
+# every level from the checkout to GDS, then the sign-off command and the project's own checks
+.PHONY: signoff signoff-slice signoff-top signoff-checks
+
+signoff: signoff-slice signoff-top signoff-checks
+
+signoff-slice: views-slice
+	$(SIGNOFF) run signoff/dsk_slice.toml
+
+signoff-top: final-top signoff-slice
+	$(SIGNOFF) run signoff/dsk_top.toml
+
+signoff-checks: final-slice final-top
+	bash scripts/test_steps.sh flat-timing xprop scan-shift-slice scan-shift-top signoff-own
+
+.PHONY: signoff-own
+signoff-own:
+	$(KLAYOUT_PYTHON) scripts/release_check.py build/dsk_slice/final/dsk_slice.v build/dsk_slice/final/dsk_slice.gds \
+	  build/dsk_top/final/dsk_top.v build/dsk_top/final/dsk_top.gds
+	$(PYTHON) scripts/slvt_share.py build/dsk_slice/final/dsk_slice.v --targets scripts/targets/dsk_slice.json
+	$(PYTHON) scripts/slvt_share.py build/dsk_top/final/dsk_top.v --targets scripts/targets/dsk_top.json
+	$(PYTHON) scripts/floorplan_check.py --targets scripts/targets/dsk_slice.json --routed \
+	  --def build/dsk_slice/final/dsk_slice.def --config flow/dsk_slice/config.mk --lef build/kit/asap7/lef

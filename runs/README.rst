@@ -1,0 +1,109 @@
+Runs
+====
+
+Each row is a run that decided something. Setup is at SS (0.63 V, 100 C) in the functional mode with 5% OCV on cells and nets, 10% on the memories and 28 ps of uncertainty; hold is at FF with 8 ps. Placed figures have ideal clocks and estimated wires, and figures of the top before its routed run rest on views of an unrouted slice, so both are estimates. The records beside this file give the paths, causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - ``dsk_slice_synthesis`` 128
+     - slice
+     - synthesis
+     - +55 (estimate)
+     - 0
+     -
+     -
+     -
+     - 10,780 cells, 5,338 um2
+   * - ``dsk_slice_synthesis`` 96
+     - slice
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 10,075 cells, 5,248 um2
+   * - ``dsk_slice_place`` first
+     - slice
+     - global placement
+     - -76.7
+     - -334
+     -
+     -
+     -
+     - 15,696 cells, 54.9%
+   * - ``dsk_slice_place`` receive strips
+     - slice
+     - placement
+     - +37.1
+     - 0
+     - +11.1 (ideal)
+     - 0.0955
+     - legal
+     - 15,696 cells, 54.9%
+   * - ``dsk_slice_place`` chip time registered
+     - slice
+     - placement
+     - +111.3
+     - 0
+     - +8.4 (ideal)
+     -
+     - legal
+     - 15,686 cells, 54.9%
+   * - ``dsk_slice_cts``
+     - slice
+     - clock tree
+     - +26.3
+     - 0
+     - +10.0
+     -
+     - legal
+     - 17,218 cells, 56.3%
+   * - ``dsk_slice_route``
+     - slice
+     - routed, hold repaired, final
+     - +112.7 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 0
+     - 0
+     - 17,273 cells, 56.3%
+   * - ``dsk_top_place`` first
+     - top
+     - placement
+     - -27.4
+     - -27.4
+     - +28.8 (ideal)
+     - 0.10
+     - legal
+     - 16,101 cells
+   * - ``dsk_top_cts`` run 1
+     - top
+     - clock tree
+     - -669.6
+     - -7,331
+     - -98.2
+     -
+     -
+     - 19,992 cells
+   * - ``dsk_top_cts`` run 4
+     - top
+     - clock tree
+     - +51.0
+     - 0
+     - +10.0
+     -
+     -
+     - 17,399 cells
+
+The slice's sign-off figures are from ``signoff run signoff/dsk_slice.toml`` on the routed slice (``runs/dsk_slice_route.rst``); ``signoff.csv`` holds the recorded figures of each level's whole run.

@@ -1,0 +1,54 @@
+# Salema-DSK
+
+Salema-DSK is the fabric deskew and path equalizer of an OTN switch chip. Cells arrive on 16 fabric links, one 100-bit word per link and core cycle, after crossing up to 64 fabric paths of different latency. Each data word waits in a delay line of its link until its release time (send time plus the programmed fabric latency), and every four links leave together as one aligned 400-bit group. Probe words measure the paths into a 1,024-record path-latency table, from which the block builds the 512-flow path-selection table that the ingress sprayer reads over its lookup port. The block runs at 1.0625 GHz on ASAP7, with each delay line on four `fakeregfile_64x64` register files. It is built in two levels: a slice of four links (`dsk_slice`, 16 register files) hardened once and placed four times, and the top (`dsk_top`, eight `fakeram_256x64`).
+
+![The routed top with its four slices](doc/images/dsk_top.png)
+
+## Targets and results
+
+Each figure names the run that made it. Sign-off runs are `signoff run signoff/NAME.toml`; run records are in `runs/`.
+
+| Target | Limit | Slice | Top | Run |
+|---|---|---|---|---|
+| Core clock, setup at SS | 0.941 ns, slack >= 0 | +112.7 ps | see below | slice: sign-off run of the routed slice |
+| Hold at FF | slack >= 0 | +9.0 ps | see below | slice: sign-off run |
+| Sustained throughput | 1.7 Tb/s | 1,700.3 Gb/s | | bench `+test=workload` |
+| Link word to egress beyond L | at most 6 cycles | 5 | | bench `+test=workload` |
+| Lookup request to mask | at most 4 cycles | 3 | | bench `+test=workload` |
+| Drops and late words in the workload | 0 | 0 and 0 | | bench `+test=workload` |
+| SLVT share of cells | at most 28% | 1.2% | 12.3% (placed) | `scripts/slvt_share.py`, `runs/dsk_top_place.rst` |
+| Static IR drop per rail | 1% slice, 2% top | 0.74% | see below | slice: sign-off run |
+| Slice utilization at freeze | 56% | 56.3% | | slice: sign-off run |
+| Channels between slices | at most 10 um | | 9.91 um | `scripts/floorplan_check.py` on the placed top |
+| Withdrawn macro in netlists and GDS | none | none | none | `scripts/release_check.py` |
+| Cells | about 24,000 a slice, 16,000 top | 17,273 placed | see below | `runs/dsk_slice_route.rst` |
+
+The design is **not signed off**. What is open stands in `signoff/pending` and in the closing section below.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make test` | The landing test that CI runs: the project's own checks and their bad cases, the function checks of both levels, the slice through global placement with its gate and the equivalence of its netlist with the RTL, the early constraint checks of both levels, and the floorplan and scan targets of the placed slice. It ends with a line `N passed, M failed`. |
+| `make bench` | Every bench run in four-state simulation. |
+| `make model` | The two Murphi models (outside CI; needs the Debian package `rumur`). |
+| `make views-slice`, `make final-top` | The slice to GDS and its views, and the top to GDS. |
+| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command and the project's own checks. |
+
+The flow needs the tools named in `tools/README.rst`, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, and the sign-off command `signoff`, which is the project's sign-off. `build/` holds every result and may be a link to a cache folder.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `rtl/slice.f` and `rtl/top.f` list them |
+| `sim/` | simulation models of the memories and the clock-gate cell |
+| `tb/`, `model/` | the self-checking testbench and the cycle-level reference model |
+| `murphi/` | the models of the slot pipeline and of the ring crossing |
+| `constraints/` | SDC by level and mode |
+| `flow/` | floorplan, grid, scan, clock tree, routing and ECO scripts of each level |
+| `scripts/`, `tests/` | the project's own checks and their good and bad cases |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `doc/` | the plan, the interface, integration notes and the design review |
+| `runs/` | the runs table and a record of each run that decided something |
+| `tools/` | everything that names the in-house tools |
