@@ -38,21 +38,14 @@ foreach inst $slices {
 set channel [expr {$slice_step - $slice_width}]
 puts "floorplan: slices [expr {$slice_width / $um}] x [expr {$slice_height / $um}] um at y [expr {$slice_y / $um}], channels [expr {$channel / $um}] um"
 
-# The top's own cells stay out of the slice band: rows between the south band and the strip go,
-# which keeps cells out of the channels and leaves no short rows there for the tap rule.
+# The strip starts 2 um above the slices. Rows stay in the channels between the slices, where
+# the tap cells' end caps serve as taps, because a core whose rows leave a gap in its height
+# stops the legality check of the sign-off (check_placement indexes rows from the core's foot).
 set keepout [expr {round(2.0 * $um)}]
 set strip_y [expr {$slice_top + $keepout}]
 set strip_y [expr {[$core yMin] + $row_height * int(ceil(double($strip_y - [$core yMin]) / $row_height))}]
-set removed 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] > $slice_y - $keepout && [$box yMin] < $strip_y} {
-    odb::dbRow_destroy $row
-    incr removed
-  }
-}
 set strip_height [expr {[$core yMax] - $strip_y}]
-puts "floorplan: removed $removed rows beside the slices, strip [expr {$strip_height / $um}] um high from y [expr {$strip_y / $um}]"
+puts "floorplan: strip [expr {$strip_height / $um}] um high from y [expr {$strip_y / $um}]"
 
 # Strip memories: the four flow-table macros at the west end beside the lookup and ring ports,
 # the four path-latency macros at the east end, each set as two mirrored pairs whose pins face

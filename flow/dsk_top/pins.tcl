@@ -3,12 +3,12 @@ set um [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# the strip is the rows above the slices
-set strip_y [$core yMax]
-foreach row [$block getRows] {
-  set y [[$row getBBox] yMin]
-  if {$y > [$core yMin] + round(20.0 * $um)} { set strip_y [expr {min($strip_y, $y)}] }
+# the strip starts 2 um above the slices
+set strip_y [$core yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dsk_slice"} { set strip_y [expr {max($strip_y, [[$inst getBBox] yMax])}] }
 }
+set strip_y [expr {$strip_y + round(2.0 * $um)}]
 
 # Link and egress ports stand straight under and over the slice pin that they drive or are
 # driven by, so each crosses only the band between the die edge and the slice.

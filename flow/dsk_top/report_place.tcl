@@ -77,10 +77,9 @@ set used 0.0
 set cells 0
 set taps 0
 set flavours [dict create L 0 SL 0 R 0]
-set strip_y [$core yMax]
-foreach row [$block getRows] {
-  set y [[$row getBBox] yMin]
-  if {$y > [$core yMin] + 20 * $dbu} { set strip_y [expr {min($strip_y, $y)}] }
+set strip_y [$core yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dsk_slice"} { set strip_y [expr {max($strip_y, [[$inst getBBox] yMax])}] }
 }
 set strip_rows 0.0
 foreach row [$block getRows] {
