@@ -66,3 +66,5 @@ export SKIP_REPORT_METRICS = 1
 
 # later stages, each in a file of its own
 include $(DSK_ROOT)/flow/dsk_top/cts.mk
+include $(DSK_ROOT)/flow/dsk_top/route.mk
+include $(DSK_ROOT)/flow/dsk_top/final.mk
