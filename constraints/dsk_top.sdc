@@ -144,6 +144,13 @@ set_input_delay -clock ring_clk -max $ring_budget [get_ports ring_rst_n]
 set_input_delay -clock ring_clk -min 0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
+if {$top_mode eq "flow"} {
+  # The same bound holds inside each slice up to the bypass of its reset synchronizer, which
+  # its view leaves out. That part took 166 ps in the routed slice and the flat timing then
+  # missed by 3.5 ps at slice 0, so the flow keeps 200 ps of the period for it.
+  set_max_delay -ignore_clock_latency [expr {$core_period - 200}] -from [get_ports core_rst_n] \
+    -to [get_pins u_slice*/core_rst_n]
+}
 set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
