@@ -62,6 +62,30 @@ foreach iterm $::detached_clock_pins {
     [$nearest getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
   incr index
 }
+
+# Slices later by one buffer
+# The tree balances each slice pin against the latest flip-flop inside that the slice's view
+# gives (207 ps at SS), while most of them are clocked near the earliest (131 ps). The top's
+# registers then came 39 ps after the slices' at SS and 22 ps at FF, which cost 3,501 hold
+# cells on the egress bits and 17 ps of hold at the lookup inputs in flat timing. A buffer
+# ahead of each slice's clock pin moves the slices to the middle of their range; two moved
+# them 85 ps, past it, and put 4,779 hold cells on the link inputs instead.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dsk_slice"} continue
+  set pin [$inst findITerm core_clk]
+  set net [$pin getNet]
+  lassign [centre [$pin getBBox]] x y
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_[$inst getName]_core_clk]
+  set output [odb::dbNet_create $block clknet_[$inst getName]_core_clk]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $pin disconnect
+  $pin connect $output
+  $buffer setLocation $x [expr {$y + 3 * [$block getDbUnitsPerMicron]}]
+  $buffer setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 
 # constraints behind the tree
