@@ -90,7 +90,42 @@ Clock tree of run 4
 
 The ``core_clk`` tree has 260 buffers in 9 levels and the ``ring_clk`` tree 17 in 4. The flip-flops of ``core_clk`` lie within 34 ps of each other at SS, and no port register is further than 25 ps from the mean, against sign-off's 47 ps. The worst slew at a sink's clock pin is 54.5 ps at TT (``u_slice3/core_clk``), and 135 ps on the root net inside the tree, where the root buffer drives the four slice leaves along 270 um. Hold repair added 847 buffers, and the worst hold is +10.0 ps at FF, +17.5 ps at the RAMs' inputs and +11.3 ps at the slices' inputs.
 
+Routed slice views
+------------------
+
+Once the routed slice wrote its views (``core_clk`` pin 9.1 fF, 131.5 to 207.5 ps inside at SS), the top was built again on them. The tree then balanced each slice pin against the latest flip-flop inside, so the top's registers came 39 ps after the slices' at SS, as flat timing showed. A ``BUFx2`` is now put ahead of each slice's clock pin after the tree, which moves the slices to the middle of their range (see the final record for the hold cells and flat timing on either side of it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup WNS SS (ps)
+     - Hold SS / FF / TT (ps)
+     - Clock pin slew TT (ps)
+     - Cells
+   * - 5
+     - views of the routed slice
+     - +25.0
+     - +17.8 / +10.0 / +18.5
+     - 52.4
+     - 15,577
+   * - 6
+     - reset bound into the slices, port buffers kept, rows in the channels
+     - +51.2
+     - +18.2 / +10.0 / +18.2
+     - 55.2
+     - 15,064
+   * - 7
+     - one buffer ahead of each slice's clock pin
+     - +45.9
+     - +24.7 / +9.9 / +17.5
+     - 42.2
+     - 16,142
+
+In run 7 the ``core_clk`` tree has 257 buffers in 9 levels and the ``ring_clk`` tree 19 in 4. After routing, sign-off measured a mean ``core_clk`` arrival of 343.7 ps at SS, 56.9 ps between the earliest and latest register, port registers within 19.7 ps of the mean (limit 47 ps) and 39.4 ps of clock slew at TT (limit 60 ps).
+
 Not checked
 -----------
 
-Routing, extracted parasitics, the shift mode's clock figures at sign-off, and the tree against the routed slice's views were not run here.
+The shift mode's tree is the functional one, and its clock figures were read only at sign-off.

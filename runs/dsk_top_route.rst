@@ -69,7 +69,12 @@ Global routing converged in 8 rounds with 147 gcell edges over their adjusted ca
 
 Cells exclude taps and fill. On extracted wires hold at FF came out 4.5 ps under the 10 ps margin that repair had kept at global route, and still positive. The scan shift mode meets setup by 5.0 ns and has the same worst hold.
 
+Routed slice views
+------------------
+
+The top was routed again on the routed slice's views, and later with rows kept in the channels between the slices (see the final record). The last run converged at global route with 97 gcell edges over their adjusted capacity by 102 tracks, all with free tracks, at most 105% at the flow-table RAMs' pin edge (63.8, 182.4 um), and detailed routing again ended with 0 violations, on 396,857 um of wire. Sign-off's routing check passed on its DEF.
+
 Not checked
 -----------
 
-The slices' own views were not the routed ones, so every slack at their pins is an estimate, and KLayout's DRC was not run here.
+KLayout's DRC of the merged GDS was not run here.
