@@ -142,12 +142,12 @@ Top ports
      - 40
      - in
      -
-     - bits 7:0 the top's chains, bits ``8+8k+7 : 8+8k`` slice k's
+     - bits 7:0 the top's chains, bits ``8+8k+7 : 8+8k`` slice k's; ignored while ``test_mode`` is 0
    * - ``scan_out``
      - 40
      - out
      -
-     - as ``scan_in``; driven by the chains once they are stitched
+     - as ``scan_in``; driven by the chains once they are stitched, and 0 while ``test_mode`` is 0
 
 Slice k (``u_slice0`` to ``u_slice3``) serves links ``4k`` to ``4k+3``. Its link j is link ``4k+j`` of the top.
 

@@ -1,4 +1,4 @@
-include = "signoff/dsk_top.limits.toml"
+include = ["signoff/dsk_top.limits.toml", "flow/dsk_top/bumps.toml"]
 design = "designs/dsk_top.json"
 
 [files]
