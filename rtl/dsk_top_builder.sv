@@ -57,6 +57,7 @@ module dsk_top_builder (
   logic             clean_issue;
   logic             clean_any;
   logic [3:0]       clean_row;
+  logic [3:0]       clean_write;
   logic [PATHS-1:0] pending;
 
   assign abort = chip_time_written | fabric_latency_written;
@@ -159,7 +160,7 @@ module dsk_top_builder (
       b4_valid <= 1'b0;
     end else begin
       builder_read <= read_issue;
-      builder_write <= clean_issue ? pending[4*clean_row +: 4] : 4'd0;
+      builder_write <= clean_issue ? clean_write : 4'd0;
       b1_valid <= builder_read;
       b2_valid <= b1_valid;
       b3_valid <= b2_valid;
@@ -325,11 +326,6 @@ module dsk_top_builder (
   logic [PATHS-1:0] stale;
   logic [PATHS-1:0] clean_clear;
 
-  always_comb begin
-    clean_clear = '0;
-    clean_clear[4*clean_row +: 4] = 4'hF;
-  end
-
   dsk_clock_gate u_stale_gate (
     .clk(core_clk),
     .enable(b3_valid | clean_issue),
@@ -354,7 +350,6 @@ module dsk_top_builder (
   always_comb begin
     touched_set = '0;
     touched_keep = '0;
-    touched_row = '0;
     if (update_valid[0] & (update_source[3:0] == source)) begin
       touched_set[update_path[5:0]] = 1'b1;
     end
@@ -364,8 +359,10 @@ module dsk_top_builder (
     if (update_valid[2] & (update_source[11:8] == source)) begin
       touched_keep[update_path[17:12]] = 1'b1;
     end
-    if (builder_read) begin
-      touched_row[4*builder_row[3:0] +: 4] = 4'hF;
+    // Row masks are decoded a row at a time. A part-select written at a variable offset becomes a
+    // shift by a negative amount in the flattened netlist, which two-state simulation reads as zero.
+    for (int q = 0; q < 16; q++) begin
+      touched_row[4*q +: 4] = {4{builder_read & (builder_row[3:0] == 4'(q))}};
     end
   end
 
@@ -379,6 +376,7 @@ module dsk_top_builder (
 
   // write-back, first row with a stale record that no update touched
   logic [15:0] row_pending;
+  logic [15:0] row_first;
 
   assign pending = stale & ~touched;
 
@@ -389,6 +387,16 @@ module dsk_top_builder (
       if (row_pending[q]) begin
         clean_row = 4'(q);
       end
+    end
+  end
+
+  // lowest such row, one-hot, for the write enables and the stale clear
+  always_comb begin
+    clean_write = 4'd0;
+    for (int q = 0; q < 16; q++) begin
+      row_first[q] = row_pending[q] & ~(|(row_pending & ((16'd1 << q) - 16'd1)));
+      clean_clear[4*q +: 4] = {4{row_first[q]}};
+      clean_write = clean_write | (pending[4*q +: 4] & {4{row_first[q]}});
     end
   end
 
