@@ -1,5 +1,9 @@
-include = ["signoff/dsk_top.limits.toml", "flow/dsk_top/bumps.toml"]
+include = ["signoff/dsk_top.limits.toml", "flow/dsk_top/bumps.toml", "signoff/dsk_top_$benches.toml"]
 design = "designs/dsk_top.json"
+
+# the benches beside the main one: "depth96" adds the runs at DELAY_DEPTH 96, "main" adds none
+[vars]
+benches = "depth96"
 
 [files]
 synth = "build/dsk_top/synth/dsk_top.v"
@@ -45,9 +49,3 @@ scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode passes the reset ports straight through in scan modes"
-
-[[extra_bench]]
-top = "dsk_tb"
-files = ["model/dsk_model_pkg.sv", "tb/dsk_tb_pkg.sv", "tb/dsk_tb_ring.sv", "tb/dsk_tb_core.sv", "tb/dsk_tb.sv"]
-plusargs = ["+test=delay_line", "+test=wrap"]
-defines = ["DSK_DELAY_DEPTH=96"]

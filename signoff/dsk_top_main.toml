@@ -1,0 +1,1 @@
+# no bench beside the main one: the mutant check reads the RTL without the extra bench's define
