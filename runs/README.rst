@@ -105,5 +105,34 @@ Each row is a run that decided something. Setup is at SS (0.63 V, 100 C) in the 
      -
      -
      - 17,399 cells
+   * - ``dsk_top_route`` crosstalk buffering on
+     - top
+     - global route
+     - -8.9
+     -
+     -
+     -
+     -
+     - 27,268 cells
+   * - ``dsk_top_final`` on the routed slice's views
+     - top
+     - global route
+     - +86.1
+     - 0
+     - +10.5
+     - 102 tracks on 97 edges, all with free tracks
+     -
+     - 18,870 cells
+   * - ``dsk_top_final`` on the routed slice's views
+     - top
+     - routed, final
+     - +109.8 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     -
+     - 0
+     - 18,870 cells, 61.5%
+
+Flat timing of the routed top with both levels' netlists and parasitics (``scripts/flat_timing.tcl``, ``make flat-timing``) gave setup +103.4 ps at SS and hold +10.0 ps at FF in the functional mode, and +5,249 ps and +10.0 ps in shift, before the builder's row decoders were rewritten; the layout is rebuilt from that RTL by ``make final-top``.
 
 The slice's sign-off figures are from ``signoff run signoff/dsk_slice.toml`` on the routed slice (``runs/dsk_slice_route.rst``); ``signoff.csv`` holds the recorded figures of each level's whole run.
