@@ -706,6 +706,44 @@ module dsk_tb;
     reg_write(slice_address(3, OFFSET_LINK_ENABLE), 32'hF);
     check_counters();
 
+    // every counter of every link past 256: probes, late words, then drops in blocks of one release
+    clear_counters();
+    start = u_core.model.cycle + 4;
+    for (int i = 0; i < LINKS; i++) begin
+      for (int n = 0; n < 300; n++) begin
+        u_core.send_probe(i, start + n, 300 + i, 4'(i), 6'(i));
+        void'(u_core.send_data(i, start + 300 + n, -5 - (n % 7)));
+        u_core.send_release(i, start + 600 + n, u_core.chip_time_at(start + 600 + 100 * (n / 100)) + 16'(D_MAX));
+      end
+    end
+    u_core.wait_cycles(900 + DELAY_DEPTH + 24);
+    for (int i = 0; i < LINKS; i++) begin
+      reg_check_known(counter_address(i, OFFSET_DROPS));
+      reg_check_known(counter_address(i, OFFSET_LATE));
+      reg_check_known(counter_address(i, OFFSET_PROBE_DISCARDS));
+    end
+
+    // a drop, a late word and a discarded probe on one link at a time set their status bits
+    u_core.wait_cycles(70);
+    reg_write(REG_STATUS, 32'h3F);
+    for (int i = 0; i < LINKS; i++) begin
+      bit [31:0] value;
+      start = u_core.model.cycle + 4;
+      release_time = u_core.send_data(i, start, 40);
+      u_core.send_release(i, start + 1, release_time);
+      void'(u_core.send_data(i, start + 2, D_MIN - 1));
+      u_core.send_probe(i, start + 3, 200, 4'(i), 6'(20 + i));
+      u_core.send_probe(i, start + 4, 201, 4'(i), 6'(20 + i));
+      u_core.wait_cycles(24);
+      reg_read(REG_STATUS, value, 0);
+      if (value[2:0] != 3'b111) fail($sformatf("status %b after a drop, a late word and a probe discard on link %0d", value[2:0], i));
+      reg_write(REG_STATUS, 32'h7);
+      reg_read(REG_STATUS, value, 0);
+      if (value[2:0] != 3'b000) fail($sformatf("status %b after the clear on link %0d", value[2:0], i));
+      u_core.wait_cycles(60);
+    end
+    check_counters();
+
     // random mix of every case on all links
     u_core.random_percent = 80;
     u_core.random_probe_percent = 4;
