@@ -33,7 +33,7 @@ gds = "build/dsk_slice/final/dsk_slice.gds"
 lib = { slow = "build/dsk_slice/views/dsk_slice_slow.lib", fast = "build/dsk_slice/views/dsk_slice_fast.lib", typical = "build/dsk_slice/views/dsk_slice_typical.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, scan_in = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and chains are stitched after the first global placement; the scan ports are gated by test_mode, which the functional mode holds at 0"
