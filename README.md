@@ -10,20 +10,20 @@ Each figure names the run that made it. Sign-off runs are `signoff run signoff/N
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 0.941 ns, slack >= 0 | +112.7 ps | see below | slice: sign-off run of the routed slice |
-| Hold at FF | slack >= 0 | +9.0 ps | see below | slice: sign-off run |
+| Core clock, setup at SS | 0.941 ns, slack >= 0 | +112.7 ps | +91.1 ps flat, both levels | slice: its sign-off run; top: `make flat-timing` on the routed top |
+| Hold at FF | slack >= 0 | +9.0 ps | +7.1 ps flat | as above |
 | Sustained throughput | 1.7 Tb/s | 1,700.3 Gb/s | | bench `+test=workload` |
 | Link word to egress beyond L | at most 6 cycles | 5 | | bench `+test=workload` |
 | Lookup request to mask | at most 4 cycles | 3 | | bench `+test=workload` |
 | Drops and late words in the workload | 0 | 0 and 0 | | bench `+test=workload` |
-| SLVT share of cells | at most 28% | 1.2% | 12.3% (placed) | `scripts/slvt_share.py`, `runs/dsk_top_place.rst` |
-| Static IR drop per rail | 1% slice, 2% top | 0.74% | see below | slice: sign-off run |
+| SLVT share of cells | at most 28% | 1.2% | 3.0% | `scripts/slvt_share.py` on the routed netlists |
+| Static IR drop per rail | 1% slice, 2% top | 0.74% | 0.31% | each level's sign-off run, fed at the slice's M6 pins and at the top's bump points |
 | Slice utilization at freeze | 56% | 56.3% | | slice: sign-off run |
 | Channels between slices | at most 10 um | | 9.91 um | `scripts/floorplan_check.py` on the placed top |
 | Withdrawn macro in netlists and GDS | none | none | none | `scripts/release_check.py` |
-| Cells | about 24,000 a slice, 16,000 top | 17,273 placed | see below | `runs/dsk_slice_route.rst` |
+| Cells | about 24,000 a slice, 16,000 top | 17,273 routed | 17,574 routed, taps and fill aside | `runs/dsk_slice_route.rst`, `runs/dsk_top_final.rst` |
 
-The design is **not signed off**. What is open stands in `signoff/pending` and in the closing section below.
+The design is **not signed off**. The slice's whole sign-off run gives SIGNOFF PASS (recorded in `runs/signoff.csv`). The top's whole run does not pass yet: its mutant check is below the bar on the main bench (25 of 30 caught, 85% needed), and with the DELAY_DEPTH 96 bench included the check cannot start, because that bench's define does not reach the command's own reading of the RTL (a fault of the command, marked `tool:`). Both stand in `signoff/pending`. The memory views are typical only, so timing, power and IR figures that involve the memories are estimates. The figures come from commit of the landing that holds this README and the runs named in each row; the RTL is not frozen yet.
 
 ## Use
 
