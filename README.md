@@ -23,7 +23,7 @@ Each figure names the run that made it. Sign-off runs are `signoff run signoff/N
 | Withdrawn macro in netlists and GDS | none | none | none | `scripts/release_check.py` |
 | Cells | about 24,000 a slice, 16,000 top | 17,273 routed | 17,574 routed, taps and fill aside | `runs/dsk_slice_route.rst`, `runs/dsk_top_final.rst` |
 
-The design is **not signed off**. The slice's whole sign-off run gives SIGNOFF PASS (recorded in `runs/signoff.csv`). The top's whole run does not pass yet: its mutant check is below the bar on the main bench (25 of 30 caught, 85% needed), and with the DELAY_DEPTH 96 bench included the check cannot start, because that bench's define does not reach the command's own reading of the RTL (a fault of the command, marked `tool:`). Both stand in `signoff/pending`. The memory views are typical only, so timing, power and IR figures that involve the memories are estimates. The figures come from commit of the landing that holds this README and the runs named in each row; the RTL is not frozen yet.
+The design is **not signed off**. The slice's whole sign-off run gives SIGNOFF PASS (recorded in `runs/signoff.csv`). The top's whole run does not pass yet: its mutant check is below the bar on the main bench (25 of 30 caught, 85% needed), and with the DELAY_DEPTH 96 bench included the check cannot start, because that bench's define does not reach the command's own reading of the RTL (a fault of the command, marked `tool:`). Both stand in `signoff/pending`. The memory views are typical only, so timing, power and IR figures that involve the memories are estimates. The figures come from the runs named in each row, made on the RTL of commit 4653937 (the slice's RTL is unchanged since 5607396). The RTL is not frozen yet.
 
 ## Use
 
