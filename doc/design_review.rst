@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. Findings R1 to R10 come from the first review of the plan and R11 to R15 from a second review of the plan as fixed. Every fix is in the plan and, where it shows at the ports, in *Interface*.
 
-Testbench runs are named by their plusarg (``+test=NAME``). A run marked planned does not yet contain the case.
+Testbench runs are named by their plusarg (``+test=NAME``). A run marked planned does not yet contain the case. The sign-off figures are from each level's whole run on the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -23,12 +23,12 @@ Testbench runs are named by their plusarg (``+test=NAME``). A run marked planned
      - With ``DELAY_DEPTH`` 96 the entry ``r mod 96`` aliases across the chip time wrap, because 65,536 = 682 x 96 + 64. Release times 65,500 and 28 share entry 28 although 64 cycles apart, so about 340 words a link were dropped or released early every 61.7 us.
      - serious
      - A slot counter per link, modulo ``DELAY_DEPTH``, selects the entries. The write entry is the slot plus the distance.
-     - Slot pipeline model at depths 7 and 6 with a chip time wrap at 16 (``make model``). ``+test=wrap`` at 128, and at 96 with ``DSK_DELAY_DEPTH=96`` (planned build). ``+test=delay_line``: window edges and entry reuse.
+     - Slot pipeline model at depths 7 and 6 with a chip time wrap at 16 (``make model``). ``+test=wrap`` at 128, and at 96 with ``DSK_DELAY_DEPTH=96`` (the extra bench of the top's sign-off configuration and ``make bench``). ``+test=delay_line``: window edges and entry reuse.
    * - R3
      - The ``fakeram_256x64`` macros hold power-up contents. A lookup in the first cycle after reset read an unwritten copy, and a random latency record could become a permanent minimum.
      - serious
      - After a core reset every record is written not live (256 cycles, probe reports meanwhile discarded and counted). Each flow-table copy has a valid flag, and a lookup in a copy that is not valid returns a zero mask without reading the macro.
-     - ``+test=resets``: lookups in the last reset cycle and the first after it. ``make xprop``: no unknown control output after reset. ``+test=probes``: reports during the marking. Gate-level runs from random starts (planned).
+     - ``+test=resets``: lookups in the last reset cycle and the first after it. ``make xprop``: no unknown control output after reset. ``+test=probes``: reports during the marking. Sign-off ``gatesim``: every run on the synthesized and final netlists from three random starts and from all ones, passing at both levels.
    * - R4
      - A core reset within one ring period of the acknowledge cleared the held read data before the ring side took it, so 0 was returned as good data, or left the request up after the reset so that it was carried out twice and a repeated write-1-to-clear erased events logged after the reset.
      - serious
@@ -38,12 +38,12 @@ Testbench runs are named by their plusarg (``+test=NAME``). A run marked planned
      - Clock-gated registers never received their synchronous reset, because the gate's enable, a write strobe, is 0 during reset. Enables and counters powered up unknown, and a link could take words in the first cycle after reset.
      - serious
      - The clock gate's enable is the load enable or the reset.
-     - ``make xprop`` over eight seeds. ``+test=resets``: registers and links at their reset values after each reset. Gate-level runs from random starts and all ones (planned).
+     - ``make xprop`` over eight seeds. ``+test=resets``: registers and links at their reset values after each reset. Sign-off ``gatesim`` at both levels, as for R3.
    * - R6
      - The memories' Liberty gives 1.345 pJ per clock edge, so a register file counts about 7.0 mW and a RAM 3.9 mW, 0.48 W for the block. With bumps on a 40 um grid the top's static drop was estimated at 5 to 15% against its 2% share.
      - serious
      - Bumps on a 20 um grid, VDD and VSS alternating, sources at the points of each pad footprint on M9, and the grid sized for the Liberty power plus the added SRAM power.
-     - Sign-off ``ir`` at both levels. A run record of the grid with the drop map and the bump plan (planned).
+     - Sign-off ``ir`` at both levels: 0.74% in the slice (limit 1%) and 0.31% at the top (limit 2%), the top fed at the bump points of ``flow/dsk_top/bumps.toml``. A run record of the grid with the drop map (planned).
    * - R7
      - The probe-discarded status bit had no source, because the slice reported only drop and late events.
      - moderate
@@ -63,7 +63,7 @@ Testbench runs are named by their plusarg (``+test=NAME``). A run marked planned
      - The memories need 50 ps of hold at every corner. About 1,000 switching memory pins per slice needed 2 to 5 hold buffers each, 2,000 to 5,000 cells, in channels of 9.5 um.
      - moderate
      - Memory clock pins on the register tree, one delay ahead of each write bus's fork to the two banks, and about 2,000 hold buffers planned per slice with room in the logic channels.
-     - Post-route hold at FF with the buffer count in the slice's run record, and the cell count against the planned size (planned).
+     - Post-route hold at FF: +9.0 ps in the slice with 1,385 hold cells (``runs/dsk_slice_route.rst``), and +7.1 ps in the top's flat timing with 4,470 hold cells at the top (``runs/dsk_top_final.rst``).
    * - R11
      - A record's min and max were never restarted, so one latency change kept a live path outside the window for good, and a chip time load, which moves every measurement, widened every range at once.
      - serious
@@ -83,7 +83,7 @@ Testbench runs are named by their plusarg (``+test=NAME``). A run marked planned
      - The builder reads a stale record, a probe then updates it, and the builder's write-back marks it not live, which erases the fresh measurement and masks a live path until its next probe.
      - moderate
      - The write-back is cancelled for a record on which an update started since the builder read it.
-     - ``+test=stale`` with a probe timed between the builder's read of a stale record and its write-back (planned).
+     - ``+test=write_back``: 160 fresh probes spread across a pass that writes stale records back. A mutant that loses the cancel for odd rows still survives (``signoff/pending``).
    * - R15
      - A second ring request while the node was serving one had no defined outcome, and a node that took it would change the held request during the first access.
      - moderate
