@@ -52,11 +52,18 @@ signoff: signoff-slice signoff-top signoff-checks
 signoff-slice: views-slice
 	$(SIGNOFF) run signoff/dsk_slice.toml
 
-signoff-top: final-top signoff-slice
+signoff-top: views-top signoff-slice
 	$(SIGNOFF) run signoff/dsk_top.toml
 
 signoff-checks: final-slice final-top
 	bash scripts/test_steps.sh flat-timing xprop scan-shift-slice scan-shift-top signoff-own
+
+# the pin orders of both levels, committed in views/ for the chip, from the views just built;
+# sign-off's rebuilt check compares them
+.PHONY: pin-orders
+pin-orders: views-slice views-top
+	mkdir -p views
+	cp build/dsk_slice/views/dsk_slice_pins.tsv build/dsk_top/views/dsk_top_pins.tsv views/
 
 .PHONY: signoff-own
 signoff-own:

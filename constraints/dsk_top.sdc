@@ -10,6 +10,11 @@ if {![info exists core_period]} {
 if {![info exists ring_period]} {
   set ring_period 5000
 }
+# The top's timing views are written without the outside driver, whose delay would otherwise
+# enter every arc from an input.
+if {![info exists top_external_driver]} {
+  set top_external_driver 1
+}
 
 # clocks
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -31,7 +36,9 @@ switch $top_mode {
 }
 
 # outside drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+if {$top_external_driver} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # on-chip variation

@@ -85,3 +85,8 @@ reason = "the register bus from the top is 32 bits wide, the slice takes only th
 what = "constant_output"
 names = ["cfg_read_data"]
 reason = "the slice's registers are at most 16 bits wide, so the upper half of the 32-bit read bus reads zero"
+
+# the committed pin order, which make pin-orders copies from the views
+[[rebuilt]]
+committed = "views/dsk_slice_pins.tsv"
+built = "build/dsk_slice/views/dsk_slice_pins.tsv"

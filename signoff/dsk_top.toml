@@ -83,3 +83,8 @@ scheme = "other"
 from = ["u_slice*.cfg_read_data"]
 to = ["u_ring_target.acknowledge_data"]
 reason = "the slices' read data and the held read data are both in the core_clk domain; the hardened slice's view gives its outputs no clock of their own"
+
+# the committed pin order, which make pin-orders copies from the views
+[[rebuilt]]
+committed = "views/dsk_top_pins.tsv"
+built = "build/dsk_top/views/dsk_top_pins.tsv"

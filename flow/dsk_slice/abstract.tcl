@@ -46,35 +46,6 @@ write_timing_model -library_name dsk_slice_$name $views/dsk_slice_$name.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/dsk_slice.lef
 
-  # pin order of the signal pins: each edge's pins along it, west to east and north to
-  # south, with their layer and the centre of their shape in um
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set die [$block getDieArea]
-  set rows {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        set gaps [list north [expr {[$die yMax] / double($dbu) - $y}] south [expr {$y - [$die yMin] / double($dbu)}] \
-          west [expr {$x - [$die xMin] / double($dbu)}] east [expr {[$die xMax] / double($dbu) - $x}]]
-        set edge [lindex [lsort -real -stride 2 -index 1 $gaps] 0]
-        set along [expr {$edge in {north south} ? $x : -$y}]
-        lappend rows [list $edge $along [$bterm getName] [[$box getTechLayer] getName] $x $y]
-      }
-    }
-  }
-  set order [open $views/dsk_slice_pins.tsv w]
-  puts $order "edge\tindex\tpin\tlayer\tx_um\ty_um"
-  foreach edge {north south west east} {
-    set index 0
-    foreach row [lsort -real -index 1 [lsearch -all -inline -index 0 $rows $edge]] {
-      lassign $row edge along pin layer x y
-      puts $order [format "%s\t%d\t%s\t%s\t%.3f\t%.3f" $edge $index $pin $layer $x $y]
-      incr index
-    }
-  }
-  close $order
+  source flow/common/pin_order.tcl
+  set pins [write_pin_order $views/dsk_slice_pins.tsv views-slice]
 }
