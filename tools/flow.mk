@@ -190,7 +190,8 @@ abstract-slice views-slice: $(SLICE_BUILD)/views/dsk_slice.lef
 $(SLICE_BUILD)/final/dsk_slice.odb $(SLICE_SPEF): $(SLICE_BUILD)/final/dsk_slice.gds ;
 
 $(SLICE_BUILD)/views.stamp: $(SLICE_VIEW_INPUTS) FORCE
-	@$(call content_stamp,$@,$(SLICE_VIEW_INPUTS) $(SLICE_VIEW_SDC) $(DSK_ROOT)/flow/dsk_slice/abstract.tcl,\
+	@$(call content_stamp,$@,$(SLICE_VIEW_INPUTS) $(SLICE_VIEW_SDC) $(DSK_ROOT)/flow/dsk_slice/abstract.tcl \
+	  $(DSK_ROOT)/flow/common/pin_order.tcl,\
 	  $(LAYPNR_VERSION) $(SLICE_VIEW_SOURCE))
 
 $(SLICE_BUILD)/views/dsk_slice.lef: $(SLICE_BUILD)/views.stamp

@@ -270,6 +270,32 @@ $(TOP_FINAL)/dsk_top.gds: $(TOP_BUILD)/final.stamp
 	$(call top_report,final)
 	cp $(TOP_RESULTS)/6_final.gds $@
 
+# Hand-off views of the top: the abstract, the pin order and the timing model of each corner,
+# one corner a session, from the final top on the slice's views of that corner; beside them
+# the GDS, netlist, parasitics and constraints of the final top.
+.PHONY: views-top
+TOP_VIEW_SDC := $(TOP_MODE_SDC)
+TOP_VIEW_INPUTS = $(TOP_FINAL)/dsk_top.gds $(TOP_FINAL)/dsk_top.odb \
+  $(foreach corner,slow fast typical,$(TOP_FINAL)/dsk_top_$(corner).spef $(TOP_SLICE_COPY)/$(if $(filter slow,$(corner)),dsk_slice.lib,dsk_slice_$(corner).lib))
+views-top: $(TOP_BUILD)/views/dsk_top.lef
+
+$(TOP_BUILD)/views.stamp: $(TOP_FINAL)/dsk_top.gds FORCE
+	@$(call content_stamp,$@,$(TOP_VIEW_INPUTS) $(TOP_VIEW_SDC) $(TOP_FLOW)/abstract.tcl \
+	  $(TOP_ROOT)/flow/common/pin_order.tcl,$(LAYPNR_VERSION))
+
+$(TOP_BUILD)/views/dsk_top.lef: $(TOP_BUILD)/views.stamp
+	rm -rf $(TOP_BUILD)/views
+	mkdir -p $(TOP_BUILD)/views
+	for corner in SS FF TT; do \
+	  export VIEW_CORNER=$$corner; $(TOP_LAYPNR) $(TOP_FLOW)/abstract.tcl > $(TOP_BUILD)/views/$$corner.log 2>&1 || \
+	    { tail -20 $(TOP_BUILD)/views/$$corner.log; exit 1; }; \
+	  grep "^view " $(TOP_BUILD)/views/$$corner.log; \
+	done
+	grep "^pin order" $(TOP_BUILD)/views/SS.log
+	cp $(TOP_FINAL)/dsk_top.gds $(TOP_FINAL)/dsk_top.v $(TOP_FINAL)/dsk_top_*.spef $(TOP_BUILD)/views/
+	cp $(TOP_VIEW_SDC) $(TOP_BUILD)/views/
+	echo "views of the final top:" $$(ls $(TOP_BUILD)/views)
+
 # picture of the routed top from its final DEF, drawn by OpenROAD
 OPENROAD ?= openroad
 TOP_PICTURE := $(TOP_ROOT)/doc/images/dsk_top.png
