@@ -33,7 +33,7 @@ Testbench runs are named by their plusarg (``+test=NAME``). A run marked planned
      - A core reset within one ring period of the acknowledge cleared the held read data before the ring side took it, so 0 was returned as good data, or left the request up after the reset so that it was carried out twice and a repeated write-1-to-clear erased events logged after the reset.
      - serious
      - The ring side aborts an outstanding request with an error when it sees the core reset. After its reset the core side takes a request only once it has seen it low. The held read data is not reset.
-     - Crossing model with both resets (``make model``), and the variant without the seen-low rule failing (``make model-faults``). ``+test=crossing``: a core reset in each core cycle of a read and of a write, a ring reset in each ring cycle of both.
+     - Crossing model with both resets (``make model``), and the variant without the seen-low rule failing (``make model-faults``). ``+test=crossing``: a core reset in each core cycle of a read and of a write, a ring reset in each ring cycle of both, and a core reset that cuts a read short released in twelve phases of ``ring_clk`` with a read in every ring cycle after it, none of which may be busy (``tests/cases/bench_acknowledge_reset.patch`` fails it).
    * - R5
      - Clock-gated registers never received their synchronous reset, because the gate's enable, a write strobe, is 0 during reset. Enables and counters powered up unknown, and a link could take words in the first cycle after reset.
      - serious
@@ -83,7 +83,7 @@ Testbench runs are named by their plusarg (``+test=NAME``). A run marked planned
      - The builder reads a stale record, a probe then updates it, and the builder's write-back marks it not live, which erases the fresh measurement and masks a live path until its next probe.
      - moderate
      - The write-back is cancelled for a record on which an update started since the builder read it.
-     - ``+test=write_back``: 160 fresh probes spread across a pass that writes stale records back. A mutant that loses the cancel for odd rows still survives (``signoff/pending``).
+     - ``+test=write_back``: 160 fresh probes spread across a pass that writes stale records back, then two more passes in which every record goes stale and is written back, odd rows as even ones (``tests/cases/bench_touched_odd_row.patch`` fails it), then 31 passes in which a burst of reports to the stale records of a row meets the builder's read of that row at another cycle, so that the row after it is read only once the updates are written (``tests/cases/bench_touched_row0_on_row1.patch`` fails it).
    * - R15
      - A second ring request while the node was serving one had no defined outcome, and a node that took it would change the held request during the first access.
      - moderate

@@ -788,7 +788,8 @@ module dsk_tb;
 
   // R7 (two probes 30 cycles apart: counter, status bit, interrupt once enabled), R3 (probes while the
   // table is marked after reset), R11 (a chip time load marks the table again); rate limit edges,
-  // re-enabled link, sixteen reports in one cycle, path records read over PATH_SELECT
+  // re-enabled link, sixteen reports in one cycle, path records read over PATH_SELECT, bursts of reports
+  // in one bank that fill every probe queue entry from each push of a cycle
   task automatic test_probes();
     longint start;
     bit [31:0] value;
@@ -897,6 +898,9 @@ module dsk_tb;
     expect_record(11, 40, 0);
     u_core.calibrate(8);
     reg_check(REG_CHIP_TIME);
+
+    // bursts of reports in one bank
+    probe_bursts();
     reg_write(REG_INIT_DISCARDS, 32'hFFFF);
     reg_check(REG_INIT_DISCARDS);
     reg_check(REG_STATUS);
@@ -1300,6 +1304,68 @@ module dsk_tb;
     u_core.wait_until(boundary + PASS_MAX + 20);
     for (int src = 0; src < 16; src++) reg_check_known(REG_SOURCE_RANGE + 16'(src));
     reg_check(REG_STATUS);
+
+    // epochs 5 and 6: the records go stale and each pass writes its stale records back, in odd rows
+    // as in even ones, although updates of the sources before had touched those rows
+    for (int e = 0; e < 2; e++) begin
+      boundary = next_boundary();
+      u_core.wait_until(boundary + PASS_MAX + 20);
+    end
+    for (int src = 0; src < 16; src++) begin
+      for (int p = 0; p < 10; p++) check_record(src, p);
+    end
+
+    // Reports that arrive just after the builder has read row 0 of a source hold it off row 1
+    // until their updates are written, and the write-back of those records must stay cancelled
+    // when row 1 is read. Source 2's row 0 is read about 90 cycles into a pass, clear of the
+    // epoch boundary, and each pass takes a burst at another cycle around then: four reports to
+    // the records of row 0 of source 2, which the burst of the epoch before left live and which
+    // are now stale, then eleven to other sources. The records are read before the next pass.
+    reg_write(REG_AGE_LIMIT, 0);
+    reg_write(REG_EPOCH_LENGTH, 1600);
+    for (int o = 76; o <= 106; o++) begin
+      boundary = next_boundary();
+      if (boundary + o < u_core.model.cycle + 8) boundary += 1600;
+      u_core.wait_until(boundary + o - 8);
+      start = boundary + o;
+      for (int i = 0; i < LINKS - 1; i++) begin
+        u_core.send_probe(i, start, 500 + 16 * (o - 100) + i, (i < 4) ? 4'd2 : 4'(i), (i < 4) ? 6'(i) : 6'd20);
+      end
+      u_core.wait_until(boundary + 400);
+      for (int p = 0; p < 4; p++) check_record(2, p);
+    end
+    reg_check(REG_STATUS);
+  endtask
+
+  // bursts of reports in one bank, with a record of that bank selected at a different cycle of
+  // each burst: an update that waits for its bank, and a record read while the table's port is
+  // busy. The first twelve bursts of sixteen reports create the records; the next twelve, of
+  // fifteen, update them while they are live and move the probe queue's start back by one entry
+  // each time, so that every entry is filled by each of the four pushes of one cycle.
+  task automatic probe_bursts();
+    longint start;
+    reg_write(REG_EPOCH_LENGTH, 4096);
+    reg_write(REG_AGE_LIMIT, 100);
+    reg_write(REG_RESTART_SHIFT, 15);
+    enable_links('1);
+    for (int b = 0; b < 24; b++) begin
+      start = u_core.model.cycle + 60;
+      if (next_boundary() > start - 40 && next_boundary() < start + 150) start = next_boundary() + 40;
+      for (int i = 0; i < LINKS - 1; i++) begin
+        u_core.send_probe(i, start, (b < 12) ? 300 + 3 * i + b : 520 - 7 * i + b, 4'(i), 6'(40 + b % 12));
+      end
+      if (b < 12) u_core.send_probe(15, start + 35, 700 + b, 4'd15, 6'(40 + b));
+      if (b % 12 >= 4) begin
+        u_core.wait_until(start - 30 + 5 * (b % 12 - 4));
+        check_record(15, 36 + b % 12);
+      end
+      u_core.wait_until(start + 70);
+    end
+    for (int b = 0; b < 12; b++) begin
+      for (int i = 0; i < LINKS; i++) check_record(i, 40 + b);
+    end
+    check_counters();
+    reg_check(REG_STATUS);
   endtask
 
   // R15 (back-to-back requests busy in their own slots and not carried out, a request behind a
@@ -1659,13 +1725,18 @@ module dsk_tb;
     ring_span = u_ring.cycle - ring_issue + 1;
     $display("crossing of a read: %0d core cycles, %0d ring cycles", core_span, ring_span);
 
-    // core reset in each cycle of a read, then of a write
-    for (int kind = 0; kind < 2; kind++) begin
+    // core reset in each cycle of a read, then of a write, then of a read again in three more phases
+    // of ring_clk against core_clk (each ring cycle of waiting moves it by 0.295 ns); a read of
+    // another register just before each read leaves other data in the held read data, so that a
+    // read answered from it before its access is done shows
+    for (int kind = 0; kind < 5; kind++) begin
       for (longint k = 0; k <= core_span; k++) begin
         reg_write(REG_FABRIC_LATENCY, 32'h1234);
+        if (kind != 1) reg_check(REG_EPOCH_LENGTH);
+        if (kind > 1) u_ring.wait_cycles(kind - 1);
         @(u_ring.cycle_done);
         issue = u_core.model.cycle;
-        if (kind == 0) u_ring.send(make_flit(OP_READ, NODE, MASTER, REG_FABRIC_LATENCY, 0), tag);
+        if (kind != 1) u_ring.send(make_flit(OP_READ, NODE, MASTER, REG_FABRIC_LATENCY, 0), tag);
         else u_ring.send(make_flit(OP_WRITE, NODE, MASTER, REG_FABRIC_LATENCY, 32'h5678), tag);
         u_core.wait_until(issue + k);
         assert_core_reset(50);
@@ -1684,7 +1755,7 @@ module dsk_tb;
           fail($sformatf("read with a core reset in cycle %0d returned %h", k, flit_data(response)));
         end
         u_core.wait_cycles(4);
-        reg_expect(REG_FABRIC_LATENCY, 0, $sformatf("after a core reset in cycle %0d of a %s", k, kind ? "write" : "read"));
+        reg_expect(REG_FABRIC_LATENCY, 0, $sformatf("after a core reset in cycle %0d of a %s", k, (kind == 1) ? "write" : "read"));
       end
     end
 
@@ -1715,6 +1786,34 @@ module dsk_tb;
         end
         reg_expect(REG_EPOCH_LENGTH, 32'h0ABC, $sformatf("after a ring reset in cycle %0d", k));
       end
+    end
+
+    // a core reset that cuts a read short, released in a different phase of ring_clk each time,
+    // then a read in every ring cycle from its end: each gets an error response until the ring
+    // side sees the end of the reset, and then the first is served; none is busy unless a read
+    // before it is being served
+    for (int k = 0; k < 12; k++) begin
+      int tags [8];
+      @(u_ring.cycle_done);
+      u_ring.send(make_flit(OP_READ, NODE, MASTER, REG_EPOCH_LENGTH, 0), tag);
+      u_ring.wait_cycles(2);
+      assert_core_reset(10);
+      fork
+        u_ring.await(tag, response, got);
+        begin
+          repeat (24 + k) @(posedge core_clk);
+          @(negedge core_clk);
+          #(10ps);
+          core_rst_n = 1;
+        end
+      join
+      for (int j = 0; j < 8; j++) u_ring.send(make_flit(OP_READ, NODE, MASTER, REG_EPOCH_LENGTH, 0), tags[j]);
+      for (int j = 0; j < 8; j++) begin
+        u_ring.await(tags[j], response, got);
+        if (!got) fail($sformatf("read %0d after a core reset released %0d cycles late: no response", j, k));
+      end
+      wait_reset_end();
+      u_core.wait_cycles(4);
     end
   endtask
 

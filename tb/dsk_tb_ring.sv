@@ -73,6 +73,9 @@ module dsk_tb_ring
   int served_wait = 0;
   bit served_error_ok = 0;
   longint last_response_cycle = -1000;
+  // the last response of a request that the core side carried out; after an error response the
+  // core reset has already dropped the acknowledge, so no busy time follows it
+  longint last_done_cycle = -1000;
   longint last_empty_slot = 0;
   longint last_response_slot = 0;
 
@@ -222,6 +225,7 @@ module dsk_tb_ring
       outcome[served.tag] = data;
       outstanding = 0;
       last_response_cycle = cycle;
+      if (opcode != OP_ERROR) last_done_cycle = cycle;
       last_response_slot = cycle;
       served_count++;
     end else begin
@@ -293,12 +297,21 @@ module dsk_tb_ring
       if (reset_seen) begin
         allow = outstanding ? (ALLOW_ERROR | ALLOW_BUSY) : ALLOW_ERROR;
       end else if (!reset_clear) begin
-        allow = (outstanding || cycle == reset_end_cycle) ? (ALLOW_ERROR | ALLOW_BUSY) : (ALLOW_ERROR | ALLOW_SERVE | ALLOW_BUSY);
+        // the ring side may not have seen the end of the core reset yet, so an error response
+        // may still come; a busy one only while a request is being answered
+        if (outstanding || cycle == reset_end_cycle) begin
+          allow = ALLOW_ERROR | ALLOW_BUSY;
+        end else begin
+          allow = ALLOW_ERROR | ALLOW_SERVE;
+          if (cycle - last_done_cycle <= BUSY_GRACE || (!idle_at_reset && cycle - reset_end_cycle <= BUSY_GRACE)) begin
+            allow |= ALLOW_BUSY;
+          end
+        end
       end else if (outstanding || cycle == reset_end_cycle) begin
         allow = ALLOW_BUSY;
       end else begin
         allow = ALLOW_SERVE;
-        if (cycle - last_response_cycle <= BUSY_GRACE || (!idle_at_reset && cycle - reset_end_cycle <= BUSY_GRACE)) begin
+        if (cycle - last_done_cycle <= BUSY_GRACE || (!idle_at_reset && cycle - reset_end_cycle <= BUSY_GRACE)) begin
           allow |= ALLOW_BUSY;
         end
       end

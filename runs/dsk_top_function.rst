@@ -1,0 +1,46 @@
+Top function checks: mutants and directed cases
+===============================================
+
+This record covers the mutant check of ``dsk_top`` on its main bench (``signoff run signoff/dsk_top.toml -D benches=main --only mutants``, seven or eight cores) and the directed bench cases written to catch its survivors. The RTL is unchanged throughout (commit 4653937); only the bench changed. Each case was first tried on a copy of the RTL with a deliberate fault (``tests/cases/bench_*.patch``) in four-state simulation, then on the clean RTL, where every run passed.
+
+Before
+------
+
+The check drew 30 mutants (and 20 control mutants) and caught 25 (83.3%, bar 85%). Five survived:
+
+- the bank-conflict wait of an update (``dsk_top_latency_table.sv`` line 85, ``bank_conflict`` stuck at 0);
+- the acknowledge of the register crossing (``dsk_top_ring_target.sv`` line 46);
+- the builder's row-mask decode of row 0 (``dsk_top_builder.sv`` line 365, bit 0 of the row stuck at 0 in the comparison with row 0);
+- probe queue entry 13 filled by a push of a multi-push cycle (``dsk_top_probe_queue.sv`` line 88);
+- the port-busy check of a record read (``dsk_top_latency_table.sv`` line 226).
+
+A first attempt put bursts of fifteen reports in one bank into the middle of ``+test=probes``. The clean RTL then failed that run with 40 complaints of the bench about its own scenario: the later source-range and record checks of the run expected records that the bursts had changed. The kills that attempt showed were therefore void.
+
+Changes to the bench
+--------------------
+
+- ``+test=probes`` ends with 24 bursts of reports in one bank (``probe_bursts``): twelve of sixteen reports create records 40 to 51 of every source, and twelve of fifteen update them while they are live, which moves the probe queue's start back by one entry each time, so that every entry is filled by each of the four pushes of one cycle. A record of the same bank is selected at a different cycle of each burst. Caught: ``bench_bank_conflict``, ``bench_path_port_busy``, ``bench_queue_entry13_push1`` to ``push3``. A separate run for the bursts was refused by the sign-off's ``design`` check (13 runs, at most 12), so they joined ``probes``.
+- ``+test=write_back`` lets the records go stale over two more passes and reads every one of them, which shows an odd row that is never written back (``bench_touched_odd_row``). It then runs 31 passes in which a burst of reports to the stale records of source 2's row 0 meets the builder's read of that row at another cycle (``bench_touched_row0_on_row1``). A first version aimed at source 0, whose row 0 is read at the start of the pass; the reports then landed across the epoch boundary, where the reference model cannot know a record's epoch, and the fault passed. Source 2's row is read about 90 cycles into the pass, and a trace of the builder showed the burst meeting it.
+- ``+test=crossing`` releases a core reset that cuts a read short in twelve phases of ``ring_clk`` and sends a read in every ring cycle after it; the ring model no longer lets a busy response follow an error response of a core reset (``bench_acknowledge_reset``). The core reset in each cycle of a read is repeated in three more phases of the two clocks, with a read of another register first, so that a read answered from stale held data would show.
+
+After
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Caught
+     - Survivors
+   * - before (main bench)
+     - 25 of 30 (83.3%); control 18 of 20
+     - the five above
+   * - after (main bench)
+     - 29 of 30 (96.7%); control 18 of 20
+     - see below
+
+The survivor is the acknowledge mutant at line 46. It makes the acknowledge rise when the request is first seen, two core cycles before the access is done. A trace of the crossing run showed why no port sees it at the design's clocks: the access starts two to three core cycles after the ring edge that raised the request, so the next ring edge samples the acknowledge at least 2.2 ns later, after the access is done and its data held; and a core reset that stops the access before its data is held also reaches the ring side's reset synchronizer before that edge, so the request ends with an error. At a core period of about 1.5 ns the early acknowledge could be sampled first and a stale read returned; the bench runs only at 0.941 ns. A patch with this fault was written and not caught by ``+test=crossing``, ``+test=ring``, ``+test=resets`` or ``+test=probes``; it is not kept among the bench cases, which must each be caught.
+
+The control survivors are ``handoff`` stuck at 1 in the builder's state machine (line 128) and bit 6 of ``INIT_DISCARDS`` inverted in its increment (``dsk_top_registers.sv`` line 272). They were not worked on: the control draw passes its bar of 70%.
+
+With the 96-deep bench included, the check still cannot start in sign-off 1.6d (the ``tool:`` row in ``signoff/pending``).
