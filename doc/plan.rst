@@ -338,6 +338,8 @@ Verification
 
 The self-checking top-level testbench is written from *Interface* and this plan, and the slice is tested where it stands, through the top's ports. Its runs, selected with ``+test=NAME``, and the design review findings they cover are listed in *Design review*. The workload run keeps all 16 links full with a lookup every cycle and prints the figures that the top's limits hold as goals.
 
+Where the interface leaves a bound open, the bench takes the widest reading that the interface allows and no more: a request up to 5 ring cycles after the end of a core reset may be answered with an error or carried out, but a busy response comes only while another request is being answered or within 8 ring cycles of a response to a request that the core side carried out. A deliberate fault in a copy of the RTL (``tests/cases/bench_*.patch``, ``make bench-selftest``) shows each directed case failing on the fault it is written for.
+
 Models
 ~~~~~~
 
@@ -435,4 +437,21 @@ Sizing and freeze
 
 ``DELAY_DEPTH`` is chosen between 96 and 128 after the first synthesis, to bring the slice nearest 24,000 cells. The first synthesis of the slice (``runs/dsk_slice_synthesis.rst``) gave 10,780 cells at 128 and 10,075 at 96, both far below the planned size, because only the occupancy bits and the entry arithmetic grow with the depth while the 16 register files, the four 100-bit pipelines and the counters do not. ``DELAY_DEPTH`` therefore stays at 128, the value nearest 24,000 cells, which also gives the longest skew bound (125 entries, 117.6 ns).
 
-The slice outline is set for 56% utilization (cells, taps and macros over the core). The routed slice of ``runs/dsk_slice_route.rst`` holds 17,273 cells, clock tree and about 1,400 hold cells included, in a die of 107.136 by 104.76 um (core 104.976 by 102.6 um, 10,771 um2) at 56.3%. The slice is therefore about 20 um lower than the first estimate of 125 um. The die of the top keeps the 2.5:1 outline at 468.6 by 187.4 um: four slices of 107.136 um with three channels of at most 10 um fill the width, and the strip above the slices is about 72 um high instead of 53 um, which leaves its cells sparse (about 8% of its rows at placement) and the 1,600 egress wires about 75 um to cross.
+The slice outline is set for 56% utilization (cells, taps and register files over the core), the high end that the requirements allow for die cost. The derivation, from the slice's whole sign-off run recorded in ``runs/signoff.csv``:
+
+- The routed slice holds 2,249.7 um2 of standard cells (17,273 cells with the clock tree, scan and about 1,400 hold cells) and 16 register files of 8.36 by 28.0 um (3,745.3 um2). With the taps, sign-off counts 6,064.8 um2.
+- At 56% that needs a core of 6,064.8 / 0.56 = 10,830 um2.
+- The core's width is 104.976 um (1,944 sites of 0.054 um): the four link columns, each with its 2 by 2 group of register files and the logic channel between the pairs, side by side.
+- Its height is then 10,830 / 104.976 = 103.2 um, or 382 rows of 0.27 um. The layout has 380 rows (102.6 um), the nearest outline on the power grid's pitch below it, at 56.3%.
+- The die adds the 1.08 um margin on each side: 107.136 by 104.76 um (11,223.6 um2). The slice is about 20 um lower than the first estimate of 125 um.
+
+The die of the top follows from the slices:
+
+- Width: four slices of 107.136 um, three channels of 10 um and 5 um at each end give 468.544 um, rounded up to whole sites: 468.558 um.
+- Height: the 2.5:1 outline of the requirements gives 187.43 um, rounded to whole rows: 187.38 um. The die is 87,798.4 um2 and its core, 1.08 um in from each edge, 466.398 by 185.22 um (86,386.2 um2).
+- The strip above the slices is 187.38 - 104.76 = 82.6 um of die, about 72 um of rows once the margins and the channel to the slices are taken off, instead of the 53 um first estimated. Its cells are sparse (about 8% of its rows at placement), and the 1,600 egress wires have about 75 um to cross.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 4653937: the slice's RTL has not changed since commit 5607396, and the top's since 4653937. The freeze follows the first full pass, in which both levels were routed to GDS and taken through the whole sign-off (``runs/README.rst``). Any later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, and its commit names it. Changes to the bench, the constraints and the layout scripts are not RTL changes.
