@@ -49,11 +49,14 @@ test-floorplan: place-slice
 
 signoff: signoff-slice signoff-top signoff-checks
 
+# SIGNOFF_FLAGS passes options to both whole runs, such as --record or -j 8
+SIGNOFF_FLAGS ?=
+
 signoff-slice: views-slice
-	$(SIGNOFF) run signoff/dsk_slice.toml
+	$(SIGNOFF) run signoff/dsk_slice.toml $(SIGNOFF_FLAGS)
 
 signoff-top: views-top signoff-slice
-	$(SIGNOFF) run signoff/dsk_top.toml
+	$(SIGNOFF) run signoff/dsk_top.toml $(SIGNOFF_FLAGS)
 
 signoff-checks: final-slice final-top
 	bash scripts/test_steps.sh flat-timing xprop scan-shift-slice scan-shift-top signoff-own
