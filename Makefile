@@ -52,7 +52,7 @@ signoff: signoff-slice signoff-top signoff-checks
 # SIGNOFF_FLAGS passes options to both whole runs, such as --record or -j 8
 SIGNOFF_FLAGS ?=
 
-signoff-slice: views-slice
+signoff-slice: final-slice views-slice
 	$(SIGNOFF) run signoff/dsk_slice.toml $(SIGNOFF_FLAGS)
 
 signoff-top: views-top signoff-slice
