@@ -179,8 +179,9 @@ $(SLICE_BUILD)/final/dsk_slice.gds: $(SLICE_BUILD)/final.stamp
 
 # Views for the top: abstract, pin order, constraints and the timing model of each corner,
 # one corner a session. They come from the routed slice once it exists, and always for
-# views-slice, else from the placed one.
-SLICE_VIEW_SOURCE := $(if $(or $(filter views-slice,$(MAKECMDGOALS)),$(wildcard $(SLICE_BUILD)/final/dsk_slice.odb)),final,place)
+# views-slice and the goals that hand the views on or sign them off, else from the placed one.
+SLICE_FINAL_GOALS := views-slice pin-orders signoff signoff-slice signoff-top
+SLICE_VIEW_SOURCE := $(if $(or $(filter $(SLICE_FINAL_GOALS),$(MAKECMDGOALS)),$(wildcard $(SLICE_BUILD)/final/dsk_slice.odb)),final,place)
 SLICE_SPEF := $(foreach corner,slow fast typical,$(SLICE_BUILD)/final/dsk_slice_$(corner).spef)
 SLICE_VIEW_INPUTS := $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE)/dsk_slice.odb $(if $(filter final,$(SLICE_VIEW_SOURCE)),$(SLICE_SPEF))
 SLICE_VIEW_SDC := $(addprefix $(DSK_ROOT)/constraints/,dsk_slice.sdc dsk_slice_func.sdc dsk_slice_shift.sdc)
