@@ -76,3 +76,6 @@ signoff-own:
 	$(PYTHON) scripts/slvt_share.py build/dsk_top/final/dsk_top.v --targets scripts/targets/dsk_top.json
 	$(PYTHON) scripts/floorplan_check.py --targets scripts/targets/dsk_slice.json --routed \
 	  --def build/dsk_slice/final/dsk_slice.def --config flow/dsk_slice/config.mk --lef build/kit/asap7/lef
+	$(PYTHON) scripts/floorplan_check.py --targets scripts/targets/dsk_top.json --routed \
+	  --def build/dsk_top/final/dsk_top.def --config flow/dsk_top/config.mk --lef build/kit/asap7/lef \
+	  --lef build/dsk_top/slice/dsk_slice.lef

@@ -85,6 +85,7 @@ expect fail "input" "floorplan slice missing DEF" $slice --def $work/missing.def
 top="python3 scripts/floorplan_check.py --targets $cases/floorplan_top.json $lefs"
 top="$top --lef $cases/floorplan_block.lef --config $cases/floorplan_top_config.mk"
 expect pass "" "floorplan top good" $top --def $cases/floorplan_top_good.def
+expect pass "" "floorplan top scan ports gated by test_mode" $top --def $cases/floorplan_top_gated.def
 expect fail "routing layers" "floorplan top unrouted where routing is expected" $top \
     --def $cases/floorplan_top_good.def --routed
 while read -r name item; do
@@ -95,6 +96,7 @@ block_chain block chains
 mixed_clock chain clocks
 egress_lane lane order
 clock_pin pin sides
+gate_enable scan chains
 EOF
 
 echo "checks: $passed passed, $failed failed"

@@ -19,6 +19,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x")
 FLOP = re.compile(r"^(SDF|DFF)")
 REPEATER = re.compile(r"^(BUF|HB\d|INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
+AND2 = re.compile(r"^AND2x")
 REPEATER_DEPTH = 32
 
 
@@ -511,6 +512,8 @@ class Check:
                 kind = ("repeater", inputs[0], outputs[0])
             elif macro.macro_class.startswith("BLOCK"):
                 kind = ("block", None, None)
+            elif AND2.match(master) and len(inputs) == 2 and len(outputs) == 1:
+                kind = ("and2", tuple(inputs), outputs[0])
             else:
                 kind = ("other", None, None)
             self.kinds[master] = kind
@@ -831,6 +834,8 @@ class Check:
             return []
         scan_in = self.targets["scan"]["scan_in"]
         scan_out = self.targets["scan"]["scan_out"]
+        # a scan port may be gated by the test-mode port, which passes the chain only in test
+        test_mode = self.targets["scan"].get("test_mode", "test_mode")
         components = self.design.components
         connections = self.design.connections
         found = []
@@ -859,6 +864,13 @@ class Check:
                                 following.append(output)
                     elif kind == "block" and bus_bit(pin)[0] == scan_in:
                         found.append(("block", instance, pin))
+                    elif kind == "and2" and pin in input_pin:
+                        other = input_pin[1] if pin == input_pin[0] else input_pin[0]
+                        if self.source(connections.get((instance, other)), False) == test_mode:
+                            output = connections.get((instance, output_pin))
+                            if output is not None and output not in seen:
+                                seen.add(output)
+                                following.append(output)
             level = following
             if not level:
                 break
