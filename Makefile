@@ -47,7 +47,12 @@ test-floorplan: place-slice
 # every level from the checkout to GDS, then the sign-off command and the project's own checks
 .PHONY: signoff signoff-slice signoff-top signoff-checks
 
-signoff: signoff-slice signoff-top signoff-checks
+# The top chooses the slice's views or their stand-in when make reads its rules, so each level
+# runs in a make of its own, the top's after the slice's views exist.
+signoff:
+	$(MAKE) signoff-slice
+	$(MAKE) signoff-top
+	$(MAKE) signoff-checks
 
 # SIGNOFF_FLAGS passes options to both whole runs, such as --record or -j 8
 SIGNOFF_FLAGS ?=
@@ -55,7 +60,12 @@ SIGNOFF_FLAGS ?=
 signoff-slice: final-slice views-slice
 	$(SIGNOFF) run signoff/dsk_slice.toml $(SIGNOFF_FLAGS)
 
-signoff-top: views-top signoff-slice
+.PHONY: slice-views-present
+slice-views-present:
+	@test -f build/dsk_slice/views/dsk_slice.lef -a -f build/dsk_slice/views/dsk_slice_slow.lib || \
+	  { echo "signoff-top: no views of the routed slice in build/dsk_slice/views; run make signoff-slice first"; exit 1; }
+
+signoff-top: slice-views-present views-top
 	$(SIGNOFF) run signoff/dsk_top.toml $(SIGNOFF_FLAGS)
 
 signoff-checks: final-slice final-top
