@@ -1,0 +1,68 @@
+Whole sign-off runs from a clean checkout
+=========================================
+
+This record covers ``make signoff SIGNOFF_FLAGS="--record -j 8"`` on a fresh clone of commit cf25291, with an empty ``build/``: each level rebuilt from its RTL to GDS and views, the sign-off command's whole run on each level with ``--record``, then the project's own checks. The RTL is the frozen RTL of commit 4653937. ``runs/signoff.csv`` is the file that these runs wrote.
+
+Two earlier attempts of the same command showed faults of the Makefile, not of the design: the first signed off views of the placed slice and found no final DEF, the second built the top's die around the slice's 125 um stand-in, because the top chose its slice views when make read its rules. Both were mended before this run (``make signoff`` now runs each level in a make of its own).
+
+Slice
+-----
+
+``signoff run signoff/dsk_slice.toml --record -j 8``: SIGNOFF PASS, 28 checks passed; frozen, antenna (the kit has no antenna rules), levels, goals, faults and record not applicable. The layout, its 17,273 cells and every figure equal those of the slice's earlier recorded run; the recorded file did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Excerpt of the report
+   * - slack
+     - 45 items; setup 0.11268 ns (func, SS) from ``latency[1]`` to ``g_link[2].u_link.release_offset[14]``; hold +9.0 ps (func, FF); shift setup +4,725 ps at SS
+   * - clocks
+     - 3,698 clock pins; port skew 7.8 ps at SS (at most 47.05 ps); clock slew 36.5 ps at TT (at most 60 ps)
+   * - ir
+     - VDD 0.739% (5.17 mV, at a register file of link 3), VSS 0.704% (4.93 mV), at most 1%
+   * - power
+     - 116.4 mW on ``+test=workload`` at TT, 111.1 mW of it in the register files, 2.1 mW leakage
+   * - drc, lvs
+     - 258 rules, 0 new markers; 0 shorts, 0 of 16,541 nets open, 0 of 968 ports without a label
+   * - coverage, mutants
+     - 100% of lines, 96.6% of branches; 28 of 30 mutants caught (93.3%), control 18 of 20
+   * - rebuilt
+     - ``views/dsk_slice_pins.tsv`` equals the pin order just built
+   * - utilisation, outline
+     - 56.3%; core 104.976 by 102.6 um, die 107.136 by 104.76 um
+
+Top
+---
+
+``signoff run signoff/dsk_top.toml --record -j 8``, 65 minutes on the layout rebuilt in the same clone (17,574 cells, flat setup +91.1 ps at SS, hold +7.1 ps at FF, as before): SIGNOFF FAIL, 27 checks passed; failed ir, and levels and record only through their own pending rows, whose causes were gone (the slice's run said PASS, and this run recorded the top); mutants open on its ``tool:`` row; frozen, antenna and faults not applicable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Excerpt of the report
+   * - ir
+     - FAIL: VDD 3.3203% (23.2 mV at ``u_slice1``, 175.824, 59.217), VSS 3.1126% (21.8 mV at ``u_slice3``, 409.968, 58.833), at most 2%; VDD fed at 832 points and VSS at 824 points of the bump table
+   * - power
+     - 499.1 mW on ``+test=workload`` at TT; each slice counts with the 116.4 mW of its own run
+   * - slack
+     - 42 items; setup 0.10271 ns (func, SS) from ``u_builder.b3_max[48]`` to ``u_builder.b4_max[2]``; hold +5.9 ps (func, FF); the slices timed by their views
+   * - clocks
+     - 2,718 clock pins; port skew 21.9 ps of 47.05 ps at SS
+   * - drc, lvs
+     - 258 rules, 0 new markers; GDS and database equal, no shorts or opens
+   * - equiv, rtl
+     - 1,747 of 1,747 outputs and 2,706 of 2,706 register next states proved equal to the synthesized netlist and to the RTL
+   * - crossings
+     - 10 of 10; 4 crossings, each with its entry
+   * - coverage
+     - 99.7% of lines, 98.1% of branches
+   * - goals
+     - 5 of 5: 1,700.3 Gb/s, 5 extra cycles, lookup in 3 cycles, no drop, no late word
+   * - levels
+     - ``build/signoff/dsk_slice/report.json`` says PASS
+
+The drop: the voltage file of the run holds one point for each slice, and its current file shows where the current went. In slice 1, 135 of the 166 mA crossed from the slice's M6 pins to the M7 straps through the two VDD straps at x = 170.48 and 181.28 um, on either side of the slice's middle (175.824 um); the other eight straps over the slice took 31 mA. The M6 segments from the middle to those straps carry about 2.5 mA each over 5.3 um of a 0.288 um pin, 7 ohm, which is about 19 mV of the 23.2 mV. The analysis thus draws a slice's whole current from its pins at its middle, where in the slice it comes from the whole length of each strap; the top's own cells drop at most 0.56%. The M7 straps of the next layout go in VSS and VDD pairs with one pair over the middle of each slice (``flow/dsk_top/pdn.tcl``).
+
+The own checks of ``make signoff`` did not run in this clone, since make stopped at the top's failing run. They were run on the same layout in the working tree: ``make flat-timing`` (PASS at SS, FF and TT in both modes), the floorplan and scan targets of both routed levels (11 of 11 each), the SLVT share (slice 2.1%, top 3.0%) and the release check.

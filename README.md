@@ -16,14 +16,16 @@ Each figure names the run that made it. Sign-off runs are `signoff run signoff/N
 | Link word to egress beyond L | at most 6 cycles | 5 | | bench `+test=workload` |
 | Lookup request to mask | at most 4 cycles | 3 | | bench `+test=workload` |
 | Drops and late words in the workload | 0 | 0 and 0 | | bench `+test=workload` |
-| SLVT share of cells | at most 28% | 1.2% | 3.0% | `scripts/slvt_share.py` on the routed netlists |
-| Static IR drop per rail | 1% slice, 2% top | 0.74% | 0.31% | each level's sign-off run, fed at the slice's M6 pins and at the top's bump points |
+| SLVT share of cells | at most 28% | 2.1% | 3.0% | `scripts/slvt_share.py` on the final netlists |
+| Static IR drop per rail | 1% slice, 2% top | VDD 0.74%, VSS 0.70% | VDD 3.32%, VSS 3.11% (over) | each level's sign-off run, fed at the slice's M6 pins and at the top's bump points |
+| Power at TT, workload | | 116.4 mW | 499.1 mW, the slices' 4 x 116.4 mW included | each level's sign-off run |
 | Slice utilization at freeze | 56% | 56.3% | | slice: sign-off run |
-| Channels between slices | at most 10 um | | 9.91 um | `scripts/floorplan_check.py` on the placed top |
+| Channels between slices | at most 10 um | | 9.94 um | `scripts/floorplan_check.py` on the routed top (`make signoff-own`) |
 | Withdrawn macro in netlists and GDS | none | none | none | `scripts/release_check.py` |
 | Cells | about 24,000 a slice, 16,000 top | 17,273 routed | 17,574 routed, taps and fill aside | `runs/dsk_slice_route.rst`, `runs/dsk_top_final.rst` |
+| Mutants caught (bar 85%) | | 93.3% | 96.7% on the main bench | each level's sign-off run; top: `-D benches=main` |
 
-The design is **not signed off**. The slice's whole sign-off run gives SIGNOFF PASS (recorded in `runs/signoff.csv`). The top's whole run does not pass yet: its mutant check is below the bar on the main bench (25 of 30 caught, 85% needed), and with the DELAY_DEPTH 96 bench included the check cannot start, because that bench's define does not reach the command's own reading of the RTL (a fault of the command, marked `tool:`). Both stand in `signoff/pending`. The memory views are typical only, so timing, power and IR figures that involve the memories are estimates. The figures come from the runs named in each row, made on the RTL of commit 4653937 (the slice's RTL is unchanged since 5607396). The RTL is not frozen yet.
+The design is **not signed off**. From a clean checkout, `make signoff SIGNOFF_FLAGS="--record -j 8"` (commit cf25291, `runs/signoff_runs.rst`) rebuilt both levels to GDS and ran the sign-off command on each: the slice gives SIGNOFF PASS with 28 checks passed, and the top SIGNOFF FAIL with 27 passed. The top's static IR drop is 3.32% on VDD and 3.11% on VSS against its 2%, because the analysis draws each slice's current from its pins at the slice's middle, which lay 5.3 um from the nearest M7 strap; and its mutant check stays open on the command's own fault with the 96-deep bench (a `tool:` row). Both stand in `signoff/pending`, and both runs' figures are in `runs/signoff.csv`. The RTL is frozen at commit 4653937 (`doc/plan.rst`, *Sizing and freeze*). The memory views are typical only, so timing, power and IR figures that involve the memories are estimates.
 
 ## Use
 
@@ -32,8 +34,9 @@ The design is **not signed off**. The slice's whole sign-off run gives SIGNOFF P
 | `make test` | The landing test that CI runs: the project's own checks and their bad cases, the function checks of both levels, the slice through global placement with its gate and the equivalence of its netlist with the RTL, the early constraint checks of both levels, and the floorplan and scan targets of the placed slice. It ends with a line `N passed, M failed`. |
 | `make bench` | Every bench run in four-state simulation. |
 | `make model` | The two Murphi models (outside CI; needs the Debian package `rumur`). |
-| `make views-slice`, `make final-top` | The slice to GDS and its views, and the top to GDS. |
-| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command and the project's own checks. |
+| `make views-slice`, `make views-top` | Each level to GDS and its hand-off views in `build/LEVEL/views/`: LEF, Liberty of each corner (one corner a session, without the outside driver), netlist, SPEF, SDC and the pin order. |
+| `make pin-orders` | Copies both pin orders into `views/`, where sign-off compares them with the ones just built. |
+| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command on each level and the project's own checks (flat timing, four-state reset check, scan shift of both levels, release check, SLVT share, floorplan targets). `SIGNOFF_FLAGS=--record` records the figures. |
 
 The flow needs the tools named in `tools/README.rst`, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, and the sign-off command `signoff`, which is the project's sign-off. `build/` holds every result and may be a link to a cache folder.
 
@@ -51,4 +54,5 @@ The flow needs the tools named in `tools/README.rst`, OpenROAD-flow-scripts in `
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | the plan, the interface, integration notes and the design review |
 | `runs/` | the runs table and a record of each run that decided something |
+| `views/` | the pin orders of both levels, generated by `make pin-orders` |
 | `tools/` | everything that names the in-house tools |
