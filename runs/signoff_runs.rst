@@ -65,4 +65,4 @@ Top
 
 The drop: the voltage file of the run holds one point for each slice, and its current file shows where the current went. In slice 1, 135 of the 166 mA crossed from the slice's M6 pins to the M7 straps through the two VDD straps at x = 170.48 and 181.28 um, on either side of the slice's middle (175.824 um); the other eight straps over the slice took 31 mA. The M6 segments from the middle to those straps carry about 2.5 mA each over 5.3 um of a 0.288 um pin, 7 ohm, which is about 19 mV of the 23.2 mV. The analysis thus draws a slice's whole current from its pins at its middle, where in the slice it comes from the whole length of each strap; the top's own cells drop at most 0.56%. The M7 straps of the next layout go in VSS and VDD pairs with one pair over the middle of each slice (``flow/dsk_top/pdn.tcl``).
 
-The own checks of ``make signoff`` did not run in this clone, since make stopped at the top's failing run. They were run on the same layout in the working tree: ``make flat-timing`` (PASS at SS, FF and TT in both modes), the floorplan and scan targets of both routed levels (11 of 11 each), the SLVT share (slice 2.1%, top 3.0%) and the release check.
+The own checks of ``make signoff`` did not run at first, since make stopped at the top's failing run; ``make signoff-checks`` then ran them in the same clone on the same layouts, 5 passed and 0 failed: flat timing (func setup +91.1, +279.7 and +227.4 ps and hold +24.9, +7.1 and +15.5 ps at SS, FF and TT; shift setup +5,220.6 ps at SS, hold as in func), the four-state reset check (8 seeds, 0 errors), the scan shift of the slice (8 chains of 460) and of the top (40 chains, 17,414 flip-flops), the release check of both netlists and GDS files, the SLVT share (slice 2.1%, top 3.0%) and the floorplan and scan targets of both routed levels (11 of 11 each, channels up to 9.94 um).
