@@ -26,6 +26,8 @@ SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* DFFHQx4* ICG*DC*
 ORFS_SLICE = $(SLICE_PINNED) $(MAKE) --no-print-directory -C $(SLICE_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) PLATFORM_DIR=$(DSK_KIT) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(SLICE_DONT_USE)'
+# the version and thread count of a layout run, in every stamp: results repeat only at one count
+SLICE_RUN_TAG = $(LAYPNR_VERSION) threads=$(FLOW_THREADS)
 SLICE_LAYPNR = KIT_DIR=$(DSK_KIT) SLICE_BUILD=$(SLICE_BUILD) $(SLICE_PINNED) $(LAYPNR) -threads $(FLOW_THREADS) -no_splash -exit
 
 .PHONY: floorplan-slice place-slice cts-slice grt-slice route-slice eco-slice final-slice abstract-slice views-slice picture-slice eqcheck-slice
@@ -35,7 +37,7 @@ floorplan-slice: $(SLICE_BUILD)/floorplan/dsk_slice.odb
 
 $(SLICE_BUILD)/floorplan.stamp: $(SLICE_BUILD)/synth/dsk_slice.v FORCE
 	@$(call content_stamp,$@,$< $(SLICE_SYNTH_SDC) $(SLICE_FLOORPLAN_SCRIPTS) $(DSK_KIT).source,\
-	  $(LAYPNR_VERSION) $(SLICE_DONT_USE))
+	  $(SLICE_RUN_TAG) $(SLICE_DONT_USE))
 
 $(SLICE_BUILD)/floorplan/dsk_slice.odb: $(SLICE_BUILD)/floorplan.stamp
 	rm -rf $(SLICE_WORK) $(SLICE_BUILD)/floorplan
@@ -51,7 +53,7 @@ place-slice: $(SLICE_BUILD)/place/dsk_slice.odb
 
 $(SLICE_BUILD)/place.stamp: $(SLICE_BUILD)/floorplan/dsk_slice.odb FORCE
 	@$(call content_stamp,$@,$< $(SLICE_PLACE_SCRIPTS) $(DSK_ROOT)/constraints/dsk_slice_func.sdc,\
-	  $(LAYPNR_VERSION) $(SLICE_DONT_USE))
+	  $(SLICE_RUN_TAG) $(SLICE_DONT_USE))
 
 $(SLICE_BUILD)/place/dsk_slice.odb: $(SLICE_BUILD)/place.stamp
 	rm -rf $(SLICE_BUILD)/place $(SLICE_RESULTS)/3_*
@@ -75,7 +77,7 @@ SLICE_CTS_ARGS := -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_7
 cts-slice: $(SLICE_BUILD)/cts/dsk_slice.odb
 
 $(SLICE_BUILD)/cts.stamp: $(SLICE_BUILD)/place/dsk_slice.odb FORCE
-	@$(call content_stamp,$@,$< $(SLICE_CTS_SCRIPTS),$(LAYPNR_VERSION) $(SLICE_DONT_USE) $(SLICE_CTS_ARGS))
+	@$(call content_stamp,$@,$< $(SLICE_CTS_SCRIPTS),$(SLICE_RUN_TAG) $(SLICE_DONT_USE) $(SLICE_CTS_ARGS))
 
 $(SLICE_BUILD)/cts/dsk_slice.odb: $(SLICE_BUILD)/cts.stamp
 	rm -rf $(SLICE_BUILD)/cts $(SLICE_RESULTS)/[3-6]_* $(SLICE_WORK)/logs/asap7/dsk_slice/base/[4-6]_*
@@ -94,7 +96,7 @@ $(SLICE_BUILD)/cts/dsk_slice.odb: $(SLICE_BUILD)/cts.stamp
 grt-slice: $(SLICE_BUILD)/grt/dsk_slice.odb
 
 $(SLICE_BUILD)/grt.stamp: $(SLICE_BUILD)/cts/dsk_slice.odb FORCE
-	@$(call content_stamp,$@,$< $(SLICE_ROUTE_SCRIPTS),$(LAYPNR_VERSION) $(SLICE_DONT_USE))
+	@$(call content_stamp,$@,$< $(SLICE_ROUTE_SCRIPTS),$(SLICE_RUN_TAG) $(SLICE_DONT_USE))
 
 $(SLICE_BUILD)/grt/dsk_slice.odb: $(SLICE_BUILD)/grt.stamp
 	rm -rf $(SLICE_BUILD)/grt $(SLICE_RESULTS)/[4-6]_* $(SLICE_WORK)/logs/asap7/dsk_slice/base/[5-6]_*
@@ -115,7 +117,7 @@ $(SLICE_BUILD)/grt/dsk_slice.odb: $(SLICE_BUILD)/grt.stamp
 route-slice: $(SLICE_BUILD)/route/dsk_slice.odb
 
 $(SLICE_BUILD)/route.stamp: $(SLICE_BUILD)/grt/dsk_slice.odb FORCE
-	@$(call content_stamp,$@,$< $(SLICE_ROUTE_SCRIPTS),$(LAYPNR_VERSION) $(SLICE_DONT_USE))
+	@$(call content_stamp,$@,$< $(SLICE_ROUTE_SCRIPTS),$(SLICE_RUN_TAG) $(SLICE_DONT_USE))
 
 $(SLICE_BUILD)/route/dsk_slice.odb: $(SLICE_BUILD)/route.stamp
 	rm -rf $(SLICE_BUILD)/route $(SLICE_RESULTS)/5_[2-9]* $(SLICE_RESULTS)/5_route* $(SLICE_RESULTS)/6_* \
@@ -143,7 +145,7 @@ SLICE_HOLD_OPTIONS := -hold_missed_only
 eco-slice: $(SLICE_BUILD)/eco/dsk_slice.odb
 
 $(SLICE_BUILD)/eco.stamp: $(SLICE_BUILD)/route/dsk_slice.odb FORCE
-	@$(call content_stamp,$@,$< $(DSK_ROOT)/flow/dsk_slice/eco.tcl $(SLICE_SYNTH_SDC),$(LAYPNR_VERSION) $(SLICE_DONT_USE) $(SLICE_HOLD_OPTIONS))
+	@$(call content_stamp,$@,$< $(DSK_ROOT)/flow/dsk_slice/eco.tcl $(SLICE_SYNTH_SDC),$(SLICE_RUN_TAG) $(SLICE_DONT_USE) $(SLICE_HOLD_OPTIONS))
 
 $(SLICE_BUILD)/eco/dsk_slice.odb: $(SLICE_BUILD)/eco.stamp
 	rm -rf $(SLICE_BUILD)/eco
@@ -158,7 +160,7 @@ $(SLICE_BUILD)/eco/dsk_slice.odb: $(SLICE_BUILD)/eco.stamp
 final-slice: $(SLICE_BUILD)/final/dsk_slice.gds
 
 $(SLICE_BUILD)/final.stamp: $(SLICE_BUILD)/eco/dsk_slice.odb FORCE
-	@$(call content_stamp,$@,$< $(DSK_ROOT)/flow/dsk_slice/extract.tcl,$(LAYPNR_VERSION) $(SLICE_DONT_USE))
+	@$(call content_stamp,$@,$< $(DSK_ROOT)/flow/dsk_slice/extract.tcl,$(SLICE_RUN_TAG) $(SLICE_DONT_USE))
 
 $(SLICE_BUILD)/final/dsk_slice.gds: $(SLICE_BUILD)/final.stamp
 	rm -rf $(SLICE_BUILD)/final $(SLICE_RESULTS)/6_* $(SLICE_WORK)/logs/asap7/dsk_slice/base/6_*
@@ -193,7 +195,7 @@ $(SLICE_BUILD)/final/dsk_slice.odb $(SLICE_SPEF): $(SLICE_BUILD)/final/dsk_slice
 $(SLICE_BUILD)/views.stamp: $(SLICE_VIEW_INPUTS) FORCE
 	@$(call content_stamp,$@,$(SLICE_VIEW_INPUTS) $(SLICE_VIEW_SDC) $(DSK_ROOT)/flow/dsk_slice/abstract.tcl \
 	  $(DSK_ROOT)/flow/common/pin_order.tcl,\
-	  $(LAYPNR_VERSION) $(SLICE_VIEW_SOURCE))
+	  $(SLICE_RUN_TAG) $(SLICE_VIEW_SOURCE))
 
 $(SLICE_BUILD)/views/dsk_slice.lef: $(SLICE_BUILD)/views.stamp
 	rm -rf $(SLICE_BUILD)/views

@@ -14,6 +14,8 @@ TOP_THREADS ?= 4
 TOP_CPUS ?= 8-11
 PINNED = taskset -c $(TOP_CPUS)
 LAYPNR_VERSION = $(shell $(LAYPNR) --version 2>&1 | head -1)
+# the version and thread count of a layout run, in every stamp: results repeat only at one count
+TOP_RUN_TAG = $(LAYPNR_VERSION) threads=$(TOP_THREADS)
 
 TOP_BUILD := $(TOP_ROOT)/build/dsk_top
 TOP_FILELIST := $(TOP_ROOT)/rtl/top.f
@@ -123,7 +125,7 @@ floorplan-top: $(TOP_BUILD)/floorplan/dsk_top.odb
 
 $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth/dsk_top.v FORCE
 	@$(call content_stamp,$@,$< $(TOP_ROOT)/constraints/dsk_top.sdc $(TOP_FLOORPLAN_SCRIPTS) $(TOP_KIT).source \
-	  $(TOP_SLICE_VIEWS) $(TOP_ROOT)/tools/top_parts.tcl,$(LAYPNR_VERSION) $(TOP_DONT_USE))
+	  $(TOP_SLICE_VIEWS) $(TOP_ROOT)/tools/top_parts.tcl,$(TOP_RUN_TAG) $(TOP_DONT_USE))
 
 $(TOP_BUILD)/floorplan/dsk_top.odb: $(TOP_BUILD)/floorplan.stamp
 	rm -rf $(TOP_WORK) $(TOP_BUILD)/floorplan
@@ -161,7 +163,7 @@ bumps-check-selftest:
 place-top: $(TOP_BUILD)/place/dsk_top.odb
 
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/floorplan/dsk_top.odb FORCE
-	@$(call content_stamp,$@,$< $(TOP_PLACE_SCRIPTS) $(TOP_ROOT)/constraints/dsk_top_func.sdc,$(LAYPNR_VERSION))
+	@$(call content_stamp,$@,$< $(TOP_PLACE_SCRIPTS) $(TOP_ROOT)/constraints/dsk_top_func.sdc,$(TOP_RUN_TAG))
 
 $(TOP_BUILD)/place/dsk_top.odb: $(TOP_BUILD)/place.stamp
 	rm -rf $(TOP_BUILD)/place $(TOP_RESULTS)/[3-6]_*
@@ -190,7 +192,7 @@ TOP_REPORTS := $(TOP_WORK)/reports/asap7/dsk_top/base
 cts-top: $(TOP_BUILD)/cts/dsk_top.odb
 
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place/dsk_top.odb FORCE
-	@$(call content_stamp,$@,$< $(TOP_CTS_SCRIPTS),$(LAYPNR_VERSION) $(TOP_CTS_ARGS))
+	@$(call content_stamp,$@,$< $(TOP_CTS_SCRIPTS),$(TOP_RUN_TAG) $(TOP_CTS_ARGS))
 
 $(TOP_BUILD)/cts/dsk_top.odb: $(TOP_BUILD)/cts.stamp
 	rm -rf $(TOP_BUILD)/cts $(TOP_RESULTS)/[4-6]_* $(TOP_LOGS)/[4-6]_*
@@ -208,7 +210,7 @@ TOP_GRT_SCRIPTS := $(TOP_REPORT_SCRIPTS)
 grt-top: $(TOP_BUILD)/grt/dsk_top.odb
 
 $(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/cts/dsk_top.odb FORCE
-	@$(call content_stamp,$@,$< $(TOP_GRT_SCRIPTS),$(LAYPNR_VERSION))
+	@$(call content_stamp,$@,$< $(TOP_GRT_SCRIPTS),$(TOP_RUN_TAG))
 
 $(TOP_BUILD)/grt/dsk_top.odb: $(TOP_BUILD)/grt.stamp
 	rm -rf $(TOP_BUILD)/grt $(TOP_RESULTS)/[5-6]_* $(TOP_LOGS)/[5-6]_*
@@ -227,7 +229,7 @@ TOP_ROUTE_SCRIPTS := $(TOP_FLOW)/route.mk $(TOP_FLOW)/fill.tcl $(TOP_REPORT_SCRI
 route-top: $(TOP_BUILD)/route/dsk_top.odb
 
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/grt/dsk_top.odb FORCE
-	@$(call content_stamp,$@,$< $(TOP_ROUTE_SCRIPTS),$(LAYPNR_VERSION))
+	@$(call content_stamp,$@,$< $(TOP_ROUTE_SCRIPTS),$(TOP_RUN_TAG))
 
 $(TOP_BUILD)/route/dsk_top.odb: $(TOP_BUILD)/route.stamp
 	rm -rf $(TOP_BUILD)/route $(TOP_RESULTS)/5_[2-3]_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_* \
@@ -251,7 +253,7 @@ TOP_FINAL_SCRIPTS := $(TOP_FLOW)/final.mk $(TOP_FLOW)/pre_final.tcl $(TOP_REPORT
 final-top: $(TOP_FINAL)/dsk_top.gds
 
 $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route/dsk_top.odb FORCE
-	@$(call content_stamp,$@,$< $(TOP_FINAL_SCRIPTS) $(wildcard $(SLICE_GDS)),$(LAYPNR_VERSION))
+	@$(call content_stamp,$@,$< $(TOP_FINAL_SCRIPTS) $(wildcard $(SLICE_GDS)),$(TOP_RUN_TAG))
 
 $(TOP_FINAL)/dsk_top.gds: $(TOP_BUILD)/final.stamp
 	@test -f $(SLICE_GDS) || { echo "final-top: no slice layout at $(SLICE_GDS)"; exit 1; }
@@ -281,7 +283,7 @@ views-top: $(TOP_BUILD)/views/dsk_top.lef
 
 $(TOP_BUILD)/views.stamp: $(TOP_FINAL)/dsk_top.gds FORCE
 	@$(call content_stamp,$@,$(TOP_VIEW_INPUTS) $(TOP_VIEW_SDC) $(TOP_FLOW)/abstract.tcl \
-	  $(TOP_ROOT)/flow/common/pin_order.tcl,$(LAYPNR_VERSION))
+	  $(TOP_ROOT)/flow/common/pin_order.tcl,$(TOP_RUN_TAG))
 
 $(TOP_BUILD)/views/dsk_top.lef: $(TOP_BUILD)/views.stamp
 	rm -rf $(TOP_BUILD)/views
