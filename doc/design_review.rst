@@ -43,7 +43,7 @@ Testbench runs are named by their plusarg (``+test=NAME``). A run marked planned
      - The memories' Liberty gives 1.345 pJ per clock edge, so a register file counts about 7.0 mW and a RAM 3.9 mW, 0.48 W for the block. With bumps on a 40 um grid the top's static drop was estimated at 5 to 15% against its 2% share.
      - serious
      - Bumps on a 20 um grid, VDD and VSS alternating, sources at the points of each pad footprint on M9, and the grid sized for the Liberty power plus the added SRAM power.
-     - Sign-off ``ir`` at both levels: 0.74% in the slice (limit 1%) and 0.31% at the top (limit 2%), the top fed at the bump points of ``flow/dsk_top/bumps.toml``. A run record of the grid with the drop map (planned).
+     - Sign-off ``ir`` at both levels: 0.74% in the slice (limit 1%); at the top, fed at the bump points of ``flow/dsk_top/bumps.toml`` with each slice drawing the 116.4 mW of its own run, 3.32% with M7 straps 10.8 um apart and 1.64% (VDD) and 1.46% (VSS) with a strap pair over the middle of each slice (limit 2%). The top's earlier 0.31% counted no slice current, because the slice's own run had not ended. ``runs/signoff_runs.rst`` reads the current map of the failing run. A drop map of the grid as a picture was not made.
    * - R7
      - The probe-discarded status bit had no source, because the slice reported only drop and late events.
      - moderate

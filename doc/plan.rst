@@ -268,7 +268,7 @@ A slice has its link pins on its south edge and every other pin on its north edg
 
 The top's macros are placed by data flow. The four flow-table macros sit at the west end beside the lookup registers and the ring node, next to their ports. The four path-latency macros follow to the east with the update engine and the builder between them and the flow table. The chip time counter and the probe collector sit at the middle, above the inner slice edges. The 1,600 egress bits cross the strip straight north on M5 and M7.
 
-Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power. The slice's grid ends in M6 straps, which are its power pins, and the top reaches them with M7 straps and vias over the slices. The top's mesh is M8 and M9, fed from flip-chip bumps over the block, VDD and VSS alternating on a 20 um grid, and the sign-off configuration takes the points of each bump's pad footprint on the M9 straps as sources. Of the 3% static drop allowed per rail the top has 2% and the slice 1%, because their drops add.
+Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power. The slice's grid ends in M6 straps, which are its power pins, and the top reaches them with M7 straps and vias over the slices. The M7 straps go in VSS and VDD pairs 0.096 um apart on a twelfth of the slices' step (9.756 um), with one pair over the middle of each slice, where the sign-off drop analysis draws the slice's current from its pins (``runs/signoff_runs.rst``). The top's mesh is M8 and M9, fed from flip-chip bumps over the block, VDD and VSS alternating on a 20 um grid, and the sign-off configuration takes the points of each bump's pad footprint on the M9 straps as sources. Of the 3% static drop allowed per rail the top has 2% and the slice 1%, because their drops add.
 
 Power
 ~~~~~

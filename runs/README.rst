@@ -141,6 +141,15 @@ Each row is a run that decided something. Setup is at SS (0.63 V, 100 C) in the 
      -
      - 0 (sign-off)
      - 17,574 cells, 61.4%
+   * - ``signoff_runs`` top, M7 pairs over the slices
+     - top
+     - routed, final, sign-off
+     - +89.7 (flat, SS)
+     - 0
+     - +6.8 (flat, FF)
+     -
+     - 0 (sign-off)
+     - 19,933 cells, 61.7%
    * - ``dsk_top_function`` mutants before
      - top
      - function

@@ -66,3 +66,30 @@ Top
 The drop: the voltage file of the run holds one point for each slice, and its current file shows where the current went. In slice 1, 135 of the 166 mA crossed from the slice's M6 pins to the M7 straps through the two VDD straps at x = 170.48 and 181.28 um, on either side of the slice's middle (175.824 um); the other eight straps over the slice took 31 mA. The M6 segments from the middle to those straps carry about 2.5 mA each over 5.3 um of a 0.288 um pin, 7 ohm, which is about 19 mV of the 23.2 mV. The analysis thus draws a slice's whole current from its pins at its middle, where in the slice it comes from the whole length of each strap; the top's own cells drop at most 0.56%. The M7 straps of the next layout go in VSS and VDD pairs with one pair over the middle of each slice (``flow/dsk_top/pdn.tcl``).
 
 The own checks of ``make signoff`` did not run at first, since make stopped at the top's failing run; ``make signoff-checks`` then ran them in the same clone on the same layouts, 5 passed and 0 failed: flat timing (func setup +91.1, +279.7 and +227.4 ps and hold +24.9, +7.1 and +15.5 ps at SS, FF and TT; shift setup +5,220.6 ps at SS, hold as in func), the four-state reset check (8 seeds, 0 errors), the scan shift of the slice (8 chains of 460) and of the top (40 chains, 17,414 flip-flops), the release check of both netlists and GDS files, the SLVT share (slice 2.1%, top 3.0%) and the floorplan and scan targets of both routed levels (11 of 11 each, channels up to 9.94 um).
+
+Top with M7 pairs over the slices
+---------------------------------
+
+``flow/dsk_top/pdn.tcl`` now sets the M7 straps in VSS and VDD pairs, 0.096 um apart, on a pitch of 9.756 um (a twelfth of the slices' step of 117.072 um), with the pair's gap over the middle of each slice. The top was rebuilt from its floorplan (``make final-top views-top flat-timing``, four threads). The rebuilt top has 19,933 cells against 17,574: after the clock tree the repair found 2,163 endpoints with hold misses against 596, and added about 1,500 more buffers; the cause was not traced. Flat timing: func setup +89.7, +284.6 and +230.6 ps and hold +15.8, +6.8 and +13.0 ps at SS, FF and TT; shift setup +5,232.0 ps at SS. ``make signoff-checks`` on this layout: 5 passed, 0 failed (top SLVT 2.2%, floorplan targets 11 of 11, 40 scan chains flushed).
+
+A first whole run on this layout was stopped after its ``ir`` check, which then failed only on the pending row of the miss above, and was started again without the row. Its drop of 0.28% was also not the figure: the slice's run in the same folder was still going, so the slices drew no current. The second run, ``signoff run signoff/dsk_top.toml -j 12 --record`` after the slice's whole run in the same tree (SIGNOFF PASS, 29 checks, record included): SIGNOFF OPEN, 29 checks passed, open: mutants (its ``tool:`` row); frozen, antenna, faults and record not applicable. It rewrote the top's rows of ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Excerpt of the report
+   * - ir
+     - VDD 1.6373% (11.5 mV at ``u_slice0``, 58.752, 59.217), VSS 1.4631% (10.2 mV at ``u_slice1``), at most 2%
+   * - power
+     - 499.4 mW on ``+test=workload`` at TT, each slice at the 116.4 mW of its own run
+   * - slack
+     - 42 items; setup 0.10782 ns (func, SS) from ``u_latency_table.record_select[4]`` to ``u_latency_table.write_record[31]``; hold +6.8 ps (func, FF); shift setup +5,307 ps at SS
+   * - clocks
+     - 2,718 clock pins; port skew 18.7 ps of 47.05 ps at SS; clock slew 43.05 ps at TT (at most 60 ps)
+   * - drc, lvs
+     - 258 rules, 0 new markers; GDS and database equal, no shorts or opens
+   * - levels
+     - ``build/signoff/dsk_slice/report.json`` says PASS
+   * - mutants
+     - open: with the 96-deep bench, the command runs ``+test=delay_line`` at DELAY_DEPTH 96 on the RTL read at 128 and fails it with no mutant on (``tool:`` row); on the main bench alone, 29 of 30 caught (``runs/dsk_top_function.rst``)

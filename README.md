@@ -10,22 +10,22 @@ Each figure names the run that made it. Sign-off runs are `signoff run signoff/N
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 0.941 ns, slack >= 0 | +112.7 ps | +91.1 ps flat, both levels | slice: its sign-off run; top: `make flat-timing` on the routed top |
-| Hold at FF | slack >= 0 | +9.0 ps | +7.1 ps flat | as above |
+| Core clock, setup at SS | 0.941 ns, slack >= 0 | +112.7 ps | +89.7 ps flat, both levels | slice: its sign-off run; top: `make flat-timing` on the routed top |
+| Hold at FF | slack >= 0 | +9.0 ps | +6.8 ps flat | as above |
 | Sustained throughput | 1.7 Tb/s | 1,700.3 Gb/s | | bench `+test=workload` |
 | Link word to egress beyond L | at most 6 cycles | 5 | | bench `+test=workload` |
 | Lookup request to mask | at most 4 cycles | 3 | | bench `+test=workload` |
 | Drops and late words in the workload | 0 | 0 and 0 | | bench `+test=workload` |
-| SLVT share of cells | at most 28% | 2.1% | 3.0% | `scripts/slvt_share.py` on the final netlists |
-| Static IR drop per rail | 1% slice, 2% top | VDD 0.74%, VSS 0.70% | VDD 3.32%, VSS 3.11% (over) | each level's sign-off run, fed at the slice's M6 pins and at the top's bump points |
-| Power at TT, workload | | 116.4 mW | 499.1 mW, the slices' 4 x 116.4 mW included | each level's sign-off run |
+| SLVT share of cells | at most 28% | 2.1% | 2.2% | `scripts/slvt_share.py` on the final netlists |
+| Static IR drop per rail | 1% slice, 2% top | VDD 0.74%, VSS 0.70% | VDD 1.64%, VSS 1.46% | each level's sign-off run, fed at the slice's M6 pins and at the top's bump points |
+| Power at TT, workload | | 116.4 mW | 499.4 mW, the slices' 4 x 116.4 mW included | each level's sign-off run |
 | Slice utilization at freeze | 56% | 56.3% | | slice: sign-off run |
 | Channels between slices | at most 10 um | | 9.94 um | `scripts/floorplan_check.py` on the routed top (`make signoff-own`) |
 | Withdrawn macro in netlists and GDS | none | none | none | `scripts/release_check.py` |
-| Cells | about 24,000 a slice, 16,000 top | 17,273 routed | 17,574 routed, taps and fill aside | `runs/dsk_slice_route.rst`, `runs/dsk_top_final.rst` |
+| Cells | about 24,000 a slice, 16,000 top | 17,273 routed | 19,933 routed, taps and fill aside | `runs/dsk_slice_route.rst`, `runs/signoff_runs.rst` |
 | Mutants caught (bar 85%) | | 93.3% | 96.7% on the main bench | each level's sign-off run; top: `-D benches=main` |
 
-The design is **not signed off**. From a clean checkout, `make signoff SIGNOFF_FLAGS="--record -j 8"` (commit cf25291, `runs/signoff_runs.rst`) rebuilt both levels to GDS and ran the sign-off command on each: the slice gives SIGNOFF PASS with 28 checks passed, and the top SIGNOFF FAIL with 27 passed. The top's static IR drop is 3.32% on VDD and 3.11% on VSS against its 2%, because the analysis draws each slice's current from its pins at the slice's middle, which lay 5.3 um from the nearest M7 strap; and its mutant check stays open on the command's own fault with the 96-deep bench (a `tool:` row). Both stand in `signoff/pending`, and both runs' figures are in `runs/signoff.csv`. The RTL is frozen at commit 4653937 (`doc/plan.rst`, *Sizing and freeze*). The memory views are typical only, so timing, power and IR figures that involve the memories are estimates.
+The design is **not signed off**. The slice's whole sign-off run gives SIGNOFF PASS (29 checks, its figures within 2% of `runs/signoff.csv`); from a clean checkout, `make signoff SIGNOFF_FLAGS="--record -j 8"` rebuilt it to the same layout and passed it too (`runs/signoff_runs.rst`). The top's whole run gives SIGNOFF OPEN with 29 checks passed: its one open check is the mutant check, which cannot start with the 96-deep bench because of a fault of the command itself (a `tool:` row in `signoff/pending`); on the main bench alone it catches 29 of 30 mutants. That run is on the top rebuilt with its M7 straps paired over the middle of each slice: the clean-checkout run before it had failed the top's static IR drop (3.32% against 2%), since the analysis draws each slice's current at the slice's middle. The RTL is frozen at commit 4653937 (`doc/plan.rst`, *Sizing and freeze*). The memory views are typical only, so timing, power and IR figures that involve the memories are estimates.
 
 ## Use
 
