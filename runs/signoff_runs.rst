@@ -93,3 +93,8 @@ A first whole run on this layout was stopped after its ``ir`` check, which then 
      - ``build/signoff/dsk_slice/report.json`` says PASS
    * - mutants
      - open: with the 96-deep bench, the command runs ``+test=delay_line`` at DELAY_DEPTH 96 on the RTL read at 128 and fails it with no mutant on (``tool:`` row); on the main bench alone, 29 of 30 caught (``runs/dsk_top_function.rst``)
+
+Clean checkout of the final commit
+----------------------------------
+
+``make signoff SIGNOFF_FLAGS="-j 8"`` on a fresh clone of commit 3719b78, with an empty ``build/``, without ``--record``, so that each run's ``record`` check compares its figures with ``runs/signoff.csv``: the slice gave SIGNOFF PASS with 29 checks passed, and the top SIGNOFF OPEN with 30 checks passed (record within 2%, 22 of 22 items). The only open check was mutants, on its ``tool:`` row. The rebuilt top had the same 19,933 cells. ``make signoff-checks`` then passed 5 of 5. The whole command took about 72 minutes.

@@ -25,7 +25,7 @@ Each figure names the run that made it. Sign-off runs are `signoff run signoff/N
 | Cells | about 24,000 a slice, 16,000 top | 17,273 routed | 19,933 routed, taps and fill aside | `runs/dsk_slice_route.rst`, `runs/signoff_runs.rst` |
 | Mutants caught (bar 85%) | | 93.3% | 96.7% on the main bench | each level's sign-off run; top: `-D benches=main` |
 
-The design is **not signed off**. The slice's whole sign-off run gives SIGNOFF PASS (29 checks, its figures within 2% of `runs/signoff.csv`); from a clean checkout, `make signoff SIGNOFF_FLAGS="--record -j 8"` rebuilt it to the same layout and passed it too (`runs/signoff_runs.rst`). The top's whole run gives SIGNOFF OPEN with 29 checks passed: its one open check is the mutant check, which cannot start with the 96-deep bench because of a fault of the command itself (a `tool:` row in `signoff/pending`); on the main bench alone it catches 29 of 30 mutants. That run is on the top rebuilt with its M7 straps paired over the middle of each slice: the clean-checkout run before it had failed the top's static IR drop (3.32% against 2%), since the analysis draws each slice's current at the slice's middle. The RTL is frozen at commit 4653937 (`doc/plan.rst`, *Sizing and freeze*). The memory views are typical only, so timing, power and IR figures that involve the memories are estimates.
+The design is **not signed off**. The slice's whole sign-off run gives SIGNOFF PASS (29 checks, its figures within 2% of `runs/signoff.csv`); from a clean checkout, `make signoff SIGNOFF_FLAGS="--record -j 8"` rebuilt it to the same layout and passed it too (`runs/signoff_runs.rst`). The top's whole run gives SIGNOFF OPEN with 29 checks passed: its one open check is the mutant check, which cannot start with the 96-deep bench because of a fault of the command itself (a `tool:` row in `signoff/pending`); on the main bench alone it catches 29 of 30 mutants. A clean checkout of the final layout through `make signoff` gave the same verdicts, with both levels' figures within 2% of the record, and passed the own checks (5 of 5). Those runs are on the top rebuilt with its M7 straps paired over the middle of each slice: the clean-checkout run before it had failed the top's static IR drop (3.32% against 2%), since the analysis draws each slice's current at the slice's middle. The RTL is frozen at commit 4653937 (`doc/plan.rst`, *Sizing and freeze*). The memory views are typical only, so timing, power and IR figures that involve the memories are estimates.
 
 ## Use
 
