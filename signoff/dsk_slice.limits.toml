@@ -23,3 +23,8 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline at RTL freeze: 56% utilization of cells, taps and register files
+[[goal]]
+figure = "die_area_um2"
+max = 11250

@@ -95,3 +95,8 @@ max = 0
 [[goal]]
 figure = "bench_late"
 max = 0
+
+# outline at RTL freeze: four slices in a row with channels of at most 10 um, 2.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 88000
