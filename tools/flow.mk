@@ -30,7 +30,7 @@ ORFS_SLICE = $(SLICE_PINNED) $(MAKE) --no-print-directory -C $(SLICE_WORK) -f $(
 SLICE_RUN_TAG = $(LAYPNR_VERSION) threads=$(FLOW_THREADS)
 SLICE_LAYPNR = KIT_DIR=$(DSK_KIT) SLICE_BUILD=$(SLICE_BUILD) $(SLICE_PINNED) $(LAYPNR) -threads $(FLOW_THREADS) -no_splash -exit
 
-.PHONY: floorplan-slice place-slice cts-slice grt-slice route-slice eco-slice final-slice abstract-slice views-slice picture-slice eqcheck-slice
+.PHONY: floorplan-slice place-slice cts-slice grt-slice route-slice eco-slice final-slice abstract-slice views-slice picture-slice equivalence-slice
 
 # floorplan, register files, taps, power grid and scan flip-flops
 floorplan-slice: $(SLICE_BUILD)/floorplan/dsk_slice.odb
@@ -225,7 +225,7 @@ SLICE_EQ_STAGE ?= place
 SLICE_EQ_GROUPS := AO_@_SS_nldm_211120.lib.gz INVBUF_@_SS_nldm_220122.lib.gz OA_@_SS_nldm_211120.lib.gz \
   SEQ_@_SS_nldm_220123.lib SIMPLE_@_SS_nldm_211120.lib.gz
 
-eqcheck-slice: $(SLICE_BUILD)/$(SLICE_EQ_STAGE)/dsk_slice.odb
+equivalence-slice: $(SLICE_BUILD)/$(SLICE_EQ_STAGE)/dsk_slice.odb
 	set -e; work=$$(realpath -m $(SLICE_BUILD)/eqcheck); kit=$$(realpath $(DSK_KIT)/lib/NLDM); \
 	rm -rf $$work; mkdir -p $$work/in; \
 	cd $(DSK_ROOT); \
