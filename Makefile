@@ -29,7 +29,7 @@ test-function:
 	$(SIGNOFF) run signoff/dsk_top.toml -D benches=main --only mutants --out build/signoff/ci_top_mutants
 
 # the slice through global placement, then equivalence of its netlist with the RTL
-test-flow: place-slice gate-slice gate-slice-selftest eqcheck-slice
+test-flow: place-slice gate-slice gate-slice-selftest equivalence-slice
 	$(PYTHON) scripts/release_check.py build/dsk_slice/synth/dsk_slice.v build/dsk_slice/place/dsk_slice.v
 	$(PYTHON) scripts/slvt_share.py build/dsk_slice/place/dsk_slice.v --targets scripts/targets/dsk_slice.json
 

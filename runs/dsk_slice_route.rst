@@ -174,7 +174,7 @@ Sign-off
      - N/A, the kit has no antenna rules
 
 Sign-off reads a mean clock latency of 164.1 ps at SS and a skew of 15.2 ps. The routed netlist
-(``make eqcheck-slice SLICE_EQ_STAGE=final``) was proved equal to the RTL with ``scan_en`` at 0.
+(``make equivalence-slice SLICE_EQ_STAGE=final``) was proved equal to the RTL with ``scan_en`` at 0.
 
 Hand-off views
 --------------
