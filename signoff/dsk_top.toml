@@ -1,9 +1,10 @@
-include = ["signoff/dsk_top.limits.toml", "flow/dsk_top/bumps.toml", "signoff/dsk_top_$benches.toml"]
+include = ["signoff/dsk_top.limits.toml", "flow/dsk_top/bumps.toml"]
 design = "designs/dsk_top.json"
 
-# the benches beside the main one: "depth96" adds the runs at DELAY_DEPTH 96, "main" adds none
-[vars]
-benches = "depth96"
+# The design under sign-off is the 128-deep block that the layout implements, and its one bench
+# is the main bench. The runs at DELAY_DEPTH 96 (+test=delay_line, +test=wrap) test another
+# design, so they are the project's own regression of the depth range: make bench and
+# make bench-verilator run them, and the landing test runs the second.
 
 [files]
 synth = "build/dsk_top/synth/dsk_top.v"
