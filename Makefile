@@ -22,11 +22,11 @@ test-checks: xprop xprop-selftest scan-shift-selftest
 	bash scripts/check_selftest.sh
 
 # specification lock, design description, bench, coverage and mutants at both levels, then
-# every bench run under Verilator, with the 96-deep runs that regress the depth range
+# every bench run in four states, with the 96-deep runs that regress the depth range
 test-function:
 	$(SIGNOFF) run signoff/dsk_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice
 	$(SIGNOFF) run signoff/dsk_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
-	$(MAKE) bench-verilator
+	$(MAKE) bench
 
 # the slice through global placement, then equivalence of its netlist with the RTL
 test-flow: place-slice gate-slice gate-slice-selftest equivalence-slice

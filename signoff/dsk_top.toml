@@ -3,8 +3,8 @@ design = "designs/dsk_top.json"
 
 # The design under sign-off is the 128-deep block that the layout implements, and its one bench
 # is the main bench. The runs at DELAY_DEPTH 96 (+test=delay_line, +test=wrap) test another
-# design, so they are the project's own regression of the depth range: make bench and
-# make bench-verilator run them, and the landing test runs the second.
+# design, so they are the project's own regression of the depth range: make bench runs them in
+# four states, also in the landing test, and make bench-verilator as sign-off builds the bench.
 
 [files]
 synth = "build/dsk_top/synth/dsk_top.v"
