@@ -63,28 +63,86 @@ foreach iterm $::detached_clock_pins {
   incr index
 }
 
-# Slices later by one buffer
-# The tree balances each slice pin against the latest flip-flop inside that the slice's view
-# gives (207 ps at SS), while most of them are clocked near the earliest (131 ps). The top's
-# registers then came 39 ps after the slices' at SS and 22 ps at FF, which cost 3,501 hold
-# cells on the egress bits and 17 ps of hold at the lookup inputs in flat timing. A buffer
-# ahead of each slice's clock pin moves the slices to the middle of their range; two moved
-# them 85 ps, past it, and put 4,779 hold cells on the link inputs instead.
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+# Delay ahead of each slice's clock pin
+# The link inputs are budgeted from the top registers' mean clock arrival and end inside the
+# slices, and the slices' egress and read data end at the top's registers, so each slice's
+# clock pin must sit in a window ahead of that mean. Too late and every link bit misses hold,
+# too early and the egress bits do. The tree's latency to the top's registers moves with small
+# changes of placement (29 ps less at FF after the M7 straps were paired, which put hold cells
+# on 1,539 link bits behind a fixed buffer), so the delay is chosen here from 0 to 3 buffers
+# for the best hold slack at the slice's pins over both corners.
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+estimate_parasitics -placement
+
+# hooks are sourced inside a procedure, so what the procedures below share is global
+set ::slice_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set ::slice_tree_net {}
+set ::slice_chain {}
+
+proc slice_hold_slack {name} {
+  set cell [get_cells $name]
+  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set worst 1e9
+  foreach corner {slow fast} {
+    foreach path [concat [find_timing_paths -path_delay min -corner $corner -to $inputs] \
+      [find_timing_paths -path_delay min -corner $corner -through $outputs]] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+proc slice_delay {inst count} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set name [$inst getName]
+  set pin [$inst findITerm core_clk]
+  lassign [centre [$pin getBBox]] x y
+  $pin disconnect
+  foreach item [dict get $::slice_chain $name] {
+    lassign $item buffer net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  set chain {}
+  set input [dict get $::slice_tree_net $name]
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $::slice_buffer clkbuf_${name}_core_clk_$index]
+    set output [odb::dbNet_create $block clknet_${name}_core_clk_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x [expr {$y + (3 + 2 * $index) * $dbu}]
+    $buffer setPlacementStatus PLACED
+    lappend chain [list $buffer $output]
+    set input $output
+  }
+  $pin connect $input
+  dict set ::slice_chain $name $chain
+  estimate_parasitics -placement
+}
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "dsk_slice"} continue
-  set pin [$inst findITerm core_clk]
-  set net [$pin getNet]
-  lassign [centre [$pin getBBox]] x y
-  set buffer [odb::dbInst_create $block $buffer_master clkbuf_[$inst getName]_core_clk]
-  set output [odb::dbNet_create $block clknet_[$inst getName]_core_clk]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  $pin disconnect
-  $pin connect $output
-  $buffer setLocation $x [expr {$y + 3 * [$block getDbUnitsPerMicron]}]
-  $buffer setPlacementStatus PLACED
+  set name [$inst getName]
+  dict set ::slice_tree_net $name [[$inst findITerm core_clk] getNet]
+  dict set ::slice_chain $name {}
+  set best_count 0
+  set best_slack ""
+  set tried {}
+  foreach count {0 1 2 3} {
+    slice_delay $inst $count
+    set slack [slice_hold_slack $name]
+    lappend tried "$count: [format %.1f $slack]"
+    if {$best_slack eq "" || $slack > $best_slack} {
+      set best_count $count
+      set best_slack $slack
+    }
+  }
+  slice_delay $inst $best_count
+  utl::info FLW 954 "$name: $best_count buffers ahead of core_clk, worst hold slack at its pins by count of buffers [join $tried {, }] ps"
 }
 estimate_parasitics -placement
 
