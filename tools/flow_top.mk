@@ -339,5 +339,39 @@ flat-timing-selftest:
 	grep -q "^flat func slow (SS): setup WNS -" $$FLAT_OUT/func.log || { echo "flat-timing-selftest: not caught on setup"; exit 1; }; \
 	echo "flat-timing-selftest: caught"
 
+# Clock insertion delay and skew across the hierarchy, from the same final files as flat timing:
+# each corner in a session of its own, because the latencies of several loaded corners mix.
+CLOCK_OUT := $(TOP_BUILD)/clock_insertion
+clock_run = cd $(TOP_ROOT) && KIT_DIR=$(TOP_KIT) TOP_FINAL=$(TOP_FINAL) SLICE_FINAL=$(1) \
+  $(PINNED) $(LAYPNR) -threads $(TOP_THREADS) -no_splash -exit scripts/clock_insertion.tcl
+
+.PHONY: clock-insertion clock-insertion-selftest
+clock-insertion:
+	@for file in $(FLAT_INPUTS); do test -f $$file || { echo "clock-insertion: no $$file"; exit 1; }; done
+	@mkdir -p $(CLOCK_OUT)
+	@failed=0; for corner in slow fast typical; do \
+	  rm -f $(CLOCK_OUT)/$$corner.txt; \
+	  export CLOCK_CORNER=$$corner CLOCK_OUT=$(CLOCK_OUT); $(call clock_run,$(SLICE_FINAL)) > $(CLOCK_OUT)/$$corner.log 2>&1 || failed=1; \
+	  grep "^clock " $(CLOCK_OUT)/$$corner.log || tail -5 $(CLOCK_OUT)/$$corner.log; \
+	done; test $$failed = 0
+
+# an SDC without ring_clk, and a slice without its SPEF, must each fail
+clock-insertion-selftest:
+	@for file in $(FLAT_INPUTS); do test -f $$file || { echo "clock-insertion-selftest: no $$file"; exit 1; }; done
+	@out=$(CLOCK_OUT)/selftest; rm -rf $$out; mkdir -p $$out/slice; \
+	ln -s $(SLICE_FINAL)/dsk_slice.v $$out/slice/dsk_slice.v; \
+	export CLOCK_CORNER=typical CLOCK_OUT=$$out; \
+	if (export CLOCK_SDC=tests/cases/clock_insertion_no_ring_clk.sdc; $(call clock_run,$(SLICE_FINAL))) > $$out/no_ring_clk.log 2>&1; then \
+	  tail -5 $$out/no_ring_clk.log; echo "clock-insertion-selftest: ring_clk not caught"; exit 1; \
+	fi; \
+	grep "^clock insertion:" $$out/no_ring_clk.log; \
+	grep -q "^clock insertion: ring_clk is not defined" $$out/no_ring_clk.log || { echo "clock-insertion-selftest: ring_clk not caught"; exit 1; }; \
+	if ($(call clock_run,$$out/slice)) > $$out/no_spef.log 2>&1; then \
+	  tail -5 $$out/no_spef.log; echo "clock-insertion-selftest: missing SPEF not caught"; exit 1; \
+	fi; \
+	grep "^clock insertion:" $$out/no_spef.log; \
+	grep -q "^clock insertion: no .*dsk_slice_typical.spef" $$out/no_spef.log || { echo "clock-insertion-selftest: missing SPEF not caught"; exit 1; }; \
+	echo "clock-insertion-selftest: caught"
+
 .DEFAULT_GOAL := $(flow_top_mk_goal)
 endif
