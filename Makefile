@@ -89,3 +89,29 @@ signoff-own:
 	$(PYTHON) scripts/floorplan_check.py --targets scripts/targets/dsk_top.json --routed \
 	  --def build/dsk_top/final/dsk_top.def --config flow/dsk_top/config.mk --lef build/kit/asap7/lef \
 	  --lef build/dsk_top/slice/dsk_slice.lef
+
+# hand-off set for chip integration: each level's files in HANDOFF_DIR/LEVEL, the kit set-up script
+# and the manifest beside them
+.PHONY: handoff handoff-files handoff-selftest
+HANDOFF_DIR ?= build/handoff
+HANDOFF_BUILD ?= build
+HANDOFF_PIN_ORDERS ?= views
+HANDOFF_SELFTEST_DIR ?= build/handoff_selftest
+
+# As for signoff, the views of each level are built in a make of their own, because the top
+# reads the slice's views when make parses its rules.
+handoff:
+	$(MAKE) views-slice
+	$(MAKE) views-top
+	$(MAKE) handoff-sdc
+	$(MAKE) handoff-files
+
+# copies, chain lists, checks and the manifest, from the final files, views and written
+# constraints as they stand; builds nothing
+handoff-files:
+	$(KLAYOUT_PYTHON) scripts/handoff.py --out $(HANDOFF_DIR) --build $(HANDOFF_BUILD) --pin-orders $(HANDOFF_PIN_ORDERS)
+
+# the assembly on scratch copies of the current set, each case damaged in one input; needs both
+# routed levels, so it stays out of the landing test
+handoff-selftest:
+	bash scripts/handoff_selftest.sh $(HANDOFF_SELFTEST_DIR) $(HANDOFF_BUILD)

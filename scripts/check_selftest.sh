@@ -99,5 +99,15 @@ clock_pin pin sides
 gate_enable scan chains
 EOF
 
+# hand-off: chain lists
+chains="python3 scripts/scan_chains.py $lefs"
+expect pass "" "chain list of the miniature slice" $chains --targets $cases/floorplan_slice.json \
+    --def $cases/floorplan_slice_good.def -o $work/handoff_slice_chains.tsv
+expect fail "scan chains" "chain list of a cut chain" $chains --targets $cases/floorplan_slice.json \
+    --def $cases/floorplan_slice_broken_chain.def -o $work/handoff_broken_chains.tsv
+expect pass "" "chain list of the miniature top" $chains --lef $cases/floorplan_block.lef \
+    --targets $cases/floorplan_top.json --def $cases/floorplan_top_gated.def \
+    --blocks $work/handoff_slice_chains.tsv -o $work/handoff_top_chains.tsv
+
 echo "checks: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+set -u
+
+cd "$(dirname "$0")/.."
+root=$PWD
+work=${1:?give the scratch folder}
+build=$(realpath "${2:-build}")
+cases=tests/cases/handoff_cases.tsv
+mkdir -p "$work"
+work=$(realpath "$work")
+
+# scratch_tree FOLDER: links to every input of the assembly, and copies of the pin orders
+scratch_tree() {
+  local folder=$1 level
+  rm -rf "${folder:?}"
+  mkdir -p "$folder/build/dsk_slice" "$folder/build/dsk_top" "$folder/views"
+  for level in dsk_slice dsk_top; do
+    [ -d "$build/$level/final" ] && [ -d "$build/$level/views" ] || return 1
+    cp -rs "$build/$level/final" "$build/$level/views" "$folder/build/$level/" || return 1
+    ln -s "$build/$level/views.stamp" "$folder/build/$level/views.stamp"
+    cp views/${level}_pins.tsv "$folder/views/"
+  done
+  cp -rs "$build/dsk_top/slice" "$build/handoff_sdc" "$folder/build/" || return 1
+  mv "$folder/build/slice" "$folder/build/dsk_top/slice"
+  ln -s "$build/kit" "$folder/build/kit"
+}
+
+# assemble FOLDER: the assembly target on the scratch tree
+assemble() {
+  make --no-print-directory -C "$root" handoff-files HANDOFF_DIR="$1/handoff" HANDOFF_BUILD="$1/build" \
+    HANDOFF_PIN_ORDERS="$1/views" > "$1/handoff.log" 2>&1
+}
+
+scratch_tree "$work/clean" || { echo "handoff-selftest: no final files or views of both levels in $build"; exit 1; }
+if ! assemble "$work/clean"; then
+  grep -e '^FAIL' -e '^handoff:' "$work/clean/handoff.log"
+  echo "handoff-selftest: the undamaged set fails, so no case can show its own fault"
+  exit 1
+fi
+echo "clean: passes"
+rm -rf "$work/clean/handoff"
+
+# each case damages one input of its own tree, and must fail on the item that it names
+failed=0
+while IFS=$'\t' read -r name input damage item; do
+  [ "$name" = case ] && continue
+  folder=$work/$name
+  scratch_tree "$folder"
+  target=$folder/$input
+  if [ "$damage" = remove ]; then
+    rm "$target" || { echo "$name: no $input to remove"; failed=1; continue; }
+  else
+    cp --remove-destination "$(readlink -f "$target")" "$target" && sed -i -e "$damage" "$target"
+    if cmp -s "$target" "$(readlink -f "$work/clean/$input")"; then
+      echo "$name: the damage leaves $input as it was"
+      failed=1
+      continue
+    fi
+  fi
+  if assemble "$folder"; then
+    echo "$name: not caught, the assembly passed"
+    failed=1
+  elif grep -q -e "^FAIL $item" "$folder/handoff.log"; then
+    echo "$name: caught: $(grep -m 1 -e "^FAIL $item" "$folder/handoff.log" | cut -c 1-160)"
+  else
+    grep -e '^FAIL' "$folder/handoff.log" | cut -c 1-160
+    echo "$name: failed, but not on $item"
+    failed=1
+  fi
+  [ -f "$folder/handoff/MANIFEST.tsv" ] && { echo "$name: a manifest was written for a failing set"; failed=1; }
+  rm -rf "$folder/handoff"
+done < "$cases"
+
+[ $failed -eq 0 ] && echo "handoff-selftest: every case caught"
+exit $failed
