@@ -23,7 +23,7 @@ Testbench runs are named by their plusarg (``+test=NAME``). A run marked planned
      - With ``DELAY_DEPTH`` 96 the entry ``r mod 96`` aliases across the chip time wrap, because 65,536 = 682 x 96 + 64. Release times 65,500 and 28 share entry 28 although 64 cycles apart, so about 340 words a link were dropped or released early every 61.7 us.
      - serious
      - A slot counter per link, modulo ``DELAY_DEPTH``, selects the entries. The write entry is the slot plus the distance.
-     - Slot pipeline model at depths 7 and 6 with a chip time wrap at 16 (``make model``). ``+test=wrap`` at 128, and at 96 with ``DSK_DELAY_DEPTH=96`` (the extra bench of the top's sign-off configuration and ``make bench``). ``+test=delay_line``: window edges and entry reuse.
+     - Slot pipeline model at depths 7 and 6 with a chip time wrap at 16 (``make model``). ``+test=wrap`` at 128 in sign-off. At 96, ``+test=wrap`` and ``+test=delay_line`` with ``DSK_DELAY_DEPTH=96``, the project's own regression of the depth range in ``make bench`` and the landing test. ``+test=delay_line``: window edges and entry reuse.
    * - R3
      - The ``fakeram_256x64`` macros hold power-up contents. A lookup in the first cycle after reset read an unwritten copy, and a random latency record could become a permanent minimum.
      - serious

@@ -338,6 +338,8 @@ Verification
 
 The self-checking top-level testbench is written from *Interface* and this plan, and the slice is tested where it stands, through the top's ports. Its runs, selected with ``+test=NAME``, and the design review findings they cover are listed in *Design review*. The workload run keeps all 16 links full with a lookup every cycle and prints the figures that the top's limits hold as goals.
 
+The sign-off runs judge the block as laid out, at ``DELAY_DEPTH`` 128, on this bench alone. The depth range down to 96 is regressed by the project itself: ``make bench`` also runs ``+test=delay_line`` and ``+test=wrap`` with ``DSK_DELAY_DEPTH=96``, in four states, and the landing test runs ``make bench``. A bench that redefines the depth tests another design, so these runs are no part of the block's sign-off.
+
 Where the interface leaves a bound open, the bench takes the widest reading that the interface allows and no more: a request up to 5 ring cycles after the end of a core reset may be answered with an error or carried out, but a busy response comes only while another request is being answered or within 8 ring cycles of a response to a request that the core side carried out. A deliberate fault in a copy of the RTL (``tests/cases/bench_*.patch``, ``make bench-selftest``) shows each directed case failing on the fault it is written for.
 
 Models
