@@ -43,4 +43,45 @@ The survivor is the acknowledge mutant at line 46. It makes the acknowledge rise
 
 The control survivors are ``handoff`` stuck at 1 in the builder's state machine (line 128) and bit 6 of ``INIT_DISCARDS`` inverted in its increment (``dsk_top_registers.sv`` line 272). They were not worked on: the control draw passes its bar of 70%.
 
-With the 96-deep bench included, the check still cannot start in sign-off 1.6d (the ``tool:`` row in ``signoff/pending``).
+With the 96-deep bench included, the check could not start in sign-off 1.6d. That bench redefines ``DELAY_DEPTH`` and so tests another design than the one laid out, which the mutant check mutates. The sign-off configuration has since dropped it and its ``benches`` variable: the top's mutants are drawn on the main bench alone (``signoff run signoff/dsk_top.toml --only mutants``), and the 96-deep runs stay in ``make bench``, also in the landing test.
+
+Longer core-side response
+-------------------------
+
+A case was considered in which a ring read waits behind other core-side work, so that the early acknowledge would return data before it is held. The RTL has no such read. The core side of the crossing answers in a fixed time: ``access_start`` depends only on the synchronized request, ``access_stage`` shifts it through ``CFG_LATENCY`` (2) stages with no wait input, and the read data is held at the edge that ends the ``access_done`` cycle. Top registers are captured while ``access_active`` is high, and the slices answer ``CFG_LATENCY`` cycles after ``cfg_valid``. The only read of a busy resource, the path record behind ``PATH_SELECT``, runs apart from the register access. The write starts it and it ends within 16 core cycles, while ``PATH_LATENCY`` and ``PATH_STATE`` read the held copy in the same fixed time.
+
+A monitor on the crossing in a scratch copy of the bench (Verilator, RTL and bench of commit f7c66cb, monitor not kept) measured the margins at 0.941 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Accesses
+     - Request rise to data held, worst (ns)
+     - Data held to ring sampling, least (ns)
+   * - ``+test=ring``
+     - 415
+     - 5.652
+     - 15.002
+   * - ``+test=crossing``
+     - 568
+     - 5.652
+     - 15.004
+   * - ``+test=resets``
+     - 402
+     - 5.652
+     - 15.016
+   * - ``+test=probes``
+     - 879
+     - 5.652
+     - 15.014
+   * - ``+test=random``
+     - 115
+     - 5.648
+     - 15.022
+   * - ``+test=workload``
+     - 46
+     - 5.648
+     - 15.080
+
+The early acknowledge moves the sampling at most one ``ring_clk`` cycle earlier, which still leaves about 10 ns after the data is held. It also cannot shorten the wait between a ``PATH_SELECT`` write and the next read, since two requests were never less than 30 ns apart (about 32 core cycles). The response itself leaves one ``ring_clk`` cycle earlier in some phases, but the clean RTL already gives both response times depending on the phase of the two clocks, so no check from the interface can separate them. The bench was therefore not changed, and the mutant stays the one survivor (29 of 30, control 18 of 20, from the check above, which was not run again).
