@@ -1,7 +1,103 @@
-Integration notes
+Integration guide
 =================
 
-The block is delivered as ``dsk_top`` with its four placed ``dsk_slice`` instances, as GDS, LEF, Liberty, netlist, SPEF and SDC. Its ports and registers are specified in *Interface* and its structure in *Plan*. These notes give what the chip has to provide around it and how software brings it up.
+The block is delivered as ``dsk_top``, one hard macro that holds the top's logic, its eight ``fakeram_256x64`` and four placed copies of the hardened ``dsk_slice`` (``u_slice0`` to ``u_slice3``). The chip places, powers, clocks and tests ``dsk_top`` only. The slice's own files are delivered beside it because flat timing and gate-level simulation read the slice's netlist and parasitics under each copy's instance path. What is seen at the ports and registers is specified in *Interface*, and the structure behind it in *Plan*.
+
+Views and their use
+-------------------
+
+The views are used in the order below. All of them come from one routed layout of each level, and the manifest of the hand-off set names the commit that they were made from (see `Hand-off set`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - View
+     - Use in the chip
+   * - 1
+     - kit set-up script
+     - Builds the ASAP7 kit as the block was built on it, without the withdrawn 128x64 register file.
+   * - 2
+     - pin order, LEF
+     - Floorplan: the block's outline, pin positions and blockages, and the bump plan over it.
+   * - 3
+     - Liberty at SS, FF and TT, SDC per mode
+     - Chip timing with ``dsk_top`` as a cell, against the port budgets below.
+   * - 4
+     - netlist and SPEF at each corner, of both levels
+     - Flat timing across the block's boundary, the clock insertion figures, and gate-level simulation.
+   * - 5
+     - scan chain list
+     - Connection of the 40 chains to the tester and pattern generation.
+   * - 6
+     - GDS
+     - Merged into the chip's layout. ``dsk_top.gds`` already contains the slice's layout.
+
+Outline and pins
+----------------
+
+.. list-table:: Outlines
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core margin
+     - Signal layers
+     - Power pins
+   * - ``dsk_top``
+     - 468.558 by 187.38
+     - 1.08 um on each side
+     - M2 to M7, clocks on M4 and up
+     - the grid's shapes up to M9, with M8 and M9 carrying power only
+   * - ``dsk_slice``
+     - 107.136 by 104.76
+     - 1.08 um on each side
+     - M2 to M6, clocks on M4 and up
+     - M6 straps, 0.288 um wide, in VDD and VSS pairs on a 2.7 um pitch
+
+The four slice copies stand in a row along the south edge of the top, all in orientation N, with their lower left corners at (5.184, 7.29), (122.256, 7.29), (239.328, 7.29) and (356.4, 7.29) um. The channels between them are 9.936 um wide, within the limit of 10 um, and the floorplan check (``scripts/floorplan_check.py`` in ``make signoff``) holds the routed top to that limit. A slice is never powered, clocked or tested on its own. The top's logic and its RAMs fill the strip above the slices, and every macro of the top has a keep-out of 2 um.
+
+.. list-table:: Pins of ``dsk_top`` (``views/dsk_top_pins.tsv``)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Order
+   * - south
+     - M5
+     - 1,616
+     - per link from the west, ``link_valid[i]`` and then ``link_data[100*i]`` to ``link_data[100*i+99]``, each pin straight under the slice pin that it drives
+   * - north
+     - M5
+     - 1,618
+     - ``egress_valid[i]`` and ``egress_data`` in the same order, each pin straight over its slice pin, and ``core_clk`` (x = 233.82 um) and ``core_rst_n`` (x = 234.78 um) over the channel between slices 1 and 2
+   * - west
+     - M4
+     - 208
+     - from the north (y = 185.292 um) to y = 115.74 um: ``lookup_req_valid``, ``lookup_req_flow[0]`` to ``[8]``, ``lookup_rsp_valid``, ``lookup_rsp_mask[0]`` to ``[63]``, ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[0]`` to ``[63]``, ``ring_out_valid``, ``ring_out_data[0]`` to ``[63]``, ``ring_irq``
+   * - east
+     - M4
+     - 82
+     - from the north (y = 185.292 um) to y = 119.196 um: ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[39]``, ``scan_out[0]`` to ``[39]``
+
+.. list-table:: Pins of ``dsk_slice`` (``views/dsk_slice_pins.tsv``)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Order
+   * - south
+     - M5
+     - 404
+     - links 0 to 3 from the west, each centred under its column: ``link_valid[j]``, then its 100 data bits upward, on a 0.192 um pitch
+   * - north
+     - M5
+     - 562
+     - the 404 egress pins in the same order over the columns, and 158 others on a 0.096 um pitch from the middle gap outward: ``core_clk``, ``core_rst_n``, ``chip_time``, ``fabric_latency``, the ``cfg_*`` bits, the ``probe_*`` bits, ``event_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+
+Both files are written from the layout by ``make views-top`` and ``make views-slice`` (``flow/common/pin_order.tcl``), copied into ``views/`` by ``make pin-orders``, and hold each pin's layer and position. The sign-off run compares them with the pin order just built. The pins are placed by ``flow/dsk_top/pins.tcl`` and ``flow/dsk_slice/pins.tcl``.
 
 Clocks
 ------
@@ -13,112 +109,328 @@ Clocks
      - Functional
      - Shift
      - Pin
+     - Registers
    * - ``core_clk``
      - 1.0625 GHz (0.941 ns)
      - 100 MHz
      - north edge, centre
+     - every register and memory but the ring node
    * - ``ring_clk``
      - 200 MHz (5.0 ns)
      - 100 MHz
      - west edge
+     - the ring node and its half of the crossing
 
-The two clocks are asynchronous, and the block has no timed path between them. The block is timed with 28 ps of setup and 8 ps of hold uncertainty, which must cover the jitter of the clocks that the chip delivers to the pins. Both trees start at the pins.
+The two clocks are asynchronous, and the block has no timed path between them. The block is timed with 28 ps of setup and 8 ps of hold uncertainty, which must cover the jitter of the clocks that the chip delivers to the pins. ``core_clk`` must run at least four times as fast as ``ring_clk`` whenever register requests use the ring, because a ring reset relies on the core side finishing an access in fewer ring cycles than the reset lasts (*Plan*, Ring node and crossing). A bring-up with a slowed core clock must slow the ring clock with it.
 
-``core_clk`` must run at least four times as fast as ``ring_clk`` whenever register requests use the ring, because a ring reset relies on the core side finishing an access in fewer ring cycles than the reset lasts (see *Plan*, Ring node and crossing). A bring-up with a slowed core clock must slow the ring clock with it.
+Both trees start at the pins. The top's ``core_clk`` tree drives the top's registers, its RAMs and the ``core_clk`` pin of each slice, behind which each slice has a tree of its own. The sign-off command's clock figures count the registers of one level only, so the insertion delay across both levels is measured by ``make clock-insertion`` (``scripts/clock_insertion.tcl``). It reads both final netlists and the parasitics of each slice copy under that copy's path, one corner in each session, with the functional constraints and propagated clocks, and writes a table per corner to ``build/dsk_top/clock_insertion/``. A pin's arrival is taken midway between its early and late arrival, which is its arrival without the 5% derate. ``make clock-insertion-selftest`` shows it failing on constraints without ``ring_clk`` and on a missing slice SPEF.
+
+The figures below are from ``make clock-insertion`` on the final layouts of commit ca9ca07, whose top chooses the delay ahead of each slice's clock pin after the tree (``runs/dsk_top_hold.rst``).
+
+.. list-table:: Clock arrival from the top's port, ps, least / mean / greatest
+   :header-rows: 1
+
+   * - Clock
+     - Pins
+     - Count
+     - SS
+     - FF
+     - TT
+   * - ``core_clk``
+     - top flip-flops
+     - 2,571
+     - 270.2 / 288.3 / 332.8
+     - 156.4 / 171.9 / 192.9
+     - 196.9 / 213.4 / 242.5
+   * - ``core_clk``
+     - top RAMs
+     - 8
+     - 304.4 / 334.6 / 355.5
+     - 184.7 / 200.0 / 210.9
+     - 227.9 / 248.3 / 262.6
+   * - ``core_clk``
+     - slice flip-flops, four copies
+     - 14,728
+     - 260.3 / 270.5 / 279.7
+     - 164.8 / 173.2 / 182.4
+     - 200.9 / 207.9 / 217.1
+   * - ``core_clk``
+     - slice register files, both clock pins
+     - 128
+     - 269.7 / 282.5 / 290.3
+     - 167.9 / 179.0 / 186.9
+     - 205.6 / 216.2 / 224.0
+   * - ``ring_clk``
+     - top flip-flops
+     - 135
+     - 115.4 / 122.2 / 124.6
+     - 68.2 / 71.7 / 73.7
+     - 85.3 / 90.0 / 92.2
+
+.. list-table:: Spread and skew, ps (same run)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - TT
+   * - ``core_clk`` spread of the top flip-flops
+     - 62.6
+     - 36.5
+     - 45.6
+   * - ``core_clk`` spread of the top RAMs
+     - 51.1
+     - 26.2
+     - 34.7
+   * - ``core_clk`` spread of the slice flip-flops
+     - 19.5
+     - 17.7
+     - 16.2
+   * - ``core_clk`` spread of the slice register files
+     - 20.6
+     - 18.9
+     - 18.4
+   * - ``core_clk`` skew over all four groups (greatest minus least arrival)
+     - 95.2
+     - 54.5
+     - 65.7
+   * - ``core_clk`` spread of the four group means
+     - 64.1
+     - 28.1
+     - 40.4
+   * - ``ring_clk`` skew
+     - 9.2
+     - 5.5
+     - 6.8
+
+The four slice copies differ little: their flip-flops' means lie within 4.6 ps of each other at SS and 5.9 ps at FF. The slices' flip-flops are clocked 17.8 ps ahead of the top's on average at SS and 1.3 ps after them at FF. The skew above is the spread of arrivals, not the skew between registers joined by a path, which the timing runs judge. On the top before that change, which held each slice back by one fixed buffer, the same command gave a ``core_clk`` skew of 88.0, 55.8 and 67.2 ps at SS, FF and TT, with the slices' flip-flops 23.9 ps after the top's at SS.
+
+Port budgets
+------------
+
+A port budget is the time that the chip may take outside the block. Each budget but the resets' is counted from the mean clock arrival at the level's flip-flops, which the sign-off command's SDC procedure ``at_mean_arrival`` finds on the layout as the register clock pin nearest that mean at every corner. Memories, clock gates and, at the top, the slices are left out of that mean, so the top's reference lies at the mean of its own flip-flops in the table above (288.3 ps at SS and 171.9 ps at FF in that run). The chip's registers that drive or take the block's ports must therefore be clocked at that arrival, and an offset moves each budget by the same amount. Flat timing (``make flat-timing``) reads the slices' netlists, so its reference mean also counts the slices' flip-flops. Each input is driven by a ``BUFx4_ASAP7_75t_L`` and each output drives 5 fF. The least delay is 0 everywhere, so the chip must hold every input until the reference arrival.
+
+.. list-table:: Budgets outside ``dsk_top`` (``constraints/dsk_top.sdc``, limits in ``signoff/dsk_top.limits.toml``)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional
+     - Shift
+   * - ``link_valid``, ``link_data``, in
+     - ``core_clk``
+     - 376 ps, from the SerDes placed next to the south edge
+     - 4 ns
+   * - ``egress_valid``, ``egress_data``, out
+     - ``core_clk``
+     - 470 ps
+     - 4 ns
+   * - ``lookup_req_valid``, ``lookup_req_flow``, in
+     - ``core_clk``
+     - 425 ps
+     - 4 ns
+   * - ``lookup_rsp_valid``, ``lookup_rsp_mask``, out
+     - ``core_clk``
+     - 425 ps
+     - 4 ns
+   * - ``ring_in_valid``, ``ring_in_data``, in
+     - ``ring_clk``
+     - 2.25 ns
+     - 4 ns
+   * - ``ring_out_valid``, ``ring_out_data``, ``ring_irq``, out
+     - ``ring_clk``
+     - 2.25 ns
+     - 4 ns
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - ``core_clk``, and ``ring_clk`` for bit 7 and for ``scan_en`` and ``test_mode``
+     - half the period, held constant by ``test_mode`` at 0
+     - 4 ns
+   * - ``core_rst_n``, in
+     - ``core_clk``, from its edge at the port
+     - 470.5 ps, assertion within 941 ps, no hold check
+     - 4 ns, assertion within 10 ns
+   * - ``ring_rst_n``, in
+     - ``ring_clk``, from its edge at the port
+     - 2.25 ns, assertion within 5 ns, no hold check
+     - 4 ns, assertion within 10 ns
+
+In shift each budget is 40% of the 10 ns period. The limits hold the functional ports that they name to the figures above and every other port to at most half the period in functional mode.
+
+.. list-table:: Budgets outside ``dsk_slice`` (``constraints/dsk_slice.sdc``)
+   :header-rows: 1
+
+   * - Slice ports
+     - Functional
+     - Shift
+   * - ``link_valid``, ``link_data``, in
+     - 400 ps, the top's 376 ps and 24 ps for its buffer and wire
+     - 5 ns
+   * - ``egress_valid``, ``egress_data``, out
+     - 520 ps, the top's 470 ps and 50 ps for the wire across the strip
+     - 5 ns
+   * - ``chip_time``, ``fabric_latency``, ``cfg_valid``, ``cfg_write``, ``cfg_address``, ``cfg_write_data``, in
+     - 470.5 ps
+     - 5 ns
+   * - ``cfg_read_data``, ``probe_*``, ``event_*``, out
+     - 470.5 ps
+     - 5 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 470.5 ps
+     - 5 ns
+   * - ``core_rst_n``, in
+     - assertion within 941 ps, no hold check
+     - 5 ns
+
+The slice's budgets count from its flip-flops' mean arrival behind its ``core_clk`` pin. They concern the chip only through the top, and the flat timing across both levels replaces the estimates in them (*Plan*, Timing budgets).
 
 Resets
 ------
 
-``core_rst_n`` and ``ring_rst_n`` are active low. Each may be asserted at any time, without relation to the clocks, and each is released through the block's own synchronizers, so the release needs no timing either. The assertion must reach the block's reset synchronizers within one period of the clock they serve, which the block's constraints assume.
+``core_rst_n`` and ``ring_rst_n`` are active low. Each may be asserted at any time, without relation to the clocks, and its assertion must reach the reset synchronizers within one period of the clock they serve. The release passes through the block's own synchronizers and needs no timing. Each domain's logic is in reset from the second rising edge of its clock after the port falls, and leaves reset at the third edge that samples the port high.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
      - Minimum low time
-     - Ring side while the core is in reset
+     - The other domain meanwhile
+     - First transfer allowed after it
    * - ``core_rst_n``
      - across 8 rising edges of ``core_clk`` and 4 of ``ring_clk``
-     - flits still pass, requests for the block get error responses
+     - The ring node keeps forwarding flits, answers requests for the block with errors, and ends one under way with an error.
+     - Any core port in the first cycle after the reset ends (chip time 0). Ring requests for the block may get errors for up to 4 ``ring_clk`` cycles after that, so software waits that long or retries.
    * - ``ring_rst_n``
-     - across 4 rising edges of ``ring_clk``
-     - the ring node is off the ring and its outputs are 0
+     - across 4 rising edges of ``ring_clk``, with ``core_clk`` at least 4 times as fast
+     - The core domain goes on. An access it has started ends without effect on later requests.
+     - A request in the first ``ring_clk`` cycle after the reset ends gets a busy response, and one in the second cycle is carried out.
 
-A reset shorter than its minimum may leave the block in any state and must be followed by a full one. Each domain's logic is reset from the second rising edge of its clock after the port falls, and leaves reset at the third edge that samples the port high.
+A reset shorter than its minimum may leave the block in any state and must be followed by a full one. After a core reset the links are disabled, so data words are ignored until software enables them, and lookups return zero masks until the first table has been built and swapped in. A request under way at a ring reset gets no response, and its requester, being in the ring domain, is expected to be reset with it.
 
-The top and each slice synchronize ``core_rst_n`` on their own. A release close to a clock edge can therefore let a slice leave reset one cycle before or after the top. This is harmless, because the links are disabled after reset and no register access reaches a slice within a cycle of the release.
-
-After a core reset the ring side keeps answering requests with errors for up to 4 ``ring_clk`` cycles after the core reset has ended, so software waits that long or retries on an error. A request that was under way when a core reset started ends with an error, and such a write may or may not have taken effect. A request under way at a ring reset gets no response. The requester, being in the ring domain, is expected to be reset with it.
-
-With ``test_mode`` at 1 both reset ports reach the logic directly, without the synchronizers.
-
-Ports and budgets
------------------
-
-The block's port budgets are the time that the chip may take outside the block, counted from the clock's mean arrival at the block's registers. Each input is assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and each output to drive 5 fF.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Clock
-     - Outside the block
-   * - ``link_valid``, ``link_data``, in
-     - ``core_clk``
-     - 376 ps, from the SerDes placed next to the south edge
-   * - ``egress_valid``, ``egress_data``, out
-     - ``core_clk``
-     - 470 ps
-   * - ``lookup_req_valid``, ``lookup_req_flow``, in
-     - ``core_clk``
-     - 425 ps
-   * - ``lookup_rsp_valid``, ``lookup_rsp_mask``, out
-     - ``core_clk``
-     - 425 ps
-   * - ``ring_in_valid``, ``ring_in_data``, in
-     - ``ring_clk``
-     - 2.25 ns
-   * - ``ring_out_valid``, ``ring_out_data``, ``ring_irq``, out
-     - ``ring_clk``
-     - 2.25 ns
-
-Every data output is 0 while its valid is 0. A lookup is answered exactly 3 cycles after its request. The egress carries each accepted word 5 cycles after its release time, and the four links of a slice with one release time leave in the same cycle.
-
-Pin order
----------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Ports, in order
-   * - south
-     - per link from the west, ``link_valid[i]`` and then ``link_data[100*i]`` to ``link_data[100*i+99]``, each link below its own column of its slice
-   * - north
-     - ``egress_valid[i]`` and ``egress_data`` in the same order, each link above its column, and ``core_clk`` and ``core_rst_n`` at the centre
-   * - west
-     - from the north, ``lookup_req_valid``, ``lookup_req_flow[0]`` to ``[8]``, ``lookup_rsp_valid``, ``lookup_rsp_mask[0]`` to ``[63]``, ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[0]`` to ``[63]``, ``ring_out_valid``, ``ring_out_data[0]`` to ``[63]``, ``ring_irq``
-   * - east
-     - from the north, ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[39]``, ``scan_out[0]`` to ``[39]``
-
-Link and egress pins are on M5 and the west and east pins on M4. The exact positions are in the LEF.
-
-Power
------
-
-The block routes signals up to M7 and leaves M8 and M9 to power. Its mesh on M8 and M9 is fed from flip-chip bumps over the block, VDD and VSS alternating on a 20 um grid, and the chip's bump plan must place bumps on that grid. The slices' power pins are their M6 straps, which the top's M7 straps reach, so a slice is never powered on its own.
-
-The block is signed off for a static drop of 3% per rail from its bump pads, 2% in the top's grid and 1% in the slices'. The drop of the chip's package and of anything above the bumps is outside that budget. The memories alone draw about 0.48 W at 1.0625 GHz (estimate, see *Plan*, Power).
+The top and each slice synchronize ``core_rst_n`` on their own. A release close to a clock edge can therefore let a slice leave reset one cycle before or after the top. This is harmless, because the links are disabled after reset and no register access reaches a slice within a cycle of the release. With ``test_mode`` at 1 both reset ports reach the logic directly, without the synchronizers.
 
 Scan
 ----
 
-Both clocks run at 100 MHz in shift, with ``scan_en`` and ``test_mode`` at 1. ``scan_in`` and ``scan_out`` carry 40 chains. Bits 7:0 are the top's own chains and bits ``8+8k+7 : 8+8k`` the eight chains of slice k. Chain 7 holds only ``ring_clk`` registers and every other chain only ``core_clk`` registers, so the tester pulses ``ring_clk`` for chain 7 and ``core_clk`` for the rest. The synchronizers and reset synchronizers are not on the chains. The tester holds both reset ports high during shift, since ``test_mode`` passes them straight to the logic. The chain lengths are fixed when the chains are stitched in the layout and are given with the netlists.
+Every functional flip-flop is a scan flip-flop, except the synchronizers and reset synchronizers. The chains were stitched by location after the first global placement of each level.
 
-Bringing up and programming L
------------------------------
+.. list-table:: Chains at the top's ports (``make scan-shift-top`` on the final netlists, ``runs/signoff_runs.rst``)
+   :header-rows: 1
 
-After the core reset every link is disabled, ``L`` (``FABRIC_LATENCY``) is 0, and the path-latency table is marked not live for 256 cycles, while ``BUILD_STATE`` bit 4 is set. Lookups return zero masks, which admit no path, until the first table has been built and swapped in. ``DEPTH`` gives ``DELAY_DEPTH``, ``D_MIN`` and ``D_MAX``.
+   * - ``scan_in``, ``scan_out`` bits
+     - Chains
+     - Flip-flops per chain
+     - Clock
+   * - 0 to 6
+     - the top's own
+     - 366 or 367
+     - ``core_clk``
+   * - 7
+     - the top's own
+     - 127
+     - ``ring_clk``
+   * - ``8+8k`` to ``8+8k+7``
+     - the eight chains of slice k
+     - 460
+     - ``core_clk``
+
+The 40 chains hold 17,414 flip-flops, and the longest has 460. Chains 1, 2 and 4 to 7 of the top pass on the complement of their input, because the scan flip-flop has only an inverted output. The chain list of the hand-off set gives each chain's ports, length and clock. The scan shift simulation of both final netlists passed through every chain (``make scan-shift-slice``, 8 chains of 460, and ``make scan-shift-top``, 0 errors).
+
+Shift runs as follows:
+
+#. Hold ``core_rst_n`` and ``ring_rst_n`` high, since ``test_mode`` passes them straight to the logic.
+#. Set ``test_mode`` to 1. This enables ``scan_in`` at the ports and ``scan_out`` at the chain ends, which are 0 while ``test_mode`` is 0.
+#. Set ``scan_en`` to 1 and shift at 100 MHz, with ``ring_clk`` for chain 7 and ``core_clk`` for the other chains. 460 shift cycles fill the longest chain.
+#. Set ``scan_en`` to 0 for capture.
+
+``scan_en`` and ``test_mode`` reach the registers of both clocks.
+
+Power
+-----
+
+The block routes signals up to M7 and leaves M8 and M9 to power. Its mesh on M8 and M9 (straps 1.6 um wide on an 8 um pitch) is fed from flip-chip bumps over the block. The slices' power pins are their M6 straps, which the top reaches with M7 straps in VSS and VDD pairs on a 9.756 um pitch, one pair over the middle of each slice.
+
+.. list-table:: Bump plan (``flow/dsk_top/bumps.toml``)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Grid
+     - 23 columns by 9 rows, 20 um pitch, centred on the die, the first centre at (14.279, 13.69) um
+   * - Supplies
+     - VDD and VSS alternating like a chessboard, VDD where column plus row is even: 104 VDD and 103 VSS bumps
+   * - Pad footprint
+     - 16 um
+   * - Points fed in the drop analysis
+     - 8 per bump on the M9 straps of its net under its pad: 832 VDD and 824 VSS
+
+``flow/dsk_top/bumps.tcl`` writes the table from the grid that was built, and ``make bumps-check`` fails when the committed copy differs from it. The chip's bump plan must place bumps of the same net at these positions.
+
+Of the 3% static drop allowed per rail, the top has 2% and the slice 1%, because their drops add. The drop of the chip's package and of anything above the bumps is outside that budget.
+
+.. list-table:: Static drop and power at TT under the workload (``+test=workload``)
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+     - Both levels
+   * - VDD drop
+     - 0.739% (5.17 mV), 74% of its 1%
+     - 1.637% (11.5 mV), 82% of its 2%
+     - 2.376% of 3%
+   * - VSS drop
+     - 0.704% (4.93 mV), 70% of its 1%
+     - 1.463% (10.2 mV), 73% of its 2%
+     - 2.167% of 3%
+   * - Power
+     - 116.4 mW, 111.1 mW of it in the register files and 2.1 mW leakage
+     - 499.1 mW, the four slices' 465.7 mW included
+     -
+
+The slice's figures are from its whole sign-off run (``signoff run signoff/dsk_slice.toml --release``, equal to its record), and the top's from ``signoff run signoff/dsk_top.toml --record`` on the top of commit ca9ca07 (``runs/signoff_runs.rst``, recorded in ``runs/signoff.csv``). The top's run takes each slice at the 116.4 mW of the slice's run and draws that current from the slice's pins at its middle. The drop analysis adds 1.1 mW per register file and 0.9 mW per RAM to the Liberty figures. The memories' views are typical only, so every power and drop figure is an estimate.
+
+Hand-off set
+------------
+
+``make handoff`` builds the views of both levels, writes each level's constraints of each mode against its final layout (``make handoff-sdc``), and then assembles the set in ``build/handoff/`` (``make handoff-files``). It fails when a file is missing or empty, when the views are older than the final files they were written from, when a pin order differs from the committed one, when a layout lacks a macro of its netlist, or when the release check finds the withdrawn register file in a netlist, layout, abstract or timing model. ``make handoff-selftest`` shows each of these failing on a damaged copy of the set.
+
+.. list-table:: Files in ``build/handoff/LEVEL/``
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - layout; the top's contains the slice's
+   * - ``LEVEL.lef``
+     - abstract
+   * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typical.lib``
+     - timing model at SS, FF and TT, without the outside driver
+   * - ``LEVEL.v``
+     - final netlist
+   * - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``, ``LEVEL_typical.spef``
+     - parasitics of the final layout at each corner
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode as sign-off reads them, written out against the final layout, so that each port budget names its reference register and the file stands alone
+   * - ``LEVEL_scan_chains.tsv``
+     - scan chains: ports, length, clock
+   * - ``LEVEL_pins.tsv``
+     - pin order, equal to the committed one in ``views/``
+
+Beside the two folders the set holds the kit set-up script (``kit_setup.sh``) once, and ``MANIFEST.tsv`` with the SHA-256 sum of each file and the commit that the set was made from.
+
+Not checked
+-----------
+
+- The memories have typical views only, so timing through them (with a 10% derate at SS and FF), their power and the drop figures are estimates.
+- The LEF abstracts of both levels carry no antenna figures, because the kit has no antenna rules. The sign-off's antenna check did not apply.
+- The drop analysis draws each slice's current from the slice's pins at its middle instead of along its straps, and no picture of the drop map was made. Dynamic drop was not analysed.
+- Capture (``test_mode`` at 1 and ``scan_en`` at 0) is not a signed-off mode. Only the layout flow's constraints, which leave both ports free, time those paths.
+- The block is not signed off. The README gives the state of each level's sign-off run.
+
+Bring-up and programming L
+--------------------------
+
+After the core reset every link is disabled, ``L`` (``FABRIC_LATENCY``) is 0, and the path-latency table is marked not live for 256 cycles, while ``BUILD_STATE`` bit 4 is set. ``DEPTH`` gives ``DELAY_DEPTH``, ``D_MIN`` and ``D_MAX``.
 
 A first ``L`` is written while the links are disabled, the links are enabled, and the probes fill the table. Data words outside the window meanwhile are counted late. Once a pass has run (``swap_done``), ``SOURCE_RANGE[s]`` gives each source's least min m and greatest max M. An ``L`` admits every live path of the sources that share the links when
 
@@ -126,7 +438,7 @@ A first ``L`` is written while the links are disabled, the links are enabled, an
 
 over those sources, which is possible when their latencies span at most ``D_MAX - D_MIN`` cycles (124 at a depth of 128). The lowest such ``L`` gives the shortest delay, and one further inside leaves room for the latencies to drift.
 
-``L`` and chip time may be changed only while every link is disabled and the delay lines are empty, because both move the release time of every stored word:
+``L`` and chip time are changed only while every link is disabled and the delay lines are empty:
 
 #. Write 0 to ``LINK_ENABLE`` of all four slices.
 #. Wait ``DELAY_DEPTH + 8`` core cycles after the last word was taken (128 ns at a depth of 128).
@@ -138,4 +450,4 @@ The write stops the builder's pass and clears both copies of the flow table, so 
 Interrupts
 ----------
 
-``ring_irq`` is a level in the ``ring_clk`` domain, high while ``STATUS & IRQ_ENABLE`` is not zero, two ``ring_clk`` stages after the status changes, and 0 during the ring reset. The status bits are drop, late, probe discarded, swap done, build overrun and discarded during table marking. They are sticky and cleared by writing 1, and an event in the cycle of the clear sets the bit again, so a handler reads ``STATUS``, handles the bits, writes the same value back, and reads again before it returns. The per-link counters (``DROPS``, ``LATE``, ``PROBE_DISCARDS``) and ``INIT_DISCARDS`` tell which link and how often. ``swap_done`` is set at every swap, once per epoch in normal operation, and is usually left disabled.
+``ring_irq`` is a level in the ``ring_clk`` domain, high while ``STATUS & IRQ_ENABLE`` is not zero, two ``ring_clk`` stages after the status changes, and 0 during the ring reset. The status bits are sticky and cleared by writing 1, and an event in the cycle of the clear sets the bit again, so a handler reads ``STATUS``, handles the bits, writes the same value back, and reads again before it returns. The per-link counters (``DROPS``, ``LATE``, ``PROBE_DISCARDS``) and ``INIT_DISCARDS`` tell which link and how often. ``swap_done`` is set at every swap, once per epoch in normal operation, and is usually left disabled.

@@ -26,16 +26,16 @@ dsk_top,bench_late,0
 dsk_top,bench_lookup_cycles,3
 dsk_top,bench_window_end_ns,5897.7
 dsk_top,bench_window_start_ns,4013.7
-dsk_top,cell_area_um2,2503.34
+dsk_top,cell_area_um2,2315.86
 dsk_top,core_area_um2,86386.2
 dsk_top,die_area_um2,87798.4
 dsk_top,excepted_endpoints,406
 dsk_top,exceptions,20
-dsk_top,hold_slack_ns,0.006797
+dsk_top,hold_slack_ns,0.006603
 dsk_top,max_delays_ns,15.941
 dsk_top,period_ns,0.941
-dsk_top,power_mw,499.37
-dsk_top,setup_slack_ns,0.107818
+dsk_top,power_mw,499.127
+dsk_top,setup_slack_ns,0.096443
 dsk_top,synth_cells,8934
 dsk_top,timed_endpoints,19286
-dsk_top,wire_length_um,402318
+dsk_top,wire_length_um,401269

@@ -98,3 +98,36 @@ Clean checkout of the final commit
 ----------------------------------
 
 ``make signoff SIGNOFF_FLAGS="-j 8"`` on a fresh clone of commit 3719b78, with an empty ``build/``, without ``--record``, so that each run's ``record`` check compares its figures with ``runs/signoff.csv``: the slice gave SIGNOFF PASS with 29 checks passed, and the top SIGNOFF OPEN with 30 checks passed (record within 2%, 22 of 22 items). The only open check was mutants, on its ``tool:`` row. The rebuilt top had the same 19,933 cells. ``make signoff-checks`` then passed 5 of 5. The whole command took about 72 minutes.
+
+Top with the slices' clock delay chosen after the tree
+------------------------------------------------------
+
+The locked limits of both levels gained a goal on ``die_area_um2`` (at most 11,250 um2 for the slice and 88,000 um2 for the top). The top's configuration dropped the 96-deep extra bench and its ``tool:`` row, since that bench redefines ``DELAY_DEPTH`` and so tests another design than the one laid out (``runs/dsk_top_function.rst``). The top was rebuilt from its clock tree with the delay ahead of each slice's clock pin chosen after the tree (``runs/dsk_top_hold.rst``), at four threads: 17,906 cells.
+
+``signoff run signoff/dsk_slice.toml --release -j 4`` on the unchanged slice, 33 minutes: SIGNOFF PASS, 30 checks passed, record 22 of 22 within 2%, goals 1 of 1 (11,224 um2, at most 11,250); frozen, antenna, levels and faults not applicable.
+
+``signoff run signoff/dsk_top.toml --record -j 6`` on the rebuilt top, 59 minutes: SIGNOFF PASS, 30 checks passed; frozen, antenna, faults and record not applicable. It rewrote the top's rows of ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Excerpt of the report
+   * - slack
+     - setup 0.096443 ns (func, SS) from ``u_builder.b3_max[1]`` to ``u_builder.b4_max[1]``; hold 0.006603 ns (func, FF); shift setup 5.2485 ns at SS
+   * - clocks
+     - 2,718 clock pins; port skew 16.9 ps of 47.05 ps at SS; clock slew 43.2 ps at TT (at most 60 ps)
+   * - ir
+     - VDD 1.6371% (11.5 mV at ``u_slice0``), VSS 1.4631% (10.2 mV at ``u_slice1``), at most 2%
+   * - power
+     - 499.1 mW on ``+test=workload`` at TT, each slice at the 116.4 mW of its own run
+   * - drc, lvs
+     - 258 rules, 0 new markers; GDS and database equal, no shorts or opens
+   * - mutants
+     - 29 of 30 caught (96.7%), control 18 of 20 (90%); survivors 4 (the early acknowledge), 106 and 108
+   * - goals
+     - 6 of 6, ``die_area_um2`` 87,798 (at most 88,000)
+   * - levels
+     - ``build/signoff/dsk_slice/report.json`` says PASS
+
+Flat timing of the rebuilt top (``make flat-timing``): func setup +81.1, +279.9 and +225.4 ps and hold +16.1, +6.8 and +13.3 ps at SS, FF and TT; shift setup +5,245.4 ps at SS, hold as in func.
