@@ -21,37 +21,11 @@ foreach file $inputs {
 }
 file mkdir $out
 
-# libraries of this corner only, since the latencies of several loaded corners mix
-define_corners $corner
-set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
-foreach flavour {LVT RVT SLVT} {
-  dict for {group release} $releases {
-    read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_$release
-  }
+# both levels at this corner only, since the latencies of several loaded corners mix
+source [file join [file dirname [info script]] flat_design.tcl]
+if {[catch {read_flat_design $kit $top $slice [list $corner $tag] $sdc} copies]} {
+  fail $copies
 }
-read_liberty -corner $corner $kit/lib/NLDM/fakeram_256x64.lib
-read_liberty -corner $corner $kit/lib/NLDM/fakeregfile_64x64.lib
-
-# netlists of both levels, and the parasitics of each slice copy under its path
-read_verilog $slice/dsk_slice.v
-read_verilog $top/dsk_top.v
-link_design dsk_top
-set copies [lsort [lmap cell [get_cells u_slice*] { get_full_name $cell }]]
-if {[llength $copies] != 4} { fail "[llength $copies] slice copies, 4 expected" }
-
-# Parasitics are read again after the constraints, as in the flat timing run, because a load
-# set after them is timed wrongly until they are read again.
-proc parasitics {corner top slice copies} {
-  read_spef -corner $corner $top/dsk_top_$corner.spef
-  foreach copy $copies {
-    read_spef -corner $corner -path $copy $slice/dsk_slice_$corner.spef
-  }
-}
-parasitics $corner $top $slice $copies
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-parasitics $corner $top $slice $copies
 
 # groups of clock pins per clock
 set defined [lmap clock [all_clocks] { get_name $clock }]
