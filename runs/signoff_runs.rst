@@ -131,3 +131,15 @@ The locked limits of both levels gained a goal on ``die_area_um2`` (at most 11,2
      - ``build/signoff/dsk_slice/report.json`` says PASS
 
 Flat timing of the rebuilt top (``make flat-timing``): func setup +81.1, +279.9 and +225.4 ps and hold +16.1, +6.8 and +13.3 ps at SS, FF and TT; shift setup +5,245.4 ps at SS, hold as in func.
+
+Clean checkout of commit 542c5c3
+--------------------------------
+
+``make signoff SIGNOFF_FLAGS="--record -j 8"`` on a fresh clone of commit 542c5c3, with an empty ``build/``, 58.5 minutes. Both layouts came out as in the working tree (the top with 17,906 cells), and the recorded runs rewrote ``runs/signoff.csv`` with the same figures. The verdict lines:
+
+::
+
+   SIGNOFF PASS dsk_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS dsk_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+The own checks passed 5 of 5 (``runs/release_1.0.rst``). The release runs on the same layouts follow in ``runs/release_1.0.rst``.

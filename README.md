@@ -6,7 +6,7 @@ Salema-DSK is the fabric deskew and path equalizer of an OTN switch chip. Cells 
 
 ## Targets and results
 
-Each figure names the run that made it. Sign-off runs are `signoff run signoff/NAME.toml`; run records are in `runs/`.
+Every figure is from the release run, a clean checkout of commit 542c5c3 through `make signoff SIGNOFF_FLAGS="--record -j 8"`, `signoff run signoff/NAME.toml --release` on both levels and `make handoff` (`runs/release_1.0.rst`), unless the row names another run. Sign-off runs are `signoff run signoff/NAME.toml`; run records are in `runs/`.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
@@ -17,17 +17,21 @@ Each figure names the run that made it. Sign-off runs are `signoff run signoff/N
 | Lookup request to mask | at most 4 cycles | 3 | | bench `+test=workload` |
 | Drops and late words in the workload | 0 | 0 and 0 | | bench `+test=workload` |
 | Die area | at most 11,250 um2 slice, 88,000 um2 top | 11,223.6 um2 | 87,798.4 um2 | goal of each level's sign-off run |
-| SLVT share of cells | at most 28% | 2.1% | 2.2% | `scripts/slvt_share.py` on the final netlists |
+| SLVT share of cells | at most 28% | 2.1% | 2.6% | `scripts/slvt_share.py` on the final netlists (`make signoff-own`) |
 | Static IR drop per rail | 1% slice, 2% top | VDD 0.74%, VSS 0.70% | VDD 1.64%, VSS 1.46% | each level's sign-off run, fed at the slice's M6 pins and at the top's bump points |
 | Power at TT, workload | | 116.4 mW | 499.1 mW, the slices' 4 x 116.4 mW included | each level's sign-off run |
 | Slice utilization at freeze | 56% | 56.3% | | slice: sign-off run |
 | Channels between slices | at most 10 um | | 9.94 um | `scripts/floorplan_check.py` on the routed top (`make signoff-own`) |
 | Withdrawn macro in netlists and GDS | none | none | none | `scripts/release_check.py` |
-| Cells | about 24,000 a slice, 16,000 top | 17,273 routed | 17,906 routed, taps and fill aside | `runs/dsk_slice_route.rst`, `runs/dsk_top_hold.rst` |
+| Cells | about 24,000 a slice, 16,000 top | 14,877 routed | 17,906 routed | each level's sign-off run, taps and fill aside (the slice has 2,396 taps) |
 | Mutants caught | 85%, control 70% | 93.3%, 90% | 96.7%, 90% | each level's sign-off run |
 | Coverage, lines and branches | 90% each | 100%, 96.6% | 99.7%, 98.1% | each level's sign-off run |
 
-Both levels give SIGNOFF PASS with nothing pending: the slice's run with `--release` (30 checks) and the top's with `--record` (30 checks), on the layouts of commit ca9ca07 (`runs/signoff_runs.rst`). The top is judged on its main bench; the runs at `DELAY_DEPTH` 96 are the project's own regression of the depth range, in `make bench` and in CI. The RTL is frozen at commit 4653937 (`doc/plan.rst`, *Sizing and freeze*). The memory views are typical only, so timing, power and IR figures that involve the memories are estimates.
+Both levels are signed off: each gives SIGNOFF PASS with nothing pending, in its whole run with `--record` and in its release run. The top is judged on its main bench; the runs at `DELAY_DEPTH` 96 are the project's own regression of the depth range, in `make bench` and in CI. The RTL is frozen at commit 4653937 (`doc/plan.rst`, *Sizing and freeze*). The memory views are typical only, so timing, power and IR figures that involve the memories are estimates.
+
+## Release 1.0
+
+Release 1.0 is commit 542c5c3. From a clean checkout of it, `make signoff SIGNOFF_FLAGS="--record -j 8"` rebuilt both levels to GDS, gave SIGNOFF PASS at `dsk_slice` (29 checks) and at `dsk_top` (30 checks), left `runs/signoff.csv` unchanged and passed the project's own checks (5 of 5), in 58 minutes. `signoff run signoff/NAME.toml --release` then passed at both levels (30 checks at the slice, 31 at the top, every recorded figure within 2% of `runs/signoff.csv`), and `make handoff` built the hand-off set of 27 files and checked it (18 of 18 items). The commits after it add records and documents only. Nothing stays open against the limits. What was not checked is listed in `doc/integration.rst` (*Not checked*): the memories' typical-only views, no antenna rules in the kit, no drop map or dynamic drop, and no signed-off capture mode.
 
 ## Use
 
