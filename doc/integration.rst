@@ -416,7 +416,7 @@ Hand-off set
    * - ``LEVEL_pins.tsv``
      - pin order, equal to the committed one in ``views/``
 
-Beside the two folders the set holds the kit set-up script (``kit_setup.sh``) once, and ``MANIFEST.tsv`` with the SHA-256 sum of each file and the commit that the set was made from.
+Beside the two folders the set holds the kit set-up script (``kit_setup.sh``) once, and ``MANIFEST.tsv`` with the SHA-256 sum of each file and the commit that the set was made from. The set of release 1.0 was built from a clean checkout of commit 542c5c3: 27 files, 318.9 MB, every check passed (``runs/release_1.0.rst``).
 
 Not checked
 -----------
