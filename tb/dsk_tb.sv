@@ -8,6 +8,7 @@ module dsk_tb;
   timeprecision 1ps;
 
   localparam realtime WATCHDOG = 400us;
+  localparam realtime LONG_WATCHDOG = 2500us;
 
   // clocks and resets
   real core_period = 0.941;
@@ -125,7 +126,8 @@ module dsk_tb;
   end
 
   initial begin : watchdog
-    #(WATCHDOG);
+    #(1ns);
+    #((test_name == "init_discards") ? LONG_WATCHDOG - 1ns : WATCHDOG - 1ns);
     fail("watchdog: the run did not finish");
     finish();
   end
@@ -146,6 +148,7 @@ module dsk_tb;
       "crossing": test_crossing();
       "random": test_random();
       "write_back": test_write_back();
+      "init_discards": test_init_discards();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish();
@@ -221,8 +224,8 @@ module dsk_tb;
   task automatic lookups_around_reset_end();
     longint release_cycle;
     release_cycle = u_core.model.cycle;
-    u_core.plan_lookup(release_cycle + 2, 9'($urandom()));
-    u_core.plan_lookup(release_cycle + 3, 9'($urandom()));
+    if (u_core.release_edges > 1) u_core.plan_lookup(release_cycle + u_core.release_edges - 1, 9'($urandom()));
+    u_core.plan_lookup(release_cycle + u_core.release_edges, 9'($urandom()));
   endtask
 
   task automatic assert_core_reset(int offset_ps);
@@ -759,7 +762,8 @@ module dsk_tb;
     reg_check(REG_STATUS);
   endtask
 
-  // R2: a chip-time wrap under full load, with release times on both sides, loses nothing
+  // R2: a chip-time wrap under full load, with release times on both sides, loses nothing, and the
+  // 16-bit counters then stop at 0xFFFF
   task automatic test_wrap();
     bit [31:0] value;
     power_up();
@@ -784,7 +788,131 @@ module dsk_tb;
       end
     end
     reg_read(REG_CHIP_TIME, value);
+
+    saturate_counters();
   endtask
+
+  // The counters stop at 0xFFFF. In each of three rounds every link carries one kind of word in every
+  // cycle, and the kind moves on to the next link, so that each counter of every link reaches the limit
+  // once. The events go on past it while status bits are cleared, and a counter is cleared at the limit
+  // with the link quiet and with the events still going.
+  task automatic saturate_counters();
+    bit [31:0] value;
+    fill_t kinds [3] = '{FILL_LATE, FILL_DROP, FILL_PROBE};
+    bit [7:0] offsets [3] = '{OFFSET_LATE, OFFSET_DROPS, OFFSET_PROBE_DISCARDS};
+    int quiet;
+    int busy;
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < LINKS; i++) begin
+        u_core.fill[i] = kinds[(i + round) % 3];
+      end
+      while (!counters_full(round)) begin
+        u_core.wait_cycles(256);
+      end
+      u_core.wait_cycles(200);
+
+      // events past the limit still set the status bits
+      reg_write(REG_STATUS, 32'h7);
+      u_core.wait_cycles(20);
+      reg_read(REG_STATUS, value);
+      if (value[2:0] != 3'b111) fail($sformatf("status %b with every counter at its limit", value[2:0]));
+
+      // a clear at the limit on a quiet link, and on a link whose events go on
+      quiet = 4 * round;
+      busy = 4 * round + 1;
+      u_core.fill[quiet] = FILL_NONE;
+      u_core.wait_cycles(DELAY_DEPTH + 16);
+      reg_write(counter_address(quiet, offsets[(quiet + round) % 3]), $urandom());
+      reg_write(counter_address(busy, offsets[(busy + round) % 3]), $urandom());
+      u_core.wait_cycles(100);
+      for (int i = 0; i < LINKS; i++) begin
+        u_core.fill[i] = FILL_NONE;
+      end
+      u_core.wait_lines_empty();
+      for (int i = 0; i < LINKS; i++) begin
+        reg_check_known(counter_address(i, offsets[(i + round) % 3]));
+      end
+      reg_read(counter_address(quiet, offsets[(quiet + round) % 3]), value);
+      if (value != 0) fail($sformatf("counter %0d of link %0d read %0d after a clear at the limit", (quiet + round) % 3, quiet, value));
+      reg_read(counter_address(busy, offsets[(busy + round) % 3]), value);
+      if (value == 0 || value >= 16'hFFFF) begin
+        fail($sformatf("counter %0d of link %0d read %0d after a clear at the limit among events", (busy + round) % 3, busy, value));
+      end
+      check_counters();
+      reg_write(REG_STATUS, 32'h7);
+      reg_read(REG_STATUS, value);
+      if (value[2:0] != 3'b000) fail($sformatf("status %b after the links went quiet", value[2:0]));
+    end
+  endtask
+
+  // INIT_DISCARDS to 0xFFFF and past it. Chip time may be loaded only while every link is disabled,
+  // so each round loads it, enables slice 0 and sends a probe on its four links in every cycle until
+  // the marking nears its end. Each link forwards its first probe after the enable and one more 64
+  // cycles later, and both meet the marking. A later slice's enable would leave it too short a window.
+  task automatic test_init_discards();
+    bit [31:0] value;
+    int rounds;
+    power_up();
+    reg_write(REG_FABRIC_LATENCY, 1000);
+    reg_write(REG_IRQ_ENABLE, 32'h20);
+    rounds = 0;
+    while (u_core.model.init_discards.lo < COUNTER_MAX) begin
+      marking_round();
+      rounds++;
+    end
+    $display("INIT_DISCARDS at its limit after %0d rounds, %0d cycles", rounds, u_core.model.cycle);
+
+    // reads at the limit between rounds that add more
+    for (int n = 0; n < 4; n++) begin
+      reg_check_known(REG_INIT_DISCARDS);
+      repeat (n + 1) marking_round();
+    end
+    reg_read(REG_INIT_DISCARDS, value);
+    if (value != 16'hFFFF) fail($sformatf("INIT_DISCARDS %0d past its limit", value));
+
+    // the status bit, set again by discards at the limit
+    reg_write(REG_STATUS, 32'h20);
+    reg_read(REG_STATUS, value);
+    if (value[5] != 1'b0) fail("init_discard status bit still set after its clear");
+    marking_round();
+    reg_read(REG_STATUS, value);
+    if (value[5] != 1'b1) fail("init_discard status bit not set by discards at the limit");
+
+    // a clear at the limit outside a marking, then one inside a round
+    reg_write(REG_INIT_DISCARDS, $urandom());
+    reg_read(REG_INIT_DISCARDS, value);
+    if (value != 0) fail($sformatf("INIT_DISCARDS %0d after a clear at its limit", value));
+    repeat (2) marking_round();
+    marking_round(1);
+    reg_check(REG_INIT_DISCARDS);
+    reg_write(REG_STATUS, 32'h20);
+  endtask
+
+  // one chip time load, with slice 0 sending probes while the marking surely lasts
+  task automatic marking_round(bit clear = 0);
+    longint stop;
+    reg_write(REG_CHIP_TIME, $urandom());
+    stop = u_core.model.mark_start_early + MARK_CYCLES - PROBE_UPDATE_ALONE - 8 * PROBE_QUEUE_STEP - 2;
+    reg_write(slice_address(0, OFFSET_LINK_ENABLE), 32'hF);
+    for (int j = 0; j < 4; j++) u_core.fill[j] = FILL_PROBE;
+    if (clear) reg_write(REG_INIT_DISCARDS, $urandom());
+    u_core.wait_until(stop);
+    for (int j = 0; j < 4; j++) u_core.fill[j] = FILL_NONE;
+    reg_write(slice_address(0, OFFSET_LINK_ENABLE), 32'h0);
+  endtask
+
+  // each link's counter of this round's kind at the limit for certain
+  function automatic bit counters_full(int round);
+    for (int i = 0; i < LINKS; i++) begin
+      case ((i + round) % 3)
+        0: if (u_core.model.link[i].late.lo < COUNTER_MAX) return 0;
+        1: if (u_core.model.link[i].drops.lo < COUNTER_MAX) return 0;
+        default: if (u_core.model.link[i].discards.lo < COUNTER_MAX) return 0;
+      endcase
+    end
+    return 1;
+  endfunction
 
   // R7 (two probes 30 cycles apart: counter, status bit, interrupt once enabled), R3 (probes while the
   // table is marked after reset), R11 (a chip time load marks the table again); rate limit edges,
@@ -1597,7 +1725,8 @@ module dsk_tb;
 
   // R3 (lookups in the last reset cycle and the first after it), R5 (registers and links at their
   // reset values), R13 (resets at their minimum length); each reset alone in mid-traffic with
-  // accesses in the first cycles after it, both together, a long core reset answered with errors
+  // accesses in the first cycles after it, both together, a long core reset answered with errors,
+  // and both resets passed straight through in test mode
   task automatic test_resets();
     int tag;
     int first_tag;
@@ -1697,6 +1826,40 @@ module dsk_tb;
       u_core.traffic = 0;
       u_core.lookup_every_cycle = 0;
     end
+
+    // with test_mode high and scan_en low each synchronizer passes its reset port, so the block runs
+    // on unchanged and a reset ends at the first edge after its port rises
+    u_core.wait_lines_empty();
+    reg_write(REG_FABRIC_LATENCY, 800);
+    enable_links('1);
+    u_core.traffic = 1;
+    u_core.lookup_every_cycle = 1;
+    u_core.wait_cycles(100);
+    test_mode = 1;
+    u_core.wait_cycles(300);
+    reg_check(REG_FABRIC_LATENCY);
+    for (int k = 0; k < 4; k++) reg_check(slice_address(k, OFFSET_LINK_ENABLE));
+    check_counters();
+    u_core.traffic = 0;
+    u_core.wait_lines_empty();
+    u_core.release_edges = 1;
+    u_ring.release_edges = 1;
+    both_resets();
+    u_core.wait_cycles(40);
+    reg_check(REG_FABRIC_LATENCY);
+    reg_write(REG_FABRIC_LATENCY, 800);
+    enable_links('1);
+    u_core.traffic = 1;
+    u_core.wait_cycles(300);
+    check_counters();
+    u_core.traffic = 0;
+    u_core.wait_lines_empty();
+    test_mode = 0;
+    u_core.release_edges = 3;
+    u_ring.release_edges = 3;
+    u_core.lookup_every_cycle = 0;
+    u_core.wait_cycles(20);
+    reg_check(REG_FABRIC_LATENCY);
   endtask
 
   // R4 (a core reset in each core cycle of a read and of a write crossing, a ring reset in each ring

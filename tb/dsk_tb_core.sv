@@ -45,6 +45,7 @@ module dsk_tb_core
   bit end_pending = 0;
   longint chip_zero_cycle = 0;
   longint reset_fall_cycle = 0;
+  int release_edges = 3;
 
   // planned traffic
   bit [99:0] plan [longint];
@@ -58,6 +59,8 @@ module dsk_tb_core
   int random_probe_percent = 6;
   int random_latency_low = 0;
   int random_latency_high = 2000;
+  fill_t fill [LINKS];
+  bit [15:0] fill_release [LINKS];
 
   // full load with distinct release times
   int block_left [LINKS];
@@ -103,6 +106,7 @@ module dsk_tb_core
     for (int i = 0; i < LINKS; i++) begin
       block_left[i] = 0;
       block_base[i] = 0;
+      fill[i] = FILL_NONE;
     end
   end
 
@@ -129,7 +133,7 @@ module dsk_tb_core
       if (low_edges < 1000) low_edges++;
     end else if (in_reset) begin
       high_edges++;
-      if (high_edges == 3) begin
+      if (high_edges == release_edges) begin
         end_pending = 1;
       end
     end
@@ -279,6 +283,9 @@ module dsk_tb_core
           word = random_word(i);
           present = 1;
         end
+      end else if (fill[i] != FILL_NONE && !in_reset && (model.chip_time_known || fill[i] == FILL_PROBE)) begin
+        word = fill_word(i);
+        present = 1;
       end
       if (!present) begin
         continue;
@@ -389,6 +396,29 @@ module dsk_tb_core
     end
     return make_word(KIND_DATA, 4'($urandom_range(15)), 6'($urandom_range(63)),
                      release_time - model.fabric_latency, random_payload());
+  endfunction
+
+  // late words miss the window by far, and drops aim at one release until it nears the window's end
+  function automatic bit [99:0] fill_word(int index);
+    bit [15:0] release_time;
+    case (fill[index])
+      FILL_LATE: begin
+        release_time = model.chip_time - 16'(1000 + $urandom_range(DELAY_DEPTH));
+      end
+      FILL_DROP: begin
+        if (int'(16'(fill_release[index] - model.chip_time)) < D_MIN + 2 ||
+            int'(16'(fill_release[index] - model.chip_time)) > D_MAX) begin
+          fill_release[index] = model.chip_time + 16'(D_MAX);
+        end
+        release_time = fill_release[index];
+      end
+      default: begin
+        return make_word(KIND_PROBE, 4'(index), 6'($urandom_range(63)), model.chip_time - 16'($urandom_range(900, 100)),
+                         random_payload());
+      end
+    endcase
+    return make_word(KIND_DATA, 4'($urandom_range(15)), 6'($urandom_range(63)), release_time - model.fabric_latency,
+                     random_payload());
   endfunction
 
   // helpers for the tests

@@ -13,6 +13,9 @@ package dsk_tb_pkg;
   localparam bit [5:0] NODE = 6'd1;
   localparam bit [5:0] MASTER = 6'd0;
 
+  // one kind of word on a link in every cycle, for the counter runs
+  typedef enum int {FILL_NONE, FILL_LATE, FILL_DROP, FILL_PROBE} fill_t;
+
   int errors = 0;
   int error_limit = 40;
 

@@ -49,6 +49,7 @@ module dsk_tb_ring
   bit started = 0;
   int low_edges = 0;
   int high_edges = 0;
+  int release_edges = 3;
   bit end_pending = 0;
   longint reset_end_cycle = 0;
   bit idle_at_reset = 1;
@@ -111,7 +112,7 @@ module dsk_tb_ring
       if (low_edges < 1000) low_edges++;
     end else if (in_reset) begin
       high_edges++;
-      if (high_edges == 3) begin
+      if (high_edges == release_edges) begin
         end_pending = 1;
       end
     end
