@@ -1,5 +1,5 @@
 # Top-level testbench: every run in four states under poppy, and every run under Verilator built
-# as sign-off builds it. Outputs go to build/bench/.
+# as sign-off builds it, with the long run and the 96-deep runs. Outputs go to build/bench/.
 ifndef SIM_MK
 SIM_MK := 1
 
@@ -11,6 +11,8 @@ BENCH_THREADS ?= 4
 BENCH_PERIOD_NS ?= 0.941
 BENCH_RUNS ?= workload delay_line wrap probes build epoch stale ring resets crossing random write_back
 BENCH_RUNS_DEPTH96 ?= delay_line wrap
+# too long for sign-off's bench: about two million core cycles
+BENCH_RUNS_LONG ?= init_discards
 
 # the reset run under Verilator starts from random register contents
 BENCH_RANDOM_START := +verilator+rand+reset+2 +verilator+seed+5
@@ -46,7 +48,7 @@ bench:
 	@mkdir -p $(SIM_BUILD)/poppy
 	@rm -f $(SIM_BUILD)/poppy/failed
 	@cd $(SIM_ROOT) && $(bench_verdict); \
-	for run in $(BENCH_RUNS); do \
+	for run in $(BENCH_RUNS_LONG) $(BENCH_RUNS); do \
 	  while [ $$(jobs -r | wc -l) -ge $(BENCH_THREADS) ]; do sleep 0.2; done; \
 	  timed $$run $(SIM_BUILD)/poppy/$$run.log $(POPPY_BENCH) $(BENCH_FILES) \
 	    +test=$$run +period_ns=$(BENCH_PERIOD_NS) & \
@@ -80,6 +82,10 @@ bench-verilator: $(SIM_BUILD)/verilator/obj/Vdsk_tb $(SIM_BUILD)/verilator96/obj
 	    +test=$$run $$extra +period_ns=$(BENCH_PERIOD_NS); \
 	done; \
 	printf 'all runs       %6.2f s\n' $$(echo "$$(date +%s.%N) - $$total" | bc); \
+	for run in $(BENCH_RUNS_LONG); do \
+	  timed $$run $(SIM_BUILD)/verilator/$$run.log $(SIM_BUILD)/verilator/obj/Vdsk_tb \
+	    +test=$$run +period_ns=$(BENCH_PERIOD_NS); \
+	done; \
 	for run in $(BENCH_RUNS_DEPTH96); do \
 	  timed $${run}_96 $(SIM_BUILD)/verilator96/$$run.log $(SIM_BUILD)/verilator96/obj/Vdsk_tb \
 	    +test=$$run +period_ns=$(BENCH_PERIOD_NS); \
