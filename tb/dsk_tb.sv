@@ -149,7 +149,10 @@ module dsk_tb;
       "random": test_random();
       "write_back": test_write_back();
       "init_discards": test_init_discards();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: begin
+        fail($sformatf("bench: unknown test %s", test_name));
+        $fatal(1, "bench failed");
+      end
     endcase
     finish();
   end
