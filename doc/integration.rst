@@ -416,7 +416,7 @@ Hand-off set
    * - ``LEVEL_pins.tsv``
      - pin order, equal to the committed one in ``views/``
 
-Beside the two folders the set holds the kit set-up script (``kit_setup.sh``) once, and ``MANIFEST.tsv`` with the SHA-256 sum of each file and the commit that the set was made from. The set of release 1.0 was built from a clean checkout of commit 542c5c3: 27 files, 318.9 MB, every check passed (``runs/release_1.0.rst``).
+Beside the two folders the set holds the kit set-up script (``kit_setup.sh``) once, and ``MANIFEST.tsv`` with the SHA-256 sum of each file and the commit that the set was made from. The set of release 1.0 was built from a clean checkout of commit 542c5c3: 27 files, 318.9 MB, every check passed (``runs/release_1.0.rst``). Both levels of that commit are signed off, each with SIGNOFF PASS in its whole run and in its release run. Later commits change no RTL, constraint or layout script, so the layouts and the set stand as built.
 
 Not checked
 -----------
@@ -424,8 +424,7 @@ Not checked
 - The memories have typical views only, so timing through them (with a 10% derate at SS and FF), their power and the drop figures are estimates.
 - The LEF abstracts of both levels carry no antenna figures, because the kit has no antenna rules. The sign-off's antenna check did not apply.
 - The drop analysis draws each slice's current from the slice's pins at its middle instead of along its straps, and no picture of the drop map was made. Dynamic drop was not analysed.
-- Capture (``test_mode`` at 1 and ``scan_en`` at 0) is not a signed-off mode. Only the layout flow's constraints, which leave both ports free, time those paths.
-- The block is not signed off. The README gives the state of each level's sign-off run.
+- Capture (``test_mode`` at 1 and ``scan_en`` at 0) is not a signed-off mode. Only the layout flow's constraints, which leave both ports free, time those paths. The bench runs the RTL in it (``+test=resets``), and no netlist.
 
 Bring-up and programming L
 --------------------------

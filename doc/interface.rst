@@ -431,7 +431,7 @@ In the core domain, outputs ``egress_valid``, ``lookup_rsp_valid`` and their dat
 
 The core side of the crossing takes a request only once it has seen the request line low since its reset ended, so a request is never carried out twice. The ring side likewise starts a new request only after it has seen the acknowledge line low since its reset ended. That takes one ``ring_clk`` cycle when the core side is idle, so a request in the first cycle after the ring reset ends gets a busy response, and one in the second cycle is carried out. Busy and error responses count as accepted transfers: the flit is taken and answered. The held read data is not reset.
 
-With ``test_mode`` at 1 the reset synchronizers pass ``core_rst_n`` and ``ring_rst_n`` straight through.
+With ``test_mode`` at 1 the reset synchronizers pass ``core_rst_n`` and ``ring_rst_n`` straight through, so each reset ends in the cycle that begins at the first rising edge of its clock that samples its port high. With ``scan_en`` at 0 the block otherwise works as in the functional mode.
 
 Slice ports
 -----------

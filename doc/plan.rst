@@ -340,6 +340,8 @@ The self-checking top-level testbench is written from *Interface* and this plan,
 
 The sign-off runs judge the block as laid out, at ``DELAY_DEPTH`` 128, on this bench alone. The depth range down to 96 is regressed by the project itself: ``make bench`` also runs ``+test=delay_line`` and ``+test=wrap`` with ``DSK_DELAY_DEPTH=96``, in four states, and the landing test runs ``make bench``. A bench that redefines the depth tests another design, so these runs are no part of the block's sign-off.
 
+The counters stop at 0xFFFF. ``+test=wrap`` takes each of the 48 link counters there and past it in three rounds of about 67,000 cycles, in which every link carries late words, drops or probes in every cycle. ``INIT_DISCARDS`` counts only while the table is being marked, and chip time may be loaded only with every link disabled, so each round of ``+test=init_discards`` loads chip time, enables slice 0 and gets eight discards from the probes of its four links in about 234 cycles. The limit then takes about 1.9 million cycles, which the sign-off bench cannot hold (its runs must stay under 40 seconds together), so this run belongs to ``make bench`` only. ``+test=resets`` ends in test mode with ``scan_en`` low, where the reset ports pass straight through.
+
 Where the interface leaves a bound open, the bench takes the widest reading that the interface allows and no more: a request up to 5 ring cycles after the end of a core reset may be answered with an error or carried out, but a busy response comes only while another request is being answered or within 8 ring cycles of a response to a request that the core side carried out. A deliberate fault in a copy of the RTL (``tests/cases/bench_*.patch``, ``make bench-selftest``) shows each directed case failing on the fault it is written for.
 
 Models

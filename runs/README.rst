@@ -204,6 +204,33 @@ Each row is a run that decided something. Setup is at SS (0.63 V, 100 C) in the 
      -
      - 0 (sign-off)
      - 17,906 cells, 61.4%
+   * - ``dsk_slice_function`` before, release 1.0
+     - slice
+     - function
+     -
+     -
+     -
+     -
+     -
+     - 28 of 30 mutants, control 18 of 20; branches 96.6%
+   * - ``dsk_slice_function`` counters at their limit, test mode
+     - slice
+     - function
+     -
+     -
+     -
+     -
+     -
+     - 29 of 30 mutants, control 20 of 20; branches 100%
+   * - ``dsk_top_function`` counters at their limit, test mode
+     - top
+     - function
+     -
+     -
+     -
+     -
+     -
+     - 29 of 30 mutants, control 18 of 20; branches 98.9%
 
 Flat timing of the routed top with both levels' netlists and parasitics (``scripts/flat_timing.tcl``, ``make flat-timing``) gave setup +103.4 ps at SS and hold +10.0 ps at FF in the functional mode, and +5,249 ps and +10.0 ps in shift, before the builder's row decoders were rewritten. On the layout rebuilt from commit 4653937, the frozen RTL, it gives in the functional mode setup +91.1, +279.7 and +227.4 ps and hold +24.9, +7.1 and +15.5 ps at SS, FF and TT, and in shift setup +5,220.6, +5,590.3 and +5,455.7 ps with the same hold. Two rebuilds of the top from that commit, one after the top's constraints gained the switch for the outside driver, gave the same 17,574 cells and the same slacks.
 

@@ -85,3 +85,51 @@ A monitor on the crossing in a scratch copy of the bench (Verilator, RTL and ben
      - 15.080
 
 The early acknowledge moves the sampling at most one ``ring_clk`` cycle earlier, which still leaves about 10 ns after the data is held. It also cannot shorten the wait between a ``PATH_SELECT`` write and the next read, since two requests were never less than 30 ns apart (about 32 core cycles). The response itself leaves one ``ring_clk`` cycle earlier in some phases, but the clean RTL already gives both response times depending on the phase of the two clocks, so no check from the interface can separate them. The bench was therefore not changed, and the mutant stays the one survivor (29 of 30, control 18 of 20, from the check above, which was not run again).
+
+Counters at their limit and the control survivors
+-------------------------------------------------
+
+The release run of commit 542c5c3 left the top's draw at 29 of 30 and control 18 of 20, with coverage of 695 of 697 lines and 262 of 267 branches (98.1%). The uncovered branches were the ``test_mode`` arm of the reset synchronizers, the hold of a slice counter at 0xFFFF, the hold of ``INIT_DISCARDS`` at 0xFFFF, the wait of the builder's ``STATE_HANDOFF`` and the ``default`` arm of its state machine. The bench then gained the counter rounds of ``+test=wrap``, test mode in ``+test=resets`` (``runs/dsk_slice_function.rst``) and the long run ``+test=init_discards``.
+
+Control survivor 108 flips bit 6 of ``INIT_DISCARDS`` when a discard comes at 0xFFFF, so only a counter at its limit shows it. ``INIT_DISCARDS`` counts the probe reports that reach the table while it is marked after a chip time load, and chip time may be loaded only while every link is disabled (*Interface*). Each round of ``+test=init_discards`` therefore disables slice 0's links, loads chip time, enables them and sends a probe on each in every cycle until the marking nears its end, as far as the reference model can be sure of it. A load and an enable each take 53 to 59 core cycles over the ring, so each link forwards two probes into the marking, and a round gives eight discards in 233 or 234 cycles. A later slice's enable would land too late for a second probe. The counter reached its limit after 8,192 rounds and 1,896,437 core cycles. The run then reads it between further rounds, clears the status bit and sees it set again, and clears the counter at the limit outside a marking and inside one.
+
+The run takes 8.5 s in four states (``make bench``) and 56.5 s compiled as sign-off builds the bench, more than the 40 s that sign-off allows for all runs together. It is therefore the project's own run, in ``make bench`` and the landing test, and not in sign-off's bench, so sign-off's draw still lists 108. The deliberate fault ``bench_init_discards_hold_bit6`` fails it (``INIT_DISCARDS`` read 65,471 where 65,535 was expected).
+
+Control survivor 106 holds ``if (handoff)`` at 1 in ``STATE_HANDOFF`` (``dsk_top_builder.sv`` line 128), so the builder would leave that state while the flow-table writer of the source's half is still busy. Abort and reset are decided before the case statement, so the mutant acts only in a cycle in ``STATE_HANDOFF`` with ``writer_busy[source[3]]`` set. That cycle never comes. When source i is handed off in cycle H, its writer is busy from H+1 to H+32 (``dsk_top_flow_table.sv``, 32 rows). The builder reads the next source's 16 rows in H+1 to H+16 at the earliest, drains its read pipeline in H+17 to H+22, spends at least one cycle in ``STATE_CLEAN`` and reaches ``STATE_HANDOFF`` in H+24 or later. Sources alternate between the two halves (``source[3]`` is ``source_index[0]``), so the same half comes back after 48 cycles or more, 16 after its writer went idle. Lost grants and longer cleans only add to this, and a pass starts with both writers idle, since ``STATE_FINISH`` waits for them and an abort or reset stops them. The mutant is therefore equivalent in every reachable state. Sign-off's own proof did not decide it within its time.
+
+A monitor on the bench of commit cccb410 (as for slice survivor 17 in ``runs/dsk_slice_function.rst``, Verilator 5.046, sign-off's seed and all-ones start, monitor not kept) saw 3,300 handoffs over the 12 runs, each taking one cycle in ``STATE_HANDOFF``, none with its writer busy, a least period of 24 cycles, 48 to the same half and a margin of 16 cycles, the figures derived above. The per-edge hashes of every output port were equal between the clean RTL and the mutant in all 12 runs. With the writer made busy 64 cycles in a scratch copy, the builder waited in ``STATE_HANDOFF`` in every run, the margin fell to 0 and the mutant then changed the ports in 9 of 12 runs, which shows that the monitor and the comparison can see it. No bench case can catch 106 without a change to the design, so it is not counted as caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Caught
+     - Control
+     - Lines
+     - Branches
+   * - release 1.0 (commit 542c5c3)
+     - 29 of 30 (96.7%)
+     - 18 of 20 (90%)
+     - 695 of 697
+     - 262 of 267 (98.1%)
+   * - ``signoff run signoff/dsk_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/fn13_top``, commit c4e687c
+     - 29 of 30 (96.7%)
+     - 18 of 20 (90%)
+     - 695 of 697
+     - 264 of 267 (98.9%)
+
+The run took 8 minutes 54 seconds on six cores, 21.3 s of it compiled simulation of the 12 runs. Its survivors are 4, 106 and 108 as before. The branches left uncovered:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Why no sign-off run reaches it
+   * - ``dsk_top_builder.sv`` line 128, the wait in ``STATE_HANDOFF``
+     - never reached, as for survivor 106 above: the builder returns to a half 48 cycles or more after its writer started, and the writer is busy 32
+   * - ``dsk_top_builder.sv`` line 140, ``default`` (lines 140 and 141)
+     - every assignment to ``state`` writes one of the six codes 0 to 5, so codes 6 and 7 exist only in an uninitialised start before reset, where the core reset wins, or after a scan load of a netlist. The arm returns to ``STATE_IDLE`` as a reset would. In the monitor runs an all-ones start held code 7 for one cycle under reset, and of eight random starts of ``+test=build`` one took the arm in its first cycle, which the coverage runs do not use
+   * - ``dsk_top_registers.sv`` line 271, the hold of ``INIT_DISCARDS`` at 0xFFFF
+     - reached only by ``+test=init_discards``, which is not in sign-off's bench (above)
+
+No exclusion was added to the sign-off configuration, so the figures count these branches as missed.

@@ -23,22 +23,24 @@ Every figure is from the release run, a clean checkout of commit 542c5c3 through
 | Slice utilization at freeze | 56% | 56.3% | | slice: sign-off run |
 | Channels between slices | at most 10 um | | 9.94 um | `scripts/floorplan_check.py` on the routed top (`make signoff-own`) |
 | Withdrawn macro in netlists and GDS | none | none | none | `scripts/release_check.py` |
-| Cells | about 24,000 a slice, 16,000 top | 14,877 routed | 17,906 routed | each level's sign-off run, taps and fill aside (the slice has 2,396 taps) |
-| Mutants caught | 85%, control 70% | 93.3%, 90% | 96.7%, 90% | each level's sign-off run |
-| Coverage, lines and branches | 90% each | 100%, 96.6% | 99.7%, 98.1% | each level's sign-off run |
+| Cells | about 24,000 a slice, 16,000 top, about 112,000 in all | 14,877 routed | 17,906 routed | each level's sign-off run, taps and fill aside (the slice has 2,396 taps, the top 8,413) |
+| Mutants caught | 85%, control 70% | 96.7%, 100% | 96.7%, 90% | `signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants` at commit c4e687c (`runs/dsk_slice_function.rst`, `runs/dsk_top_function.rst`); at release 1.0 the slice had 93.3% and 90% |
+| Coverage, lines and branches | 90% each | 100%, 100% | 99.7%, 98.9% | as above; at release 1.0 the slice had 96.6% of branches and the top 98.1% |
+
+The block holds 4 x 14,877 + 17,906 = 77,414 routed cells, or 95,411 with the taps, against the planned 112,000 (4 x 24,000 + 16,000). It stands below the plan at `DELAY_DEPTH` 128, the deepest line that the requirements allow, because only the occupancy bits and the entry arithmetic grow with the depth, while the register files, the four 100-bit pipelines of a slice and the counters do not (`doc/plan.rst`, *Sizing and freeze*). The 72 macros (64 register files and 8 RAMs) are as planned.
 
 Both levels are signed off: each gives SIGNOFF PASS with nothing pending, in its whole run with `--record` and in its release run. The top is judged on its main bench; the runs at `DELAY_DEPTH` 96 are the project's own regression of the depth range, in `make bench` and in CI. The RTL is frozen at commit 4653937 (`doc/plan.rst`, *Sizing and freeze*). The memory views are typical only, so timing, power and IR figures that involve the memories are estimates.
 
 ## Release 1.0
 
-Release 1.0 is commit 542c5c3. From a clean checkout of it, `make signoff SIGNOFF_FLAGS="--record -j 8"` rebuilt both levels to GDS, gave SIGNOFF PASS at `dsk_slice` (29 checks) and at `dsk_top` (30 checks), left `runs/signoff.csv` unchanged and passed the project's own checks (5 of 5), in 58 minutes. `signoff run signoff/NAME.toml --release` then passed at both levels (30 checks at the slice, 31 at the top, every recorded figure within 2% of `runs/signoff.csv`), and `make handoff` built the hand-off set of 27 files and checked it (18 of 18 items). The commits after it add records and documents only. Nothing stays open against the limits. What was not checked is listed in `doc/integration.rst` (*Not checked*): the memories' typical-only views, no antenna rules in the kit, no drop map or dynamic drop, and no signed-off capture mode.
+Release 1.0 is commit 542c5c3. From a clean checkout of it, `make signoff SIGNOFF_FLAGS="--record -j 8"` rebuilt both levels to GDS, gave SIGNOFF PASS at `dsk_slice` (29 checks) and at `dsk_top` (30 checks), left `runs/signoff.csv` unchanged and passed the project's own checks (5 of 5), in 58 minutes. `signoff run signoff/NAME.toml --release` then passed at both levels (30 checks at the slice, 31 at the top, every recorded figure within 2% of `runs/signoff.csv`), and `make handoff` built the hand-off set of 27 files and checked it (18 of 18 items). The commits after it change no RTL, constraint or layout script, so release 1.0's layouts and hand-off set are unchanged. The bench has grown since: `+test=wrap` takes every link counter to 0xFFFF and past it, `+test=resets` ends in test mode, and a long run outside sign-off's bench, `+test=init_discards` in `make bench`, takes `INIT_DISCARDS` to its limit. The function checks of both levels were run again on that bench at commit c4e687c, which gave the mutant and coverage rows above. Nothing stays open against the limits. What was not checked is listed in `doc/integration.rst` (*Not checked*): the memories' typical-only views, no antenna rules in the kit, no drop map or dynamic drop, and no signed-off capture mode.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make test` | The landing test that CI runs: the project's own checks and their bad cases, the function checks of both levels (lock, design, bench, coverage, mutants) and every bench run in four states, the 96-deep runs included, the slice through global placement with its gate and the equivalence of its netlist with the RTL (`make equivalence-slice`), the early constraint checks of both levels, and the floorplan and scan targets of the placed slice. It ends with a line `N passed, M failed`. |
-| `make bench` | Every bench run in four-state simulation. |
+| `make test` | The landing test that CI runs: the project's own checks and their bad cases, the function checks of both levels (lock, design, bench, coverage, mutants) and every bench run in four states, the 96-deep runs and the long run included, the slice through global placement with its gate and the equivalence of its netlist with the RTL (`make equivalence-slice`), the early constraint checks of both levels, and the floorplan and scan targets of the placed slice. It ends with a line `N passed, M failed`. |
+| `make bench` | Every bench run in four-state simulation, with the 96-deep runs and the long run `+test=init_discards`. `make bench-selftest` runs each deliberate fault of `tests/cases/bench_*.patch` against the run it names. |
 | `make model` | The two Murphi models (outside CI; needs the Debian package `rumur`). |
 | `make views-slice`, `make views-top` | Each level to GDS and its hand-off views in `build/LEVEL/views/`: LEF, Liberty of each corner (one corner a session, without the outside driver), netlist, SPEF, SDC and the pin order. |
 | `make pin-orders` | Copies both pin orders into `views/`, where sign-off compares them with the ones just built. |
