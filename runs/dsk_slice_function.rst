@@ -131,7 +131,7 @@ After
      - 183 of 183
      - 59 of 59 (100%)
 
-The check caught 28 and 90 in ``+test=wrap`` and 104 in ``+test=resets``. Mutant 10 (the egress register's enable term ``egress_valid`` stuck at 1) and control mutant 102 were proved equivalent and replaced, as before. The bench's 12 runs took 21.8 s of compiled simulation together in that run (the sign-off figure ``rtl_simulation_s``), against 40 s allowed, with ``+test=wrap`` now the longest at about 9 s. ``make bench-selftest`` catches all 19 deliberate faults.
+The check caught 28 and 90 in ``+test=wrap`` and 104 in ``+test=resets``. Mutant 10 (the egress register's enable term ``egress_valid`` stuck at 1) and control mutant 102 were proved equivalent and replaced, as before. The bench's 12 runs took 21.8 s of compiled simulation together in that run (the sign-off figure ``rtl_simulation_s``), against 40 s allowed, with ``+test=wrap`` now the longest at about 9 s. ``make bench-selftest`` catches all 19 deliberate faults. Sign-off's ``gatesim`` check (``--only gatesim -j 8``, on the bench of commit 949e3c3, whose 12 runs equal those of c4e687c) passed 24 of 24 items at each level, in 223 s at the slice and 260 s at the top, so the longer ``+test=wrap`` and ``+test=resets`` also pass on the synthesized and final netlists from every start.
 
 The figures that sign-off records for the bench (``bench_*`` in ``runs/signoff.csv``) come from ``+test=workload``, which did not change, and the run gave the same values. It was therefore not recorded again.
 
