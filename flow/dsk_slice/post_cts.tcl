@@ -1,11 +1,10 @@
 # Register files onto the register tree
 # The ungated leaves lie where the ungated flip-flops are, up to 45 um from the lower
 # register files, and the two clock pins of a register file (25 fF each) load a leaf as much
-# as a hundred flip-flops do. So each link's four register files get a branch of their own,
-# built like the others: a buffer in the middle of the group, on the net that feeds the
-# branch of the nearest ungated leaf, and a leaf buffer beside each register file's clock
-# pins. The memories are then clocked at the depth, and about the latency, of the
-# flip-flops that write and read them.
+# as a hundred flip-flops do. So each link's four register files get a branch of their own:
+# a buffer in the middle of the group, on a net of the tree above the nearest ungated leaf
+# (chosen below, once the constraints are read), and a leaf buffer beside each register
+# file's clock pins.
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm core_clk] getNet]
 
@@ -91,6 +90,20 @@ dict for {link members} $groups {
     }
   }
 
+  # the nets of the tree from the feed up to the root buffer's output
+  set taps [list $feed]
+  while 1 {
+    set driver ""
+    foreach iterm [[lindex $taps end] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    set above [input_net $driver]
+    if {$above eq "NULL" || $above eq $clock_net} break
+    lappend taps $above
+  }
+  dict set ::register_file_taps $link $taps
+
   set group_buffer [odb::dbInst_create $block $group_master clkbuf_register_files_$link]
   set group_net [odb::dbNet_create $block clknet_register_files_$link]
   $group_net setSigType CLOCK
@@ -98,8 +111,9 @@ dict for {link members} $groups {
   [$group_buffer findITerm Y] connect $group_net
   $group_buffer setLocation [expr {$x - [$group_master getWidth] / 2}] [expr {$y - [$group_master getHeight] / 2}]
   $group_buffer setPlacementStatus PLACED
-  utl::info FLW 943 [format "register files of link %d on %s, beside %s (%.1f um)" $link [$feed getName] \
-    [[lindex $nearest 1] getName] [expr {[lindex $nearest 0] / double($dbu)}]]
+  dict set ::register_file_buffers $link $group_buffer
+  utl::info FLW 943 [format "register files of link %d beside %s (%.1f um), %d nets of the tree to choose from" \
+    $link [[lindex $nearest 1] getName] [expr {[lindex $nearest 0] / double($dbu)}] [llength $taps]]
 
   set index 0
   dict for {inst place} $members {
@@ -124,6 +138,60 @@ estimate_parasitics -placement
 # The port budgets count from the registers' mean clock arrival, which exists only now.
 set ::clock_tree_built 1
 source $::env(SLICE_SDC)
+estimate_parasitics -placement
+
+# The register files' taps
+# Their inputs need 50 ps of hold, against a few ps at a flip-flop, and come from the W3
+# and slot registers, whose paths into the memories are a flip-flop and an inverter long.
+# A link's register files hang on the net of the tree, from the leaf's feed up to the root
+# buffer's output, nearest the leaf at which every input of the link's register files meets
+# hold by the repair's margin, or else on the one that comes closest. An earlier clock only
+# shortens the write paths, which have most of the period to spare, and lengthens the read,
+# the slice's longest path. In the slice of 95 um, the feed was one net for all four groups,
+# which then saw 76 ps of clock slew at TT.
+proc register_file_pins {link} {
+  set pins {}
+  foreach cell [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64"] {
+    if {![regexp $::env(SLICE_MACRO_PATTERN) [get_full_name $cell] -> cell_link]} continue
+    if {$cell_link != $link} continue
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {![sta::is_clock $pin]} { lappend pins $pin }
+    }
+  }
+  return $pins
+}
+proc worst_hold {pins} {
+  set worst 1e9
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -to $pins] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+set margin $::env(HOLD_SLACK_MARGIN)
+dict for {link buffer} $::register_file_buffers {
+  set pins [register_file_pins $link]
+  set tried {}
+  set best ""
+  foreach tap [dict get $::register_file_taps $link] {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $tap
+    estimate_parasitics -placement
+    set slack [worst_hold $pins]
+    lappend tried [format "%s %.1f ps" [$tap getName] $slack]
+    if {$best eq "" || $slack > [lindex $best 1]} {
+      set best [list $tap $slack]
+    }
+    if {$slack >= $margin} break
+  }
+  lassign $best tap slack
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $tap
+  utl::info FLW 945 "register files of link $link on [$tap getName]; worst hold slack at their inputs by tap: [join $tried {, }]"
+}
+estimate_parasitics -placement
 
 # Timing repair and legal placement. Hold repair alone may use the kit's delay cells
 # (HB1xp67 to HB4xp67), which mend a miss of 20 to 60 ps in one cell where a buffer mends
