@@ -28,7 +28,7 @@ proc parasitics {stage folder kit} {
   switch $stage {
     cts { estimate_parasitics -placement }
     grt { estimate_parasitics -global_routing }
-    route { extract_parasitics -ext_model_file $kit/rcx_patterns.rules -for_timing }
+    route - eco { extract_parasitics -ext_model_file $kit/rcx_patterns.rules -for_timing }
     default {
       foreach corner {slow fast typical} {
         read_spef -corner $corner $folder/dsk_top_$corner.spef

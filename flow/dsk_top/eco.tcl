@@ -1,0 +1,82 @@
+# Hold repair on the routed top at its extracted parasitics. The global route's estimate put
+# the slices' clock pins up to 31 ps late at FF, so hold is not repaired there (pre_grt.tcl);
+# the ends that still miss it here, with the routed wires, are mended once, with the margin of
+# the tree's repair.
+set kit $::env(KIT_DIR)
+set slice $::env(SLICE_COPY)
+set route $::env(TOP_BUILD)/route
+set eco $::env(TOP_BUILD)/eco
+
+# the kit's releases of each library group, the RAMs' typical view and each corner's view of
+# the slice
+define_corners slow fast
+set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
+foreach {corner tag view} {slow SS dsk_slice.lib fast FF dsk_slice_fast.lib} {
+  foreach flavour {LVT RVT SLVT} {
+    dict for {group release} $releases {
+      read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_$release
+    }
+  }
+  read_liberty -corner $corner $kit/lib/NLDM/fakeram_256x64.lib
+  read_liberty -corner $corner $slice/$view
+}
+read_db $route/dsk_top.odb
+source $kit/setRC.tcl
+
+# the layout flow's cells, and the delay cells for hold as behind the tree
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# the layout flow's constraints behind the tree, which time the shift paths too
+proc parasitics {kit} {
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules -for_timing
+}
+parasitics $kit
+set ::clock_tree_built 1
+read_sdc constraints/dsk_top.sdc
+set_propagated_clock [all_clocks]
+parasitics $kit
+report_worst_slack -min
+report_tns -min
+
+# Hold repair with new cells placed legally among the old ones, at the 10 ps margin of the
+# tree's repair. The place and route tool's own options (TOP_HOLD_OPTIONS) keep the repair to
+# the ends under it.
+set places [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin 10 {*}$::env(TOP_HOLD_OPTIONS)
+detailed_placement
+check_placement
+
+# Nets whose pins were added, moved or resized lose their wires, and the router draws them
+# anew.
+set touched {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  set place [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $places $name] && [dict get $places $name] eq $place} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $net in $touched} continue
+    lappend touched $net
+  }
+}
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 961 "[llength $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $eco/drc.rpt -verbose 1
+
+# fill cells, then their supply pins
+filler_placement $::env(TOP_FILL_CELLS)
+global_connect
+check_placement
+write_db $eco/dsk_top.odb
+write_sdc $eco/dsk_top.sdc
