@@ -111,6 +111,7 @@ ORFS_TOP = $(PINNED) $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)
   SLICE_FAST_LIB=$(TOP_SLICE_COPY)/dsk_slice_fast.lib \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)'
 TOP_LAYPNR = cd $(TOP_ROOT) && KIT_DIR=$(TOP_KIT) TOP_BUILD=$(TOP_BUILD) SLICE_COPY=$(TOP_SLICE_COPY) \
+  DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_HOLD_OPTIONS='$(TOP_HOLD_OPTIONS)' TOP_FILL_CELLS='$(TOP_FILL_CELLS)' \
   SLICE_LIB=$(TOP_SLICE_COPY)/dsk_slice.lib $(PINNED) $(LAYPNR) -threads $(TOP_THREADS) -no_splash -exit
 
 # $(call top_report,stage): timing of a saved stage in both modes, one session a mode
@@ -185,7 +186,7 @@ TOP_CTS_SCRIPTS := $(addprefix $(TOP_FLOW)/,cts.mk pre_cts.tcl post_cts.tcl) $(T
 TOP_LOGS := $(TOP_WORK)/logs/asap7/dsk_top/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/dsk_top/base
 
-.PHONY: cts-top grt-top route-top final-top
+.PHONY: cts-top grt-top route-top eco-top final-top
 
 # clock trees of both clocks, RAMs on the register tree, constraints read again behind the
 # tree, setup and hold repair at both corners
@@ -206,7 +207,7 @@ $(TOP_BUILD)/cts/dsk_top.odb: $(TOP_BUILD)/cts.stamp
 	$(call top_report,cts)
 
 # global route, setup and hold repair on its wires
-TOP_GRT_SCRIPTS := $(TOP_REPORT_SCRIPTS)
+TOP_GRT_SCRIPTS := $(TOP_FLOW)/route.mk $(TOP_FLOW)/pre_grt.tcl $(TOP_REPORT_SCRIPTS)
 grt-top: $(TOP_BUILD)/grt/dsk_top.odb
 
 $(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/cts/dsk_top.odb FORCE
@@ -244,6 +245,25 @@ $(TOP_BUILD)/route/dsk_top.odb: $(TOP_BUILD)/route.stamp
 	cp $(TOP_RESULTS)/5_route.odb $@
 	$(call top_report,route)
 
+# hold repair on the routed top at its extracted parasitics, of the ends under the margin
+# alone, as in the slice (eco-slice); the global route repairs no hold (pre_grt.tcl)
+TOP_HOLD_OPTIONS := -hold_missed_only
+TOP_FILL_CELLS := $(foreach flavour,L R SL,$(addsuffix _ASAP7_75t_$(flavour),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
+TOP_ECO_SCRIPTS := $(TOP_FLOW)/eco.tcl $(TOP_ROOT)/constraints/dsk_top.sdc $(TOP_REPORT_SCRIPTS)
+eco-top: $(TOP_BUILD)/eco/dsk_top.odb
+
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route/dsk_top.odb FORCE
+	@$(call content_stamp,$@,$< $(TOP_ECO_SCRIPTS),$(TOP_RUN_TAG) $(TOP_DONT_USE) $(TOP_HOLD_OPTIONS))
+
+$(TOP_BUILD)/eco/dsk_top.odb: $(TOP_BUILD)/eco.stamp
+	rm -rf $(TOP_BUILD)/eco
+	mkdir -p $(TOP_BUILD)/eco
+	$(TOP_LAYPNR) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/eco/eco.log 2>&1 || \
+	  { tail -20 $(TOP_BUILD)/eco/eco.log; exit 1; }
+	grep "FLW-0961\|RSZ-0032\|RSZ-0046\|DRT-0199" $(TOP_BUILD)/eco/eco.log | tail -4
+	echo "router violations: $$(grep -c 'violation type' $(TOP_BUILD)/eco/drc.rpt)"
+	$(call top_report,eco)
+
 # final database, DEF and netlist, GDS merged with the slice's, parasitics of each corner
 # under the names that flat timing reads; the kit's extraction rules hold one model, so the
 # three files are one extraction
@@ -252,7 +272,7 @@ SLICE_GDS := $(TOP_ROOT)/build/dsk_slice/final/dsk_slice.gds
 TOP_FINAL_SCRIPTS := $(TOP_FLOW)/final.mk $(TOP_FLOW)/pre_final.tcl $(TOP_REPORT_SCRIPTS)
 final-top: $(TOP_FINAL)/dsk_top.gds
 
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route/dsk_top.odb FORCE
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/eco/dsk_top.odb FORCE
 	@$(call content_stamp,$@,$< $(TOP_FINAL_SCRIPTS) $(wildcard $(SLICE_GDS)),$(TOP_RUN_TAG))
 
 $(TOP_FINAL)/dsk_top.gds: $(TOP_BUILD)/final.stamp
@@ -260,8 +280,8 @@ $(TOP_FINAL)/dsk_top.gds: $(TOP_BUILD)/final.stamp
 	rm -rf $(TOP_FINAL) $(TOP_RESULTS)/6_* $(TOP_LOGS)/6_*
 	mkdir -p $(TOP_FINAL)
 	cp $(SLICE_GDS) $(TOP_FINAL)/dsk_slice.gds
-	cp $(TOP_BUILD)/route/dsk_top.odb $(TOP_RESULTS)/5_route.odb
-	cp $(TOP_BUILD)/route/dsk_top.sdc $(TOP_RESULTS)/5_route.sdc
+	cp $(TOP_BUILD)/eco/dsk_top.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_BUILD)/eco/dsk_top.sdc $(TOP_RESULTS)/5_route.sdc
 	$(ORFS_TOP) TOP_STAGE=final SLICE_GDS=$(TOP_FINAL)/dsk_slice.gds do-finish do-gds
 	cp $(TOP_LOGS)/6_report.log $(TOP_LOGS)/6_1_merge.log $(TOP_FINAL)/
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_FINAL)/dsk_top.odb
@@ -271,6 +291,27 @@ $(TOP_FINAL)/dsk_top.gds: $(TOP_BUILD)/final.stamp
 	for corner in slow fast typical; do cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/dsk_top_$$corner.spef; done
 	$(call top_report,final)
 	cp $(TOP_RESULTS)/6_final.gds $@
+
+# Hold cells of both routed levels by the class of the pins that they delay, and the paths
+# that the outline lengthens against their budgets, on the final top or another saved stage
+# (BUDGET_STAGE=grt); both read saved databases and build nothing.
+.PHONY: hold-cells budgets-top
+BUDGET_STAGE ?= final
+hold-cells:
+	@for level in dsk_slice/final/dsk_slice dsk_top/final/dsk_top; do \
+	  test -f $(TOP_ROOT)/build/$$level.odb || { echo "hold-cells: no $(TOP_ROOT)/build/$$level.odb"; exit 1; }; \
+	  HOLD_DATABASE=$(TOP_ROOT)/build/$$level.odb HOLD_LABEL=$$(dirname $$(dirname $$level)) \
+	    $(PINNED) $(LAYPNR) -threads 1 -no_splash -exit $(TOP_ROOT)/flow/common/hold_cells.tcl \
+	    > $(TOP_ROOT)/build/$$(dirname $$(dirname $$level))_hold_cells.log 2>&1 || \
+	    { tail -5 $(TOP_ROOT)/build/$$(dirname $$(dirname $$level))_hold_cells.log; exit 1; }; \
+	  grep "^hold cells:" $(TOP_ROOT)/build/$$(dirname $$(dirname $$level))_hold_cells.log; \
+	done
+
+budgets-top:
+	@test -f $(TOP_BUILD)/$(BUDGET_STAGE)/dsk_top.odb || { echo "budgets-top: no $(BUDGET_STAGE) top"; exit 1; }
+	@export REPORT_STAGE=$(BUDGET_STAGE); $(TOP_LAYPNR) $(TOP_FLOW)/report_budgets.tcl \
+	  > $(TOP_BUILD)/$(BUDGET_STAGE)/budgets.log 2>&1 || { tail -5 $(TOP_BUILD)/$(BUDGET_STAGE)/budgets.log; exit 1; }
+	@grep "^budget:" $(TOP_BUILD)/$(BUDGET_STAGE)/budgets.log
 
 # Hand-off views of the top: the abstract, the pin order and the timing model of each corner,
 # one corner a session, from the final top on the slice's views of that corner; beside them
