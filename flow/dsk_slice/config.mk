@@ -22,10 +22,17 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 
 # floorplan
-# Core of 1944 sites by 380 rows (105.0 x 102.6 um), 56% used by cells, taps and register
-# files once scan, port buffers, the clock tree and about 2,000 hold buffers are in.
-export DIE_AREA = 0 0 107.136 104.76
-export CORE_AREA = 1.08 1.08 106.056 103.68
+# Core of SLICE_CORE_WIDTH by SLICE_CORE_HEIGHT um, 56% used by cells, taps and register files
+# once scan, port buffers, the clock tree and the hold cells are in, and a margin of 1.08 um
+# (doc/plan.rst, Sizing and freeze). The width is a whole number of sites (0.054 um) and the
+# height of the M6 straps' pitch (2.7 um, ten rows).
+# 1,761 sites by 420 rows: 95.094 x 113.4 um. One strap pitch taller (116.1 um), 56% would
+# need a core of 92.9 um, which still holds the north edge's pins, but the top would then be
+# 2.32 to 1, under the 2.4 that it must keep.
+SLICE_CORE_WIDTH ?= 95.094
+SLICE_CORE_HEIGHT ?= 113.4
+export DIE_AREA = 0 0 $(shell awk 'BEGIN { printf "%.3f %.3f", $(SLICE_CORE_WIDTH) + 2.16, $(SLICE_CORE_HEIGHT) + 2.16 }')
+export CORE_AREA = 1.08 1.08 $(shell awk 'BEGIN { printf "%.3f %.3f", $(SLICE_CORE_WIDTH) + 1.08, $(SLICE_CORE_HEIGHT) + 1.08 }')
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 export SCAN_EXCLUDE = *u_sync.*

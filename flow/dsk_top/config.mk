@@ -29,13 +29,27 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(SLICE_FAST_LIB)
 endif
 
-# Die: the four slices in a row with channels of about 10 um and 5 um at each end, in a 2.5 to 1
-# outline on whole sites and rows. The slices stand along the south edge and the strip above
-# them takes the rest of the height.
+# Die: the four slices in a row with channels of about 10 um and 5 um at each end, on whole
+# sites. The height is what the content needs, on whole rows: the band of link port buffers
+# under the slices (6.21 um), the slices, the 2 um keep-out above them, 7.56 um of rows under
+# the strip's RAMs for its east-west wires (without them the strip overflowed by 4,452 tracks
+# at global route, most on M6 over the RAMs), the RAMs' 2 um halo, the RAMs, the core's
+# margins (1.08 um twice), and 0.6 um for the strip's start on a row and the RAMs' pins on M4
+# tracks. Where that is wider than 2.6 to 1 the strip grows to 2.6 to 1, and an outline under
+# 2.4 to 1 stops the flow (doc/plan.rst, Sizing and freeze).
 SLICE_WIDTH := $(shell awk '$$1 == "SIZE" { print $$2; exit }' $(SLICE_LEF))
-DIE_SIZE := $(shell awk -v slice=$(SLICE_WIDTH) 'BEGIN { \
+SLICE_HEIGHT := $(shell awk '$$1 == "SIZE" { print $$4; exit }' $(SLICE_LEF))
+RAM_HEIGHT := $(shell awk '$$1 == "SIZE" { print $$4; exit }' $(PLATFORM_DIR)/lef/fakeram_256x64.lef)
+DIE_SIZE := $(shell awk -v slice=$(SLICE_WIDTH) -v slice_height=$(SLICE_HEIGHT) -v ram=$(RAM_HEIGHT) 'BEGIN { \
   width = 0.054 * int((4 * slice + 3 * 10 + 2 * 5) / 0.054 + 0.999); \
-  printf "%.3f %.3f", width, 0.27 * int(width / 2.5 / 0.27 + 0.5) }')
+  content = 1.08 + 6.21 + slice_height + 2 + 7.56 + 2 + ram + 1.08 + 0.6; \
+  height = content > width / 2.6 ? content : width / 2.6; \
+  height = 0.27 * int(height / 0.27 + 0.999); \
+  if (width / height < 2.4) { print "outline under 2.4 to 1"; exit 1 } \
+  printf "%.3f %.3f", width, height }')
+ifneq ($(findstring outline,$(DIE_SIZE)),)
+$(error the top's outline is under 2.4 to 1: slice $(SLICE_WIDTH) x $(SLICE_HEIGHT) um)
+endif
 export DIE_AREA := 0 0 $(DIE_SIZE)
 export CORE_AREA := 1.08 1.08 $(shell awk -v die="$(DIE_SIZE)" 'BEGIN { split(die, size, " "); \
   printf "%.3f %.3f", size[1] - 1.08, size[2] - 1.08 }')

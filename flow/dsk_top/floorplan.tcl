@@ -24,7 +24,8 @@ set slice_step [expr {$slice_grid * int(($slice_width + 10.0 * $um) / $slice_gri
 set row_width [expr {3 * $slice_step + $slice_width}]
 set slice_x [expr {$slice_grid * round(([$die xMin] + [$die xMax] - $row_width) / 2.0 / $slice_grid)}]
 
-# a band of rows under the slices holds the link port buffers
+# a band of rows under the slices holds the link port buffers (6.21 um of rows, as the die's
+# height in config.mk assumes)
 set south_band [expr {round(6.2 * $um)}]
 set slice_y [expr {[$core yMin] + $row_height * int(ceil(double($south_band) / $row_height))}]
 set slice_top [expr {$slice_y + $slice_height}]
@@ -92,7 +93,7 @@ foreach mterm [$memory_master getMTerms] {
 }
 set memory_y [expr {[$core yMax] - $memory_height}]
 set memory_y [expr {$memory_y - (($memory_y + $pin_offset - $track_origin) % $track_step)}]
-if {$memory_y - $keepout - $strip_y < 8 * $row_height} { error "floorplan: no rows left under the strip memories" }
+if {$memory_y - $keepout < $strip_y} { error "floorplan: the strip memories reach into the keep-out above the slices" }
 
 # MY keeps the origin at the lower left of the placed outline
 set west_logic [expr {round(28.0 * $um)}]
