@@ -97,7 +97,13 @@ mixed_clock chain clocks
 egress_lane lane order
 clock_pin pin sides
 gate_enable scan chains
+die_area die area
+die_aspect die aspect
 EOF
+sed 's/"aspect": \[2.4, 2.6\]/"aspect": [2.6, 2.4]/' $cases/floorplan_top.json >$work/floorplan_top_die_band.json
+expect fail "input: targets: die.aspect" "floorplan top die band reversed" python3 scripts/floorplan_check.py \
+    --targets $work/floorplan_top_die_band.json $lefs --lef $cases/floorplan_block.lef \
+    --config $cases/floorplan_top_config.mk --def $cases/floorplan_top_good.def
 
 # hand-off: chain lists
 chains="python3 scripts/scan_chains.py $lefs"

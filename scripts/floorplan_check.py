@@ -2,6 +2,7 @@
 import argparse
 import fnmatch
 import json
+import math
 import os
 import re
 import sys
@@ -549,6 +550,26 @@ class Check:
             raise InputError("the DEF has no ROW, so no core area")
         return (min(box[0] for box in boxes), min(box[1] for box in boxes),
                 max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+    def die_outline(self):
+        rule = self.targets.get("die")
+        if rule is None:
+            return
+        die = self.design.die
+        width = self.um(die[2] - die[0])
+        height = self.um(die[3] - die[1])
+        size = f"{width:.3f} by {height:.3f} um"
+        if width <= 0 or height <= 0:
+            self.report("die area", False, f"DIEAREA is {size}, not an outline")
+            self.report("die aspect", False, f"DIEAREA is {size}, not an outline")
+            return
+        area = width * height
+        limit = rule["max_area_um2"]
+        self.report("die area", area <= limit, f"{area:,.1f} um2 ({size}), limit {limit:,} um2")
+        aspect = width / height
+        low, high = rule["aspect"]
+        self.report("die aspect", low <= aspect <= high, f"{aspect:.3f} width over height ({size}), "
+                    f"band {low} to {high}")
 
     def utilization(self):
         core = self.core()
@@ -1102,6 +1123,10 @@ def validate_targets(targets):
         if not condition:
             raise InputError(f"targets: {text}")
 
+    # json takes Infinity and NaN as numbers, and a limit of Infinity would pass every die
+    def number(value):
+        return isinstance(value, (int, float)) and not isinstance(value, bool) and math.isfinite(value)
+
     need(isinstance(targets.get("keepout_um"), list) and len(targets["keepout_um"]) == 2, "keepout_um wants [x, y]")
     need(targets.get("pins"), "pins missing")
     for rule in targets["pins"]:
@@ -1113,6 +1138,14 @@ def validate_targets(targets):
     if "utilization_percent" in targets:
         band = targets["utilization_percent"]
         need(0 < band.get("min", 0) < band.get("max", 0) <= 100, "utilization_percent wants min below max")
+    if "die" in targets:
+        rule = targets["die"]
+        need(isinstance(rule, dict) and set(rule) == {"max_area_um2", "aspect"},
+             "die wants exactly max_area_um2 and aspect")
+        need(number(rule["max_area_um2"]) and rule["max_area_um2"] > 0, "die.max_area_um2 wants a positive number")
+        band = rule["aspect"]
+        need(isinstance(band, list) and len(band) == 2 and all(number(value) for value in band)
+             and 0 < band[0] < band[1], "die.aspect wants [low, high] with low below high")
     if "macro_groups" in targets:
         rule = targets["macro_groups"]
         need(rule.get("master") and rule.get("groups", 0) > 0 and rule.get("rows", 0) > 0, "macro_groups")
@@ -1194,6 +1227,7 @@ def main():
             raise InputError("no routing layer in the LEFs, the technology LEF is missing")
         design = read_def(options.def_file, library)
         check = Check(design, library, targets, options)
+        check.die_outline()
         check.utilization()
         check.keepouts()
         check.pin_sides()

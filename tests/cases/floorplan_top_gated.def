@@ -3,10 +3,10 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN mini_top ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 80000 60000 ) ;
+DIEAREA ( 0 0 ) ( 150000 60000 ) ;
 # first and last row give the core
-ROW ROW_0 asap7sc7p5t 1080 1080 N DO 1440 BY 1 STEP 54 0 ;
-ROW ROW_213 asap7sc7p5t 1080 58590 FS DO 1440 BY 1 STEP 54 0 ;
+ROW ROW_0 asap7sc7p5t 1080 1080 N DO 2737 BY 1 STEP 54 0 ;
+ROW ROW_213 asap7sc7p5t 1080 58590 FS DO 2737 BY 1 STEP 54 0 ;
 COMPONENTS 13 ;
     - u_slice0 mini_slice + FIXED ( 5000 5000 ) N ;
     - u_slice1 mini_slice + FIXED ( 43000 5000 ) N ;
@@ -74,11 +74,11 @@ PINS 27 ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 40008 59958 ) N ;
+        + PLACED ( 75008 59958 ) N ;
     - core_rst_n + NET core_rst_n + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 41016 59958 ) N ;
+        + PLACED ( 76016 59958 ) N ;
     - lookup_req_valid + NET lookup_req_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
@@ -94,43 +94,43 @@ PINS 27 ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 79958 40008 ) N ;
+        + PLACED ( 149958 40008 ) N ;
     - test_mode + NET test_mode + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 79958 41016 ) N ;
+        + PLACED ( 149958 41016 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 79958 42024 ) N ;
+        + PLACED ( 149958 42024 ) N ;
     - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 79958 43032 ) N ;
+        + PLACED ( 149958 43032 ) N ;
     - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 79958 44040 ) N ;
+        + PLACED ( 149958 44040 ) N ;
     - scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 79958 45048 ) N ;
+        + PLACED ( 149958 45048 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 79958 46056 ) N ;
+        + PLACED ( 149958 46056 ) N ;
     - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 79958 47064 ) N ;
+        + PLACED ( 149958 47064 ) N ;
     - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 79958 48072 ) N ;
+        + PLACED ( 149958 48072 ) N ;
     - scan_out[3] + NET scan_out[3] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 79958 49080 ) N ;
+        + PLACED ( 149958 49080 ) N ;
 END PINS
 NETS 36 ;
     - core_clk ( PIN core_clk ) ( clkbuf A ) ( u_slice0 core_clk ) ( u_slice1 core_clk ) + USE CLOCK ;
