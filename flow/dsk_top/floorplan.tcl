@@ -93,7 +93,14 @@ foreach mterm [$memory_master getMTerms] {
 }
 set memory_y [expr {[$core yMax] - $memory_height}]
 set memory_y [expr {$memory_y - (($memory_y + $pin_offset - $track_origin) % $track_step)}]
-if {$memory_y - $keepout < $strip_y} { error "floorplan: the strip memories reach into the keep-out above the slices" }
+# The rows under the RAMs carry the strip's east-west wires, since the top routes none over the
+# slices: without them the strip overflowed by 4,452 tracks at global route. The die's height
+# in config.mk leaves at least 7.56 um (28 rows) for them.
+set band [expr {$memory_y - $keepout - $strip_y}]
+if {$band < round(7.56 * $um)} {
+  error "floorplan: [expr {$band / $um}] um of rows under the strip memories, at least 7.56 um needed"
+}
+puts "floorplan: [expr {$band / $um}] um of rows under the strip memories"
 
 # MY keeps the origin at the lower left of the placed outline
 set west_logic [expr {round(28.0 * $um)}]
