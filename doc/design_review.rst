@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. Findings R1 to R10 come from the first review of the plan and R11 to R15 from a second review of the plan as fixed. Every fix is in the plan and, where it shows at the ports, in *Interface*.
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. Findings R1 to R10 come from the first review of the plan and R11 to R15 from a second review of the plan as fixed. Every fix is in the plan and, where it shows at the ports, in *Interface*. Findings R16 to R26 come from a review of the plan as revised for release 1.1 (*Floorplan*, *Timing budgets* and *Sizing and freeze*), made against the figures of the chosen outline's trial layout before its release layout was built; it recomputed each derivation, timed each budget from the slices' reference clock on that layout, and read the scripts against the text.
 
 Testbench runs are named by their plusarg (``+test=NAME``). A run marked planned does not yet contain the case. The sign-off figures are from each level's whole run on the routed layout.
 
@@ -89,3 +89,58 @@ Testbench runs are named by their plusarg (``+test=NAME``). A run marked planned
      - moderate
      - The second request gets a busy response in its own slot and is not carried out.
      - Crossing model and its counterexample without the busy response. ``+test=ring``: back-to-back requests, a request behind a waiting response, and the first request's own data.
+   * - R16
+     - Egress: the slice's 520 ps assumes 50 ps for the top's buffer and the wire across the strip. On the trial layout the worst egress path (slice 3 to ``egress_data[1313]``) left the slice pin at 473.1 ps and reached the port at 601.0 ps, 127.9 ps in the top, 121.5 ps of it in one ``HB1xp67`` port buffer with 211 ps of output slew.
+     - moderate
+     - Not changed in release 1.1. The port buffers are delay cells because the flow sizes its ``BUFx2`` port buffers down at placement (also in release 1.0); the slices use about 190 ps less than their egress budget, so the sum holds. *Timing budgets* states the measured share and its cause; the port buffers stay open.
+     - ``make budgets-top`` on the routed top: the top's share of egress 136.2 ps against 50, setup +128.5 ps. Flat timing (``make flat-timing``) in ``make signoff``.
+   * - R17
+     - The half-period ports: ``fabric_latency[2]`` into slice 0 arrived 564 ps after the slice's reference clock against 470.5, ``cfg_write_data[1]`` into slice 3 549 ps (from a register 340 um away at the west end), ``cfg_read_data[8]`` out of slice 3 about 504 ps. The reason "the route crosses at most the strip" is wrong for registers at the west end.
+     - moderate
+     - Not changed: the slices take under 300 ps of their half, so the sums hold. The reason in the budget table no longer claims the strip; *Timing budgets* gives the measured shares and their cause.
+     - ``make budgets-top``: into a slice 570.4 ps of 470.5 (setup +152.9 ps), out of one 544.4 ps (+199.6 ps). Flat timing.
+   * - R18
+     - Link: 400 ps = 376 + 24 ps. ``link_valid[12]`` into slice 3 took 64 ps in the top (an ``HB1xp67`` port buffer of 29 ps and a hold cell of 34 ps).
+     - minor
+     - As R16; the slices use 220 ps or more less than their link budget.
+     - ``make budgets-top``: the top's share 73.6 ps of 24, setup +242.6 ps, hold +10.1 ps.
+   * - R19
+     - ``make budgets-top`` printed flat slack, which includes the slices' spare time and hid R16 to R18, and timed only slice 3, called the farthest from the strip's middle, although slices 0 and 3 stand alike and the chip-time counter sits over slice 2.
+     - moderate
+     - ``flow/dsk_top/report_budgets.tcl`` times all four slices and prints each group's top share against the share that the slice's budget leaves, beside the slacks. The plan no longer calls slice 3 the farthest.
+     - ``make budgets-top`` (``runs/dsk_top_outline.rst``).
+   * - R20
+     - The floor: at exactly 2.4 to 1 the plan's own formula gives w = 96.98 um and 76,317 um2; the stated 76,360 um2 was the formula at the chosen width, and the chosen outline is 0.18% above the floor, not 0.1%.
+     - minor
+     - *Sizing and freeze* states 76,317 um2 and 0.2%.
+     - Recomputed from the terms in *Sizing and freeze*.
+   * - R21
+     - "Without the band the floor would be 73,209 um2": that is outline A, not a floor; the formula without the band gives about 72,630 um2 at w of about 94.4 um.
+     - minor
+     - The sentence names outline A and gives the floor without the band.
+     - As R20.
+   * - R22
+     - The band under the RAMs is 8.11 um as built, not 7.56 um, because the rounding allowance fell into it, and nothing held it: the floorplan stopped only when the band fell below 0, so a shorter die would have given outline A, which overflowed by 4,452 tracks.
+     - minor
+     - ``flow/dsk_top/floorplan.tcl`` stops when the band is under 7.56 um and prints it; the plan states 8.1 um as built.
+     - Outline A's floorplan now stops (``floorplan: 0.526 um of rows under the strip memories, at least 7.56 um needed``); the chosen one prints 8.11 um.
+   * - R23
+     - The M7 strap pitch in *Floorplan* was release 1.0's (9.756 um); the layout has 8.928 um, a twelfth of the slices' new step.
+     - minor
+     - Stated as 8.928 um.
+     - The floorplan's log (``pdn: M7 pairs on a pitch of 8.928 um``) and sign-off ``grid`` and ``ir``.
+   * - R24
+     - Power densities in *Power* were release 1.0's (5.7 W/mm2 over the die, a slice in 0.013 mm2).
+     - minor
+     - 6.3 W/mm2 over the die of release 1.1 and about 10 W/mm2 over a slice of 0.0112 mm2.
+     - Sign-off ``power`` and ``ir`` at both levels.
+   * - R25
+     - *Timing budgets* said the memories' clock pins hang on the register tree; they now hang on the tree's root, ahead of the flip-flops.
+     - minor
+     - The text gives the root and the measured lead (38 ps at SS, 25 ps at FF) and what it costs and gives.
+     - ``make clock-insertion``; ``runs/dsk_slice_hold.rst``.
+   * - R26
+     - The locked goal of 88,000 um2 would pass a return to release 1.0's die, and the plan did not state the 78,000 um2 target; some of the top's registers sit in the channels between the slices, which the plan did not say. The outline stands 2 rows short of 2.4 to 1, and the slice 11.3 um2 under its goal.
+     - minor
+     - *Floorplan* states the project's own target of 78,000 um2 and 2.4 to 2.6 to 1 and the registers in the channels, and *Sizing and freeze* the margins left. The locked goal is the specification's and stays.
+     - ``scripts/floorplan_check.py`` in ``make signoff-own`` and ``make test``'s self-test (release 1.0's outline fails it).

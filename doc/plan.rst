@@ -240,7 +240,7 @@ Registers that load on an enable are clock gated through ``dsk_clock_gate`` on `
 Floorplan
 ---------
 
-The die is about 460 by 184 um (2.5:1). The four slices stand in a row along the south edge in link order from the west, about 105 by 125 um each, with channels of at most 10 um between them. A strip about 53 um high runs along the north edge over the whole width and holds the top's logic and its eight macros. These are the first estimates, set again after the first synthesis (see `Sizing and freeze`_).
+The die is 429.03 by 178.2 um (2.41:1, 76,453 um2). The four slices, 97.254 by 115.56 um each, stand in a row along the south edge in link order from the west, with channels of 9.88 um between them and a band of 6.21 um of rows under them for the link port buffers. A strip 52.1 um high runs along the north edge over the whole width and holds the top's eight macros and most of its logic: the RAMs stand against the north edge, with 8.1 um of rows under them for the strip's east-west wires (at least 7.56 um, which ``flow/dsk_top/floorplan.tcl`` enforces). The placer also puts some of the top's registers in the channels between the slices (381 of the builder's cells between slices 2 and 3, down to 71.5 um from the south edge, and 157 cells between slices 1 and 2). The outline is derived in `Sizing and freeze`_; the top's die is held to at most 78,000 um2 and 2.4 to 2.6 to 1 by the project's floorplan check (``scripts/targets/dsk_top.json``), under the locked goal of 88,000 um2. Release 1.0's die was 468.558 by 187.38 um (87,798 um2), with slices of 107.136 by 104.76 um and a strip of 72 um of rows, of which 8% was used.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -266,14 +266,14 @@ The die is about 460 by 184 um (2.5:1). The four slices stand in a row along the
 
 A slice has its link pins on its south edge and every other pin on its north edge. Inside a slice each link owns a column in lane order. Its four macros form a 2 by 2 group in the middle band, the left pair mirrored so that the pins of both pairs face a logic channel between them, which holds the write registers, occupancy bits, read mux and read register. The receive stages sit below the group next to the link pins, and the merge and egress register above it next to the egress pins.
 
-The top's macros are placed by data flow. The four flow-table macros sit at the west end beside the lookup registers and the ring node, next to their ports. The four path-latency macros follow to the east with the update engine and the builder between them and the flow table. The chip time counter and the probe collector sit at the middle, above the inner slice edges. The 1,600 egress bits cross the strip straight north on M5 and M7.
+The top's macros are placed by data flow. The four flow-table macros sit at the west end beside the lookup registers and the ring node, next to their ports. The four path-latency macros follow to the east with the update engine and the builder between them and the flow table. The chip time counter and the probe collector sit in a region 80 um wide at the middle of the strip, over the inner edges of slices 1 and 2; the placer puts the counter at its east side, over slice 2, so slices 0 and 3 are about equally far from it. The 1,600 egress bits cross the strip straight north on M5 and M7, about 55 um from the slices' north pins to the die's. The top routes nothing east to west over the slices, where it uses M7 alone, so every east-west wire of the top runs in the strip, in the band under the slices or in the channels.
 
-Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power. The slice's grid ends in M6 straps, which are its power pins, and the top reaches them with M7 straps and vias over the slices. The M7 straps go in VSS and VDD pairs 0.096 um apart on a twelfth of the slices' step (9.756 um), with one pair over the middle of each slice, where the sign-off drop analysis draws the slice's current from its pins (``runs/signoff_runs.rst``). The top's mesh is M8 and M9, fed from flip-chip bumps over the block, VDD and VSS alternating on a 20 um grid, and the sign-off configuration takes the points of each bump's pad footprint on the M9 straps as sources. Of the 3% static drop allowed per rail the top has 2% and the slice 1%, because their drops add.
+Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power. The slice's grid ends in M6 straps, which are its power pins, and the top reaches them with M7 straps and vias over the slices. The M7 straps go in VSS and VDD pairs 0.096 um apart on a twelfth of the slices' step (8.928 um; 9.756 um in release 1.0), with one pair over the middle of each slice, where the sign-off drop analysis draws the slice's current from its pins (``runs/signoff_runs.rst``). The top's mesh is M8 and M9, fed from flip-chip bumps over the block, VDD and VSS alternating on a 20 um grid, and the sign-off configuration takes the points of each bump's pad footprint on the M9 straps as sources. Of the 3% static drop allowed per rail the top has 2% and the slice 1%, because their drops add.
 
 Power
 ~~~~~
 
-The memories' Liberty gives 1.345 pJ for each rising and each falling transition of a clock pin, 2.86 mW per clock pin at 1.0625 GHz. A ``fakeregfile_64x64`` has two clock pins (5.72 mW) and a ``fakeram_256x64`` one (2.86 mW). Leakage adds 0.13 mW each, and the signal pins at 0.013 pJ per transition bring them to about 7.0 mW and 3.9 mW at the activity of the full workload. The 64 register files and 8 RAMs draw about 0.48 W, about 5.7 W/mm2 over the die, and a slice's 16 register files about 112 mW in 0.013 mm2. For the IR analysis sign-off adds 1.1 mW per register file and 0.9 mW per RAM to the Liberty figures. These figures are estimates, because the memory views are typical only, and the grid is sized for them.
+The memories' Liberty gives 1.345 pJ for each rising and each falling transition of a clock pin, 2.86 mW per clock pin at 1.0625 GHz. A ``fakeregfile_64x64`` has two clock pins (5.72 mW) and a ``fakeram_256x64`` one (2.86 mW). Leakage adds 0.13 mW each, and the signal pins at 0.013 pJ per transition bring them to about 7.0 mW and 3.9 mW at the activity of the full workload. The 64 register files and 8 RAMs draw about 0.48 W, about 6.3 W/mm2 over the die of release 1.1 (5.5 W/mm2 over release 1.0's), and a slice's 16 register files about 112 mW in its 0.0112 mm2, about 10 W/mm2. For the IR analysis sign-off adds 1.1 mW per register file and 0.9 mW per RAM to the Liberty figures. These figures are estimates, because the memory views are typical only, and the grid is sized for them.
 
 Timing budgets
 --------------
@@ -315,10 +315,10 @@ Ports use ``BUFx4_ASAP7_75t_L`` as the outside driver and 5 fF as the outside lo
      - 376 ps plus 24 ps for the top-level buffer and wire of a few micrometres from the die's south pins to the slice's south pins (estimate)
    * - ``egress_valid``, ``egress_data``
      - 520 ps, output
-     - 470 ps plus 50 ps for the buffer and about 55 um of wire across the top's strip to the north pins (estimate)
+     - 470 ps plus 50 ps for the buffer and about 55 um of wire across the top's strip to the north pins (55.35 um from the slices' north edge to the die's in release 1.1)
    * - ``chip_time``, ``fabric_latency``, ``cfg_valid``, ``cfg_write``, ``cfg_address``, ``cfg_write_data``
      - 470.5 ps, input
-     - half the period, because both ends are registers and the route crosses at most the strip
+     - half the period, because both ends are registers (the top's share is measured in ``runs/dsk_top_outline.rst``)
    * - ``cfg_read_data``, ``probe_*``, ``event_*``
      - 470.5 ps, output
      - half the period, as above
@@ -329,9 +329,9 @@ Ports use ``BUFx4_ASAP7_75t_L`` as the outside driver and 5 fF as the outside lo
      - one period, maximum delay
      - asynchronous assertion, released through the slice's synchronizer
 
-The estimates are replaced by the flat timing across the hierarchy on the routed top, which checks each sum.
+The estimates are replaced by the flat timing across the hierarchy on the routed top, which checks each sum. On the routed top of release 1.1 the top takes more than these shares and the slices far less than theirs: the top's share is 73.6 ps of the link's 24 ps and 136.2 ps of the egress' 50 ps, because the flow sizes the port buffers down to ``HB1xp67`` delay cells at placement (as in release 1.0), and up to 570.4 ps of a half period into a slice and 544.4 ps out of one, because the register access and latency registers stand up to 340 um from the farthest slice. Every sum holds in the top's timing on the slices' views, with at least 128.5 ps of setup slack, and flat timing across both netlists (``make flat-timing``) checks it without the views. The paths that the outline of release 1.1 lengthens are timed at the top against these budgets by ``make budgets-top`` (``flow/dsk_top/report_budgets.tcl``): chip time, fabric latency and register access into each slice; probe reports, events and read data out of each slice; egress across the strip; and the link port buffers. Their figures stand in ``runs/dsk_top_outline.rst``.
 
-Inside the slice the delay-line read is the critical path. The macro's output comes 218 ps after the edge, 240 ps with the 10% memory derate, which leaves 673 ps for the wire to the read register in the logic channel, the bank select and the 2:1 mux and setup. The memories need 50 ps of hold at every corner, so their clock pins hang on the register tree and each write bus is delayed once ahead of its fork to the two banks. The slot address is registered per link, so that each copy drives one link's 128 occupancy bits and four macros.
+Inside the slice the delay-line read is the critical path. The macro's output comes 218 ps after the edge, 240 ps with the 10% memory derate, which leaves 673 ps for the wire to the read register in the logic channel, the bank select and the 2:1 mux and setup. The memories need 50 ps of hold at every corner, and their inputs come from flip-flops a cell away, so each link's register files hang on the tree's root, which clocks them 38 ps ahead of the slice's flip-flops at SS and 25 ps at FF in the release 1.1 layout (``make clock-insertion``): the read gains that time and the write paths, which have most of the period to spare, lose it (``runs/dsk_slice_hold.rst``). Where that is not early enough, the hold repair delays the write bus. The slot address is registered per link, so that each copy drives one link's 128 occupancy bits and four macros.
 
 Verification
 ------------
@@ -441,19 +441,23 @@ Sizing and freeze
 
 ``DELAY_DEPTH`` is chosen between 96 and 128 after the first synthesis, to bring the slice nearest 24,000 cells. The first synthesis of the slice (``runs/dsk_slice_synthesis.rst``) gave 10,780 cells at 128 and 10,075 at 96, both far below the planned size, because only the occupancy bits and the entry arithmetic grow with the depth while the 16 register files, the four 100-bit pipelines and the counters do not. ``DELAY_DEPTH`` therefore stays at 128, the value nearest 24,000 cells, which also gives the longest skew bound (125 entries, 117.6 ns).
 
-The slice outline is set for 56% utilization (cells, taps and register files over the core), the high end that the requirements allow for die cost. The derivation, from the slice's whole sign-off run recorded in ``runs/signoff.csv``:
+The slice outline is set for 56% utilization (cells, taps and register files over the core), the high end that the requirements allow for die cost. Release 1.1 derives it again, after the register files were given an earlier clock (``runs/dsk_slice_hold.rst``), and shapes it for the top: the top's die follows from the slice, and release 1.0's nearly square slice left the top a strip of 72 um of rows, 8% used.
 
-- The routed slice holds 2,249.7 um2 of standard cells (17,273 cells with the clock tree, scan and about 1,400 hold cells) and 16 register files of 8.36 by 28.0 um (3,745.3 um2). With the taps, sign-off counts 6,064.8 um2.
-- At 56% that needs a core of 6,064.8 / 0.56 = 10,830 um2.
-- The core's width is 104.976 um (1,944 sites of 0.054 um): the four link columns, each with its 2 by 2 group of register files and the logic channel between the pairs, side by side.
-- Its height is then 10,830 / 104.976 = 103.2 um, or 382 rows of 0.27 um. The layout has 380 rows (102.6 um), the nearest outline on the power grid's pitch below it, at 56.3%.
-- The die adds the 1.08 um margin on each side: 107.136 by 104.76 um (11,223.6 um2). The slice is about 20 um lower than the first estimate of 125 um.
+Slice:
 
-The die of the top follows from the slices:
+- The routed slice holds 16 register files of 8.36 by 28.0 um (3,745.3 um2) and, with the clock tree, scan, port buffers, 2,448 taps and 1,218 hold cells, 2,289.3 um2 of standard cells (14,728 cells besides the taps): 6,034.6 um2 that sign-off counts.
+- At 56% that needs a core of 10,776 um2. The core's height is a whole number of the M6 straps' pitch (2.7 um, ten rows) and its width a whole number of sites (0.054 um).
+- The north edge holds 562 pins: each link's 101 egress pins at 0.192 um above its column and 158 others at 0.096 um in the gaps between them (``flow/dsk_slice/pins.tcl``). They fit down to a core of 92.0 um, a die of about 94 um.
+- A narrower slice is taller, and the top's height grows with it while its width shrinks four times as fast. At 42 pitches (113.4 um) the core is 95.094 um wide (1,761 sites), 10,783.7 um2, 56.0% used. At 43 pitches it would be 92.9 um wide, which the pins allow, but the top would be 2.32 to 1, under the 2.4 that it must keep.
+- The die adds 1.08 um on each side: 97.254 by 115.56 um (11,238.7 um2, within the 11,250 um2 of the outline goal). Each link's column is 23.8 um wide, and the logic channel between its two pairs of register files 6.9 um.
 
-- Width: four slices of 107.136 um, three channels of 10 um and 5 um at each end give 468.544 um, rounded up to whole sites: 468.558 um.
-- Height: the 2.5:1 outline of the requirements gives 187.43 um, rounded to whole rows: 187.38 um. The die is 87,798.4 um2 and its core, 1.08 um in from each edge, 466.398 by 185.22 um (86,386.2 um2).
-- The strip above the slices is 187.38 - 104.76 = 82.6 um of die, about 72 um of rows once the margins and the channel to the slices are taken off, instead of the 53 um first estimated. Its cells are sparse (about 8% of its rows at placement), and the 1,600 egress wires have about 75 um to cross.
+Top:
+
+- Width: four slices, three channels of 10 um and 5 um at each end, on whole sites: 429.03 um.
+- Height: what the content needs, on whole rows (``flow/dsk_top/config.mk``): 1.08 um of margin, 6.21 um of rows for the link port buffers, the slice's 115.56 um, a 2 um keep-out, 7.56 um of rows under the RAMs, the RAMs' 2 um halo, the ``fakeram_256x64`` height of 42 um, 1.08 um of margin, and 0.6 um for the strip's start on a row and the RAMs' pins on M4 tracks: 178.09 um, 178.2 um on rows. The die is 429.03 by 178.2 um, 76,453 um2 (13% under release 1.0's 87,798 um2), at 2.41 to 1; its core, 1.08 um in from each edge, is 426.87 by 176.04 um.
+- Where the content is wider than 2.6 to 1 the strip grows to 2.6 to 1, and an outline under 2.4 to 1 stops the flow.
+
+The floor. The top rests on three things that no outline of this plan removes: the strip's height (the RAMs with their halo and the 7.56 um band, because the top routes nothing east to west over the slices, and the strip without the band overflowed by 4,452 tracks at global route, most of them on M6 over the RAMs), the slice's area at 56%, and the lower bound of 2.4 to 1. With the slice width w free, the area is (4w + 40)(h(w) + 62.5), h(w) being the slice's die height at 56%, and it is least where the outline reaches 2.4 to 1: at w of about 96.98 um, 76,317 um2. On whole strap pitches the nearest outline is the chosen one, 0.2% above that floor. A slice near the north pins' limit (94 um) would make the top 2.3 to 1, and a wider slice raises the width more than it lowers the height. Without the band under the RAMs the same rule gives about 72,630 um2 at w of about 94.4 um, just above the north pins' limit; outline A of the study, the chosen slice with no band (73,209 um2, 2.51 to 1), did not route (``runs/dsk_top_outline.rst``). Of the 0.6 um allowed for rounding, 0.16 um went to the strip's start on a row and the rest to the band, which is 8.11 um as built. The outline stands 2 rows under the height at which it would fall below 2.4 to 1, so growth of the strip or the slice by more than 0.54 um stops the flow, and the slice's die is 11.3 um2 under its goal.
 
 RTL freeze
 ~~~~~~~~~~

@@ -231,6 +231,69 @@ Each row is a run that decided something. Setup is at SS (0.63 V, 100 C) in the 
      -
      -
      - 29 of 30 mutants, control 18 of 20; branches 98.9%
+   * - ``dsk_slice_hold`` register files' taps, release 1.0 outline
+     - slice
+     - routed, final
+     - +105.5 (SS)
+     - 0
+     - +10.1 (FF)
+     -
+     - 0
+     - 1,306 hold cells against 1,385
+   * - ``dsk_top_outline`` A, strip without rows under the RAMs
+     - top
+     - global route
+     - +66.7
+     - 0
+     - -6.3 (FF, estimate)
+     - 4,452
+     -
+     - 73,209 um2 die, 15,541 cells
+   * - ``dsk_top_outline`` B, slice 102.06 um wide, 2.6 to 1
+     - top
+     - global route
+     - +89.8
+     - 0
+     - -14.8 (FF, estimate)
+     - 394
+     -
+     - 77,337 um2 die, 15,840 cells
+   * - ``dsk_top_hold`` B, hold repaired on the routed top
+     - top
+     - routed, hold repaired, final
+     - +100.1 (SS)
+     - 0
+     - +8.9 (FF)
+     -
+     - 0
+     - 16,511 cells, 2,188 hold cells
+   * - ``dsk_top_outline`` chosen, A with 7.56 um of rows under the RAMs
+     - top
+     - global route
+     - +90.6
+     - 0
+     - -26.7 (FF, estimate)
+     - 570
+     -
+     - 76,453 um2 die, 14,878 cells
+   * - ``dsk_slice_hold`` chosen outline's slice
+     - slice
+     - routed, hold repaired, final
+     - +82.6 (SS)
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 14,728 cells and 2,448 taps, 1,218 hold cells, 56.0%
+   * - ``dsk_top_hold`` chosen outline, hold repaired on the routed top
+     - top
+     - routed, hold repaired, final
+     - +100.8 (SS)
+     - 0
+     - +10.1 (FF)
+     -
+     - 0
+     - 15,337 cells, 1,162 hold cells
 
 Flat timing of the routed top with both levels' netlists and parasitics (``scripts/flat_timing.tcl``, ``make flat-timing``) gave setup +103.4 ps at SS and hold +10.0 ps at FF in the functional mode, and +5,249 ps and +10.0 ps in shift, before the builder's row decoders were rewritten. On the layout rebuilt from commit 4653937, the frozen RTL, it gives in the functional mode setup +91.1, +279.7 and +227.4 ps and hold +24.9, +7.1 and +15.5 ps at SS, FF and TT, and in shift setup +5,220.6, +5,590.3 and +5,455.7 ps with the same hold. Two rebuilds of the top from that commit, one after the top's constraints gained the switch for the outside driver, gave the same 17,574 cells and the same slacks.
 

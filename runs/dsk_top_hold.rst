@@ -85,3 +85,76 @@ What holds the rest
 -------------------
 
 The top still has 332 cells more than before the grid change. Most hold chains are now added at global route, and 1,449 of them still end on ``link_data``; the build before the change had 1,207 there. At global route the slices' clock pins read later than after the tree or after extraction (at FF 94.6 to 113.1 ps, against 81.9 to 91.1 after the tree and 73.7 to 79.1 extracted), while the top's registers move by 9 ps at most. Hold repair at global route therefore sees link misses that the extracted layout would not have. Matching the global-route estimate of the slices' clock nets to extraction was not tried, and remains open.
+
+Release 1.1: hold on the routed top
+-----------------------------------
+
+In the outline of release 1.1 the same gap showed. Its global route put the slices' clock
+pins at FF at 79 to 105 ps, against 70 to 77 ps extracted on the routed top. The clock path to
+``u_slice3/core_clk`` at FF, at global route and extracted:
+
+.. code-block:: text
+
+     Cap    Slew   Delay    Time   Description               (global route)
+   71.49   20.23   25.17   30.76 ^ clkbuf_0_core_clk/Y (BUFx16f_ASAP7_75t_L)
+   16.45   15.67   79.56  110.32 ^ clkbuf_leaf_3_core_clk/Y (BUFx12f_ASAP7_75t_L)
+           32.26    9.20  119.52 ^ u_slice3/core_clk (dsk_slice)
+                                                             (extracted)
+   55.72   23.92   23.43   28.17 ^ clkbuf_0_core_clk/Y (BUFx16f_ASAP7_75t_L)
+   14.76   14.60   54.43   82.60 ^ clkbuf_leaf_3_core_clk/Y (BUFx12f_ASAP7_75t_L)
+           22.29    5.73   88.33 ^ u_slice3/core_clk (dsk_slice)
+
+The slices' clock pins hang two buffers below the root, on the tree's root net
+``clknet_0_core_clk``, which runs the width of the die to the four slice drivers and the trunk.
+The global route's parasitics give that net 71 fF against 56 fF extracted, and its far ends
+25 ps more delay. That is what sets the estimate: the root net's global route, priced by the
+platform's layer values, against the routed net. The top's registers, deeper in the tree,
+move less, so at global route every link bit looked short of hold. Repaired there, the link
+bits took 2,271 more cells, and on the routed top those bits then had 24 to 37 ps of hold
+slack at slices 0, 2 and 3, 14 to 27 ps more than the 10 ps margin.
+
+So the global route no longer repairs hold (``flow/dsk_top/pre_grt.tcl``), and hold is
+repaired once on the routed top at its extracted parasitics (``flow/dsk_top/eco.tcl``,
+``make eco-top``), as in the slice: ends under the 10 ps margin alone, the new cells placed
+legally, the wires of every touched net taken off and routed again. The repair after the tree
+still runs at the placement's estimate, which put the slices' pins at 73 to 81 ps, near the
+extracted figures. On the chosen outline the repair on the routed top inserted 459 cells
+(918 nets routed again, no routing violations).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Hold cells after the tree
+     - Added at global route
+     - Added on the routed top
+     - Hold cells in all (on ``link_data``)
+     - Cells (without taps)
+   * - release 1.0
+     - 905
+     - 2,638
+     - none
+     - 3,543 (1,937)
+     - 17,906
+   * - release 1.1 outline, repair at global route (outline B)
+     - 1,517
+     - 2,810
+     - not run
+     - 4,327 at global route (3,149)
+     - 18,650 at global route
+   * - release 1.1 outline, repair on the routed top (outline B)
+     - 1,517
+     - none
+     - 671
+     - 2,188
+     - 16,511
+   * - release 1.1, chosen outline
+     - 703
+     - none
+     - 459
+     - 1,162 (443)
+     - 15,337
+
+Hold cells are from ``flow/common/hold_cells.tcl`` (``make hold-cells`` on the final
+databases); the link class counts ``link_data`` and ``link_valid``. The 332 cells that
+release 1.0 kept from the global route's estimate are gone with it.
