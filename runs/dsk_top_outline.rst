@@ -128,7 +128,11 @@ held read data at the west end. Two causes, not changed by this release:
 - The register-access registers sit at the west end by the ring node and the latency and
   chip-time registers at the strip's middle, up to 340 um from the farthest slice.
 
-The shares were not measured on release 1.0's layout.
+Release 1.0's top, rebuilt from commit 542c5c3 in a worktree of its own (``make views-slice``,
+then ``make final-top``: 17,906 cells and 14,877 in the slice, as released), gave the same
+report at its final stage: link 113.3 ps (setup +198.7 ps), into a slice 533.5 ps (+203.7 ps),
+out of one 509.8 ps (+262.9 ps), egress 145.7 ps (+137.2 ps). The narrower top shortens the
+link and egress shares, and the register paths take 35 to 37 ps more of their half period.
 
 Why the chosen outline
 ----------------------
