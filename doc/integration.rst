@@ -45,17 +45,19 @@ Outline and pins
      - Signal layers
      - Power pins
    * - ``dsk_top``
-     - 468.558 by 187.38
-     - 1.08 um on each side
+     - 429.03 by 178.2
+     - 1.08 um on each side, core 426.87 by 176.04 um
      - M2 to M7, clocks on M4 and up
      - the grid's shapes up to M9, with M8 and M9 carrying power only
    * - ``dsk_slice``
-     - 107.136 by 104.76
-     - 1.08 um on each side
+     - 97.254 by 115.56
+     - 1.08 um on each side, core 95.094 by 113.4 um
      - M2 to M6, clocks on M4 and up
      - M6 straps, 0.288 um wide, in VDD and VSS pairs on a 2.7 um pitch
 
-The four slice copies stand in a row along the south edge of the top, all in orientation N, with their lower left corners at (5.184, 7.29), (122.256, 7.29), (239.328, 7.29) and (356.4, 7.29) um. The channels between them are 9.936 um wide, within the limit of 10 um, and the floorplan check (``scripts/floorplan_check.py`` in ``make signoff``) holds the routed top to that limit. A slice is never powered, clocked or tested on its own. The top's logic and its RAMs fill the strip above the slices, and every macro of the top has a keep-out of 2 um.
+The top's die is 76,453 um2, at 2.41 to 1. The four slice copies stand in a row along the south edge of the top, all in orientation N, with their lower left corners at (5.184, 7.29), (112.32, 7.29), (219.456, 7.29) and (326.592, 7.29) um, over a band of 6.21 um of rows that holds the link port buffers. The channels between them are 9.882 um wide, within the limit of 10 um, and 5.184 um are left at each end. The floorplan check (``scripts/floorplan_check.py`` in ``make signoff``) holds the routed top to that limit, to a die of at most 78,000 um2 and to 2.4 to 2.6 to 1. A slice is never powered, clocked or tested on its own.
+
+The top's logic and its RAMs fill a strip of 52.11 um of rows from y = 125.01 um to the north edge of the core, above the keep-out over the slices. The eight RAMs stand against the north edge, and the 7.56 um of rows under them carry the strip's east-west wires, because the top routes nothing east to west over the slices. Every macro of the top has a keep-out of 2 um. The outline is derived in *Plan*, Sizing and freeze. Release 1.0's top was 468.558 by 187.38 um, with slices of 107.136 by 104.76 um.
 
 .. list-table:: Pins of ``dsk_top`` (``views/dsk_top_pins.tsv``)
    :header-rows: 1
@@ -71,15 +73,15 @@ The four slice copies stand in a row along the south edge of the top, all in ori
    * - north
      - M5
      - 1,618
-     - ``egress_valid[i]`` and ``egress_data`` in the same order, each pin straight over its slice pin, and ``core_clk`` (x = 233.82 um) and ``core_rst_n`` (x = 234.78 um) over the channel between slices 1 and 2
+     - ``egress_valid[i]`` and ``egress_data`` in the same order, each pin straight over its slice pin, and ``core_clk`` (x = 214.044 um) and ``core_rst_n`` (x = 215.004 um) over the channel between slices 1 and 2
    * - west
      - M4
      - 208
-     - from the north (y = 185.292 um) to y = 115.74 um: ``lookup_req_valid``, ``lookup_req_flow[0]`` to ``[8]``, ``lookup_rsp_valid``, ``lookup_rsp_mask[0]`` to ``[63]``, ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[0]`` to ``[63]``, ``ring_out_valid``, ``ring_out_data[0]`` to ``[63]``, ``ring_irq``
+     - from the north (y = 176.124 um) to y = 126.444 um: ``lookup_req_valid``, ``lookup_req_flow[0]`` to ``[8]``, ``lookup_rsp_valid``, ``lookup_rsp_mask[0]`` to ``[63]``, ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[0]`` to ``[63]``, ``ring_out_valid``, ``ring_out_data[0]`` to ``[63]``, ``ring_irq``
    * - east
      - M4
      - 82
-     - from the north (y = 185.292 um) to y = 119.196 um: ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[39]``, ``scan_out[0]`` to ``[39]``
+     - from the north (y = 176.124 um) to y = 129.468 um: ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[39]``, ``scan_out[0]`` to ``[39]``
 
 .. list-table:: Pins of ``dsk_slice`` (``views/dsk_slice_pins.tsv``)
    :header-rows: 1
@@ -95,7 +97,7 @@ The four slice copies stand in a row along the south edge of the top, all in ori
    * - north
      - M5
      - 562
-     - the 404 egress pins in the same order over the columns, and 158 others on a 0.096 um pitch from the middle gap outward: ``core_clk``, ``core_rst_n``, ``chip_time``, ``fabric_latency``, the ``cfg_*`` bits, the ``probe_*`` bits, ``event_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - the 404 egress pins in the same order over the columns, and 158 others on a 0.096 um pitch, filling the gap between the columns of links 1 and 2, then the gaps on either side of it and then the west end: ``core_clk``, ``core_rst_n``, ``chip_time``, ``fabric_latency``, the ``cfg_*`` bits, the ``probe_*`` bits, ``event_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
 
 Both files are written from the layout by ``make views-top`` and ``make views-slice`` (``flow/common/pin_order.tcl``), copied into ``views/`` by ``make pin-orders``, and hold each pin's layer and position. The sign-off run compares them with the pin order just built. The pins are placed by ``flow/dsk_top/pins.tcl`` and ``flow/dsk_slice/pins.tcl``.
 
@@ -123,9 +125,9 @@ Clocks
 
 The two clocks are asynchronous, and the block has no timed path between them. The block is timed with 28 ps of setup and 8 ps of hold uncertainty, which must cover the jitter of the clocks that the chip delivers to the pins. ``core_clk`` must run at least four times as fast as ``ring_clk`` whenever register requests use the ring, because a ring reset relies on the core side finishing an access in fewer ring cycles than the reset lasts (*Plan*, Ring node and crossing). A bring-up with a slowed core clock must slow the ring clock with it.
 
-Both trees start at the pins. The top's ``core_clk`` tree drives the top's registers, its RAMs and the ``core_clk`` pin of each slice, behind which each slice has a tree of its own. The sign-off command's clock figures count the registers of one level only, so the insertion delay across both levels is measured by ``make clock-insertion`` (``scripts/clock_insertion.tcl``). It reads both final netlists and the parasitics of each slice copy under that copy's path, one corner in each session, with the functional constraints and propagated clocks, and writes a table per corner to ``build/dsk_top/clock_insertion/``. A pin's arrival is taken midway between its early and late arrival, which is its arrival without the 5% derate. ``make clock-insertion-selftest`` shows it failing on constraints without ``ring_clk`` and on a missing slice SPEF.
+Both trees start at the pins. The top's ``core_clk`` tree drives the top's registers, its RAMs and the ``core_clk`` pin of each slice, behind which each slice has a tree of its own. The slice's register files hang on the root of that tree (``runs/dsk_slice_hold.rst``), so they are clocked ahead of its flip-flops. The sign-off command's clock figures count the registers of one level only, so the insertion delay across both levels is measured by ``make clock-insertion`` (``scripts/clock_insertion.tcl``). It reads both final netlists and the parasitics of each slice copy under that copy's path, one corner in each session, with the functional constraints and propagated clocks, and writes a table per corner to ``build/dsk_top/clock_insertion/``. A pin's arrival is taken midway between its early and late arrival, which is its arrival without the 5% derate. ``make clock-insertion-selftest`` shows it failing on constraints without ``ring_clk`` and on a missing slice SPEF.
 
-The figures below are from ``make clock-insertion`` on the final layouts of commit ca9ca07, whose top chooses the delay ahead of each slice's clock pin after the tree (``runs/dsk_top_hold.rst``).
+The figures below are from ``make clock-insertion`` on the layouts of release 1.1 (commit 1b836cc).
 
 .. list-table:: Clock arrival from the top's port, ps, least / mean / greatest
    :header-rows: 1
@@ -139,33 +141,33 @@ The figures below are from ``make clock-insertion`` on the final layouts of comm
    * - ``core_clk``
      - top flip-flops
      - 2,571
-     - 270.2 / 288.3 / 332.8
-     - 156.4 / 171.9 / 192.9
-     - 196.9 / 213.4 / 242.5
+     - 274.8 / 300.8 / 321.0
+     - 157.8 / 178.8 / 191.4
+     - 199.9 / 222.6 / 237.5
    * - ``core_clk``
      - top RAMs
      - 8
-     - 304.4 / 334.6 / 355.5
-     - 184.7 / 200.0 / 210.9
-     - 227.9 / 248.3 / 262.6
+     - 318.3 / 326.8 / 332.0
+     - 186.7 / 191.9 / 195.7
+     - 233.9 / 240.3 / 243.9
    * - ``core_clk``
      - slice flip-flops, four copies
      - 14,728
-     - 260.3 / 270.5 / 279.7
-     - 164.8 / 173.2 / 182.4
-     - 200.9 / 207.9 / 217.1
+     - 280.3 / 300.5 / 318.6
+     - 166.1 / 185.9 / 200.9
+     - 207.5 / 227.1 / 243.6
    * - ``core_clk``
      - slice register files, both clock pins
      - 128
-     - 269.7 / 282.5 / 290.3
-     - 167.9 / 179.0 / 186.9
-     - 205.6 / 216.2 / 224.0
+     - 250.5 / 262.3 / 272.7
+     - 148.6 / 160.7 / 168.8
+     - 185.2 / 197.6 / 206.7
    * - ``ring_clk``
      - top flip-flops
      - 135
-     - 115.4 / 122.2 / 124.6
-     - 68.2 / 71.7 / 73.7
-     - 85.3 / 90.0 / 92.2
+     - 91.9 / 94.9 / 98.3
+     - 51.3 / 54.2 / 57.7
+     - 66.4 / 69.0 / 72.2
 
 .. list-table:: Spread and skew, ps (same run)
    :header-rows: 1
@@ -175,40 +177,40 @@ The figures below are from ``make clock-insertion`` on the final layouts of comm
      - FF
      - TT
    * - ``core_clk`` spread of the top flip-flops
-     - 62.6
-     - 36.5
-     - 45.6
+     - 46.2
+     - 33.7
+     - 37.6
    * - ``core_clk`` spread of the top RAMs
-     - 51.1
-     - 26.2
-     - 34.7
+     - 13.7
+     - 9.1
+     - 10.0
    * - ``core_clk`` spread of the slice flip-flops
-     - 19.5
-     - 17.7
-     - 16.2
+     - 38.4
+     - 34.8
+     - 36.2
    * - ``core_clk`` spread of the slice register files
-     - 20.6
-     - 18.9
-     - 18.4
+     - 22.2
+     - 20.3
+     - 21.5
    * - ``core_clk`` skew over all four groups (greatest minus least arrival)
-     - 95.2
-     - 54.5
-     - 65.7
+     - 81.5
+     - 52.3
+     - 58.7
    * - ``core_clk`` spread of the four group means
-     - 64.1
-     - 28.1
-     - 40.4
+     - 64.5
+     - 31.2
+     - 42.8
    * - ``ring_clk`` skew
-     - 9.2
-     - 5.5
-     - 6.8
+     - 6.4
+     - 6.5
+     - 5.8
 
-The four slice copies differ little: their flip-flops' means lie within 4.6 ps of each other at SS and 5.9 ps at FF. The slices' flip-flops are clocked 17.8 ps ahead of the top's on average at SS and 1.3 ps after them at FF. The skew above is the spread of arrivals, not the skew between registers joined by a path, which the timing runs judge. On the top before that change, which held each slice back by one fixed buffer, the same command gave a ``core_clk`` skew of 88.0, 55.8 and 67.2 ps at SS, FF and TT, with the slices' flip-flops 23.9 ps after the top's at SS.
+The means of the four slice copies' flip-flops lie within 14.7 ps of each other at SS and 13.0 ps at FF, and the inner slices 1 and 2 are clocked first. The slices' flip-flops are clocked 0.3 ps ahead of the top's on average at SS and 7.1 ps after them at FF. The slices' register files are clocked 38.2 ps ahead of the slices' flip-flops on average at SS and 25.2 ps at FF. The skew above is the spread of arrivals, not the skew between registers joined by a path, which the timing runs judge. The layouts of release 1.0 gave a ``core_clk`` skew of 95.2, 54.5 and 65.7 ps at SS, FF and TT.
 
 Port budgets
 ------------
 
-A port budget is the time that the chip may take outside the block. Each budget but the resets' is counted from the mean clock arrival at the level's flip-flops, which the sign-off command's SDC procedure ``at_mean_arrival`` finds on the layout as the register clock pin nearest that mean at every corner. Memories, clock gates and, at the top, the slices are left out of that mean, so the top's reference lies at the mean of its own flip-flops in the table above (288.3 ps at SS and 171.9 ps at FF in that run). The chip's registers that drive or take the block's ports must therefore be clocked at that arrival, and an offset moves each budget by the same amount. Flat timing (``make flat-timing``) reads the slices' netlists, so its reference mean also counts the slices' flip-flops. Each input is driven by a ``BUFx4_ASAP7_75t_L`` and each output drives 5 fF. The least delay is 0 everywhere, so the chip must hold every input until the reference arrival.
+A port budget is the time that the chip may take outside the block. Each budget but the resets' is counted from the mean clock arrival at the level's flip-flops, which the sign-off command's SDC procedure ``at_mean_arrival`` finds on the layout as the register clock pin nearest that mean at every corner. Memories, clock gates and, at the top, the slices are left out of that mean, so the top's reference lies at the mean of its own flip-flops in the table above (300.8 ps at SS and 178.8 ps at FF in that run). The chip's registers that drive or take the block's ports must therefore be clocked at that arrival, and an offset moves each budget by the same amount. Flat timing (``make flat-timing``) reads the slices' netlists, so its reference mean also counts the slices' flip-flops. Each input is driven by a ``BUFx4_ASAP7_75t_L`` and each output drives 5 fF. The least delay is 0 everywhere, so the chip must hold every input until the reference arrival.
 
 .. list-table:: Budgets outside ``dsk_top`` (``constraints/dsk_top.sdc``, limits in ``signoff/dsk_top.limits.toml``)
    :header-rows: 1
@@ -313,7 +315,7 @@ Scan
 
 Every functional flip-flop is a scan flip-flop, except the synchronizers and reset synchronizers. The chains were stitched by location after the first global placement of each level.
 
-.. list-table:: Chains at the top's ports (``make scan-shift-top`` on the final netlists, ``runs/signoff_runs.rst``)
+.. list-table:: Chains at the top's ports (``scripts/scan_chains.py`` on the final layouts)
    :header-rows: 1
 
    * - ``scan_in``, ``scan_out`` bits
@@ -333,7 +335,7 @@ Every functional flip-flop is a scan flip-flop, except the synchronizers and res
      - 460
      - ``core_clk``
 
-The 40 chains hold 17,414 flip-flops, and the longest has 460. Chains 1, 2 and 4 to 7 of the top pass on the complement of their input, because the scan flip-flop has only an inverted output. The chain list of the hand-off set gives each chain's ports, length and clock. The scan shift simulation of both final netlists passed through every chain (``make scan-shift-slice``, 8 chains of 460, and ``make scan-shift-top``, 0 errors).
+The 40 chains hold 17,414 flip-flops, and the longest has 460. Chains 1, 2 and 4 to 7 of the top pass on the complement of their input, because the scan flip-flop has only an inverted output. The chain list of the hand-off set gives each chain's ports, length and clock. The scan shift simulation of both final netlists of release 1.1 passed through every chain (``make scan-shift-slice``, 8 chains of 460, and ``make scan-shift-top``, 40 chains, 1,047 shift cycles, 0 errors), and it found chains 1, 2 and 4 to 7 of the top inverting, as above.
 
 Shift runs as follows:
 
@@ -347,7 +349,7 @@ Shift runs as follows:
 Power
 -----
 
-The block routes signals up to M7 and leaves M8 and M9 to power. Its mesh on M8 and M9 (straps 1.6 um wide on an 8 um pitch) is fed from flip-chip bumps over the block. The slices' power pins are their M6 straps, which the top reaches with M7 straps in VSS and VDD pairs on a 9.756 um pitch, one pair over the middle of each slice.
+The block routes signals up to M7 and leaves M8 and M9 to power. Its mesh on M8 and M9 (straps 1.6 um wide on an 8 um pitch) is fed from flip-chip bumps over the block. The slices' power pins are their M6 straps, which the top reaches with M7 straps in VSS and VDD pairs on an 8.928 um pitch, a twelfth of the slices' step, with one pair over the middle of each slice.
 
 .. list-table:: Bump plan (``flow/dsk_top/bumps.toml``)
    :header-rows: 1
@@ -355,13 +357,13 @@ The block routes signals up to M7 and leaves M8 and M9 to power. Its mesh on M8 
    * - Item
      - Value
    * - Grid
-     - 23 columns by 9 rows, 20 um pitch, centred on the die, the first centre at (14.279, 13.69) um
+     - 21 columns by 9 rows, 20 um pitch, centred on the die, the first centre at (14.515, 9.1) um
    * - Supplies
-     - VDD and VSS alternating like a chessboard, VDD where column plus row is even: 104 VDD and 103 VSS bumps
+     - VDD and VSS alternating like a chessboard, VDD where column plus row is even: 95 VDD and 94 VSS bumps
    * - Pad footprint
      - 16 um
    * - Points fed in the drop analysis
-     - 8 per bump on the M9 straps of its net under its pad: 832 VDD and 824 VSS
+     - 3 to 8 per bump on the M9 straps of its net under its pad: 529 VDD and 542 VSS
 
 ``flow/dsk_top/bumps.tcl`` writes the table from the grid that was built, and ``make bumps-check`` fails when the committed copy differs from it. The chip's bump plan must place bumps of the same net at these positions.
 
@@ -375,19 +377,19 @@ Of the 3% static drop allowed per rail, the top has 2% and the slice 1%, because
      - Top
      - Both levels
    * - VDD drop
-     - 0.739% (5.17 mV), 74% of its 1%
-     - 1.637% (11.5 mV), 82% of its 2%
-     - 2.376% of 3%
+     - 0.741% (5.18 mV), 74% of its 1%
+     - 1.351% (9.46 mV), 68% of its 2%
+     - 2.092% of 3%
    * - VSS drop
-     - 0.704% (4.93 mV), 70% of its 1%
-     - 1.463% (10.2 mV), 73% of its 2%
-     - 2.167% of 3%
+     - 0.747% (5.23 mV), 75% of its 1%
+     - 1.728% (12.1 mV), 86% of its 2%
+     - 2.475% of 3%
    * - Power
-     - 116.4 mW, 111.1 mW of it in the register files and 2.1 mW leakage
-     - 499.1 mW, the four slices' 465.7 mW included
+     - 116.3 mW, 111.1 mW of it in the register files and 2.1 mW leakage
+     - 498.6 mW, the four slices' 465.3 mW included
      -
 
-The slice's figures are from its whole sign-off run (``signoff run signoff/dsk_slice.toml --release``, equal to its record), and the top's from ``signoff run signoff/dsk_top.toml --record`` on the top of commit ca9ca07 (``runs/signoff_runs.rst``, recorded in ``runs/signoff.csv``). The top's run takes each slice at the 116.4 mW of the slice's run and draws that current from the slice's pins at its middle. The drop analysis adds 1.1 mW per register file and 0.9 mW per RAM to the Liberty figures. The memories' views are typical only, so every power and drop figure is an estimate.
+The figures are from each level's sign-off run of release 1.1 (``runs/release_1.1.rst``, recorded in ``runs/signoff.csv``). Release 1.0's were 0.739% and 0.704% at the slice and 1.637% and 1.463% at the top: the smaller top has fewer bumps in all (189 against 207) but more over each slice, and its VSS drop rose while its VDD drop fell. The top's run takes each slice at the 116.3 mW of the slice's run and draws that current from the slice's pins at its middle. The drop analysis adds 1.1 mW per register file and 0.9 mW per RAM to the Liberty figures. The memories' views are typical only, so every power and drop figure is an estimate.
 
 Hand-off set
 ------------
@@ -416,7 +418,7 @@ Hand-off set
    * - ``LEVEL_pins.tsv``
      - pin order, equal to the committed one in ``views/``
 
-Beside the two folders the set holds the kit set-up script (``kit_setup.sh``) once, and ``MANIFEST.tsv`` with the SHA-256 sum of each file and the commit that the set was made from. The set of release 1.0 was built from a clean checkout of commit 542c5c3: 27 files, 318.9 MB, every check passed (``runs/release_1.0.rst``). Both levels of that commit are signed off, each with SIGNOFF PASS in its whole run and in its release run. Later commits change no RTL, constraint or layout script, so the layouts and the set stand as built.
+Beside the two folders the set holds the kit set-up script (``kit_setup.sh``) once, and ``MANIFEST.tsv`` with the SHA-256 sum of each file and the commit that the set was made from. The set of release 1.1 was built from a clean checkout of commit 1b836cc: 27 files, 310.6 MB, every check passed (18 of 18, ``runs/release_1.1.rst``). Both levels of that commit are signed off, each with SIGNOFF PASS in its whole run and in its release run. Against release 1.0 (commit 542c5c3, ``runs/release_1.0.rst``), release 1.1 changes the outline and the layout scripts of both levels, and no RTL or constraint.
 
 Not checked
 -----------

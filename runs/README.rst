@@ -294,6 +294,24 @@ Each row is a run that decided something. Setup is at SS (0.63 V, 100 C) in the 
      -
      - 0
      - 15,337 cells, 1,162 hold cells
+   * - ``release_1.1`` slice, clean checkout of commit 1b836cc
+     - slice
+     - routed, final, release sign-off
+     - +85.2 (SS)
+     - 0
+     - +9.2 (FF)
+     -
+     - 0 (sign-off)
+     - 14,728 cells and 2,448 taps, 56.0%, die 11,238.7 um2
+   * - ``release_1.1`` top, clean checkout of commit 1b836cc
+     - top
+     - routed, hold repaired, final, release sign-off
+     - +122.7 (SS); +82.6 (flat)
+     - 0
+     - +6.8 (FF); +10.1 (flat)
+     -
+     - 0 (sign-off)
+     - 15,337 cells, die 76,453 um2
 
 Flat timing of the routed top with both levels' netlists and parasitics (``scripts/flat_timing.tcl``, ``make flat-timing``) gave setup +103.4 ps at SS and hold +10.0 ps at FF in the functional mode, and +5,249 ps and +10.0 ps in shift, before the builder's row decoders were rewritten. On the layout rebuilt from commit 4653937, the frozen RTL, it gives in the functional mode setup +91.1, +279.7 and +227.4 ps and hold +24.9, +7.1 and +15.5 ps at SS, FF and TT, and in shift setup +5,220.6, +5,590.3 and +5,455.7 ps with the same hold. Two rebuilds of the top from that commit, one after the top's constraints gained the switch for the outside driver, gave the same 17,574 cells and the same slacks.
 

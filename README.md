@@ -6,34 +6,59 @@ Salema-DSK is the fabric deskew and path equalizer of an OTN switch chip. Cells 
 
 ## Targets and results
 
-Every figure is from the release run, a clean checkout of commit 542c5c3 through `make signoff SIGNOFF_FLAGS="--record -j 8"`, `signoff run signoff/NAME.toml --release` on both levels and `make handoff` (`runs/release_1.0.rst`), unless the row names another run. Sign-off runs are `signoff run signoff/NAME.toml`; run records are in `runs/`.
+Every figure is from the release run of release 1.1, a clean checkout of commit 1b836cc through `make signoff SIGNOFF_FLAGS="--record -j 8"`, `signoff run signoff/NAME.toml --release` on both levels and `make handoff` (`runs/release_1.1.rst`), unless the row names another run. Sign-off runs are `signoff run signoff/NAME.toml`; run records are in `runs/`.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 0.941 ns, slack >= 0 | +112.7 ps | +96.4 ps; +81.1 ps flat, both levels | each level's sign-off run; flat: `make flat-timing` on the routed top |
-| Hold at FF | slack >= 0 | +9.0 ps | +6.6 ps; +6.8 ps flat | as above |
+| Core clock, setup at SS | 0.941 ns, slack >= 0 | +85.2 ps | +122.7 ps; +82.6 ps flat, both levels | each level's sign-off run; flat: `make flat-timing` on the routed top |
+| Hold at FF | slack >= 0 | +9.2 ps | +6.8 ps; +10.1 ps flat | as above |
 | Sustained throughput | 1.7 Tb/s | 1,700.3 Gb/s | | bench `+test=workload`, goal of the top's sign-off run |
 | Link word to egress beyond L | at most 6 cycles | 5 | | bench `+test=workload` |
 | Lookup request to mask | at most 4 cycles | 3 | | bench `+test=workload` |
 | Drops and late words in the workload | 0 | 0 and 0 | | bench `+test=workload` |
-| Die area | at most 11,250 um2 slice, 88,000 um2 top | 11,223.6 um2 | 87,798.4 um2 | goal of each level's sign-off run |
-| SLVT share of cells | at most 28% | 2.1% | 2.6% | `scripts/slvt_share.py` on the final netlists (`make signoff-own`) |
-| Static IR drop per rail | 1% slice, 2% top | VDD 0.74%, VSS 0.70% | VDD 1.64%, VSS 1.46% | each level's sign-off run, fed at the slice's M6 pins and at the top's bump points |
-| Power at TT, workload | | 116.4 mW | 499.1 mW, the slices' 4 x 116.4 mW included | each level's sign-off run |
-| Slice utilization at freeze | 56% | 56.3% | | slice: sign-off run |
-| Channels between slices | at most 10 um | | 9.94 um | `scripts/floorplan_check.py` on the routed top (`make signoff-own`) |
+| Die area | at most 11,250 um2 slice, 88,000 um2 top (locked goals); top at most 78,000 um2 (the project's target) | 11,238.7 um2 (97.254 x 115.56 um) | 76,453 um2 (429.03 x 178.2 um) | goal of each level's sign-off run; the 78,000 um2 target: `scripts/floorplan_check.py` (`make signoff-own`) |
+| Top aspect | 2.4 to 2.6 | | 2.41 | `scripts/floorplan_check.py` (`make signoff-own`) |
+| SLVT share of cells | at most 28% | 0.6% | 3.7% | `scripts/slvt_share.py` on the final netlists (`make signoff-own`) |
+| Static IR drop per rail | 1% slice, 2% top | VDD 0.74%, VSS 0.75% | VDD 1.35%, VSS 1.73% | each level's sign-off run, fed at the slice's M6 pins and at the top's bump points |
+| Power at TT, workload | | 116.3 mW | 498.6 mW, the slices' 4 x 116.3 mW included | each level's sign-off run |
+| Slice utilization at freeze | 56% | 56.0% | | slice: sign-off run |
+| Channels between slices | at most 10 um | | 9.88 um | `scripts/floorplan_check.py` on the routed top (`make signoff-own`) |
 | Withdrawn macro in netlists and GDS | none | none | none | `scripts/release_check.py` |
-| Cells | about 24,000 a slice, 16,000 top, about 112,000 in all | 14,877 routed | 17,906 routed | each level's sign-off run, taps and fill aside (the slice has 2,396 taps, the top 8,413) |
-| Mutants caught | 85%, control 70% | 96.7%, 100% | 96.7%, 90% | `signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants` at commit c4e687c (`runs/dsk_slice_function.rst`, `runs/dsk_top_function.rst`); at release 1.0 the slice had 93.3% and 90% |
-| Coverage, lines and branches | 90% each | 100%, 100% | 99.7%, 98.9% | as above; at release 1.0 the slice had 96.6% of branches and the top 98.1% |
+| Cells | about 24,000 a slice, 16,000 top, about 112,000 in all | 14,728 routed, 1,218 of them hold cells | 15,337 routed, 1,162 of them hold cells | each level's sign-off run, taps and fill aside (the slice has 2,448 taps, the top 7,802); hold cells: `make hold-cells` |
+| Mutants caught | 85%, control 70% | 96.7%, 100% | 96.7%, 90% | each level's sign-off run |
+| Coverage, lines and branches | 90% each | 100%, 100% | 99.7%, 98.9% | as above |
 
-The block holds 4 x 14,877 + 17,906 = 77,414 routed cells, or 95,411 with the taps, against the planned 112,000 (4 x 24,000 + 16,000). It stands below the plan at `DELAY_DEPTH` 128, the deepest line that the requirements allow, because only the occupancy bits and the entry arithmetic grow with the depth, while the register files, the four 100-bit pipelines of a slice and the counters do not (`doc/plan.rst`, *Sizing and freeze*). The 72 macros (64 register files and 8 RAMs) are as planned.
+The block holds 4 x 14,728 + 15,337 = 74,249 routed cells, or 91,841 with the taps, against the planned 112,000 (4 x 24,000 + 16,000). It stands below the plan at `DELAY_DEPTH` 128, the deepest line that the requirements allow, because only the occupancy bits and the entry arithmetic grow with the depth, while the register files, the four 100-bit pipelines of a slice and the counters do not (`doc/plan.rst`, *Sizing and freeze*). The 72 macros (64 register files and 8 RAMs) are as planned.
 
 Both levels are signed off: each gives SIGNOFF PASS with nothing pending, in its whole run with `--record` and in its release run. The top is judged on its main bench; the runs at `DELAY_DEPTH` 96 are the project's own regression of the depth range, in `make bench` and in CI. The RTL is frozen at commit 4653937 (`doc/plan.rst`, *Sizing and freeze*). The memory views are typical only, so timing, power and IR figures that involve the memories are estimates.
 
+## Release 1.1
+
+Release 1.1 is commit 1b836cc. It gives back the top's area that release 1.0's outline held without content, with the RTL, the constraints, the bench and every other target unchanged (`runs/release_1.1.rst`):
+
+| | Release 1.0 (542c5c3) | Release 1.1 |
+|---|---|---|
+| Top die | 468.558 x 187.38 um, 87,798 um2, 2.50 to 1 | 429.03 x 178.2 um, 76,453 um2 (13% less), 2.41 to 1 |
+| Slice die | 107.136 x 104.76 um, 11,223.6 um2 | 97.254 x 115.56 um, 11,238.7 um2 |
+| Strip above the slices | 72 um of rows, 8% used at placement | 52.1 um, the RAMs with 8.1 um of rows under them |
+| Cells, slice / top (taps aside) | 14,877 / 17,906 | 14,728 / 15,337 |
+| Hold cells, slice / top | 1,385 / 3,543 | 1,218 / 1,162 |
+| Setup at SS, slice / top | +112.7 / +96.4 ps | +85.2 / +122.7 ps |
+| Hold at FF, slice / top | +9.0 / +6.6 ps | +9.2 / +6.8 ps |
+| Static drop, top VDD / VSS | 1.64% / 1.46% | 1.35% / 1.73% |
+| Power, slice / top | 116.4 / 499.1 mW | 116.3 / 498.6 mW |
+
+- The outline is derived from the content (`doc/plan.rst`, *Sizing and freeze*): the slice's area at 56% on whole strap pitches, the strip's RAMs, halo and at least 7.56 um of rows for its east-west wires, and the lower bound of 2.4 to 1. The floor on those terms is 76,317 um2. Three outlines were taken to global route (`runs/dsk_top_outline.rst`); the smallest, without rows under the RAMs, overflowed by 4,452 tracks.
+- The slice's register files hang on the root of its clock tree, which took the hold cells at their inputs from 565 to 124 in this outline (`runs/dsk_slice_hold.rst`).
+- The top repairs hold on the routed top at its extracted parasitics, not at global route, whose estimate of the tree's root net put the slices' clock pins up to 31 ps late and padded the link inputs (`runs/dsk_top_hold.rst`).
+- The project's floorplan check holds the top's die to 78,000 um2 and 2.4 to 2.6 to 1.
+- The review of the revised plan gave findings R16 to R26 (`doc/design_review.rst`).
+
+Release 1.0's layouts and hand-off set are rebuilt from its commit: `git checkout 542c5c3`, then `make views-slice`, `make views-top` and `make handoff`. Rebuilt so in a worktree of its own, both layouts came out as released (14,877 and 17,906 cells, setup +81.1 ps and hold +6.8 ps in the top's final report). Its whole sign-off no longer passes: `signoff lock` at that commit fails, because the specification's lock now holds the bench of commit 9852fa1, which has grown since.
+
 ## Release 1.0
 
-Release 1.0 is commit 542c5c3. From a clean checkout of it, `make signoff SIGNOFF_FLAGS="--record -j 8"` rebuilt both levels to GDS, gave SIGNOFF PASS at `dsk_slice` (29 checks) and at `dsk_top` (30 checks), left `runs/signoff.csv` unchanged and passed the project's own checks (5 of 5), in 58 minutes. `signoff run signoff/NAME.toml --release` then passed at both levels (30 checks at the slice, 31 at the top, every recorded figure within 2% of `runs/signoff.csv`), and `make handoff` built the hand-off set of 27 files and checked it (18 of 18 items). The commits after it change no RTL, constraint or layout script, so release 1.0's layouts and hand-off set are unchanged. The bench has grown since: `+test=wrap` takes every link counter to 0xFFFF and past it, `+test=resets` ends in test mode, and a long run outside sign-off's bench, `+test=init_discards` in `make bench`, takes `INIT_DISCARDS` to its limit. The function checks of both levels were run again on that bench at commit c4e687c, which gave the mutant and coverage rows above. Nothing stays open against the limits. What was not checked is listed in `doc/integration.rst` (*Not checked*): the memories' typical-only views, no antenna rules in the kit, no drop map or dynamic drop, and no signed-off capture mode.
+Release 1.0 is commit 542c5c3 (`runs/release_1.0.rst`), signed off at both levels in the outline of 468.558 x 187.38 um. After it the bench grew (every link counter to 0xFFFF and past it, test mode, and the long run `+test=init_discards` outside sign-off's bench), and the function checks of both levels were run again on it at commit c4e687c (`runs/dsk_slice_function.rst`, `runs/dsk_top_function.rst`).
 
 ## Use
 
@@ -46,6 +71,8 @@ Release 1.0 is commit 542c5c3. From a clean checkout of it, `make signoff SIGNOF
 | `make pin-orders` | Copies both pin orders into `views/`, where sign-off compares them with the ones just built. |
 | `make handoff` | The set that chip integration receives, in `build/handoff/`: for each level GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, each mode's constraints written against the final layout, the scan chain list and the pin order, and the kit set-up script, with the release check and a manifest of SHA-256 sums and the commit (`doc/integration.rst`). |
 | `make clock-insertion` | Clock insertion delay and skew of both clocks across both levels, flat, at SS, FF and TT. |
+| `make hold-cells` | The hold cells of both final levels, each counted by the class of the pins it delays (`flow/common/hold_cells.tcl`). |
+| `make budgets-top` | The top's share of each path into and out of the slices against the slices' port budgets, for all four slices, with the flat slacks (`BUDGET_STAGE=grt` for the global route). |
 | `make signoff` | Every level from a clean checkout to GDS, then the sign-off command on each level and the project's own checks (flat timing, four-state reset check, scan shift of both levels, release check, SLVT share, floorplan targets). `SIGNOFF_FLAGS=--record` records the figures. |
 
 The flow needs the tools named in `tools/README.rst`, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, and the sign-off command `signoff`, which is the project's sign-off. `build/` holds every result and may be a link to a cache folder.
