@@ -115,5 +115,26 @@ expect pass "" "chain list of the miniature top" $chains --lef $cases/floorplan_
     --targets $cases/floorplan_top.json --def $cases/floorplan_top_gated.def \
     --blocks $work/handoff_slice_chains.tsv -o $work/handoff_top_chains.tsv
 
+# port buffers and don't-use cells
+port_cells() {
+    python3 scripts/port_cells.py --dont-use '*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* DFFHQx4* ICG*DC*' \
+        --clock core_clk --lef "$platform_lef/asap7sc7p5t_28_R_1x_220121a.lef" "$@"
+}
+block_lef="--lef $cases/floorplan_block.lef"
+expect pass "" "ports good" port_cells $block_lef $cases/ports_good.v
+expect fail "ports ports_block outputs: 1 port driven by HB1xp67" "ports output driven by a delay cell" \
+    port_cells $block_lef $cases/ports_output_delay.v
+expect fail "ports ports_block inputs: 1 port read by HB2xp67" "ports input read by a delay cell" \
+    port_cells $block_lef $cases/ports_input_delay.v
+expect fail "ports ports_block outputs: 1 port driven by DFFHQNx1" "ports output driven by a register" \
+    port_cells $block_lef $cases/ports_output_register.v
+expect fail "ports ports_block don't-use cells: 1 instance of INVxp33" "ports don't-use logic cell" \
+    port_cells $block_lef $cases/ports_dont_use.v
+expect fail "ports ports_block cells: no LEF describes mini_slice" "ports macro without a LEF" \
+    port_cells $cases/ports_good.v
+expect fail "ports ports_block clock inputs: clock ring_clk" "ports clock absent from the netlist" \
+    port_cells $block_lef --clock ring_clk $cases/ports_good.v
+expect fail "ports $work/missing.v input" "ports missing netlist" port_cells $block_lef $work/missing.v
+
 echo "checks: $passed passed, $failed failed"
 [ $failed -eq 0 ]

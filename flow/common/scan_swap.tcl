@@ -4,6 +4,13 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
+
+# the top swaps its ring flip-flops after the ports are buffered
+foreach iterm [$scan_enable getITerms] {
+  if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set scan_enable [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {

@@ -22,9 +22,7 @@ foreach {corner tag} {slow SS fast FF} {
   read_liberty -corner $corner $kit/lib/NLDM/fakeregfile_64x64.lib
 }
 
-# the layout flow's cells, and the delay cells for hold as behind the tree
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # the layout flow's constraints behind the tree, which time the shift paths too
 proc parasitics {route} {
@@ -51,7 +49,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
+
+# the delay cells for hold as behind the tree, with the port buffers kept
+source flow/common/port_nets.tcl
+keep_port_buffers 1
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 {*}$::env(SLICE_HOLD_OPTIONS)
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+keep_port_buffers 0
 detailed_placement
 check_placement
 

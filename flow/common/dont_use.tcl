@@ -1,0 +1,4 @@
+# The post-placement timing repair step reads no list of cells not to use, unlike the steps
+# around it, and sized 1,703 port buffers and 1,500 other cells down to HB1xp67 and other xp
+# cells in release 1.1.
+set_dont_use $::env(DONT_USE_CELLS)
