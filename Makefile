@@ -89,6 +89,26 @@ signoff-own:
 	$(PYTHON) scripts/floorplan_check.py --targets scripts/targets/dsk_top.json --routed \
 	  --def build/dsk_top/final/dsk_top.def --config flow/dsk_top/config.mk --lef build/kit/asap7/lef \
 	  --lef build/dsk_top/slice/dsk_slice.lef
+	$(MAKE) --no-print-directory port-cells
+	$(MAKE) --no-print-directory budgets-top
+
+# the budget report on constraints with one allowance cut, a case for each group and bound;
+# it reads the final top
+.PHONY: budgets-selftest
+budgets-selftest:
+	bash scripts/budgets_selftest.sh
+
+# port buffers and don't-use cells of both final netlists
+# Both levels are checked before the target fails. The slice's ports are also compared with the abstract
+# that the top read.
+.PHONY: port-cells
+port-cells:
+	status=0; \
+	$(PYTHON) scripts/port_cells.py build/dsk_slice/final/dsk_slice.v --level dsk_slice --clock core_clk \
+	  --lef build/kit/asap7/lef --lef build/dsk_top/slice/dsk_slice.lef --dont-use '$(SLICE_DONT_USE)' || status=1; \
+	$(PYTHON) scripts/port_cells.py build/dsk_top/final/dsk_top.v --level dsk_top --clock core_clk --clock ring_clk \
+	  --lef build/kit/asap7/lef --lef build/dsk_top/slice/dsk_slice.lef --dont-use '$(TOP_DONT_USE)' || status=1; \
+	exit $$status
 
 # hand-off set for chip integration: each level's files in HANDOFF_DIR/LEVEL, the kit set-up script
 # and the manifest beside them

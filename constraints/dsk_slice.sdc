@@ -34,7 +34,8 @@ switch $slice_mode {
 if {$slice_external_driver} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
-set_load 5 [all_outputs]
+# the top's wires from the north pins into the strip, up to 18 fF on its trial layout
+set_load 20 [all_outputs]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -51,37 +52,60 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set half_period [expr {$slice_period / 2.0}]
 
-# fabric links
-# 376 ps outside the top, and 24 ps for the top's port buffer and its wire to the slice's south edge
-# in shift every port takes half the 10 ns period, like the other ports
+# Budgets from the slice's reference, minimum and maximum, in ps. The top's part of each path
+# is its routed share with 15 ps added, and each minimum is the top's earliest change less
+# 10 ps. In shift the functional ports take half the period, and in func the scan ports.
 if {$slice_mode eq "shift"} {
-  set link_budget $half_period
-  set egress_budget $half_period
+  set link_budget [list 0 $half_period]
+  set egress_budget [list 0 $half_period]
+  set input_budget [list 0 $half_period]
+  set output_budget [list 0 $half_period]
+
+  # Scan takes 4000 ps outside the block and leaves the top 1000 ps across its strip each
+  # way, since the layout does not shorten these wires in shift.
+  set scan_in_budget [list 40 $half_period]
+  set scan_out_budget [list 35 $half_period]
 } else {
-  set link_budget 400
-  set egress_budget 520
+  # fabric links: 376 ps outside the block, and 110 ps for the top's port buffer, its hold
+  # cells and its reference clock, which lags the slices' by up to 47 ps at SS
+  set link_budget {-25 486}
+
+  # egress: 470 ps outside the block, and 80 ps across the top's strip to its port buffers
+  set egress_budget {-15 550}
+
+  # chip time, fabric latency and register access from the top's registers
+  set input_budget {10 420}
+
+  # Read data, probe reports and events go to the top's registers, setup included. The
+  # probe report registers stand by the pins and are clocked late, so the outputs must hold
+  # until 50 ps after the reference.
+  set output_budget {-50 375}
+
+  set scan_in_budget [list 0 $half_period]
+  set scan_out_budget [list 0 $half_period]
 }
-set_input_delay {*}$outside -max $link_budget [get_ports {link_valid[*] link_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {link_valid[*] link_data[*]}]
+
+# fabric links
+set_input_delay {*}$outside -max [lindex $link_budget 1] [get_ports {link_valid[*] link_data[*]}]
+set_input_delay {*}$outside -min [lindex $link_budget 0] [get_ports {link_valid[*] link_data[*]}]
 
 # egress
-# 470 ps outside the top, and 50 ps for the wire across the top's strip and its port buffer
-set_output_delay {*}$outside -max $egress_budget [get_ports {egress_valid[*] egress_data[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {egress_valid[*] egress_data[*]}]
+set_output_delay {*}$outside -max [lindex $egress_budget 1] [get_ports {egress_valid[*] egress_data[*]}]
+set_output_delay {*}$outside -min [lindex $egress_budget 0] [get_ports {egress_valid[*] egress_data[*]}]
 
-# chip time, fabric latency and register access from the top's registers, half the period each side
-set_input_delay {*}$outside -max $half_period [get_ports {chip_time[*] fabric_latency[*] cfg_valid cfg_write cfg_address[*] cfg_write_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {chip_time[*] fabric_latency[*] cfg_valid cfg_write cfg_address[*] cfg_write_data[*]}]
+# chip time, fabric latency and register access
+set_input_delay {*}$outside -max [lindex $input_budget 1] [get_ports {chip_time[*] fabric_latency[*] cfg_valid cfg_write cfg_address[*] cfg_write_data[*]}]
+set_input_delay {*}$outside -min [lindex $input_budget 0] [get_ports {chip_time[*] fabric_latency[*] cfg_valid cfg_write cfg_address[*] cfg_write_data[*]}]
 
-# read data, probe reports and events to the top's registers, half the period each side
-set_output_delay {*}$outside -max $half_period [get_ports {cfg_read_data[*] probe_* event_*}]
-set_output_delay {*}$outside -min 0 [get_ports {cfg_read_data[*] probe_* event_*}]
+# read data, probe reports and events
+set_output_delay {*}$outside -max [lindex $output_budget 1] [get_ports {cfg_read_data[*] probe_* event_*}]
+set_output_delay {*}$outside -min [lindex $output_budget 0] [get_ports {cfg_read_data[*] probe_* event_*}]
 
-# scan, from and to the top's east edge, half the period each side
-set_input_delay {*}$outside -max $half_period [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode scan_in[*]}]
-set_output_delay {*}$outside -max $half_period [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# scan
+set_input_delay {*}$outside -max [lindex $scan_in_budget 1] [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$outside -min [lindex $scan_in_budget 0] [get_ports {scan_en test_mode scan_in[*]}]
+set_output_delay {*}$outside -max [lindex $scan_out_budget 1] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min [lindex $scan_out_budget 0] [get_ports {scan_out[*]}]
 
 # reset
 if {$slice_mode eq "func"} {

@@ -41,11 +41,11 @@ from = ["core_rst_n"]
 modes = ["shift"]
 reason = "test_mode passes the reset port straight through in scan modes"
 
-# the slice's own port budgets, derived from the top's in doc/plan.rst
+# the slice's port budgets, minimum and maximum, as doc/plan.rst derives them (Timing budgets)
 [[timing.port]]
 name = ["link_valid", "link_data"]
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [-0.025, 0.486]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 against = "mean"
@@ -53,9 +53,41 @@ against = "mean"
 [[timing.port]]
 name = ["egress_valid", "egress_data"]
 modes = ["func"]
-output_ns = [0.0, 0.520]
+output_ns = [-0.015, 0.550]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 20.0
+against = "mean"
+
+[[timing.port]]
+name = ["chip_time", "fabric_latency", "cfg_valid", "cfg_write", "cfg_address", "cfg_write_data"]
+modes = ["func"]
+input_ns = [0.010, 0.420]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+against = "mean"
+
+[[timing.port]]
+name = ["cfg_read_data", "probe_valid", "probe_link", "probe_source", "probe_path", "probe_latency", "event_drop", "event_late", "event_probe_discard"]
+modes = ["func"]
+output_ns = [-0.050, 0.375]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 20.0
+against = "mean"
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in"]
+modes = ["shift"]
+input_ns = [0.040, 5.000]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+against = "mean"
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["shift"]
+output_ns = [0.035, 5.000]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 20.0
 against = "mean"
 
 [[timing.port]]
@@ -64,7 +96,7 @@ modes = ["func"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5.0
+load_ff = 20.0
 against = "mean"
 
 [[timing.port]]
@@ -73,7 +105,7 @@ modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5.0
+load_ff = 20.0
 against = "mean"
 
 [[allow]]

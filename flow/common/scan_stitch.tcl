@@ -79,9 +79,3 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
 # the scan ports are buffered with the others now that they drive and are driven
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
-
-# the top adds its own scan port buffers, and keeps its port nets after them
-if {![info exists keep_ports_later]} {
-  source [file join [file dirname [info script]] port_nets.tcl]
-  keep_port_nets
-}

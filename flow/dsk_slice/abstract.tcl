@@ -42,6 +42,14 @@ if {$stage eq "final"} {
 
 write_timing_model -library_name dsk_slice_$name $views/dsk_slice_$name.lib
 
+# The port budgets count from the registers' mean clock arrival, which the model leaves out.
+# The top's repairs and its budget report add it to each copy's clock pin.
+if {$stage eq "final"} {
+  set reference [open $views/dsk_slice_${name}_reference.txt w]
+  puts $reference [format "core_clk %.3f" [mean_clock_arrival core_clk]]
+  close $reference
+}
+
 # abstract and pin order, once
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/dsk_slice.lef

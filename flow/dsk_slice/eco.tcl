@@ -52,11 +52,11 @@ repair_design
 
 # the delay cells for hold as behind the tree, with the port buffers kept
 source flow/common/port_nets.tcl
-keep_port_buffers 1
+keep_ports 1
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 {*}$::env(SLICE_HOLD_OPTIONS)
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-keep_port_buffers 0
+keep_ports 0
 detailed_placement
 check_placement
 

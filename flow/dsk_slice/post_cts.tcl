@@ -199,11 +199,11 @@ estimate_parasitics -placement
 # smallest of them for port buffers that have slack.
 repair_timing_helper -setup
 source [file join [file dirname [info script]] .. common port_nets.tcl]
-keep_port_buffers 1
+keep_ports 1
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper -hold
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-keep_port_buffers 0
+keep_ports 0
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

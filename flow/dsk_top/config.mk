@@ -76,7 +76,12 @@ export PLACE_DENSITY = 0.60
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(DSK_ROOT)/flow/dsk_top/scan_stitch.tcl
 export TNS_END_PERCENT = 100
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DSK_ROOT)/flow/common/dont_use.tcl
 export SKIP_REPORT_METRICS = 1
+
+# the slices' budgets, which the repairs after the tree keep to
+export SLICE_BUDGET_SDC = $(DSK_ROOT)/constraints/dsk_slice.sdc
+export SLICE_VIEW_DIR = $(dir $(SLICE_LIB))
 
 # later stages, each in a file of its own
 include $(DSK_ROOT)/flow/dsk_top/cts.mk

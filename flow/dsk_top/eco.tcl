@@ -23,9 +23,7 @@ foreach {corner tag view} {slow SS dsk_slice.lib fast FF dsk_slice_fast.lib} {
 read_db $route/dsk_top.odb
 source $kit/setRC.tcl
 
-# the layout flow's cells, and the delay cells for hold as behind the tree
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # the layout flow's constraints behind the tree, which time the shift paths too
 proc parasitics {kit} {
@@ -36,19 +34,33 @@ set ::clock_tree_built 1
 read_sdc constraints/dsk_top.sdc
 set_propagated_clock [all_clocks]
 parasitics $kit
+
+# the slices' budgets in place of their models' checks
+source flow/common/slice_budgets.tcl
+assign_slice_budgets constraints/dsk_slice.sdc $slice
+report_worst_slack -max
 report_worst_slack -min
 report_tns -min
 
-# Hold repair with new cells placed legally among the old ones, at the 10 ps margin of the
-# tree's repair. The place and route tool's own options (TOP_HOLD_OPTIONS) keep the repair to
-# the ends under it.
+# Setup repair of the paths into and out of the slices, whose routed wires over the strip's
+# RAMs came out up to 30 ps longer than at global route, then hold repair, with new cells
+# placed legally among the old ones, at the 10 ps margin of the tree's repair. The place and
+# route tool's own options (TOP_HOLD_OPTIONS) keep the hold repair to the ends under it.
 set places [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 remove_fillers
 global_route -start_incremental
+repair_timing -setup
+
+# the delay cells for hold as behind the tree, with the port buffers kept
+source flow/common/port_nets.tcl
+keep_ports 1
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 {*}$::env(TOP_HOLD_OPTIONS)
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+keep_ports 0
 detailed_placement
 check_placement
 

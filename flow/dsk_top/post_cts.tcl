@@ -152,6 +152,9 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC)
 
 # timing repair and legal placement
+source [file join [file dirname [info script]] .. common slice_budgets.tcl]
+# the tree's hold repair keeps its own margin, so the minimum budgets take none
+assign_slice_budgets $::env(SLICE_BUDGET_SDC) $::env(SLICE_VIEW_DIR) 15 0
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -4,3 +4,6 @@
 # the slices' link inputs against that: 1,449 chains in release 1.0. Hold is repaired once on
 # the routed top at its extracted parasitics (eco.tcl).
 set ::env(HOLD_SLACK_MARGIN) -1000
+
+source [file join [file dirname [info script]] .. common slice_budgets.tcl]
+assign_slice_budgets $::env(SLICE_BUDGET_SDC) $::env(SLICE_VIEW_DIR)

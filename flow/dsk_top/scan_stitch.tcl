@@ -6,7 +6,6 @@ set project [file dirname [file dirname [file dirname [info script]]]]
 
 # the core chains
 set ::env(SCAN_CHAINS) 7
-set keep_ports_later 1
 source $project/flow/common/scan_stitch.tcl
 
 # the ring flip-flops, swapped in place
@@ -201,6 +200,3 @@ for {set bit 0} {$bit < 40} {incr bit} {
   $gate setPlacementStatus PLACED
 }
 utl::info FLW 933 "scan ports: 40 outputs gated by [$test_mode getName] at their chain ends, 40 inputs at their ports"
-
-source $project/flow/common/port_nets.tcl
-keep_port_nets
