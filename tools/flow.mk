@@ -15,8 +15,9 @@ SLICE_RESULTS := $(SLICE_WORK)/results/asap7/dsk_slice/base
 SLICE_FLOORPLAN_SCRIPTS := $(addprefix $(DSK_ROOT)/flow/,dsk_slice/config.mk dsk_slice/pins.tcl \
   dsk_slice/columns.tcl dsk_slice/pdn.tcl dsk_slice/parasitics.tcl common/tapcell.tcl common/scan_swap.tcl)
 SLICE_PLACE_SCRIPTS := $(addprefix $(DSK_ROOT)/flow/,dsk_slice/config.mk common/scan_stitch.tcl \
-  dsk_slice/report_place.tcl)
-SLICE_CTS_SCRIPTS := $(addprefix $(DSK_ROOT)/flow/dsk_slice/,cts.mk pre_cts.tcl post_cts.tcl) $(SLICE_SYNTH_SDC)
+  common/port_nets.tcl dsk_slice/report_place.tcl)
+SLICE_CTS_SCRIPTS := $(addprefix $(DSK_ROOT)/flow/dsk_slice/,cts.mk pre_cts.tcl post_cts.tcl) $(SLICE_SYNTH_SDC) \
+  $(DSK_ROOT)/flow/common/port_nets.tcl
 SLICE_ROUTE_SCRIPTS := $(addprefix $(DSK_ROOT)/flow/dsk_slice/,route.mk pre_grt.tcl)
 LAYPNR_VERSION = $(shell $(LAYPNR) --version 2>&1 | head -1)
 
@@ -145,7 +146,7 @@ SLICE_HOLD_OPTIONS := -hold_missed_only
 eco-slice: $(SLICE_BUILD)/eco/dsk_slice.odb
 
 $(SLICE_BUILD)/eco.stamp: $(SLICE_BUILD)/route/dsk_slice.odb FORCE
-	@$(call content_stamp,$@,$< $(DSK_ROOT)/flow/dsk_slice/eco.tcl $(SLICE_SYNTH_SDC),$(SLICE_RUN_TAG) $(SLICE_DONT_USE) $(SLICE_HOLD_OPTIONS))
+	@$(call content_stamp,$@,$< $(DSK_ROOT)/flow/dsk_slice/eco.tcl $(DSK_ROOT)/flow/common/port_nets.tcl $(SLICE_SYNTH_SDC),$(SLICE_RUN_TAG) $(SLICE_DONT_USE) $(SLICE_HOLD_OPTIONS))
 
 $(SLICE_BUILD)/eco/dsk_slice.odb: $(SLICE_BUILD)/eco.stamp
 	rm -rf $(SLICE_BUILD)/eco

@@ -74,6 +74,7 @@ $(TOP_SLICE_COPY)/dsk_slice.lef: $(TOP_BUILD)/synth.stamp
 	cp $(TOP_SLICE_FAST_LIB) $(TOP_SLICE_COPY)/dsk_slice_fast.lib
 	cp $(TOP_SLICE_TYPICAL_LIB) $(TOP_SLICE_COPY)/dsk_slice_typical.lib
 	cp $(TOP_SLICE_LEF) $(TOP_SLICE_COPY)/dsk_slice.lef
+	$(if $(TOP_SLICE_STAND_IN),,cp $(SLICE_VIEWS)/dsk_slice_*_reference.txt $(TOP_SLICE_COPY)/)
 
 $(TOP_BUILD)/synth/dsk_top.v: $(TOP_SLICE_COPY)/dsk_slice.lef
 	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/kit
@@ -101,7 +102,8 @@ TOP_FLOW := $(TOP_ROOT)/flow/dsk_top
 TOP_SLICE_VIEWS = $(addprefix $(TOP_SLICE_COPY)/,dsk_slice.lef dsk_slice.lib dsk_slice_fast.lib dsk_slice_typical.lib)
 TOP_FLOORPLAN_SCRIPTS := $(addprefix $(TOP_FLOW)/,config.mk floorplan.tcl pins.tcl pdn.tcl bumps.tcl) \
   $(addprefix $(TOP_ROOT)/flow/common/,tapcell.tcl scan_swap.tcl)
-TOP_PLACE_SCRIPTS := $(TOP_CONFIG) $(TOP_FLOW)/scan_stitch.tcl $(TOP_ROOT)/flow/common/scan_stitch.tcl $(TOP_FLOW)/report_place.tcl
+TOP_PLACE_SCRIPTS := $(TOP_CONFIG) $(TOP_FLOW)/scan_stitch.tcl $(TOP_ROOT)/flow/common/scan_stitch.tcl \
+  $(TOP_ROOT)/flow/common/port_nets.tcl $(TOP_ROOT)/flow/common/dont_use.tcl $(TOP_FLOW)/report_place.tcl
 TOP_MODE_SDC := $(addprefix $(TOP_ROOT)/constraints/,dsk_top.sdc dsk_top_func.sdc dsk_top_shift.sdc)
 TOP_REPORT_SCRIPTS := $(TOP_FLOW)/report_timing.tcl $(TOP_MODE_SDC)
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* DFFHQx4* ICG*DC*
@@ -182,7 +184,8 @@ $(TOP_BUILD)/place/dsk_top.odb: $(TOP_BUILD)/place.stamp
 # clock-pin slew it aims at, in ps.
 TOP_CTS_ARGS := -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -no_inverters -max_skew 30 -max_slew 60
-TOP_CTS_SCRIPTS := $(addprefix $(TOP_FLOW)/,cts.mk pre_cts.tcl post_cts.tcl) $(TOP_REPORT_SCRIPTS)
+TOP_CTS_SCRIPTS := $(addprefix $(TOP_FLOW)/,cts.mk pre_cts.tcl post_cts.tcl) $(TOP_ROOT)/flow/common/slice_budgets.tcl \
+  $(TOP_ROOT)/constraints/dsk_slice.sdc $(TOP_REPORT_SCRIPTS)
 TOP_LOGS := $(TOP_WORK)/logs/asap7/dsk_top/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/dsk_top/base
 
@@ -207,7 +210,8 @@ $(TOP_BUILD)/cts/dsk_top.odb: $(TOP_BUILD)/cts.stamp
 	$(call top_report,cts)
 
 # global route, setup and hold repair on its wires
-TOP_GRT_SCRIPTS := $(TOP_FLOW)/route.mk $(TOP_FLOW)/pre_grt.tcl $(TOP_REPORT_SCRIPTS)
+TOP_GRT_SCRIPTS := $(TOP_FLOW)/route.mk $(TOP_FLOW)/pre_grt.tcl $(TOP_ROOT)/flow/common/slice_budgets.tcl \
+  $(TOP_ROOT)/constraints/dsk_slice.sdc $(TOP_REPORT_SCRIPTS)
 grt-top: $(TOP_BUILD)/grt/dsk_top.odb
 
 $(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/cts/dsk_top.odb FORCE
@@ -249,7 +253,8 @@ $(TOP_BUILD)/route/dsk_top.odb: $(TOP_BUILD)/route.stamp
 # alone, as in the slice (eco-slice); the global route repairs no hold (pre_grt.tcl)
 TOP_HOLD_OPTIONS := -hold_missed_only
 TOP_FILL_CELLS := $(foreach flavour,L R SL,$(addsuffix _ASAP7_75t_$(flavour),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
-TOP_ECO_SCRIPTS := $(TOP_FLOW)/eco.tcl $(TOP_ROOT)/constraints/dsk_top.sdc $(TOP_REPORT_SCRIPTS)
+TOP_ECO_SCRIPTS := $(TOP_FLOW)/eco.tcl $(TOP_ROOT)/flow/common/port_nets.tcl $(TOP_ROOT)/flow/common/slice_budgets.tcl \
+  $(TOP_ROOT)/constraints/dsk_top.sdc $(TOP_ROOT)/constraints/dsk_slice.sdc $(TOP_REPORT_SCRIPTS)
 eco-top: $(TOP_BUILD)/eco/dsk_top.odb
 
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route/dsk_top.odb FORCE
@@ -307,11 +312,18 @@ hold-cells:
 	  grep "^hold cells:" $(TOP_ROOT)/build/$$(dirname $$(dirname $$level))_hold_cells.log; \
 	done
 
+# BUDGET_SDC_DIR reads the slice's constraints from another folder, as the self-test does
+BUDGET_SDC_DIR ?= constraints
+BUDGET_LOG_DIR ?= $(TOP_BUILD)/$(BUDGET_STAGE)
+BUDGET_MODES ?= func shift
 budgets-top:
 	@test -f $(TOP_BUILD)/$(BUDGET_STAGE)/dsk_top.odb || { echo "budgets-top: no $(BUDGET_STAGE) top"; exit 1; }
-	@export REPORT_STAGE=$(BUDGET_STAGE); $(TOP_LAYPNR) $(TOP_FLOW)/report_budgets.tcl \
-	  > $(TOP_BUILD)/$(BUDGET_STAGE)/budgets.log 2>&1 || { tail -5 $(TOP_BUILD)/$(BUDGET_STAGE)/budgets.log; exit 1; }
-	@grep "^budget:" $(TOP_BUILD)/$(BUDGET_STAGE)/budgets.log
+	@mkdir -p $(BUDGET_LOG_DIR)
+	@status=0; for mode in $(BUDGET_MODES); do \
+	  export REPORT_STAGE=$(BUDGET_STAGE) BUDGET_MODE=$$mode BUDGET_SDC_DIR=$(BUDGET_SDC_DIR); \
+	  $(TOP_LAYPNR) $(TOP_FLOW)/report_budgets.tcl > $(BUDGET_LOG_DIR)/budgets_$$mode.log 2>&1 || status=1; \
+	  grep "^budget:" $(BUDGET_LOG_DIR)/budgets_$$mode.log || tail -5 $(BUDGET_LOG_DIR)/budgets_$$mode.log; \
+	done; exit $$status
 
 # Hand-off views of the top: the abstract, the pin order and the timing model of each corner,
 # one corner a session, from the final top on the slice's views of that corner; beside them
