@@ -12,8 +12,8 @@ missed=0
 
 # case name, mode, the group's FAIL text, and the edit of the constraints
 cases=(
-  "link_max|func|func link max|s/set link_budget {-10 486}/set link_budget {-10 410}/"
-  "link_min|func|func link min|s/set link_budget {-10 486}/set link_budget {30 486}/"
+  "link_max|func|func link max|s/set link_budget {-25 486}/set link_budget {-25 410}/"
+  "link_min|func|func link min|s/set link_budget {-25 486}/set link_budget {30 486}/"
   "input_max|func|func to slice max|s/set input_budget {10 420}/set input_budget {10 300}/"
   "input_min|func|func to slice min|s/set input_budget {10 420}/set input_budget {60 420}/"
   "output_max|func|func from slice max|s/set output_budget {-50 375}/set output_budget {-50 250}/"
