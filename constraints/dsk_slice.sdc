@@ -34,8 +34,10 @@ switch $slice_mode {
 if {$slice_external_driver} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
-# the top's wires from the north pins into the strip, up to 18 fF on its trial layout
-set_load 20 [all_outputs]
+# the top's wires from the north pins into the strip, up to 19.7 fF (egress and scan) and
+# 29.1 fF (read data, probe reports and events) on the release candidate
+set_load 25 [all_outputs]
+set_load 35 [get_ports {cfg_read_data[*] probe_* event_*}]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -63,7 +65,7 @@ if {$slice_mode eq "shift"} {
 
   # Scan takes 4000 ps outside the block and leaves the top 1000 ps across its strip each
   # way, since the layout does not shorten these wires in shift.
-  set scan_in_budget [list 40 $half_period]
+  set scan_in_budget [list 20 $half_period]
   set scan_out_budget [list 35 $half_period]
 } else {
   # fabric links: 376 ps outside the block, and 110 ps for the top's port buffer, its hold
@@ -71,15 +73,15 @@ if {$slice_mode eq "shift"} {
   set link_budget {-25 486}
 
   # egress: 470 ps outside the block, and 80 ps across the top's strip to its port buffers
-  set egress_budget {-15 550}
+  set egress_budget {-5 550}
 
   # chip time, fabric latency and register access from the top's registers
   set input_budget {10 420}
 
   # Read data, probe reports and events go to the top's registers, setup included. The
   # probe report registers stand by the pins and are clocked late, so the outputs must hold
-  # until 50 ps after the reference.
-  set output_budget {-50 375}
+  # until 20 ps after the reference.
+  set output_budget {-20 375}
 
   set scan_in_budget [list 0 $half_period]
   set scan_out_budget [list 0 $half_period]
@@ -110,8 +112,9 @@ set_output_delay {*}$outside -min [lindex $scan_out_budget 0] [get_ports {scan_o
 # reset
 if {$slice_mode eq "func"} {
   # core_rst_n is asynchronous to core_clk. Its assertion must reach the reset synchronizer
-  # within one period, and its release is resynchronized there, so it has no hold check.
-  set_max_delay -ignore_clock_latency $slice_period -from [get_ports core_rst_n]
+  # within one period, of which the top keeps all but 200 ps, and its release is
+  # resynchronized there, so it has no hold check.
+  set_max_delay -ignore_clock_latency 200 -from [get_ports core_rst_n]
   set_false_path -hold -from [get_ports core_rst_n]
 } else {
   # In scan modes test_mode passes core_rst_n straight to the registers, and the tester

@@ -126,6 +126,8 @@ expect fail "ports ports_block outputs: 1 port driven by HB1xp67" "ports output 
     port_cells $block_lef $cases/ports_output_delay.v
 expect fail "ports ports_block inputs: 1 port read by HB2xp67" "ports input read by a delay cell" \
     port_cells $block_lef $cases/ports_input_delay.v
+expect fail "ports ports_block inputs: 1 port read by a hold repair's cell" "ports input read by a hold buffer" \
+    port_cells $block_lef $cases/ports_input_hold_buffer.v
 expect fail "ports ports_block outputs: 1 port driven by DFFHQNx1" "ports output driven by a register" \
     port_cells $block_lef $cases/ports_output_register.v
 expect fail "ports ports_block don't-use cells: 1 instance of INVxp33" "ports don't-use logic cell" \

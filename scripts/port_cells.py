@@ -15,6 +15,8 @@ BUFFER = re.compile(r"^BUF")
 DELAY = re.compile(r"^HB[1-4]xp67_")
 TIE = re.compile(r"^TIE(HI|LO)x1_")
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL)")
+# hold repair names its cells so, buffers as well as delay cells
+HOLD_CELL = re.compile(r"^hold\d+$")
 SHOWN = 5
 
 
@@ -489,6 +491,8 @@ def main():
         for name, cell in sources:
             output_cells[name] = cell
             port_cells.add(name)
+            if HOLD_CELL.match(name):
+                failures[("outputs", "driven by a hold repair's cell, ahead of no port buffer")].add(bit)
             if TIE.match(cell) and len(sources) == 1:
                 tied[cell].append(bit)
                 continue
@@ -539,6 +543,8 @@ def main():
             unread.append(bit)
         for name, cell in cells_read:
             input_cells[name] = cell
+            if HOLD_CELL.match(name):
+                failures[("inputs", "read by a hold repair's cell ahead of the port buffer")].add(bit)
             reason = verdict(cell)
             if reason:
                 failures[("inputs", f"read by {cell}, {reason}")].add(bit)

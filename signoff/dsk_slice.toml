@@ -53,9 +53,9 @@ against = "mean"
 [[timing.port]]
 name = ["egress_valid", "egress_data"]
 modes = ["func"]
-output_ns = [-0.015, 0.550]
+output_ns = [-0.005, 0.550]
 driver = "BUFx4_ASAP7_75t_L"
-load_ff = 20.0
+load_ff = 25.0
 against = "mean"
 
 [[timing.port]]
@@ -69,15 +69,15 @@ against = "mean"
 [[timing.port]]
 name = ["cfg_read_data", "probe_valid", "probe_link", "probe_source", "probe_path", "probe_latency", "event_drop", "event_late", "event_probe_discard"]
 modes = ["func"]
-output_ns = [-0.050, 0.375]
+output_ns = [-0.020, 0.375]
 driver = "BUFx4_ASAP7_75t_L"
-load_ff = 20.0
+load_ff = 35.0
 against = "mean"
 
 [[timing.port]]
 name = ["scan_en", "test_mode", "scan_in"]
 modes = ["shift"]
-input_ns = [0.040, 5.000]
+input_ns = [0.020, 5.000]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 against = "mean"
@@ -87,7 +87,7 @@ name = ["scan_out"]
 modes = ["shift"]
 output_ns = [0.035, 5.000]
 driver = "BUFx4_ASAP7_75t_L"
-load_ff = 20.0
+load_ff = 25.0
 against = "mean"
 
 [[timing.port]]
@@ -96,7 +96,7 @@ modes = ["func"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_L"
-load_ff = 20.0
+load_ff = 25.0
 against = "mean"
 
 [[timing.port]]
@@ -105,7 +105,7 @@ modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_L"
-load_ff = 20.0
+load_ff = 25.0
 against = "mean"
 
 [[allow]]

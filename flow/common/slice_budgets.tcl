@@ -69,11 +69,13 @@ proc delay_for {delays kind bound pin} {
 # The top's layout repairs its part of each path into and out of a slice against what the
 # slice's budgets leave it, where the slice's timing model would give it far more or less.
 # Each input pin of a copy gets a setup check at SS, 15 ps inside the maximum budget, and a
-# hold check at FF, by default 10 ps inside the minimum budget, since the timer credits the
-# common clock path, which the budget report does not, up to 8 ps at FF. Each output pin
-# gets a delay at SS from its clock pin that puts the slice's latest change 15 ps late. All
-# count from the copy's clock pin plus the registers' mean clock arrival, and the top's
-# uncertainty is given back, since the slice's own run charges it.
+# hold check at FF at the minimum, and each output pin a delay from its clock pin that puts
+# the slice's latest change at SS 15 ps late and its earliest at FF at the minimum. All
+# count from the copy's reference, its clock pin midway between early and late plus the
+# registers' mean clock arrival, where the timer takes the clock pin early or late, and the
+# top's uncertainty is given back, since the slice's own run charges it. The timer credits
+# the common clock path in hold, which the budget report does not, up to 8 ps at FF, so the
+# minimums take 5 ps by default.
 proc reference_inside {views corner} {
   set file $views/dsk_slice_${corner}_reference.txt
   set channel [open $file]
@@ -82,7 +84,15 @@ proc reference_inside {views corner} {
   return $inside
 }
 
-proc assign_slice_budgets {sdc views {margin 15} {hold_margin 10}} {
+proc clock_pin_window {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "budget: no arrival of core_clk at [get_full_name $pin] at $corner: $text"
+  }
+  list $early $late
+}
+
+proc assign_slice_budgets {sdc views {margin 15} {hold_margin 5}} {
   if {![file exists $views/dsk_slice_slow_reference.txt]} {
     utl::info FLW 963 "no reference in $views: the slice's views are a stand-in, and no budget is assigned"
     return
@@ -90,8 +100,9 @@ proc assign_slice_budgets {sdc views {margin 15} {hold_margin 10}} {
   set period 941.0
   set setup_uncertainty 28.0
   set hold_uncertainty 8.0
-  # the constraints' late cell derate, which the timer applies to an assigned delay too
+  # the constraints' cell derates, which the timer applies to an assigned delay too
   set late_derate 1.05
+  set early_derate 0.95
   set delays [port_delays $sdc [list slice_mode func slice_period $period slice_external_driver 0]]
   set slow [reference_inside $views slow]
   set fast [reference_inside $views fast]
@@ -99,6 +110,13 @@ proc assign_slice_budgets {sdc views {margin 15} {hold_margin 10}} {
   set untimed 0
   foreach slice [get_cells -filter "ref_name == dsk_slice" *] {
     set clock [get_pins -of_objects $slice -filter "name == core_clk"]
+
+    # the clock pin's early and late arrival from its midpoint
+    lassign [clock_pin_window $clock slow] early late
+    set slow_early [expr {($late - $early) / 2.0}]
+    lassign [clock_pin_window $clock fast] early late
+    set fast_late [expr {($late - $early) / 2.0}]
+
     foreach pin [get_pins -of_objects $slice] {
       set name [get_property $pin name]
       if {![regexp {^(link_|egress_|chip_time|fabric_latency|cfg_|probe_|event_)} $name]} continue
@@ -106,14 +124,17 @@ proc assign_slice_budgets {sdc views {margin 15} {hold_margin 10}} {
       if {$direction eq "input"} {
         set maximum [delay_for $delays input max $name]
         set minimum [delay_for $delays input min $name]
-        set setup [expr {$period - $setup_uncertainty - $slow - ($maximum - $margin)}]
-        set hold [expr {$fast + $minimum + $hold_margin - $hold_uncertainty}]
+        set setup [expr {$period - $setup_uncertainty - $slow - ($maximum - $margin) - $slow_early}]
+        set hold [expr {$fast + $minimum + $hold_margin - $hold_uncertainty - $fast_late}]
         set commands [list [list set_assigned_check -scene slow -setup -rise -fall -from $clock -to $pin $setup] \
           [list set_assigned_check -scene fast -hold -rise -fall -from $clock -to $pin $hold]]
       } else {
         set maximum [delay_for $delays output max $name]
-        set delay [expr {($slow + $period - $setup_uncertainty - ($maximum - $margin)) / $late_derate}]
-        set commands [list [list set_assigned_delay -scene slow -cell -from $clock -to $pin $delay]]
+        set minimum [delay_for $delays output min $name]
+        set latest [expr {($slow + $period - $setup_uncertainty - ($maximum - $margin) - $slow_early) / $late_derate}]
+        set earliest [expr {($fast - $minimum - $hold_margin + $hold_uncertainty + $fast_late) / $early_derate}]
+        set commands [list [list set_assigned_delay -scene slow -cell -max -from $clock -to $pin $latest] \
+          [list set_assigned_delay -scene fast -cell -min -from $clock -to $pin $earliest]]
       }
 
       # unread inputs and the constant half of the read bus have no timing in the model

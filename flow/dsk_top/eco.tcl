@@ -42,15 +42,20 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -min
 
-# Setup repair of the paths into and out of the slices, whose routed wires over the strip's
-# RAMs came out up to 30 ps longer than at global route, then hold repair, with new cells
-# placed legally among the old ones, at the 10 ps margin of the tree's repair. The place and
-# route tool's own options (TOP_HOLD_OPTIONS) keep the hold repair to the ends under it.
+# Slew and load repair at the extracted parasitics, before global routing estimates them
+# again, of nets that the router took round the crowded channels between the slices (one
+# cell in a channel reached its register in the strip with 241 um of wire, 60 fF and 963 ps
+# of slew), setup repair of the paths into and out of the slices,
+# whose routed wires over the RAMs came out up to 30 ps longer than at global route, then hold
+# repair, with new cells placed legally among the old ones, at the 10 ps margin of the tree's
+# repair. The place and route tool's own options (TOP_HOLD_OPTIONS) keep the hold repair to
+# the ends under it.
 set places [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 remove_fillers
+repair_design
 global_route -start_incremental
 repair_timing -setup
 

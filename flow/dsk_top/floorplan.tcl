@@ -48,6 +48,22 @@ set strip_y [expr {[$core yMin] + $row_height * int(ceil(double($strip_y - [$cor
 set strip_height [expr {[$core yMax] - $strip_y}]
 puts "floorplan: strip [expr {$strip_height / $um}] um high from y [expr {$strip_y / $um}]"
 
+# The channels between the slices and the gaps at both ends take no logic. A cell there reaches
+# the strip through 10 um of channel between the slices' obstructions, and the router took one
+# such net round 241 um of wire.
+set edges [list [$core xMin]]
+foreach inst $slices {
+  lassign [$inst getLocation] x
+  lappend edges $x [expr {$x + $slice_width}]
+}
+lappend edges [$core xMax]
+# Soft blockages, because the rows' end caps stand in them.
+foreach {left right} $edges {
+  set blockage [odb::dbBlockage_create $block $left $slice_y $right $strip_y]
+  $blockage setSoft
+}
+puts "floorplan: [expr {[llength $edges] / 2}] soft placement blockages beside the slices"
+
 # Strip memories: the four flow-table macros at the west end beside the lookup and ring ports,
 # the four path-latency macros at the east end, each set as two mirrored pairs whose pins face
 # a logic channel. They stand against the north edge, so that the rows under them join the

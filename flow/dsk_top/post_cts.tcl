@@ -153,9 +153,13 @@ source $::env(TOP_SDC)
 
 # timing repair and legal placement
 source [file join [file dirname [info script]] .. common slice_budgets.tcl]
-# the tree's hold repair keeps its own margin, so the minimum budgets take none
-assign_slice_budgets $::env(SLICE_BUDGET_SDC) $::env(SLICE_VIEW_DIR) 15 0
-repair_timing_helper
+source [file join [file dirname [info script]] .. common port_nets.tcl]
+# the tree's hold repair keeps a margin of 10 ps, which the minimum budgets give back
+assign_slice_budgets $::env(SLICE_BUDGET_SDC) $::env(SLICE_VIEW_DIR) 15 -10
+repair_timing_helper -setup
+keep_ports 1
+repair_timing_helper -hold
+keep_ports 0
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
