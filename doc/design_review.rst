@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. Findings R1 to R10 come from the first review of the plan and R11 to R15 from a second review of the plan as fixed. Every fix is in the plan and, where it shows at the ports, in *Interface*. Findings R16 to R26 come from a review of the plan as revised for release 1.1 (*Floorplan*, *Timing budgets* and *Sizing and freeze*), made against the figures of the chosen outline's trial layout before its release layout was built; it recomputed each derivation, timed each budget from the slices' reference clock on that layout, and read the scripts against the text.
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. Findings R1 to R10 come from the first review of the plan and R11 to R15 from a second review of the plan as fixed. Every fix is in the plan and, where it shows at the ports, in *Interface*. Findings R16 to R26 come from a review of the plan as revised for release 1.1 (*Floorplan*, *Timing budgets* and *Sizing and freeze*), made against the figures of the chosen outline's trial layout before its release layout was built; it recomputed each derivation, timed each budget from the slices' reference clock on that layout, and read the scripts against the text. Findings R27 to R34 come from a review of *Timing budgets* and *Port buffers* as revised for release 1.2, made against the paths of the trial layout and of the release candidate before the release layout was built, which recomputed each budget and read the scripts against the text.
 
 Testbench runs are named by their plusarg (``+test=NAME``). A run marked planned does not yet contain the case. The sign-off figures are from each level's whole run on the routed layout.
 
@@ -92,23 +92,23 @@ Testbench runs are named by their plusarg (``+test=NAME``). A run marked planned
    * - R16
      - Egress: the slice's 520 ps assumes 50 ps for the top's buffer and the wire across the strip. On the trial layout the worst egress path (slice 3 to ``egress_data[1313]``) left the slice pin at 473.1 ps and reached the port at 601.0 ps, 127.9 ps in the top, 121.5 ps of it in one ``HB1xp67`` port buffer with 211 ps of output slew.
      - moderate
-     - Not changed in release 1.1. The port buffers are delay cells because the flow sizes its ``BUFx2`` port buffers down at placement (also in release 1.0); the slices use about 190 ps less than their egress budget, so the sum holds. *Timing budgets* states the measured share and its cause; the port buffers stay open.
-     - ``make budgets-top`` on the routed top: the top's share of egress 136.2 ps against 50, setup +128.5 ps. Flat timing (``make flat-timing``) in ``make signoff``.
+     - Fixed in release 1.2. Port buffers are ``BUFx2`` cells that the repairs size for their load, the list of cells not to use binds the post-placement repair as well (``flow/common/dont_use.tcl``), and hold repair holds the port nets and buffers (``flow/common/port_nets.tcl``, but see R29). The egress budget is derived from the top's routed share, 550 ps with 80 ps for the top, and the top is repaired against it (``flow/common/slice_budgets.tcl``).
+     - ``make port-cells``: no delay cell at any port of either level, egress driven by ``BUFx3`` and ``BUFx6f``. ``make budgets-top`` on the final top: egress 68.2 ps of 80, earliest change 15.5 ps against -15. ``make budgets-selftest``: both egress cases fail as they must.
    * - R17
      - The half-period ports: ``fabric_latency[2]`` into slice 0 arrived 564 ps after the slice's reference clock against 470.5, ``cfg_write_data[1]`` into slice 3 549 ps (from a register 340 um away at the west end), ``cfg_read_data[8]`` out of slice 3 about 504 ps. The reason "the route crosses at most the strip" is wrong for registers at the west end.
      - moderate
-     - Not changed: the slices take under 300 ps of their half, so the sums hold. The reason in the budget table no longer claims the strip; *Timing budgets* gives the measured shares and their cause.
-     - ``make budgets-top``: into a slice 570.4 ps of 470.5 (setup +152.9 ps), out of one 544.4 ps (+199.6 ps). Flat timing.
+     - Fixed in release 1.2. Both budgets are derived from the top's routed shares and the top is repaired against them. The top gets 420 ps into a slice and 375 ps out of one, setup included, and the slice keeps 493 and 538 ps. No reason claims the strip.
+     - ``make budgets-top`` on the final top: into a slice 382.4 ps of 420 (``u_slice3/cfg_valid``), out of one 341.4 ps of 375 (``u_slice3/cfg_read_data[15]``), earliest changes 33.1 ps against 10 and -10.6 ps against -50. ``make budgets-selftest``. Flat timing.
    * - R18
      - Link: 400 ps = 376 + 24 ps. ``link_valid[12]`` into slice 3 took 64 ps in the top (an ``HB1xp67`` port buffer of 29 ps and a hold cell of 34 ps).
      - minor
-     - As R16; the slices use 220 ps or more less than their link budget.
-     - ``make budgets-top``: the top's share 73.6 ps of 24, setup +242.6 ps, hold +10.1 ps.
+     - Fixed in release 1.2. The link gets 486 ps (376 ps outside and 110 ps for the top) and a minimum of -25 ps, and its port buffers are ``BUFx2``. The top's hold cells on link bits are R27.
+     - ``make budgets-top`` on the final top: link 84.1 ps of 110, earliest change -7.0 ps against -25. ``make port-cells``. ``make budgets-selftest``.
    * - R19
      - ``make budgets-top`` printed flat slack, which includes the slices' spare time and hid R16 to R18, and timed only slice 3, called the farthest from the strip's middle, although slices 0 and 3 stand alike and the chip-time counter sits over slice 2.
      - moderate
-     - ``flow/dsk_top/report_budgets.tcl`` times all four slices and prints each group's top share against the share that the slice's budget leaves, beside the slacks. The plan no longer calls slice 3 the farthest.
-     - ``make budgets-top`` (``runs/dsk_top_outline.rst``).
+     - Fixed in release 1.2. ``flow/dsk_top/report_budgets.tcl`` reads both bounds of every group from the slice's constraints and times every copy from its own reference, its clock pin midway between early and late plus the mean register arrival that the slice's view step writes. It splits each copy's worst path by kind of delay, fails on a share outside its allowance, and runs in ``make signoff-own``. The plan no longer calls slice 3 the farthest.
+     - ``make budgets-top`` on the final top: every group inside its allowance, the closest egress at 11.8 ps. ``make budgets-selftest``: each of the 12 allowances cut in turn fails its own group and no other.
    * - R20
      - The floor: at exactly 2.4 to 1 the plan's own formula gives w = 96.98 um and 76,317 um2; the stated 76,360 um2 was the formula at the chosen width, and the chosen outline is 0.18% above the floor, not 0.1%.
      - minor
@@ -144,3 +144,43 @@ Testbench runs are named by their plusarg (``+test=NAME``). A run marked planned
      - minor
      - *Floorplan* states the project's own target of 78,000 um2 and 2.4 to 2.6 to 1 and the registers in the channels, and *Sizing and freeze* the margins left. The locked goal is the specification's and stays.
      - ``scripts/floorplan_check.py`` in ``make signoff-own`` and ``make test``'s self-test (release 1.0's outline fails it).
+   * - R27
+     - The routed top's hold repair works about 25 ps inside the link minimum, not 10 ps. ``flow/dsk_top/eco.tcl`` puts each check 10 ps inside the -25 ps budget (line 40), repairs to a further 10 ps (line 61), and the check counts from the clock pin's late arrival at FF, 4.4 to 4.9 ps after its mean. On the release candidate the link shares at the repair's input were -15.5 to -14.7 ps on slice 0, -9.3 to -6.9 ps on slices 1 and 2 and -7.0 to -6.2 ps on slice 3, none under -25. The repair padded all 404 link bits of slices 0, 1 and 2 (1,212 cells, final shares -4.0 to 4.1 ps), which lengthens their link maximum to 83.2 to 84.1 ps against 60.3 ps on slice 3. The plan's count for -25 ps (4 x 1,457 + 2,062 = 7,890) holds these cells, run F at -25 ps had none on link pins, and slice 2 was padded while slice 3, whose clock pin is 0.7 ps earlier at FF, was not.
+     - moderate
+     - Fixed. Every assigned check and delay counts from the copy's reference, the clock pin midway between early and late. The routed top's checks lie 5 ps inside the minimums, which with the repair's 10 ps covers the timer's credit for the common clock path, and after the tree the minimums give back that repair's own 10 ps. The plan states both and no longer says which copies are padded.
+     - ``make hold-cells`` and ``make budgets-top`` on the release layout (``runs/release_1.2.rst``).
+   * - R28
+     - The setup checks and output delays of ``flow/common/slice_budgets.tcl`` (lines 109 to 116) count from the clock pin's derated arrival, not from the copy's reference as *Timing budgets* says, so the top is repaired 7.5 to 8.0 ps further inside than 15 ps at SS. On the release candidate ``u_slice2``'s clock pin arrives at 114.2 to 129.9 ps at SS and its output delays start at 129.9 ps. The routed top's setup repair then left 165 egress ends failing, the worst at -17.5 ps (``egress_data[825]``), where ``make budgets-top`` gives egress 11.8 ps inside its allowance.
+     - minor
+     - Fixed as proposed (``flow/common/slice_budgets.tcl``, ``clock_pin_window``).
+     - Re-timed on the release candidate with the fix: the timer's slack on the worst path of four groups was 28.9, -9.1, 13.0 and 34.4 ps against 22.6, -3.2, 13.0 and 34.4 ps from ``make budgets-top`` less the margins; the setup paths differ by up to 6.3 ps, the common clock path's credit, and the hold paths not at all.
+   * - R29
+     - The top's hold repair after the tree (``flow/dsk_top/post_cts.tcl``, line 158) holds no port net, unlike the slice's and the routed top's, so its cells can go ahead of the port buffers. On the release candidate 23 inputs are read by such cells before their own buffer, ``ring_in_data[32]`` to ``[53]`` (one ``BUFx4`` or two ``BUFx2`` each, ``hold7513`` to ``hold7547``) and ``lookup_req_flow[8]`` (``hold7479``), 35 cells in all. ``scripts/port_cells.py`` passes them because they are buffers, so ``make port-cells`` reports every port buffered.
+     - moderate
+     - Fixed as proposed: the tree's setup and hold repairs run apart, the hold repair with ``keep_ports``, and ``scripts/port_cells.py`` fails on a port whose first or driving cell is a hold repair's.
+     - ``make port-cells`` on the release candidate failed on these 23 inputs (``FAIL ports dsk_top inputs: 23 ports read by a hold repair's cell ahead of the port buffer``) and passes on the release layout. The check's self-test has a case for it.
+   * - R30
+     - No repair keeps the output minimums. ``flow/common/slice_budgets.tcl`` puts only a late delay at SS on each output pin (line 116), so the top's hold repair sees the views' own earliest change, and only ``make budgets-top`` at sign-off checks the minimums of egress and out of a slice. On the trial layout, repaired against release 1.1's budgets, both missed their 0 ps minimum (-2.4 ps at ``u_slice1/egress_data[107]``, -36.6 ps at ``u_slice1/probe_latency[0]``), and release 1.2's -15 and -50 ps were set from those misses.
+     - minor
+     - Fixed: each output pin also gets an early delay at FF that puts the slice's earliest change at its minimum, 5 ps early, so that the top's hold repair works on the top's part of these paths. The output minimums are now the release candidate's earliest changes less 10 ps (-5 ps for egress, -20 ps out of a slice), since the budgets set from the trial's misses left the slice 428 hold cells at its outputs.
+     - ``make budgets-top`` minimums on the release layout. ``make budgets-selftest`` (``egress_min``, ``output_min``).
+   * - R31
+     - ``core_rst_n``: the slice bounds its reset path by one period (``constraints/dsk_slice.sdc``, line 114), but the top keeps only 200 ps of that period for it (``constraints/dsk_top.sdc``, line 158, after 470.5 ps outside), so the row's parts add up to 470.5 + 270.5 + 941 ps. The release candidate's slice takes 172.0 ps (its port buffer, two delay cells of up to 132 ps and the bypass) with 769 ps of slack in its own run. A slice that took up to 941 ps would pass its own sign-off and fail flat timing, as flat timing once missed by 3.5 ps at slice 0.
+     - minor
+     - Fixed as proposed.
+     - Sign-off ``timing`` of the slice. ``make flat-timing``.
+   * - R32
+     - The slice is signed off with 20 fF on every output, from 13 to 18 fF on the trial layout. On the release candidate 13 driven outputs carry more, up to 29.0 fF (``u_slice2/cfg_read_data[12]``, 26.2 fF on ``cfg_read_data[7]`` and 22.9 fF on ``u_slice0/probe_latency[2]``), and the slice's own run times them only at 20 fF. At the top's loads these paths still keep at least 248 ps of the slice's 538 ps, so none fails now.
+     - minor
+     - Partly fixed: the slice's outputs carry 35 fF on read data, probe reports and events and 25 fF on the rest, from the release candidate's 29.1 and 19.7 fF. No report compares the routed top's loads with these figures; that stays open.
+     - The slice's sign-off ``timing`` at those loads. The loads of the release layout were not measured.
+   * - R33
+     - *Timing budgets* says the top's reference lags the slices' by 24 to 47 ps at SS and leads them by 7 to 26 ps at FF, and the link's row puts 39 to 47 ps of the trial's share on it. Those figures are the clock terms of ``make budgets-top``, which take the top's reference register at its derated arrival. On the release candidate the top's mean arrival is 288.8 ps at SS and 169.1 ps at FF, against copy references of 275.6 to 285.4 ps and 174.9 to 183.4 ps, a lag of 3.4 to 13.2 ps and a lead of 5.8 to 14.3 ps. The rest, 20.9 ps at SS and 11.9 ps at FF, is the 5% derate on the top's clock path to that register.
+     - minor
+     - The plan gives the measured lag and lead and the derate's part.
+     - Recomputed by the review on the release candidate; ``make budgets-top`` does not print the top's mean arrival.
+   * - R34
+     - The scan minimums are said to be the least that the trial layouts gave, 50.2 and 45.4 ps, less 10 ps. Run E gave 47.7 ps on scan in (``u_slice3/scan_in[6]``), which by that rule gives 35 ps, not 40, and no run gave 45.4 ps on scan out (the trial layout 45.6 ps, as the plan's own table has it, and run F 45.9 ps).
+     - minor
+     - Fixed: the plan names the runs, and the scan-in minimum is 20 ps, the least of the trial layouts (31.7 ps on a later candidate) less 10 ps.
+     - ``make budgets-top`` in shift.

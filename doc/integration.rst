@@ -258,32 +258,90 @@ A port budget is the time that the chip may take outside the block. Each budget 
 
 In shift each budget is 40% of the 10 ns period. The limits hold the functional ports that they name to the figures above and every other port to at most half the period in functional mode.
 
-.. list-table:: Budgets outside ``dsk_slice`` (``constraints/dsk_slice.sdc``)
+.. list-table:: Budgets outside ``dsk_slice`` (``constraints/dsk_slice.sdc``), minimum and maximum
    :header-rows: 1
 
    * - Slice ports
      - Functional
      - Shift
    * - ``link_valid``, ``link_data``, in
-     - 400 ps, the top's 376 ps and 24 ps for its buffer and wire
-     - 5 ns
+     - -25 and 486 ps: the top's 376 ps and 110 ps for its port buffer, hold cells and reference clock
+     - 0 and 5 ns
    * - ``egress_valid``, ``egress_data``, out
-     - 520 ps, the top's 470 ps and 50 ps for the wire across the strip
-     - 5 ns
+     - -15 and 550 ps: the top's 470 ps and 80 ps across the strip
+     - 0 and 5 ns
    * - ``chip_time``, ``fabric_latency``, ``cfg_valid``, ``cfg_write``, ``cfg_address``, ``cfg_write_data``, in
-     - 470.5 ps
-     - 5 ns
+     - 10 and 420 ps
+     - 0 and 5 ns
    * - ``cfg_read_data``, ``probe_*``, ``event_*``, out
-     - 470.5 ps
-     - 5 ns
-   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - 470.5 ps
-     - 5 ns
+     - -50 and 375 ps
+     - 0 and 5 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in``, in
+     - 0 and 470.5 ps
+     - 40 ps and 5 ns: the top's 4 ns and 1 ns across the strip
+   * - ``scan_out``, out
+     - 0 and 470.5 ps
+     - 35 ps and 5 ns
    * - ``core_rst_n``, in
      - assertion within 941 ps, no hold check
-     - 5 ns
+     - 0 and 5 ns
 
-The slice's budgets count from its flip-flops' mean arrival behind its ``core_clk`` pin. They concern the chip only through the top, and the flat timing across both levels replaces the estimates in them (*Plan*, Timing budgets).
+The slice's budgets count from its flip-flops' mean arrival behind its ``core_clk`` pin, and each copy's from its own. They concern the chip only through the top: the top's routed layout keeps within them at every copy (``make budgets-top``), and the flat timing across both levels checks each sum (*Plan*, Timing budgets).
+
+Port buffers
+~~~~~~~~~~~~
+
+Every port of ``dsk_top`` but the two clocks has a buffer of its own next to it, sized for its load, and no port is driven or read by a delay cell or by any other cell of the layout's list of cells not to use. The chip sees these cells at the ports of the release layout (``scripts/port_cells.py``, in ``make signoff-own``):
+
+.. list-table:: Cells at the ports of ``dsk_top``
+   :header-rows: 1
+
+   * - Ports
+     - Cells
+   * - outputs (1,787)
+     - ``BUFx6f_ASAP7_75t_SL`` 1,070, ``BUFx3_ASAP7_75t_SL`` 342, ``BUFx2`` 375 (171 RVT, 155 SLVT, 49 LVT)
+   * - inputs (1,735)
+     - ``BUFx2`` 1,731 (1,327 RVT, 404 LVT), ``BUFx3`` 2, ``BUFx5_ASAP7_75t_R`` 1, ``BUFx6f_ASAP7_75t_SL`` 1
+   * - ``core_clk``, ``ring_clk``
+     - the roots of the clock trees: ``BUFx16f_ASAP7_75t_L`` on ``core_clk``; five ``BUFx4_ASAP7_75t_L`` and a clock gate (``ICGx5_ASAP7_75t_SL``) on ``ring_clk``
+
+The egress port buffers stand in the rows under the strip's RAMs and drive the wire over them to the north edge, which is why most are ``BUFx3`` and ``BUFx6f``. The slice's ports are buffered the same way, by ``BUFx2`` to ``BUFx6f``, but for the 16 constant bits of its read bus, which are tied low.
+
+The timing views of ``dsk_top`` (``dsk_top_slow.lib``, ``dsk_top_fast.lib``, ``dsk_top_typical.lib``) are written from the routed top without the outside driver, so each arc holds only the block's own part, from the port to the first register or from the clock port to the output, the clock tree included. The table gives each group's range over its bits at the least input slew and load of the tables (``dsk_top_slow.lib`` and ``dsk_top_fast.lib`` of the release layout, read with a script that was not kept). A negative setup time means that data may arrive after the clock edge at the port.
+
+.. list-table:: Port timing in the views, ps from the clock port
+   :header-rows: 1
+
+   * - Ports
+     - Arc
+     - SS
+     - FF
+   * - ``link_data``, ``link_valid``
+     - setup, hold
+     - -67.6 to 0.5, 94.2 to 150.9
+     - -68.1 to -41.1, 95.5 to 116.8
+   * - ``egress_data``, ``egress_valid``
+     - clock to output
+     - 368.2 to 479.4
+     - 218.6 to 279.5
+   * - ``lookup_req_valid``, ``lookup_req_flow``
+     - setup, hold
+     - -119.3 to 29.3, 125.2 to 192.2
+     - -89.6 to -5.2, 91.1 to 129.4
+   * - ``lookup_rsp_valid``, ``lookup_rsp_mask``
+     - clock to output
+     - 427.6 to 560.7
+     - 238.1 to 293.7
+   * - ``ring_in_valid``, ``ring_in_data``
+     - setup, hold
+     - 70.4 to 554.9, -52.3 to 2.6
+     - 29.0 to 259.2, -17.5 to 11.7
+   * - ``ring_out_valid``, ``ring_out_data``, ``ring_irq``
+     - clock to output
+     - 166.9 to 291.9
+     - 85.5 to 141.2
+
+The clock arcs of the views give the insertion delay: 217.8 to 383.4 ps on ``core_clk`` and 41.2 to 108.2 ps on ``ring_clk`` at SS, 138.8 to 242.4 ps and 26.3 to 73.9 ps at FF.
 
 Resets
 ------

@@ -240,7 +240,7 @@ Registers that load on an enable are clock gated through ``dsk_clock_gate`` on `
 Floorplan
 ---------
 
-The die is 429.03 by 178.2 um (2.41:1, 76,453 um2). The four slices, 97.254 by 115.56 um each, stand in a row along the south edge in link order from the west, with channels of 9.88 um between them and a band of 6.21 um of rows under them for the link port buffers. A strip 52.1 um high runs along the north edge over the whole width and holds the top's eight macros and most of its logic: the RAMs stand against the north edge, with 8.1 um of rows under them for the strip's east-west wires (at least 7.56 um, which ``flow/dsk_top/floorplan.tcl`` enforces). The placer also puts some of the top's registers in the channels between the slices (381 of the builder's cells between slices 2 and 3, down to 71.5 um from the south edge, and 157 cells between slices 1 and 2). The outline is derived in `Sizing and freeze`_; the top's die is held to at most 78,000 um2 and 2.4 to 2.6 to 1 by the project's floorplan check (``scripts/targets/dsk_top.json``), under the locked goal of 88,000 um2. Release 1.0's die was 468.558 by 187.38 um (87,798 um2), with slices of 107.136 by 104.76 um and a strip of 72 um of rows, of which 8% was used.
+The die is 429.03 by 178.2 um (2.41:1, 76,453 um2). The four slices, 97.254 by 115.56 um each, stand in a row along the south edge in link order from the west, with channels of 9.88 um between them and a band of 6.21 um of rows under them for the link port buffers. A strip 52.1 um high runs along the north edge over the whole width and holds the top's eight macros and most of its logic: the RAMs stand against the north edge, with 8.1 um of rows under them for the strip's east-west wires (at least 7.56 um, which ``flow/dsk_top/floorplan.tcl`` enforces). The channels between the slices and the gaps at both ends carry soft placement blockages from the band to the strip, so they hold no logic: with up to 1,500 of the top's cells placed there, a net from a channel to the strip was routed round 241 um and the routed top missed setup by 313 ps (``runs/dsk_top_budgets.rst``). The outline is derived in `Sizing and freeze`_; the top's die is held to at most 78,000 um2 and 2.4 to 2.6 to 1 by the project's floorplan check (``scripts/targets/dsk_top.json``), under the locked goal of 88,000 um2. Release 1.0's die was 468.558 by 187.38 um (87,798 um2), with slices of 107.136 by 104.76 um and a strip of 72 um of rows, of which 8% was used.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -302,36 +302,110 @@ Timing budgets
      - 2.25 ns
      - 2.72 ns
 
-Ports use ``BUFx4_ASAP7_75t_L`` as the outside driver and 5 fF as the outside load. A slice port's budget is the top's budget plus the top-level wire between the top pin and the slice pin. Ports between the top's registers and the slice's registers get a share of the period.
+The top's ports use ``BUFx4_ASAP7_75t_L`` as the outside driver and 5 fF as the outside load. A slice's outputs drive the top's wires from its north pins into the strip, up to 19.7 fF on egress and scan and 29.1 fF on read data, probe reports and events in the release candidate's routed top, so the slice is laid out and signed off with 25 fF and 35 fF on them.
 
-.. list-table:: Slice port budgets
+Each slice budget counts from the slice's reference, the mean clock arrival at its flip-flops, as the slice's constraints use it. At the top, a copy's reference is the arrival at its clock pin plus that mean, which the slice's views leave out and which its view step writes beside them (159.6 ps at SS and 104.7 ps at FF in release 1.2). The copies' clock pins lie up to 15 ps apart, so each copy is judged from its own reference. The top's own reference, the mean arrival at the top's flip-flops from which the block's port budgets count, lagged the copies' by 3 to 13 ps at SS and led them by 6 to 14 ps at FF on candidate J of ``runs/dsk_top_budgets.rst``. In a share the top's clock path carries its 5% derate, which adds about 21 ps at SS and 12 ps at FF, so the clock terms below are larger. A share is the top's part of a path in that frame: from the path's start (a top register, or a port with its outside delay) to the slice's pin, or from the slice's pin to a top register with its setup time, or to a port with its outside delay. The 28 ps setup uncertainty is charged once, in the slice's own run, and the top's part of each period is what the slice's budget leaves after the outside delay.
+
+.. list-table:: Slice port budgets, from the slice's reference
    :header-rows: 1
 
    * - Slice ports
-     - Budget outside the slice
-     - Reason
+     - Minimum
+     - Maximum
+     - Outside the block
+     - Top's part
+     - Slice's part, of 913 ps
    * - ``link_valid``, ``link_data``
-     - 400 ps, input
-     - 376 ps plus 24 ps for the top-level buffer and wire of a few micrometres from the die's south pins to the slice's south pins (estimate)
+     - -25 ps
+     - 486 ps
+     - 376 ps
+     - 110 ps
+     - 427 ps
    * - ``egress_valid``, ``egress_data``
-     - 520 ps, output
-     - 470 ps plus 50 ps for the buffer and about 55 um of wire across the top's strip to the north pins (55.35 um from the slices' north edge to the die's in release 1.1)
+     - -5 ps
+     - 550 ps
+     - 470 ps
+     - 80 ps
+     - 363 ps
    * - ``chip_time``, ``fabric_latency``, ``cfg_valid``, ``cfg_write``, ``cfg_address``, ``cfg_write_data``
-     - 470.5 ps, input
-     - half the period, because both ends are registers (the top's share is measured in ``runs/dsk_top_outline.rst``)
+     - 10 ps
+     - 420 ps
+     -
+     - 420 ps
+     - 493 ps
    * - ``cfg_read_data``, ``probe_*``, ``event_*``
-     - 470.5 ps, output
-     - half the period, as above
-   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - half the period
-     - registers at both ends in shift
-   * - ``core_rst_n``
-     - one period, maximum delay
-     - asynchronous assertion, released through the slice's synchronizer
+     - -20 ps
+     - 375 ps
+     -
+     - 375 ps, setup included
+     - 538 ps
+   * - ``scan_en``, ``test_mode``, ``scan_in`` (shift)
+     - 20 ps
+     - 5,000 ps
+     - 4,000 ps
+     - 1,000 ps
+     - 4,972 ps of 9,972
+   * - ``scan_out`` (shift)
+     - 35 ps
+     - 5,000 ps
+     - 4,000 ps
+     - 1,000 ps
+     - 4,972 ps of 9,972
+   * - ``core_rst_n`` (assertion)
+     -
+     - 200 ps, maximum delay from the pin
+     - 470.5 ps
+     - 270.5 ps
+     - 200 ps of 941, to the synchronizer and its bypass
 
-The estimates are replaced by the flat timing across the hierarchy on the routed top, which checks each sum. On the routed top of release 1.1 the top takes more than these shares and the slices far less than theirs: the top's share is 73.6 ps of the link's 24 ps and 136.2 ps of the egress' 50 ps, because the flow sizes the port buffers down to ``HB1xp67`` delay cells at placement (as in release 1.0), and up to 570.4 ps of a half period into a slice and 544.4 ps out of one, because the register access and latency registers stand up to 340 um from the farthest slice. Every sum holds in the top's timing on the slices' views, with at least 128.5 ps of setup slack, and flat timing across both netlists (``make flat-timing``) checks it without the views. The paths that the outline of release 1.1 lengthens are timed at the top against these budgets by ``make budgets-top`` (``flow/dsk_top/report_budgets.tcl``): chip time, fabric latency and register access into each slice; probe reports, events and read data out of each slice; egress across the strip; and the link port buffers. Their figures stand in ``runs/dsk_top_outline.rst``.
+In each row the outside delay, the top's part and the slice's part add up to the period less the uncertainty, 913 ps (9,972 ps in shift), and for the reset's assertion to one period. In shift the functional ports take half the period, and in func the scan ports.
+
+The top's part of each functional maximum is the worst share over the four copies on the trial layout, plus a margin of 15 ps, rounded up to 5 ps. The trial layout is release 1.1's outline and slice with the port buffers fixed and the top repaired against release 1.1's budgets (``runs/dsk_top_budgets.rst``). The margin covers the change from global route to the routed top, up to 11.6 ps on the trial layout (the link share rose from 83.6 to 93.5 ps with its hold cells, and the share into a slice fell from 414.3 to 402.7 ps). The minimums into a slice are the top's earliest change on the trial layout less 10 ps, rounded down to 5 ps. The output minimums were first set so as well (-15 ps for egress and -50 ps out of a slice), which left the slice 428 hold cells at its outputs while the top's earliest changes on release 1.2's first complete candidate were 6.1 and -5.6 ps. The top now repairs against the output minimums itself, so they are that candidate's earliest changes less 10 ps, -5 and -20 ps, and the slice holds its outputs less long. The link's minimum is -25 ps, below the trial's 0.1 ps. The top's reference leads the copies' at FF, so a link bit can change before a copy's reference behind the top's port buffer, and a link's registers in the slice are clocked behind their gate, after the reference. The slice delays its link inputs for data up to 25 ps early, and the top pads a link bit only where it changes earlier still. The hold cells that each minimum tried gave the block are in ``runs/dsk_top_budgets.rst``. The scan group in shift is not shortened by the layout, and its shares ran from 540 to 877 ps over the trial layouts, so it keeps half the period. Its minimums are the least that the trial layouts gave less 10 ps, rounded down: 20 ps in (31.7 ps on that candidate) and 35 ps out (45.4 ps in run A).
+
+.. list-table:: Shares on the trial layout, worst copy
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1, in the slice's frame
+     - Trial: maximum, minimum
+     - What is long
+   * - link
+     - 99.8 ps, -5.1 ps
+     - 93.5 ps, 0.1 ps
+     - the top's reference (39 to 47 ps), the port buffer (17 ps) and hold cells (34 ps) on two copies
+   * - into a slice
+     - 596.4 ps, 35.9 ps
+     - 402.7 ps, 21.8 ps
+     - the RAM's or register's clock-to-output (54 to 137 ps) and repeaters (115 to 192 ps) over up to 340 um
+   * - out of a slice
+     - 521.5 ps, -21.8 ps
+     - 359.2 ps, -36.6 ps
+     - the read-data multiplexer (57 to 95 ps), repeaters (52 to 204 ps) and setup (23 to 53 ps)
+   * - egress
+     - 145.5 ps, 17.5 ps
+     - 62.2 ps, -2.4 ps
+     - the port buffer and the wire over the RAMs to the north edge
+   * - scan in (shift)
+     - 777.4 ps, 51.1 ps
+     - 800.3 ps, 68.3 ps
+     - 430 um of wire from the east edge to slice 0
+   * - scan out (shift)
+     - 799.1 ps, 70.0 ps
+     - 679.3 ps, 45.6 ps
+     - as scan in
+
+The top's layout keeps to these budgets, where the slices' views alone would let it take far more. After the tree, at global route and on the routed top, every input pin of each copy gets a setup check at SS that puts the slice's maximum, 15 ps inside, on the copy's reference, and a hold check at FF at its minimum, 5 ps inside, and every output pin delays from its clock pin that put the slice's latest change at SS 15 ps late and its earliest at FF at its minimum, 5 ps early (``flow/common/slice_budgets.tcl``). Each counts from the copy's reference, the clock pin midway between its early and late arrival, where the timer takes one of them. The timer credits the common clock path in hold, up to 8 ps at FF, which the 5 ps covers with the hold repair's own margin. After the tree that repair keeps 10 ps, which the minimums give back. The repairs then work on the top's part of each path. The routed top is repaired for setup and hold against them before its last routing (``flow/dsk_top/eco.tcl``), because its wires over the strip's RAMs came out up to 30 ps longer than at global route. Sign-off times the top on the slices' own views, and flat timing across both netlists (``make flat-timing``) checks each sum without the views.
+
+``make budgets-top`` (``flow/dsk_top/report_budgets.tcl``) reads the budgets from the slice's constraints, times each group at every copy, the maximum at SS and the minimum at FF in func and the scan group in shift, splits the worst path of each copy into clock, clock-to-output, logic, buffers, hold cells and wire, and fails on a share over its allowance. It runs in ``make signoff-own`` on the final top, and ``make budgets-selftest`` cuts one allowance at a time.
 
 Inside the slice the delay-line read is the critical path. The macro's output comes 218 ps after the edge, 240 ps with the 10% memory derate, which leaves 673 ps for the wire to the read register in the logic channel, the bank select and the 2:1 mux and setup. The memories need 50 ps of hold at every corner, and their inputs come from flip-flops a cell away, so each link's register files hang on the tree's root, which clocks them 38 ps ahead of the slice's flip-flops at SS and 25 ps at FF in the release 1.1 layout (``make clock-insertion``): the read gains that time and the write paths, which have most of the period to spare, lose it (``runs/dsk_slice_hold.rst``). Where that is not early enough, the hold repair delays the write bus. The slot address is registered per link, so that each copy drives one link's 128 occupancy bits and four macros.
+
+Port buffers
+~~~~~~~~~~~~
+
+Every port at both levels but the clocks and the constant half of the slice's read bus has a buffer of its own, a ``BUFx2`` when it is inserted after the scan chains are stitched, which the repairs then size for its load. The layout's list of cells not to use (every ``x1p`` and ``xp`` cell among others) binds every repair step. The one exception is hold repair, which may use the ``HB1xp67`` to ``HB4xp67`` delay cells, and which keeps away from the ports: the nets between a port and its buffer, and the port buffers themselves, are held during it, so its cells go behind the port buffers. ``scripts/port_cells.py`` counts the cells at the ports of both final netlists in ``make signoff-own``.
+
+In release 1.1 the top's port buffers were ``HB1xp67`` delay cells, 1,279 of the outputs and 1,695 of the inputs, with 1,193 other ``xp`` cells: the stock post-placement timing repair step reads no list of cells not to use, unlike the steps around it, and sized them down. In the slice, hold repair had sized 216 input port buffers down to delay cells.
 
 Verification
 ------------

@@ -312,6 +312,69 @@ Each row is a run that decided something. Setup is at SS (0.63 V, 100 C) in the 
      -
      - 0 (sign-off)
      - 15,337 cells, die 76,453 um2
+   * - ``dsk_top_budgets`` B, trial layout: port buffers fixed, top repaired against release 1.1's budgets
+     - top
+     - routed, hold repaired
+     - +29.4 (SS)
+     - 0
+     - +10.0 (FF)
+     -
+     - 0
+     - 15,382 cells; shares 93.5, 402.7, 359.2 and 62.2 ps
+   * - ``dsk_top_budgets`` J, release candidate on the new budgets
+     - top
+     - routed, setup and hold repaired, final
+     - +28.6 (SS)
+     - 0
+     - +10.1 (FF)
+     -
+     - 0
+     - 16,377 cells, 2,062 hold cells; every share within its budget
+   * - ``dsk_top_budgets`` J's slice, 20 fF outputs
+     - slice
+     - routed, hold repaired, final
+     - +87.1 (SS)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 14,984 cells and 2,448 taps, 1,457 hold cells, 56.5%
+   * - ``dsk_top_budgets`` K, the review's fixes
+     - top
+     - routed
+     - -312.9 (SS)
+     - -2,769
+     - +1.1 (FF)
+     - 671
+     -
+     - up to 1,500 cells in the channels; a net routed round 241 um
+   * - ``dsk_top_budgets`` L, no logic in the channels
+     - top
+     - routed, setup and hold repaired, final
+     - +58.3 (SS)
+     - 0
+     - +10.0 (FF)
+     - 158
+     - 0
+     - 15,411 cells, 896 hold cells; scan-in minimum 3.3 ps short
+   * - ``dsk_top_budgets`` M, release candidate
+     - top
+     - routed, setup and hold repaired, final
+     - +92.1 (SS)
+     - 0
+     - +10.1 (FF)
+     -
+     - 0
+     - 15,459 cells, 1,041 hold cells; every share within its budget
+   * - ``dsk_top_budgets`` M's slice, 25 and 35 fF outputs
+     - slice
+     - routed, hold repaired, final
+     - +100.7 (SS)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 14,786 cells and 2,448 taps, 1,372 hold cells, 56.3%
 
 Flat timing of the routed top with both levels' netlists and parasitics (``scripts/flat_timing.tcl``, ``make flat-timing``) gave setup +103.4 ps at SS and hold +10.0 ps at FF in the functional mode, and +5,249 ps and +10.0 ps in shift, before the builder's row decoders were rewritten. On the layout rebuilt from commit 4653937, the frozen RTL, it gives in the functional mode setup +91.1, +279.7 and +227.4 ps and hold +24.9, +7.1 and +15.5 ps at SS, FF and TT, and in shift setup +5,220.6, +5,590.3 and +5,455.7 ps with the same hold. Two rebuilds of the top from that commit, one after the top's constraints gained the switch for the outside driver, gave the same 17,574 cells and the same slacks.
 
