@@ -6,19 +6,19 @@ dsk_slice,bench_late,0
 dsk_slice,bench_lookup_cycles,3
 dsk_slice,bench_window_end_ns,5897.7
 dsk_slice,bench_window_start_ns,4013.7
-dsk_slice,cell_area_um2,2217.94
+dsk_slice,cell_area_um2,2252.13
 dsk_slice,core_area_um2,10783.7
 dsk_slice,die_area_um2,11238.7
 dsk_slice,excepted_endpoints,6
 dsk_slice,exceptions,6
-dsk_slice,hold_slack_ns,0.009244
-dsk_slice,max_delays_ns,0.941
+dsk_slice,hold_slack_ns,0.002349
+dsk_slice,max_delays_ns,0.2
 dsk_slice,period_ns,0.941
-dsk_slice,power_mw,116.334
-dsk_slice,setup_slack_ns,0.085241
-dsk_slice,synth_cells,10782
+dsk_slice,power_mw,116.65
+dsk_slice,setup_slack_ns,0.104618
+dsk_slice,synth_cells,10786
 dsk_slice,timed_endpoints,17781
-dsk_slice,wire_length_um,118301
+dsk_slice,wire_length_um,118067
 dsk_top,bench_drops,0
 dsk_top,bench_egress_extra_cycles,5
 dsk_top,bench_egress_gbps,1700.3
@@ -26,16 +26,16 @@ dsk_top,bench_late,0
 dsk_top,bench_lookup_cycles,3
 dsk_top,bench_window_end_ns,5897.7
 dsk_top,bench_window_start_ns,4013.7
-dsk_top,cell_area_um2,2077.01
+dsk_top,cell_area_um2,2238.19
 dsk_top,core_area_um2,75146.2
 dsk_top,die_area_um2,76453.1
 dsk_top,excepted_endpoints,406
 dsk_top,exceptions,20
-dsk_top,hold_slack_ns,0.006795
+dsk_top,hold_slack_ns,0.00788
 dsk_top,max_delays_ns,15.941
 dsk_top,period_ns,0.941
-dsk_top,power_mw,498.622
-dsk_top,setup_slack_ns,0.122681
-dsk_top,synth_cells,8930
+dsk_top,power_mw,500.245
+dsk_top,setup_slack_ns,0.107577
+dsk_top,synth_cells,8943
 dsk_top,timed_endpoints,19286
-dsk_top,wire_length_um,370996
+dsk_top,wire_length_um,387904
