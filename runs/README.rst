@@ -375,6 +375,24 @@ Each row is a run that decided something. Setup is at SS (0.63 V, 100 C) in the 
      - 0
      - 0
      - 14,786 cells and 2,448 taps, 1,372 hold cells, 56.3%
+   * - ``release_1.2`` slice, clean checkout of commit a0ec028
+     - slice
+     - routed, final, release sign-off
+     - +104.6 (SS)
+     - 0
+     - +2.3 (FF, shift)
+     -
+     - 0 (sign-off)
+     - 14,786 cells and 2,448 taps, 56.3%, die 11,238.7 um2
+   * - ``release_1.2`` top, clean checkout of commit a0ec028
+     - top
+     - routed, setup and hold repaired, final, release sign-off
+     - +107.6 (SS); +92.1 (flat)
+     - 0
+     - +7.9 (FF); +10.1 (flat)
+     - 158
+     - 0 (sign-off)
+     - 15,459 cells, die 76,453 um2
 
 Flat timing of the routed top with both levels' netlists and parasitics (``scripts/flat_timing.tcl``, ``make flat-timing``) gave setup +103.4 ps at SS and hold +10.0 ps at FF in the functional mode, and +5,249 ps and +10.0 ps in shift, before the builder's row decoders were rewritten. On the layout rebuilt from commit 4653937, the frozen RTL, it gives in the functional mode setup +91.1, +279.7 and +227.4 ps and hold +24.9, +7.1 and +15.5 ps at SS, FF and TT, and in shift setup +5,220.6, +5,590.3 and +5,455.7 ps with the same hold. Two rebuilds of the top from that commit, one after the top's constraints gained the switch for the outside driver, gave the same 17,574 cells and the same slacks.
 

@@ -6,31 +6,61 @@ Salema-DSK is the fabric deskew and path equalizer of an OTN switch chip. Cells 
 
 ## Targets and results
 
-Every figure is from the release run of release 1.1, a clean checkout of commit 1b836cc through `make signoff SIGNOFF_FLAGS="--record -j 8"`, `signoff run signoff/NAME.toml --release` on both levels and `make handoff` (`runs/release_1.1.rst`), unless the row names another run. Sign-off runs are `signoff run signoff/NAME.toml`; run records are in `runs/`.
+Every figure is from the release run of release 1.2, a clean checkout of commit a0ec028 through `make signoff SIGNOFF_FLAGS="--record -j 8"`, then of its records commit 12ad37e through `signoff run signoff/NAME.toml --release` on both levels and `make handoff` (`runs/release_1.2.rst`), unless the row names another run. Sign-off runs are `signoff run signoff/NAME.toml`; run records are in `runs/`.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 0.941 ns, slack >= 0 | +85.2 ps | +122.7 ps; +82.6 ps flat, both levels | each level's sign-off run; flat: `make flat-timing` on the routed top |
-| Hold at FF | slack >= 0 | +9.2 ps | +6.8 ps; +10.1 ps flat | as above |
+| Core clock, setup at SS | 0.941 ns, slack >= 0 | +104.6 ps | +107.6 ps; +92.1 ps flat, both levels | each level's sign-off run; flat: `make flat-timing` on the routed top |
+| Hold at FF | slack >= 0 | +2.3 ps (shift; +8.7 ps functional) | +7.9 ps; +10.1 ps flat | as above |
 | Sustained throughput | 1.7 Tb/s | 1,700.3 Gb/s | | bench `+test=workload`, goal of the top's sign-off run |
 | Link word to egress beyond L | at most 6 cycles | 5 | | bench `+test=workload` |
 | Lookup request to mask | at most 4 cycles | 3 | | bench `+test=workload` |
 | Drops and late words in the workload | 0 | 0 and 0 | | bench `+test=workload` |
 | Die area | at most 11,250 um2 slice, 88,000 um2 top (locked goals); top at most 78,000 um2 (the project's target) | 11,238.7 um2 (97.254 x 115.56 um) | 76,453 um2 (429.03 x 178.2 um) | goal of each level's sign-off run; the 78,000 um2 target: `scripts/floorplan_check.py` (`make signoff-own`) |
 | Top aspect | 2.4 to 2.6 | | 2.41 | `scripts/floorplan_check.py` (`make signoff-own`) |
-| SLVT share of cells | at most 28% | 0.6% | 3.7% | `scripts/slvt_share.py` on the final netlists (`make signoff-own`) |
-| Static IR drop per rail | 1% slice, 2% top | VDD 0.74%, VSS 0.75% | VDD 1.35%, VSS 1.73% | each level's sign-off run, fed at the slice's M6 pins and at the top's bump points |
-| Power at TT, workload | | 116.3 mW | 498.6 mW, the slices' 4 x 116.3 mW included | each level's sign-off run |
-| Slice utilization at freeze | 56% | 56.0% | | slice: sign-off run |
+| Top's share of each path into and out of a slice | within the slice's budgets (`doc/plan.rst`, *Timing budgets*) | | link 71.1 of 110 ps, into a slice 373.4 of 420, out of one 349.5 of 375, egress 62.5 of 80; every minimum met | `make budgets-top` in `make signoff-own` |
+| Port buffers | drive cells, no cell of the list of cells not to use at a port | `BUFx2` and `BUFx3` (`BUFx6f` on one input), 16 tie cells on the read bus's constant half | `BUFx2` to `BUFx6f` | `scripts/port_cells.py` (`make signoff-own`) |
+| SLVT share of cells | at most 28% | 0.5% | 13.6% | `scripts/slvt_share.py` on the final netlists (`make signoff-own`) |
+| Static IR drop per rail | 1% slice, 2% top | VDD 0.74%, VSS 0.70% | VDD 1.36%, VSS 1.73% | each level's sign-off run, fed at the slice's M6 pins and at the top's bump points |
+| Power at TT, workload | | 116.7 mW | 500.2 mW, the slices' 4 x 116.7 mW included | each level's sign-off run |
+| Slice utilization at freeze | 56% | 56.3% | | slice: sign-off run |
 | Channels between slices | at most 10 um | | 9.88 um | `scripts/floorplan_check.py` on the routed top (`make signoff-own`) |
 | Withdrawn macro in netlists and GDS | none | none | none | `scripts/release_check.py` |
-| Cells | about 24,000 a slice, 16,000 top, about 112,000 in all | 14,728 routed, 1,218 of them hold cells | 15,337 routed, 1,162 of them hold cells | each level's sign-off run, taps and fill aside (the slice has 2,448 taps, the top 7,802); hold cells: `make hold-cells` |
+| Cells | about 24,000 a slice, 16,000 top, about 112,000 in all | 14,786 routed, 1,372 of them hold cells | 15,459 routed, 1,041 of them hold cells | each level's sign-off run, taps and fill aside (the slice has 2,448 taps, the top 7,802); hold cells: `make hold-cells` |
 | Mutants caught | 85%, control 70% | 96.7%, 100% | 96.7%, 90% | each level's sign-off run |
 | Coverage, lines and branches | 90% each | 100%, 100% | 99.7%, 98.9% | as above |
 
-The block holds 4 x 14,728 + 15,337 = 74,249 routed cells, or 91,841 with the taps, against the planned 112,000 (4 x 24,000 + 16,000). It stands below the plan at `DELAY_DEPTH` 128, the deepest line that the requirements allow, because only the occupancy bits and the entry arithmetic grow with the depth, while the register files, the four 100-bit pipelines of a slice and the counters do not (`doc/plan.rst`, *Sizing and freeze*). The 72 macros (64 register files and 8 RAMs) are as planned.
+The block holds 4 x 14,786 + 15,459 = 74,603 routed cells, or 92,197 with the taps, against the planned 112,000 (4 x 24,000 + 16,000). It stands below the plan at `DELAY_DEPTH` 128, the deepest line that the requirements allow, because only the occupancy bits and the entry arithmetic grow with the depth, while the register files, the four 100-bit pipelines of a slice and the counters do not (`doc/plan.rst`, *Sizing and freeze*). The 72 macros (64 register files and 8 RAMs) are as planned.
 
 Both levels are signed off: each gives SIGNOFF PASS with nothing pending, in its whole run with `--record` and in its release run. The top is judged on its main bench; the runs at `DELAY_DEPTH` 96 are the project's own regression of the depth range, in `make bench` and in CI. The RTL is frozen at commit 4653937 (`doc/plan.rst`, *Sizing and freeze*). The memory views are typical only, so timing, power and IR figures that involve the memories are estimates.
+
+## Release 1.2
+
+Release 1.2 is commit 12ad37e, the records commit of a0ec028. Its layouts make every port buffer a drive cell and keep the top within the slices' port budgets, which are now derived from what the top needs, with the RTL, the outline, the bench and every other target unchanged (`runs/release_1.2.rst`, `runs/dsk_top_budgets.rst`, `doc/plan.rst`, *Timing budgets*):
+
+| | Release 1.1 (1b836cc) | Release 1.2 |
+|---|---|---|
+| Cells driving the top's outputs | `HB1xp67` 1,279, `BUFx2` and `BUFx3` 508 | `BUFx6f` 1,070, `BUFx3` 342, `BUFx2` 375 |
+| First cells behind the top's inputs | `HB1xp67` 1,695, `BUFx2` 39, `INVx3` 1 | `BUFx2` 1,731, `BUFx3` to `BUFx6f` 4 |
+| First cells behind the slice's inputs | `BUFx2` 245, `HB1xp67` to `HB3xp67` 216 | `BUFx2` 442, `BUFx3` 18, `BUFx6f` 1 |
+| Link: top's share / slice's budget | 99.8 ps of 24 (budget 400) | 71.1 ps of 110 (budget -25 / 486) |
+| Into a slice | 596.4 ps of 470.5 | 373.4 ps of 420 (budget 10 / 420) |
+| Out of a slice | 521.5 ps of 470.5 | 349.5 ps of 375 (budget -20 / 375) |
+| Egress | 145.5 ps of 50 (budget 520) | 62.5 ps of 80 (budget -5 / 550) |
+| Setup at SS, slice / top / flat | +85.2 / +122.7 / +82.6 ps | +104.6 / +107.6 / +92.1 ps |
+| Hold at FF, slice / top / flat | +9.2 / +6.8 / +10.1 ps | +2.3 / +7.9 / +10.1 ps |
+| Cells, slice / top (taps aside) | 14,728 / 15,337 | 14,786 / 15,459 |
+| Hold cells, slice / top / block | 1,218 / 1,162 / 6,034 | 1,372 / 1,041 / 6,529 |
+
+Release 1.1's shares are those of its routed top timed by today's `make budgets-top`, each from its copy's own reference; the report of release 1.1 counted from one register of the top and with the uncertainty in, and gave 73.6, 570.4, 544.4 and 136.2 ps.
+
+- The top's post-placement repair read no list of cells not to use and sized the port buffers down to delay cells; hold repair did the same to 216 of the slice's input buffers. Both are fixed, and `scripts/port_cells.py` checks the ports of both final netlists.
+- The top's repairs after the tree put each slice copy's budgets on its pins, so the top's layout works on its part of each path, and the routed top is repaired against them again.
+- The slice is laid out with 25 and 35 fF on its outputs, the top's routed loads, and the top's channels between the slices hold no logic.
+- The review of the revised *Timing budgets* gave findings R27 to R34 and brought R16 to R19 up to date (`doc/design_review.rst`).
+- The slice's hold slack is 2.3 ps, in shift at FF, against 9.2 ps in release 1.1.
+
+Release 1.1's layouts and hand-off set are rebuilt from its commit: `git checkout 1b836cc`, then `make views-slice`, `make views-top` and `make handoff`, or `make signoff` for its whole sign-off, which its own release run did from a clean clone (`runs/release_1.1.rst`). That rebuild was not repeated for release 1.2.
 
 ## Release 1.1
 
@@ -72,8 +102,9 @@ Release 1.0 is commit 542c5c3 (`runs/release_1.0.rst`), signed off at both level
 | `make handoff` | The set that chip integration receives, in `build/handoff/`: for each level GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, each mode's constraints written against the final layout, the scan chain list and the pin order, and the kit set-up script, with the release check and a manifest of SHA-256 sums and the commit (`doc/integration.rst`). |
 | `make clock-insertion` | Clock insertion delay and skew of both clocks across both levels, flat, at SS, FF and TT. |
 | `make hold-cells` | The hold cells of both final levels, each counted by the class of the pins it delays (`flow/common/hold_cells.tcl`). |
-| `make budgets-top` | The top's share of each path into and out of the slices against the slices' port budgets, for all four slices, with the flat slacks (`BUDGET_STAGE=grt` for the global route). |
-| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command on each level and the project's own checks (flat timing, four-state reset check, scan shift of both levels, release check, SLVT share, floorplan targets). `SIGNOFF_FLAGS=--record` records the figures. |
+| `make budgets-top` | The top's share of each path into and out of the slices against the slices' port budgets read from their constraints, for every copy from its own reference, maximum at SS and minimum at FF, the scan group in shift, each worst path split by kind of delay; fails on a share over its allowance (`BUDGET_STAGE=grt` for the global route). `make budgets-selftest` cuts each allowance in turn. |
+| `make port-cells` | The cells driving the outputs and the first cells behind the inputs of both final netlists, by name; fails on any cell of the list of cells not to use at a port or elsewhere outside hold repair's delay cells, and on a hold repair's cell at a port. |
+| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command on each level and the project's own checks (flat timing, four-state reset check, scan shift of both levels, release check, SLVT share, floorplan targets, port cells and budgets). `SIGNOFF_FLAGS=--record` records the figures. |
 
 The flow needs the tools named in `tools/README.rst`, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, and the sign-off command `signoff`, which is the project's sign-off. `build/` holds every result and may be a link to a cache folder.
 
