@@ -21,11 +21,14 @@ test:
 test-checks: xprop xprop-selftest scan-shift-selftest
 	bash scripts/check_selftest.sh
 
-# specification lock, design description, bench, coverage and mutants at both levels, then
-# every bench run in four states, with the 96-deep runs that regress the depth range
+# specification lock, design description, bench, coverage and mutants at both levels, lock,
+# design and bench of the 1.125 GHz grade, then every bench run in four states, with the 96-deep
+# runs that regress the depth range
 test-function:
 	$(SIGNOFF) run signoff/dsk_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice
 	$(SIGNOFF) run signoff/dsk_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
+	$(SIGNOFF) run signoff/dsk_slice_1125.toml --only lock,design,bench --out build/signoff/ci_slice_1125
+	$(SIGNOFF) run signoff/dsk_top_1125.toml --only lock,design,bench --out build/signoff/ci_top_1125
 	$(MAKE) bench
 
 # the slice through global placement, then equivalence of its netlist with the RTL
@@ -54,11 +57,13 @@ signoff:
 	$(MAKE) signoff-top
 	$(MAKE) signoff-checks
 
-# SIGNOFF_FLAGS passes options to both whole runs, such as --record or -j 8
+# SIGNOFF_FLAGS passes options to every whole run, such as --record or -j 8
 SIGNOFF_FLAGS ?=
 
+# both speed grades judge the same layout: the 1.0625 GHz configuration, then the 1.125 GHz one
 signoff-slice: final-slice views-slice
 	$(SIGNOFF) run signoff/dsk_slice.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/dsk_slice_1125.toml $(SIGNOFF_FLAGS)
 
 .PHONY: slice-views-present
 slice-views-present:
@@ -67,9 +72,15 @@ slice-views-present:
 
 signoff-top: slice-views-present views-top
 	$(SIGNOFF) run signoff/dsk_top.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/dsk_top_1125.toml $(SIGNOFF_FLAGS)
 
 signoff-checks: final-slice final-top
-	bash scripts/test_steps.sh flat-timing xprop scan-shift-slice scan-shift-top signoff-own
+	bash scripts/test_steps.sh flat-timing-1062 flat-timing-1125 xprop scan-shift-slice scan-shift-top signoff-own
+
+# flat timing at the core period of each speed grade, into a folder of its own
+.PHONY: flat-timing-1062 flat-timing-1125
+flat-timing-1062 flat-timing-1125: flat-timing-%:
+	$(MAKE) --no-print-directory flat-timing GRADE=$*
 
 # the pin orders of both levels, committed in views/ for the chip, from the views just built;
 # sign-off's rebuilt check compares them
@@ -91,12 +102,19 @@ signoff-own:
 	  --lef build/dsk_top/slice/dsk_slice.lef
 	$(MAKE) --no-print-directory port-cells
 	$(MAKE) --no-print-directory budgets-top
+	$(MAKE) --no-print-directory slice-loads
 
 # the budget report on constraints with one allowance cut, a case for each group and bound;
 # it reads the final top
 .PHONY: budgets-selftest
 budgets-selftest:
 	bash scripts/budgets_selftest.sh
+
+# the slice load report on constraints with one load cut, and on parasitics without one of the
+# slices' nets; it reads the final top
+.PHONY: loads-selftest
+loads-selftest:
+	bash scripts/loads_selftest.sh
 
 # port buffers and don't-use cells of both final netlists
 # Both levels are checked before the target fails. The slice's ports are also compared with the abstract

@@ -1,11 +1,13 @@
 # The mode files set slice_mode and slice_period before sourcing this file. Without them it is the
 # layout flow's file, which leaves scan_en and test_mode free so that shift paths are
-# timed and get hold repair beside the functional ones.
+# timed and get hold repair beside the functional ones, at the core period of the speed
+# grade that DSK_GRADE names (dsk_grades.tcl).
 if {![info exists slice_mode]} {
   set slice_mode flow
 }
 if {![info exists slice_period]} {
-  set slice_period 941
+  source [file join [file dirname [info script]] dsk_grades.tcl]
+  set slice_period [dsk_core_period]
 }
 if {![info exists slice_external_driver]} {
   set slice_external_driver 1

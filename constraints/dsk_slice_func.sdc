@@ -1,3 +1,5 @@
+# functional mode at the core period of the speed grade that DSK_GRADE names (dsk_grades.tcl)
 set slice_mode func
-set slice_period 941
+source [file join [file dirname [info script]] dsk_grades.tcl]
+set slice_period [dsk_core_period]
 source [file join [file dirname [info script]] dsk_slice.sdc]

@@ -1,11 +1,13 @@
 # The mode files set top_mode and the two periods before sourcing this file. Without them it is
 # the layout flow's file, which leaves scan_en and test_mode free so that shift paths are timed
-# and get hold repair beside the functional ones.
+# and get hold repair beside the functional ones, at the core period of the speed grade that
+# DSK_GRADE names (dsk_grades.tcl).
 if {![info exists top_mode]} {
   set top_mode flow
 }
 if {![info exists core_period]} {
-  set core_period 941
+  source [file join [file dirname [info script]] dsk_grades.tcl]
+  set core_period [dsk_core_period]
 }
 if {![info exists ring_period]} {
   set ring_period 5000
@@ -121,7 +123,8 @@ if {$top_mode eq "flow"} {
   set_false_path -from [get_clocks core_clk] -through [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
 
   # They change only between shift and capture, which run at the 10 ns shift clock, so the flow
-  # gives them that time and keeps their hold check at the launching edge.
+  # gives them ten core periods (9.41 ns in grade 1062, 8.88 ns in grade 1125), within that
+  # clock's period, and keeps their hold check at the launching edge.
   set_multicycle_path 10 -setup -from [get_ports {scan_en test_mode}] -to [get_clocks core_clk]
   set_multicycle_path 9 -hold -from [get_ports {scan_en test_mode}] -to [get_clocks core_clk]
   set_multicycle_path 2 -setup -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
@@ -144,7 +147,8 @@ if {$top_mode eq "flow"} {
 # domain and each slice. Assertion must arrive within one period of the clock it resets, and
 # release is resynchronized, so they have no hold check. The bound ignores clock latency, so
 # their delays count from the clock's own edge: from the registers' mean arrival they would
-# bring the tree's latency in at the port, which at SS took 430 of the 941 ps.
+# bring the tree's latency in at the port, which at SS took 430 ps, nearly half of either
+# grade's period.
 set_input_delay -clock core_clk -max $core_share [get_ports core_rst_n]
 set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
 set_input_delay -clock ring_clk -max $ring_budget [get_ports ring_rst_n]

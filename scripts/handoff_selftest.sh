@@ -50,7 +50,12 @@ while IFS=$'\t' read -r name input damage item; do
   if [ "$damage" = remove ]; then
     rm "$target" || { echo "$name: no $input to remove"; failed=1; continue; }
   else
-    cp --remove-destination "$(readlink -f "$target")" "$target" && sed -i -e "$damage" "$target"
+    # 'copy FILE' puts a copy of another input of the tree in place of the case's input
+    if [[ $damage == "copy "* ]]; then
+      cp --remove-destination "$(readlink -f "$folder/${damage#copy }")" "$target"
+    else
+      cp --remove-destination "$(readlink -f "$target")" "$target" && sed -i -e "$damage" "$target"
+    fi
     if cmp -s "$target" "$(readlink -f "$work/clean/$input")"; then
       echo "$name: the damage leaves $input as it was"
       failed=1

@@ -97,7 +97,8 @@ proc assign_slice_budgets {sdc views {margin 15} {hold_margin 5}} {
     utl::info FLW 963 "no reference in $views: the slice's views are a stand-in, and no budget is assigned"
     return
   }
-  set period 941.0
+  source [file join [file dirname $sdc] dsk_grades.tcl]
+  set period [expr {double([dsk_core_period])}]
   set setup_uncertainty 28.0
   set hold_uncertainty 8.0
   # the constraints' cell derates, which the timer applies to an assigned delay too

@@ -26,7 +26,8 @@ read_liberty $kit/lib/NLDM/fakeregfile_64x64.lib
 # Behind the tree the port budgets count from the registers' mean clock arrival, so the
 # parasitics come before the constraints, and again after them for the loads they set.
 set slice_mode func
-set slice_period 941
+source constraints/dsk_grades.tcl
+set slice_period [dsk_core_period]
 set slice_external_driver 0
 if {$stage eq "final"} {
   read_spef $::env(SLICE_BUILD)/final/dsk_slice_$name.spef

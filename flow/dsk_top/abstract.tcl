@@ -23,7 +23,8 @@ read_db $::env(TOP_BUILD)/final/dsk_top.odb
 # The port budgets count from the registers' mean clock arrival, so the parasitics come before
 # the constraints, and again after them for the loads they set.
 set top_mode func
-set core_period 941
+source constraints/dsk_grades.tcl
+set core_period [dsk_core_period]
 set ring_period 5000
 set top_external_driver 0
 read_spef $::env(TOP_BUILD)/final/dsk_top_$name.spef

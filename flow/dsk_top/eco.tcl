@@ -38,6 +38,12 @@ parasitics $kit
 # the slices' budgets in place of their models' checks
 source flow/common/slice_budgets.tcl
 assign_slice_budgets constraints/dsk_slice.sdc $slice
+
+# The router took a few bits of the slices' read bus round the channels, up to 36.3 fF on one
+# against the 35 fF that the slice is closed with, so outputs within a tenth of their load get
+# a buffer.
+source flow/common/slice_loads.tcl
+limit_slice_loads constraints/dsk_slice.sdc 0.9
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min

@@ -10,7 +10,8 @@ set folder $::env(TOP_BUILD)/$stage
 
 source flow/common/slice_budgets.tcl
 
-set period [dict get {func 941.0 shift 10000.0} $mode]
+source constraints/dsk_grades.tcl
+set period [dict get [list func [dsk_core_period].0 shift 10000.0] $mode]
 set slice_delays [port_delays $::env(BUDGET_SDC_DIR)/dsk_slice.sdc [list slice_mode $mode slice_period $period slice_external_driver 0]]
 
 # each slice copy's reference: its registers' mean clock arrival, which the slice's views

@@ -1,5 +1,5 @@
 const
-  -- 5.0 ns over 0.941 ns: 5 or 6 core edges between two ring edges
+  -- 5.0 ns over 0.941 ns or 0.888 ns: 5 or 6 core edges between two ring edges
   CORE_PER_RING_MIN: 5;
   CORE_PER_RING_MAX: 6;
 

@@ -1,0 +1,14 @@
+# the slice at the 1.125 GHz grade: core clock 888 ps
+include = ["signoff/dsk_slice_1125.limits.toml", "signoff/dsk_slice_parts.toml"]
+design = "designs/dsk_slice_1125.json"
+
+# The functional constraints take the core period of the grade that DSK_GRADE names
+# (constraints/dsk_grades.tcl); shift runs at 10 ns in both grades.
+[[mode]]
+name = "func"
+sdc = ["constraints/dsk_slice_func.sdc"]
+vars = { DSK_GRADE = "1125" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dsk_slice_shift.sdc"]
