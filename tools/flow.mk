@@ -28,7 +28,7 @@ ORFS_SLICE = $(SLICE_PINNED) $(MAKE) --no-print-directory -C $(SLICE_WORK) -f $(
   DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) PLATFORM_DIR=$(DSK_KIT) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(SLICE_DONT_USE)'
 # the version and thread count of a layout run, in every stamp: results repeat only at one count
-SLICE_RUN_TAG = $(LAYPNR_VERSION) threads=$(FLOW_THREADS)
+SLICE_RUN_TAG = $(LAYPNR_VERSION) threads=$(FLOW_THREADS) $(GRADE_TAG)
 SLICE_LAYPNR = KIT_DIR=$(DSK_KIT) SLICE_BUILD=$(SLICE_BUILD) $(SLICE_PINNED) $(LAYPNR) -threads $(FLOW_THREADS) -no_splash -exit
 
 .PHONY: floorplan-slice place-slice cts-slice grt-slice route-slice eco-slice final-slice abstract-slice views-slice picture-slice equivalence-slice
@@ -45,6 +45,7 @@ $(SLICE_BUILD)/floorplan/dsk_slice.odb: $(SLICE_BUILD)/floorplan.stamp
 	mkdir -p $(SLICE_RESULTS) $(SLICE_BUILD)/floorplan
 	cp $(SLICE_BUILD)/synth/dsk_slice.v $(SLICE_RESULTS)/1_2_yosys.v
 	cp $(SLICE_SYNTH_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
+	cp $(DSK_ROOT)/constraints/dsk_grades.tcl $(SLICE_RESULTS)/
 	$(ORFS_SLICE) do-1_synth do-floorplan
 	cp $(SLICE_RESULTS)/2_floorplan.sdc $(SLICE_BUILD)/floorplan/dsk_slice.sdc
 	cp $(SLICE_RESULTS)/2_floorplan.odb $@
@@ -187,7 +188,7 @@ SLICE_FINAL_GOALS := views-slice pin-orders signoff signoff-slice signoff-top
 SLICE_VIEW_SOURCE := $(if $(or $(filter $(SLICE_FINAL_GOALS),$(MAKECMDGOALS)),$(wildcard $(SLICE_BUILD)/final/dsk_slice.odb)),final,place)
 SLICE_SPEF := $(foreach corner,slow fast typical,$(SLICE_BUILD)/final/dsk_slice_$(corner).spef)
 SLICE_VIEW_INPUTS := $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE)/dsk_slice.odb $(if $(filter final,$(SLICE_VIEW_SOURCE)),$(SLICE_SPEF))
-SLICE_VIEW_SDC := $(addprefix $(DSK_ROOT)/constraints/,dsk_slice.sdc dsk_slice_func.sdc dsk_slice_shift.sdc)
+SLICE_VIEW_SDC := $(addprefix $(DSK_ROOT)/constraints/,dsk_grades.tcl dsk_slice.sdc dsk_slice_func.sdc dsk_slice_shift.sdc)
 
 abstract-slice views-slice: $(SLICE_BUILD)/views/dsk_slice.lef
 

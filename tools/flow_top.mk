@@ -15,13 +15,13 @@ TOP_CPUS ?= 8-11
 PINNED = taskset -c $(TOP_CPUS)
 LAYPNR_VERSION = $(shell $(LAYPNR) --version 2>&1 | head -1)
 # the version and thread count of a layout run, in every stamp: results repeat only at one count
-TOP_RUN_TAG = $(LAYPNR_VERSION) threads=$(TOP_THREADS)
+TOP_RUN_TAG = $(LAYPNR_VERSION) threads=$(TOP_THREADS) $(GRADE_TAG)
 
 TOP_BUILD := $(TOP_ROOT)/build/dsk_top
 TOP_FILELIST := $(TOP_ROOT)/rtl/top.f
 TOP_SYNTH_SDC := $(TOP_ROOT)/constraints/dsk_top_func.sdc
 TOP_FLAVOURS ?= L R SL
-TOP_SYNTH_SETTINGS = $(GATESYN_VERSION) flavours=$(TOP_FLAVOURS)
+TOP_SYNTH_SETTINGS = $(GATESYN_VERSION) flavours=$(TOP_FLAVOURS) $(GRADE_TAG)
 
 # The slices are cells of the top. Their views are the hardened slice's once it has written
 # them, else a stand-in from the slice's ports and planned outline, whose one Liberty view
@@ -104,7 +104,7 @@ TOP_FLOORPLAN_SCRIPTS := $(addprefix $(TOP_FLOW)/,config.mk floorplan.tcl pins.t
   $(addprefix $(TOP_ROOT)/flow/common/,tapcell.tcl scan_swap.tcl)
 TOP_PLACE_SCRIPTS := $(TOP_CONFIG) $(TOP_FLOW)/scan_stitch.tcl $(TOP_ROOT)/flow/common/scan_stitch.tcl \
   $(TOP_ROOT)/flow/common/port_nets.tcl $(TOP_ROOT)/flow/common/dont_use.tcl $(TOP_FLOW)/report_place.tcl
-TOP_MODE_SDC := $(addprefix $(TOP_ROOT)/constraints/,dsk_top.sdc dsk_top_func.sdc dsk_top_shift.sdc)
+TOP_MODE_SDC := $(addprefix $(TOP_ROOT)/constraints/,dsk_grades.tcl dsk_top.sdc dsk_top_func.sdc dsk_top_shift.sdc)
 TOP_REPORT_SCRIPTS := $(TOP_FLOW)/report_timing.tcl $(TOP_MODE_SDC)
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* DFFHQx4* ICG*DC*
 ORFS_TOP = $(PINNED) $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile \
@@ -135,6 +135,7 @@ $(TOP_BUILD)/floorplan/dsk_top.odb: $(TOP_BUILD)/floorplan.stamp
 	mkdir -p $(TOP_RESULTS) $(TOP_BUILD)/floorplan
 	cp $(TOP_BUILD)/synth/dsk_top.v $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_ROOT)/constraints/dsk_top.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	cp $(TOP_ROOT)/constraints/dsk_grades.tcl $(TOP_RESULTS)/
 	$(ORFS_TOP) TOP_STAGE=floorplan do-1_synth do-floorplan
 	PARTS_DB=$(TOP_RESULTS)/2_floorplan.odb $(PINNED) $(LAYPNR) -no_splash -exit $(TOP_ROOT)/tools/top_parts.tcl \
 	  > $(TOP_BUILD)/floorplan_parts.log 2>&1 || { tail -5 $(TOP_BUILD)/floorplan_parts.log; exit 1; }
@@ -253,7 +254,7 @@ $(TOP_BUILD)/route/dsk_top.odb: $(TOP_BUILD)/route.stamp
 # alone, as in the slice (eco-slice); the global route repairs no hold (pre_grt.tcl)
 TOP_HOLD_OPTIONS := -hold_missed_only
 TOP_FILL_CELLS := $(foreach flavour,L R SL,$(addsuffix _ASAP7_75t_$(flavour),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
-TOP_ECO_SCRIPTS := $(TOP_FLOW)/eco.tcl $(TOP_ROOT)/flow/common/port_nets.tcl $(TOP_ROOT)/flow/common/slice_budgets.tcl \
+TOP_ECO_SCRIPTS := $(TOP_FLOW)/eco.tcl $(addprefix $(TOP_ROOT)/flow/common/,port_nets.tcl slice_budgets.tcl slice_loads.tcl) \
   $(TOP_ROOT)/constraints/dsk_top.sdc $(TOP_ROOT)/constraints/dsk_slice.sdc $(TOP_REPORT_SCRIPTS)
 eco-top: $(TOP_BUILD)/eco/dsk_top.odb
 
@@ -325,6 +326,34 @@ budgets-top:
 	  grep "^budget:" $(BUDGET_LOG_DIR)/budgets_$$mode.log || tail -5 $(BUDGET_LOG_DIR)/budgets_$$mode.log; \
 	done; exit $$status
 
+# The final top's load on every output pin of each slice copy against the slice's set_load,
+# with a table of every pin beside the log. LOAD_SDC_DIR and LOAD_SPEF_DIR read the slice's
+# constraints and the top's parasitics from other folders, as the self-test does.
+.PHONY: slice-loads
+LOAD_SDC_DIR ?= constraints
+LOAD_SPEF_DIR ?= $(TOP_FINAL)
+LOAD_LOG_DIR ?= $(TOP_FINAL)
+slice-loads:
+	@test -f $(TOP_FINAL)/dsk_top.odb || { echo "slice-loads: no final top"; exit 1; }
+	@mkdir -p $(LOAD_LOG_DIR)
+	@export LOAD_SDC_DIR=$(LOAD_SDC_DIR) LOAD_SPEF_DIR=$(LOAD_SPEF_DIR) LOAD_TABLE=$(LOAD_LOG_DIR)/slice_loads.tsv; \
+	  $(TOP_LAYPNR) $(TOP_FLOW)/report_loads.tcl > $(LOAD_LOG_DIR)/slice_loads.log 2>&1; status=$$?; \
+	  grep "^load:" $(LOAD_LOG_DIR)/slice_loads.log; \
+	  grep -q "^load: .* pins measured" $(LOAD_LOG_DIR)/slice_loads.log || tail -5 $(LOAD_LOG_DIR)/slice_loads.log; \
+	  exit $$status
+
+# The worst setup and hold path of each port group of both final levels at the core period of
+# GRADE, split by kind of delay (scripts/port_groups.tcl); a report that judges nothing.
+.PHONY: port-groups
+port-groups:
+	@for level in dsk_slice dsk_top; do \
+	  test -f $(TOP_ROOT)/build/$$level/final/$$level.odb || { echo "port-groups: no final $$level"; exit 1; }; \
+	  export GROUPS_LEVEL=$$level GROUPS_FINAL=$(TOP_ROOT)/build/$$level/final; \
+	  $(TOP_LAYPNR) scripts/port_groups.tcl > $(TOP_ROOT)/build/$$level/final/groups_$(GRADE).log 2>&1 || \
+	    { tail -5 $(TOP_ROOT)/build/$$level/final/groups_$(GRADE).log; exit 1; }; \
+	  grep "^groups:" $(TOP_ROOT)/build/$$level/final/groups_$(GRADE).log; \
+	done
+
 # Hand-off views of the top: the abstract, the pin order and the timing model of each corner,
 # one corner a session, from the final top on the slice's views of that corner; beside them
 # the GDS, netlist, parasitics and constraints of the final top.
@@ -363,8 +392,9 @@ picture-top:
 	  flow/dsk_top/picture.tcl > $(TOP_FINAL)/picture.log 2>&1 || { tail -5 $(TOP_FINAL)/picture.log; exit 1; }
 
 # Flat timing across the hierarchy, from the final files of both levels as they stand: each
-# mode in a session of its own, at SS, FF and TT, failing on any negative slack.
-FLAT_OUT := $(TOP_BUILD)/flat
+# mode in a session of its own, at SS, FF and TT, failing on any negative slack, at the core
+# period of GRADE, into a folder of each grade.
+FLAT_OUT := $(TOP_BUILD)/flat_$(GRADE)
 SLICE_FINAL := $(TOP_ROOT)/build/dsk_slice/final
 FLAT_INPUTS = $(TOP_FINAL)/dsk_top.v $(SLICE_FINAL)/dsk_slice.v \
   $(foreach corner,slow fast typical,$(TOP_FINAL)/dsk_top_$(corner).spef $(SLICE_FINAL)/dsk_slice_$(corner).spef)

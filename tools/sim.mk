@@ -8,7 +8,7 @@ SIM_BUILD := $(SIM_ROOT)/build/bench
 POPPY ?= poppy
 VERILATOR ?= verilator
 BENCH_THREADS ?= 4
-BENCH_PERIOD_NS ?= 0.941
+BENCH_PERIOD_NS ?= $(shell awk 'BEGIN { printf "%.3f", $(GRADE_PERIOD_PS) / 1000 }')
 BENCH_RUNS ?= workload delay_line wrap probes build epoch stale ring resets crossing random write_back
 BENCH_RUNS_DEPTH96 ?= delay_line wrap
 # too long for sign-off's bench: about two million core cycles

@@ -12,6 +12,14 @@ SLICE_CPUS ?= 0-7
 SLICE_PINNED = taskset -c $(SLICE_CPUS)
 GATESYN ?= gatesyn
 
+# speed grade: the constraints and every flow script take the core period of the grade that
+# DSK_GRADE names (constraints/dsk_grades.tcl); its period is in every stamp
+GRADE ?= 1062
+GRADE_PERIOD_PS := $(shell awk '$$1 == "$(GRADE)" && NF == 2 { print $$2 }' $(DSK_ROOT)/constraints/dsk_grades.tcl)
+$(if $(GRADE_PERIOD_PS),,$(error GRADE=$(GRADE) names no speed grade in constraints/dsk_grades.tcl))
+export DSK_GRADE := $(GRADE)
+GRADE_TAG = grade=$(GRADE) period=$(GRADE_PERIOD_PS)
+
 # $(call content_stamp,stamp,files,settings)
 content_stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3)'; } > $(1).new && \
   if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
@@ -28,7 +36,7 @@ SLICE_SOURCES = $(foreach file,$(shell sed -e 's|//.*||' -e 's|#.*||' $(SLICE_FI
 SLICE_SYNTH_SDC := $(DSK_ROOT)/constraints/dsk_slice.sdc
 SLICE_FLAVOURS ?= L SL
 SLICE_DEFINES ?=
-SLICE_SYNTH_SETTINGS = $(GATESYN_VERSION) flavours=$(SLICE_FLAVOURS) defines=$(SLICE_DEFINES)
+SLICE_SYNTH_SETTINGS = $(GATESYN_VERSION) flavours=$(SLICE_FLAVOURS) defines=$(SLICE_DEFINES) $(GRADE_TAG)
 GATESYN_VERSION = $(shell $(GATESYN) --version)
 
 .PHONY: synth-slice
