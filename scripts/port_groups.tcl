@@ -99,11 +99,21 @@ proc group {name args} {
     with_output_to_variable text {
       report_checks -path_delay $bound -corner $corner -fields {input_pin} -digits 1 {*}$args
     }
-    if {![regexp {Startpoint: (\S+)} $text -> start] || ![regexp {Endpoint: (\S+)} $text -> end]} {
+    # one path a path group; the worst of them stands for the group
+    set worst ""
+    foreach block [lrange [split [string map [list "Startpoint:" "\x01"] $text] "\x01"] 1 end] {
+      lassign [split_path $block] slack sums
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        regexp {^\s*(\S+)} $block -> start
+        regexp {Endpoint: (\S+)} $block -> end
+        set worst [list $slack $sums $start $end]
+      }
+    }
+    if {$worst eq ""} {
       puts [format "groups: %-14s %s %s: no path" $name $bound $corner]
       continue
     }
-    lassign [split_path $text] slack sums
+    lassign $worst slack sums start end
     set parts {}
     dict for {kind delay} $sums {
       if {$delay != 0} {
