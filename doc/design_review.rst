@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. Findings R1 to R10 come from the first review of the plan and R11 to R15 from a second review of the plan as fixed. Every fix is in the plan and, where it shows at the ports, in *Interface*. Findings R16 to R26 come from a review of the plan as revised for release 1.1 (*Floorplan*, *Timing budgets* and *Sizing and freeze*), made against the figures of the chosen outline's trial layout before its release layout was built; it recomputed each derivation, timed each budget from the slices' reference clock on that layout, and read the scripts against the text. Findings R27 to R34 come from a review of *Timing budgets* and *Port buffers* as revised for release 1.2, made against the paths of the trial layout and of the release candidate before the release layout was built, which recomputed each budget and read the scripts against the text.
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. Findings R1 to R10 come from the first review of the plan and R11 to R15 from a second review of the plan as fixed. Every fix is in the plan and, where it shows at the ports, in *Interface*. Findings R16 to R26 come from a review of the plan as revised for release 1.1 (*Floorplan*, *Timing budgets* and *Sizing and freeze*), made against the figures of the chosen outline's trial layout before its release layout was built; it recomputed each derivation, timed each budget from the slices' reference clock on that layout, and read the scripts against the text. Findings R27 to R34 come from a review of *Timing budgets* and *Port buffers* as revised for release 1.2, made against the paths of the trial layout and of the release candidate before the release layout was built, which recomputed each budget and read the scripts against the text. Findings R35 to R37 come from a review of *Timing budgets* as revised for the two speed grades (0.941 ns and 0.888 ns on one layout), with the constraints and the budget and load scripts read against it, made on release 1.2's slice and the top after its load ECO; it recomputed every row at both periods and timed the worst path of each group, the reset and the crossings at 0.888 ns.
 
 Testbench runs are named by their plusarg (``+test=NAME``). A run marked planned does not yet contain the case. The sign-off figures are from each level's whole run on the routed layout.
 
@@ -184,3 +184,18 @@ Testbench runs are named by their plusarg (``+test=NAME``). A run marked planned
      - minor
      - Fixed: the plan names the runs, and the scan-in minimum is 20 ps, the least of the trial layouts (31.7 ps on a later candidate) less 10 ps.
      - ``make budgets-top`` in shift.
+   * - R35
+     - *Timing budgets* says that the delay-line read leaves 673 ps after the macro's 240 ps (``doc/plan.rst``, line 445). That is 941 - 28 - 240 ps, grade 1062's figure. In grade 1125 it is 888 - 28 - 240 = 620 ps. The read itself is not at risk: at 0.888 ns and SS the worst read (``g_link[2]``, ``g_bank[0].u_low``, ``rdata_out[43]`` at 239.8 ps, then 67.3 ps through the bank multiplexer) keeps 528.4 ps of slack at ``read_data[43]``.
+     - minor
+     - Fixed as proposed.
+     - Recomputed by the review, with a read-only session on the final slice at ``DSK_GRADE=1125`` that reports the worst path through the 1,024 ``rdata_out`` pins at SS.
+   * - R36
+     - *Timing budgets* says that the layout of release 1.2 is the layout of both grades (line 378), and the table after it gives the shares of release 1.3, which the plan names nowhere else. Release 1.2's top fails ``make slice-loads`` (``u_slice3/cfg_read_data[18]``, ``[23]`` and ``[27]`` at 35.4, 35.4 and 36.3 fF against 35 fF), so neither grade can be handed off on it. The table's shares are those of the top after the load ECO and its seven buffers, where release 1.2's top gave 349.5 ps out of a slice and 22.8 and 58.4 ps at the minimums into a slice and of scan in (``runs/release_1.2.rst``).
+     - minor
+     - Fixed: the plan names the layout of both grades release 1.3's, release 1.2's slice with the top after the load ECO, in the sentence and the table.
+     - ``make slice-loads`` on each top. ``make budgets-top`` on the final top gave the table's shares, and the same shares with ``DSK_GRADE=1125`` (review's runs, logs in ``build/review13``).
+   * - R37
+     - The slice's constraints put 25 and 35 fF on its outputs for the minimum as well as the maximum (``constraints/dsk_slice.sdc``, lines 41 and 42), so its own run times each output's earliest change at the heaviest load, and ``make slice-loads`` bounds the load from above only. On the top after the load ECO, 77 of the 1,904 pins carry less than 5 fF (``u_slice1/cfg_read_data[2]`` 1.16 fF, ``u_slice1/cfg_read_data[0]`` 1.53 fF, ``u_slice3/scan_out[0]`` 1.02 fF), and there the slice's outputs change up to 25 ps sooner: the output buffer of ``cfg_read_data[2]`` (``output2312``, ``BUFx3``) takes 10.1 ps at FF instead of 31.1 ps. With each output at the least load of the four copies, the slice keeps 3.7 ps at FF to its output minimum out of the slice (``cfg_read_data[0]``), 9.3 ps on egress (``egress_data[110]``) and 13.8 ps on scan (``scan_out[0]``), where its own run shows 28.7, 29.9 and 39.2 ps. None fails, and the top's own run and flat timing see the real loads, but the slice's output minimums are never checked at the loads that the top presents.
+     - minor
+     - Partly fixed: ``make slice-loads`` prints the least load of each group (1.06 fF on the read bus, 0.90 fF on scan, 4.45 fF on egress). Open: the slice's own run still times its output minimums at 25 and 35 fF, and flat timing, at the real loads (hold +10.1 ps at FF), is the check of those sums. Proposed at review: time the slice's outputs at no load as well, with ``set_load -min 0`` beside the 25 and 35 fF maximums, or with a hold run of the slice at 0 fF among the project's own checks if sign-off's load check holds the constraints to the 25 and 35 fF of its port entries. At 0 fF and 0.888 ns the margins at FF are 2.4 ps on egress, 2.2 ps out of the slice and 12.4 ps on scan, so the layout stands. ``make slice-loads`` should also print the least load of each group.
+     - Review sessions on the final slice at ``DSK_GRADE=1125`` with the least loads of ``build/dsk_top/final/slice_loads.tsv`` and with 0 fF, minimum paths at FF, TT and SS. No sign-off run at these loads.

@@ -21,7 +21,7 @@ The views are used in the order below. All of them come from one routed layout o
      - pin order, LEF
      - Floorplan: the block's outline, pin positions and blockages, and the bump plan over it.
    * - 3
-     - Liberty at SS, FF and TT, SDC per mode
+     - Liberty at SS, FF and TT, SDC per mode and speed grade
      - Chip timing with ``dsk_top`` as a cell, against the port budgets below.
    * - 4
      - netlist and SPEF at each corner, of both levels
@@ -113,7 +113,7 @@ Clocks
      - Pin
      - Registers
    * - ``core_clk``
-     - 1.0625 GHz (0.941 ns)
+     - 1.0625 GHz (0.941 ns) in grade 1062, 1.125 GHz (0.888 ns) in grade 1125
      - 100 MHz
      - north edge, centre
      - every register and memory but the ring node
@@ -122,6 +122,8 @@ Clocks
      - 100 MHz
      - west edge
      - the ring node and its half of the crossing
+
+The block has one layout for two speed grades, which differ only in the period of ``core_clk``. Both levels are signed off in both grades, each grade in a configuration of its own (``signoff/dsk_slice.toml`` and ``signoff/dsk_top.toml`` for grade 1062, ``signoff/dsk_slice_1125.toml`` and ``signoff/dsk_top_1125.toml`` for grade 1125). The chip takes the functional constraints of its grade, ``LEVEL_func.sdc`` or ``LEVEL_func_1125.sdc``, and the same timing views in either, because a timing model's arcs do not depend on the period. The port budgets below are in time and are the same in both grades, so the chip's own part of each path does not change with the grade.
 
 The two clocks are asynchronous, and the block has no timed path between them. The block is timed with 28 ps of setup and 8 ps of hold uncertainty, which must cover the jitter of the clocks that the chip delivers to the pins. ``core_clk`` must run at least four times as fast as ``ring_clk`` whenever register requests use the ring, because a ring reset relies on the core side finishing an access in fewer ring cycles than the reset lasts (*Plan*, Ring node and crossing). A bring-up with a slowed core clock must slow the ring clock with it.
 
@@ -249,7 +251,7 @@ A port budget is the time that the chip may take outside the block. Each budget 
      - 4 ns
    * - ``core_rst_n``, in
      - ``core_clk``, from its edge at the port
-     - 470.5 ps, assertion within 941 ps, no hold check
+     - half the period (470.5 or 444 ps), assertion within one period, no hold check
      - 4 ns, assertion within 10 ns
    * - ``ring_rst_n``, in
      - ``ring_clk``, from its edge at the port
@@ -268,25 +270,25 @@ In shift each budget is 40% of the 10 ns period. The limits hold the functional 
      - -25 and 486 ps: the top's 376 ps and 110 ps for its port buffer, hold cells and reference clock
      - 0 and 5 ns
    * - ``egress_valid``, ``egress_data``, out
-     - -15 and 550 ps: the top's 470 ps and 80 ps across the strip
+     - -5 and 550 ps: the top's 470 ps and 80 ps across the strip
      - 0 and 5 ns
    * - ``chip_time``, ``fabric_latency``, ``cfg_valid``, ``cfg_write``, ``cfg_address``, ``cfg_write_data``, in
      - 10 and 420 ps
      - 0 and 5 ns
    * - ``cfg_read_data``, ``probe_*``, ``event_*``, out
-     - -50 and 375 ps
+     - -20 and 375 ps
      - 0 and 5 ns
    * - ``scan_en``, ``test_mode``, ``scan_in``, in
-     - 0 and 470.5 ps
-     - 40 ps and 5 ns: the top's 4 ns and 1 ns across the strip
+     - 0 and half the period (470.5 or 444 ps)
+     - 20 ps and 5 ns: the top's 4 ns and 1 ns across the strip
    * - ``scan_out``, out
-     - 0 and 470.5 ps
+     - 0 and half the period
      - 35 ps and 5 ns
    * - ``core_rst_n``, in
-     - assertion within 941 ps, no hold check
+     - assertion within 200 ps of the pin, no hold check
      - 0 and 5 ns
 
-The slice's budgets count from its flip-flops' mean arrival behind its ``core_clk`` pin, and each copy's from its own. They concern the chip only through the top: the top's routed layout keeps within them at every copy (``make budgets-top``), and the flat timing across both levels checks each sum (*Plan*, Timing budgets).
+The slice's budgets count from its flip-flops' mean arrival behind its ``core_clk`` pin, and each copy's from its own. Each output is timed with the top's load on it, 35 fF on ``cfg_read_data``, ``probe_*`` and ``event_*`` and 25 fF on the rest, and ``make slice-loads`` holds the routed top to those loads. They concern the chip only through the top: the top's routed layout keeps within them at every copy (``make budgets-top``), and the flat timing across both levels checks each sum (*Plan*, Timing budgets).
 
 Port buffers
 ~~~~~~~~~~~~
@@ -452,7 +454,7 @@ The figures are from each level's sign-off run of release 1.1 (``runs/release_1.
 Hand-off set
 ------------
 
-``make handoff`` builds the views of both levels, writes each level's constraints of each mode against its final layout (``make handoff-sdc``), and then assembles the set in ``build/handoff/`` (``make handoff-files``). It fails when a file is missing or empty, when the views are older than the final files they were written from, when a pin order differs from the committed one, when a layout lacks a macro of its netlist, or when the release check finds the withdrawn register file in a netlist, layout, abstract or timing model. ``make handoff-selftest`` shows each of these failing on a damaged copy of the set.
+``make handoff`` builds the views of both levels, writes each level's constraints of each mode against its final layout (``make handoff-sdc``), and then assembles the set in ``build/handoff/`` (``make handoff-files``). It fails when a file is missing or empty, when the views are older than the final files they were written from, when a pin order differs from the committed one, when a layout lacks a macro of its netlist, when a functional constraints file is not written for its grade's period (``constraints/dsk_grades.tcl``), or when the release check finds the withdrawn register file in a netlist, layout, abstract or timing model. ``make handoff-selftest`` shows each of these failing on a damaged copy of the set.
 
 .. list-table:: Files in ``build/handoff/LEVEL/``
    :header-rows: 1
@@ -469,8 +471,8 @@ Hand-off set
      - final netlist
    * - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``, ``LEVEL_typical.spef``
      - parasitics of the final layout at each corner
-   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - constraints of each mode as sign-off reads them, written out against the final layout, so that each port budget names its reference register and the file stands alone
+   * - ``LEVEL_func.sdc``, ``LEVEL_func_1125.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode as sign-off reads them, the functional ones of grade 1062 and of grade 1125, written out against the final layout, so that each port budget names its reference register and the file stands alone; the first line names the grade and the period
    * - ``LEVEL_scan_chains.tsv``
      - scan chains: ports, length, clock
    * - ``LEVEL_pins.tsv``

@@ -32,6 +32,8 @@ Every core-domain port is sampled at, and every core-domain output changes after
      - 2
      - slice register read latency, in cycles
 
+A link accepts ``DELAY_DEPTH - 3`` distances, so the latencies of the paths it admits at one fabric latency may spread over ``DELAY_DEPTH - 3`` entries of one core period. At 128 that skew bound is 117.6 ns in grade 1062 and 111.0 ns in grade 1125, and at 96 it is 87.5 ns and 82.6 ns.
+
 Top ports
 ---------
 
@@ -47,7 +49,7 @@ Top ports
      - 1
      - in
      -
-     - core clock, 1.0625 GHz
+     - core clock: 1.0625 GHz (0.941 ns) in grade 1062, 1.125 GHz (0.888 ns) in grade 1125
    * - ``core_rst_n``
      - 1
      - in
@@ -57,7 +59,7 @@ Top ports
      - 1
      - in
      -
-     - register ring clock, 200 MHz, asynchronous to ``core_clk``
+     - register ring clock, 200 MHz, asynchronous to ``core_clk`` (5.3 core cycles per ring cycle in grade 1062, 5.6 in grade 1125)
    * - ``ring_rst_n``
      - 1
      - in
@@ -188,7 +190,7 @@ A data word that arrives in cycle a with send time s has release time ``r = s + 
 
 An entry holds one word. Two words of one link with the same release time are therefore resolved in arrival order: the first is kept and every later one is dropped, whatever the cycles between them, as long as the first has not left yet. A word whose release time equals that of a word that has already left is a new word for a new entry and is accepted.
 
-Every enabled link may carry a data word in every cycle, and the delay lines accept them all when their release times differ, so the block carries 16 words a cycle (1.7 Tb/s at 1.0625 GHz).
+Every enabled link may carry a data word in every cycle, and the delay lines accept them all when their release times differ, so the block carries 16 words a cycle, 1.7 Tb/s in grade 1062 and 1.8 Tb/s in grade 1125.
 
 The four links of one slice leave in the same cycle when their release times are equal. Words of different links are independent.
 
@@ -199,7 +201,7 @@ Chip time and ``L`` may be changed only while every link is disabled and the del
 Chip time
 ---------
 
-The chip time counter is 0 in the first cycle after the core reset ends and counts up by one every cycle, wrapping at 65,536. The core reset ends (see `Resets`_) in the cycle that begins at the third rising edge of ``core_clk`` that samples ``core_rst_n`` high: if ``core_rst_n`` is high at edges n, n+1 and n+2, the cycle after edge n+2 has chip time 0.
+The chip time counter is 0 in the first cycle after the core reset ends and counts up by one every cycle, wrapping at 65,536, every 61.7 us in grade 1062 and 58.2 us in grade 1125. The core reset ends (see `Resets`_) in the cycle that begins at the third rising edge of ``core_clk`` that samples ``core_rst_n`` high: if ``core_rst_n`` is high at edges n, n+1 and n+2, the cycle after edge n+2 has chip time 0.
 
 A write of ``CHIP_TIME`` loads the counter: the cycle in which the core side carries out the write is followed by a cycle whose chip time is the written value. Because the write crosses from ``ring_clk``, that cycle is known only to within the crossing's latency. A chip time load also marks every path-latency record not live and restarts the flow-table build (see `Builder and flow table`_).
 

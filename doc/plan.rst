@@ -100,12 +100,12 @@ The read address is presented in cycle ``r + 2``, the read register loads at the
 Skew bound
 ~~~~~~~~~~
 
-A path of latency x gives ``d = L - x``, so a link accepts every word of paths with ``L - D_MAX <= x <= L - D_MIN``. That is ``DELAY_DEPTH - 3`` entries of one core period (0.941 ns) each, 117.6 ns at 128 and 87.5 ns at 96, and the latencies of the admitted paths of one fabric latency differ by at most ``DELAY_DEPTH - 4`` cycles. The builder applies the same bounds to each path's least and greatest measured latency (see `Builder`_).
+A path of latency x gives ``d = L - x``, so a link accepts every word of paths with ``L - D_MAX <= x <= L - D_MIN``. That is ``DELAY_DEPTH - 3`` entries of one core period each, 117.6 ns at 128 and 87.5 ns at 96 in grade 1062 (0.941 ns) and 111.0 ns and 82.6 ns in grade 1125 (0.888 ns), and the latencies of the admitted paths of one fabric latency differ by at most ``DELAY_DEPTH - 4`` cycles. The builder applies the same bounds to each path's least and greatest measured latency (see `Builder`_).
 
 Slot counter
 ~~~~~~~~~~~~
 
-Entries are selected by a slot counter that counts modulo ``DELAY_DEPTH`` in every cycle, and not by ``r mod DELAY_DEPTH``. Chip time wraps at 65,536, which is a multiple of 128 but not of 96 (65,536 = 682 x 96 + 64) or 112 (65,536 = 585 x 112 + 16). With ``r mod 96``, release times 65,535 and 63 both map to entry 63 although they are only 64 cycles apart, so words would be dropped or released 64 cycles early once every 61.7 us. The slot counter advances by one entry per cycle whatever the chip time, and the entry of a word is its distance ahead of the entry being read. Every value from 96 to 128 therefore works, and nothing depends on a power of two.
+Entries are selected by a slot counter that counts modulo ``DELAY_DEPTH`` in every cycle, and not by ``r mod DELAY_DEPTH``. Chip time wraps at 65,536, which is a multiple of 128 but not of 96 (65,536 = 682 x 96 + 64) or 112 (65,536 = 585 x 112 + 16). With ``r mod 96``, release times 65,535 and 63 both map to entry 63 although they are only 64 cycles apart, so words would be dropped or released 64 cycles early once every chip time wrap, 61.7 us in grade 1062 and 58.2 us in grade 1125. The slot counter advances by one entry per cycle whatever the chip time, and the entry of a word is its distance ahead of the entry being read. Every value from 96 to 128 therefore works, and nothing depends on a power of two.
 
 Chip time in the slice
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -175,7 +175,7 @@ The crossing's rules, all checked by the model:
 
 ``request``, ``acknowledge``, the held fields and the core reset into the ring side are constrained to one core period with ``-ignore_clock_latency`` and have no hold check across. The held fields are stable for at least two core cycles before the core side reads them and for at least two ring cycles before the ring side takes the read data.
 
-The crossing needs ``core_clk`` to run at least four times as fast as ``ring_clk`` at the minimum reset lengths. A ring reset drops ``request``, but the core side finishes an access it has started. The ring side must still be in reset, or waiting for ``acknowledge`` low, when that access ends, or the next request takes the old acknowledge. At the functional clocks, 5.3 core cycles per ring cycle, accesses up to 26 core cycles would pass.
+The crossing needs ``core_clk`` to run at least four times as fast as ``ring_clk`` at the minimum reset lengths. A ring reset drops ``request``, but the core side finishes an access it has started. The ring side must still be in reset, or waiting for ``acknowledge`` low, when that access ends, or the next request takes the old acknowledge. At the functional clocks, 5.3 core cycles per ring cycle in grade 1062 and 5.6 in grade 1125, accesses up to 26 and 28 core cycles would pass.
 
 Status and interrupt
 ~~~~~~~~~~~~~~~~~~~~
@@ -193,7 +193,7 @@ Clocks and resets
      - Shift period
      - Domain
    * - ``core_clk``
-     - 0.941 ns (1.0625 GHz)
+     - 0.941 ns (1.0625 GHz) in grade 1062, 0.888 ns (1.126 GHz) in grade 1125
      - 10 ns
      - everything but the ring node
    * - ``ring_clk``
@@ -201,7 +201,7 @@ Clocks and resets
      - 10 ns
      - ring node, its half of the crossing, ``ring_irq``
 
-The clocks are asynchronous to each other. Uncertainty is 28 ps for setup and 8 ps for hold in every mode. Setup is signed off at SS (0.63 V, 100 C) and hold at FF as well, with 5% OCV on cells and nets and 10% on the memories, whose views are typical only. The core clock enters at the north edge's centre and ``ring_clk`` at the west edge.
+The block has two speed grades on one layout. Grade 1125 serves fabric lanes of 112.5 Gb/s and grade 1062 lanes of 106.25 Gb/s, and they differ only in the period of ``core_clk``, which ``constraints/dsk_grades.tcl`` gives by the grade's name. The clocks are asynchronous to each other. Uncertainty is 28 ps for setup and 8 ps for hold in every mode. Setup is signed off at SS (0.63 V, 100 C) and hold at FF as well, with 5% OCV on cells and nets and 10% on the memories, whose views are typical only. The core clock enters at the north edge's centre and ``ring_clk`` at the west edge.
 
 Reset structure
 ~~~~~~~~~~~~~~~
@@ -273,7 +273,7 @@ Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power. Th
 Power
 ~~~~~
 
-The memories' Liberty gives 1.345 pJ for each rising and each falling transition of a clock pin, 2.86 mW per clock pin at 1.0625 GHz. A ``fakeregfile_64x64`` has two clock pins (5.72 mW) and a ``fakeram_256x64`` one (2.86 mW). Leakage adds 0.13 mW each, and the signal pins at 0.013 pJ per transition bring them to about 7.0 mW and 3.9 mW at the activity of the full workload. The 64 register files and 8 RAMs draw about 0.48 W, about 6.3 W/mm2 over the die of release 1.1 (5.5 W/mm2 over release 1.0's), and a slice's 16 register files about 112 mW in its 0.0112 mm2, about 10 W/mm2. For the IR analysis sign-off adds 1.1 mW per register file and 0.9 mW per RAM to the Liberty figures. These figures are estimates, because the memory views are typical only, and the grid is sized for them.
+The memories' Liberty gives 1.345 pJ for each rising and each falling transition of a clock pin, 2.86 mW per clock pin in grade 1062 and 3.03 mW in grade 1125. A ``fakeregfile_64x64`` has two clock pins and a ``fakeram_256x64`` one. Leakage adds 0.13 mW each, and the signal pins at 0.013 pJ per transition bring them to about 7.0 mW and 3.9 mW at the activity of the full workload in grade 1062, and about 7.4 mW and 4.1 mW in grade 1125. The 64 register files and 8 RAMs draw about 0.48 W and 0.51 W, about 6.3 and 6.6 W/mm2 over the die of release 1.1 and later, and a slice's 16 register files about 112 mW and 118 mW in its 0.0112 mm2, about 10 W/mm2. For the IR analysis sign-off adds 1.1 mW per register file and 0.9 mW per RAM to the Liberty figures in grade 1062, and 1.17 mW and 0.96 mW in grade 1125. These figures are estimates, because the memory views are typical only, and the grid is sized for them.
 
 Timing budgets
 --------------
@@ -284,25 +284,32 @@ Timing budgets
    * - Ports
      - Clock
      - Budget outside
-     - Left inside, after 28 ps uncertainty
+     - Left inside after 28 ps uncertainty, grade 1062
+     - Grade 1125
    * - ``link_valid``, ``link_data`` in
      - core
      - 376 ps
      - 537 ps
+     - 484 ps
    * - ``egress_valid``, ``egress_data`` out
      - core
      - 470 ps
      - 443 ps
+     - 390 ps
    * - ``lookup_*`` in and out
      - core
      - 425 ps
      - 488 ps
+     - 435 ps
    * - ``ring_*`` in and out, ``ring_irq``
      - ring
      - 2.25 ns
      - 2.72 ns
+     - 2.72 ns
 
-The top's ports use ``BUFx4_ASAP7_75t_L`` as the outside driver and 5 fF as the outside load. A slice's outputs drive the top's wires from its north pins into the strip, up to 19.7 fF on egress and scan and 29.1 fF on read data, probe reports and events in the release candidate's routed top, so the slice is laid out and signed off with 25 fF and 35 fF on them.
+The SerDes and the neighbouring blocks keep their timing in time, so the outside budgets are the same in both grades, and the block's own part of every core port path is 53 ps shorter in grade 1125.
+
+The top's ports use ``BUFx4_ASAP7_75t_L`` as the outside driver and 5 fF as the outside load. A slice's outputs drive the top's wires from its north pins into the strip, up to 19.7 fF on egress and scan and 29.1 fF on read data, probe reports and events in the release candidate's routed top, so the slice is laid out and signed off with 25 fF and 35 fF on them. ``make slice-loads`` (``flow/dsk_top/report_loads.tcl``, in ``make signoff-own``) reads those loads from the slice's constraints and fails on any of the 1,904 slice output pins whose routed load in the top, wire and sink pins at the worst corner, is over its own. On release 1.2 three bits of slice 3's read bus came to 35.4 to 36.3 fF, because the router took them round the channels. The top's ECO on the routed top now holds every slice output to 90% of its load, which buffered seven nets, and the worst loads are 31.1 fF on the read bus, 27.1 fF on the probe reports, 19.4 fF on egress and 15.7 fF on scan.
 
 Each slice budget counts from the slice's reference, the mean clock arrival at its flip-flops, as the slice's constraints use it. At the top, a copy's reference is the arrival at its clock pin plus that mean, which the slice's views leave out and which its view step writes beside them (159.6 ps at SS and 104.7 ps at FF in release 1.2). The copies' clock pins lie up to 15 ps apart, so each copy is judged from its own reference. The top's own reference, the mean arrival at the top's flip-flops from which the block's port budgets count, lagged the copies' by 3 to 13 ps at SS and led them by 6 to 14 ps at FF on candidate J of ``runs/dsk_top_budgets.rst``. In a share the top's clock path carries its 5% derate, which adds about 21 ps at SS and 12 ps at FF, so the clock terms below are larger. A share is the top's part of a path in that frame: from the path's start (a top register, or a port with its outside delay) to the slice's pin, or from the slice's pin to a top register with its setup time, or to a port with its outside delay. The 28 ps setup uncertainty is charged once, in the slice's own run, and the top's part of each period is what the slice's budget leaves after the outside delay.
 
@@ -314,36 +321,42 @@ Each slice budget counts from the slice's reference, the mean clock arrival at i
      - Maximum
      - Outside the block
      - Top's part
-     - Slice's part, of 913 ps
+     - Slice's part, grade 1062 (of 913 ps)
+     - Grade 1125 (of 860 ps)
    * - ``link_valid``, ``link_data``
      - -25 ps
      - 486 ps
      - 376 ps
      - 110 ps
      - 427 ps
+     - 374 ps
    * - ``egress_valid``, ``egress_data``
      - -5 ps
      - 550 ps
      - 470 ps
      - 80 ps
      - 363 ps
+     - 310 ps
    * - ``chip_time``, ``fabric_latency``, ``cfg_valid``, ``cfg_write``, ``cfg_address``, ``cfg_write_data``
      - 10 ps
      - 420 ps
      -
      - 420 ps
      - 493 ps
+     - 440 ps
    * - ``cfg_read_data``, ``probe_*``, ``event_*``
      - -20 ps
      - 375 ps
      -
      - 375 ps, setup included
      - 538 ps
+     - 485 ps
    * - ``scan_en``, ``test_mode``, ``scan_in`` (shift)
      - 20 ps
      - 5,000 ps
      - 4,000 ps
      - 1,000 ps
+     - 4,972 ps of 9,972
      - 4,972 ps of 9,972
    * - ``scan_out`` (shift)
      - 35 ps
@@ -351,16 +364,47 @@ Each slice budget counts from the slice's reference, the mean clock arrival at i
      - 4,000 ps
      - 1,000 ps
      - 4,972 ps of 9,972
+     - 4,972 ps of 9,972
    * - ``core_rst_n`` (assertion)
      -
      - 200 ps, maximum delay from the pin
-     - 470.5 ps
-     - 270.5 ps
-     - 200 ps of 941, to the synchronizer and its bypass
+     - half the period (470.5 and 444 ps)
+     - half the period less 200 ps (270.5 and 244 ps)
+     - 200 ps of 941
+     - 200 ps of 888
 
-In each row the outside delay, the top's part and the slice's part add up to the period less the uncertainty, 913 ps (9,972 ps in shift), and for the reset's assertion to one period. In shift the functional ports take half the period, and in func the scan ports.
+In each row the outside delay, the top's part and the slice's part add up to the period less the uncertainty, 913 ps in grade 1062 and 860 ps in grade 1125 (9,972 ps in shift), and for the reset's assertion to one period, the slice's part running to the synchronizer and its bypass. In shift the functional ports take half the period, and in func the scan ports, 470.5 ps and 444 ps.
+
+The budgets are the same in picoseconds in both grades' constraints, because the top's part of each path is set by the top's layout and not by the period, so the 53 ps of grade 1125 come out of the slice's part of every functional row. Both grades share one layout, that of release 1.3: release 1.2's slice as it was, and release 1.2's top with the seven buffers of its load ECO (above). That top keeps the worst share of each group at least 17.5 ps inside its allowance (below), and at 888 ps the slice's worst path of each port group keeps 82.6 ps (egress) to 266.8 ps (into the slice) of setup slack at SS (``make port-groups GRADE=1125``, ``runs/dsk_grade_1125.rst``). Tighter allowances would give the slice time that it does not need and would change its constraints and so its layout.
 
 The top's part of each functional maximum is the worst share over the four copies on the trial layout, plus a margin of 15 ps, rounded up to 5 ps. The trial layout is release 1.1's outline and slice with the port buffers fixed and the top repaired against release 1.1's budgets (``runs/dsk_top_budgets.rst``). The margin covers the change from global route to the routed top, up to 11.6 ps on the trial layout (the link share rose from 83.6 to 93.5 ps with its hold cells, and the share into a slice fell from 414.3 to 402.7 ps). The minimums into a slice are the top's earliest change on the trial layout less 10 ps, rounded down to 5 ps. The output minimums were first set so as well (-15 ps for egress and -50 ps out of a slice), which left the slice 428 hold cells at its outputs while the top's earliest changes on release 1.2's first complete candidate were 6.1 and -5.6 ps. The top now repairs against the output minimums itself, so they are that candidate's earliest changes less 10 ps, -5 and -20 ps, and the slice holds its outputs less long. The link's minimum is -25 ps, below the trial's 0.1 ps. The top's reference leads the copies' at FF, so a link bit can change before a copy's reference behind the top's port buffer, and a link's registers in the slice are clocked behind their gate, after the reference. The slice delays its link inputs for data up to 25 ps early, and the top pads a link bit only where it changes earlier still. The hold cells that each minimum tried gave the block are in ``runs/dsk_top_budgets.rst``. The scan group in shift is not shortened by the layout, and its shares ran from 540 to 877 ps over the trial layouts, so it keeps half the period. Its minimums are the least that the trial layouts gave less 10 ps, rounded down: 20 ps in (31.7 ps on that candidate) and 35 ps out (45.4 ps in run A).
+
+.. list-table:: Shares on the routed top of release 1.3, worst copy (``make budgets-top``)
+   :header-rows: 1
+
+   * - Group
+     - Maximum share, allowance
+     - Minimum share, budget
+   * - link
+     - 71.1 ps of 110 ps
+     - -11.1 ps, at least -25 ps
+   * - into a slice
+     - 373.4 ps of 420 ps
+     - 23.3 ps, at least 10 ps
+   * - out of a slice
+     - 347.9 ps of 375 ps
+     - -4.6 ps, at least -20 ps
+   * - egress
+     - 62.5 ps of 80 ps
+     - 12.7 ps, at least -5 ps
+   * - scan in (shift)
+     - 655.5 ps of 1,000 ps
+     - 60.3 ps, at least 20 ps
+   * - scan out (shift)
+     - 716.7 ps of 1,000 ps
+     - 56.0 ps, at least 35 ps
+
+The shares do not depend on the period, so the same figures hold in both grades. The allowances were derived on a trial layout as follows.
 
 .. list-table:: Shares on the trial layout, worst copy
    :header-rows: 1
@@ -398,7 +442,7 @@ The top's layout keeps to these budgets, where the slices' views alone would let
 
 ``make budgets-top`` (``flow/dsk_top/report_budgets.tcl``) reads the budgets from the slice's constraints, times each group at every copy, the maximum at SS and the minimum at FF in func and the scan group in shift, splits the worst path of each copy into clock, clock-to-output, logic, buffers, hold cells and wire, and fails on a share over its allowance. It runs in ``make signoff-own`` on the final top, and ``make budgets-selftest`` cuts one allowance at a time.
 
-Inside the slice the delay-line read is the critical path. The macro's output comes 218 ps after the edge, 240 ps with the 10% memory derate, which leaves 673 ps for the wire to the read register in the logic channel, the bank select and the 2:1 mux and setup. The memories need 50 ps of hold at every corner, and their inputs come from flip-flops a cell away, so each link's register files hang on the tree's root, which clocks them 38 ps ahead of the slice's flip-flops at SS and 25 ps at FF in the release 1.1 layout (``make clock-insertion``): the read gains that time and the write paths, which have most of the period to spare, lose it (``runs/dsk_slice_hold.rst``). Where that is not early enough, the hold repair delays the write bus. The slot address is registered per link, so that each copy drives one link's 128 occupancy bits and four macros.
+Inside the slice the delay-line read was planned as the critical path. On the layout the release-time arithmetic from the chip time is the worst (47.7 ps at 0.888 ns, ``runs/dsk_grade_1125.rst``) and the read keeps 528 ps. The macro's output comes 218 ps after the edge, 240 ps with the 10% memory derate, which leaves 673 ps in grade 1062 and 620 ps in grade 1125 for the wire to the read register in the logic channel, the bank select and the 2:1 mux and setup. The memories need 50 ps of hold at every corner, and their inputs come from flip-flops a cell away, so each link's register files hang on the tree's root, which clocks them 38 ps ahead of the slice's flip-flops at SS and 25 ps at FF in the release 1.1 layout (``make clock-insertion``): the read gains that time and the write paths, which have most of the period to spare, lose it (``runs/dsk_slice_hold.rst``). Where that is not early enough, the hold repair delays the write bus. The slot address is registered per link, so that each copy drives one link's 128 occupancy bits and four macros.
 
 Port buffers
 ~~~~~~~~~~~~

@@ -63,6 +63,7 @@ set measured 0
 set open 0
 set group_worst {}
 set group_count {}
+set group_least {}
 set failures {}
 set unmeasured {}
 set block [ord::get_db_block]
@@ -98,6 +99,7 @@ foreach slice [lsort [lmap cell $slices { get_full_name $cell }]] {
     # worst corner of the pin
     set worst ""
     set reason ""
+    set lightest ""
     foreach corner {slow fast typical} {
       lassign [net_load $net $corner] wire drivers count sinks
       if {$drivers != 1} {
@@ -130,6 +132,9 @@ foreach slice [lsort [lmap cell $slices { get_full_name $cell }]] {
       if {$worst eq "" || $load > [lindex $worst 0]} {
         set worst [list $load $corner $wire $sink_load $count]
       }
+      if {$lightest eq "" || $load < $lightest} {
+        set lightest $load
+      }
     }
     if {$reason ne ""} {
       lappend unmeasured "$where: $reason"
@@ -149,6 +154,11 @@ foreach slice [lsort [lmap cell $slices { get_full_name $cell }]] {
       dict set group_worst $group [list $margin $where $load $limit $corner]
     }
     dict incr group_count $group
+
+    # the lightest load as well, since the slice's own run times its output hold at the full load
+    if {$count > 0 && (![dict exists $group_least $group] || $lightest < [lindex [dict get $group_least $group] 0])} {
+      dict set group_least $group [list $lightest $where]
+    }
     if {$margin < 0} {
       lappend failures [format "load: FAIL %s %.3f fF over %.1f fF" $where $load $limit]
     }
@@ -162,8 +172,12 @@ foreach group $groups {
     continue
   }
   lassign [dict get $group_worst $group] margin where load limit corner
-  puts [format "load: %s: worst %s %.3f fF at %s, limit %.1f fF, margin %.3f fF, %d pins" $group $where $load \
-    [dict get {slow SS fast FF typical TT} $corner] $limit $margin [dict get $group_count $group]]
+  set least ""
+  if {[dict exists $group_least $group]} {
+    set least [format ", least %s %.3f fF" {*}[lreverse [dict get $group_least $group]]]
+  }
+  puts [format "load: %s: worst %s %.3f fF at %s, limit %.1f fF, margin %.3f fF%s, %d pins" $group $where $load \
+    [dict get {slow SS fast FF typical TT} $corner] $limit $margin $least [dict get $group_count $group]]
 }
 puts [format "load: %d pins measured on %d slice copies (%d with no sinks), %d over their limit, %d not measured" \
   $measured [llength $slices] $open [llength $failures] [llength $unmeasured]]
