@@ -19,6 +19,26 @@ dsk_slice,setup_slack_ns,0.104618
 dsk_slice,synth_cells,10786
 dsk_slice,timed_endpoints,17781
 dsk_slice,wire_length_um,118067
+dsk_slice_1125,bench_drops,0
+dsk_slice_1125,bench_egress_extra_cycles,5
+dsk_slice_1125,bench_egress_gbps,1801.8
+dsk_slice_1125,bench_late,0
+dsk_slice_1125,bench_lookup_cycles,3
+dsk_slice_1125,bench_window_end_ns,5560.5
+dsk_slice_1125,bench_window_start_ns,3784.5
+dsk_slice_1125,cell_area_um2,2252.13
+dsk_slice_1125,core_area_um2,10783.7
+dsk_slice_1125,die_area_um2,11238.7
+dsk_slice_1125,excepted_endpoints,6
+dsk_slice_1125,exceptions,6
+dsk_slice_1125,hold_slack_ns,0.002349
+dsk_slice_1125,max_delays_ns,0.2
+dsk_slice_1125,period_ns,0.888
+dsk_slice_1125,power_mw,123.603
+dsk_slice_1125,setup_slack_ns,0.051618
+dsk_slice_1125,synth_cells,10786
+dsk_slice_1125,timed_endpoints,17781
+dsk_slice_1125,wire_length_um,118067
 dsk_top,bench_drops,0
 dsk_top,bench_egress_extra_cycles,5
 dsk_top,bench_egress_gbps,1700.3
@@ -26,16 +46,36 @@ dsk_top,bench_late,0
 dsk_top,bench_lookup_cycles,3
 dsk_top,bench_window_end_ns,5897.7
 dsk_top,bench_window_start_ns,4013.7
-dsk_top,cell_area_um2,2238.19
+dsk_top,cell_area_um2,2238.7
 dsk_top,core_area_um2,75146.2
 dsk_top,die_area_um2,76453.1
 dsk_top,excepted_endpoints,406
 dsk_top,exceptions,20
-dsk_top,hold_slack_ns,0.00788
+dsk_top,hold_slack_ns,0.007881
 dsk_top,max_delays_ns,15.941
 dsk_top,period_ns,0.941
 dsk_top,power_mw,500.245
-dsk_top,setup_slack_ns,0.107577
+dsk_top,setup_slack_ns,0.108156
 dsk_top,synth_cells,8943
 dsk_top,timed_endpoints,19286
-dsk_top,wire_length_um,387904
+dsk_top,wire_length_um,387893
+dsk_top_1125,bench_drops,0
+dsk_top_1125,bench_egress_extra_cycles,5
+dsk_top_1125,bench_egress_gbps,1801.8
+dsk_top_1125,bench_late,0
+dsk_top_1125,bench_lookup_cycles,3
+dsk_top_1125,bench_window_end_ns,5560.5
+dsk_top_1125,bench_window_start_ns,3784.5
+dsk_top_1125,cell_area_um2,2238.7
+dsk_top_1125,core_area_um2,75146.2
+dsk_top_1125,die_area_um2,76453.1
+dsk_top_1125,excepted_endpoints,406
+dsk_top_1125,exceptions,20
+dsk_top_1125,hold_slack_ns,0.007881
+dsk_top_1125,max_delays_ns,15.888
+dsk_top_1125,period_ns,0.888
+dsk_top_1125,power_mw,530.06
+dsk_top_1125,setup_slack_ns,0.055156
+dsk_top_1125,synth_cells,8943
+dsk_top_1125,timed_endpoints,19286
+dsk_top_1125,wire_length_um,387893
