@@ -128,6 +128,11 @@ port-cells:
 	  --lef build/kit/asap7/lef --lef build/dsk_top/slice/dsk_slice.lef --dont-use '$(TOP_DONT_USE)' || status=1; \
 	exit $$status
 
+# each port group's arcs in the top's timing views at SS and FF, at the least input slew and load
+.PHONY: view-ports
+view-ports:
+	$(PYTHON) scripts/view_ports.py build/dsk_top/views/dsk_top_slow.lib build/dsk_top/views/dsk_top_fast.lib
+
 # hand-off set for chip integration: each level's files in HANDOFF_DIR/LEVEL, the kit set-up script
 # and the manifest beside them
 .PHONY: handoff handoff-files handoff-selftest

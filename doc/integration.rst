@@ -309,7 +309,7 @@ Every port of ``dsk_top`` but the two clocks has a buffer of its own next to it,
 
 The egress port buffers stand in the rows under the strip's RAMs and drive the wire over them to the north edge, which is why most are ``BUFx3`` and ``BUFx6f``. The slice's ports are buffered the same way, by ``BUFx2`` to ``BUFx6f``, but for the 16 constant bits of its read bus, which are tied low.
 
-The timing views of ``dsk_top`` (``dsk_top_slow.lib``, ``dsk_top_fast.lib``, ``dsk_top_typical.lib``) are written from the routed top without the outside driver, so each arc holds only the block's own part, from the port to the first register or from the clock port to the output, the clock tree included. The table gives each group's range over its bits at the least input slew and load of the tables (``dsk_top_slow.lib`` and ``dsk_top_fast.lib`` of the release layout, read with a script that was not kept). A negative setup time means that data may arrive after the clock edge at the port.
+The timing views of ``dsk_top`` (``dsk_top_slow.lib``, ``dsk_top_fast.lib``, ``dsk_top_typical.lib``) are written from the routed top without the outside driver, so each arc holds only the block's own part, from the port to the first register or from the clock port to the output, the clock tree included. The views do not depend on the speed grade, since no arc holds the period. The table gives each group's range over its bits at the least input slew and load of the tables, from ``make view-ports`` (``scripts/view_ports.py``) on the views of release 1.3. Release 1.2's views differ by at most 0.1 ps. A negative setup time means that data may arrive after the clock edge at the port.
 
 .. list-table:: Port timing in the views, ps from the clock port
    :header-rows: 1
@@ -320,23 +320,23 @@ The timing views of ``dsk_top`` (``dsk_top_slow.lib``, ``dsk_top_fast.lib``, ``d
      - FF
    * - ``link_data``, ``link_valid``
      - setup, hold
-     - -67.6 to 0.5, 94.2 to 150.9
+     - -67.5 to 0.6, 94.1 to 150.9
      - -68.1 to -41.1, 95.5 to 116.8
    * - ``egress_data``, ``egress_valid``
      - clock to output
-     - 368.2 to 479.4
+     - 368.2 to 479.3
      - 218.6 to 279.5
    * - ``lookup_req_valid``, ``lookup_req_flow``
      - setup, hold
-     - -119.3 to 29.3, 125.2 to 192.2
+     - -119.3 to 29.3, 125.2 to 192.1
      - -89.6 to -5.2, 91.1 to 129.4
    * - ``lookup_rsp_valid``, ``lookup_rsp_mask``
      - clock to output
-     - 427.6 to 560.7
+     - 427.5 to 560.7
      - 238.1 to 293.7
    * - ``ring_in_valid``, ``ring_in_data``
      - setup, hold
-     - 70.4 to 554.9, -52.3 to 2.6
+     - 70.4 to 554.9, -52.3 to 2.5
      - 29.0 to 259.2, -17.5 to 11.7
    * - ``ring_out_valid``, ``ring_out_data``, ``ring_irq``
      - clock to output

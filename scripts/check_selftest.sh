@@ -138,5 +138,10 @@ expect fail "ports ports_block clock inputs: clock ring_clk" "ports clock absent
     port_cells $block_lef --clock ring_clk $cases/ports_good.v
 expect fail "ports $work/missing.v input" "ports missing netlist" port_cells $block_lef $work/missing.v
 
+# port arcs of a timing view
+expect pass "" "view ports every group" "$python" scripts/view_ports.py $cases/view_ports_good.lib
+expect fail "view ports $cases/view_ports_no_link_hold.lib: no hold_rising arc on link_data" "view ports without the link's hold" \
+    "$python" scripts/view_ports.py $cases/view_ports_no_link_hold.lib
+
 echo "checks: $passed passed, $failed failed"
 [ $failed -eq 0 ]
