@@ -478,7 +478,7 @@ Hand-off set
    * - ``LEVEL_pins.tsv``
      - pin order, equal to the committed one in ``views/``
 
-Beside the two folders the set holds the kit set-up script (``kit_setup.sh``) once, and ``MANIFEST.tsv`` with the SHA-256 sum of each file and the commit that the set was made from. The set of release 1.1 was built from a clean checkout of commit 1b836cc: 27 files, 310.6 MB, every check passed (18 of 18, ``runs/release_1.1.rst``). Both levels of that commit are signed off, each with SIGNOFF PASS in its whole run and in its release run. Against release 1.0 (commit 542c5c3, ``runs/release_1.0.rst``), release 1.1 changes the outline and the layout scripts of both levels, and no RTL or constraint.
+Beside the two folders the set holds the kit set-up script (``kit_setup.sh``) once, and ``MANIFEST.tsv`` with the SHA-256 sum of each file and the commit that the set was made from. The set of release 1.3 was built from a clean checkout of commit fe8b53a: 29 files, 316.3 MB, every check passed (26 of 26, ``runs/release_1.3.rst``). Both levels of that commit are signed off in both grades, each of the four configurations with SIGNOFF PASS in its whole run and in its release run. Against release 1.2 (commit 12ad37e, ``runs/release_1.2.rst``), release 1.3 adds grade 1125 and its constraints, and changes the top's layout by seven buffers on the slices' read bus; the slice and the RTL are unchanged.
 
 Not checked
 -----------

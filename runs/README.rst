@@ -393,6 +393,42 @@ Each row is a run that decided something. Setup is at SS (0.63 V, 100 C) in the 
      - 158
      - 0 (sign-off)
      - 15,459 cells, die 76,453 um2
+   * - ``dsk_grade_1125`` release 1.2's slice at 0.888 ns
+     - slice
+     - final, sign-off timing
+     - +51.6 (SS)
+     - 0
+     - +2.3 (FF, shift)
+     -
+     -
+     - as release 1.2
+   * - ``dsk_grade_1125`` release 1.2's top at 0.888 ns
+     - top
+     - final, sign-off timing, loads
+     - +54.6 (SS); +39.1 (flat)
+     - 0
+     - +7.9 (FF); +10.1 (flat)
+     -
+     -
+     - as release 1.2; three slice outputs over their load
+   * - ``release_1.3`` slice, clean checkout of commit 91748ce, grades 1062 and 1125
+     - slice
+     - routed, final, release sign-off
+     - +104.6 and +51.6 (SS)
+     - 0
+     - +2.3 (FF, shift)
+     -
+     - 0 (sign-off)
+     - 14,786 cells and 2,448 taps, 56.3%, die 11,238.7 um2
+   * - ``release_1.3`` top, clean checkout of commit 91748ce, grades 1062 and 1125
+     - top
+     - routed, load ECO, final, release sign-off
+     - +108.2 and +55.2 (SS); +93.0 and +40.0 (flat)
+     - 0
+     - +7.9 (FF); +10.1 (flat)
+     - 158
+     - 0 (sign-off)
+     - 15,466 cells, die 76,453 um2
 
 Flat timing of the routed top with both levels' netlists and parasitics (``scripts/flat_timing.tcl``, ``make flat-timing``) gave setup +103.4 ps at SS and hold +10.0 ps at FF in the functional mode, and +5,249 ps and +10.0 ps in shift, before the builder's row decoders were rewritten. On the layout rebuilt from commit 4653937, the frozen RTL, it gives in the functional mode setup +91.1, +279.7 and +227.4 ps and hold +24.9, +7.1 and +15.5 ps at SS, FF and TT, and in shift setup +5,220.6, +5,590.3 and +5,455.7 ps with the same hold. Two rebuilds of the top from that commit, one after the top's constraints gained the switch for the outside driver, gave the same 17,574 cells and the same slacks.
 

@@ -1,38 +1,65 @@
 # Salema-DSK
 
-Salema-DSK is the fabric deskew and path equalizer of an OTN switch chip. Cells arrive on 16 fabric links, one 100-bit word per link and core cycle, after crossing up to 64 fabric paths of different latency. Each data word waits in a delay line of its link until its release time (send time plus the programmed fabric latency), and every four links leave together as one aligned 400-bit group. Probe words measure the paths into a 1,024-record path-latency table, from which the block builds the 512-flow path-selection table that the ingress sprayer reads over its lookup port. The block runs at 1.0625 GHz on ASAP7, with each delay line on four `fakeregfile_64x64` register files. It is built in two levels: a slice of four links (`dsk_slice`, 16 register files) hardened once and placed four times, and the top (`dsk_top`, eight `fakeram_256x64`).
+Salema-DSK is the fabric deskew and path equalizer of an OTN switch chip. Cells arrive on 16 fabric links, one 100-bit word per link and core cycle, after crossing up to 64 fabric paths of different latency. Each data word waits in a delay line of its link until its release time (send time plus the programmed fabric latency), and every four links leave together as one aligned 400-bit group. Probe words measure the paths into a 1,024-record path-latency table, from which the block builds the 512-flow path-selection table that the ingress sprayer reads over its lookup port. The block runs at 1.0625 GHz or, in its faster grade, 1.125 GHz on ASAP7, with each delay line on four `fakeregfile_64x64` register files. It is built in two levels: a slice of four links (`dsk_slice`, 16 register files) hardened once and placed four times, and the top (`dsk_top`, eight `fakeram_256x64`).
 
 ![The routed top with its four slices](doc/images/dsk_top.png)
 
 ## Targets and results
 
-Every figure is from the release run of release 1.2, a clean checkout of commit a0ec028 through `make signoff SIGNOFF_FLAGS="--record -j 8"`, then of its records commit 12ad37e through `signoff run signoff/NAME.toml --release` on both levels and `make handoff` (`runs/release_1.2.rst`), unless the row names another run. Sign-off runs are `signoff run signoff/NAME.toml`; run records are in `runs/`.
+The block has one layout and two speed grades, 1062 (1.0625 GHz, 0.941 ns) and 1125 (1.125 GHz, 0.888 ns), and both levels are signed off in both. Every figure is from the release run of release 1.3, a clean checkout of commit 91748ce through `make signoff SIGNOFF_FLAGS="--record -j 8"`, then of its records commit through `signoff run signoff/NAME.toml --release` on all four configurations and `make handoff` (`runs/release_1.3.rst`), unless the row names another run. Sign-off runs are `signoff run signoff/NAME.toml`, with NAME `dsk_slice` and `dsk_top` for grade 1062 and `dsk_slice_1125` and `dsk_top_1125` for grade 1125; run records are in `runs/`.
 
-| Target | Limit | Slice | Top | Run |
+| Target | Limit | Slice, 1062 / 1125 | Top, 1062 / 1125 | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 0.941 ns, slack >= 0 | +104.6 ps | +107.6 ps; +92.1 ps flat, both levels | each level's sign-off run; flat: `make flat-timing` on the routed top |
-| Hold at FF | slack >= 0 | +2.3 ps (shift; +8.7 ps functional) | +7.9 ps; +10.1 ps flat | as above |
-| Sustained throughput | 1.7 Tb/s | 1,700.3 Gb/s | | bench `+test=workload`, goal of the top's sign-off run |
-| Link word to egress beyond L | at most 6 cycles | 5 | | bench `+test=workload` |
-| Lookup request to mask | at most 4 cycles | 3 | | bench `+test=workload` |
-| Drops and late words in the workload | 0 | 0 and 0 | | bench `+test=workload` |
-| Die area | at most 11,250 um2 slice, 88,000 um2 top (locked goals); top at most 78,000 um2 (the project's target) | 11,238.7 um2 (97.254 x 115.56 um) | 76,453 um2 (429.03 x 178.2 um) | goal of each level's sign-off run; the 78,000 um2 target: `scripts/floorplan_check.py` (`make signoff-own`) |
+| Core clock, setup at SS | 0.941 ns / 0.888 ns, slack >= 0 | +104.6 / +51.6 ps | +108.2 / +55.2 ps; flat across both levels +93.0 / +40.0 ps | each configuration's sign-off run; flat: `make flat-timing-1062`, `make flat-timing-1125` |
+| Hold at FF | slack >= 0 | +2.3 ps in both (shift; +8.7 ps functional) | +7.9 ps in both; +10.1 ps flat | as above |
+| Sustained throughput | 1.7 / 1.8 Tb/s | 1,700.3 / 1,801.8 Gb/s | | bench `+test=workload` at each grade's period, goal of the top's sign-off runs |
+| Link word to egress beyond L | at most 6 cycles | 5 | | bench `+test=workload`, both grades |
+| Lookup request to mask | at most 4 cycles | 3 | | bench `+test=workload`, both grades |
+| Drops and late words in the workload | 0 | 0 and 0 | | bench `+test=workload`, both grades |
+| Die area | at most 11,250 um2 slice; top at most 88,000 um2 (grade 1062) and 76,500 um2 (grade 1125), locked; top at most 78,000 um2 (the project's target) | 11,238.7 um2 (97.254 x 115.56 um) | 76,453 um2 (429.03 x 178.2 um) | goal of each sign-off run; the 78,000 um2 target: `scripts/floorplan_check.py` (`make signoff-own`) |
 | Top aspect | 2.4 to 2.6 | | 2.41 | `scripts/floorplan_check.py` (`make signoff-own`) |
-| Top's share of each path into and out of a slice | within the slice's budgets (`doc/plan.rst`, *Timing budgets*) | | link 71.1 of 110 ps, into a slice 373.4 of 420, out of one 349.5 of 375, egress 62.5 of 80; every minimum met | `make budgets-top` in `make signoff-own` |
+| Top's share of each path into and out of a slice | within the slice's budgets, the same in ps in both grades (`doc/plan.rst`, *Timing budgets*) | | link 71.1 of 110 ps, into a slice 373.4 of 420, out of one 347.9 of 375, egress 62.5 of 80; every minimum met | `make budgets-top` in `make signoff-own` |
+| The top's load on each slice output | at most the slice's 35 fF (read data, probe reports, events) and 25 fF (the rest) | | worst 31.1 fF (read bus), 27.1 fF (probe reports), 19.4 fF (egress), 15.7 fF (scan, events) of 1,904 pins | `make slice-loads` in `make signoff-own` |
 | Port buffers | drive cells, no cell of the list of cells not to use at a port | `BUFx2` and `BUFx3` (`BUFx6f` on one input), 16 tie cells on the read bus's constant half | `BUFx2` to `BUFx6f` | `scripts/port_cells.py` (`make signoff-own`) |
 | SLVT share of cells | at most 28% | 0.5% | 13.6% | `scripts/slvt_share.py` on the final netlists (`make signoff-own`) |
-| Static IR drop per rail | 1% slice, 2% top | VDD 0.74%, VSS 0.70% | VDD 1.36%, VSS 1.73% | each level's sign-off run, fed at the slice's M6 pins and at the top's bump points |
-| Power at TT, workload | | 116.7 mW | 500.2 mW, the slices' 4 x 116.7 mW included | each level's sign-off run |
+| Static IR drop per rail | 1% slice, 2% top | VDD 0.74 / 0.79%, VSS 0.70 / 0.74% | VDD 1.36 / 1.44%, VSS 1.73 / 1.84% | each configuration's sign-off run, with the grade's memory power, fed at the slice's M6 pins and at the top's bump points |
+| Power at TT, workload | | 116.7 / 123.6 mW | 500.2 / 530.1 mW, the slices' included | each configuration's sign-off run, at its grade's period |
+| Port-register skew | 5% of the period, 47.05 / 44.4 ps | 20.6 ps | 7.8 ps (`core_clk`), 6.5 ps (`ring_clk`, of 250) | each sign-off run's clocks check |
 | Slice utilization at freeze | 56% | 56.3% | | slice: sign-off run |
 | Channels between slices | at most 10 um | | 9.88 um | `scripts/floorplan_check.py` on the routed top (`make signoff-own`) |
 | Withdrawn macro in netlists and GDS | none | none | none | `scripts/release_check.py` |
-| Cells | about 24,000 a slice, 16,000 top, about 112,000 in all | 14,786 routed, 1,372 of them hold cells | 15,459 routed, 1,041 of them hold cells | each level's sign-off run, taps and fill aside (the slice has 2,448 taps, the top 7,802); hold cells: `make hold-cells` |
+| Cells | about 24,000 a slice, 16,000 top, about 112,000 in all | 14,786 routed, 1,372 of them hold cells | 15,466 routed, 1,041 of them hold cells | each level's sign-off run, taps and fill aside (the slice has 2,448 taps, the top 7,802); hold cells: `make hold-cells` |
 | Mutants caught | 85%, control 70% | 96.7%, 100% | 96.7%, 90% | each level's sign-off run |
 | Coverage, lines and branches | 90% each | 100%, 100% | 99.7%, 98.9% | as above |
 
-The block holds 4 x 14,786 + 15,459 = 74,603 routed cells, or 92,197 with the taps, against the planned 112,000 (4 x 24,000 + 16,000). It stands below the plan at `DELAY_DEPTH` 128, the deepest line that the requirements allow, because only the occupancy bits and the entry arithmetic grow with the depth, while the register files, the four 100-bit pipelines of a slice and the counters do not (`doc/plan.rst`, *Sizing and freeze*). The 72 macros (64 register files and 8 RAMs) are as planned.
+The block holds 4 x 14,786 + 15,466 = 74,610 routed cells, or 92,204 with the taps, against the planned 112,000 (4 x 24,000 + 16,000). It stands below the plan at `DELAY_DEPTH` 128, the deepest line that the requirements allow, because only the occupancy bits and the entry arithmetic grow with the depth, while the register files, the four 100-bit pipelines of a slice and the counters do not (`doc/plan.rst`, *Sizing and freeze*). The 72 macros (64 register files and 8 RAMs) are as planned.
 
-Both levels are signed off: each gives SIGNOFF PASS with nothing pending, in its whole run with `--record` and in its release run. The top is judged on its main bench; the runs at `DELAY_DEPTH` 96 are the project's own regression of the depth range, in `make bench` and in CI. The RTL is frozen at commit 4653937 (`doc/plan.rst`, *Sizing and freeze*). The memory views are typical only, so timing, power and IR figures that involve the memories are estimates.
+Both levels are signed off in both grades: each of the four configurations gives SIGNOFF PASS with nothing pending, in its whole run with `--record` and in its release run. The top is judged on its main bench; the runs at `DELAY_DEPTH` 96 are the project's own regression of the depth range, in `make bench` and in CI. The RTL is frozen at commit 4653937 (`doc/plan.rst`, *Sizing and freeze*). The memory views are typical only, so timing, power and IR figures that involve the memories are estimates.
+
+## Release 1.3
+
+Release 1.3 adds the 1.125 GHz grade on the layout of release 1.2, for switch chips whose fabric lanes run at 112.5 Gb/s. The grade is chosen by name (`constraints/dsk_grades.tcl`, `GRADE` in make, `DSK_GRADE` in the constraints), and only the period of `core_clk` differs. The port delays outside the block stay in time, so the block's own part of each core port path is 53 ps shorter, and the slice's budgets, unchanged in ps, take the 53 ps out of the slice's part of every row (`doc/plan.rst`, *Timing budgets*).
+
+Release 1.2's layouts met every timing item of the faster grade (`runs/dsk_grade_1125.rst`): every core path lost exactly 53 ps and hold did not move. The one failing item was new: the load report that design review R32 asked for found three bits of slice 3's read bus at 35.4 to 36.3 fF against the 35 fF the slice is closed with. The top's ECO now holds each slice output to 90% of its load, which added seven buffers. The slice was not laid out again and is byte-equal to release 1.2's, and the top is release 1.2's up to its ECO.
+
+| | Release 1.2 (12ad37e) | Release 1.3, grade 1062 | Release 1.3, grade 1125 |
+|---|---|---|---|
+| Core period | 0.941 ns | 0.941 ns | 0.888 ns |
+| Setup at SS, slice / top / flat | +104.6 / +107.6 / +92.1 ps | +104.6 / +108.2 / +93.0 ps | +51.6 / +55.2 / +40.0 ps |
+| Hold at FF, slice / top / flat | +2.3 / +7.9 / +10.1 ps | +2.3 / +7.9 / +10.1 ps | +2.3 / +7.9 / +10.1 ps |
+| Throughput, bench workload | 1,700.3 Gb/s | 1,700.3 Gb/s | 1,801.8 Gb/s |
+| Power at TT, slice / top | 116.7 / 500.2 mW | 116.7 / 500.2 mW | 123.6 / 530.1 mW |
+| Static drop, slice / top, VDD and VSS | 0.74, 0.70 / 1.36, 1.73% | 0.74, 0.70 / 1.36, 1.73% | 0.79, 0.74 / 1.44, 1.84% |
+| Worst load on a slice output | 36.3 fF (35 allowed) | 31.1 fF | 31.1 fF |
+| Cells, slice / top (taps aside) | 14,786 / 15,459 | 14,786 / 15,466 | as grade 1062 |
+| Hold cells, slice / top / block | 1,372 / 1,041 / 6,529 | 1,372 / 1,041 / 6,529 | as grade 1062 |
+| SLVT share, slice / top | 0.5 / 13.6% | 0.5 / 13.6% | as grade 1062 |
+
+- The worst path at 0.888 ns is the release-time arithmetic in the slice (633.7 ps of logic) and the builder's latency comparison in the top (592.3 ps of logic). No register was moved and the RTL is unchanged.
+- `make signoff` runs all four configurations and flat timing at both periods (`build/dsk_top/flat_1062`, `flat_1125`); `make handoff` writes the functional constraints of both grades beside the shift ones. CI checks the lock, design and bench of the grade 1125 configurations too.
+- The review of the revised *Timing budgets* gave findings R35 to R37 (`doc/design_review.rst`). R37, the slice's output minimums at the top's lightest loads, stays open: the slice's own run times them at 25 and 35 fF, and flat timing, at the real loads, checks the sums.
+
+Release 1.2's layouts and hand-off set are rebuilt from its commit: `git checkout 12ad37e`, then `make views-slice`, `make views-top` and `make handoff`, or `make signoff` for its whole sign-off, which its own release run did from a clean clone (`runs/release_1.2.rst`). At that commit the build is the one timed above: both levels of commit aeda1e5 rebuilt to the same slice and the same routed top up to its ECO. That rebuild was not repeated from 12ad37e itself for release 1.3.
 
 ## Release 1.2
 
@@ -94,19 +121,21 @@ Release 1.0 is commit 542c5c3 (`runs/release_1.0.rst`), signed off at both level
 
 | Command | What it does |
 |---|---|
-| `make test` | The landing test that CI runs: the project's own checks and their bad cases, the function checks of both levels (lock, design, bench, coverage, mutants) and every bench run in four states, the 96-deep runs and the long run included, the slice through global placement with its gate and the equivalence of its netlist with the RTL (`make equivalence-slice`), the early constraint checks of both levels, and the floorplan and scan targets of the placed slice. It ends with a line `N passed, M failed`. |
+| `make test` | The landing test that CI runs: the project's own checks and their bad cases, the function checks of both levels (lock, design, bench, coverage, mutants; lock, design and bench in grade 1125 as well) and every bench run in four states, the 96-deep runs and the long run included, the slice through global placement with its gate and the equivalence of its netlist with the RTL (`make equivalence-slice`), the early constraint checks of both levels, and the floorplan and scan targets of the placed slice. It ends with a line `N passed, M failed`. |
 | `make bench` | Every bench run in four-state simulation, with the 96-deep runs and the long run `+test=init_discards`. `make bench-selftest` runs each deliberate fault of `tests/cases/bench_*.patch` against the run it names. |
 | `make model` | The two Murphi models (outside CI; needs the Debian package `rumur`). |
 | `make views-slice`, `make views-top` | Each level to GDS and its hand-off views in `build/LEVEL/views/`: LEF, Liberty of each corner (one corner a session, without the outside driver), netlist, SPEF, SDC and the pin order. |
 | `make pin-orders` | Copies both pin orders into `views/`, where sign-off compares them with the ones just built. |
-| `make handoff` | The set that chip integration receives, in `build/handoff/`: for each level GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, each mode's constraints written against the final layout, the scan chain list and the pin order, and the kit set-up script, with the release check and a manifest of SHA-256 sums and the commit (`doc/integration.rst`). |
+| `make handoff` | The set that chip integration receives, in `build/handoff/`: for each level GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, each mode's constraints written against the final layout (the functional ones of both grades), the scan chain list and the pin order, and the kit set-up script, with the release check and a manifest of SHA-256 sums and the commit (`doc/integration.rst`). |
 | `make clock-insertion` | Clock insertion delay and skew of both clocks across both levels, flat, at SS, FF and TT. |
 | `make hold-cells` | The hold cells of both final levels, each counted by the class of the pins it delays (`flow/common/hold_cells.tcl`). |
 | `make budgets-top` | The top's share of each path into and out of the slices against the slices' port budgets read from their constraints, for every copy from its own reference, maximum at SS and minimum at FF, the scan group in shift, each worst path split by kind of delay; fails on a share over its allowance (`BUDGET_STAGE=grt` for the global route). `make budgets-selftest` cuts each allowance in turn. |
+| `make slice-loads` | The routed top's load on every output pin of each slice copy against the load in the slice's constraints; fails on any pin over it. `make loads-selftest` cuts one load at a time. |
+| `make port-groups` | The worst setup and hold path of each port group of both final levels at the period of `GRADE`, split by kind of delay. |
 | `make port-cells` | The cells driving the outputs and the first cells behind the inputs of both final netlists, by name; fails on any cell of the list of cells not to use at a port or elsewhere outside hold repair's delay cells, and on a hold repair's cell at a port. |
-| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command on each level and the project's own checks (flat timing, four-state reset check, scan shift of both levels, release check, SLVT share, floorplan targets, port cells and budgets). `SIGNOFF_FLAGS=--record` records the figures. |
+| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command on each level in both grades and the project's own checks (flat timing at both periods, four-state reset check, scan shift of both levels, release check, SLVT share, floorplan targets, port cells, budgets and loads). `SIGNOFF_FLAGS=--record` records the figures. |
 
-The flow needs the tools named in `tools/README.rst`, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, and the sign-off command `signoff`, which is the project's sign-off. `build/` holds every result and may be a link to a cache folder.
+The flow needs the tools named in `tools/README.rst`, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, and the sign-off command `signoff`, which is the project's sign-off. `build/` holds every result and may be a link to a cache folder. `GRADE=1125` on make's command line lays out and times against 0.888 ns instead of 0.941 ns; the release layouts are built at the default.
 
 ## Layout of the repository
 
