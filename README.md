@@ -6,7 +6,7 @@ Salema-DSK is the fabric deskew and path equalizer of an OTN switch chip. Cells 
 
 ## Targets and results
 
-The block has one layout and two speed grades, 1062 (1.0625 GHz, 0.941 ns) and 1125 (1.125 GHz, 0.888 ns), and both levels are signed off in both. Every figure is from the release run of release 1.3, a clean checkout of commit 91748ce through `make signoff SIGNOFF_FLAGS="--record -j 8"`, then of its records commit through `signoff run signoff/NAME.toml --release` on all four configurations and `make handoff` (`runs/release_1.3.rst`), unless the row names another run. Sign-off runs are `signoff run signoff/NAME.toml`, with NAME `dsk_slice` and `dsk_top` for grade 1062 and `dsk_slice_1125` and `dsk_top_1125` for grade 1125; run records are in `runs/`.
+The block has one layout and two speed grades, 1062 (1.0625 GHz, 0.941 ns) and 1125 (1.125 GHz, 0.888 ns), and both levels are signed off in both. Every figure is from the release run of release 1.3, a clean checkout of commit 91748ce through `make signoff SIGNOFF_FLAGS="--record -j 8"`, then of its records commit fe8b53a through `signoff run signoff/NAME.toml --release` on all four configurations and `make handoff` (`runs/release_1.3.rst`), unless the row names another run. Sign-off runs are `signoff run signoff/NAME.toml`, with NAME `dsk_slice` and `dsk_top` for grade 1062 and `dsk_slice_1125` and `dsk_top_1125` for grade 1125; run records are in `runs/`.
 
 | Target | Limit | Slice, 1062 / 1125 | Top, 1062 / 1125 | Run |
 |---|---|---|---|---|
@@ -38,7 +38,7 @@ Both levels are signed off in both grades: each of the four configurations gives
 
 ## Release 1.3
 
-Release 1.3 adds the 1.125 GHz grade on the layout of release 1.2, for switch chips whose fabric lanes run at 112.5 Gb/s. The grade is chosen by name (`constraints/dsk_grades.tcl`, `GRADE` in make, `DSK_GRADE` in the constraints), and only the period of `core_clk` differs. The port delays outside the block stay in time, so the block's own part of each core port path is 53 ps shorter, and the slice's budgets, unchanged in ps, take the 53 ps out of the slice's part of every row (`doc/plan.rst`, *Timing budgets*).
+Release 1.3 is commit fe8b53a, the records commit of 91748ce. It adds the 1.125 GHz grade on the layout of release 1.2, for switch chips whose fabric lanes run at 112.5 Gb/s. The grade is chosen by name (`constraints/dsk_grades.tcl`, `GRADE` in make, `DSK_GRADE` in the constraints), and only the period of `core_clk` differs. The port delays outside the block stay in time, so the block's own part of each core port path is 53 ps shorter, and the slice's budgets, unchanged in ps, take the 53 ps out of the slice's part of every row (`doc/plan.rst`, *Timing budgets*).
 
 Release 1.2's layouts met every timing item of the faster grade (`runs/dsk_grade_1125.rst`): every core path lost exactly 53 ps and hold did not move. The one failing item was new: the load report that design review R32 asked for found three bits of slice 3's read bus at 35.4 to 36.3 fF against the 35 fF the slice is closed with. The top's ECO now holds each slice output to 90% of its load, which added seven buffers. The slice was not laid out again and is byte-equal to release 1.2's, and the top is release 1.2's up to its ECO.
 
@@ -59,7 +59,7 @@ Release 1.2's layouts met every timing item of the faster grade (`runs/dsk_grade
 - `make signoff` runs all four configurations and flat timing at both periods (`build/dsk_top/flat_1062`, `flat_1125`); `make handoff` writes the functional constraints of both grades beside the shift ones. CI checks the lock, design and bench of the grade 1125 configurations too.
 - The review of the revised *Timing budgets* gave findings R35 to R37 (`doc/design_review.rst`). R37, the slice's output minimums at the top's lightest loads, stays open: the slice's own run times them at 25 and 35 fF, and flat timing, at the real loads, checks the sums.
 
-Release 1.2's layouts and hand-off set are rebuilt from its commit: `git checkout 12ad37e`, then `make views-slice`, `make views-top` and `make handoff`, or `make signoff` for its whole sign-off, which its own release run did from a clean clone (`runs/release_1.2.rst`). At that commit the build is the one timed above: both levels of commit aeda1e5 rebuilt to the same slice and the same routed top up to its ECO. That rebuild was not repeated from 12ad37e itself for release 1.3.
+Release 1.2's layouts and hand-off set are rebuilt from its commit: `git checkout 12ad37e`, then `make views-slice`, `make views-top` and `make handoff`, or `make signoff` for its whole sign-off, which its own release run did from a clean clone (`runs/release_1.2.rst`). The layouts timed for release 1.3 equal that clean-clone build, and rebuilding both levels from commit aeda1e5 gave the same slice and the same routed top up to its ECO. Release 1.2 itself was not rebuilt from 12ad37e for release 1.3.
 
 ## Release 1.2
 
