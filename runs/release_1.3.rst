@@ -42,6 +42,8 @@ Commands
      - 1.0 min
      - 26 of 26 items, 29 files, 316.3 MB, the functional constraints of both grades, manifest at commit fe8b53af6742 with a clean tree
 
+CI (``.ci/run`` on a clean clone of commit 08dedc1 with an empty HOME) passed 5 of 5 steps in 20.8 min, the project's check self-test 48 of 48, against 806 s (13.4 min) for release 1.2's landing. The lock, design and bench groups of the two grade 1125 configurations take about 6 of the added minutes (bench 164 s and 158 s).
+
 ``--record`` and ``--release`` cannot be given together, so the release runs followed the recorded run on the same layouts, after the figures were committed, side by side, each in a folder of its own. Each top's levels check read its own grade's recorded slice run (``build/signoff/dsk_slice/report.json`` and ``build/signoff/dsk_slice_1125/report.json``, both PASS on the same GDS). In each whole run frozen, antenna (the kit has no antenna rules) and faults were not applicable, record was not applicable in the recorded runs, and levels in the slices' runs.
 
 Figures
