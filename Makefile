@@ -133,6 +133,21 @@ port-cells:
 view-ports:
 	$(PYTHON) scripts/view_ports.py build/dsk_top/views/dsk_top_slow.lib build/dsk_top/views/dsk_top_fast.lib
 
+# ECO 1 (release 1.4): the patched sources, rtl/, tb/ and model/ with eco/rtl.patch and
+# eco/tb.patch applied, in build/eco1/src; rtl/ and tb/ stay release 1.3's. Files whose content
+# did not change keep their dates, so the stages behind them judge content alone.
+ECO1_SRC ?= build/eco1/src
+ECO1_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+.PHONY: eco1-src
+eco1-src:
+	@rm -rf $(ECO1_SRC).new && mkdir -p $(ECO1_SRC).new
+	@cp -r rtl tb model $(ECO1_SRC).new/
+	@for patch in $(ECO1_PATCHES); do \
+	  patch -s -p1 -d $(ECO1_SRC).new --no-backup-if-mismatch < $$patch || { echo "eco1-src: $$patch does not apply"; exit 1; }; \
+	done
+	@mkdir -p $(ECO1_SRC) && rsync -rc --delete $(ECO1_SRC).new/ $(ECO1_SRC)/ && rm -rf $(ECO1_SRC).new
+	@echo "eco1-src: $(ECO1_SRC) from release 1.3's rtl, tb and model with $(ECO1_PATCHES)"
+
 # hand-off set for chip integration: each level's files in HANDOFF_DIR/LEVEL, the kit set-up script
 # and the manifest beside them
 .PHONY: handoff handoff-files handoff-selftest

@@ -294,7 +294,7 @@ Registers are reached over the ring (see `Ring node`_) and are 32 bits wide. Add
      - ``STATUS``
      - W1C
      - 0
-     - 0 drop, 1 late, 2 probe_discard, 3 swap_done, 4 build_overrun, 5 init_discard
+     - 0 drop, 1 late, 2 probe_discard, 3 swap_done, 4 build_overrun, 5 init_discard, 6 window_miss (ECO 1)
    * - 0x0009
      - ``IRQ_ENABLE``
      - RW
@@ -315,6 +315,11 @@ Registers are reached over the ring (see `Ring node`_) and are 32 bits wide. Add
      - RW
      - 0
      - 15:0 saturating count; a write clears it
+   * - 0x000D
+     - ``WINDOW_MISS``
+     - RO
+     - 0
+     - 15:0 bit s: source s had a live, not stale record and no path in the window when the last pass finished it (ECO 1; release 1.3 reads 0)
    * - 0x0010
      - ``PATH_SELECT``
      - RW
@@ -370,6 +375,18 @@ A write of ``PATH_SELECT`` reads the selected record from the table within 16 co
 Counters saturate at 0xFFFF. A write clears a counter whatever the data, and an event in the same cycle as the clear is counted after it, so the counter then reads 1. Seen from the ports, an event caused by a word within a few cycles of the write may fall on either side of the clear, because the write's cycle is set by the crossing; a test leaves the link quiet for 16 cycles around a clear, or accepts both outcomes. A write of ``LINK_ENABLE`` acts likewise within the crossing's latency.
 
 ``STATUS`` bits are sticky. Writing 1 to a bit clears it, and an event in the same cycle as that write sets it again, so set wins. Bits 0 to 2 are set by an event on any link. ``IRQ_ENABLE`` does not change ``STATUS``; it only selects which bits drive the interrupt. ``ring_irq`` is 1 while ``STATUS & IRQ_ENABLE`` is not zero, after a synchronizer of two ``ring_clk`` stages.
+
+Window misses (ECO 1)
+~~~~~~~~~~~~~~~~~~~~~
+
+A source whose live, not stale records all lie outside the window gets a zero mask, so its 32 flows have no path to send on. ``WINDOW_MISS`` and ``STATUS`` bit 6 report it. Release 1.3 has neither: there 0x000D reads 0 and bit 6 of ``STATUS`` and ``IRQ_ENABLE`` reads 0 and ignores writes.
+
+- **When bit s changes.** In each pass, the builder finishes source s when it hands the mask of source s to the flow table. ``SOURCE_RANGE[s]`` and bit s of ``WINDOW_MISS`` are written at the same rising edge of ``core_clk``, the one that ends that hand-off cycle. Bit s becomes 1 if the pass found at least one live, not stale record of source s and its mask is zero, and 0 otherwise. A source with no live, not stale record (an unused source) is not a miss: its bit becomes 0 and ``SOURCE_RANGE[s]`` reads 0x0000FFFF. Between two hand-offs of source s, bit s holds its value.
+- **Stopped passes.** A write of ``FABRIC_LATENCY`` or ``CHIP_TIME`` stops the running pass without a hand-off, so ``WINDOW_MISS`` keeps every bit as it is; the new pass, which compares against the new ``L``, rewrites bit s when it finishes source s. Sources that the stopped pass had finished keep the values of that pass until then.
+- **Status and interrupt.** ``STATUS`` bit 6 (``window_miss``) is set at the rising edge after the one at which a bit of ``WINDOW_MISS`` changed from 0 to 1, that is one ``core_clk`` cycle after ``SOURCE_RANGE[s]`` and bit s were written. A bit that stays 1 from pass to pass does not set it again, so a miss that persists interrupts once; a bit that falls to 0 and rises again in a later pass sets it again. Bit 6 is sticky and W1C like the others, and a set in the same cycle as its clear wins. ``IRQ_ENABLE`` bit 6 selects it into ``ring_irq``, which follows as for the other bits (the core interrupt register one cycle later, then two ``ring_clk`` stages).
+- **Reset.** A core reset clears ``WINDOW_MISS``, ``STATUS`` bit 6 and ``IRQ_ENABLE`` bit 6.
+
+A test can therefore check, at each hand-off, that bit s and ``SOURCE_RANGE[s]`` change in the same cycle, and that ``STATUS`` bit 6 follows exactly one cycle later when bit s rose. Nothing else seen at the ports or in the registers changes; no port is added.
 
 Ring node
 ---------

@@ -1,5 +1,5 @@
 # the top at the 1.125 GHz grade: core clock 888 ps
-include = ["signoff/dsk_top_1125.limits.toml", "flow/dsk_top/bumps.toml", "signoff/dsk_top_parts.toml"]
+include = ["signoff/dsk_top_1125.limits.toml", "flow/dsk_top/bumps.toml", "signoff/dsk_top_shared.toml", "signoff/dsk_top_parts.toml"]
 design = "designs/dsk_top_1125.json"
 
 # the slice's sign-off run of the same grade, which the levels check reads: its whole run, or
