@@ -7,3 +7,4 @@ include $(TOOLS_DIR)/flow_top.mk
 include $(TOOLS_DIR)/checks.mk
 include $(wildcard $(TOOLS_DIR)/sim.mk)
 include $(TOOLS_DIR)/handoff.mk
+include $(TOOLS_DIR)/eco.mk

@@ -1,0 +1,224 @@
+# ECO 1 on release 1.3's final top: synthesis of the patched RTL as the top is synthesized,
+# then the ECO stage on the final database (flow/dsk_top_eco1), then the final files. Outputs
+# go to build/dsk_top_eco1; release 1.3's build/dsk_top is only read.
+ifndef ECO_MK
+ECO_MK := 1
+eco_mk_goal := $(.DEFAULT_GOAL)
+
+ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(ECO_ROOT)/tools/flow_top.mk
+ECO_BUILD := $(ECO_ROOT)/build/dsk_top_eco1
+ECO_SRC := $(ECO_ROOT)/build/eco1/src
+ECO_SOURCES = $(patsubst $(TOP_ROOT)/rtl/%,$(ECO_SRC)/rtl/%,$(TOP_SOURCES))
+
+.PHONY: synth-top-eco1
+
+# the top's synthesis script and settings, on the patched sources and the top's slice views
+synth-top-eco1: $(ECO_BUILD)/synth/dsk_top.v
+
+$(ECO_BUILD)/synth.stamp: $(TOP_BUILD)/synth/dsk_top.v FORCE
+	@$(MAKE) --no-print-directory -C $(ECO_ROOT) eco1-src
+	@$(call content_stamp,$@,$(ECO_SOURCES) $(TOP_SYNTH_SDC) $(TOP_ROOT)/constraints/dsk_top.sdc \
+	  /opt/signoff/sdc.tcl $(TOP_ROOT)/tools/synth.tcl $(TOP_KIT).source $(TOP_SLICE_VIEWS),$(TOP_SYNTH_SETTINGS))
+
+$(ECO_BUILD)/synth/dsk_top.v: $(ECO_BUILD)/synth.stamp
+	rm -rf $(ECO_BUILD)/synth
+	mkdir -p $(ECO_BUILD)/synth
+	printf '%s\n' $(patsubst $(TOP_ROOT)/%,%,$(ECO_SOURCES)) > $(ECO_BUILD)/synth/top.f
+	cd $(TOP_ROOT) && \
+	  SYNTH_TOP=dsk_top SYNTH_FILELIST=$(ECO_BUILD)/synth/top.f SYNTH_SDC=$(TOP_SYNTH_SDC) \
+	  SYNTH_OUT=$(ECO_BUILD)/synth SYNTH_THREADS=$(TOP_THREADS) KIT_DIR=$(TOP_BUILD)/kit \
+	  SYNTH_FLAVOURS='$(TOP_FLAVOURS)' SYNTH_DEFINES= SYNTH_MACROS='fakeram_256x64 dsk_slice' \
+	  SYNTH_RESETS='core_rst_n ring_rst_n' \
+	  $(PINNED) $(GATESYN) tools/synth.tcl > $(ECO_BUILD)/synth/synth.log 2>&1 || \
+	  { tail -20 $(ECO_BUILD)/synth/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(ECO_BUILD)/synth/synth.log
+
+# The patch: registers whose inputs changed, the gates of their cones that the start lacks,
+# and the start's gates left dead, from the patched netlist and the start's final netlist
+# (scripts/eco_patch.py).
+ECO_START := $(TOP_BUILD)/final
+ECO_LIBERTY = $(foreach group,AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
+  SIMPLE_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib,$(foreach flavour,LVT RVT SLVT,\
+  $(TOP_KIT)/lib/NLDM/asap7sc7p5t_$(subst %,$(flavour),$(group))))
+.PHONY: eco1-patch eco1-edit eco1-repair final-top-eco1
+
+eco1-patch: $(ECO_BUILD)/patch/patch.tcl
+
+$(ECO_BUILD)/patch.stamp: $(ECO_BUILD)/synth/dsk_top.v FORCE
+	@test -f $(ECO_START)/dsk_top.v || { echo "eco1-patch: no final top in $(ECO_START)"; exit 1; }
+	@$(call content_stamp,$@,$< $(TOP_BUILD)/synth/dsk_top.v $(ECO_START)/dsk_top.v $(TOP_ROOT)/scripts/eco_patch.py \
+	  $(TOP_ROOT)/scripts/port_cells.py $(TOP_SLICE_COPY)/dsk_slice.lef,eco_patch)
+
+$(ECO_BUILD)/patch/patch.tcl: $(ECO_BUILD)/patch.stamp
+	rm -rf $(ECO_BUILD)/patch
+	mkdir -p $(ECO_BUILD)/patch
+	$(PYTHON) $(TOP_ROOT)/scripts/eco_patch.py --old $(TOP_BUILD)/synth/dsk_top.v --new $(ECO_BUILD)/synth/dsk_top.v \
+	  --start $(ECO_START)/dsk_top.v \
+	  --lef $(TOP_KIT)/lef --lef $(TOP_SLICE_COPY)/dsk_slice.lef --macro dsk_slice --macro fakeram_256x64 \
+	  $(addprefix --liberty ,$(ECO_LIBERTY)) --tcl $@.new --report $(ECO_BUILD)/patch/patch.tsv \
+	  --frozen $(ECO_BUILD)/patch/frozen.toml \
+	  > $(ECO_BUILD)/patch/patch.log 2>&1 || { tail -5 $(ECO_BUILD)/patch/patch.log; exit 1; }
+	cat $(ECO_BUILD)/patch/patch.log
+	mv $@.new $@
+
+# Sign-off's [frozen] exceptions, which the patch implies: eco1-frozen writes the committed
+# copy, eco1-frozen-check fails where the patch of this build names other cells.
+ECO_FROZEN := $(TOP_ROOT)/signoff/dsk_top_eco1_frozen.toml
+.PHONY: eco1-frozen eco1-frozen-check
+eco1-frozen: $(ECO_BUILD)/patch/patch.tcl
+	cp $(ECO_BUILD)/patch/frozen.toml $(ECO_FROZEN)
+
+eco1-frozen-check: $(ECO_BUILD)/patch/patch.tcl
+	@cmp -s $(ECO_BUILD)/patch/frozen.toml $(ECO_FROZEN) || \
+	  { diff $(ECO_FROZEN) $(ECO_BUILD)/patch/frozen.toml | head -10; echo "eco1-frozen-check: $(ECO_FROZEN) differs from this build's patch"; exit 1; }
+	@echo "eco1-frozen-check: $(ECO_FROZEN) equals this build's patch ($$(grep -c '^  "' $(ECO_FROZEN)) names)"
+
+# the patch on the start's final database, placed, hung on the tree and the chains, routed
+ECO_LAYPNR = cd $(TOP_ROOT) && KIT_DIR=$(TOP_KIT) TOP_BUILD=$(ECO_BUILD) SLICE_COPY=$(TOP_SLICE_COPY) \
+  DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_HOLD_OPTIONS='$(TOP_HOLD_OPTIONS)' TOP_FILL_CELLS='$(TOP_FILL_CELLS)' \
+  SLICE_LIB=$(TOP_SLICE_COPY)/dsk_slice.lib $(PINNED) $(LAYPNR) -threads $(TOP_THREADS) -no_splash -exit
+eco_report = for mode in func shift; do \
+  export REPORT_STAGE=$(1) REPORT_MODE=$$mode; $(ECO_LAYPNR) $(TOP_FLOW)/report_timing.tcl \
+    > $(ECO_BUILD)/$(1)/report_$$mode.log 2>&1 || { tail -20 $(ECO_BUILD)/$(1)/report_$$mode.log; exit 1; }; \
+  grep "^$(1) $$mode:" $(ECO_BUILD)/$(1)/report_$$mode.log; \
+done
+eco1-edit: $(ECO_BUILD)/route/dsk_top.odb
+
+$(ECO_BUILD)/edit.stamp: $(ECO_BUILD)/patch/patch.tcl FORCE
+	@$(call content_stamp,$@,$< $(ECO_START)/dsk_top.odb $(TOP_FLOW)/eco1_edit.tcl $(TOP_SLICE_VIEWS),$(TOP_RUN_TAG) $(TOP_DONT_USE))
+
+$(ECO_BUILD)/route/dsk_top.odb: $(ECO_BUILD)/edit.stamp
+	rm -rf $(ECO_BUILD)/route
+	mkdir -p $(ECO_BUILD)/route
+	export ECO_START=$(ECO_START)/dsk_top.odb ECO_PATCH=$(ECO_BUILD)/patch/patch.tcl ECO_OUT=$(ECO_BUILD)/route; \
+	  $(ECO_LAYPNR) $(TOP_FLOW)/eco1_edit.tcl > $(ECO_BUILD)/route/route.log 2>&1 || \
+	  { tail -20 $(ECO_BUILD)/route/route.log; exit 1; }
+	grep "FLW-097[123]\|FLW-0961\|DRT-0199" $(ECO_BUILD)/route/route.log | tail -12
+	echo "router violations: $$(grep -c 'violation type' $(ECO_BUILD)/route/drc.rpt)"
+	$(call eco_report,route)
+
+# repair of the new cells' paths with the start's cells held, then fill
+eco1-repair: $(ECO_BUILD)/eco/dsk_top.odb
+
+$(ECO_BUILD)/eco.stamp: $(ECO_BUILD)/route/dsk_top.odb FORCE
+	@$(call content_stamp,$@,$< $(ECO_BUILD)/patch/patch.tcl $(TOP_FLOW)/eco1_repair.tcl $(TOP_ECO_SCRIPTS),$(TOP_RUN_TAG) $(TOP_DONT_USE) $(TOP_HOLD_OPTIONS))
+
+$(ECO_BUILD)/eco/dsk_top.odb: $(ECO_BUILD)/eco.stamp
+	rm -rf $(ECO_BUILD)/eco
+	mkdir -p $(ECO_BUILD)/eco
+	export ECO_ROUTED=$(ECO_BUILD)/route/dsk_top.odb ECO_PATCH=$(ECO_BUILD)/patch/patch.tcl ECO_OUT=$(ECO_BUILD)/eco; \
+	  $(ECO_LAYPNR) $(TOP_FLOW)/eco1_repair.tcl > $(ECO_BUILD)/eco/eco.log 2>&1 || \
+	  { tail -20 $(ECO_BUILD)/eco/eco.log; exit 1; }
+	grep "FLW-0974\|FLW-0961\|RSZ-0032\|RSZ-0046\|DRT-0199" $(ECO_BUILD)/eco/eco.log | tail -5
+	echo "router violations: $$(grep -c 'violation type' $(ECO_BUILD)/eco/drc.rpt)"
+	$(call eco_report,eco)
+
+# final database, DEF, netlist, parasitics and GDS, as the top's final stage makes them
+ECO_WORK := $(ECO_BUILD)/orfs
+ECO_RESULTS := $(ECO_WORK)/results/asap7/dsk_top/base
+ECO_LOGS := $(ECO_WORK)/logs/asap7/dsk_top/base
+ECO_FINAL := $(ECO_BUILD)/final
+ORFS_ECO = $(subst WORK_HOME=$(TOP_WORK),WORK_HOME=$(ECO_WORK),$(ORFS_TOP))
+final-top-eco1: $(ECO_FINAL)/dsk_top.gds
+
+$(ECO_BUILD)/final.stamp: $(ECO_BUILD)/eco/dsk_top.odb FORCE
+	@$(call content_stamp,$@,$< $(ECO_BUILD)/eco/dsk_top.sdc $(TOP_FINAL_SCRIPTS) $(wildcard $(SLICE_GDS)),$(TOP_RUN_TAG))
+
+$(ECO_FINAL)/dsk_top.gds: $(ECO_BUILD)/final.stamp
+	@test -f $(SLICE_GDS) || { echo "final-top-eco1: no slice layout at $(SLICE_GDS)"; exit 1; }
+	rm -rf $(ECO_FINAL) $(ECO_WORK)
+	mkdir -p $(ECO_FINAL) $(ECO_RESULTS)
+	cp $(SLICE_GDS) $(ECO_FINAL)/dsk_slice.gds
+	cp $(ECO_BUILD)/eco/dsk_top.odb $(ECO_RESULTS)/5_route.odb
+	cp $(ECO_BUILD)/eco/dsk_top.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(TOP_ROOT)/constraints/dsk_grades.tcl $(ECO_RESULTS)/
+	$(ORFS_ECO) TOP_STAGE=final SLICE_GDS=$(ECO_FINAL)/dsk_slice.gds do-finish do-gds
+	cp $(ECO_LOGS)/6_report.log $(ECO_LOGS)/6_1_merge.log $(ECO_FINAL)/
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_FINAL)/dsk_top.odb
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/dsk_top.def
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/dsk_top.v
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO_FINAL)/dsk_top.sdc
+	for corner in slow fast typical; do cp $(ECO_RESULTS)/6_final.spef $(ECO_FINAL)/dsk_top_$$corner.spef; done
+	$(call eco_report,final)
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+# the ECO top's abstract, pin order and timing views, one corner a session, as views-top
+.PHONY: views-top-eco1
+views-top-eco1: $(ECO_BUILD)/views/dsk_top.lef
+
+$(ECO_BUILD)/views.stamp: $(ECO_FINAL)/dsk_top.gds FORCE
+	@$(call content_stamp,$@,$(subst $(TOP_FINAL),$(ECO_FINAL),$(TOP_VIEW_INPUTS)) $(TOP_VIEW_SDC) \
+	  $(TOP_FLOW)/abstract.tcl $(TOP_ROOT)/flow/common/pin_order.tcl,$(TOP_RUN_TAG))
+
+$(ECO_BUILD)/views/dsk_top.lef: $(ECO_BUILD)/views.stamp
+	rm -rf $(ECO_BUILD)/views
+	mkdir -p $(ECO_BUILD)/views
+	for corner in SS FF TT; do \
+	  export VIEW_CORNER=$$corner; $(ECO_LAYPNR) $(TOP_FLOW)/abstract.tcl > $(ECO_BUILD)/views/$$corner.log 2>&1 || \
+	    { tail -20 $(ECO_BUILD)/views/$$corner.log; exit 1; }; \
+	  grep "^view " $(ECO_BUILD)/views/$$corner.log; \
+	done
+	grep "^pin order" $(ECO_BUILD)/views/SS.log
+	cp $(ECO_FINAL)/dsk_top.gds $(ECO_FINAL)/dsk_top.v $(ECO_FINAL)/dsk_top_*.spef $(ECO_BUILD)/views/
+	cp $(TOP_VIEW_SDC) $(ECO_BUILD)/views/
+	echo "views of the ECO top:" $$(ls $(ECO_BUILD)/views)
+
+# The checks that judge release 1.3's final top, on the ECO's: flat timing at both periods,
+# budgets, loads and port cells, SLVT share, floorplan, scan shift, and the four-state run of
+# the patched RTL.
+.PHONY: flat-timing-eco1-1062 flat-timing-eco1-1125 budgets-top-eco1 slice-loads-eco1 scan-shift-top-eco1 xprop-eco1
+flat-timing-eco1-1062 flat-timing-eco1-1125: flat-timing-eco1-%:
+	$(MAKE) --no-print-directory flat-timing GRADE=$* TOP_FINAL=$(ECO_FINAL) FLAT_OUT=$(ECO_BUILD)/flat_$*
+
+budgets-top-eco1:
+	$(MAKE) --no-print-directory budgets-top TOP_BUILD=$(ECO_BUILD)
+
+slice-loads-eco1:
+	$(MAKE) --no-print-directory slice-loads TOP_BUILD=$(ECO_BUILD) TOP_FINAL=$(ECO_FINAL)
+
+scan-shift-top-eco1:
+	$(MAKE) --no-print-directory scan-shift-top TOP_NETLIST=$(ECO_FINAL)/dsk_top.v CHECKS_BUILD=$(ECO_BUILD)/checks
+
+xprop-eco1:
+	@$(MAKE) --no-print-directory -C $(ECO_ROOT) eco1-src
+	@rm -rf $(ECO_BUILD)/xprop && mkdir -p $(ECO_BUILD)/xprop/tests
+	@cp -r $(ECO_SRC)/rtl $(ECO_ROOT)/sim $(ECO_BUILD)/xprop/ && cp $(ECO_ROOT)/tests/xprop_tb.sv $(ECO_BUILD)/xprop/tests/
+	$(MAKE) --no-print-directory xprop PROJECT_ROOT=$(ECO_BUILD)/xprop CHECKS_BUILD=$(ECO_BUILD)/checks
+
+# Equivalence of the patched RTL with release 1.3's. Each synthesized netlist is proved equal to
+# its own RTL, then the two netlists are compared register by register; what stays open must be
+# exactly eco/open_points.txt. The self-test synthesizes a patch that also changes another
+# register, and passes only when the check fails on its list.
+ECO_EQ := $(ECO_BUILD)/equivalence
+# $(call eco_equivalence,work,patched synthesis folder)
+eco_equivalence = cd $(TOP_ROOT) && EQ_WORK=$(1) EQ_RELEASE=$(TOP_BUILD)/synth EQ_PATCHED=$(2) \
+  EQ_EXPECTED=eco/open_points.txt EQ_KIT=$(TOP_KIT)/lib/NLDM EQ_SLICE_LIB=$(TOP_SLICE_COPY)/dsk_slice.lib \
+  EQ_FLAVOURS='$(TOP_FLAVOURS)' EQ_THREADS=$(TOP_THREADS) EQ_CPUS=$(TOP_CPUS) \
+  GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) PYTHON=$(PYTHON) tools/eqcheck/eco1.sh
+.PHONY: equivalence-eco1 equivalence-eco1-selftest
+
+equivalence-eco1: $(ECO_BUILD)/synth/dsk_top.v
+	$(call eco_equivalence,$(ECO_EQ)/check,$(ECO_BUILD)/synth)
+
+equivalence-eco1-selftest: $(TOP_BUILD)/synth/dsk_top.v
+	rm -rf $(ECO_EQ)/selftest
+	mkdir -p $(ECO_EQ)/selftest/synth
+	cp -r $(TOP_ROOT)/rtl $(ECO_EQ)/selftest/
+	patch -s -p1 -d $(ECO_EQ)/selftest --no-backup-if-mismatch < $(TOP_ROOT)/tests/cases/eco1_rtl_extra_change.patch
+	printf '%s\n' $(patsubst $(TOP_ROOT)/rtl/%,$(ECO_EQ)/selftest/rtl/%,$(TOP_SOURCES)) > $(ECO_EQ)/selftest/synth/top.f
+	cd $(TOP_ROOT) && \
+	  SYNTH_TOP=dsk_top SYNTH_FILELIST=$(ECO_EQ)/selftest/synth/top.f SYNTH_SDC=$(TOP_SYNTH_SDC) \
+	  SYNTH_OUT=$(ECO_EQ)/selftest/synth SYNTH_THREADS=$(TOP_THREADS) KIT_DIR=$(TOP_BUILD)/kit \
+	  SYNTH_FLAVOURS='$(TOP_FLAVOURS)' SYNTH_DEFINES= SYNTH_MACROS='fakeram_256x64 dsk_slice' \
+	  SYNTH_RESETS='core_rst_n ring_rst_n' \
+	  $(PINNED) $(GATESYN) tools/synth.tcl > $(ECO_EQ)/selftest/synth/synth.log 2>&1 || \
+	  { tail -20 $(ECO_EQ)/selftest/synth/synth.log; exit 1; }
+	$(call eco_equivalence,$(ECO_EQ)/selftest/check,$(ECO_EQ)/selftest/synth) > $(ECO_EQ)/selftest/check.log 2>&1; \
+	  status=$$?; grep "^equivalence-eco1\|^  open, not expected" $(ECO_EQ)/selftest/check.log; \
+	  test $$status -ne 0 && grep -q "open points differ" $(ECO_EQ)/selftest/check.log || \
+	  { echo "equivalence-eco1-selftest: the check did not fail on its list of open points (exit $$status)"; exit 1; }
+	@echo "equivalence-eco1-selftest: a patch with an extra change fails the check"
+
+.DEFAULT_GOAL := $(eco_mk_goal)
+endif
