@@ -75,7 +75,11 @@ eco1-frozen-check: $(ECO_BUILD)/patch/patch.tcl
 	@echo "eco1-frozen-check: $(ECO_FROZEN) equals this build's patch ($$(grep -c '^  "' $(ECO_FROZEN)) names)"
 
 # the patch on the start's final database, placed, hung on the tree and the chains, routed
+# repair of the new paths: sizing for time over area, and no start cell moved
+ECO_OPT_CONFIG := -area_per_period 30 -effort high
+ECO_SETUP_OPTIONS := -skip_cell_moves
 ECO_LAYPNR = cd $(TOP_ROOT) && KIT_DIR=$(TOP_KIT) TOP_BUILD=$(ECO_BUILD) SLICE_COPY=$(TOP_SLICE_COPY) \
+  ECO_OPT_CONFIG='$(ECO_OPT_CONFIG)' ECO_SETUP_OPTIONS='$(ECO_SETUP_OPTIONS)' \
   DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_HOLD_OPTIONS='$(TOP_HOLD_OPTIONS)' TOP_FILL_CELLS='$(TOP_FILL_CELLS)' \
   SLICE_LIB=$(TOP_SLICE_COPY)/dsk_slice.lib $(PINNED) $(LAYPNR) -threads $(TOP_THREADS) -no_splash -exit
 eco_report = for mode in func shift; do \
@@ -102,7 +106,7 @@ $(ECO_BUILD)/route/dsk_top.odb: $(ECO_BUILD)/edit.stamp
 eco1-repair: $(ECO_BUILD)/eco/dsk_top.odb
 
 $(ECO_BUILD)/eco.stamp: $(ECO_BUILD)/route/dsk_top.odb FORCE
-	@$(call content_stamp,$@,$< $(ECO_BUILD)/patch/patch.tcl $(TOP_FLOW)/eco1_repair.tcl $(TOP_ECO_SCRIPTS),$(TOP_RUN_TAG) $(TOP_DONT_USE) $(TOP_HOLD_OPTIONS))
+	@$(call content_stamp,$@,$< $(ECO_BUILD)/patch/patch.tcl $(TOP_FLOW)/eco1_repair.tcl $(TOP_ECO_SCRIPTS),$(TOP_RUN_TAG) $(TOP_DONT_USE) $(ECO_OPT_CONFIG) $(ECO_SETUP_OPTIONS))
 
 $(ECO_BUILD)/eco/dsk_top.odb: $(ECO_BUILD)/eco.stamp
 	rm -rf $(ECO_BUILD)/eco
