@@ -70,12 +70,23 @@ slice-views-present:
 	@test -f build/dsk_slice/views/dsk_slice.lef -a -f build/dsk_slice/views/dsk_slice_slow.lib || \
 	  { echo "signoff-top: no views of the routed slice in build/dsk_slice/views; run make signoff-slice first"; exit 1; }
 
-signoff-top: slice-views-present views-top
-	$(SIGNOFF) run signoff/dsk_top.toml $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/dsk_top_1125.toml $(SIGNOFF_FLAGS)
+# Release 1.3's top and the top after ECO 1, each at both grades. SIGNOFF_JOBS runs that many
+# configurations side by side, each logging to build/signoff/NAME.log; give SIGNOFF_FLAGS a -j
+# that shares the cores among them.
+SIGNOFF_JOBS ?= 1
+TOP_CONFIGURATIONS := dsk_top dsk_top_1125 dsk_top_eco1 dsk_top_1125_eco1
+signoff-top: slice-views-present views-top final-top-eco1 views-top-eco1 eco1-frozen-check
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-configuration-,$(TOP_CONFIGURATIONS))
 
-signoff-checks: final-slice final-top
-	bash scripts/test_steps.sh flat-timing-1062 flat-timing-1125 xprop scan-shift-slice scan-shift-top signoff-own
+.PHONY: signoff-configuration-%
+signoff-configuration-%:
+	@mkdir -p build/signoff
+	@$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) > build/signoff/$*.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|OPEN|SKIP|N/A) ' build/signoff/$*.log | cut -c1-160; tail -n 1 build/signoff/$*.log; exit $$status
+
+signoff-checks: final-slice final-top final-top-eco1
+	bash scripts/test_steps.sh flat-timing-1062 flat-timing-1125 xprop scan-shift-slice scan-shift-top signoff-own \
+	  flat-timing-eco1-1062 flat-timing-eco1-1125 xprop-eco1 scan-shift-top-eco1 signoff-own-eco1 equivalence-eco1
 
 # flat timing at the core period of each speed grade, into a folder of its own
 .PHONY: flat-timing-1062 flat-timing-1125
@@ -103,6 +114,30 @@ signoff-own:
 	$(MAKE) --no-print-directory port-cells
 	$(MAKE) --no-print-directory budgets-top
 	$(MAKE) --no-print-directory slice-loads
+
+# the project's own checks on the top after ECO 1: release check, SLVT share, floorplan, port
+# cells, budgets and loads of every slice copy, and the ECO's own targets (cells added)
+.PHONY: signoff-own-eco1 port-cells-eco1
+signoff-own-eco1:
+	$(KLAYOUT_PYTHON) scripts/release_check.py build/dsk_top_eco1/final/dsk_top.v build/dsk_top_eco1/final/dsk_top.gds
+	$(PYTHON) scripts/slvt_share.py build/dsk_top_eco1/final/dsk_top.v --targets scripts/targets/dsk_top.json
+	$(PYTHON) scripts/floorplan_check.py --targets scripts/targets/dsk_top.json --routed \
+	  --def build/dsk_top_eco1/final/dsk_top.def --config flow/dsk_top/config.mk --lef build/kit/asap7/lef \
+	  --lef build/dsk_top/slice/dsk_slice.lef
+	$(MAKE) --no-print-directory port-cells-eco1
+	$(MAKE) --no-print-directory budgets-top-eco1
+	$(MAKE) --no-print-directory slice-loads-eco1
+	$(MAKE) --no-print-directory eco1-cells
+
+# the ECO's own target: at most 600 logic cells added, fill, decap and taps aside
+.PHONY: eco1-cells
+eco1-cells:
+	$(PYTHON) scripts/eco_cells.py --max-added 600 --tsv build/dsk_top_eco1/final/eco_cells.tsv \
+	  build/dsk_top/final/dsk_top.v build/dsk_top_eco1/final/dsk_top.v
+
+port-cells-eco1:
+	$(PYTHON) scripts/port_cells.py build/dsk_top_eco1/final/dsk_top.v --level dsk_top --clock core_clk --clock ring_clk \
+	  --lef build/kit/asap7/lef --lef build/dsk_top/slice/dsk_slice.lef --dont-use '$(TOP_DONT_USE)'
 
 # the budget report on constraints with one allowance cut, a case for each group and bound;
 # it reads the final top

@@ -143,5 +143,18 @@ expect pass "" "view ports every group" "$python" scripts/view_ports.py $cases/v
 expect fail "view ports $cases/view_ports_no_link_hold.lib: no hold_rising arc on link_data" "view ports without the link's hold" \
     "$python" scripts/view_ports.py $cases/view_ports_no_link_hold.lib
 
+# cells added by an ECO
+eco_cells="python3 scripts/eco_cells.py $cases/eco_cells_start.v"
+sed 's/^ assign/ asign/' $cases/eco_cells_eco.v >$work/eco_cells_unparsed.v
+expect pass "" "eco cells good pair" $eco_cells $cases/eco_cells_eco.v --max-added 7
+expect fail "eco cells bound: 7 logic cells added" "eco cells over the bound" $eco_cells $cases/eco_cells_eco.v \
+    --max-added 6
+expect fail "eco cells input: $cases/eco_cells_truncated.v:44: unterminated" "eco cells truncated netlist" \
+    $eco_cells $cases/eco_cells_truncated.v --max-added 600
+expect fail "eco cells input: $work/eco_cells_unparsed.v:61: unparsed statement" "eco cells unparsed line" \
+    $eco_cells $work/eco_cells_unparsed.v --max-added 600
+expect fail "eco cells input: $work/missing.v: not found" "eco cells missing netlist" \
+    $eco_cells $work/missing.v --max-added 600
+
 echo "checks: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -123,15 +123,17 @@ utl::info FLW 976 "$isolated start nets hand their new loads to a buffer"
 # The new paths are repaired to the slack that release 1.3 kept at its worst path, so that
 # the ECO does not set the top's worst slack. A setup margin would stop at the start's own
 # ends below it (the egress ports), which the repair may not touch, so the new ends alone
-# take 100 ps more uncertainty while it runs.
+# take 100 ps more uncertainty while it runs. The place and route tool's own settings
+# (ECO_OPT_CONFIG, ECO_SETUP_OPTIONS) let it size new cells for time over area and keep every
+# start cell where it is.
 write_sdc $out/dsk_top.sdc
 set new_ends {}
 foreach entry [concat $eco_registers $eco_rewired] {
   lappend new_ends [get_pins [string map {[ \\[ ] \\]} [lindex $entry 0]]/CLK]
 }
 set_clock_uncertainty -setup 128 $new_ends
-set_opt_config -area_per_period 30 -effort high
-repair_timing -setup -skip_cell_moves
+set_opt_config {*}$::env(ECO_OPT_CONFIG)
+repair_timing -setup {*}$::env(ECO_SETUP_OPTIONS)
 unset_clock_uncertainty -setup $new_ends
 report_worst_slack -max
 

@@ -1,0 +1,34 @@
+module eco_block (clk,
+    data_in,
+    data_out);
+ input clk;
+ input [1:0] data_in;
+ output [1:0] data_out;
+
+ wire _001_;
+ wire _002_;
+ wire net1;
+ wire net2;
+ wire \u_core.state[0] ;
+
+ TAPCELL_ASAP7_75t_R TAP_0 ();
+ TAPCELL_ASAP7_75t_R TAP_1 ();
+ DECAPx4_ASAP7_75t_R FILLER_0_0 ();
+ FILLER_ASAP7_75t_R FILLER_0_8 ();
+ BUFx2_ASAP7_75t_R input1 (.A(data_in[0]),
+    .Y(net1));
+ BUFx2_ASAP7_75t_R input2 (.A(data_in[1]),
+    .Y(net2));
+ INVx1_ASAP7_75t_R _101_ (.A(net1),
+    .Y(_001_));
+ NAND2xp5_ASAP7_75t_R _102_ (.A(_001_),
+    .B(net2),
+    .Y(_002_));
+ DFFHQNx1_ASAP7_75t_R \u_core.state[0]$_DFF_P_  (.CLK(clk),
+    .D(_002_),
+    .QN(\u_core.state[0] ));
+ mini_macro u_macro (.clk(clk),
+    .d({net2, net1}),
+    .q(data_out));
+ assign data_out[1] = \u_core.state[0] ;
+endmodule
