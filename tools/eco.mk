@@ -173,13 +173,13 @@ $(ECO_BUILD)/views/dsk_top.lef: $(ECO_BUILD)/views.stamp
 # the patched RTL.
 .PHONY: flat-timing-eco1-1062 flat-timing-eco1-1125 budgets-top-eco1 slice-loads-eco1 scan-shift-top-eco1 xprop-eco1
 flat-timing-eco1-1062 flat-timing-eco1-1125: flat-timing-eco1-%:
-	$(MAKE) --no-print-directory flat-timing GRADE=$* TOP_FINAL=$(ECO_FINAL) FLAT_OUT=$(ECO_BUILD)/flat_$*
+	$(MAKE) --no-print-directory flat-timing GRADE=$* REPORT_BUILD=$(ECO_BUILD)
 
 budgets-top-eco1:
-	$(MAKE) --no-print-directory budgets-top TOP_BUILD=$(ECO_BUILD)
+	$(MAKE) --no-print-directory budgets-top REPORT_BUILD=$(ECO_BUILD)
 
 slice-loads-eco1:
-	$(MAKE) --no-print-directory slice-loads TOP_BUILD=$(ECO_BUILD) TOP_FINAL=$(ECO_FINAL)
+	$(MAKE) --no-print-directory slice-loads REPORT_BUILD=$(ECO_BUILD)
 
 scan-shift-top-eco1:
 	$(MAKE) --no-print-directory scan-shift-top TOP_NETLIST=$(ECO_FINAL)/dsk_top.v CHECKS_BUILD=$(ECO_BUILD)/checks

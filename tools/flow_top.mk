@@ -303,6 +303,11 @@ $(TOP_FINAL)/dsk_top.gds: $(TOP_BUILD)/final.stamp
 # (BUDGET_STAGE=grt); both read saved databases and build nothing.
 .PHONY: hold-cells budgets-top
 BUDGET_STAGE ?= final
+# REPORT_BUILD points the reports that judge a saved top (budgets, loads, flat timing) at another
+# top's build folder, such as the ECO's
+REPORT_BUILD ?= $(TOP_BUILD)
+REPORT_FINAL = $(REPORT_BUILD)/final
+REPORT_LAYPNR = $(subst TOP_BUILD=$(TOP_BUILD),TOP_BUILD=$(REPORT_BUILD),$(TOP_LAYPNR))
 hold-cells:
 	@for level in dsk_slice/final/dsk_slice dsk_top/final/dsk_top; do \
 	  test -f $(TOP_ROOT)/build/$$level.odb || { echo "hold-cells: no $(TOP_ROOT)/build/$$level.odb"; exit 1; }; \
@@ -315,14 +320,14 @@ hold-cells:
 
 # BUDGET_SDC_DIR reads the slice's constraints from another folder, as the self-test does
 BUDGET_SDC_DIR ?= constraints
-BUDGET_LOG_DIR ?= $(TOP_BUILD)/$(BUDGET_STAGE)
+BUDGET_LOG_DIR ?= $(REPORT_BUILD)/$(BUDGET_STAGE)
 BUDGET_MODES ?= func shift
 budgets-top:
-	@test -f $(TOP_BUILD)/$(BUDGET_STAGE)/dsk_top.odb || { echo "budgets-top: no $(BUDGET_STAGE) top"; exit 1; }
+	@test -f $(REPORT_BUILD)/$(BUDGET_STAGE)/dsk_top.odb || { echo "budgets-top: no $(BUDGET_STAGE) top in $(REPORT_BUILD)"; exit 1; }
 	@mkdir -p $(BUDGET_LOG_DIR)
 	@status=0; for mode in $(BUDGET_MODES); do \
 	  export REPORT_STAGE=$(BUDGET_STAGE) BUDGET_MODE=$$mode BUDGET_SDC_DIR=$(BUDGET_SDC_DIR); \
-	  $(TOP_LAYPNR) $(TOP_FLOW)/report_budgets.tcl > $(BUDGET_LOG_DIR)/budgets_$$mode.log 2>&1 || status=1; \
+	  $(REPORT_LAYPNR) $(TOP_FLOW)/report_budgets.tcl > $(BUDGET_LOG_DIR)/budgets_$$mode.log 2>&1 || status=1; \
 	  grep "^budget:" $(BUDGET_LOG_DIR)/budgets_$$mode.log || tail -5 $(BUDGET_LOG_DIR)/budgets_$$mode.log; \
 	done; exit $$status
 
@@ -331,13 +336,13 @@ budgets-top:
 # constraints and the top's parasitics from other folders, as the self-test does.
 .PHONY: slice-loads
 LOAD_SDC_DIR ?= constraints
-LOAD_SPEF_DIR ?= $(TOP_FINAL)
-LOAD_LOG_DIR ?= $(TOP_FINAL)
+LOAD_SPEF_DIR ?= $(REPORT_FINAL)
+LOAD_LOG_DIR ?= $(REPORT_FINAL)
 slice-loads:
-	@test -f $(TOP_FINAL)/dsk_top.odb || { echo "slice-loads: no final top"; exit 1; }
+	@test -f $(REPORT_FINAL)/dsk_top.odb || { echo "slice-loads: no final top in $(REPORT_BUILD)"; exit 1; }
 	@mkdir -p $(LOAD_LOG_DIR)
 	@export LOAD_SDC_DIR=$(LOAD_SDC_DIR) LOAD_SPEF_DIR=$(LOAD_SPEF_DIR) LOAD_TABLE=$(LOAD_LOG_DIR)/slice_loads.tsv; \
-	  $(TOP_LAYPNR) $(TOP_FLOW)/report_loads.tcl > $(LOAD_LOG_DIR)/slice_loads.log 2>&1; status=$$?; \
+	  $(REPORT_LAYPNR) $(TOP_FLOW)/report_loads.tcl > $(LOAD_LOG_DIR)/slice_loads.log 2>&1; status=$$?; \
 	  grep "^load:" $(LOAD_LOG_DIR)/slice_loads.log; \
 	  grep -q "^load: .* pins measured" $(LOAD_LOG_DIR)/slice_loads.log || tail -5 $(LOAD_LOG_DIR)/slice_loads.log; \
 	  exit $$status
@@ -394,11 +399,11 @@ picture-top:
 # Flat timing across the hierarchy, from the final files of both levels as they stand: each
 # mode in a session of its own, at SS, FF and TT, failing on any negative slack, at the core
 # period of GRADE, into a folder of each grade.
-FLAT_OUT := $(TOP_BUILD)/flat_$(GRADE)
+FLAT_OUT = $(REPORT_BUILD)/flat_$(GRADE)
 SLICE_FINAL := $(TOP_ROOT)/build/dsk_slice/final
-FLAT_INPUTS = $(TOP_FINAL)/dsk_top.v $(SLICE_FINAL)/dsk_slice.v \
-  $(foreach corner,slow fast typical,$(TOP_FINAL)/dsk_top_$(corner).spef $(SLICE_FINAL)/dsk_slice_$(corner).spef)
-FLAT_RUN = cd $(TOP_ROOT) && KIT_DIR=$(TOP_KIT) TOP_FINAL=$(TOP_FINAL) SLICE_FINAL=$(SLICE_FINAL) \
+FLAT_INPUTS = $(REPORT_FINAL)/dsk_top.v $(SLICE_FINAL)/dsk_slice.v \
+  $(foreach corner,slow fast typical,$(REPORT_FINAL)/dsk_top_$(corner).spef $(SLICE_FINAL)/dsk_slice_$(corner).spef)
+FLAT_RUN = cd $(TOP_ROOT) && KIT_DIR=$(TOP_KIT) TOP_FINAL=$(REPORT_FINAL) SLICE_FINAL=$(SLICE_FINAL) \
   $(PINNED) $(LAYPNR) -threads $(TOP_THREADS) -no_splash -exit scripts/flat_timing.tcl
 
 .PHONY: flat-timing flat-timing-selftest
