@@ -544,6 +544,19 @@ def main():
                          'flags of the source being read, the copy of WINDOW_MISS for its rising bits, STATUS and '
                          'IRQ_ENABLE bit 6) are sinks added on existing leaves of the clock tree"\n')
 
+    # the estimate before any reuse: the whole cones of the changed inputs in the new netlist
+    whole = set()
+    frontier = [net for _, _, net in changed] + [new.pins[name]["D"] for name, _, _ in registers]
+    while frontier:
+        net = frontier.pop()
+        driver = new.driver.get(net)
+        if driver is None or driver[0] == "" or new.is_sequential(driver[0]) or driver[0] in whole:
+            continue
+        whole.add(driver[0])
+        frontier.extend(input_net for input_pin, input_net in new.pins[driver[0]].items()
+                        if (driver[0], input_pin) in new.load_set.get(input_net, ()))
+    print(f"eco patch: whole cones of the changed inputs in the new netlist: {len(whole)} gates, "
+          f"{len(whole) + len(registers)} cells with the new registers")
     changed_registers = sorted({name for name, _, _ in changed})
     print(f"eco patch: {len(added_registers)} new registers; {len(changed_registers)} registers with changed inputs "
           f"({len(rewired)} pins): {', '.join(display(name) for name in changed_registers[:24])}"
