@@ -386,7 +386,7 @@ A source whose live, not stale records all lie outside the window gets a zero ma
 - **Status and interrupt.** ``STATUS`` bit 6 (``window_miss``) is set at the rising edge after the one at which a bit of ``WINDOW_MISS`` changed from 0 to 1, that is one ``core_clk`` cycle after ``SOURCE_RANGE[s]`` and bit s were written. A bit that stays 1 from pass to pass does not set it again, so a miss that persists interrupts once; a bit that falls to 0 and rises again in a later pass sets it again. Bit 6 is sticky and W1C like the others, and a set in the same cycle as its clear wins. ``IRQ_ENABLE`` bit 6 selects it into ``ring_irq``, which follows as for the other bits (the core interrupt register one cycle later, then two ``ring_clk`` stages).
 - **Reset.** A core reset clears ``WINDOW_MISS``, ``STATUS`` bit 6 and ``IRQ_ENABLE`` bit 6.
 
-A test can therefore check, at each hand-off, that bit s and ``SOURCE_RANGE[s]`` change in the same cycle, and that ``STATUS`` bit 6 follows exactly one cycle later when bit s rose. Nothing else seen at the ports or in the registers changes; no port is added.
+Seen from the ring, a read of ``WINDOW_MISS`` returns, for every source that the last pass has finished, the value written with that pass's ``SOURCE_RANGE[s]``, and ``STATUS`` bit 6 is already set when one of those bits rose, because a read takes many core cycles. A test therefore checks both registers after a pass has ended (``BUILD_STATE`` bit 3 low), and the cycle-exact order above only in a simulation that sees the registers' edges. Nothing else seen at the ports or in the registers changes; no port is added.
 
 Ring node
 ---------
