@@ -15,13 +15,17 @@ HANDOFF_SLICE_COPY := $(HANDOFF_ROOT)/build/dsk_top/slice
 # DSK_GRADE empty to make a grade lookup in them fail rather than take the default.
 HANDOFF_SETS := func:1062:func func:1125:func_1125 shift::shift
 
-# $(call handoff_sdc,level,mode,grade,name,views of every corner,slow,fast,typical)
-handoff_sdc = cd $(HANDOFF_ROOT) && KIT_DIR=$(HANDOFF_KIT) MODE_LEVEL=$(1) MODE_NAME=$(2) DSK_GRADE=$(3) \
-  MODE_FINAL=$(HANDOFF_ROOT)/build/$(1)/final MODE_OUTPUT=$(HANDOFF_SDC_DIR)/$(1)_$(4).sdc \
-  MODE_VIEWS_slow="$(5) $(6)" MODE_VIEWS_fast="$(5) $(7)" MODE_VIEWS_typical="$(5) $(8)" \
+# The top after ECO 1 is the cell dsk_top again, built in build/dsk_top_eco1 on the slice views
+# of release 1.3's top, so its files are written with the top's constraints and views.
+HANDOFF_TOPS := dsk_top dsk_top_eco1
+
+# $(call handoff_sdc,build folder,level,mode,grade,name,views of every corner,slow,fast,typical)
+handoff_sdc = cd $(HANDOFF_ROOT) && KIT_DIR=$(HANDOFF_KIT) MODE_LEVEL=$(2) MODE_NAME=$(3) DSK_GRADE=$(4) \
+  MODE_FINAL=$(HANDOFF_ROOT)/build/$(1)/final MODE_OUTPUT=$(HANDOFF_SDC_DIR)/$(1)_$(5).sdc \
+  MODE_VIEWS_slow="$(6) $(7)" MODE_VIEWS_fast="$(6) $(8)" MODE_VIEWS_typical="$(6) $(9)" \
   taskset -c $(HANDOFF_CPUS) $(HANDOFF_LAYPNR) -threads 1 -no_splash -exit flow/common/write_mode_sdc.tcl \
-  > $(HANDOFF_SDC_DIR)/$(1)_$(4).log 2>&1 || { tail -5 $(HANDOFF_SDC_DIR)/$(1)_$(4).log; exit 1; }; \
-  grep "^mode sdc:" $(HANDOFF_SDC_DIR)/$(1)_$(4).log
+  > $(HANDOFF_SDC_DIR)/$(1)_$(5).log 2>&1 || { tail -5 $(HANDOFF_SDC_DIR)/$(1)_$(5).log; exit 1; }; \
+  grep "^mode sdc:" $(HANDOFF_SDC_DIR)/$(1)_$(5).log
 
 .PHONY: handoff-sdc
 handoff-sdc:
@@ -29,8 +33,10 @@ handoff-sdc:
 	mkdir -p $(HANDOFF_SDC_DIR)
 	@for entry in $(HANDOFF_SETS); do \
 	  mode=$${entry%%:*}; name=$${entry##*:}; grade=$${entry#*:}; grade=$${grade%:*}; \
-	  $(call handoff_sdc,dsk_slice,$$mode,$$grade,$$name,$(HANDOFF_KIT)/lib/NLDM/fakeregfile_64x64.lib); \
-	  $(call handoff_sdc,dsk_top,$$mode,$$grade,$$name,$(HANDOFF_KIT)/lib/NLDM/fakeram_256x64.lib,$(HANDOFF_SLICE_COPY)/dsk_slice.lib,$(HANDOFF_SLICE_COPY)/dsk_slice_fast.lib,$(HANDOFF_SLICE_COPY)/dsk_slice_typical.lib); \
+	  $(call handoff_sdc,dsk_slice,dsk_slice,$$mode,$$grade,$$name,$(HANDOFF_KIT)/lib/NLDM/fakeregfile_64x64.lib); \
+	  for top in $(HANDOFF_TOPS); do \
+	    $(call handoff_sdc,$${top},dsk_top,$$mode,$$grade,$$name,$(HANDOFF_KIT)/lib/NLDM/fakeram_256x64.lib,$(HANDOFF_SLICE_COPY)/dsk_slice.lib,$(HANDOFF_SLICE_COPY)/dsk_slice_fast.lib,$(HANDOFF_SLICE_COPY)/dsk_slice_typical.lib); \
+	  done; \
 	done
 
 endif
