@@ -21,14 +21,18 @@ test:
 test-checks: xprop xprop-selftest scan-shift-selftest
 	bash scripts/check_selftest.sh
 
-# specification lock, design description, bench, coverage and mutants at both levels, lock,
-# design and bench of the 1.125 GHz grade, then every bench run in four states, with the 96-deep
-# runs that regress the depth range
+# Specification lock, design description, bench, coverage and mutants of the slice, of release
+# 1.3's top and of the top after ECO 1 on the patched sources, lock, design and bench of the
+# 1.125 GHz grade, then every bench run in four states, with the 96-deep runs that regress the
+# depth range. Release 1.3's top, whose RTL and bench are frozen, leaves its mutants to make
+# signoff.
 test-function:
 	$(SIGNOFF) run signoff/dsk_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice
-	$(SIGNOFF) run signoff/dsk_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
+	$(SIGNOFF) run signoff/dsk_top.toml --only lock,design,bench,coverage --out build/signoff/ci_top
 	$(SIGNOFF) run signoff/dsk_slice_1125.toml --only lock,design,bench --out build/signoff/ci_slice_1125
 	$(SIGNOFF) run signoff/dsk_top_1125.toml --only lock,design,bench --out build/signoff/ci_top_1125
+	$(MAKE) eco1-src
+	$(SIGNOFF) run signoff/dsk_top_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_eco1
 	$(MAKE) bench
 
 # the slice through global placement, then equivalence of its netlist with the RTL
@@ -192,10 +196,11 @@ HANDOFF_PIN_ORDERS ?= views
 HANDOFF_SELFTEST_DIR ?= build/handoff_selftest
 
 # As for signoff, the views of each level are built in a make of their own, because the top
-# reads the slice's views when make parses its rules.
+# reads the slice's views when make parses its rules. The top after ECO 1 is handed on beside
+# release 1.3's, in HANDOFF_DIR/dsk_top_eco1.
 handoff:
 	$(MAKE) views-slice
-	$(MAKE) views-top
+	$(MAKE) views-top views-top-eco1
 	$(MAKE) handoff-sdc
 	$(MAKE) handoff-files
 

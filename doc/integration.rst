@@ -375,27 +375,73 @@ Scan
 
 Every functional flip-flop is a scan flip-flop, except the synchronizers and reset synchronizers. The chains were stitched by location after the first global placement of each level.
 
-.. list-table:: Chains at the top's ports (``scripts/scan_chains.py`` on the final layouts)
+Port bit i of ``scan_in`` and ``scan_out`` leads to chain i. Chains 0 to 7 are the top's own, and chains ``8+8k`` to ``8+8k+7`` are the eight chains of slice k. A chain with an odd number of flip-flops passes on the complement of its input, because the scan flip-flop has only an inverted output.
+
+.. list-table:: Chains at the top's ports in each release (``scripts/scan_chains.py`` on the final layouts)
    :header-rows: 1
 
-   * - ``scan_in``, ``scan_out`` bits
-     - Chains
-     - Flip-flops per chain
+   * - Chain
      - Clock
-   * - 0 to 6
-     - the top's own
-     - 366 or 367
+     - Release 1.3, flip-flops
+     - Release 1.3, inverting
+     - ECO 1, flip-flops
+     - ECO 1, inverting
+   * - 0
      - ``core_clk``
+     - 366
+     - no
+     - 372
+     - no
+   * - 1
+     - ``core_clk``
+     - 367
+     - yes
+     - 373
+     - yes
+   * - 2
+     - ``core_clk``
+     - 367
+     - yes
+     - 372
+     - no
+   * - 3
+     - ``core_clk``
+     - 366
+     - no
+     - 372
+     - no
+   * - 4
+     - ``core_clk``
+     - 367
+     - yes
+     - 373
+     - yes
+   * - 5
+     - ``core_clk``
+     - 367
+     - yes
+     - 372
+     - no
+   * - 6
+     - ``core_clk``
+     - 367
+     - yes
+     - 373
+     - yes
    * - 7
-     - the top's own
-     - 127
      - ``ring_clk``
-   * - ``8+8k`` to ``8+8k+7``
-     - the eight chains of slice k
-     - 460
+     - 127
+     - yes
+     - 127
+     - yes
+   * - ``8+8k`` to ``8+8k+7``, the eight chains of slice k
      - ``core_clk``
+     - 460
+     - no
+     - 460
+     - no
 
-The 40 chains hold 17,414 flip-flops, and the longest has 460. Chains 1, 2 and 4 to 7 of the top pass on the complement of their input, because the scan flip-flop has only an inverted output. The chain list of the hand-off set gives each chain's ports, length and clock. The scan shift simulation of both final netlists of release 1.1 passed through every chain (``make scan-shift-slice``, 8 chains of 460, and ``make scan-shift-top``, 40 chains, 1,047 shift cycles, 0 errors), and it found chains 1, 2 and 4 to 7 of the top inverting, as above.
+The 40 chains hold 17,414 flip-flops in release 1.3 and 17,454 after ECO 1, and the longest has 460 in both. The ECO's 40 flip-flops went into chains 0 to 6 so that these chains stay within one flip-flop of each other, which turns chains 2 and 5 from inverting to not inverting. The chain list in each folder of the hand-off set gives each chain's ports, length and clock, and the length gives its polarity. The scan shift simulation of both final netlists of release 1.1 passed through every chain (``make scan-shift-slice``, 8 chains of 460, and ``make scan-shift-top``, 40 chains, 1,047 shift cycles, 0 errors) and found the top's chains inverting as in release 1.3 above. That of the ECO's final netlist (``make scan-shift-top-eco1``, 40 chains, 1,047 shift cycles, 0 errors) found the lengths and polarity of ECO 1 above.
 
 Shift runs as follows:
 
@@ -454,9 +500,27 @@ The figures are from each level's sign-off run of release 1.1 (``runs/release_1.
 Hand-off set
 ------------
 
-``make handoff`` builds the views of both levels, writes each level's constraints of each mode against its final layout (``make handoff-sdc``), and then assembles the set in ``build/handoff/`` (``make handoff-files``). It fails when a file is missing or empty, when the views are older than the final files they were written from, when a pin order differs from the committed one, when a layout lacks a macro of its netlist, when a functional constraints file is not written for its grade's period (``constraints/dsk_grades.tcl``), or when the release check finds the withdrawn register file in a netlist, layout, abstract or timing model. ``make handoff-selftest`` shows each of these failing on a damaged copy of the set.
+``make handoff`` builds the views of both levels and of the top after ECO 1, writes the constraints of each mode against each final layout (``make handoff-sdc``), and then assembles the set in ``build/handoff/`` (``make handoff-files``). It fails when a file is missing or empty, when the views are older than the final files they were written from, when a pin order differs from the committed one, when a layout lacks a macro of its netlist, when a functional constraints file is not written for its grade's period (``constraints/dsk_grades.tcl``), or when the release check finds the withdrawn register file in a netlist, layout, abstract or timing model. The ECO's folder gets every check of release 1.3's top, and a file missing from it fails the assembly. ``make handoff-selftest`` shows each of these failing on a damaged copy of the set.
 
-.. list-table:: Files in ``build/handoff/LEVEL/``
+.. list-table:: Folders in ``build/handoff/``
+   :header-rows: 1
+
+   * - Folder
+     - Cell
+     - Layout
+   * - ``dsk_slice``
+     - ``dsk_slice``
+     - release 1.3's slice, placed four times in either top
+   * - ``dsk_top``
+     - ``dsk_top``
+     - release 1.3's top
+   * - ``dsk_top_eco1``
+     - ``dsk_top``
+     - the top after ECO 1 (*Interface*, Window misses (ECO 1)), made from release 1.3's final top by the ECO's layout stages, with the same ports and pin order and the same slice
+
+The chip takes one of the two top folders with the slice's folder. Both tops are the cell ``dsk_top``, so their files carry the same names and only the folder tells them apart.
+
+.. list-table:: Files in each folder, LEVEL being the cell
    :header-rows: 1
 
    * - File
@@ -478,7 +542,9 @@ Hand-off set
    * - ``LEVEL_pins.tsv``
      - pin order, equal to the committed one in ``views/``
 
-Beside the two folders the set holds the kit set-up script (``kit_setup.sh``) once, and ``MANIFEST.tsv`` with the SHA-256 sum of each file and the commit that the set was made from. The set of release 1.3 was built from a clean checkout of commit fe8b53a: 29 files, 316.3 MB, every check passed (26 of 26, ``runs/release_1.3.rst``). Both levels of that commit are signed off in both grades, each of the four configurations with SIGNOFF PASS in its whole run and in its release run. Against release 1.2 (commit 12ad37e, ``runs/release_1.2.rst``), release 1.3 adds grade 1125 and its constraints, and changes the top's layout by seven buffers on the slices' read bus; the slice and the RTL are unchanged.
+Beside the three folders the set holds the kit set-up script (``kit_setup.sh``) once, and ``MANIFEST.tsv`` with the SHA-256 sum of each file and the commit that the set was made from. The set of release 1.3 was built from a clean checkout of commit fe8b53a: 29 files, 316.3 MB, every check passed (26 of 26, ``runs/release_1.3.rst``). Both levels of that commit are signed off in both grades, each of the four configurations with SIGNOFF PASS in its whole run and in its release run. Against release 1.2 (commit 12ad37e, ``runs/release_1.2.rst``), release 1.3 adds grade 1125 and its constraints, and changes the top's layout by seven buffers on the slices' read bus; the slice and the RTL are unchanged.
+
+Assembled with the ECO's folder from the working tree (``make handoff-files`` on the final files and views of ECO 1, not a clean checkout), the set holds 43 files, 553.1 MB, and every check passed (38 of 38). The ECO's folder has 14 files of 236.8 MB. The ECO's constraints name another register as the reference of the ``core_clk`` ports (``u_builder.gen_source_range[13].source_range_value[1]$_SDFF_PP1_``, against ``u_builder.range_min[15]$_SDFFE_PP1P_`` in release 1.3), because the added flip-flops move the mean clock arrival. The ``ring_clk`` reference is unchanged, and the reference's arrival in the ECO's layout was not measured.
 
 Not checked
 -----------

@@ -1,0 +1,113 @@
+ECO 1: window-miss status
+=========================
+
+ECO 1 adds the register ``WINDOW_MISS`` (0x000D) and ``STATUS``/``IRQ_ENABLE`` bit 6 to the top (``doc/interface.rst``, *Window misses (ECO 1)*). It is made on release 1.3's routed top as make rebuilds it, by a patch to a copy of the RTL and a scripted layout stage, so that ``rtl/``, ``tb/`` and the flow scripts still build release 1.3 exactly. The slice is not touched. The figures below are from the working build of commit 405740f and later (flow reports in ``build/dsk_top_eco1``, sign-off runs ``--only`` as named); the release run's figures are in ``runs/release_1.4.rst``.
+
+The change
+----------
+
+``eco/rtl.patch`` changes three files:
+
+- ``dsk_top_builder.sv``: ``b3_live`` (the live bits of the four records of a row, registered beside ``b3_expired`` on the same gated clock), ``source_live`` and ``source_path`` (a live, not stale record, and a path in the window, among the rows of the source being read, both cleared at each source's start), and ``window_miss_value`` of each source, written with ``SOURCE_RANGE[s]`` on its gated clock. The miss is ``source_live & ~source_path``, two flip-flops, so nothing is added to the latency comparison. ``source_path`` is the OR of the 16 rows that the mask holds at the hand-off, which keeps a 64-input OR of the mask off the hand-off cycle: in the first layout trial that OR left 22 ps of slack.
+- ``dsk_top_registers.sv``: ``window_miss_seen`` (``WINDOW_MISS`` a cycle late, for its rising bits), ``status[6]``, ``irq_enable[6]``, and the read of 0x000D and of bit 6 of 0x0008 and 0x0009, beside the unchanged read multiplexer.
+- ``dsk_top.sv``: the connection.
+
+Synthesis of the patched RTL, as the top is synthesized (``make synth-top-eco1``), gives 8,985 cells against 8,955, with 40 registers more.
+
+The patch
+---------
+
+``scripts/eco_patch.py`` (``make eco1-patch``) compares the patched netlist with release 1.3's final netlist. Every net of both is simulated on 8,192 patterns, half of them random bits and half giving each bus (a register's bits, a macro's pins) a number below 64 in half the patterns, so that address decodes are met. An input of a register, clock gate or macro has changed when its values differ, or when its cone reaches a new register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+   * - New registers
+     - 40: ``b3_live[3:0]``, 16 ``window_miss_value``, ``source_live``, ``source_path``, 16 ``window_miss_seen``, ``status[6]``, ``irq_enable[6]``
+   * - Changed register inputs
+     - 17: ``top_read_data[15:0]/D``, ``core_irq/D``
+   * - Whole cones of those inputs in the patched netlist (the estimate)
+     - 362 gates, 402 cells with the new registers
+   * - Gates the patch adds
+     - 164 (51 ``OA332x1``, 40 ``INVx1``, 16 ``AND2x2`` and others); 216 start nets reused for the rest of the cones, 6 of them through an inverter
+   * - Start cells left dead and removed
+     - 100 (48 ``OA332x1``, the rest the old read multiplexer's gates and buffers)
+
+Sign-off's ``frozen`` check lists the 100 removed cells and the 40 new sinks of the clock tree; ``signoff/dsk_top_eco1_frozen.toml`` holds them, written by the generator from the patch (``make eco1-frozen``), and ``make eco1-frozen-check`` fails if the build's patch names other cells.
+
+Layout stages
+-------------
+
+``flow/dsk_top/eco1_edit.tcl`` (``make eco1-edit``) reads release 1.3's final database, removes the fill, applies the patch, places the new cells at the mean of their placed neighbours and legalizes them with every start cell locked, then hangs each new flip-flop on a leaf of its own clock and stitches it into the core chains, and routes the touched nets incrementally. ``flow/dsk_top/eco1_repair.tcl`` (``make eco1-repair``) repairs with every start cell held, refills and writes the database; the final files, GDS included, come from the top's own final step (``make final-top-eco1``).
+
+- **Clock.** Each new flip-flop takes the leaf of the nearest flip-flop on its clock, at most two to a leaf and none on a leaf of fewer than eight sinks while another is in reach. The 4 ``b3_live`` went two each on leaves 0 and 1 of the row stage's gate (19 and 41 sinks before), the 16 ``window_miss_value`` on the gated net of their source, the other 20 on 10 ``core_clk`` leaves, at most 54.8 um from the flip-flop beside them.
+- **Scan.** The seven core chains held 366 or 367 flip-flops. Each new flip-flop goes after the nearest chain member of a chain with room, the closest pairs first: 6 into chains 0 to 4, 5 into chains 5 and 6, so the chains hold 372 or 373 (``scripts/floorplan_check.py``: 0.3% apart). The links are 0.4 to 165.9 um long, median 31.9 um. Every new flip-flop adds an inversion to its chain (``doc/integration.rst``, *Scan*).
+- **Routing.** 553 nets were routed again after the edit and 437 after the repair, with no router violation either time. Sign-off's ``frozen`` figures: 354 cells added, 100 removed, 0 resized, 0 moved, 981 nets rerouted.
+- **Repair.** 41 start nets that drive new gates from a driver with under 130 ps of setup slack give the new loads to a buffer beside the driver; the new register ends take 100 ps more setup uncertainty while setup repair runs, with start cells and start-only nets held; hold repair pads the new paths and the start's scan links to 10 ps at FF. This added 22 repair buffers, 41 isolation buffers and 59 hold buffers, and sized 79 new cells.
+- The top has no spare cells, so every layer changes.
+
+Cells added, by ``make eco1-cells`` (``scripts/eco_cells.py``, release 1.3's final netlist against the ECO's): 354 logic cells, 40 flip-flops, 89 buffers, 57 hold cells, 168 other logic, at most 600 allowed; 100 removed; none resized.
+
+How it was closed
+-----------------
+
+The first trial copied the whole new cones that random bits could not match and repaired nothing: -722 ps at SS, on a read path through a copied 16-bit address decode (an ``AND5x1`` driving 30 fF). Four causes were found and fixed in turn:
+
+#. Random bits never meet a decode of one address, so the patch copied decodes the start already had. Bus patterns matched them: 217 gates fell to 164, and the edit stage's worst path to -75 ps.
+#. Setup repair aimed at a margin of 110 ps stopped at the start's own ends under it (the egress ports, at about 110 ps in the flow), which it may not touch, and left the read paths at 14 to 30 ps. Extra uncertainty on the new ends alone took them past 100 ps.
+#. New read-multiplexer gates loaded start nets of the builder's epoch arithmetic (``age_limit``, ``epoch``), and the buffers that took those loads off were placed at the loads, which added up to 9 fF of wire on the start net: ``oldest_epoch[14]`` fell from 93 to 51.5 ps. Placed beside the driver, they leave the start net as it was.
+#. Hanging flip-flops on the leaves with fewest sinks put five on one small ``core_clk`` leaf and moved its clock, and one on a 40-sink leaf of the row stage slowed its launch by 7 ps: hold at FF fell to -0.1 ps. The nearest leaf, two at most, none under eight sinks, and hold cells on the start's scan links gave 10.1 ps.
+
+Timing
+------
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - ECO 1
+     - Run
+   * - Setup at SS, top, 0.941 / 0.888 ns
+     - +108.2 / +55.2 ps
+     - +107.8 / +54.8 ps
+     - ``signoff run signoff/dsk_top_eco1.toml --only slack,electrical,clocks`` and the same for ``dsk_top_1125_eco1``
+   * - Hold at FF, top
+     - +7.9 ps
+     - +10.0 ps
+     - the same runs
+   * - Setup at SS, flat, 0.941 / 0.888 ns
+     - +93.0 / +40.0 ps
+     - +93.0 / +40.0 ps
+     - ``make flat-timing-eco1-1062``, ``make flat-timing-eco1-1125``
+   * - Hold at FF, flat
+     - +10.1 ps
+     - +10.1 ps
+     - the same
+   * - Flow's worst setup, final top, 0.941 ns
+     - +93.0 ps (``b4_min[3]``)
+     - +93.0 ps (``b4_min[3]``)
+     - ``build/dsk_top_eco1/final/report_func.log``
+   * - Cells, top
+     - 15,466
+     - 15,720
+     - the flow's final report
+   * - Port-register skew, ``core_clk``
+     - 7.8 ps
+     - 13.6 ps
+     - the clocks check of the runs above
+
+The worst new path is a read: ``access_address`` through the start's decode and a new ``OA332`` to ``top_read_data``, at over 100 ps in the flow. The budgets of every slice copy are met on the ECO top (``make budgets-top-eco1``: link max 72.5 of 110 ps, into a slice 369.2 of 420 ps, out of a slice 350.0 of 375 ps, egress 60.3 of 80 ps), as are the loads, port cells, SLVT share (13.9%), floorplan, scan shift (40 chains, 1,047 cycles, 0 errors) and the four-state run of the patched RTL (8 seeds).
+
+What did not change
+-------------------
+
+``make equivalence-eco1`` proves release 1.3's netlist equal to its RTL and the patched netlist equal to the patched RTL, then compares the two netlists register by register: 15,362 of 15,379 points proved, and the 57 open points are exactly those of ``eco/open_points.txt``, the 40 new registers, ``core_irq`` and ``top_read_data[15:0]``. A copy of the patch that also changes the reset value of ``restart_shift`` fails it (``make equivalence-eco1-selftest``).
+
+Open
+----
+
+- The patch matches nets by simulation; a match that the patterns cannot tell from the right one would leave the netlist unequal to the patched RTL. Sign-off's ``equiv`` and ``rtl`` checks of the ECO configurations judge the final netlist against the patched netlist and RTL, and are the check of that.
+- The chain links of the new flip-flops reach 165.9 um; they are timed in shift and padded for hold, not shortened.
