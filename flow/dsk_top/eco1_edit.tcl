@@ -112,7 +112,23 @@ utl::info FLW 971 "[llength $added] cells added, [llength $eco_removed] removed,
 
 # First places: the mean of the placed cells on each cell's nets, over a few rounds so that
 # chains of new gates settle between their ends. Nets of more than 32 pins (resets, scan
-# enable) would pull everything to the middle and are left out.
+# enable) would pull everything to the middle and are left out. A new flip-flop of a gated
+# clock is also pulled, as hard as by all its nets, to the middle of the flip-flops on that
+# clock, whose leaf it will join: placed by its nets alone, the window-miss flip-flops sat 24 to
+# 31 um from their gated nets and took the worst clock-pin slew to 57.5 ps of the 60 allowed.
+set pulls [dict create]
+foreach entry $eco_registers {
+  lassign $entry name master siblings
+  if {[llength $siblings] > 300} continue
+  set sx 0
+  set sy 0
+  foreach sibling $siblings {
+    lassign [[cell $sibling] getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  dict set pulls [[cell $name] getName] [list [expr {$sx / [llength $siblings]}] [expr {$sy / [llength $siblings]}]]
+}
 set placed [dict create]
 for {set round 0} {$round < 8} {incr round} {
   foreach inst $added {
@@ -138,6 +154,13 @@ for {set round 0} {$round < 8} {incr round} {
         incr ys $y
         incr count
       }
+    }
+    if {[dict exists $pulls [$inst getName]]} {
+      lassign [dict get $pulls [$inst getName]] px py
+      set weight [expr {max($count, 1)}]
+      incr xs [expr {$px * $weight}]
+      incr ys [expr {$py * $weight}]
+      incr count $weight
     }
     if {$count} {
       dict set placed [$inst getName] [list [expr {$xs / $count}] [expr {$ys / $count}]]
