@@ -61,28 +61,28 @@ signoff:
 	$(MAKE) signoff-top
 	$(MAKE) signoff-checks
 
-# SIGNOFF_FLAGS passes options to every whole run, such as --record or -j 8
+# SIGNOFF_FLAGS passes options to every whole run, such as --record or -j 8. SIGNOFF_JOBS runs
+# that many configurations of a level side by side, each logging to build/signoff/NAME.log; give
+# SIGNOFF_FLAGS a -j that shares the cores among them.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 1
 
-# both speed grades judge the same layout: the 1.0625 GHz configuration, then the 1.125 GHz one
+# both speed grades judge the same layout: the 1.0625 GHz configuration and the 1.125 GHz one
+SLICE_CONFIGURATIONS := dsk_slice dsk_slice_1125
 signoff-slice: final-slice views-slice
-	$(SIGNOFF) run signoff/dsk_slice.toml $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/dsk_slice_1125.toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-configuration-,$(SLICE_CONFIGURATIONS))
 
 .PHONY: slice-views-present
 slice-views-present:
 	@test -f build/dsk_slice/views/dsk_slice.lef -a -f build/dsk_slice/views/dsk_slice_slow.lib || \
 	  { echo "signoff-top: no views of the routed slice in build/dsk_slice/views; run make signoff-slice first"; exit 1; }
 
-# Release 1.3's top and the top after ECO 1, each at both grades. SIGNOFF_JOBS runs that many
-# configurations side by side, each logging to build/signoff/NAME.log; give SIGNOFF_FLAGS a -j
-# that shares the cores among them.
-SIGNOFF_JOBS ?= 1
+# Release 1.3's top and the top after ECO 1, each at both grades.
 TOP_CONFIGURATIONS := dsk_top dsk_top_1125 dsk_top_eco1 dsk_top_1125_eco1
 signoff-top: slice-views-present views-top final-top-eco1 views-top-eco1 eco1-frozen-check
 	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-configuration-,$(TOP_CONFIGURATIONS))
 
-.PHONY: signoff-configuration-%
+.PHONY: $(addprefix signoff-configuration-,$(SLICE_CONFIGURATIONS) $(TOP_CONFIGURATIONS))
 signoff-configuration-%:
 	@mkdir -p build/signoff
 	@$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) > build/signoff/$*.log 2>&1; status=$$?; \
