@@ -82,7 +82,6 @@ TOP_CONFIGURATIONS := dsk_top dsk_top_1125 dsk_top_eco1 dsk_top_1125_eco1
 signoff-top: slice-views-present views-top final-top-eco1 views-top-eco1 eco1-frozen-check
 	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-configuration-,$(TOP_CONFIGURATIONS))
 
-.PHONY: $(addprefix signoff-configuration-,$(SLICE_CONFIGURATIONS) $(TOP_CONFIGURATIONS))
 signoff-configuration-%:
 	@mkdir -p build/signoff
 	@$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) > build/signoff/$*.log 2>&1; status=$$?; \
