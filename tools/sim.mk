@@ -20,7 +20,9 @@ BENCH_RANDOM_START := +verilator+rand+reset+2 +verilator+seed+5
 BENCH_RTL = $(foreach file,$(shell sed -e 's|//.*||' -e '/^-f/d' $(SIM_ROOT)/rtl/top.f $(SIM_ROOT)/rtl/slice.f 2>/dev/null),\
   $(SIM_ROOT)/$(file))
 BENCH_MODELS := $(wildcard $(SIM_ROOT)/sim/*.v $(SIM_ROOT)/sim/*.sv)
-BENCH_SOURCES := $(addprefix $(SIM_ROOT)/,model/dsk_model_pkg.sv tb/dsk_tb_pkg.sv tb/dsk_tb_ring.sv \
+# rtl/top.f, model/ and tb/ are read from BENCH_SOURCE_ROOT, which make bench-eco1 moves
+BENCH_SOURCE_ROOT = $(SIM_ROOT)
+BENCH_SOURCES = $(addprefix $(BENCH_SOURCE_ROOT)/,model/dsk_model_pkg.sv tb/dsk_tb_pkg.sv tb/dsk_tb_ring.sv \
   tb/dsk_tb_core.sv tb/dsk_tb.sv)
 BENCH_FILES = -f rtl/top.f $(BENCH_MODELS) $(BENCH_SOURCES)
 POPPY_BENCH = $(POPPY) sim --threads 1 --build-threads 1 --cache $(SIM_BUILD)/poppy/cache --top dsk_tb
@@ -41,13 +43,20 @@ timed() { \
 }
 endef
 
-.PHONY: bench bench-verilator bench-selftest
+.PHONY: bench bench-eco1 bench-verilator bench-selftest
+
+# ECO 1's bench on the patched sources, with the runs of its design file
+bench-eco1: eco1-src
+bench-eco1: SIM_BUILD := $(SIM_ROOT)/build/bench_eco1
+bench-eco1: BENCH_SOURCE_ROOT := $(SIM_ROOT)/build/eco1/src
+bench-eco1: BENCH_RUNS := $(shell sed -n 's/^ *"+test=\([^" ]*\)",*$$/\1/p' $(SIM_ROOT)/designs/dsk_top_eco1.json)
 
 # four-state runs, several at once
-bench:
+bench bench-eco1:
+	@test -n "$(BENCH_RUNS)" || { echo "$@: no runs"; exit 1; }
 	@mkdir -p $(SIM_BUILD)/poppy
 	@rm -f $(SIM_BUILD)/poppy/failed
-	@cd $(SIM_ROOT) && $(bench_verdict); \
+	@cd $(BENCH_SOURCE_ROOT) && $(bench_verdict); \
 	for run in $(BENCH_RUNS_LONG) $(BENCH_RUNS); do \
 	  while [ $$(jobs -r | wc -l) -ge $(BENCH_THREADS) ]; do sleep 0.2; done; \
 	  timed $$run $(SIM_BUILD)/poppy/$$run.log $(POPPY_BENCH) $(BENCH_FILES) \
