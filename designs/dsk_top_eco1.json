@@ -65,10 +65,10 @@
       "+test=delay_line",
       "+test=wrap",
       "+test=probes",
-      "+test=build",
+      "+test=build,window_miss",
       "+test=epoch",
       "+test=stale",
-      "+test=ring",
+      "+test=ring,register_map",
       "+test=resets",
       "+test=crossing",
       "+test=random",

@@ -121,7 +121,7 @@ Release 1.0 is commit 542c5c3 (`runs/release_1.0.rst`), signed off at both level
 
 | Command | What it does |
 |---|---|
-| `make test` | The landing test that CI runs: the project's own checks and their bad cases, the function checks of both levels (lock, design, bench, coverage, mutants; lock, design and bench in grade 1125 as well) and every bench run in four states, the 96-deep runs and the long run included, the slice through global placement with its gate and the equivalence of its netlist with the RTL (`make equivalence-slice`), the early constraint checks of both levels, and the floorplan and scan targets of the placed slice. It ends with a line `N passed, M failed`. |
+| `make test` | The landing test that CI runs: the project's own checks and their bad cases, the function checks of both levels (lock, design, bench, coverage and mutants of the slice; lock, design, bench and coverage of release 1.3's top; lock, design, bench, coverage and mutants of the top after ECO 1 on the patched sources; lock, design and bench in grade 1125 as well) and every bench run in four states, the 96-deep runs and the long run included, the slice through global placement with its gate and the equivalence of its netlist with the RTL (`make equivalence-slice`), the early constraint checks of both levels, and the floorplan and scan targets of the placed slice. It ends with a line `N passed, M failed`. |
 | `make bench` | Every bench run in four-state simulation, with the 96-deep runs and the long run `+test=init_discards`. `make bench-selftest` runs each deliberate fault of `tests/cases/bench_*.patch` against the run it names. |
 | `make model` | The two Murphi models (outside CI; needs the Debian package `rumur`). |
 | `make views-slice`, `make views-top` | Each level to GDS and its hand-off views in `build/LEVEL/views/`: LEF, Liberty of each corner (one corner a session, without the outside driver), netlist, SPEF, SDC and the pin order. |
@@ -133,7 +133,11 @@ Release 1.0 is commit 542c5c3 (`runs/release_1.0.rst`), signed off at both level
 | `make slice-loads` | The routed top's load on every output pin of each slice copy against the load in the slice's constraints; fails on any pin over it. `make loads-selftest` cuts one load at a time. |
 | `make port-groups` | The worst setup and hold path of each port group of both final levels at the period of `GRADE`, split by kind of delay. |
 | `make port-cells` | The cells driving the outputs and the first cells behind the inputs of both final netlists, by name; fails on any cell of the list of cells not to use at a port or elsewhere outside hold repair's delay cells, and on a hold repair's cell at a port. |
-| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command on each level in both grades and the project's own checks (flat timing at both periods, four-state reset check, scan shift of both levels, release check, SLVT share, floorplan targets, port cells, budgets and loads). `SIGNOFF_FLAGS=--record` records the figures. |
+| `make signoff` | Every level from a clean checkout to GDS, ECO 1 on release 1.3's top, then the sign-off command on the slice and on both tops in both grades (six configurations) and the project's own checks on both tops (flat timing at both periods, four-state reset check, scan shift, release check, SLVT share, floorplan targets, port cells, budgets and loads; on the ECO top also the cells added and the equivalence of its RTL with release 1.3's). `SIGNOFF_FLAGS=--record` records the figures; `SIGNOFF_JOBS=N` runs N configurations of a level side by side. |
+| `make eco1-src` | The patched sources of ECO 1 in `build/eco1/src`: `rtl/`, `tb/` and `model/` with `eco/rtl.patch` and `eco/tb.patch` applied. |
+| `make final-top-eco1`, `make views-top-eco1` | ECO 1 on release 1.3's final top (synthesis of the patched RTL, the patch, the edit and repair stages, the final files and GDS) and its views, in `build/dsk_top_eco1/` (`runs/eco1.rst`). |
+| `make equivalence-eco1` | The patched RTL against release 1.3's: each proved against its netlist, the two netlists compared, the open points compared with `eco/open_points.txt`. `make equivalence-eco1-selftest` runs it on a patch with an extra change. |
+| `make eco1-cells`, `make eco1-frozen-check` | The logic cells that the ECO added (at most 600), removed and resized; and the sign-off exceptions of `signoff/dsk_top_eco1_frozen.toml` against this build's patch (`make eco1-frozen` writes them). |
 
 The flow needs the tools named in `tools/README.rst`, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, and the sign-off command `signoff`, which is the project's sign-off. `build/` holds every result and may be a link to a cache folder. `GRADE=1125` on make's command line lays out and times against 0.888 ns instead of 0.941 ns; the release layouts are built at the default.
 
