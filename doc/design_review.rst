@@ -203,49 +203,49 @@ Testbench runs are named by their plusarg (``+test=NAME``). A run marked planned
      - A ``FABRIC_LATENCY`` write while the builder reads source 9, the fourth in hand-off order (0, 8, 1, 9 and so on). In the patched ``rtl/dsk_top_builder.sv`` the abort, one cycle after the write, sends the state to idle (lines 91 to 94) and clears ``builder_read`` and ``b1_valid`` to ``b4_valid`` (lines 155 to 161), and ``handoff`` carries ``~abort`` (line 76), so no ``source_range_clk`` opens. Every bit of ``WINDOW_MISS`` keeps its value, sources 0, 8 and 1 those of the stopped pass at the old ``L`` and the others those of the pass before, as *Window misses* states. A ``b3_valid`` in the abort cycle still adds a row of the stopped pass to ``source_live`` and ``source_path`` (line 338), which the abort does not clear. ``pass_start`` clears them (lines 289 and 335), and it comes one cycle after the abort at the earliest, because it carries ``~abort`` and needs the idle state, and at least five cycles before the new pass's first ``b3_valid`` (``read_issue``, ``builder_read``, ``b1_valid``, ``b2_valid``), so no row of the stopped pass reaches a hand-off. The up to 15 stale rows left in ``mask`` are shifted out by the first source's 16 rows. A ``CHIP_TIME`` write acts alike, its pass starts after the 256-cycle marking, and with no probe since then it writes 0 to every bit.
      - none
      - None needed.
-     - Read of the patched RTL. No run covers it yet (R47). Proposed: an ``L`` write in each cycle of one source's reads, drain, write-back and hand-off, with ``WINDOW_MISS`` and ``SOURCE_RANGE`` read before and after.
+     - ``+test=build,window_miss`` (run ``window_miss``): two ``L`` writes during passes, with ``WINDOW_MISS`` read after each, and every bit that both latencies give the same value checked against it.
    * - R39
      - Bit s of ``WINDOW_MISS`` rises at edge E, the end of the hand-off cycle. In the next cycle ``window_miss`` is 1 and ``window_miss_seen`` still 0 (patched ``rtl/dsk_top_registers.sv``, line 225), so ``status_set[6]`` is 1 (line 230) and ``STATUS`` bit 6 is set at E+1, one cycle after ``SOURCE_RANGE[s]``, as specified. A W1C of bit 6 carried out in that cycle loses to the set (line 239). One carried out in the next cycle, in which ``window_miss_seen`` shows the rise, clears the bit for good, as a clear one cycle after any other event does. A miss that persists is written 1 over 1, ``window_miss_seen`` equals ``window_miss`` and nothing is set. A core reset clears ``window_miss_value``, ``window_miss_seen`` and ``status`` at the same edge, so its end shows no rise. The fault is in the text. Its last paragraph says that a test can check that bit s and ``SOURCE_RANGE[s]`` change in the same cycle and that bit 6 follows one cycle later, but the bench sees only the ports, where the hand-off does not show and the three registers are read over the ring one at a time, each at a cycle known only to within the crossing's latency. No test built from *Interface* can make that check.
      - minor
-     - Proposed: *Window misses* states what the ports show. Once a read of ``WINDOW_MISS`` has shown bit s at 1 where the read before it showed 0, a later read of ``STATUS`` returns bit 6 set unless a clear of bit 6 came between them, and ``ring_irq`` follows as for the other bits. The cycle relation is left to an assertion on the RTL, if one is written.
-     - Read of the patched RTL. No run covers it yet (R47).
+     - Fixed: *Window misses* says what a ring read shows and leaves the exact cycle to a simulation that sees the registers' edges.
+     - ``+test=build,window_miss``: ``STATUS`` bit 6 on a rise only, not again for a persisting miss, and a clear swept across the pass that raises a bit. The cycle relation of the RTL is read, not simulated at the edge.
    * - R40
      - Whether ``source_path``, the OR of ``b3_mask`` over the rows as they arrive (patched ``rtl/dsk_top_builder.sv``, lines 334 to 342), equals a test of the finished ``mask`` for zero at the hand-off, with grants that come late or in bursts, stale records written back in the clean state, a probe update during the pass and a stall on ``writer_busy``. The read state issues exactly 16 reads per source, one per grant with ``row_count`` 0 to 15 (lines 110 to 117), and ``mask`` and both flags move only on ``b3_valid`` (lines 323 and 338). The drain state waits until ``builder_read`` and ``b1_valid`` to ``b4_valid`` are all 0 (lines 118 to 122 and 176), the writes of the clean state take no part in the pipeline, and the hand-off state waits with ``b3_valid`` at 0. At the hand-off ``mask`` therefore holds exactly the 16 rows of the source, the flags have seen the same 16 rows, and ``source_path`` is 1 exactly when ``mask`` is not zero. A probe update during the pass changes ``touched`` and the write-back only, and the mask and the flags come from the same ``b3`` registers, so a record updated after its read counts alike in both. ``b3_live & ~b3_expired`` is the ``fresh`` of the record check (lines 220 and 221), the live and not stale record of the specification.
      - none
      - None needed.
-     - Read of the patched RTL. No run covers it yet (R47). Proposed: a source whose live records all lie outside the window, and one with a single path inside it in its last row, under bursts of probe reports that delay the grants.
+     - Read of the patched RTL. ``+test=build,window_miss``: sources with every record outside the window (edges included), with some inside and with none, and stale records.
    * - R41
      - The read multiplexer's new decode (patched ``rtl/dsk_top_registers.sv``, lines 314 to 322 and 335). ``top_read_added`` is non-zero only where all 16 bits of ``access_address`` equal 0x0008, 0x0009 or 0x000D, so the addresses one bit away from 0x000D read as before: 0x000C, 0x000F, 0x0009, 0x0005, 0x001D, 0x002D (``SOURCE_RANGE[13]``), 0x004D, 0x008D, 0x010D, 0x020D, 0x040D, 0x080D, 0x100D (slice 0's unused offset 0x0D), 0x200D, 0x400D and 0x800D. The old multiplexer takes ``status[5:0]`` and ``irq_enable[5:0]`` (lines 295 and 296), so bit 6 comes from the new term alone, and a write to 0x000D finds no strobe. Only bit 6 of 0x0008 and 0x0009 and bits 15:0 of 0x000D change. Nothing proves this on the RTL, because ``eco/open_points.txt`` leaves all of ``top_read_data[15:0]`` open, and the bench still counts 0x000D among the unused addresses (``tb/dsk_tb.sv``, line 572).
      - none
-     - None needed in the RTL. 0x000D leaves the bench's list of unused addresses (R47).
-     - Read of the patched RTL. Once R47 is fixed, the bench's sweep of reset values and masks over 0x0000 to 0x000C, 0x0010 to 0x0012 and ``SOURCE_RANGE`` covers the unchanged addresses in simulation.
+     - None needed in the RTL. The bench's model counts 0x000D as ``WINDOW_MISS`` (``eco/tb.patch``).
+     - ``+test=ring,register_map`` (run ``register_map``): every top address from 0x0000 to 0x003F and the 16 addresses one bit away from 0x000D, with ``WINDOW_MISS`` not zero. ``make equivalence-eco1`` leaves only ``top_read_data[15:0]`` and ``core_irq`` open among existing registers.
    * - R42
      - Release 1.3's top holds 366, 367, 367, 366, 367, 367 and 367 flip-flops on chains 0 to 6 at its ports, and chains 1, 2 and 4 to 7 invert. ``flow/dsk_top/eco1_edit.tcl`` spreads the 40 new flip-flops to within one of balance (lines 264 to 277) without regard to parity, and each adds an inversion, because the scan flip-flop has only an inverted output. Chains 2 and 5 took five each and now pass their input unchanged. The ECO's top holds 372, 373, 372, 372, 373, 372 and 373, and chains 1, 4, 6 and 7 invert, while *Integration* (Scan) gives release 1.3's lengths and polarities and the chain list of the hand-off carries no polarity, so patterns built from that text would fail on chains 2 and 5. The balance to one flip-flop also took far links: six ``window_miss_seen`` flip-flops went 154 to 166 um to their links and eight others 76 to 82 um (``FLW-0973`` in ``route.log``), where the scan target allows a spread of 10%. Only buffers stand between each new flip-flop and the one after it, and no chain mixes clocks, because all 40 went on chains rooted at ``core_clk``.
      - moderate
-     - Proposed: each chain takes an even number of new flip-flops (six on six chains and four on the seventh keeps them within two of each other and every polarity as in release 1.3), and the nearest link within the 10% balance wins over the closest balance. Otherwise the integration notes of the ECO's top give its own lengths and polarities.
-     - ``make scan-shift-top`` on both final netlists (review's runs, logs in ``build/review_eco1``): 0 errors on 40 chains in 1,047 shift cycles, with the lengths and polarities above.
+     - Partly fixed: the chains stay within one flip-flop of each other, as the ECO's target asks, so chains 2 and 5 change polarity; ``doc/integration.rst`` (*Scan*) and the ECO's chain list give each release's lengths and polarity. Even counts on every chain were not taken, because they would leave the chains two apart.
+     - ``make scan-shift-top-eco1`` (40 chains, 1,047 shift cycles, 0 errors) and ``scripts/floorplan_check.py`` on the ECO top (372 or 373 flip-flops, 0.3% apart).
    * - R43
      - The 40 new flip-flops went on 29 existing nets (``FLW-0975``): the 16 source-range clocks one each, the two leaves of the ``b3`` gate two each, the control gate's output one, and ten ``core_clk`` leaves the other 19. The 766 flip-flops already on them now see their clock up to 12.5 ps later at SS and 10.1 ps later at FF, and their clock-pin slew at TT rose by up to 20.4 ps. The ``window_miss_value`` flip-flops sit 24 to 31 um from the nearest flip-flop of their clock, because their first places (lines 113 to 151) are taken before the clock pins are connected and follow the data nets alone, and each source-range clock is a single net. The worst clock-pin slew at TT rose from 45.0 to 60.0 ps in the flow's report (``u_builder.gen_source_range[9].source_range_value[21]``), and from release 1.3's 42.8 ps to 57.5 ps in sign-off's ``clocks`` check of the ECO top, whose limit for ASAP7 is 60 ps. Paths launched from these leaves lost up to 11.5 ps (from ``u_builder.b3_max[18]``, 119.4 to 107.9 ps at 0.941 ns), and none fails.
      - minor
-     - Proposed: each new flip-flop's first place counts the sinks of the clock net it takes, or it goes beside the flip-flop whose leaf it takes, and the edit stage prints the worst clock-pin slew at TT against 60 ps.
-     - Read-only sessions on both final layouts with arrival at SS, FF and TT and slew at TT of every sink of the 29 nets (review's runs, logs in ``build/review_eco1``). Sign-off's ``clocks`` check of the ECO top at both grades, read from its report (``build/signoff/eco1_timing``).
+     - Fixed: a new flip-flop of a gated clock is placed halfway to the middle of the flip-flops on its clock (``flow/dsk_top/eco1_edit.tcl``), which takes the worst clock-pin slew at TT in the flow from 60.0 to 48.0 ps (release 1.3: 45.0 ps).
+     - The flow's final report of the ECO top. Sign-off's ``clocks`` check of both ECO configurations in the release run.
    * - R44
      - The new paths against release 1.3's worst path at both periods. In read-only sessions on the final layouts at SS with the final parasitics, the worst new or rewired end is ``top_read_data[7]`` at 141.0 ps (0.941 ns) and 88.0 ps (0.888 ns), from ``access_address[0]`` through the new ``OA21`` and ``AND5`` gates. ``STATUS`` bit 6 keeps 176.0 and 123.0 ps, ``IRQ_ENABLE`` bit 6 170.7 and 117.7 ps, ``core_irq`` 211.0 and 158.0 ps, ``source_live`` and ``source_path`` 234.6 and 181.6 ps, and ``window_miss_value`` 320.8 and 267.8 ps. Release 1.3's worst path (``b4_min[3]``) keeps 93.0 and 40.0 ps, and sign-off's timing of the ECO top 107.8 and 54.8 ps. A start path moved more than any new one: ``top_read_data[29]``, which the patch leaves alone, fell from 162.1 to 129.5 ps (76.5 ps at 0.888 ns), as its ``D`` net's load rose from 6.3 to 9.0 fF after the incremental route and the setup time of its flip-flop from 24.2 to 48.7 ps. At FF the new flip-flops' ``SI`` pins keep at least 14.4 ps of hold (``window_miss_seen[15]``) and the links after them at least 26.5 ps, where release 1.3's worst hold is 10.1 ps.
      - none
      - None needed.
-     - Read-only sessions on both final layouts at ``DSK_GRADE`` 1062 and 1125 in both modes (review's runs, logs in ``build/review_eco1``). Sign-off's ``slack`` check of the ECO top at both grades, read from its reports.
+     - Sign-off's ``slack`` of the ECO top: +108.2 ps at SS at 0.941 ns, as release 1.3 (``signoff run signoff/dsk_top_eco1.toml --only slack,clocks,frozen`` on the clean clone before its recorded run), and both grades in the recorded and release runs (``runs/release_1.4.rst``). ``make flat-timing-eco1-1062`` and ``-1125``.
    * - R45
      - Reset of the new registers and unknowns after reset. ``window_miss_value`` is reset through its gate, whose enable holds ``core_reset`` (patched ``rtl/dsk_top_builder.sv``, lines 443 and 449 to 451), and ``source_live``, ``source_path``, ``window_miss_seen``, ``status[6]`` and ``irq_enable[6]`` in their own blocks. ``b3_live`` has no reset and is unknown until the first ``b2_valid``, but it is read only under ``b3_valid`` (line 338), which rises at the edge that loads it, from rows that the marking has written. ``make xprop`` on the patched RTL passes, but it cannot see these registers: it reads ``STATUS`` about 120 core cycles after reset, before the first pass ends, never reads 0x000D, and leaves ``IRQ_ENABLE`` at 0, so ``ring_irq`` hides bit 6.
      - minor
-     - Proposed: the four-state run writes ``IRQ_ENABLE`` to 0x7F and reads 0x000D and ``STATUS`` again after its first passes, so that an unknown there reaches ``ring_out_data`` or ``ring_irq``.
-     - ``make xprop`` on a copy of the patched RTL, seeds 1 to 3, 4,400 core cycles each, 0 errors (review's runs, logs in ``build/review_eco1/xprop``).
+     - Open: ``tests/xprop_tb.sv`` still neither reads 0x000D nor sets bit 6 of ``IRQ_ENABLE``.
+     - ``make xprop-eco1``, 8 seeds, 0 errors, on the patched RTL. ``+test=build,window_miss`` checks the reset values of the new bits after a core reset in mid-pass.
    * - R46
      - A false match in ``scripts/eco_patch.py``. A register input counts as changed when its values on 8,192 patterns differ (lines 338 to 343) or its cone reaches a new register (lines 313 to 325), and a net of a new cone reuses a start net with the same values (lines 380 to 384). The bus patterns put a number under 64 on the address register in half of the upper patterns and random bits elsewhere (lines 130 to 155), so a decode of one address at or above 64 is met 0.09 times on average. A change that only such a decode shows, a new strobe at 0x1013 into an existing register for example, is missed about nine times in ten, and a new net of the form ``x | (address == 0x1013 & y)`` is matched to the start's ``x`` as often. Either leaves the layout with the old function while the patch log reports nothing, and the edit and repair stages check places and masters, not function. Only sign-off's ``equiv`` would find it, after the final stage. ECO 1's own sparse changes all reach new registers, so none was missed here. The ``[frozen]`` exceptions equal this build's patch (100 removed gates and 40 new flip-flops), and the repair moved no start cell.
      - minor
-     - Proposed: the ECO rules prove the repaired layout's netlist equal to the patched RTL's synthesis before the final stage, so that a false match stops the build there.
-     - An equivalence check of ``build/dsk_top_eco1/final/dsk_top.v`` against ``build/dsk_top_eco1/synth/dsk_top.v``, register by register with ``scan_en`` and ``test_mode`` at 0 and the scan ports cut: EQUIVALENT (exit 0). The same job on release 1.3's final netlist gives no pass (exit 2). Review's runs, logs in ``build/review_eco1/eq`` and ``eq_bad``. ``signoff/dsk_top_eco1_frozen.toml`` compared with this build's ``patch/frozen.toml``.
+     - Open: no equivalence check of the ECO's netlist stops the build before the final stage. Sign-off's ``equiv`` (final netlist against the patched netlist) and ``rtl`` (against the patched RTL) of both ECO configurations are the check, and both pass.
+     - Sign-off's ``equiv`` and ``rtl`` of both ECO configurations. ``make eco1-frozen-check`` compares the exceptions with the build's patch.
    * - R47
      - The ECO's sign-off bench on the patched RTL. ``make eco1-src`` copies release 1.3's ``tb`` and ``model`` unchanged, because there is no ``eco/tb.patch``, and that model keeps six bits of ``STATUS`` and ``IRQ_ENABLE``, has no ``WINDOW_MISS``, and counts 0x000D as unused. On the patched copy ``+test=ring`` fails with 3 mismatches (``register 0009 read 00000040, expected 00000000`` after the write of 0xFFFF_FFC0, and ``register 0008 read 00000058, expected 00000018``), and ``+test=build`` with 2 (``register 0008 read 00000048, expected 00000008``) once the paths of a source all lie outside the window. ``+test=random`` passes. No run checks a window miss, so R38 to R41 have no test.
      - serious
-     - Proposed: a bench patch in ``eco/`` (``eco/tb.patch``, which ``make eco1-src`` applies when it is present) that gives the model ``STATUS`` and ``IRQ_ENABLE`` of seven bits, ``WINDOW_MISS`` written at each hand-off and bit 6 set on a rise, takes 0x000D off the list of unused addresses, and adds a run with the cases of R38 to R41.
-     - ``+test=ring``, ``+test=build`` and ``+test=random`` in the simulator on a copy of ``build/eco1/src`` (review's runs, logs in ``build/review_eco1/bench``).
+     - Fixed: ``eco/tb.patch`` gives the model seven bits of ``STATUS`` and ``IRQ_ENABLE`` and ``WINDOW_MISS``, takes 0x000D off the unused addresses and adds the runs ``window_miss`` and ``register_map``. The locked bench on the patched RTL still fails 7 of its 12 runs, each on ``STATUS`` bit 6 or ``IRQ_ENABLE`` bit 6, which the change explains (``runs/eco1.rst``).
+     - ``signoff run signoff/dsk_top_eco1.toml --only lock,design,bench,coverage,mutants`` and the same for ``dsk_top_1125_eco1``; ``make bench-eco1`` in four states.

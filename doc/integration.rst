@@ -578,3 +578,5 @@ Interrupts
 ----------
 
 ``ring_irq`` is a level in the ``ring_clk`` domain, high while ``STATUS & IRQ_ENABLE`` is not zero, two ``ring_clk`` stages after the status changes, and 0 during the ring reset. The status bits are sticky and cleared by writing 1, and an event in the cycle of the clear sets the bit again, so a handler reads ``STATUS``, handles the bits, writes the same value back, and reads again before it returns. The per-link counters (``DROPS``, ``LATE``, ``PROBE_DISCARDS``) and ``INIT_DISCARDS`` tell which link and how often. ``swap_done`` is set at every swap, once per epoch in normal operation, and is usually left disabled.
+
+The top after ECO 1 (release 1.4's ``dsk_top_eco1`` set) adds ``window_miss``, ``STATUS`` bit 6, with ``IRQ_ENABLE`` bit 6 and the register ``WINDOW_MISS`` at 0x000D (*Interface*, Window misses). Bit s of ``WINDOW_MISS`` is 1 while source s had a live, not stale record in the last pass and none of them left a path in the window, so its 32 flows have no path to send on. ``window_miss`` is set once when a bit rises, and not again while the miss persists, so a handler reads ``WINDOW_MISS`` to see which sources still miss, and after changing ``FABRIC_LATENCY`` waits for a whole pass (``BUILD_STATE`` bit 3 falling) before it reads the register again. Release 1.3's top reads 0 at 0x000D and in bit 6, and ignores writes to bit 6, so one handler serves both.
