@@ -138,6 +138,16 @@ eco1-cells:
 	$(PYTHON) scripts/eco_cells.py --max-added 600 --tsv build/dsk_top_eco1/final/eco_cells.tsv \
 	  build/dsk_top/final/dsk_top.v build/dsk_top_eco1/final/dsk_top.v
 
+# picture of the top after ECO 1 with the cells that it added marked, from its final DEF
+.PHONY: picture-top-eco1
+ECO_PICTURE_LEFS := build/kit/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL,build/kit/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  build/kit/asap7/lef/fakeram_256x64.lef build/dsk_top/slice/dsk_slice.lef
+picture-top-eco1: eco1-cells
+	$(KLAYOUT_PYTHON) scripts/picture_eco.py --def build/dsk_top_eco1/final/dsk_top.def \
+	  $(addprefix --lef ,$(ECO_PICTURE_LEFS)) --cells build/dsk_top_eco1/final/eco_cells.tsv \
+	  -o doc/images/dsk_top_eco1.png
+
 port-cells-eco1:
 	$(PYTHON) scripts/port_cells.py build/dsk_top_eco1/final/dsk_top.v --level dsk_top --clock core_clk --clock ring_clk \
 	  --lef build/kit/asap7/lef --lef build/dsk_top/slice/dsk_slice.lef --dont-use '$(TOP_DONT_USE)'

@@ -1,7 +1,7 @@
 ECO 1: window-miss status
 =========================
 
-ECO 1 adds the register ``WINDOW_MISS`` (0x000D) and ``STATUS``/``IRQ_ENABLE`` bit 6 to the top (``doc/interface.rst``, *Window misses (ECO 1)*). It is made on release 1.3's routed top as make rebuilds it, by a patch to a copy of the RTL and a scripted layout stage, so that ``rtl/``, ``tb/`` and the flow scripts still build release 1.3 exactly. The slice is not touched. The figures below are from the working build of commit 405740f and later (flow reports in ``build/dsk_top_eco1``, sign-off runs ``--only`` as named); the release run's figures are in ``runs/release_1.4.rst``.
+ECO 1 adds the register ``WINDOW_MISS`` (0x000D) and ``STATUS``/``IRQ_ENABLE`` bit 6 to the top (``doc/interface.rst``, *Window misses (ECO 1)*). It is made on release 1.3's routed top as make rebuilds it, by a patch to a copy of the RTL and a scripted layout stage, so that ``rtl/``, ``tb/`` and the flow scripts still build release 1.3 exactly. The slice is not touched. The figures below are from the clean clone's build of commit 72586ba, the build of release 1.4's recorded run (flow reports in ``build/dsk_top_eco1``, own checks of ``make signoff``), unless a line names another run; the sign-off figures are in ``runs/release_1.4.rst``.
 
 The change
 ----------
@@ -42,13 +42,13 @@ Layout stages
 
 ``flow/dsk_top/eco1_edit.tcl`` (``make eco1-edit``) reads release 1.3's final database, removes the fill, applies the patch, places the new cells at the mean of their placed neighbours and legalizes them with every start cell locked, then hangs each new flip-flop on a leaf of its own clock and stitches it into the core chains, and routes the touched nets incrementally. ``flow/dsk_top/eco1_repair.tcl`` (``make eco1-repair``) repairs with every start cell held, refills and writes the database; the final files, GDS included, come from the top's own final step (``make final-top-eco1``).
 
-- **Clock.** Each new flip-flop takes the leaf of the nearest flip-flop on its clock, at most two to a leaf and none on a leaf of fewer than eight sinks while another is in reach. The 4 ``b3_live`` went two each on leaves 0 and 1 of the row stage's gate (19 and 41 sinks before), the 16 ``window_miss_value`` on the gated net of their source, the other 20 on 10 ``core_clk`` leaves, at most 54.8 um from the flip-flop beside them.
-- **Scan.** The seven core chains held 366 or 367 flip-flops. Each new flip-flop goes after the nearest chain member of a chain with room, the closest pairs first: 6 into chains 0 to 4, 5 into chains 5 and 6, so the chains hold 372 or 373 (``scripts/floorplan_check.py``: 0.3% apart). The links are 0.4 to 165.9 um long, median 31.9 um. Every new flip-flop adds an inversion to its chain (``doc/integration.rst``, *Scan*).
-- **Routing.** 553 nets were routed again after the edit and 437 after the repair, with no router violation either time. Sign-off's ``frozen`` figures: 354 cells added, 100 removed, 0 resized, 0 moved, 981 nets rerouted.
-- **Repair.** 41 start nets that drive new gates from a driver with under 130 ps of setup slack give the new loads to a buffer beside the driver; the new register ends take 100 ps more setup uncertainty while setup repair runs, with start cells and start-only nets held; hold repair pads the new paths and the start's scan links to 10 ps at FF. This added 22 repair buffers, 41 isolation buffers and 59 hold buffers, and sized 79 new cells.
+- **Clock.** A new flip-flop of a gated clock is first placed halfway to the middle of the flip-flops on that clock. Each new flip-flop takes the leaf of the nearest flip-flop on its clock, at most two to a leaf and none on a leaf of fewer than eight sinks while another is in reach. The 4 ``b3_live`` went two each on leaves 0 and 1 of the row stage's gate (19 and 41 sinks before), the 16 ``window_miss_value`` on the gated net of their source, the other 20 on 10 ``core_clk`` leaves, at most 48.4 um from the flip-flop beside them.
+- **Scan.** The seven core chains held 366 or 367 flip-flops. Each new flip-flop goes after the nearest chain member of a chain with room, the closest pairs first: 6 into chains 0 to 4, 5 into chains 5 and 6, so the chains hold 372 or 373 (``scripts/floorplan_check.py``: 0.3% apart). The links are 0.3 to 173.2 um long, median 5.9 um. Every new flip-flop adds an inversion to its chain (``doc/integration.rst``, *Scan*).
+- **Routing.** 564 nets were routed again after the edit and 554 after the repair, with no router violation either time.
+- **Repair.** 41 start nets that drive new gates from a driver with under 130 ps of setup slack give the new loads to a buffer beside the driver; the new register ends take 100 ps more setup uncertainty while setup repair runs, with start cells and start-only nets held; hold repair pads the new paths and the start's scan links to 10 ps at FF. This added 13 repair buffers, 39 isolation buffers and 159 hold buffers (157 of them delay cells), and sized 45 new cells.
 - The top has no spare cells, so every layer changes.
 
-Cells added, by ``make eco1-cells`` (``scripts/eco_cells.py``, release 1.3's final netlist against the ECO's): 354 logic cells, 40 flip-flops, 89 buffers, 57 hold cells, 168 other logic, at most 600 allowed; 100 removed; none resized.
+Cells added, by ``make eco1-cells`` (``scripts/eco_cells.py``, release 1.3's final netlist against the ECO's): 444 logic cells, 40 flip-flops, 79 buffers, 157 hold cells and 168 other gates, of at most 600 allowed; 100 removed; none resized. The estimate from the whole cones was 402 cells before repair; the repair's buffers and hold cells make up the rest. In a working-tree build whose new flip-flops were placed by their data nets alone, 354 cells were added with 57 hold cells: the placement by the clock moved more flip-flops' clocks, and the hold repair of the start's scan links took 100 cells more.
 
 How it was closed
 -----------------
@@ -59,6 +59,7 @@ The first trial copied the whole new cones that random bits could not match and 
 #. Setup repair aimed at a margin of 110 ps stopped at the start's own ends under it (the egress ports, at about 110 ps in the flow), which it may not touch, and left the read paths at 14 to 30 ps. Extra uncertainty on the new ends alone took them past 100 ps.
 #. New read-multiplexer gates loaded start nets of the builder's epoch arithmetic (``age_limit``, ``epoch``), and the buffers that took those loads off were placed at the loads, which added up to 9 fF of wire on the start net: ``oldest_epoch[14]`` fell from 93 to 51.5 ps. Placed beside the driver, they leave the start net as it was.
 #. Hanging flip-flops on the leaves with fewest sinks put five on one small ``core_clk`` leaf and moved its clock, and one on a 40-sink leaf of the row stage slowed its launch by 7 ps: hold at FF fell to -0.1 ps. The nearest leaf, two at most, none under eight sinks, and hold cells on the start's scan links gave 10.1 ps.
+#. Placed by their data nets alone, the window-miss flip-flops sat 24 to 31 um from their gated nets, and the worst clock-pin slew at TT reached 60.0 ps in the flow and 57.5 ps in sign-off, against 60 ps (design review R43). Pulled halfway to their clock's flip-flops, the flow gives 48.0 ps.
 
 Timing
 ------
@@ -99,7 +100,7 @@ Timing
      - 13.6 ps
      - the clocks check of the runs above
 
-The worst new path is a read: ``access_address`` through the start's decode and a new ``OA332`` to ``top_read_data``, at over 100 ps in the flow. The budgets of every slice copy are met on the ECO top (``make budgets-top-eco1``: link max 72.5 of 110 ps, into a slice 369.2 of 420 ps, out of a slice 350.0 of 375 ps, egress 60.3 of 80 ps), as are the loads, port cells, SLVT share (13.9%), floorplan, scan shift (40 chains, 1,047 cycles, 0 errors) and the four-state run of the patched RTL (8 seeds).
+The worst new path is a read: ``access_address`` through the start's decode and a new ``OA332`` to ``top_read_data``, at over 100 ps in the flow. The budgets of every slice copy are met on the ECO top (``make budgets-top-eco1``: link max 71.7 of 110 ps, into a slice 378.0 of 420 ps, out of a slice 347.8 of 375 ps, egress 62.1 of 80 ps, every minimum met), as are the loads (worst 31.9 fF of 35 on the read bus), port cells, SLVT share (13.7%), floorplan, scan shift (40 chains, 1,047 cycles, 0 errors) and the four-state run of the patched RTL (8 seeds).
 
 What did not change
 -------------------
