@@ -1,5 +1,6 @@
 # Top-level testbench: every run in four states under poppy, and every run under Verilator built
-# as sign-off builds it, with the long run and the 96-deep runs. Outputs go to build/bench/.
+# as sign-off builds it, with the long run and the 96-deep runs. Outputs go to build/bench/, and
+# those of ECO 1's bench to build/bench_eco1/.
 ifndef SIM_MK
 SIM_MK := 1
 
