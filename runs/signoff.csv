@@ -79,3 +79,43 @@ dsk_top_1125,setup_slack_ns,0.055156
 dsk_top_1125,synth_cells,8943
 dsk_top_1125,timed_endpoints,19286
 dsk_top_1125,wire_length_um,387893
+dsk_top_1125_eco1,bench_drops,0
+dsk_top_1125_eco1,bench_egress_extra_cycles,5
+dsk_top_1125_eco1,bench_egress_gbps,1801.8
+dsk_top_1125_eco1,bench_late,0
+dsk_top_1125_eco1,bench_lookup_cycles,3
+dsk_top_1125_eco1,bench_window_end_ns,5560.5
+dsk_top_1125_eco1,bench_window_start_ns,3784.5
+dsk_top_1125_eco1,cell_area_um2,2276.1
+dsk_top_1125_eco1,core_area_um2,75146.2
+dsk_top_1125_eco1,die_area_um2,76453.1
+dsk_top_1125_eco1,excepted_endpoints,406
+dsk_top_1125_eco1,exceptions,20
+dsk_top_1125_eco1,hold_slack_ns,0.009953
+dsk_top_1125_eco1,max_delays_ns,15.888
+dsk_top_1125_eco1,period_ns,0.888
+dsk_top_1125_eco1,power_mw,530.12
+dsk_top_1125_eco1,setup_slack_ns,0.055175
+dsk_top_1125_eco1,synth_cells,8973
+dsk_top_1125_eco1,timed_endpoints,19446
+dsk_top_1125_eco1,wire_length_um,397501
+dsk_top_eco1,bench_drops,0
+dsk_top_eco1,bench_egress_extra_cycles,5
+dsk_top_eco1,bench_egress_gbps,1700.3
+dsk_top_eco1,bench_late,0
+dsk_top_eco1,bench_lookup_cycles,3
+dsk_top_eco1,bench_window_end_ns,5897.7
+dsk_top_eco1,bench_window_start_ns,4013.7
+dsk_top_eco1,cell_area_um2,2276.1
+dsk_top_eco1,core_area_um2,75146.2
+dsk_top_eco1,die_area_um2,76453.1
+dsk_top_eco1,excepted_endpoints,406
+dsk_top_eco1,exceptions,20
+dsk_top_eco1,hold_slack_ns,0.009953
+dsk_top_eco1,max_delays_ns,15.941
+dsk_top_eco1,period_ns,0.941
+dsk_top_eco1,power_mw,500.302
+dsk_top_eco1,setup_slack_ns,0.108175
+dsk_top_eco1,synth_cells,8973
+dsk_top_eco1,timed_endpoints,19446
+dsk_top_eco1,wire_length_um,397501
