@@ -4,37 +4,64 @@ Salema-DSK is the fabric deskew and path equalizer of an OTN switch chip. Cells 
 
 ![The routed top with its four slices](doc/images/dsk_top.png)
 
+![The top after ECO 1, with the 444 cells that the ECO added marked in red (make picture-top-eco1)](doc/images/dsk_top_eco1.png)
+
 ## Targets and results
 
-The block has one layout and two speed grades, 1062 (1.0625 GHz, 0.941 ns) and 1125 (1.125 GHz, 0.888 ns), and both levels are signed off in both. Every figure is from the release run of release 1.3, a clean checkout of commit 91748ce through `make signoff SIGNOFF_FLAGS="--record -j 8"`, then of its records commit fe8b53a through `signoff run signoff/NAME.toml --release` on all four configurations and `make handoff` (`runs/release_1.3.rst`), unless the row names another run. Sign-off runs are `signoff run signoff/NAME.toml`, with NAME `dsk_slice` and `dsk_top` for grade 1062 and `dsk_slice_1125` and `dsk_top_1125` for grade 1125; run records are in `runs/`.
+The block has one layout and two speed grades, 1062 (1.0625 GHz, 0.941 ns) and 1125 (1.125 GHz, 0.888 ns), and both levels are signed off in both. Every figure of the slice and of release 1.3's top is from the release run of release 1.3, a clean checkout of commit 91748ce through `make signoff SIGNOFF_FLAGS="--record -j 8"`, then of its records commit fe8b53a through `signoff run signoff/NAME.toml --release` on all four configurations and `make handoff` (`runs/release_1.3.rst`), unless the row names another run; release 1.4's recorded run gave the same figures for them. The column of the top after ECO 1 (release 1.4, commit b09b0e9) is from release 1.4's recorded run on a clean clone (`runs/release_1.4.rst`), with NAME `dsk_top_eco1` and `dsk_top_1125_eco1`, and its own checks with the ECO's targets (`make signoff-own-eco1`, `make flat-timing-eco1-1062`, `make flat-timing-eco1-1125`). Sign-off runs are `signoff run signoff/NAME.toml`, with NAME `dsk_slice` and `dsk_top` for grade 1062 and `dsk_slice_1125` and `dsk_top_1125` for grade 1125; run records are in `runs/`.
 
-| Target | Limit | Slice, 1062 / 1125 | Top, 1062 / 1125 | Run |
-|---|---|---|---|---|
-| Core clock, setup at SS | 0.941 ns / 0.888 ns, slack >= 0 | +104.6 / +51.6 ps | +108.2 / +55.2 ps; flat across both levels +93.0 / +40.0 ps | each configuration's sign-off run; flat: `make flat-timing-1062`, `make flat-timing-1125` |
-| Hold at FF | slack >= 0 | +2.3 ps in both (shift; +8.7 ps functional) | +7.9 ps in both; +10.1 ps flat | as above |
-| Sustained throughput | 1.7 / 1.8 Tb/s | 1,700.3 / 1,801.8 Gb/s | | bench `+test=workload` at each grade's period, goal of the top's sign-off runs |
-| Link word to egress beyond L | at most 6 cycles | 5 | | bench `+test=workload`, both grades |
-| Lookup request to mask | at most 4 cycles | 3 | | bench `+test=workload`, both grades |
-| Drops and late words in the workload | 0 | 0 and 0 | | bench `+test=workload`, both grades |
-| Die area | at most 11,250 um2 slice; top at most 88,000 um2 (grade 1062) and 76,500 um2 (grade 1125), locked; top at most 78,000 um2 (the project's target) | 11,238.7 um2 (97.254 x 115.56 um) | 76,453 um2 (429.03 x 178.2 um) | goal of each sign-off run; the 78,000 um2 target: `scripts/floorplan_check.py` (`make signoff-own`) |
-| Top aspect | 2.4 to 2.6 | | 2.41 | `scripts/floorplan_check.py` (`make signoff-own`) |
-| Top's share of each path into and out of a slice | within the slice's budgets, the same in ps in both grades (`doc/plan.rst`, *Timing budgets*) | | link 71.1 of 110 ps, into a slice 373.4 of 420, out of one 347.9 of 375, egress 62.5 of 80; every minimum met | `make budgets-top` in `make signoff-own` |
-| The top's load on each slice output | at most the slice's 35 fF (read data, probe reports, events) and 25 fF (the rest) | | worst 31.1 fF (read bus), 27.1 fF (probe reports), 19.4 fF (egress), 15.7 fF (scan, events) of 1,904 pins | `make slice-loads` in `make signoff-own` |
-| Port buffers | drive cells, no cell of the list of cells not to use at a port | `BUFx2` and `BUFx3` (`BUFx6f` on one input), 16 tie cells on the read bus's constant half | `BUFx2` to `BUFx6f` | `scripts/port_cells.py` (`make signoff-own`) |
-| SLVT share of cells | at most 28% | 0.5% | 13.6% | `scripts/slvt_share.py` on the final netlists (`make signoff-own`) |
-| Static IR drop per rail | 1% slice, 2% top | VDD 0.74 / 0.79%, VSS 0.70 / 0.74% | VDD 1.36 / 1.44%, VSS 1.73 / 1.84% | each configuration's sign-off run, with the grade's memory power, fed at the slice's M6 pins and at the top's bump points |
-| Power at TT, workload | | 116.7 / 123.6 mW | 500.2 / 530.1 mW, the slices' included | each configuration's sign-off run, at its grade's period |
-| Port-register skew | 5% of the period, 47.05 / 44.4 ps | 20.6 ps | 7.8 ps (`core_clk`), 6.5 ps (`ring_clk`, of 250) | each sign-off run's clocks check |
-| Slice utilization at freeze | 56% | 56.3% | | slice: sign-off run |
-| Channels between slices | at most 10 um | | 9.88 um | `scripts/floorplan_check.py` on the routed top (`make signoff-own`) |
-| Withdrawn macro in netlists and GDS | none | none | none | `scripts/release_check.py` |
-| Cells | about 24,000 a slice, 16,000 top, about 112,000 in all | 14,786 routed, 1,372 of them hold cells | 15,466 routed, 1,041 of them hold cells | each level's sign-off run, taps and fill aside (the slice has 2,448 taps, the top 7,802); hold cells: `make hold-cells` |
-| Mutants caught | 85%, control 70% | 96.7%, 100% | 96.7%, 90% | each level's sign-off run |
-| Coverage, lines and branches | 90% each | 100%, 100% | 99.7%, 98.9% | as above |
+| Target | Limit | Slice, 1062 / 1125 | Top, 1062 / 1125 | Top after ECO 1, 1062 / 1125 | Run |
+|---|---|---|---|---|---|
+| Core clock, setup at SS | 0.941 ns / 0.888 ns, slack >= 0 | +104.6 / +51.6 ps | +108.2 / +55.2 ps; flat across both levels +93.0 / +40.0 ps | +108.2 / +55.2 ps; flat +93.1 / +40.1 ps | each configuration's sign-off run; flat: `make flat-timing-1062`, `make flat-timing-1125` |
+| Hold at FF | slack >= 0 | +2.3 ps in both (shift; +8.7 ps functional) | +7.9 ps in both; +10.1 ps flat | +10.0 ps in both; +10.1 ps flat | as above |
+| Sustained throughput | 1.7 / 1.8 Tb/s | 1,700.3 / 1,801.8 Gb/s |  | 1,700.3 / 1,801.8 Gb/s (the ECO's bench) | bench `+test=workload` at each grade's period, goal of the top's sign-off runs |
+| Link word to egress beyond L | at most 6 cycles | 5 |  | 5 | bench `+test=workload`, both grades |
+| Lookup request to mask | at most 4 cycles | 3 |  | 3 | bench `+test=workload`, both grades |
+| Drops and late words in the workload | 0 | 0 and 0 |  | 0 and 0 | bench `+test=workload`, both grades |
+| Die area | at most 11,250 um2 slice; top at most 88,000 um2 (grade 1062) and 76,500 um2 (grade 1125), locked; top at most 78,000 um2 (the project's target) | 11,238.7 um2 (97.254 x 115.56 um) | 76,453 um2 (429.03 x 178.2 um) | 76,453 um2 | goal of each sign-off run; the 78,000 um2 target: `scripts/floorplan_check.py` (`make signoff-own`) |
+| Top aspect | 2.4 to 2.6 |  | 2.41 | 2.41 | `scripts/floorplan_check.py` (`make signoff-own`) |
+| Top's share of each path into and out of a slice | within the slice's budgets, the same in ps in both grades (`doc/plan.rst`, *Timing budgets*) |  | link 71.1 of 110 ps, into a slice 373.4 of 420, out of one 347.9 of 375, egress 62.5 of 80; every minimum met | link 71.7 of 110 ps, into a slice 378.0 of 420, out of one 347.8 of 375, egress 62.1 of 80; every minimum met | `make budgets-top` in `make signoff-own` |
+| The top's load on each slice output | at most the slice's 35 fF (read data, probe reports, events) and 25 fF (the rest) |  | worst 31.1 fF (read bus), 27.1 fF (probe reports), 19.4 fF (egress), 15.7 fF (scan, events) of 1,904 pins | worst 31.9 fF (read bus), 27.1 fF (probe reports), 19.7 fF (egress), 17.4 fF (scan), 16.5 fF (events) | `make slice-loads` in `make signoff-own` |
+| Port buffers | drive cells, no cell of the list of cells not to use at a port | `BUFx2` and `BUFx3` (`BUFx6f` on one input), 16 tie cells on the read bus's constant half | `BUFx2` to `BUFx6f` | as release 1.3 | `scripts/port_cells.py` (`make signoff-own`) |
+| SLVT share of cells | at most 28% | 0.5% | 13.6% | 13.7% | `scripts/slvt_share.py` on the final netlists (`make signoff-own`) |
+| Static IR drop per rail | 1% slice, 2% top | VDD 0.74 / 0.79%, VSS 0.70 / 0.74% | VDD 1.36 / 1.44%, VSS 1.73 / 1.84% | VDD 1.36 / 1.44%, VSS 1.73 / 1.84% | each configuration's sign-off run, with the grade's memory power, fed at the slice's M6 pins and at the top's bump points |
+| Power at TT, workload |  | 116.7 / 123.6 mW | 500.2 / 530.1 mW, the slices' included | 500.3 / 530.1 mW | each configuration's sign-off run, at its grade's period |
+| Port-register skew | 5% of the period, 47.05 / 44.4 ps | 20.6 ps | 7.8 ps (`core_clk`), 6.5 ps (`ring_clk`, of 250) | 7.0 ps (`core_clk`), 6.5 ps (`ring_clk`) | each sign-off run's clocks check |
+| Slice utilization at freeze | 56% | 56.3% |  |  | slice: sign-off run |
+| Channels between slices | at most 10 um |  | 9.88 um | 9.88 um | `scripts/floorplan_check.py` on the routed top (`make signoff-own`) |
+| Withdrawn macro in netlists and GDS | none | none | none | none | `scripts/release_check.py` |
+| Cells | about 24,000 a slice, 16,000 top, about 112,000 in all | 14,786 routed, 1,372 of them hold cells | 15,466 routed, 1,041 of them hold cells | 15,810 routed: 444 added, 100 removed | each level's sign-off run, taps and fill aside (the slice has 2,448 taps, the top 7,802); hold cells: `make hold-cells` |
+| Mutants caught | 85%, control 70% | 96.7%, 100% | 96.7%, 90% | 96.7%, 90% | each level's sign-off run |
+| Coverage, lines and branches | 90% each | 100%, 100% | 99.7%, 98.9% | 99.7%, 98.9% | as above |
 
 The block holds 4 x 14,786 + 15,466 = 74,610 routed cells, or 92,204 with the taps, against the planned 112,000 (4 x 24,000 + 16,000). It stands below the plan at `DELAY_DEPTH` 128, the deepest line that the requirements allow, because only the occupancy bits and the entry arithmetic grow with the depth, while the register files, the four 100-bit pipelines of a slice and the counters do not (`doc/plan.rst`, *Sizing and freeze*). The 72 macros (64 register files and 8 RAMs) are as planned.
 
 Both levels are signed off in both grades: each of the four configurations gives SIGNOFF PASS with nothing pending, in its whole run with `--record` and in its release run. The top is judged on its main bench; the runs at `DELAY_DEPTH` 96 are the project's own regression of the depth range, in `make bench` and in CI. The RTL is frozen at commit 4653937 (`doc/plan.rst`, *Sizing and freeze*). The memory views are typical only, so timing, power and IR figures that involve the memories are estimates.
+
+## Release 1.4
+
+Release 1.4 adds ECO 1, a window-miss status, to the top: the register `WINDOW_MISS` at 0x000D, with a bit per source that is set when the source had a live, not stale record and no path in the window, and `STATUS` and `IRQ_ENABLE` bit 6, so that software learns of a source whose flows have no path without reading all 16 `SOURCE_RANGE` registers (`doc/interface.rst`, *Window misses (ECO 1)*). The change is made as a functional ECO on release 1.3's routed top (`runs/eco1.rst`):
+
+- `eco/rtl.patch` and `eco/tb.patch` change a copy of the RTL, bench and model in `build/eco1/src` (`make eco1-src`). `rtl/`, `tb/` and every script of release 1.3 are unchanged, so `make` still builds release 1.3 exactly, and `tb/` equals the lock.
+- The patched RTL is synthesized as the top is. `scripts/eco_patch.py` finds the 17 register inputs whose function changed (`top_read_data[15:0]`, `core_irq`) and the 40 new registers, brings in 164 gates of their cones, reuses 216 nets of the start, and removes the 100 cells left dead. The layout stages (`flow/dsk_top/eco1_edit.tcl`, `eco1_repair.tcl`) place the new cells with every start cell held, hang the new flip-flops on leaves of their clocks, stitch them into the seven core chains (372 or 373 flip-flops each), route incrementally, repair the new paths and refill. The top has no spare cells, so every layer changes.
+- The slice is not touched. Release 1.3's top, the start of the ECO, is rebuilt by make and equals release 1.3's.
+
+| | Release 1.3 top, 1062 / 1125 | ECO 1 top, 1062 / 1125 |
+|---|---|---|
+| Setup at SS, top / flat | +108.2 / +55.2 ps; flat +93.0 / +40.0 ps | +108.2 / +55.2 ps; flat +93.1 / +40.1 ps |
+| Hold at FF, top / flat | +7.9 ps; flat +10.1 ps | +10.0 ps; flat +10.1 ps |
+| Throughput, bench workload | 1,700.3 / 1,801.8 Gb/s | 1,700.3 / 1,801.8 Gb/s |
+| Power at TT | 500.2 / 530.1 mW | 500.3 / 530.1 mW |
+| Static drop, VSS | 1.73 / 1.84% | 1.73 / 1.84% |
+| Port-register skew in func, `core_clk`; worst clock-pin slew at TT | 7.8 ps; 42.8 ps | 7.0 ps; 46.5 ps |
+| Cells (taps and fill aside) | 15,466 | 15,810: 444 added (40 flip-flops, 79 buffers, 157 hold cells, 168 gates), 100 removed, none moved or resized |
+| Nets routed again | | 1,207 |
+| Scan chains 0 to 6 | 366 or 367 flip-flops | 372 or 373 flip-flops; chains 1, 4 and 6 invert (2 and 5 no longer) |
+| Mutants caught, overall / control | 96.7% / 90% | 96.7% / 90% |
+
+Every figure above is from `make signoff SIGNOFF_FLAGS="--record -j 3" SIGNOFF_JOBS=4` on a clean clone (`runs/release_1.4.rst`): each of the six configurations gives SIGNOFF PASS with nothing pending, and the own checks pass on both tops (flat timing at both periods, four-state run, scan shift, budgets and loads of every slice copy, port cells, SLVT share, floorplan, cells added, and the proof that the patched RTL differs from release 1.3's only in the new registers, `core_irq` and `top_read_data[15:0]`). The ECO's targets: every start cell in place but the 100 removed and the 40 new sinks named in `signoff/dsk_top_eco1_frozen.toml`; 444 logic cells added of at most 600; setup within 10 ps of release 1.3's at the top and flat in each grade; hold over 5 ps. The locked bench on the patched RTL fails 7 of its 12 runs, each on `STATUS` or `IRQ_ENABLE` bit 6, which it does not model; the ECO's bench patch passes all 12 at both periods and in four states.
+
+Release 1.3 is rebuilt from this commit with `make views-slice`, `make views-top` and `make handoff` (which writes release 1.3's sets and the ECO's beside them), or from its own commit fe8b53a.
 
 ## Release 1.3
 
