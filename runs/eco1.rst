@@ -73,34 +73,34 @@ Timing
      - Run
    * - Setup at SS, top, 0.941 / 0.888 ns
      - +108.2 / +55.2 ps
-     - +107.8 / +54.8 ps
-     - ``signoff run signoff/dsk_top_eco1.toml --only slack,electrical,clocks`` and the same for ``dsk_top_1125_eco1``
+     - +108.2 / +55.2 ps
+     - release 1.4's recorded run (``runs/release_1.4.rst``)
    * - Hold at FF, top
      - +7.9 ps
      - +10.0 ps
-     - the same runs
+     - the same
    * - Setup at SS, flat, 0.941 / 0.888 ns
      - +93.0 / +40.0 ps
-     - +93.0 / +40.0 ps
-     - ``make flat-timing-eco1-1062``, ``make flat-timing-eco1-1125``
+     - +93.1 / +40.1 ps
+     - ``make flat-timing-1062`` and ``-1125``, ``make flat-timing-eco1-1062`` and ``-1125``, in that run
    * - Hold at FF, flat
      - +10.1 ps
      - +10.1 ps
      - the same
    * - Flow's worst setup, final top, 0.941 ns
      - +93.0 ps (``b4_min[3]``)
-     - +93.0 ps (``b4_min[3]``)
-     - ``build/dsk_top_eco1/final/report_func.log``
-   * - Cells, top
-     - 15,466
-     - 15,720
+     - +93.1 ps (``b4_min[3]``)
      - the flow's final report
-   * - Port-register skew, ``core_clk``
-     - 7.8 ps
-     - 13.6 ps
-     - the clocks check of the runs above
+   * - Cells, top (taps and fill aside)
+     - 15,466
+     - 15,810
+     - the recorded run
+   * - Port-register skew, ``core_clk``, func at SS; worst clock-pin slew at TT
+     - 7.8 ps; 42.8 ps
+     - 7.0 ps; 46.5 ps
+     - the recorded run
 
-The worst new path is a read: ``access_address`` through the start's decode and a new ``OA332`` to ``top_read_data``, at over 100 ps in the flow. The budgets of every slice copy are met on the ECO top (``make budgets-top-eco1``: link max 71.7 of 110 ps, into a slice 378.0 of 420 ps, out of a slice 347.8 of 375 ps, egress 62.1 of 80 ps, every minimum met), as are the loads (worst 31.9 fF of 35 on the read bus), port cells, SLVT share (13.7%), floorplan, scan shift (40 chains, 1,047 cycles, 0 errors) and the four-state run of the patched RTL (8 seeds).
+The worst path of the ECO top is release 1.3's, the builder's latency comparison; the new paths, of which the worst is a read from ``access_address`` through the start's decode and new gates to ``top_read_data``, keep more slack, because they were repaired to release 1.3's worst slack plus 100 ps of extra uncertainty (design review R44 timed them at 141.0 and 88.0 ps on an earlier build of the ECO). The budgets of every slice copy are met on the ECO top (``make budgets-top-eco1``: link max 71.7 of 110 ps, into a slice 378.0 of 420 ps, out of a slice 347.8 of 375 ps, egress 62.1 of 80 ps, every minimum met), as are the loads (worst 31.9 fF of 35 on the read bus), port cells, SLVT share (13.7%), floorplan, scan shift (40 chains, 1,047 cycles, 0 errors) and the four-state run of the patched RTL (8 seeds).
 
 What did not change
 -------------------
