@@ -43,10 +43,10 @@ All ran on a fresh clone in ``/var/cache/dsk-rel14/main`` with an empty ``build/
      - b09b0e9
      - RELEASE_ECO_TIME
      - RELEASE_ECO_RESULT
-   * - ``make handoff-sdc handoff-files``
-     - b09b0e9
-     - HANDOFF_TIME
-     - HANDOFF_RESULT
+   * - ``make handoff-sdc handoff-files HANDOFF_CPUS=14``, in the first clone
+     - e53ca4c
+     - 1.6 min
+     - 38 of 38 items, 43 files, 551.8 MB: release 1.3's slice and top and the ECO's top (``dsk_top_eco1/``), each top with the functional constraints of both grades and the shift constraints; manifest at e53ca4c613dc with a clean tree
 
 The commits between 375808c and b09b0e9 change the ECO's bench patch and design files, the ECO's picture, documents and records; none is an input of the slice's runs. Between d1690bd and b09b0e9 only the records and this file changed, and the rows of release 1.3's configurations are the same in both. The release runs of the slice and of release 1.3's top ran at d1690bd, before the ECO's rows were recorded, to gain the time of the top's runs.
 
