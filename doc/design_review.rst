@@ -247,5 +247,5 @@ Testbench runs are named by their plusarg (``+test=NAME``). A run marked planned
    * - R47
      - The ECO's sign-off bench on the patched RTL. ``make eco1-src`` copies release 1.3's ``tb`` and ``model`` unchanged, because there is no ``eco/tb.patch``, and that model keeps six bits of ``STATUS`` and ``IRQ_ENABLE``, has no ``WINDOW_MISS``, and counts 0x000D as unused. On the patched copy ``+test=ring`` fails with 3 mismatches (``register 0009 read 00000040, expected 00000000`` after the write of 0xFFFF_FFC0, and ``register 0008 read 00000058, expected 00000018``), and ``+test=build`` with 2 (``register 0008 read 00000048, expected 00000008``) once the paths of a source all lie outside the window. ``+test=random`` passes. No run checks a window miss, so R38 to R41 have no test.
      - serious
-     - Fixed: ``eco/tb.patch`` gives the model seven bits of ``STATUS`` and ``IRQ_ENABLE`` and ``WINDOW_MISS``, takes 0x000D off the unused addresses and adds the runs ``window_miss`` and ``register_map``. The locked bench on the patched RTL still fails 7 of its 12 runs, each on ``STATUS`` bit 6 or ``IRQ_ENABLE`` bit 6, which the change explains (``runs/eco1.rst``).
+     - Fixed: ``eco/tb.patch`` gives the model seven bits of ``STATUS`` and ``IRQ_ENABLE`` and ``WINDOW_MISS``, reads 0x000D as ``WINDOW_MISS`` in the model and adds the runs ``window_miss`` and ``register_map``. The ring test's list of unused addresses keeps 0x000D, which reads 0 there because that test has no live record. The locked bench on the patched RTL still fails 7 of its 12 runs, each on ``STATUS`` bit 6 or ``IRQ_ENABLE`` bit 6, which the change explains (``runs/eco1.rst``).
      - ``signoff run signoff/dsk_top_eco1.toml --only lock,design,bench,coverage,mutants`` and the same for ``dsk_top_1125_eco1``; ``make bench-eco1`` in four states.

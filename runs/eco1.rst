@@ -102,6 +102,27 @@ Timing
 
 The worst path of the ECO top is release 1.3's, the builder's latency comparison; the new paths, of which the worst is a read from ``access_address`` through the start's decode and new gates to ``top_read_data``, keep more slack, because they were repaired to release 1.3's worst slack plus 100 ps of extra uncertainty (design review R44 timed them at 141.0 and 88.0 ps on an earlier build of the ECO). The budgets of every slice copy are met on the ECO top (``make budgets-top-eco1``: link max 71.7 of 110 ps, into a slice 378.0 of 420 ps, out of a slice 347.8 of 375 ps, egress 62.1 of 80 ps, every minimum met), as are the loads (worst 31.9 fF of 35 on the read bus), port cells, SLVT share (13.7%), floorplan, scan shift (40 chains, 1,047 cycles, 0 errors) and the four-state run of the patched RTL (8 seeds).
 
+Bench
+-----
+
+``eco/tb.patch`` gives the reference model ``STATUS`` and ``IRQ_ENABLE`` of seven bits and ``WINDOW_MISS``, which it writes at each hand-off with the values that a bit may have while a pass, a probe update or an ``L`` write is under way, and sets bit 6 only on a certain rise with no clear after it. ``+test`` takes a comma list, so the two new tests share runs with old ones and the bench keeps twelve runs: ``+test=build,window_miss`` (misses set at one ``L`` and cleared at another, sources with some paths in the window, unused and all-stale sources, a persisting miss after a clear, ``ring_irq`` through ``IRQ_ENABLE`` bit 6 alone, two ``L`` writes during passes, a clear swept across the pass that raises a bit, a core reset in mid-pass) and ``+test=ring,register_map`` (every top address from 0x0000 to 0x003F and the 16 addresses one bit away from 0x000D, with ``WINDOW_MISS`` at 0x2010).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - The locked bench on the patched RTL (``signoff run signoff/dsk_top_eco1.toml --only lock,design,bench`` before ``eco/tb.patch``)
+     - 5 of 12 pass (workload, stale, resets, crossing, random). The other 7 fail on the new bits only: ``STATUS`` reads bit 6 set where a source misses in their scenarios (delay_line, wrap, probes, build, epoch, write_back, for example 0x4f for 0x0f), and ``IRQ_ENABLE`` reads bit 6 back after the ring test writes all ones (ring, 0x40 for 0).
+   * - The ECO's bench at 0.941 and 0.888 ns (``--only lock,design,bench,coverage,mutants`` and ``lock,design,bench``)
+     - 12 of 12 runs in 26.6 and 29.0 s of Verilator; coverage 99.7% of lines and 98.9% of branches; mutants 29 of 30 and 18 of 20 in control logic, the three survivors those of release 1.3, and the one mutant drawn in the new logic caught
+   * - ``make bench-eco1`` (four states, with ``init_discards`` and the 96-deep runs)
+     - 15 of 15
+   * - ``tests/cases/eco1_rtl_bad_rise.patch`` (``STATUS`` bit 6 set on every miss) under the ECO's bench
+     - fails, 2,999 mismatches in ``build,window_miss``
+
+The rule that a set of bit 6 wins over a clear in the same cycle cannot be placed from the ports, because the cycle of a rise follows from the order of the pass; the test sweeps the clear across the pass instead (a clear before the ``L`` write leaves the bit set, one after the pass clears it).
+
 What did not change
 -------------------
 
