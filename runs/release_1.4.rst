@@ -42,13 +42,13 @@ All ran on a fresh clone in ``/var/cache/dsk-rel14/main`` with an empty ``build/
    * - ``signoff run signoff/dsk_top_eco1.toml --release -j 2 --out build/signoff/dsk_top_eco1_release`` and the same for ``dsk_top_1125_eco1``, in that clone
      - b09b0e9
      - not finished
-     - started at 11:32 beside the others; at 12:55, when the session had to end its runs, 27 of 31 checks had passed in each and none had failed, with ``mutants`` (12 of about 50 mutants run) and ``drc`` (46 of 155 windows) still running. Neither ECO configuration has a release run in this session.
+     - started at 11:32 beside the others and stopped at 13:06 to land the release within the session: 27 of 31 checks had passed in each and none had failed, with ``mutants`` (about half of the mutants' runs) and ``drc`` (79 and 80 of 155 windows) still running. Neither ECO configuration has a finished release run.
    * - ``make handoff-sdc handoff-files HANDOFF_CPUS=14``, in the first clone
      - e53ca4c
      - 1.6 min
      - 38 of 38 items, 43 files, 551.8 MB: release 1.3's slice and top and the ECO's top (``dsk_top_eco1/``), each top with the functional constraints of both grades and the shift constraints; manifest at e53ca4c613dc with a clean tree
 
-The commits between 375808c and b09b0e9 change the ECO's bench patch and design files, the ECO's picture, documents and records; none is an input of the slice's runs. Between d1690bd and b09b0e9 only the records and this file changed, and the rows of release 1.3's configurations are the same in both. The release runs of the slice and of release 1.3's top ran at d1690bd, before the ECO's rows were recorded, to gain the time of the top's runs. The ECO's release runs, on two cores each because the other cores were taken, were still in their mutants and DRC when the session ended its runs; the recorded whole runs of both ECO configurations are their only sign-off in release 1.4.
+The commits between 375808c and b09b0e9 change the ECO's bench patch and design files, the ECO's picture, documents and records; none is an input of the slice's runs. Between d1690bd and b09b0e9 only the records and this file changed, and the rows of release 1.3's configurations are the same in both. The release runs of the slice and of release 1.3's top ran at d1690bd, before the ECO's rows were recorded, to gain the time of the top's runs. The ECO's release runs, on two cores each because the other cores were taken, were stopped in their mutants and DRC to land the release within the session; the recorded whole runs of both ECO configurations are their only sign-off in release 1.4.
 
 A ``make handoff`` in the second clone started to build the slice again into the shared ``build/``: a stage's stamp holds the sha256 lines of its inputs, paths included, so another checkout's paths make every stage out of date. It was stopped after two minutes, with the slice's final files written again (equal in content) and its GDS not yet merged. The GDS was restored from the copy that the tops' final stage keeps (``build/dsk_top/final/dsk_slice.gds``, the same SHA-256 as the one the slice's recorded run judged), and every input of the recorded runs of ``dsk_slice``, ``dsk_slice_1125``, ``dsk_top`` and ``dsk_top_eco1`` was checked against the SHA-256 in its report: all equal. The hand-off set was then written with ``make handoff-sdc handoff-files``, which build nothing.
 
