@@ -278,12 +278,18 @@ module xprop_tb;
     end
   end
 
-  // ring reads, retried while the node answers busy or error
-  task automatic ring_read(input logic [15:0] address, output logic [31:0] data);
+  // ring accesses, retried while the node answers busy or error
+  localparam logic [3:0] OPCODE_WRITE = 4'h2;
+  localparam logic [3:0] OPCODE_WRITE_RESPONSE = 4'h9;
+
+  task automatic ring_access(input logic [3:0] opcode, input logic [15:0] address, input logic [31:0] write_data,
+                             output logic [31:0] data);
     bit answered;
+    logic [3:0] response;
+    response = opcode == OPCODE_WRITE ? OPCODE_WRITE_RESPONSE : OPCODE_READ_RESPONSE;
     for (int attempt = 0; attempt < READ_ATTEMPTS; attempt++) begin
       ring_in_valid <= 1'b1;
-      ring_in_data <= {OPCODE_READ, RING_NODE, TESTER_NODE, address, 32'd0};
+      ring_in_data <= {opcode, RING_NODE, TESTER_NODE, address, write_data};
       @(posedge ring_clk);
       ring_in_valid <= 1'b0;
       ring_in_data <= 'x;
@@ -295,33 +301,53 @@ module xprop_tb;
         end
       end
       if (!answered) begin
-        fail($sformatf("ring cycle %0d: no response to the read of %h", ring_cycle, address));
+        fail($sformatf("ring cycle %0d: no response to the access of %h", ring_cycle, address));
         data = 'x;
         return;
       end
       if ($isunknown(ring_out_data)) begin
-        fail($sformatf("ring cycle %0d: the response to the read of %h is %h", ring_cycle, address, ring_out_data));
+        fail($sformatf("ring cycle %0d: the response to the access of %h is %h", ring_cycle, address, ring_out_data));
         data = 'x;
         return;
       end
-      if (ring_out_data[63:60] == OPCODE_READ_RESPONSE) begin
+      if (ring_out_data[63:60] == response) begin
         data = ring_out_data[31:0];
-        $display("ring cycle %0d: read %h = %h after %0d attempts", ring_cycle, address, data, attempt + 1);
+        $display("ring cycle %0d: %s %h = %h after %0d attempts", ring_cycle, opcode == OPCODE_WRITE ? "wrote" : "read",
+                 address, opcode == OPCODE_WRITE ? write_data : data, attempt + 1);
         return;
       end
       if (ring_out_data[63:60] != OPCODE_BUSY && ring_out_data[63:60] != OPCODE_ERROR) begin
-        fail($sformatf("ring cycle %0d: the read of %h got opcode %h", ring_cycle, address, ring_out_data[63:60]));
+        fail($sformatf("ring cycle %0d: the access of %h got opcode %h", ring_cycle, address, ring_out_data[63:60]));
         data = 'x;
         return;
       end
-      $display("ring cycle %0d: read %h answered %s", ring_cycle, address, ring_out_data[63:60] == OPCODE_BUSY ? "busy" : "error");
+      $display("ring cycle %0d: access of %h answered %s", ring_cycle, address, ring_out_data[63:60] == OPCODE_BUSY ? "busy" : "error");
       @(posedge ring_clk);
     end
-    fail($sformatf("ring cycle %0d: the read of %h got no read response in %0d attempts", ring_cycle, address, READ_ATTEMPTS));
+    fail($sformatf("ring cycle %0d: the access of %h got no response in %0d attempts", ring_cycle, address, READ_ATTEMPTS));
     data = 'x;
   endtask
 
-  logic [15:0] first_reads [$] = '{16'h0001, 16'h0002, 16'h0008, 16'h000A, 16'h1000, 16'h1312};
+  task automatic ring_read(input logic [15:0] address, output logic [31:0] data);
+    ring_access(OPCODE_READ, address, 32'd0, data);
+  endtask
+
+  // No link is valid, so no source has a live record and WINDOW_MISS must stay 0. Every
+  // interrupt enable is set after the first reads, so that ring_irq shows every STATUS bit.
+  localparam logic [15:0] ADDRESS_STATUS = 16'h0008;
+  localparam logic [15:0] ADDRESS_IRQ_ENABLE = 16'h0009;
+  localparam logic [15:0] ADDRESS_WINDOW_MISS = 16'h000D;
+  logic [15:0] first_reads [$] = '{16'h0001, 16'h0002, ADDRESS_STATUS, ADDRESS_IRQ_ENABLE, 16'h000A, ADDRESS_WINDOW_MISS,
+                                   16'h1000, 16'h1312};
+  logic [15:0] last_reads [$] = '{16'h000A, ADDRESS_STATUS, ADDRESS_IRQ_ENABLE, ADDRESS_WINDOW_MISS};
+
+  bit reads_done = 0;
+
+  task automatic check_window_miss(input logic [15:0] address, input logic [31:0] data);
+    if (address == ADDRESS_WINDOW_MISS && data !== '0) begin
+      fail($sformatf("ring cycle %0d: WINDOW_MISS reads %h with no live record", ring_cycle, data));
+    end
+  endtask
 
   // the first read goes out in the first ring cycle after the ring reset
   initial begin
@@ -329,15 +355,21 @@ module xprop_tb;
     wait (ring_running);
     foreach (first_reads[index]) begin
       ring_read(first_reads[index], data);
+      check_window_miss(first_reads[index], data);
     end
+    ring_access(OPCODE_WRITE, ADDRESS_IRQ_ENABLE, 32'h7F, data);
     wait (core_running && core_cycle >= RUN_CYCLES - 200);
     @(posedge ring_clk);
-    ring_read(16'h000A, data);
+    foreach (last_reads[index]) begin
+      ring_read(last_reads[index], data);
+      check_window_miss(last_reads[index], data);
+    end
+    reads_done = 1;
   end
 
   // end of run
   initial begin
-    wait (core_running && core_cycle == RUN_CYCLES);
+    wait (core_running && core_cycle >= RUN_CYCLES && reads_done);
     if (lookups != SWAP_LOOKUP_LAST - SWAP_LOOKUP_FIRST + 2) begin
       fail($sformatf("%0d lookups answered, %0d sent", lookups, SWAP_LOOKUP_LAST - SWAP_LOOKUP_FIRST + 2));
     end
