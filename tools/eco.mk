@@ -102,13 +102,48 @@ $(ECO_BUILD)/route/dsk_top.odb: $(ECO_BUILD)/edit.stamp
 	echo "router violations: $$(grep -c 'violation type' $(ECO_BUILD)/route/drc.rpt)"
 	$(call eco_report,route)
 
+# The stop between edit and repair: the edit stage's netlist against the synthesis of the patched
+# RTL, register by register in functional mode, so that a net that the patch matched wrongly
+# fails here and not at sign-off. The repair waits for its pass as an order-only prerequisite,
+# outside eco.stamp. Its cores and threads are its own, because TOP_THREADS is in every stamp.
+ECO_EDIT_EQ := $(ECO_BUILD)/equivalence/edit
+ECO_EQ_CPUS ?= $(TOP_CPUS)
+ECO_EQ_THREADS ?= $(TOP_THREADS)
+EQCHECK_VERSION = $(shell $(EQCHECK) --version 2>&1 | head -1)
+# $(call eco_edit_equivalence,work,sed script that changes the netlist or nothing)
+eco_edit_equivalence = cd $(TOP_ROOT) && EQ_WORK=$(1) EQ_CHANGE=$(2) EQ_DATABASE=$(ECO_BUILD)/route/dsk_top.odb \
+  EQ_SYNTHESIS=$(ECO_BUILD)/synth/dsk_top.v EQ_KIT=$(TOP_KIT)/lib/NLDM EQ_SLICE_LIB=$(TOP_SLICE_COPY)/dsk_slice.lib \
+  EQ_FLAVOURS='$(TOP_FLAVOURS)' EQ_THREADS=$(ECO_EQ_THREADS) EQ_CPUS=$(ECO_EQ_CPUS) \
+  LAYPNR=$(LAYPNR) EQCHECK=$(EQCHECK) tools/eqcheck/eco1_edit.sh
+.PHONY: eco1-edit-equivalence eco1-edit-equivalence-selftest
+eco1-edit-equivalence: $(ECO_EDIT_EQ)/equivalent.txt
+
+$(ECO_BUILD)/edit_equivalence.stamp: $(ECO_BUILD)/route/dsk_top.odb $(ECO_BUILD)/synth/dsk_top.v FORCE
+	@$(call content_stamp,$@,$< $(ECO_BUILD)/synth/dsk_top.v $(TOP_FLOW)/eco1_netlist.tcl $(TOP_ROOT)/tools/eqcheck/eco1_edit.sh \
+	  $(TOP_ROOT)/tools/eqcheck/dsk_top_eco1_edit.yaml $(TOP_SLICE_COPY)/dsk_slice.lib $(TOP_KIT).source,$(LAYPNR_VERSION) $(EQCHECK_VERSION))
+
+$(ECO_EDIT_EQ)/equivalent.txt: $(ECO_BUILD)/edit_equivalence.stamp
+	$(call eco_edit_equivalence,$(ECO_EDIT_EQ),)
+	grep -o "Verdict: EQUIVALENT (exit 0).*" $(ECO_EDIT_EQ)/run.log > $@
+
+# the stop on the edit stage with one new gate of the read multiplexer given another function
+eco1-edit-equivalence-selftest: $(ECO_BUILD)/route/dsk_top.odb $(ECO_BUILD)/synth/dsk_top.v
+	@mkdir -p $(ECO_BUILD)/equivalence
+	$(call eco_edit_equivalence,$(ECO_BUILD)/equivalence/edit_selftest,$(TOP_ROOT)/tests/cases/eco1_edit_read_gate_function.sed) \
+	  > $(ECO_BUILD)/equivalence/edit_selftest.log 2>&1; \
+	  status=$$?; grep "^eco1-edit-equivalence\|^[<>] \|points that differ" $(ECO_BUILD)/equivalence/edit_selftest.log | cut -c1-200; \
+	  test $$status -ne 0 && grep -q "^eco1-edit-equivalence: Verdict: NOT-EQUIVALENT (exit 1)" $(ECO_BUILD)/equivalence/edit_selftest.log && \
+	  grep -q "points that differ.*top_read_data\[3\]" $(ECO_BUILD)/equivalence/edit_selftest.log || \
+	  { echo "eco1-edit-equivalence-selftest: the stop did not find the changed gate (exit $$status)"; exit 1; }
+	@echo "eco1-edit-equivalence-selftest: a read gate of another function fails the stop at top_read_data[3]"
+
 # repair of the new cells' paths with the start's cells held, then fill
 eco1-repair: $(ECO_BUILD)/eco/dsk_top.odb
 
 $(ECO_BUILD)/eco.stamp: $(ECO_BUILD)/route/dsk_top.odb FORCE
 	@$(call content_stamp,$@,$< $(ECO_BUILD)/patch/patch.tcl $(TOP_FLOW)/eco1_repair.tcl $(TOP_ECO_SCRIPTS),$(TOP_RUN_TAG) $(TOP_DONT_USE) $(ECO_OPT_CONFIG) $(ECO_SETUP_OPTIONS))
 
-$(ECO_BUILD)/eco/dsk_top.odb: $(ECO_BUILD)/eco.stamp
+$(ECO_BUILD)/eco/dsk_top.odb: $(ECO_BUILD)/eco.stamp | $(ECO_EDIT_EQ)/equivalent.txt
 	rm -rf $(ECO_BUILD)/eco
 	mkdir -p $(ECO_BUILD)/eco
 	export ECO_ROUTED=$(ECO_BUILD)/route/dsk_top.odb ECO_PATCH=$(ECO_BUILD)/patch/patch.tcl ECO_OUT=$(ECO_BUILD)/eco; \
@@ -189,6 +224,47 @@ xprop-eco1:
 	@rm -rf $(ECO_BUILD)/xprop && mkdir -p $(ECO_BUILD)/xprop/tests
 	@cp -r $(ECO_SRC)/rtl $(ECO_ROOT)/sim $(ECO_BUILD)/xprop/ && cp $(ECO_ROOT)/tests/xprop_tb.sv $(ECO_BUILD)/xprop/tests/
 	$(MAKE) --no-print-directory xprop PROJECT_ROOT=$(ECO_BUILD)/xprop CHECKS_BUILD=$(ECO_BUILD)/checks
+
+# the four-state run's bad cases on the patched RTL
+.PHONY: xprop-eco1-selftest
+xprop-eco1-selftest:
+	@$(MAKE) --no-print-directory -C $(ECO_ROOT) eco1-src
+	@rm -rf $(ECO_BUILD)/xprop_selftest && mkdir -p $(ECO_BUILD)/xprop_selftest/tests
+	@cp -r $(ECO_SRC)/rtl $(ECO_ROOT)/sim $(ECO_BUILD)/xprop_selftest/ && cp $(ECO_ROOT)/tests/xprop_tb.sv $(ECO_BUILD)/xprop_selftest/tests/
+	$(MAKE) --no-print-directory xprop-selftest PROJECT_ROOT=$(ECO_BUILD)/xprop_selftest CHECKS_BUILD=$(ECO_BUILD)/checks \
+	  XPROP_CASES="$(sort $(wildcard $(ECO_ROOT)/tests/cases/eco1_xprop_*.patch))"
+
+# STATUS bit 6 at the edges of the register block: its rise one edge after WINDOW_MISS, a clear
+# in every cycle around it, a persisting miss, the interrupt enable and a core reset
+ECO_STATUS_SOURCES := rtl/dsk_pkg.sv rtl/dsk_clock_gate.sv rtl/dsk_top_registers.sv sim/ICGx1_ASAP7_75t_L.sv tests/eco1_status_tb.sv
+ECO_STATUS_CASES := $(sort $(wildcard $(ECO_ROOT)/tests/cases/eco1_status_*.patch))
+# $(call eco_status_copy,folder)
+eco_status_copy = rm -rf $(1) && mkdir -p $(1)/tests && cp -r $(ECO_SRC)/rtl $(ECO_ROOT)/sim $(1)/ && \
+  cp $(ECO_ROOT)/tests/eco1_status_tb.sv $(1)/tests/
+.PHONY: eco1-status eco1-status-selftest
+
+eco1-status:
+	@$(MAKE) --no-print-directory -C $(ECO_ROOT) eco1-src
+	@$(call eco_status_copy,$(ECO_BUILD)/status)
+	@cd $(ECO_BUILD)/status && $(SIM) --seed 1 $(ECO_STATUS_SOURCES) --top eco1_status_tb > status.log 2>&1; \
+	  grep -h "^eco1_status: [0-9]" status.log; \
+	  grep -q "^eco1_status: PASS" status.log || { grep -m 10 "ERROR" status.log; echo "eco1-status: FAIL"; exit 1; }
+
+eco1-status-selftest:
+	@test -n "$(ECO_STATUS_CASES)" || { echo "eco1-status-selftest: no tests/cases/eco1_status_*.patch"; exit 1; }
+	@$(MAKE) --no-print-directory -C $(ECO_ROOT) eco1-src
+	@for case in $(ECO_STATUS_CASES); do \
+	  name=$$(basename $$case .patch); \
+	  copy=$(ECO_BUILD)/status_selftest/$$name; \
+	  $(call eco_status_copy,$$copy) && \
+	  patch -s -p1 -d $$copy < $$case || { echo "$$name: the patch does not apply"; exit 1; }; \
+	  (cd $$copy && $(SIM) --seed 1 $(ECO_STATUS_SOURCES) --top eco1_status_tb > status.log 2>&1); \
+	  if grep -q "^eco1_status: PASS" $$copy/status.log || ! grep -q "eco1_status: FAIL" $$copy/status.log; then \
+	    tail -n 20 $$copy/status.log; echo "$$name: not caught"; exit 1; \
+	  fi; \
+	  grep -m 2 "ERROR" $$copy/status.log; \
+	  echo "$$name: caught"; \
+	done
 
 # Equivalence of the patched RTL with release 1.3's. Each synthesized netlist is proved equal to
 # its own RTL, then the two netlists are compared register by register; what stays open must be
