@@ -18,7 +18,7 @@ test:
 	bash scripts/test_steps.sh test-checks test-function test-flow test-early test-floorplan
 
 # the project's own checks on their good and bad cases
-test-checks: xprop xprop-selftest scan-shift-selftest
+test-checks: xprop xprop-selftest scan-shift-selftest xprop-eco1 xprop-eco1-selftest eco1-status eco1-status-selftest
 	bash scripts/check_selftest.sh
 
 # Specification lock, design description, bench, coverage and mutants of the slice, of release
@@ -89,7 +89,8 @@ signoff-configuration-%:
 
 signoff-checks: final-slice final-top final-top-eco1
 	bash scripts/test_steps.sh flat-timing-1062 flat-timing-1125 xprop scan-shift-slice scan-shift-top signoff-own \
-	  flat-timing-eco1-1062 flat-timing-eco1-1125 xprop-eco1 scan-shift-top-eco1 signoff-own-eco1 equivalence-eco1
+	  flat-timing-eco1-1062 flat-timing-eco1-1125 xprop-eco1 scan-shift-top-eco1 signoff-own-eco1 equivalence-eco1 \
+  eco1-edit-equivalence-selftest
 
 # flat timing at the core period of each speed grade, into a folder of its own
 .PHONY: flat-timing-1062 flat-timing-1125

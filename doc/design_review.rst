@@ -208,7 +208,7 @@ Testbench runs are named by their plusarg (``+test=NAME``). A run marked planned
      - Bit s of ``WINDOW_MISS`` rises at edge E, the end of the hand-off cycle. In the next cycle ``window_miss`` is 1 and ``window_miss_seen`` still 0 (patched ``rtl/dsk_top_registers.sv``, line 225), so ``status_set[6]`` is 1 (line 230) and ``STATUS`` bit 6 is set at E+1, one cycle after ``SOURCE_RANGE[s]``, as specified. A W1C of bit 6 carried out in that cycle loses to the set (line 239). One carried out in the next cycle, in which ``window_miss_seen`` shows the rise, clears the bit for good, as a clear one cycle after any other event does. A miss that persists is written 1 over 1, ``window_miss_seen`` equals ``window_miss`` and nothing is set. A core reset clears ``window_miss_value``, ``window_miss_seen`` and ``status`` at the same edge, so its end shows no rise. The fault is in the text. Its last paragraph says that a test can check that bit s and ``SOURCE_RANGE[s]`` change in the same cycle and that bit 6 follows one cycle later, but the bench sees only the ports, where the hand-off does not show and the three registers are read over the ring one at a time, each at a cycle known only to within the crossing's latency. No test built from *Interface* can make that check.
      - minor
      - Fixed: *Window misses* says what a ring read shows and leaves the exact cycle to a simulation that sees the registers' edges.
-     - ``+test=build,window_miss``: ``STATUS`` bit 6 on a rise only, not again for a persisting miss, and a clear swept across the pass that raises a bit. The cycle relation of the RTL is read, not simulated at the edge.
+     - ``+test=build,window_miss``: ``STATUS`` bit 6 on a rise only, not again for a persisting miss, and a clear swept across the pass that raises a bit. After release 1.4, ``make eco1-status`` simulates the cycle relation at the register block's edges: bit 6 is 0 before and 1 after the edge that follows the rise of a ``WINDOW_MISS`` bit, and a clear acting two cycles before to two after that edge leaves it set up to the edge itself and clears it after (33 checks). A clear that wins (``tests/cases/eco1_status_clear_wins.patch``) fails at offset 0 only, and a set on the level of ``WINDOW_MISS`` fails too.
    * - R40
      - Whether ``source_path``, the OR of ``b3_mask`` over the rows as they arrive (patched ``rtl/dsk_top_builder.sv``, lines 334 to 342), equals a test of the finished ``mask`` for zero at the hand-off, with grants that come late or in bursts, stale records written back in the clean state, a probe update during the pass and a stall on ``writer_busy``. The read state issues exactly 16 reads per source, one per grant with ``row_count`` 0 to 15 (lines 110 to 117), and ``mask`` and both flags move only on ``b3_valid`` (lines 323 and 338). The drain state waits until ``builder_read`` and ``b1_valid`` to ``b4_valid`` are all 0 (lines 118 to 122 and 176), the writes of the clean state take no part in the pipeline, and the hand-off state waits with ``b3_valid`` at 0. At the hand-off ``mask`` therefore holds exactly the 16 rows of the source, the flags have seen the same 16 rows, and ``source_path`` is 1 exactly when ``mask`` is not zero. A probe update during the pass changes ``touched`` and the write-back only, and the mask and the flags come from the same ``b3`` registers, so a record updated after its read counts alike in both. ``b3_live & ~b3_expired`` is the ``fresh`` of the record check (lines 220 and 221), the live and not stale record of the specification.
      - none
@@ -237,13 +237,13 @@ Testbench runs are named by their plusarg (``+test=NAME``). A run marked planned
    * - R45
      - Reset of the new registers and unknowns after reset. ``window_miss_value`` is reset through its gate, whose enable holds ``core_reset`` (patched ``rtl/dsk_top_builder.sv``, lines 443 and 449 to 451), and ``source_live``, ``source_path``, ``window_miss_seen``, ``status[6]`` and ``irq_enable[6]`` in their own blocks. ``b3_live`` has no reset and is unknown until the first ``b2_valid``, but it is read only under ``b3_valid`` (line 338), which rises at the edge that loads it, from rows that the marking has written. ``make xprop`` on the patched RTL passes, but it cannot see these registers: it reads ``STATUS`` about 120 core cycles after reset, before the first pass ends, never reads 0x000D, and leaves ``IRQ_ENABLE`` at 0, so ``ring_irq`` hides bit 6.
      - minor
-     - Open: ``tests/xprop_tb.sv`` still neither reads 0x000D nor sets bit 6 of ``IRQ_ENABLE``.
-     - ``make xprop-eco1``, 8 seeds, 0 errors, on the patched RTL. ``+test=build,window_miss`` checks the reset values of the new bits after a core reset in mid-pass.
+     - Fixed after release 1.4: ``tests/xprop_tb.sv`` reads ``STATUS``, ``IRQ_ENABLE`` and ``WINDOW_MISS`` after reset, writes 0x7F to ``IRQ_ENABLE`` so that ``ring_irq`` shows every ``STATUS`` bit, and reads the three again after the first pass has built a copy (``BUILD_STATE`` 0x0D, about ring cycle 800). No link is valid in that run, so it also fails if ``WINDOW_MISS`` is not 0. Release 1.3's RTL reads 0 at 0x000D and 0x3F from ``IRQ_ENABLE`` after the write, as its interface states.
+     - ``make xprop-eco1``, 8 seeds, 0 errors, on the patched RTL, and ``make xprop`` on release 1.3's. ``make xprop-eco1-selftest``: three faults of the patched RTL (``tests/cases/eco1_xprop_*.patch``: bit 6 of ``IRQ_ENABLE`` or ``WINDOW_MISS`` without reset, an unused source counted as a miss) are each caught; the test before this change passed the first of them. ``+test=build,window_miss`` checks the reset values of the new bits after a core reset in mid-pass.
    * - R46
      - A false match in ``scripts/eco_patch.py``. A register input counts as changed when its values on 8,192 patterns differ (lines 338 to 343) or its cone reaches a new register (lines 313 to 325), and a net of a new cone reuses a start net with the same values (lines 380 to 384). The bus patterns put a number under 64 on the address register in half of the upper patterns and random bits elsewhere (lines 130 to 155), so a decode of one address at or above 64 is met 0.09 times on average. A change that only such a decode shows, a new strobe at 0x1013 into an existing register for example, is missed about nine times in ten, and a new net of the form ``x | (address == 0x1013 & y)`` is matched to the start's ``x`` as often. Either leaves the layout with the old function while the patch log reports nothing, and the edit and repair stages check places and masters, not function. Only sign-off's ``equiv`` would find it, after the final stage. ECO 1's own sparse changes all reach new registers, so none was missed here. The ``[frozen]`` exceptions equal this build's patch (100 removed gates and 40 new flip-flops), and the repair moved no start cell.
      - minor
-     - Open: no equivalence check of the ECO's netlist stops the build before the final stage. Sign-off's ``equiv`` (final netlist against the patched netlist) and ``rtl`` (against the patched RTL) of both ECO configurations are the check, and both pass.
-     - Sign-off's ``equiv`` and ``rtl`` of both ECO configurations. ``make eco1-frozen-check`` compares the exceptions with the build's patch.
+     - Fixed after release 1.4: the repair stage waits for ``make eco1-edit-equivalence``, which writes the netlist of the edit stage's database (``flow/dsk_top/eco1_netlist.tcl``) and proves it equal to the synthesis of the patched RTL, registers paired by name, with ``scan_en``, ``test_mode`` and ``scan_in`` held at 0 and the scan outputs left out. On this build: equivalent, 2,810 registers paired (2,746 flip-flops and 64 clock gates), none unpaired, 10,003 points, 8 s on one core. A wrong match of the patch now stops the build before repair. Still open: a fault that wires a scan input into functional logic is not seen there, because the scan inputs are held at 0. Sign-off's ``equiv`` and ``rtl`` still judge the final netlist.
+     - ``make eco1-edit-equivalence``; ``make eco1-edit-equivalence-selftest`` makes one new gate of the read multiplexer (``eco1_g_123``) an AND-OR instead of an OR-AND and fails at ``top_read_data[3]``. Sign-off's ``equiv`` and ``rtl`` of both ECO configurations. ``make eco1-frozen-check`` compares the exceptions with the build's patch.
    * - R47
      - The ECO's sign-off bench on the patched RTL. ``make eco1-src`` copies release 1.3's ``tb`` and ``model`` unchanged, because there is no ``eco/tb.patch``, and that model keeps six bits of ``STATUS`` and ``IRQ_ENABLE``, has no ``WINDOW_MISS``, and counts 0x000D as unused. On the patched copy ``+test=ring`` fails with 3 mismatches (``register 0009 read 00000040, expected 00000000`` after the write of 0xFFFF_FFC0, and ``register 0008 read 00000058, expected 00000018``), and ``+test=build`` with 2 (``register 0008 read 00000048, expected 00000008``) once the paths of a source all lie outside the window. ``+test=random`` passes. No run checks a window miss, so R38 to R41 have no test.
      - serious

@@ -121,7 +121,7 @@ Bench
    * - ``tests/cases/eco1_rtl_bad_rise.patch`` (``STATUS`` bit 6 set on every miss) under the ECO's bench
      - fails, 2,999 mismatches in ``build,window_miss``
 
-The rule that a set of bit 6 wins over a clear in the same cycle cannot be placed from the ports, because the cycle of a rise follows from the order of the pass; the test sweeps the clear across the pass instead (a clear before the ``L`` write leaves the bit set, one after the pass clears it).
+The rule that a set of bit 6 wins over a clear in the same cycle cannot be placed from the ports, because the cycle of a rise follows from the order of the pass; the test sweeps the clear across the pass instead (a clear before the ``L`` write leaves the bit set, one after the pass clears it). After release 1.4 a unit test of the register block, ``make eco1-status`` (``tests/eco1_status_tb.sv``), drives ``WINDOW_MISS`` and the clear directly: 33 checks pass on the patched RTL, among them the set that wins at the clear's own edge, and the two faults of ``tests/cases/eco1_status_*.patch`` are caught (``make eco1-status-selftest``).
 
 What did not change
 -------------------
@@ -131,5 +131,5 @@ What did not change
 Open
 ----
 
-- The patch matches nets by simulation; a match that the patterns cannot tell from the right one would leave the netlist unequal to the patched RTL. Sign-off's ``equiv`` and ``rtl`` checks of the ECO configurations judge the final netlist against the patched netlist and RTL, and are the check of that.
+- The patch matches nets by simulation; a match that the patterns cannot tell from the right one would leave the netlist unequal to the patched RTL. Release 1.4 had only sign-off's ``equiv`` and ``rtl`` checks of the final netlist for that. Since then the repair stage waits for ``make eco1-edit-equivalence``, which proves the edit stage's netlist equal to the synthesis of the patched RTL in functional mode (on this build: equivalent, 2,810 registers paired, 8 s). It holds the scan inputs at 0, so a scan input wired into functional logic would pass it.
 - The chain links of the new flip-flops reach 165.9 um; they are timed in shift and padded for hold, not shortened.

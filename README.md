@@ -162,7 +162,8 @@ Release 1.0 is commit 542c5c3 (`runs/release_1.0.rst`), signed off at both level
 | `make port-cells` | The cells driving the outputs and the first cells behind the inputs of both final netlists, by name; fails on any cell of the list of cells not to use at a port or elsewhere outside hold repair's delay cells, and on a hold repair's cell at a port. |
 | `make signoff` | Every level from a clean checkout to GDS, ECO 1 on release 1.3's top, then the sign-off command on the slice and on both tops in both grades (six configurations) and the project's own checks on both tops (flat timing at both periods, four-state reset check, scan shift, release check, SLVT share, floorplan targets, port cells, budgets and loads; on the ECO top also the cells added and the equivalence of its RTL with release 1.3's). `SIGNOFF_FLAGS=--record` records the figures; `SIGNOFF_JOBS=N` runs N configurations of a level side by side. |
 | `make eco1-src` | The patched sources of ECO 1 in `build/eco1/src`: `rtl/`, `tb/` and `model/` with `eco/rtl.patch` and `eco/tb.patch` applied. |
-| `make final-top-eco1`, `make views-top-eco1` | ECO 1 on release 1.3's final top (synthesis of the patched RTL, the patch, the edit and repair stages, the final files and GDS) and its views, in `build/dsk_top_eco1/` (`runs/eco1.rst`). |
+| `make final-top-eco1`, `make views-top-eco1` | ECO 1 on release 1.3's final top (synthesis of the patched RTL, the patch, the edit and repair stages, the final files and GDS) and its views, in `build/dsk_top_eco1/` (`runs/eco1.rst`). The repair waits for `make eco1-edit-equivalence`, which proves the edit stage's netlist equal to the synthesis of the patched RTL in functional mode; `make eco1-edit-equivalence-selftest` gives one new gate another function and must fail. |
+| `make eco1-status`, `make xprop-eco1` | `STATUS` bit 6 at the edges of the register block of the patched RTL (`tests/eco1_status_tb.sv`: the rise one edge after `WINDOW_MISS`, a clear in each cycle from two before to two after it, a persisting miss, `IRQ_ENABLE` bit 6, a core reset); the four-state reset check on the patched RTL. Their `-selftest` targets run the faults of `tests/cases/eco1_status_*.patch` and `eco1_xprop_*.patch`. |
 | `make equivalence-eco1` | The patched RTL against release 1.3's: each proved against its netlist, the two netlists compared, the open points compared with `eco/open_points.txt`. `make equivalence-eco1-selftest` runs it on a patch with an extra change. |
 | `make eco1-cells`, `make eco1-frozen-check` | The logic cells that the ECO added (at most 600), removed and resized; and the sign-off exceptions of `signoff/dsk_top_eco1_frozen.toml` against this build's patch (`make eco1-frozen` writes them). |
 
