@@ -41,14 +41,18 @@ All ran on a fresh clone in ``/var/cache/dsk-rel14/main`` with an empty ``build/
      - SIGNOFF PASS, 31 checks each, record, goals and levels passed (levels read the recorded runs ``build/signoff/dsk_slice`` and ``dsk_slice_1125``)
    * - ``signoff run signoff/dsk_top_eco1.toml --release -j 2 --out build/signoff/dsk_top_eco1_release`` and the same for ``dsk_top_1125_eco1``, in that clone
      - b09b0e9
-     - not finished
-     - started at 11:32 beside the others and stopped at 13:06 to land the release within the session: 27 of 31 checks had passed in each and none had failed, with ``mutants`` (about half of the mutants' runs) and ``drc`` (79 and 80 of 155 windows) still running. Neither ECO configuration has a finished release run.
+     - stopped
+     - started at 11:32 beside the others and stopped at 13:06 to land the release within the session: 27 of 31 checks had passed in each and none had failed, with ``mutants`` (about half of the mutants' runs) and ``drc`` (79 and 80 of 155 windows) still running
+   * - ``signoff run signoff/dsk_top_eco1.toml --release -j 7 --out build/signoff/dsk_top_eco1_release`` on cores 0 to 6 and the same for ``dsk_top_1125_eco1`` on cores 7 to 13, in that clone, in the next session
+     - b09b0e9
+     - 41.1 and 41.6 min
+     - SIGNOFF PASS, 32 checks each, antenna and faults not applicable; rebuilt, record 22 of 22, goals 6 of 6 and levels passed; setup +108.2 and +55.2 ps, hold +10.0 ps, power 500.3 and 530.1 mW, as recorded; the mutants' survivors are release 1.3's three (4, 106, 108); DRC on 155 of the die's 774 windows
    * - ``make handoff-sdc handoff-files HANDOFF_CPUS=14``, in the first clone
      - e53ca4c
      - 1.6 min
      - 38 of 38 items, 43 files, 551.8 MB: release 1.3's slice and top and the ECO's top (``dsk_top_eco1/``), each top with the functional constraints of both grades and the shift constraints; manifest at e53ca4c613dc with a clean tree
 
-The commits between 375808c and b09b0e9 change the ECO's bench patch and design files, the ECO's picture, documents and records; none is an input of the slice's runs. Between d1690bd and b09b0e9 only the records and this file changed, and the rows of release 1.3's configurations are the same in both. The release runs of the slice and of release 1.3's top ran at d1690bd, before the ECO's rows were recorded, to gain the time of the top's runs. The ECO's release runs, on two cores each because the other cores were taken, were stopped in their mutants and DRC to land the release within the session; the recorded whole runs of both ECO configurations are their only sign-off in release 1.4.
+The commits between 375808c and b09b0e9 change the ECO's bench patch and design files, the ECO's picture, documents and records; none is an input of the slice's runs. Between d1690bd and b09b0e9 only the records and this file changed, and the rows of release 1.3's configurations are the same in both. The release runs of the slice and of release 1.3's top ran at d1690bd, before the ECO's rows were recorded, to gain the time of the top's runs. The ECO's first release runs, on two cores each because the other cores were taken, were stopped in their mutants and DRC to land the release within the session. Both were run again from the start at the same commit, in the same clone and build, on seven cores each, and give SIGNOFF PASS, so every one of the six configurations of release 1.4 is signed off in its recorded run and in its release run.
 
 A ``make handoff`` in the second clone started to build the slice again into the shared ``build/``: a stage's stamp holds the sha256 lines of its inputs, paths included, so another checkout's paths make every stage out of date. It was stopped after two minutes, with the slice's final files written again (equal in content) and its GDS not yet merged. The GDS was restored from the copy that the tops' final stage keeps (``build/dsk_top/final/dsk_slice.gds``, the same SHA-256 as the one the slice's recorded run judged), and every input of the recorded runs of ``dsk_slice``, ``dsk_slice_1125``, ``dsk_top`` and ``dsk_top_eco1`` was checked against the SHA-256 in its report: all equal. The hand-off set was then written with ``make handoff-sdc handoff-files``, which build nothing.
 

@@ -59,7 +59,7 @@ Release 1.4 adds ECO 1, a window-miss status, to the top: the register `WINDOW_M
 | Scan chains 0 to 6 | 366 or 367 flip-flops | 372 or 373 flip-flops; chains 1, 4 and 6 invert (2 and 5 no longer) |
 | Mutants caught, overall / control | 96.7% / 90% | 96.7% / 90% |
 
-Every figure above is from `make signoff SIGNOFF_FLAGS="--record -j 3" SIGNOFF_JOBS=4` on a clean clone (`runs/release_1.4.rst`): each of the six configurations gives SIGNOFF PASS with nothing pending in that recorded run, and the own checks pass on both tops (flat timing at both periods, four-state run, scan shift, budgets and loads of every slice copy, port cells, SLVT share, floorplan, cells added, and the proof that the patched RTL differs from release 1.3's only in the new registers, `core_irq` and `top_read_data[15:0]`). The ECO's targets: every start cell in place but the 100 removed and the 40 new sinks named in `signoff/dsk_top_eco1_frozen.toml`; 444 logic cells added of at most 600; setup within 10 ps of release 1.3's at the top and flat in each grade; hold over 5 ps. The release runs (`--release`) of the slice's and release 1.3's top's four configurations give SIGNOFF PASS; those of the two ECO configurations had passed 27 of 31 checks, none failing, when they were stopped in their mutants and DRC to land the release, so the ECO's top is signed off by its recorded runs only. The locked bench on the patched RTL fails 7 of its 12 runs, each on `STATUS` or `IRQ_ENABLE` bit 6, which it does not model; the ECO's bench patch passes all 12 at both periods and in four states.
+Every figure above is from `make signoff SIGNOFF_FLAGS="--record -j 3" SIGNOFF_JOBS=4` on a clean clone (`runs/release_1.4.rst`): each of the six configurations gives SIGNOFF PASS with nothing pending in that recorded run, and the own checks pass on both tops (flat timing at both periods, four-state run, scan shift, budgets and loads of every slice copy, port cells, SLVT share, floorplan, cells added, and the proof that the patched RTL differs from release 1.3's only in the new registers, `core_irq` and `top_read_data[15:0]`). The ECO's targets: every start cell in place but the 100 removed and the 40 new sinks named in `signoff/dsk_top_eco1_frozen.toml`; 444 logic cells added of at most 600; setup within 10 ps of release 1.3's at the top and flat in each grade; hold over 5 ps. The release runs (`--release`) of all six configurations give SIGNOFF PASS at the release commit, the ECO's two with 32 checks each (record 22 of 22, goals 6 of 6). The locked bench on the patched RTL fails 7 of its 12 runs, each on `STATUS` or `IRQ_ENABLE` bit 6, which it does not model; the ECO's bench patch passes all 12 at both periods and in four states.
 
 Release 1.3 is rebuilt from this commit with `make views-slice`, `make views-top` and `make handoff` (which writes release 1.3's sets and the ECO's beside them), or from its own commit fe8b53a.
 
