@@ -140,4 +140,4 @@ The ECO's own checks in ``make signoff-checks``: ``make eco1-cells`` 444 logic c
 CI
 --
 
-Before: 1,105 s (18.4 min), the landing of release 1.3 as CI reported it; 20.8 min on a clean clone of 08dedc1 measured that session. After: ``.ci/run`` on a clean clone of bb5ab4b with an empty HOME passed 5 of 5 steps in 3,145 s (52.4 min), on cores 12 to 14 at the lowest priority while the recorded run took cores 0 to 11, so its time says little. Against release 1.3's CI, the function group gains the ECO's lock, design, bench, coverage and mutants and gives up the mutants of release 1.3's top, which its recorded and release runs keep. In release 1.3's CI the top's group took about 150 s of bench and 380 s of mutants, and the ECO's group is of the same size, so on a quiet machine CI should take about three minutes more than before, near 21 to 24 min. CI of the landing at afa92cf, on a clean clone of main, then passed in 1,215 s (20.3 min), 110 s more than release 1.3's landing.
+Before: 1,105 s (18.4 min), the landing of release 1.3 as CI reported it; 20.8 min on a clean clone of 08dedc1 measured that session. After: ``.ci/run`` on a clean clone of bb5ab4b with an empty HOME passed 5 of 5 steps in 3,145 s (52.4 min), on cores 12 to 14 at the lowest priority while the recorded run took cores 0 to 11, so its time says little. Against release 1.3's CI, the function group gains the ECO's lock, design, bench, coverage and mutants and gives up the mutants of release 1.3's top, which its recorded and release runs keep. In release 1.3's CI the top's group took about 150 s of bench and 380 s of mutants, and the ECO's group is of the same size, so on a quiet machine CI should take about three minutes more than before, near 21 to 24 min. CI of the landing at afa92cf, on a clean clone of main, then passed in 1,215 s (20.3 min), 110 s more than release 1.3's landing. With the checks added after the release (the four-state run's and the status bit's bad cases), ``.ci/run`` on a clean clone of 076db3a with an empty HOME, with no other run on the machine, passed 5 of 5 steps in 1,319 s (22.0 min).
