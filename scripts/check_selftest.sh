@@ -45,12 +45,16 @@ expect fail "release $platform_lef" "release on the unmodified platform LEFs" $r
 expect fail "release $work/missing.v" "release on a missing netlist" $release $work/missing.v
 
 # slvt share
-expect pass "" "slvt hierarchical netlist" python3 scripts/slvt_share.py $cases/slvt_mixed.v \
+slvt="python3 scripts/slvt_share.py --lef $platform_lef"
+expect pass "" "slvt hierarchical netlist" $slvt $cases/slvt_mixed.v --targets scripts/targets/dsk_slice.json
+expect fail "slvt $cases/slvt_heavy.v: 37.5%" "slvt heavy netlist" $slvt $cases/slvt_heavy.v \
     --targets scripts/targets/dsk_slice.json
-expect fail "slvt" "slvt heavy netlist" python3 scripts/slvt_share.py $cases/slvt_heavy.v \
-    --targets scripts/targets/dsk_slice.json
-expect fail "slvt" "slvt netlist without standard cells" python3 scripts/slvt_share.py \
+expect fail "slvt $cases/release_withdrawn.v: no standard cell" "slvt netlist without standard cells" $slvt \
     $cases/release_withdrawn.v --limit 28
+expect fail "slvt $cases/slvt_spare_clock.v: 30.0% of 10 standard cells" "slvt spare flop on the clock" $slvt \
+    $cases/slvt_spare_clock.v --targets scripts/targets/dsk_slice.json
+expect fail "slvt $cases/slvt_mixed.v: no LEF" "slvt without LEFs" python3 scripts/slvt_share.py \
+    $cases/slvt_mixed.v --targets scripts/targets/dsk_slice.json
 
 # floorplan targets of both levels
 for level in dsk_slice dsk_top; do
@@ -64,6 +68,8 @@ lefs="$lefs --lef $platform_lef/fakeregfile_64x64.lef"
 slice="python3 scripts/floorplan_check.py --targets $cases/floorplan_slice.json $lefs"
 slice_config=$cases/floorplan_slice_config.mk
 expect pass "" "floorplan slice good" $slice --def $cases/floorplan_slice_good.def --config $slice_config --routed
+expect pass "" "floorplan slice with spares" $slice --def $cases/floorplan_slice_spares.def --config $slice_config \
+    --routed
 while read -r name item; do
     expect fail "$item" "floorplan slice $name" $slice --def $cases/floorplan_slice_$name.def --config $slice_config
 done <<'EOF'
@@ -76,6 +82,8 @@ broken_chain scan chains
 unbalanced chain balance
 scan_enable scan enable
 high_wire routing layers
+spare_clock scan chains: 1 faults (1 scan flops on no chain (spare_r00_flop0))
+spare_scan_in scan chains: 1 faults (1 scan flops on no chain (spare_r00_flop0))
 EOF
 expect fail "flow settings" "floorplan slice layer setting" $slice --def $cases/floorplan_slice_good.def \
     --config $cases/floorplan_slice_wrong_layer_config.mk
@@ -114,6 +122,16 @@ expect fail "scan chains" "chain list of a cut chain" $chains --targets $cases/f
 expect pass "" "chain list of the miniature top" $chains --lef $cases/floorplan_block.lef \
     --targets $cases/floorplan_top.json --def $cases/floorplan_top_gated.def \
     --blocks $work/handoff_slice_chains.tsv -o $work/handoff_top_chains.tsv
+expect pass "" "chain list with spares and its netlist" $chains --targets $cases/floorplan_slice.json \
+    --def $cases/floorplan_slice_spares.def --netlist $cases/floorplan_slice_spares.v -o $work/handoff_spare_chains.tsv
+expect fail "scan chains: 1 faults (1 scan flops on no chain" "chain list of a spare flop on the clock" $chains \
+    --targets $cases/floorplan_slice.json --def $cases/floorplan_slice_spare_clock.def -o $work/handoff_spare_chains.tsv
+sed 's/spare_r00_flop0 (.CLK(spare_r00_low)/spare_r00_flop0 (.CLK(clk_root)/' $cases/floorplan_slice_spares.v \
+    >$work/floorplan_slice_spare_clock.v
+expect fail "netlist: $work/floorplan_slice_spare_clock.v has 7 scan flip-flops and 0 spare flops, the DEF 6 and 1" \
+    "chain list of a netlist whose spare flop is clocked" $chains --targets $cases/floorplan_slice.json \
+    --def $cases/floorplan_slice_spares.def --netlist $work/floorplan_slice_spare_clock.v \
+    -o $work/handoff_spare_chains.tsv
 
 # port buffers and don't-use cells
 port_cells() {
@@ -137,6 +155,9 @@ expect fail "ports ports_block cells: no LEF describes mini_slice" "ports macro 
 expect fail "ports ports_block clock inputs: clock ring_clk" "ports clock absent from the netlist" \
     port_cells $block_lef --clock ring_clk $cases/ports_good.v
 expect fail "ports $work/missing.v input" "ports missing netlist" port_cells $block_lef $work/missing.v
+expect pass "" "ports with spares" port_cells $block_lef $cases/ports_spares.v
+expect fail "ports ports_block outputs: 1 port driven by SDFHx1_ASAP7_75t_R, a register" \
+    "ports spare flop clocked and driving a port" port_cells $block_lef $cases/ports_spare_port.v
 
 # port arcs of a timing view
 expect pass "" "view ports every group" "$python" scripts/view_ports.py $cases/view_ports_good.lib
@@ -144,7 +165,8 @@ expect fail "view ports $cases/view_ports_no_link_hold.lib: no hold_rising arc o
     "$python" scripts/view_ports.py $cases/view_ports_no_link_hold.lib
 
 # cells added by an ECO
-eco_cells="python3 scripts/eco_cells.py $cases/eco_cells_start.v"
+eco_lefs="--lef $platform_lef --lef $cases/eco_cells_macro.lef"
+eco_cells="python3 scripts/eco_cells.py $eco_lefs $cases/eco_cells_start.v"
 sed 's/^ assign/ asign/' $cases/eco_cells_eco.v >$work/eco_cells_unparsed.v
 expect pass "" "eco cells good pair" $eco_cells $cases/eco_cells_eco.v --max-added 7
 expect fail "eco cells bound: 7 logic cells added" "eco cells over the bound" $eco_cells $cases/eco_cells_eco.v \
@@ -155,6 +177,12 @@ expect fail "eco cells input: $work/eco_cells_unparsed.v:61: unparsed statement"
     $eco_cells $work/eco_cells_unparsed.v --max-added 600
 expect fail "eco cells input: $work/missing.v: not found" "eco cells missing netlist" \
     $eco_cells $work/missing.v --max-added 600
+spare_eco="python3 scripts/eco_cells.py $eco_lefs $cases/eco_cells_spare_start.v"
+sed 's/spare_r00_flop0 (.CLK(clk)/spare_r00_flop0 (.CLK(spare_r00_low)/' $cases/eco_cells_spare_used.v \
+    >$work/eco_cells_spare_kept.v
+expect pass "" "eco cells with spares kept" $spare_eco $work/eco_cells_spare_kept.v --max-added 7
+expect fail "eco cells bound: 9 logic cells added, 2 of them spares brought into use" "eco cells spare flop clocked" \
+    $spare_eco $cases/eco_cells_spare_used.v --max-added 7
 
 echo "checks: $passed passed, $failed failed"
 [ $failed -eq 0 ]

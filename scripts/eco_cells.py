@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
-"""Cells that an ECO added, removed and resized, from the start's netlist and the ECO's."""
+"""Cells that an ECO added, removed and resized, and spares that it brought into use or left unused,
+from the start's netlist and the ECO's."""
 import argparse
 import os
 import re
 import sys
 from collections import Counter
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
 # escaped names end at white space and may hold a semicolon
@@ -19,6 +22,7 @@ MODULE = re.compile(rf"module\s+({IDENTIFIER})\s*(?:\((?:[^()]++|\([^()]*+\))*+\
 
 PHYSICAL = (("fill", re.compile(r"^FILLER")), ("decap", re.compile(r"^DECAP")), ("tap", re.compile(r"^TAPCELL")))
 CLASSES = ("flip-flops", "repair buffers", "hold cells", "other logic")
+CHANGES = ("added", "removed", "resized", "used", "freed")
 FLIP_FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)")
 BUFFER = re.compile(r"^BUF")
 HOLD = re.compile(r"^HB\d")
@@ -106,6 +110,28 @@ def kind(master):
     return "other logic"
 
 
+# Spares are told by their connections: every input on a tie net and no output in use. A spare
+# that the ECO wires into the design counts as a logic cell added.
+def spare_instances(path, library):
+    import spare_cells
+    try:
+        cells, connections, direction = spare_cells.from_verilog(path, library)
+        return spare_cells.spare_state(cells, connections, direction)
+    except spare_cells.InputError as error:
+        raise InputError(str(error))
+
+
+def read_library(paths):
+    try:
+        import spare_cells
+    except ImportError as error:
+        raise InputError(f"spare cells can't be told apart: {error}")
+    try:
+        return spare_cells.read_library(paths)
+    except spare_cells.InputError as error:
+        raise InputError(str(error))
+
+
 def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
@@ -120,33 +146,48 @@ def main():
     parser.add_argument("eco", help="netlist after the ECO")
     parser.add_argument("--max-added", type=int, required=True, help="most logic cells that the ECO may add")
     parser.add_argument("--tsv", help="write every change as change, class, instance, master, former master")
+    parser.add_argument("--lef", action="append", default=[], help="LEF file or folder, repeatable; the pin "
+                        "directions tell the spare cells")
     args = parser.parse_args()
 
     try:
         start = read_netlist(args.start)
         eco = read_netlist(args.eco)
+        library = read_library(args.lef)
+        start_spares = spare_instances(args.start, library)
+        eco_spares = spare_instances(args.eco, library)
     except InputError as error:
         print(f"FAIL eco cells input: {error}")
         return 1
 
+    def class_of(name, master, spares):
+        return "spares" if display(name) in spares else kind(master)
+
     added = set(eco) - set(start)
     removed = set(start) - set(eco)
-    resized = {name for name in set(start) & set(eco) if start[name] != eco[name]}
-    changes = [("added", kind(eco[name]), name, eco[name], "") for name in added]
-    changes += [("removed", kind(start[name]), name, start[name], "") for name in removed]
-    changes += [("resized", kind(eco[name]), name, eco[name], start[name]) for name in resized]
-    order = {group: index for index, group in enumerate(CLASSES + ("macros", "fill", "decap", "tap"))}
-    changes.sort(key=lambda change: (("added", "removed", "resized").index(change[0]), order[change[1]],
-                                     natural(change[2])))
+    kept = set(start) & set(eco)
+    used = {name for name in kept if display(name) in start_spares and display(name) not in eco_spares}
+    freed = {name for name in kept if display(name) not in start_spares and display(name) in eco_spares}
+    resized = {name for name in kept - used - freed if start[name] != eco[name]}
+    changes = [("added", class_of(name, eco[name], eco_spares), name, eco[name], "") for name in added]
+    changes += [("removed", class_of(name, start[name], start_spares), name, start[name], "") for name in removed]
+    changes += [("resized", class_of(name, eco[name], eco_spares), name, eco[name], start[name]) for name in resized]
+    changes += [("used", kind(eco[name]), name, eco[name], start[name] if start[name] != eco[name] else "")
+                for name in used]
+    changes += [("freed", kind(start[name]), name, eco[name], start[name] if start[name] != eco[name] else "")
+                for name in freed]
+    order = {group: index for index, group in enumerate(CLASSES + ("spares", "macros", "fill", "decap", "tap"))}
+    changes.sort(key=lambda change: (CHANGES.index(change[0]), order[change[1]], natural(change[2])))
     counts = Counter((change, group) for change, group, *_ in changes)
 
-    print(f"eco cells: start {args.start}, {len(start)} cells; ECO {args.eco}, {len(eco)} cells")
-    print(f"{'':16} {'added':>7} {'removed':>7} {'resized':>7}")
-    rows = CLASSES + ("logic", "macros", "fill", "decap", "tap")
-    for group in rows:
-        members = CLASSES if group == "logic" else (group,)
-        figures = [sum(counts[change, member] for member in members) for change in ("added", "removed", "resized")]
-        print(f"{group:16} {figures[0]:>7} {figures[1]:>7} {figures[2]:>7}")
+    print(f"eco cells: start {args.start}, {len(start)} cells, {len(start_spares)} of them spares; "
+          f"ECO {args.eco}, {len(eco)} cells, {len(eco_spares)} of them spares")
+    print(f"{'':16}" + "".join(f" {change:>7}" for change in CHANGES))
+    rows = CLASSES + ("logic", "spares", "macros", "fill", "decap", "tap")
+    for row in rows:
+        members = CLASSES if row == "logic" else (row,)
+        figures = [sum(counts[change, member] for member in members) for change in CHANGES]
+        print(f"{row:16}" + "".join(f" {figure:>7}" for figure in figures))
 
     # physical cells are counted above only
     for change, group, name, master, former in changes:
@@ -161,11 +202,13 @@ def main():
             for change in changes:
                 handle.write("\t".join((*change[:2], display(change[2]), *change[3:])) + "\n")
 
-    logic_added = sum(counts["added", group] for group in CLASSES)
+    brought = sum(counts["used", group] for group in CLASSES)
+    logic_added = sum(counts["added", group] for group in CLASSES) + brought
+    text = f"{logic_added} logic cells added, {brought} of them spares brought into use"
     if logic_added > args.max_added:
-        print(f"FAIL eco cells bound: {logic_added} logic cells added, more than {args.max_added}")
+        print(f"FAIL eco cells bound: {text}, more than {args.max_added}")
         return 1
-    print(f"PASS eco cells: {logic_added} logic cells added, at most {args.max_added}")
+    print(f"PASS eco cells: {text}, at most {args.max_added}")
     return 0
 
 

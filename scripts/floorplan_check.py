@@ -64,6 +64,19 @@ def endpoint_name(end):
     return end[1]
 
 
+def spare_instances(design, library):
+    # the spare library reads this module in turn, so it is loaded only when needed
+    try:
+        import spare_cells
+    except ImportError as error:
+        raise InputError(f"spare cells can't be told apart: {error}")
+    try:
+        cells, connections, direction = spare_cells.from_def(design, library)
+        return spare_cells.spare_state(cells, connections, direction)
+    except spare_cells.InputError as error:
+        raise InputError(str(error))
+
+
 def examples(items, count=4):
     items = list(items)
     text = ", ".join(str(item) for item in items[:count])
@@ -466,6 +479,14 @@ class Check:
         self.drivers = {}
         self.kinds = {}
         self.sources = {}
+        self.spare_set = None
+
+    # Spares are told by their connections, never by name: every input on a tie net and no output
+    # in use. A spare wired into the design is held to the rules of a working cell.
+    def spares(self):
+        if self.spare_set is None:
+            self.spare_set = spare_instances(self.design, self.library)
+        return self.spare_set
 
     def report(self, name, passed, text):
         self.results.append(passed)
@@ -976,9 +997,12 @@ class Check:
                 members.append(instance)
                 net = self.flop_output(instance)
             self.chains[chain] = members
-        flops = [name for name, component in self.design.components.items() if SCAN_FLOP.match(component.master)]
+        spares = self.spares()
+        flops = [name for name, component in self.design.components.items()
+                 if SCAN_FLOP.match(component.master) and name not in spares]
         others = [name for name, component in self.design.components.items()
-                  if FLOP.match(component.master) and not SCAN_FLOP.match(component.master)]
+                  if FLOP.match(component.master) and not SCAN_FLOP.match(component.master) and name not in spares]
+        spare_flops = [name for name in spares if FLOP.match(self.design.components[name].master)]
         loose = [name for name in flops if name not in owner]
         if loose:
             problems.append(f"{len(loose)} scan flops on no chain ({examples(loose, 3)})")
@@ -989,7 +1013,8 @@ class Check:
             self.report("scan chains", False, f"{len(problems)} faults ({examples(problems)})")
         else:
             self.report("scan chains", True, f"{rule['chains']} chains of {lengths} flops hold all "
-                        f"{len(flops):,} scan flops ({len(others)} other flops off the chains)")
+                        f"{len(flops):,} scan flops ({len(spare_flops)} spare flops aside, {len(others)} other "
+                        f"flops off the chains)")
 
     def chain_balance(self):
         rule = self.targets["scan"]
@@ -1027,7 +1052,10 @@ class Check:
 
     def scan_enable(self):
         rule = self.targets["scan"]
-        flops = [name for name, component in self.design.components.items() if SCAN_FLOP.match(component.master)]
+        spares = self.spares()
+        flops = [name for name, component in self.design.components.items()
+                 if SCAN_FLOP.match(component.master) and name not in spares]
+        aside = sum(1 for name in spares if SCAN_FLOP.match(self.design.components[name].master))
         wrong = []
         for instance in flops:
             root = self.source(self.design.connections.get((instance, "SE")), False)
@@ -1039,7 +1067,8 @@ class Check:
             self.report("scan enable", False, f"{len(wrong)} scan flops not on {rule['scan_enable']} "
                         f"({examples(wrong)})")
         else:
-            self.report("scan enable", True, f"{len(flops):,} SE pins reach {rule['scan_enable']} through buffers")
+            self.report("scan enable", True, f"{len(flops):,} SE pins reach {rule['scan_enable']} through buffers, "
+                        f"{aside} spare flops aside")
 
     def block_chains(self):
         rule = self.targets["scan"].get("block_chains")

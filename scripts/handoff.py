@@ -11,8 +11,15 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
 from floorplan_check import read_make_settings  # noqa: E402
 
-# folders of the set and the cell that each holds: release 1.3's two levels and the top after ECO 1
-FOLDERS = {"dsk_slice": "dsk_slice", "dsk_top": "dsk_top", "dsk_top_eco1": "dsk_top"}
+# folders of the set and the cell that each holds: release 1.3's two levels, the top after ECO 1,
+# and release 1.5's two levels with spare cells, each slice ahead of the tops built on it
+FOLDERS = {"dsk_slice": "dsk_slice", "dsk_top": "dsk_top", "dsk_top_eco1": "dsk_top",
+           "dsk_slice_spares": "dsk_slice", "dsk_top_spares": "dsk_top"}
+# each top's slice folder in the set, and the copies of that slice's views that the top was built on
+TOP_SLICES = {"dsk_top": ("dsk_slice", "dsk_top/slice"), "dsk_top_eco1": ("dsk_slice", "dsk_top/slice"),
+              "dsk_top_spares": ("dsk_slice_spares", "dsk_top_spares/slice")}
+SPARE_FOLDERS = ("dsk_slice_spares", "dsk_top_spares")
+SPARE_LIST_COLUMNS = ("instance", "cell")
 CORNERS = ("slow", "fast", "typical")
 MODES = ("func", "shift")
 # written constraints of the set: name, mode of constraints/LEVEL_MODE.sdc, speed grade
@@ -91,6 +98,9 @@ class Assembly:
     def output(self, folder, name=""):
         return os.path.join(self.out, folder, name)
 
+    def slice_copy(self, folder, name=""):
+        return os.path.join(self.build, TOP_SLICES[folder][1], name)
+
     # the files that are copied, by their name in the set
     def copies(self, folder):
         level = FOLDERS[folder]
@@ -103,12 +113,14 @@ class Assembly:
         files[f"{level}_pins.tsv"] = self.views(folder, f"{level}_pins.tsv")
         for name, _, _ in SDC_FILES:
             files[f"{level}_{name}.sdc"] = os.path.join(self.build, "handoff_sdc", f"{folder}_{name}.sdc")
+        if folder in SPARE_FOLDERS:
+            files[f"{level}_spares.tsv"] = self.final(folder, "spares.tsv")
         return files
 
     def generated(self, folder):
         return [f"{FOLDERS[folder]}_scan_chains.tsv"]
 
-    # inputs read but not handed on; every top is built on the slice views of release 1.3's top
+    # inputs read but not handed on, a top's own copies of its slice's views among them
     def readings(self, folder):
         level = FOLDERS[folder]
         files = [self.final(folder, f"{level}.def"), os.path.join(self.build, folder, "views.stamp"),
@@ -116,7 +128,7 @@ class Assembly:
         files += [os.path.join(ROOT, "constraints", f"{level}_{mode}.sdc") for mode in MODES]
         files.append(GRADE_TABLE)
         if level == "dsk_top":
-            files += [os.path.join(self.build, "dsk_top", "slice", name) for name in
+            files += [self.slice_copy(folder, name) for name in
                       ("dsk_slice.lef", "dsk_slice.lib", "dsk_slice_fast.lib", "dsk_slice_typical.lib")]
             files.append(self.final(folder, "dsk_slice.gds"))
         return files
@@ -181,13 +193,13 @@ class Assembly:
 
     # the top's own copies of the slice's views and its merged slice layout
     def top_on_slice(self, folder):
-        used = os.path.join(self.build, "dsk_top", "slice")
-        pairs = [(os.path.join(used, "dsk_slice.lef"), self.output("dsk_slice", "dsk_slice.lef")),
-                 (os.path.join(used, "dsk_slice.lib"), self.output("dsk_slice", "dsk_slice_slow.lib"))]
+        handed = TOP_SLICES[folder][0]
+        pairs = [(self.slice_copy(folder, "dsk_slice.lef"), self.output(handed, "dsk_slice.lef")),
+                 (self.slice_copy(folder, "dsk_slice.lib"), self.output(handed, "dsk_slice_slow.lib"))]
         for corner in ("fast", "typical"):
             name = f"dsk_slice_{corner}.lib"
-            pairs.append((os.path.join(used, name), self.output("dsk_slice", name)))
-        pairs.append((self.final(folder, "dsk_slice.gds"), self.output("dsk_slice", "dsk_slice.gds")))
+            pairs.append((self.slice_copy(folder, name), self.output(handed, name)))
+        pairs.append((self.final(folder, "dsk_slice.gds"), self.output(handed, "dsk_slice.gds")))
         differing = []
         for used, handed in pairs:
             if not (os.path.isfile(used) and os.path.isfile(handed)):
@@ -310,9 +322,59 @@ class Assembly:
                    "--netlist", self.output(folder, f"{level}.v"),
                    "-o", self.output(folder, f"{level}_scan_chains.tsv"), "--generator", TARGET]
         if level == "dsk_top":
-            command += ["--lef", os.path.join(self.build, "dsk_top", "slice", "dsk_slice.lef"),
-                        "--blocks", self.output("dsk_slice", "dsk_slice_scan_chains.tsv")]
+            command += ["--lef", self.slice_copy(folder, "dsk_slice.lef"),
+                        "--blocks", self.output(TOP_SLICES[folder][0], "dsk_slice_scan_chains.tsv")]
         self.run("scan chains", command)
+
+    # The spare list must name cells of the handed netlist with their masters, and hold every cell
+    # that the netlist leaves in spare state, told by its connections.
+    def spare_list(self, folder):
+        level = FOLDERS[folder]
+        path = self.output(folder, f"{level}_spares.tsv")
+        netlist = self.output(folder, f"{level}.v")
+        if not (os.path.isfile(path) and os.path.isfile(netlist)):
+            self.report("spares", False, f"{folder}: {shown(path)} or {shown(netlist)} missing")
+            return
+        lefs = [os.path.join(self.build, "kit", "asap7", "lef")]
+        if level == "dsk_top":
+            lefs.append(self.slice_copy(folder, "dsk_slice.lef"))
+        try:
+            import spare_cells
+            library = spare_cells.read_library(lefs)
+            cells, connections, direction = spare_cells.from_verilog(netlist, library)
+            spares = spare_cells.spare_state(cells, connections, direction)
+        except ImportError as error:
+            self.report("spares", False, f"{folder}: spare cells can't be told apart: {error}")
+            return
+        except (spare_cells.InputError, OSError) as error:
+            self.report("spares", False, f"{folder}: {error}")
+            return
+        with open(path, errors="replace") as handle:
+            rows = [line.rstrip("\n").split("\t") for line in handle if line.strip()]
+        problems = []
+        if not rows or tuple(rows[0][:len(SPARE_LIST_COLUMNS)]) != SPARE_LIST_COLUMNS:
+            problems.append(f"the header does not begin with {' '.join(SPARE_LIST_COLUMNS)}")
+            rows = rows[:1]
+        listed = {}
+        for row in rows[1:]:
+            if len(row) < 2 or row[0] in listed:
+                problems.append(f"unreadable or repeated row '{' '.join(row)[:60]}'")
+                continue
+            listed[row[0]] = row[1]
+            if row[0] not in cells:
+                problems.append(f"{row[0]} is not in {shown(netlist)}")
+            elif cells[row[0]] != row[1]:
+                problems.append(f"{row[0]} is {cells[row[0]]} in the netlist, not {row[1]}")
+        unlisted = sorted(name for name in spares if name not in listed)
+        if unlisted:
+            problems.append(f"{len(unlisted)} cells in spare state not listed ({', '.join(unlisted[:3])})")
+        if not listed:
+            problems.append("no spare listed")
+        if problems:
+            self.report("spares", False, f"{folder}: {'; '.join(problems[:4])}")
+        else:
+            self.report("spares", True, f"{folder}: {len(listed)} cells listed, {len(spares)} of them in spare "
+                        f"state in {shown(netlist)}")
 
     # The layout must hold every macro of the netlist, and a block's own layout, not only its
     # outline. The kit has no layout for the memories, which stay empty cells.
@@ -414,8 +476,9 @@ class Assembly:
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Assemble the hand-off set of both levels and of the top after "
-                                     "ECO 1 from their final layouts and views, check it and write its manifest.")
+    parser = argparse.ArgumentParser(description="Assemble the hand-off set of both levels, of the top after "
+                                     "ECO 1 and of both levels with spare cells from their final layouts and views, "
+                                     "check it and write its manifest.")
     parser.add_argument("--out", required=True, help="folder of the set")
     parser.add_argument("--build", default=os.path.join(ROOT, "build"), help="build folder to take the files from")
     parser.add_argument("--pin-orders", default=os.path.join(ROOT, "views"), help="folder of the committed pin orders")
@@ -433,9 +496,8 @@ def main():
         assembly.copy(folder)
     for folder in FOLDERS:
         assembly.views_current(folder)
-    for folder, level in FOLDERS.items():
-        if level == "dsk_top":
-            assembly.top_on_slice(folder)
+    for folder in TOP_SLICES:
+        assembly.top_on_slice(folder)
 
     for folder in FOLDERS:
         assembly.pin_order(folder)
@@ -443,6 +505,8 @@ def main():
         assembly.grades(folder)
         assembly.chains(folder)
         assembly.layout(folder)
+        if folder in SPARE_FOLDERS:
+            assembly.spare_list(folder)
     shutil.copy2(os.path.join(ROOT, "scripts", "kit_setup.sh"), os.path.join(assembly.out, "kit_setup.sh"))
     assembly.release()
     files = assembly.complete()

@@ -11,17 +11,21 @@ work=$(realpath "$work")
 
 # scratch_tree FOLDER: links to every input of the assembly, and copies of the pin orders
 scratch_tree() {
-  local folder=$1 level
+  local folder=$1 level top
   rm -rf "${folder:?}"
-  mkdir -p "$folder/build/dsk_slice" "$folder/build/dsk_top" "$folder/build/dsk_top_eco1" "$folder/views"
-  for level in dsk_slice dsk_top dsk_top_eco1; do
+  mkdir -p "$folder/views"
+  for level in dsk_slice dsk_top dsk_top_eco1 dsk_slice_spares dsk_top_spares; do
     [ -d "$build/$level/final" ] && [ -d "$build/$level/views" ] || return 1
+    mkdir -p "$folder/build/$level"
     cp -rs "$build/$level/final" "$build/$level/views" "$folder/build/$level/" || return 1
     ln -s "$build/$level/views.stamp" "$folder/build/$level/views.stamp"
   done
   cp views/dsk_slice_pins.tsv views/dsk_top_pins.tsv "$folder/views/"
-  cp -rs "$build/dsk_top/slice" "$build/handoff_sdc" "$folder/build/" || return 1
-  mv "$folder/build/slice" "$folder/build/dsk_top/slice"
+  # each top's copies of the slice views that it was built on
+  for top in dsk_top dsk_top_spares; do
+    cp -rs "$build/$top/slice" "$folder/build/$top/" || return 1
+  done
+  cp -rs "$build/handoff_sdc" "$folder/build/" || return 1
   ln -s "$build/kit" "$folder/build/kit"
 }
 
@@ -31,7 +35,7 @@ assemble() {
     HANDOFF_PIN_ORDERS="$1/views" > "$1/handoff.log" 2>&1
 }
 
-scratch_tree "$work/clean" || { echo "handoff-selftest: no final files or views of both levels and the ECO top in $build"; exit 1; }
+scratch_tree "$work/clean" || { echo "handoff-selftest: no final files or views of both levels, the ECO top and both spare levels in $build"; exit 1; }
 if ! assemble "$work/clean"; then
   grep -e '^FAIL' -e '^handoff:' "$work/clean/handoff.log"
   echo "handoff-selftest: the undamaged set fails, so no case can show its own fault"

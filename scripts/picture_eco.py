@@ -13,16 +13,21 @@ def main():
                                      "marked over it.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[], help="LEF file, repeatable, technology first")
-    parser.add_argument("--cells", required=True, help="table of the ECO's cells (scripts/eco_cells.py --tsv)")
+    parser.add_argument("--cells", required=True, help="table of the ECO's cells (scripts/eco_cells.py --tsv), "
+                        "or a list of spare cells (scripts/spare_check.py --list)")
     parser.add_argument("--width", type=int, default=2400)
     parser.add_argument("-o", "--output", required=True)
     options = parser.parse_args()
 
     added = set()
     with open(options.cells) as handle:
+        spare_list = handle.readline().startswith("instance\t")
+        handle.seek(0)
         for line in handle:
             words = line.rstrip("\n").split("\t")
-            if len(words) >= 3 and words[0] == "added":
+            if spare_list and words[0] != "instance" and len(words) >= 3:
+                added.add(words[0])
+            elif len(words) >= 3 and words[0] == "added":
                 added.add(words[2])
     if not added:
         print(f"picture: no added cells in {options.cells}")

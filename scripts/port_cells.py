@@ -354,6 +354,21 @@ def constant_bits(match, number):
     return [f"1'b{'x' if bit in 'xz?' else bit}" for bit in bits]
 
 
+# Spares are told by their connections: every input on a tie net and no output in use. A spare
+# wired into the design is judged as a working cell.
+def spare_instances(path, lef_paths):
+    try:
+        import spare_cells
+    except ImportError as error:
+        raise InputError(f"spare cells can't be told apart: {error}")
+    try:
+        library = spare_cells.read_library(lef_paths)
+        cells, connections, direction = spare_cells.from_verilog(path, library)
+        return spare_cells.spare_state(cells, connections, direction)
+    except spare_cells.InputError as error:
+        raise InputError(str(error))
+
+
 # judgement
 
 class Check:
@@ -426,6 +441,17 @@ def main():
             drivers[root].append((name, cell))
     for (cell, pin), names in sorted(missing.items()):
         check.fail("cells", f"{cell} has no pin {pin} in its LEF ({plural(len(names), 'instance')}: {listed(names)})")
+
+    # spares, once every cell is described
+    spares = set()
+    if not check.failed:
+        try:
+            spares = spare_instances(options.netlist, options.lef)
+        except (InputError, OSError) as error:
+            check.fail("input", str(error))
+            return 1
+    spare_masters = Counter(cell for name, cell in netlist.instances.items() if display(name) in spares)
+    check.summary("spare cells", f"{counted(spare_masters) or 'none'}, judged as cells off the ports")
 
     # ports by net
     port_bits = {}
@@ -561,6 +587,7 @@ def main():
     # don't-use cells anywhere
     dont_use = Counter()
     held = Counter()
+    spare_delay = Counter()
     refused = defaultdict(list)
     for name, cell in netlist.instances.items():
         if not any(fnmatch.fnmatchcase(cell, pattern) for pattern in patterns):
@@ -568,14 +595,18 @@ def main():
         dont_use[cell] += 1
         if not DELAY.match(cell):
             refused[cell].append(name)
+        elif display(name) in spares:
+            spare_delay[cell] += 1
         elif name not in port_cells:
             held[cell] += 1
         elif name not in output_cells and name not in input_cells:
             # delay cells at a clock input, which the ports above leave unjudged
             refused[cell].append(name)
-    at_ports = sum(dont_use.values()) - sum(held.values()) - sum(len(names) for names in refused.values())
+    at_ports = (sum(dont_use.values()) - sum(held.values()) - sum(spare_delay.values())
+                - sum(len(names) for names in refused.values()))
     check.summary("don't-use cells", counted(dont_use) or "none")
-    check.summary("hold inserts", f"{counted(held) or 'none'}, besides {plural(at_ports, 'delay cell')} at the ports")
+    check.summary("hold inserts", f"{counted(held) or 'none'}, besides {plural(at_ports, 'delay cell')} at the ports "
+                  f"and {plural(sum(spare_delay.values()), 'spare delay cell')} aside")
     for cell, names in sorted(refused.items(), key=lambda item: (-len(item[1]), item[0])):
         check.fail("don't-use cells", f"{plural(len(names), 'instance')} of {cell}: {listed(names)}")
 

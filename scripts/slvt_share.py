@@ -1,9 +1,13 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import re
 import sys
+import tempfile
 from collections import Counter
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 STANDARD_CELL = re.compile(r"^(.+)_ASAP7_75t_(SL|L|R|SRAM)$")
 FILL_OR_TAP = re.compile(r"^(FILLER|DECAP|TAPCELL)")
@@ -69,11 +73,12 @@ def instances_of(statement):
     index = 1
     if index < len(statement) and statement[index][0] == "#":
         index = skip_group(statement, index + 1)
-    count = 0
+    spans = []
     while index < len(statement):
         name = statement[index][0]
         if not re.match(r"^(\\\S+|[A-Za-z_][\w$]*)$", name):
             raise InputError(f"unreadable statement at line {statement[0][1]}")
+        start = index
         index += 1
         if index < len(statement) and statement[index][0] == "[":
             while statement[index][0] != "]":
@@ -82,12 +87,12 @@ def instances_of(statement):
         if index >= len(statement) or statement[index][0] != "(":
             raise InputError(f"unreadable statement at line {statement[0][1]}")
         index = skip_group(statement, index)
-        count += 1
+        spans.append((start, index))
         if index < len(statement):
             if statement[index][0] != ",":
                 raise InputError(f"unreadable statement at line {statement[0][1]}")
             index += 1
-    return cell, count
+    return cell, spans
 
 
 def read_netlist(path):
@@ -109,8 +114,8 @@ def read_netlist(path):
             keyword = statement[0][0]
             if keyword in DECLARATIONS:
                 continue
-            cell, count = instances_of(statement)
-            counts[cell] += count
+            cell, spans = instances_of(statement)
+            counts[cell] += len(spans)
         while tokens[index][0] != "endmodule":
             index += 1
         index += 1
@@ -141,6 +146,76 @@ def flatten(modules, top):
     return leaves(top, frozenset())
 
 
+# each module as text again, one instance a statement, for the reader of flat netlists
+def module_texts(path):
+    tokens = tokens_of(path)
+    texts = {}
+    index = 0
+    while index < len(tokens):
+        start = index
+        while tokens[index][0] != ";":
+            index += 1
+        lines = [" ".join(token for token, _ in tokens[start:index + 1])]
+        for statement in statements(tokens, index + 1):
+            if not statement:
+                continue
+            words = [token for token, _ in statement]
+            if words[0] in DECLARATIONS:
+                lines.append(" ".join(words) + " ;")
+                continue
+            cell, spans = instances_of(statement)
+            for first, last in spans:
+                lines.append(" ".join([cell] + words[first:last]) + " ;")
+        while tokens[index][0] != "endmodule":
+            index += 1
+        index += 1
+        texts[tokens[start + 1][0]] = "\n".join(lines + ["endmodule"]) + "\n"
+    return texts
+
+
+# Cells in spare state, by module and master. A netlist of several modules is judged a module at
+# a time, each module's ports standing for the logic outside it, so a spare whose ties or loads
+# cross a module port counts as a working cell.
+def spares_of(path, modules, lef_paths):
+    try:
+        import spare_cells
+    except ImportError as error:
+        raise InputError(f"spare cells can't be told apart: {error}")
+    found = {}
+    try:
+        library = spare_cells.read_library(lef_paths)
+        if len(modules) == 1:
+            cells, connections, direction = spare_cells.from_verilog(path, library)
+            spares = spare_cells.spare_state(cells, connections, direction)
+            return {next(iter(modules)): Counter(cells[name] for name in spares)}
+
+        with tempfile.TemporaryDirectory() as folder:
+            files = {}
+            for name, module in module_texts(path).items():
+                files[name] = os.path.join(folder, f"module{len(files)}.v")
+                with open(files[name], "w") as handle:
+                    handle.write(module)
+            for name, module_path in files.items():
+                try:
+                    module = spare_cells.port_cells.Netlist(module_path)
+                except spare_cells.port_cells.InputError as error:
+                    raise InputError(f"module {name}: {error}")
+                macro = spare_cells.floorplan_check.Macro(name)
+                macro.pins = {spare_cells.port_cells.display(bit): way.upper()
+                              for port, way in module.ports.items() for bit in module.bits_of(port)}
+                library.macros[name] = macro
+            for name, module_path in files.items():
+                cells, connections, direction = spare_cells.from_verilog(module_path, library)
+                spares = spare_cells.spare_state(cells, connections, direction)
+                found[name] = Counter(cells[instance] for instance in spares if cells[instance] not in modules)
+    except spare_cells.InputError as error:
+        raise InputError(str(error))
+    for name in modules:
+        if name not in found:
+            raise InputError(f"module {name} not found for the spare cells")
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description="Report the share of SLVT standard cells in a netlist, "
                                      "macros, fill and taps excluded, and fail above the limit.")
@@ -148,6 +223,8 @@ def main():
     parser.add_argument("--top", help="top module, if the netlist holds more than one uninstantiated module")
     parser.add_argument("--limit", type=float, help="largest SLVT share in percent")
     parser.add_argument("--targets", help="targets JSON of the level, for its slvt_max_percent")
+    parser.add_argument("--lef", action="append", default=[], help="LEF file or folder, repeatable; the pin "
+                        "directions tell the spare cells, which are left out of the share")
     options = parser.parse_args()
 
     try:
@@ -167,7 +244,14 @@ def main():
             top = roots[0]
         if top not in modules:
             raise InputError(f"no module {top}")
-        cells = flatten(modules, top)
+        if not options.lef:
+            raise InputError("no LEF given, so the spare cells can't be told apart")
+        spares = spares_of(options.netlist, modules, options.lef)
+        working = {name: counts - spares[name] for name, counts in modules.items()}
+        spare_tree = {name: spares[name] + Counter({cell: count for cell, count in counts.items() if cell in modules})
+                      for name, counts in modules.items()}
+        cells = flatten(working, top)
+        spare_totals = flatten(spare_tree, top)
     except (InputError, OSError, KeyError, ValueError, IndexError) as error:
         print(f"FAIL slvt {options.netlist}: {error}")
         return 1
@@ -190,9 +274,10 @@ def main():
     share = 100.0 * threshold["SL"] / standard
     mix = ", ".join(f"{name} {threshold[name]:,}" for name in ("SL", "L", "R", "SRAM") if threshold[name])
     passed = share <= limit
+    aside = sum(count for cell, count in spare_totals.items() if cell not in modules)
     print(f"{'PASS' if passed else 'FAIL'} slvt {options.netlist}: {share:.1f}% of {standard:,} standard cells "
-          f"in {top} are SLVT (limit {limit:g}%; {mix}; {other:,} macros and other cells and "
-          f"{fill:,} fill and tap cells not counted)")
+          f"in {top} are SLVT (limit {limit:g}%; {mix}; {other:,} macros and other cells, "
+          f"{fill:,} fill and tap cells and {aside:,} spare cells not counted)")
     return 0 if passed else 1
 
 
