@@ -69,7 +69,15 @@ $(CELLS): $(CELL_SOURCES)
 NETLIST_STAGES ?= final route cts place
 SLICE_NETLIST ?= $(firstword $(wildcard $(foreach stage,$(NETLIST_STAGES),$(PROJECT_ROOT)/build/dsk_slice/$(stage)/dsk_slice.v)))
 TOP_NETLIST ?= $(firstword $(wildcard $(foreach stage,$(NETLIST_STAGES),$(PROJECT_ROOT)/build/dsk_top/$(stage)/dsk_top.v)))
-scan_flops = $$(grep -c '^ *SDFH' $(1))
+
+# Scan flip-flops in use, from the netlist and LEFs, for the bench to find on the chains. Spares
+# are told by their connections, so a spare wired into the logic is counted and must be on a chain.
+# $(call scan_flops,netlist,LEF files or folders)
+PYTHON ?= python3
+SCAN_LEFS ?= $(PROJECT_ROOT)/build/kit/asap7/lef
+SCAN_SLICE_LEF ?= $(PROJECT_ROOT)/build/dsk_top/slice/dsk_slice.lef
+SCAN_CASE_LEFS ?= $(FLOW_HOME)/platforms/asap7/lef
+scan_flops = $$($(PYTHON) $(PROJECT_ROOT)/scripts/scan_flops.py $(addprefix --lef ,$(2)) $(1))
 
 # A broken chain never settles, so the run stops after as many cycles as the level has scan
 # flip-flops, which no chain can exceed.
@@ -79,7 +87,7 @@ scan_shift = $(SIM) --seed $(SEED) -nospecify +define+SCAN_DUT=$(2) -G CHAINS=$(
 
 scan-shift-slice: $(CELLS)
 	@test -f "$(SLICE_NETLIST)" || { echo "scan-shift-slice: no slice netlist under build/dsk_slice/{$(NETLIST_STAGES)}"; exit 1; }
-	cd $(CHECKS_BUILD) && flops=$(call scan_flops,$(SLICE_NETLIST)) && \
+	cd $(CHECKS_BUILD) && flops=$(call scan_flops,$(SLICE_NETLIST),$(SCAN_LEFS)) && \
 	  $(call scan_shift,$(SLICE_NETLIST),dsk_slice,8) \
 	  +scan_flops=$$flops +shift_limit=$$((flops + 256)) > scan_slice.log 2>&1; echo "exit $$?" >> scan_slice.log
 	@echo "netlist: $(SLICE_NETLIST)"
@@ -88,20 +96,23 @@ scan-shift-slice: $(CELLS)
 scan-shift-top: $(CELLS)
 	@test -f "$(TOP_NETLIST)" || { echo "scan-shift-top: no top netlist under build/dsk_top/{$(NETLIST_STAGES)}"; exit 1; }
 	@test -f "$(SLICE_NETLIST)" || { echo "scan-shift-top: no slice netlist under build/dsk_slice/{$(NETLIST_STAGES)}"; exit 1; }
-	cd $(CHECKS_BUILD) && top=$(call scan_flops,$(TOP_NETLIST)) && slice=$(call scan_flops,$(SLICE_NETLIST)) && \
+	cd $(CHECKS_BUILD) && top=$(call scan_flops,$(TOP_NETLIST),$(SCAN_LEFS) $(SCAN_SLICE_LEF)) && \
+	  slice=$(call scan_flops,$(SLICE_NETLIST),$(SCAN_LEFS)) && \
 	  $(call scan_shift,$(SLICE_NETLIST) $(TOP_NETLIST),dsk_top,40) -G RING=1 \
 	  +scan_flops=$$((top + 4 * slice)) +shift_limit=$$((top + slice + 256)) > scan_top.log 2>&1; echo "exit $$?" >> scan_top.log
 	@echo "netlists: $(TOP_NETLIST) $(SLICE_NETLIST)"
 	@$(call sim_result,$(CHECKS_BUILD)/scan_top.log,scan shift: PASS)
 
-# Each hand-written netlist must fail on its own fault: chain 1 cut, or a flip-flop left off
-# chain 1 so that the chains hold fewer than the netlist.
-SCAN_CASES := scan_broken_chain scan_skipped_flop
+# Each hand-written netlist must fail on its own fault: chain 1 cut, a flip-flop left off chain 1
+# so that the chains hold fewer than the netlist, or a spare flip-flop clocked by the core clock
+# and off the chains beside one left in spare state, which alone is not counted.
+SCAN_CASES := scan_broken_chain scan_skipped_flop scan_spare_clock
 scan_broken_chain_fault := chain 1: scan_out does not repeat
 scan_skipped_flop_fault := the chains hold 6 flip-flops, the netlist has 7
+scan_spare_clock_fault := the chains hold 6 flip-flops, the netlist has 7
 
 define scan_case
-	@cd $(CHECKS_BUILD)/selftest && netlist=$(PROJECT_ROOT)/tests/cases/$(1).v && flops=$$(grep -c '^ *SDFH' $$netlist) && \
+	@cd $(CHECKS_BUILD)/selftest && netlist=$(PROJECT_ROOT)/tests/cases/$(1).v && flops=$(call scan_flops,$$netlist,$(SCAN_CASE_LEFS)) && \
 	  $(call scan_shift,$$netlist,$(1),2) +scan_flops=$$flops +shift_limit=$$((flops + 256)) > $(1).log 2>&1; \
 	  echo "exit $$?" >> $(1).log
 	@grep -v -e ': warning' -e '^ *Time:' $(CHECKS_BUILD)/selftest/$(1).log

@@ -8,3 +8,4 @@ include $(TOOLS_DIR)/checks.mk
 include $(wildcard $(TOOLS_DIR)/sim.mk)
 include $(TOOLS_DIR)/handoff.mk
 include $(TOOLS_DIR)/eco.mk
+include $(TOOLS_DIR)/spares.mk
