@@ -18,7 +18,8 @@ test:
 	bash scripts/test_steps.sh test-checks test-function test-flow test-early test-floorplan
 
 # the project's own checks on their good and bad cases
-test-checks: xprop xprop-selftest scan-shift-selftest xprop-eco1 xprop-eco1-selftest eco1-status eco1-status-selftest
+test-checks: xprop xprop-selftest scan-shift-selftest xprop-eco1 xprop-eco1-selftest eco1-status eco1-status-selftest \
+  spares-check-selftest
 	bash scripts/check_selftest.sh
 
 # Specification lock, design description, bench, coverage and mutants of the slice, of release
@@ -38,7 +39,8 @@ test-function:
 # the slice through global placement, then equivalence of its netlist with the RTL
 test-flow: place-slice gate-slice gate-slice-selftest equivalence-slice
 	$(PYTHON) scripts/release_check.py build/dsk_slice/synth/dsk_slice.v build/dsk_slice/place/dsk_slice.v
-	$(PYTHON) scripts/slvt_share.py build/dsk_slice/place/dsk_slice.v --targets scripts/targets/dsk_slice.json
+	$(PYTHON) scripts/slvt_share.py build/dsk_slice/place/dsk_slice.v --targets scripts/targets/dsk_slice.json \
+	  --lef build/kit/asap7/lef
 
 # constraints and taps of each level before routing
 test-early: place-slice synth-top
@@ -54,8 +56,9 @@ test-floorplan: place-slice
 # every level from the checkout to GDS, then the sign-off command and the project's own checks
 .PHONY: signoff signoff-slice signoff-top signoff-checks
 
-# The top chooses the slice's views or their stand-in when make reads its rules, so each level
-# runs in a make of its own, the top's after the slice's views exist.
+# Release 1.5: the slice and the top after ECO 1 with spare cells. The top chooses the slice's
+# views or their stand-in when make reads its rules, so each level runs in a make of its own,
+# the top's after the slice's views exist.
 signoff:
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
@@ -68,8 +71,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 1
 
 # both speed grades judge the same layout: the 1.0625 GHz configuration and the 1.125 GHz one
-SLICE_CONFIGURATIONS := dsk_slice dsk_slice_1125
-signoff-slice: final-slice views-slice
+SLICE_CONFIGURATIONS := dsk_slice_spares dsk_slice_1125_spares
+signoff-slice: final-slice views-slice final-slice-spares views-slice-spares
 	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-configuration-,$(SLICE_CONFIGURATIONS))
 
 .PHONY: slice-views-present
@@ -77,9 +80,8 @@ slice-views-present:
 	@test -f build/dsk_slice/views/dsk_slice.lef -a -f build/dsk_slice/views/dsk_slice_slow.lib || \
 	  { echo "signoff-top: no views of the routed slice in build/dsk_slice/views; run make signoff-slice first"; exit 1; }
 
-# Release 1.3's top and the top after ECO 1, each at both grades.
-TOP_CONFIGURATIONS := dsk_top dsk_top_1125 dsk_top_eco1 dsk_top_1125_eco1
-signoff-top: slice-views-present views-top final-top-eco1 views-top-eco1 eco1-frozen-check
+TOP_CONFIGURATIONS := dsk_top_spares dsk_top_1125_spares
+signoff-top: slice-views-present views-top-spares
 	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-configuration-,$(TOP_CONFIGURATIONS))
 
 signoff-configuration-%:
@@ -87,10 +89,28 @@ signoff-configuration-%:
 	@$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) > build/signoff/$*.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|OPEN|SKIP|N/A) ' build/signoff/$*.log | cut -c1-160; tail -n 1 build/signoff/$*.log; exit $$status
 
-signoff-checks: final-slice final-top final-top-eco1
+signoff-checks: final-slice-spares final-top-spares
+	bash scripts/test_steps.sh flat-timing-spares-1062 flat-timing-spares-1125 xprop-eco1 scan-shift-slice-spares \
+	  scan-shift-top-spares signoff-own-spares spares-check-selftest
+
+# Release 1.4, whose six configurations stay runnable: release 1.3's slice and top and the top
+# after ECO 1, at both grades, and their own checks, each level in a make of its own as above.
+.PHONY: signoff-1.4 signoff-slice-1.4 signoff-top-1.4 signoff-checks-1.4
+signoff-1.4:
+	$(MAKE) signoff-slice-1.4
+	$(MAKE) signoff-top-1.4
+	$(MAKE) signoff-checks-1.4
+
+signoff-slice-1.4: final-slice views-slice
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-configuration-,dsk_slice dsk_slice_1125)
+
+signoff-top-1.4: slice-views-present views-top final-top-eco1 views-top-eco1 eco1-frozen-check
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-configuration-,dsk_top dsk_top_1125 dsk_top_eco1 dsk_top_1125_eco1)
+
+signoff-checks-1.4: final-slice final-top final-top-eco1
 	bash scripts/test_steps.sh flat-timing-1062 flat-timing-1125 xprop scan-shift-slice scan-shift-top signoff-own \
 	  flat-timing-eco1-1062 flat-timing-eco1-1125 xprop-eco1 scan-shift-top-eco1 signoff-own-eco1 equivalence-eco1 \
-  eco1-edit-equivalence-selftest
+	  eco1-edit-equivalence-selftest
 
 # flat timing at the core period of each speed grade, into a folder of its own
 .PHONY: flat-timing-1062 flat-timing-1125
@@ -108,8 +128,10 @@ pin-orders: views-slice views-top
 signoff-own:
 	$(KLAYOUT_PYTHON) scripts/release_check.py build/dsk_slice/final/dsk_slice.v build/dsk_slice/final/dsk_slice.gds \
 	  build/dsk_top/final/dsk_top.v build/dsk_top/final/dsk_top.gds
-	$(PYTHON) scripts/slvt_share.py build/dsk_slice/final/dsk_slice.v --targets scripts/targets/dsk_slice.json
-	$(PYTHON) scripts/slvt_share.py build/dsk_top/final/dsk_top.v --targets scripts/targets/dsk_top.json
+	$(PYTHON) scripts/slvt_share.py build/dsk_slice/final/dsk_slice.v --targets scripts/targets/dsk_slice.json \
+	  --lef build/kit/asap7/lef
+	$(PYTHON) scripts/slvt_share.py build/dsk_top/final/dsk_top.v --targets scripts/targets/dsk_top.json \
+	  --lef build/kit/asap7/lef --lef build/dsk_top/slice/dsk_slice.lef
 	$(PYTHON) scripts/floorplan_check.py --targets scripts/targets/dsk_slice.json --routed \
 	  --def build/dsk_slice/final/dsk_slice.def --config flow/dsk_slice/config.mk --lef build/kit/asap7/lef
 	$(PYTHON) scripts/floorplan_check.py --targets scripts/targets/dsk_top.json --routed \
@@ -124,7 +146,8 @@ signoff-own:
 .PHONY: signoff-own-eco1 port-cells-eco1
 signoff-own-eco1:
 	$(KLAYOUT_PYTHON) scripts/release_check.py build/dsk_top_eco1/final/dsk_top.v build/dsk_top_eco1/final/dsk_top.gds
-	$(PYTHON) scripts/slvt_share.py build/dsk_top_eco1/final/dsk_top.v --targets scripts/targets/dsk_top.json
+	$(PYTHON) scripts/slvt_share.py build/dsk_top_eco1/final/dsk_top.v --targets scripts/targets/dsk_top.json \
+	  --lef build/kit/asap7/lef --lef build/dsk_top/slice/dsk_slice.lef
 	$(PYTHON) scripts/floorplan_check.py --targets scripts/targets/dsk_top.json --routed \
 	  --def build/dsk_top_eco1/final/dsk_top.def --config flow/dsk_top/config.mk --lef build/kit/asap7/lef \
 	  --lef build/dsk_top/slice/dsk_slice.lef
@@ -137,6 +160,7 @@ signoff-own-eco1:
 .PHONY: eco1-cells
 eco1-cells:
 	$(PYTHON) scripts/eco_cells.py --max-added 600 --tsv build/dsk_top_eco1/final/eco_cells.tsv \
+	  --lef build/kit/asap7/lef --lef build/dsk_top/slice/dsk_slice.lef \
 	  build/dsk_top/final/dsk_top.v build/dsk_top_eco1/final/dsk_top.v
 
 # picture of the top after ECO 1 with the cells that it added marked, from its final DEF
@@ -148,6 +172,16 @@ picture-top-eco1: eco1-cells
 	$(KLAYOUT_PYTHON) scripts/picture_eco.py --def build/dsk_top_eco1/final/dsk_top.def \
 	  $(addprefix --lef ,$(ECO_PICTURE_LEFS)) --cells build/dsk_top_eco1/final/eco_cells.tsv \
 	  -o doc/images/dsk_top_eco1.png
+
+# pictures of both spare layouts with their spare cells marked, from the final DEFs and the
+# spare lists
+.PHONY: picture-spares
+picture-spares: spares-check-slice spares-check-top
+	$(KLAYOUT_PYTHON) scripts/picture_eco.py --def build/dsk_slice_spares/final/dsk_slice.def \
+	  $(addprefix --lef ,$(filter-out %/dsk_slice.lef %/fakeram_256x64.lef,$(ECO_PICTURE_LEFS)) build/kit/asap7/lef/fakeregfile_64x64.lef) \
+	  --cells build/dsk_slice_spares/final/spares.tsv --width 1600 -o doc/images/dsk_slice_spares.png
+	$(KLAYOUT_PYTHON) scripts/picture_eco.py --def build/dsk_top_spares/final/dsk_top.def \
+	  $(addprefix --lef ,$(ECO_PICTURE_LEFS)) --cells build/dsk_top_spares/final/spares.tsv -o doc/images/dsk_top_spares.png
 
 port-cells-eco1:
 	$(PYTHON) scripts/port_cells.py build/dsk_top_eco1/final/dsk_top.v --level dsk_top --clock core_clk --clock ring_clk \
@@ -197,6 +231,51 @@ eco1-src:
 	@mkdir -p $(ECO1_SRC) && rsync -rc --delete $(ECO1_SRC).new/ $(ECO1_SRC)/ && rm -rf $(ECO1_SRC).new
 	@echo "eco1-src: $(ECO1_SRC) from release 1.3's rtl, tb and model with $(ECO1_PATCHES)"
 
+# Release 1.5's own checks on both spare layouts: release check, SLVT share, floorplan, port
+# cells, budgets and loads of every slice copy, and the spares' own targets, each with its list
+# of spare cells.
+.PHONY: signoff-own-spares spares-check-slice spares-check-top spares-check-selftest port-cells-spares
+signoff-own-spares:
+	$(KLAYOUT_PYTHON) scripts/release_check.py build/dsk_slice_spares/final/dsk_slice.v build/dsk_slice_spares/final/dsk_slice.gds \
+	  build/dsk_top_spares/final/dsk_top.v build/dsk_top_spares/final/dsk_top.gds
+	$(PYTHON) scripts/slvt_share.py build/dsk_slice_spares/final/dsk_slice.v --targets scripts/targets/dsk_slice.json \
+	  --lef build/kit/asap7/lef
+	$(PYTHON) scripts/slvt_share.py build/dsk_top_spares/final/dsk_top.v --targets scripts/targets/dsk_top.json \
+	  --lef build/kit/asap7/lef --lef build/dsk_top_spares/slice/dsk_slice.lef
+	$(PYTHON) scripts/floorplan_check.py --targets scripts/targets/dsk_slice.json --routed \
+	  --def build/dsk_slice_spares/final/dsk_slice.def --config flow/dsk_slice/config.mk --lef build/kit/asap7/lef
+	$(PYTHON) scripts/floorplan_check.py --targets scripts/targets/dsk_top.json --routed \
+	  --def build/dsk_top_spares/final/dsk_top.def --config flow/dsk_top/config.mk --lef build/kit/asap7/lef \
+	  --lef build/dsk_top_spares/slice/dsk_slice.lef
+	$(MAKE) --no-print-directory port-cells-spares
+	$(MAKE) --no-print-directory budgets-top-spares
+	$(MAKE) --no-print-directory slice-loads-spares
+	$(MAKE) --no-print-directory spares-check-slice
+	$(MAKE) --no-print-directory spares-check-top
+
+port-cells-spares:
+	status=0; \
+	$(PYTHON) scripts/port_cells.py build/dsk_slice_spares/final/dsk_slice.v --level dsk_slice --clock core_clk \
+	  --lef build/kit/asap7/lef --lef build/dsk_top_spares/slice/dsk_slice.lef --dont-use '$(SLICE_DONT_USE)' || status=1; \
+	$(PYTHON) scripts/port_cells.py build/dsk_top_spares/final/dsk_top.v --level dsk_top --clock core_clk --clock ring_clk \
+	  --lef build/kit/asap7/lef --lef build/dsk_top_spares/slice/dsk_slice.lef --dont-use '$(TOP_DONT_USE)' || status=1; \
+	exit $$status
+
+# the spares' own targets on each level's final layout against the layout it started from,
+# writing the list of spare cells that the hand-off carries
+spares-check-slice:
+	$(PYTHON) scripts/spare_check.py --level dsk_slice --def build/dsk_slice_spares/final/dsk_slice.def \
+	  --start build/dsk_slice/final/dsk_slice.def --lef build/kit/asap7/lef --spec flow/common/spares.json \
+	  --list build/dsk_slice_spares/final/spares.tsv
+
+spares-check-top:
+	$(PYTHON) scripts/spare_check.py --level dsk_top --def build/dsk_top_spares/final/dsk_top.def \
+	  --start build/dsk_top_eco1/final/dsk_top.def --lef build/kit/asap7/lef --lef build/dsk_top_spares/slice/dsk_slice.lef \
+	  --spec flow/common/spares.json --list build/dsk_top_spares/final/spares.tsv
+
+spares-check-selftest:
+	bash scripts/spare_check_selftest.sh $(FLOW_HOME)/platforms/asap7/lef
+
 # hand-off set for chip integration: each level's files in HANDOFF_DIR/LEVEL, the kit set-up script
 # and the manifest beside them
 .PHONY: handoff handoff-files handoff-selftest
@@ -209,8 +288,9 @@ HANDOFF_SELFTEST_DIR ?= build/handoff_selftest
 # reads the slice's views when make parses its rules. The top after ECO 1 is handed on beside
 # release 1.3's, in HANDOFF_DIR/dsk_top_eco1.
 handoff:
-	$(MAKE) views-slice
-	$(MAKE) views-top views-top-eco1
+	$(MAKE) views-slice views-slice-spares
+	$(MAKE) views-top views-top-eco1 views-top-spares
+	$(MAKE) spares-check-slice spares-check-top
 	$(MAKE) handoff-sdc
 	$(MAKE) handoff-files
 

@@ -1,5 +1,5 @@
 # the slice at the 1.125 GHz grade: core clock 888 ps
-include = ["signoff/dsk_slice_1125.limits.toml", "signoff/dsk_slice_parts.toml"]
+include = ["signoff/dsk_slice_1125.limits.toml", "signoff/dsk_slice_parts.toml", "signoff/dsk_slice_files.toml"]
 design = "designs/dsk_slice_1125.json"
 
 # The functional constraints take the core period of the grade that DSK_GRADE names

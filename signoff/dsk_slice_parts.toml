@@ -1,11 +1,7 @@
-# What both speed grades' configurations of the slice share: the same final files, macros,
-# scan, crossings, port budgets and pin order. Each grade's configuration adds its locked
-# limits, its design file and its modes.
-[files]
-synth = "build/dsk_slice/synth/dsk_slice.v"
-def = "build/dsk_slice/final/dsk_slice.def"
-gds = "build/dsk_slice/final/dsk_slice.gds"
-
+# What every configuration of the slice shares: macros, scan, crossings and port budgets.
+# Each adds its locked limits, its design file and its modes, and the final files of its
+# layout (signoff/dsk_slice_files.toml for release 1.3's, dsk_slice_spares_parts.toml for
+# the slice with spare cells).
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
@@ -109,8 +105,3 @@ reason = "the register bus from the top is 32 bits wide, the slice takes only th
 what = "constant_output"
 names = ["cfg_read_data"]
 reason = "the slice's registers are at most 16 bits wide, so the upper half of the 32-bit read bus reads zero"
-
-# the committed pin order, which make pin-orders copies from the views
-[[rebuilt]]
-committed = "views/dsk_slice_pins.tsv"
-built = "build/dsk_slice/views/dsk_slice_pins.tsv"
