@@ -252,6 +252,7 @@ signoff-own-spares:
 	$(MAKE) --no-print-directory slice-loads-spares
 	$(MAKE) --no-print-directory spares-check-slice
 	$(MAKE) --no-print-directory spares-check-top
+	$(MAKE) --no-print-directory spares-rerouted
 
 port-cells-spares:
 	status=0; \
@@ -272,6 +273,14 @@ spares-check-top:
 	$(PYTHON) scripts/spare_check.py --level dsk_top --def build/dsk_top_spares/final/dsk_top.def \
 	  --start build/dsk_top_eco1/final/dsk_top.def --lef build/kit/asap7/lef --lef build/dsk_top_spares/slice/dsk_slice.lef \
 	  --spec flow/common/spares.json --list build/dsk_top_spares/final/spares.tsv
+
+# start nets that the spare stage routed again, each with its cause; fails on a net added or lost
+.PHONY: spares-rerouted
+spares-rerouted:
+	$(PYTHON) scripts/rerouted_nets.py build/dsk_slice/final/dsk_slice.def build/dsk_slice_spares/final/dsk_slice.def \
+	  > build/dsk_slice_spares/final/rerouted.txt; status=$$?; grep -v "^  " build/dsk_slice_spares/final/rerouted.txt; \
+	  $(PYTHON) scripts/rerouted_nets.py build/dsk_top_eco1/final/dsk_top.def build/dsk_top_spares/final/dsk_top.def \
+	  > build/dsk_top_spares/final/rerouted.txt || status=1; grep -v "^  " build/dsk_top_spares/final/rerouted.txt; exit $$status
 
 spares-check-selftest:
 	bash scripts/spare_check_selftest.sh $(FLOW_HOME)/platforms/asap7/lef

@@ -184,5 +184,11 @@ expect pass "" "eco cells with spares kept" $spare_eco $work/eco_cells_spare_kep
 expect fail "eco cells bound: 9 logic cells added, 2 of them spares brought into use" "eco cells spare flop clocked" \
     $spare_eco $cases/eco_cells_spare_used.v --max-added 7
 
+# nets rerouted by the spare stage: spares' nets added is the good case, the same nets lost the bad one
+rerouted="python3 scripts/rerouted_nets.py"
+expect pass "" "rerouted nets with spare ties added" $rerouted $cases/spares_start.def $cases/spares_good.def
+expect fail "rerouted nets: 0 nets added" "rerouted nets with the spare ties lost" \
+    $rerouted $cases/spares_good.def $cases/spares_start.def
+
 echo "checks: $passed passed, $failed failed"
 [ $failed -eq 0 ]
