@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. Findings R1 to R10 come from the first review of the plan and R11 to R15 from a second review of the plan as fixed. Every fix is in the plan and, where it shows at the ports, in *Interface*. Findings R16 to R26 come from a review of the plan as revised for release 1.1 (*Floorplan*, *Timing budgets* and *Sizing and freeze*), made against the figures of the chosen outline's trial layout before its release layout was built; it recomputed each derivation, timed each budget from the slices' reference clock on that layout, and read the scripts against the text. Findings R27 to R34 come from a review of *Timing budgets* and *Port buffers* as revised for release 1.2, made against the paths of the trial layout and of the release candidate before the release layout was built, which recomputed each budget and read the scripts against the text. Findings R35 to R37 come from a review of *Timing budgets* as revised for the two speed grades (0.941 ns and 0.888 ns on one layout), with the constraints and the budget and load scripts read against it, made on release 1.2's slice and the top after its load ECO; it recomputed every row at both periods and timed the worst path of each group, the reset and the crossings at 0.888 ns. Findings R38 to R47 come from a review of ECO 1 (the window-miss status), of its specification in *Interface*, its RTL patch, the patch generator and its layout stages, made on its routed layout before the release run, which worked each case through the patched RTL and timed the new paths and the touched clock leaves at both periods.
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. Findings R1 to R10 come from the first review of the plan and R11 to R15 from a second review of the plan as fixed. Every fix is in the plan and, where it shows at the ports, in *Interface*. Findings R16 to R26 come from a review of the plan as revised for release 1.1 (*Floorplan*, *Timing budgets* and *Sizing and freeze*), made against the figures of the chosen outline's trial layout before its release layout was built; it recomputed each derivation, timed each budget from the slices' reference clock on that layout, and read the scripts against the text. Findings R27 to R34 come from a review of *Timing budgets* and *Port buffers* as revised for release 1.2, made against the paths of the trial layout and of the release candidate before the release layout was built, which recomputed each budget and read the scripts against the text. Findings R35 to R37 come from a review of *Timing budgets* as revised for the two speed grades (0.941 ns and 0.888 ns on one layout), with the constraints and the budget and load scripts read against it, made on release 1.2's slice and the top after its load ECO; it recomputed every row at both periods and timed the worst path of each group, the reset and the crossings at 0.888 ns. Findings R38 to R47 come from a review of ECO 1 (the window-miss status), of its specification in *Interface*, its RTL patch, the patch generator and its layout stages, made on its routed layout before the release run, which worked each case through the patched RTL and timed the new paths and the touched clock leaves at both periods. Findings R48 to R55 come from a review of release 1.5's spare cells (*Plan*, Spare cells): the gate list of the change they are sized for, each group's mix, the ties and the spread, worked against the final layouts of release 1.3's slice and of the top after ECO 1 before the spares were laid out, and against the own checks that count flip-flops and cells. Rows R56 and R57 work two changes through the spare layouts before their sign-off, one in the top's register block and one in a slice's logic channel, with the group, leaf and chain link that ``scripts/spare_pick.py`` gives for each.
 
 Testbench runs are named by their plusarg (``+test=NAME``). A run marked planned does not yet contain the case. The sign-off figures are from each level's whole run on the routed layout.
 
@@ -249,3 +249,53 @@ Testbench runs are named by their plusarg (``+test=NAME``). A run marked planned
      - serious
      - Fixed: ``eco/tb.patch`` gives the model seven bits of ``STATUS`` and ``IRQ_ENABLE`` and ``WINDOW_MISS``, reads 0x000D as ``WINDOW_MISS`` in the model and adds the runs ``window_miss`` and ``register_map``. The ring test's list of unused addresses keeps 0x000D, which reads 0 there because that test has no live record. The locked bench on the patched RTL still fails 7 of its 12 runs, each on ``STATUS`` bit 6 or ``IRQ_ENABLE`` bit 6, which the change explains (``runs/eco1.rst``).
      - ``signoff run signoff/dsk_top_eco1.toml --only lock,design,bench,coverage,mutants`` and the same for ``dsk_top_1125_eco1``; ``make bench-eco1`` in four states.
+   * - R48
+     - The gate list against the netlist. It was first written in true forms: an ``AND2x2`` and ``INVx1`` for the clear, ``AO22x1`` and ``OR2x2`` into the read data, ``AO21x1`` into the interrupt, two inverters, and two ``AND2x2`` where that form needs three. In the top's netlist the scan flip-flop has only an inverted output, the register block's write strobes are low-true, and the read data and ``core_irq`` are products of (not select or not value) terms of the inverted outputs (``eco1_g_144``, an ``OA211x2``, reads ``STATUS`` bit 6; ``core_irq`` is a ``NOR2x1`` of the reset and the ``OA211x2`` ``eco1_g_61``). In those forms the change needs three ``OA21x2``, one ``OR2x2``, two ``AND2x2``, a ``NAND2x1`` for the enable of a clock gate of its own, one ``AO21x1`` and four inverters. The first mix would have needed cells from a second group for every such change, and the cells that it held for the true forms would have gone unused.
+     - serious
+     - Fixed in the mix before the layouts that were signed off (the stage's first trials ran with the earlier mixes): ``flow/common/spares.json`` and the gate list in *Plan* (Spare cells) follow the netlist's forms.
+     - ``make spares-check-slice`` and ``spares-check-top`` hold every group to the mix (9 of 9 and 20 of 20 register groups complete); ``make spares-check-selftest`` fails a group without its clock gate. The top's change (R56) uses the group's cells alone.
+   * - R49
+     - Hold padding. The first mix held four delay cells, but the change has six new paths that need padding: the data of S and E, the clock gate's enable, and three scan links (both new inputs and the input of the member after them). ECO 1's repair added 157 delay cells for 40 new flip-flops, about four a flip-flop (``runs/eco1.rst``).
+     - minor
+     - Fixed as R48: 3 ``HB1xp67`` and 3 ``HB4xp67``, the hold repair's types, in each register group. A path that needs more delay chains two of them.
+     - As R48.
+   * - R50
+     - A change uses up its group, and the spread is judged on complete groups. On the spare layouts 1,902 of the slice's 13,386 counted cells and 5,815 of the top's 15,636 have one complete group in reach, so after a change near them the next one must take a group beyond 40 um or cells of two groups. Two groups in reach of every cell would take about twice the cells, over the 5% bound in the top (4.76% now).
+     - minor
+     - Open, stated in *Plan* (Spread). The spare check prints the count.
+     - ``make spares-check-slice`` and ``spares-check-top`` (spread: ``1,902 with one group in reach`` and ``5,815``).
+   * - R51
+     - Load on the ties. ``TIELOx1`` has no ``max_capacitance`` in the kit's Liberty and the constraints set no fanout limit, so sign-off's electrical check cannot bound a tie's load (its note on the spare slice: "neither Liberty nor the SDC limits fanout").
+     - minor
+     - Held from the stage's first trial on: a tie holds at most eight inputs, all within 10 um, which the stage and the spare check enforce (worst 5.3 um in the slice and 5.0 um in the top).
+     - Spare check, ties (445 inputs on 58 ties in the slice, 1,061 on 142 in the top); self-test cases ``spares_tie_far`` and ``spares_tie_fanout``.
+   * - R52
+     - Own checks that count flip-flops or cells by name or master would miscount the spares. ``tools/checks.mk`` counted ``SDFH`` lines of the netlist for the scan shift bench, which would then wait for 18 spare flip-flops in the slice's chains and 40 in the top's. ``scripts/floorplan_check.py`` failed any scan flip-flop on no chain. SLVT share, port cells and ECO cell counts took every cell.
+     - serious
+     - Fixed before sign-off: each of these tells a spare by its state through ``scripts/spare_cells.py`` (every input on a tie net, no load on its output), prints the spares it set aside, and counts a spare in use as a working cell (*runs/spares.rst*, Checks).
+     - ``make test-checks`` (``scripts/check_selftest.sh``): a spare-state flip-flop whose clock or scan input is wired into working logic fails each changed check.
+   * - R53
+     - The clock gate of the top's groups is ``ICGx1_ASAP7_75t_L``, while the top's usual threshold voltage is RVT. It is the type that the RTL instantiates at both levels (``rtl/dsk_clock_gate.sv``), and it is not SLVT. 20 of the top's 752 spares are LVT.
+     - minor
+     - Accepted.
+     - Spare check, vt (``L 20, R 732``); ``scripts/slvt_share.py`` on the spare top.
+   * - R54
+     - The band under the slices holds only port buffers and hold cells, so it gets gate groups alone. A fix on a link port path that needs a flip-flop finds none within 40 um there: the nearest register group is in the channel between slices 1 and 2 or in the strip, 70 um away or more.
+     - minor
+     - Accepted: the rule asks a register group within reach of flip-flops and gates only, and the band has neither.
+     - Spare check, spread.
+   * - R55
+     - Spread after placement. The plan measures to the planned centre, while the check measures to the centroid of the placed group, which legalization spreads by up to 4.2 um. With the full 40 um in the plan, a cell at the edge of reach could fall out.
+     - minor
+     - Held from the stage's first trial on: the plan keeps 4 um of the reach (36 um), and the check measures the placed centroids (worst 36.8 um at both levels).
+     - Spare check, spread; ``make plan-slice-spares plan-top-spares``.
+   * - R56
+     - The top's change worked on the spare layout: ``STATUS`` bit 7 (S) and ``IRQ_ENABLE`` bit 7 (E), as the plan's gate list. ``scripts/spare_pick.py --near 'u_registers\.(status|irq_enable)'`` gives group ``spare_r07`` at (306.0, 140.1) um, 25.3 um from the centroid of the 14 ``STATUS`` and ``IRQ_ENABLE`` flip-flops. S is set from the four nearest registered signals on ``core_clk``'s own leaves (16 to 18 um away), cleared by the low-true strobe and the inverted data bit 7 through ``OR2x2``, kept by ``AO21x1`` and reset by ``AND2x2``. E takes the data bit through ``INVx1`` and ``AND2x2`` and goes on ``IRQ_ENABLE``'s gated clock net (``_03497_``, 11 sinks), so the group's clock gate and ``NAND2x1`` stay spare. Read data bit 7 takes two ``OA21x2`` factors ahead of its output inverter, with the selects of ``STATUS`` and ``IRQ_ENABLE`` that bit 6 reads (``_05325_``, ``_04417_``), and ``core_irq`` takes a third in front of its ``NOR2x1``. S's clock is the nearest ``core_clk`` leaf (``clknet_leaf_34_core_clk``, 15 sinks, 9.4 um). Both go into the chain after ``u_latency_table.p2_valid`` (9.4 um), ahead of ``u_builder.gen_source_range[14].source_range_value[31]``, with that member's scan enable. Two ``HB1xp67`` pad S's and E's data, and an ``HB1xp67`` and an ``HB4xp67`` the links after S and after E. The write data bit 7 is driven from ``u_registers.access_write_data[7]``, 292 um away at the west end, and the strobe 113 um away, so each is repeated by the ``BUFx4`` of groups along the way (``spare_r02``, ``r09`` and ``r03`` for the data, ``spare_r14`` for the strobe), every hop under 100 um. 40 inputs leave 10 tie nets, and the new connections run on M1 to M7, mostly M2 to M5.
+     - minor
+     - Done as a trial on a copy of the spare top, not released: 0 cells added, removed, resized or moved, 45 nets touched and 53 rerouted, no router violation. Without the repeaters the data bit's input slew reached 0.49 ns at the group (limit 0.32 ns), so a change far from its sources needs spare buffers on the way, not only in its own group. Still open: the trial's netlist is not compared with any RTL, because no RTL of the change exists, and the polarity of each source was taken from bit 6's logic, not proved.
+     - ``make spares-trial-top`` (``flow/dsk_top/spares_trial.tcl``): sign-off's ``frozen`` check against the spare top with ``base_layers``, ``placement``, ports, pins, pin order and outline kept passes, 6 of 6 items; ``signoff run signoff/dsk_top_spares_trial.toml --only slack,clocks,electrical`` passes slack and electrical (*runs/spares.rst*).
+   * - R57
+     - A change in link 1's logic channel of the slice worked on the spare layout: a sticky bit S of link 1's delay line with its enable E, set from four registered signals of the write stage, read back on one bit of ``cfg_read_data`` and ORed into ``event_drop[1]``. ``scripts/spare_pick.py --near 'g_link\\\[1\\\]\.u_link\.u_delay_line\.'`` gives ``spare_r07`` at (39.9, 90.3) um in the merge band, 34.0 um from the centroid of the delay line's 781 cells and 9.8 um from the register block's (``u_registers``, 45.0 by 94.8 um), whose read data register and event outputs the change feeds. The delay line's write stage lies up to 85 um below it in the channel, so its sources take the group's ``BUFx4`` where they run over 50 um, and the next group below (``spare_r03``, 38.3 um from the centroid) holds more. S and E go on ``clknet_leaf_24_core_clk`` (39 sinks, nearest sink 0.6 um from the group), two new sinks on a leaf of 39, and into the chain after ``g_link[1].u_link.u_delay_line.occupancy[1]`` (0.6 um), with its scan enable ``net1666``. Hold on the new paths is padded by the group's ``HB1xp67`` and ``HB4xp67``. A metal-only change of the slice changes its master, so all four copies in the top change with it, and the top's GDS takes the new slice GDS.
+     - minor
+     - Worked from the layout only, not run as a trial. The slice's own views must be written again and the top's timing redone with them.
+     - ``python3 scripts/spare_pick.py`` on ``build/dsk_slice_spares/final/dsk_slice.def``; spare check of the slice (the group is complete, ties within 5.3 um).

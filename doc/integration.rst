@@ -546,6 +546,36 @@ Beside the three folders the set holds the kit set-up script (``kit_setup.sh``) 
 
 Assembled with the ECO's folder from the working tree (``make handoff-files`` on the final files and views of ECO 1, not a clean checkout), the set holds 43 files, 553.1 MB, and every check passed (38 of 38). The ECO's folder has 14 files of 236.8 MB. The ECO's constraints name another register as the reference of the ``core_clk`` ports (``u_builder.gen_source_range[13].source_range_value[1]$_SDFF_PP1_``, against ``u_builder.range_min[15]$_SDFFE_PP1P_`` in release 1.3), because the added flip-flops move the mean clock arrival. The ``ring_clk`` reference is unchanged, and the reference's arrival in the ECO's layout was not measured.
 
+Spare cells
+-----------
+
+Release 1.5's slice and top carry spare cells for a later fix in the metal and via layers alone. The slice's are in its master, so every copy has them. ``LEVEL_spares.tsv`` in each release 1.5 folder of the hand-off set lists every spare: instance, cell, group, the place of its origin in um, its orientation, and the tie net of each input. Groups are named by the prefix of their cells' names, ``spare_r`` for register groups and ``spare_g`` for gate groups.
+
+.. list-table:: Groups (*Plan*, Spare cells)
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Where
+   * - Register, 25 cells and 6 tie cells
+     - 2 ``SDFHx1``, ``ICGx1_ASAP7_75t_L``, ``AND4x1``, 2 ``AND2x2``, ``OR2x2``, ``NAND2x1``, ``AO21x1``, 3 ``OA21x2``, 4 ``INVx1``, 2 ``BUFx4``, 3 ``HB1xp67``, 3 ``HB4xp67``, ``TIEHIx1``
+     - slice: 9, in the receive band, in links 0 and 3's channels and in the merge band; top: 20, along both edges of the strip from end to end, and one in the channel between slices 1 and 2
+   * - Gate, 10 cells and 2 tie cells
+     - 2 ``BUFx4``, 2 ``INVx1``, 2 ``HB1xp67``, ``HB4xp67``, ``AND2x2``, ``OR2x2``, ``TIEHIx1``
+     - slice: 2, among the egress port buffers; top: 8 in the band under the slices along the link ports and 3 in the strip
+
+Spares are LVT in the slice and RVT in the top, but for the clock gate, which is LVT at both levels. Every flip-flop and gate of a level lies within 40 um (x plus y) of a complete register group, and every port buffer and hold cell within 40 um of a complete group of either kind.
+
+Every input of a spare is tied low by a ``TIELOx1`` of its group, named ``spare_<group>_low<n>``, on a net ``spare_<group>_tie<n>`` of at most eight inputs within 10 um. No spare output drives a net, and no spare is on a clock net or a scan chain. The tie nets are routed on M1 to M5 in the slice and on M1 to M6 in the top, mostly on M1 to M3, like the signal wiring around them. A change in metal only leaves every cell, fill and decap cell where it is, and may rewrite the signal wires and vias of M1 to M6 in the slice and M1 to M7 in the top. The slice's M6 straps and the top's M7 to M9 grid are not changed. The ``TIEHIx1`` of each group is free for an input that a spare in use must hold at 1.
+
+A spare gate is brought into use by taking its inputs off the tie net (the tie keeps its other loads) and wiring them and its output to the change's nets. A spare flip-flop is brought onto a clock leaf and a chain as follows.
+
+#. Clock: its ``CLK`` goes to the leaf of the nearest working flip-flop of the same clock, two new sinks a leaf at most, and none on a leaf of fewer than eight sinks while another is in reach, as ECO 1 did (*Plan*, *runs/eco1.rst*). A register with a load condition of its own takes the group's ``ICGx1`` from that leaf and its ``GCLK``; one that shares an existing register's load condition goes on that register's gated net. The leaf's skew and clock-pin slew are then timed at sign-off against the limits.
+#. Scan: ``SE`` goes to the scan enable net of the neighbour whose leaf it takes. The chain is broken after a member near the group that has room, so that its ``QN`` drives the new ``SI`` and the new ``QN`` drives the next member's ``SI``. Each flip-flop added to a chain inverts what the chain passes on (*Scan*), and ``scripts/scan_chains.py`` on the new netlist gives the chain list.
+#. Hold: the group's delay cells pad the new data, enable and scan paths to 10 ps at FF, the margin of the levels' hold repair, in place of new cells.
+
+Every spare keeps its place, so sign-off's ``frozen`` check of the changed layout against the released one with ``base_layers`` among its keeps shows that only metal and vias changed.
+
 Not checked
 -----------
 

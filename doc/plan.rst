@@ -581,3 +581,116 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit 4653937: the slice's RTL has not changed since commit 5607396, and the top's since 4653937. The freeze follows the first full pass, in which both levels were routed to GDS and taken through the whole sign-off (``runs/README.rst``). Any later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, and its commit names it. Changes to the bench, the constraints and the layout scripts are not RTL changes.
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a functional fix after tape-out can be made in the metal and via layers alone. ECO 1 had none to use: it placed 444 new cells and changed every layer of the top. Release 1.5 adds the spares to the final layouts of release 1.3's slice and of the top after ECO 1 by a scripted stage (``flow/common/spares.tcl``), with every cell of the start held in place, so nothing at the ports or registers changes. The slice's spares are in its master and all four copies carry them.
+
+The change they are sized for
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register group holds what one change of the size of ECO 1's ``STATUS`` bit 6 needs: a new sticky status bit S with its interrupt enable E. S is set from a four-input decode of registered signals and cleared by a register write, set winning. Both bits are read back on one bit of the read data, and S and E together are ORed into the interrupt. Both flip-flops go on a scan chain, and every new path is padded for hold.
+
+The list follows the netlist's own forms. The scan flip-flop has only an inverted output, and the top's register block holds its write strobes low-true. It builds each read data bit and the interrupt as a product of terms of the form (not select or not value) from the flip-flops' inverted outputs: ECO 1's ``STATUS`` bit 6 is read through an ``OA211x2`` (``eco1_g_144``), and ``core_irq`` takes a ``NOR2x1`` of the reset and an ``OA211x2`` of such terms (``eco1_g_61``). A new bit therefore enters the read data and the interrupt as one more ``OA21x2`` factor each.
+
+.. list-table:: Gate list of the change
+   :header-rows: 1
+
+   * - Function
+     - Cells
+   * - S and E
+     - 2 ``SDFHx1``, the scan flip-flop of both netlists, on a chain through ``SI`` and ``SE``
+   * - Set: decode of four registered signals
+     - ``AND4x1``, with ``INVx1`` for an input of the other polarity
+   * - Not clear: the low-true write strobe or the inverted data bit
+     - ``OR2x2``
+   * - Next state of S, set winning: ``set | (S & ~clear)``, S from its inverted output
+     - ``AO21x1`` and ``INVx1``
+   * - Synchronous reset of S
+     - ``AND2x2``
+   * - Load of E on a clock gate of its own: strobe or reset, from the low-true strobe and reset
+     - ``ICGx1``, ``NAND2x1``
+   * - Data of E with reset, from the inverted data bit
+     - ``AND2x2``, ``INVx1``
+   * - Read-back: a factor ``(~select | ~S)`` and one for E in the bit's product term
+     - 2 ``OA21x2``
+   * - Interrupt: a factor ``(~S | ~E)`` in its product term
+     - ``OA21x2``
+   * - Hold on the data of S and E, the gate's enable and three scan links
+     - 3 ``HB1xp67`` and 3 ``HB4xp67``
+   * - Repeaters for a source beyond the group's reach
+     - 2 ``BUFx4``
+   * - A select or source of the other polarity
+     - ``INVx1``
+   * - A constant 1 for an input that a spare gate in use leaves free
+     - ``TIEHIx1``
+
+The hold count follows ECO 1, whose repair added 157 delay cells for 40 new flip-flops (about 4 a flip-flop, ``runs/eco1.rst``). The three scan links are the two new flip-flops' inputs and the input of the flip-flop that follows them in the chain. A change whose E shares the load condition of an existing register (as ``IRQ_ENABLE`` bit 7 would) goes on that register's gated clock and leaves the group's clock gate and ``NAND2x1`` spare.
+
+Groups
+~~~~~~
+
+.. list-table:: Cells of each group
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Inputs
+     - Tie cells
+   * - Register
+     - 2 ``SDFHx1``, ``ICGx1``, ``AND4x1``, 2 ``AND2x2``, ``OR2x2``, ``NAND2x1``, ``AO21x1``, 3 ``OA21x2``, 4 ``INVx1``, 2 ``BUFx4``, 3 ``HB1xp67``, 3 ``HB4xp67``, ``TIEHIx1``: 25
+     - 47
+     - 6 ``TIELOx1``
+   * - Gate
+     - 2 ``BUFx4``, 2 ``INVx1``, 2 ``HB1xp67``, ``HB4xp67``, ``AND2x2``, ``OR2x2``, ``TIEHIx1``: 10
+     - 11
+     - 2 ``TIELOx1``
+
+A gate group serves the bands that hold only port buffers and hold cells, where a fix re-buffers, inverts, gates or delays a port bit. ``flow/common/spares.json`` holds both mixes. Spares are of each level's usual threshold voltage, LVT in the slice and RVT in the top, and never SLVT. The clock gate is ``ICGx1_ASAP7_75t_L`` at both levels, the type that ``dsk_clock_gate`` instantiates.
+
+Every input of a spare (data, scan enable, scan input, clock-gate enable and clock pins) is tied low by a ``TIELOx1`` of the level's threshold voltage. A tie cell holds at most eight inputs, all within 10 um of it, x plus y between cell centres. Each spare output then rests at a fixed level and drives no net. No spare is on a scan chain or a clock net, so the clock tree and the chains are those of the start. The ``TIEHIx1`` of a group is a spare in itself. Every spare instance, ties included, is named ``spare_<group>_<role><n>`` (``spare_r03_flop1``), and the group is the prefix (``spare_r03``, ``spare_g01``). The checks tell a spare by its state, every input on a tie net and no load on its output, and not by its name. A spare brought into use is therefore held to every rule of a working cell.
+
+Spread
+~~~~~~
+
+Every flip-flop and logic gate must lie within 40 um, x plus y, of a complete register group, measured from its centre to the group's centroid. Port buffers and hold cells must lie within 40 um of a complete group of either kind. Taps, fill, decap, ties and the clock tree's buffers are not counted. ``scripts/spare_plan.py`` derives the groups from each level's final DEF. Candidate centres are the counted cells' own places on a 2 um grid, and the fewest centres that reach every flip-flop and gate are taken greedily, with 4 um of the reach kept for the group's own spread in placement (4.2 um at most in the stage). Any centre that the others make redundant is dropped. Gate groups then cover the port buffers and hold cells that the register groups leave out. A group whose centre lies inside a placement region joins that region, so that legalization keeps it there.
+
+.. list-table:: Groups and cells of each level (``make plan-slice-spares plan-top-spares``, ``make spares-check-slice spares-check-top``)
+   :header-rows: 1
+
+   * - Level
+     - Register groups
+     - Gate groups
+     - Spare cells
+     - Area
+     - Share of cells (at most 5%)
+     - Share of core
+     - Utilization
+     - Worst distance
+   * - Slice
+     - 9
+     - 2
+     - 303 of 14,786
+     - 28.7 um2
+     - 2.05%
+     - 0.27% (at most 0.5%)
+     - 56.28% to 56.54% (at most 56.8%)
+     - 36.8 um
+   * - Top
+     - 20
+     - 11
+     - 752 of 15,810
+     - 69.1 um2
+     - 4.76%
+     - 0.09% (at most 1%)
+     - 70.63% to 70.72%
+     - 36.8 um
+
+In the slice, two register groups sit in the receive band by the link pins (x of 8 and 84 um), two more at its top edge among the receive stages of links 1 and 2, one in link 0's channel (16, 32 um) and one in link 3's (82, 66 um), and three in the merge band, one of them in link 2's egress region. Links 1 and 2 reach groups above and below their channels. Gate groups cover the egress port buffers at (16, 98) and in link 3's egress region. In the top, two rows of register groups run along both edges of the strip, from the ring node and flow-table pins at the west end (x of 12 and 30 um) over the update engine and the builder, with three in the middle region over the chip time counter and the probe collector, to the scan ports at the east end (x of 424 um). One more stands in the channel between slices 1 and 2, which holds read-bus and scan gates (218, 72 um). Eight gate groups lie in the band under the slices along the link ports, two under each slice's gaps, and three in the strip for its port buffers and hold cells.
+
+A change uses up its group. The spread holds for complete groups, so cells within reach of that group alone are then out of reach of a complete one until a farther group is taken. Of the counted cells, 1,902 of the slice's 13,386 and 5,815 of the top's 15,636 have one complete group in reach (``make spares-check-slice spares-check-top``). The next change near them takes a group beyond 40 um or uses spare cells of two groups.
+
+Counts and fill
+~~~~~~~~~~~~~~~
+
+The stage removes the fill under a window of 6 by 6 um at each group's centre. It places the group in the freed sites with every start cell locked, ties and routes the inputs, and fills the window again with new fill. Outside the windows every fill and decap cell keeps its place, and after the stage every cell, fill included, is where a metal-only change must find it. The tie nets run on M1 to M5 in the slice and on M1 to M6 in the top, mostly on M1 to M3.

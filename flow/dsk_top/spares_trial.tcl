@@ -101,11 +101,63 @@ proc nearest_copy {net} {
   return $best
 }
 
+# A source driven farther than a hop from the group is repeated by the BUFx4 of spare groups
+# along the way, each at most a hop from the last, as a metal-only change must.
+set hop 100000
+proc group_centre {name} {
+  set xs 0
+  set ys 0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ${name}_* [$inst getName]]} continue
+    lassign [centre $inst] x y
+    incr xs $x
+    incr ys $y
+    incr count
+  }
+  return [list [expr {$xs / $count}] [expr {$ys / $count}]]
+}
+set ways {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_r[0-9]+)_buf0$} [$inst getName]] && ![string match ${group}_* [$inst getName]]} {
+    set name [string range [$inst getName] 0 end-5]
+    lappend ways [list $name [group_centre $name]]
+  }
+}
+proc repeat {net} {
+  lassign [centre [[$net getFirstOutput] getInst]] x y
+  lassign $::here gx gy
+  set count 0
+  while {abs($x - $gx) + abs($y - $gy) > $::hop} {
+    set best ""
+    foreach way $::ways {
+      lassign $way name point
+      lassign $point wx wy
+      set step [expr {abs($wx - $x) + abs($wy - $y)}]
+      set left [expr {abs($gx - $wx) + abs($gy - $wy)}]
+      if {$step > $::hop || $left >= abs($gx - $x) + abs($gy - $y) || [[[cell ${name}_buf0] findITerm A] getNet] eq "NULL"} continue
+      if {[[[cell ${name}_buf0] findITerm Y] getNet] ne "NULL"} continue
+      if {$best eq "" || $left < $best_left} {
+        set best $name
+        set best_left $left
+        set best_point $point
+      }
+    }
+    if {$best eq ""} { error "trial: no spare buffer within a hop on the way from [$net getName]" }
+    wire ${best}_buf0 A $net
+    set net [drive ${best}_buf0 Y trial_repeat_[$net getName]_$count]
+    lassign $best_point x y
+    incr count
+    utl::info FLW 995 [format "repeater %s_buf0 on the way, %.1f um from the group" $best [expr {$best_left / 1000.0}]]
+  }
+  return $net
+}
+
 # sources in the register block, from the logic of STATUS bit 6 and IRQ_ENABLE bit 6, each
 # from its copy nearest the group
 set reset_n [nearest_copy [net net6396]]
-set strobe_n [nearest_copy [net net10407]]
-set data_n [nearest_copy [pin_net {u_registers.access_write_data\[7\]$_DFF_P_} QN]]
+set strobe_n [repeat [nearest_copy [net net10407]]]
+set data_n [repeat [nearest_copy [pin_net {u_registers.access_write_data\[7\]$_DFF_P_} QN]]]
 set status_select_n [nearest_copy [net _05325_]]
 set enable_select_n [nearest_copy [net _04417_]]
 
