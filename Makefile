@@ -81,7 +81,7 @@ slice-views-present:
 	  { echo "signoff-top: no views of the routed slice in build/dsk_slice/views; run make signoff-slice first"; exit 1; }
 
 TOP_CONFIGURATIONS := dsk_top_spares dsk_top_1125_spares
-signoff-top: slice-views-present views-top-spares
+signoff-top: slice-views-present views-top final-top-eco1 views-top-eco1 eco1-frozen-check views-top-spares
 	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-configuration-,$(TOP_CONFIGURATIONS))
 
 signoff-configuration-%:
