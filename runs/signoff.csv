@@ -39,6 +39,46 @@ dsk_slice_1125,setup_slack_ns,0.051618
 dsk_slice_1125,synth_cells,10786
 dsk_slice_1125,timed_endpoints,17781
 dsk_slice_1125,wire_length_um,118067
+dsk_slice_1125_spares,bench_drops,0
+dsk_slice_1125_spares,bench_egress_extra_cycles,5
+dsk_slice_1125_spares,bench_egress_gbps,1801.8
+dsk_slice_1125_spares,bench_late,0
+dsk_slice_1125_spares,bench_lookup_cycles,3
+dsk_slice_1125_spares,bench_window_end_ns,5560.5
+dsk_slice_1125_spares,bench_window_start_ns,3784.5
+dsk_slice_1125_spares,cell_area_um2,2280.79
+dsk_slice_1125_spares,core_area_um2,10783.7
+dsk_slice_1125_spares,die_area_um2,11238.7
+dsk_slice_1125_spares,excepted_endpoints,6
+dsk_slice_1125_spares,exceptions,6
+dsk_slice_1125_spares,hold_slack_ns,0.002351
+dsk_slice_1125_spares,max_delays_ns,0.2
+dsk_slice_1125_spares,period_ns,0.888
+dsk_slice_1125_spares,power_mw,123.603
+dsk_slice_1125_spares,setup_slack_ns,0.051622
+dsk_slice_1125_spares,synth_cells,10786
+dsk_slice_1125_spares,timed_endpoints,17781
+dsk_slice_1125_spares,wire_length_um,118320
+dsk_slice_spares,bench_drops,0
+dsk_slice_spares,bench_egress_extra_cycles,5
+dsk_slice_spares,bench_egress_gbps,1700.3
+dsk_slice_spares,bench_late,0
+dsk_slice_spares,bench_lookup_cycles,3
+dsk_slice_spares,bench_window_end_ns,5897.7
+dsk_slice_spares,bench_window_start_ns,4013.7
+dsk_slice_spares,cell_area_um2,2280.79
+dsk_slice_spares,core_area_um2,10783.7
+dsk_slice_spares,die_area_um2,11238.7
+dsk_slice_spares,excepted_endpoints,6
+dsk_slice_spares,exceptions,6
+dsk_slice_spares,hold_slack_ns,0.002351
+dsk_slice_spares,max_delays_ns,0.2
+dsk_slice_spares,period_ns,0.941
+dsk_slice_spares,power_mw,116.651
+dsk_slice_spares,setup_slack_ns,0.104622
+dsk_slice_spares,synth_cells,10786
+dsk_slice_spares,timed_endpoints,17781
+dsk_slice_spares,wire_length_um,118320
 dsk_top,bench_drops,0
 dsk_top,bench_egress_extra_cycles,5
 dsk_top,bench_egress_gbps,1700.3
@@ -99,6 +139,26 @@ dsk_top_1125_eco1,setup_slack_ns,0.055175
 dsk_top_1125_eco1,synth_cells,8973
 dsk_top_1125_eco1,timed_endpoints,19446
 dsk_top_1125_eco1,wire_length_um,397501
+dsk_top_1125_spares,bench_drops,0
+dsk_top_1125_spares,bench_egress_extra_cycles,5
+dsk_top_1125_spares,bench_egress_gbps,1801.8
+dsk_top_1125_spares,bench_late,0
+dsk_top_1125_spares,bench_lookup_cycles,3
+dsk_top_1125_spares,bench_window_end_ns,5560.5
+dsk_top_1125_spares,bench_window_start_ns,3784.5
+dsk_top_1125_spares,cell_area_um2,2345.15
+dsk_top_1125_spares,core_area_um2,75146.2
+dsk_top_1125_spares,die_area_um2,76453.1
+dsk_top_1125_spares,excepted_endpoints,406
+dsk_top_1125_spares,exceptions,20
+dsk_top_1125_spares,hold_slack_ns,0.009946
+dsk_top_1125_spares,max_delays_ns,15.888
+dsk_top_1125_spares,period_ns,0.888
+dsk_top_1125_spares,power_mw,530.123
+dsk_top_1125_spares,setup_slack_ns,0.055178
+dsk_top_1125_spares,synth_cells,8973
+dsk_top_1125_spares,timed_endpoints,19446
+dsk_top_1125_spares,wire_length_um,398005
 dsk_top_eco1,bench_drops,0
 dsk_top_eco1,bench_egress_extra_cycles,5
 dsk_top_eco1,bench_egress_gbps,1700.3
@@ -119,3 +179,23 @@ dsk_top_eco1,setup_slack_ns,0.108175
 dsk_top_eco1,synth_cells,8973
 dsk_top_eco1,timed_endpoints,19446
 dsk_top_eco1,wire_length_um,397501
+dsk_top_spares,bench_drops,0
+dsk_top_spares,bench_egress_extra_cycles,5
+dsk_top_spares,bench_egress_gbps,1700.3
+dsk_top_spares,bench_late,0
+dsk_top_spares,bench_lookup_cycles,3
+dsk_top_spares,bench_window_end_ns,5897.7
+dsk_top_spares,bench_window_start_ns,4013.7
+dsk_top_spares,cell_area_um2,2345.15
+dsk_top_spares,core_area_um2,75146.2
+dsk_top_spares,die_area_um2,76453.1
+dsk_top_spares,excepted_endpoints,406
+dsk_top_spares,exceptions,20
+dsk_top_spares,hold_slack_ns,0.009946
+dsk_top_spares,max_delays_ns,15.941
+dsk_top_spares,period_ns,0.941
+dsk_top_spares,power_mw,500.305
+dsk_top_spares,setup_slack_ns,0.108177
+dsk_top_spares,synth_cells,8973
+dsk_top_spares,timed_endpoints,19446
+dsk_top_spares,wire_length_um,398005
