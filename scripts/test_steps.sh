@@ -6,12 +6,14 @@ failed=0
 failures=()
 for step in "$@"; do
   echo "=== $step"
+  start=$SECONDS
   if make --no-print-directory "$step"; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
     failures+=("$step")
   fi
+  echo "=== $step: $((SECONDS - start)) s"
 done
 for step in "${failures[@]}"; do
   echo "failed: $step"
