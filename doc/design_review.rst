@@ -293,7 +293,7 @@ Testbench runs are named by their plusarg (``+test=NAME``). A run marked planned
      - The top's change worked on the spare layout: ``STATUS`` bit 7 (S) and ``IRQ_ENABLE`` bit 7 (E), as the plan's gate list. ``scripts/spare_pick.py --near 'u_registers\.(status|irq_enable)'`` gives group ``spare_r07`` at (306.0, 140.1) um, 25.3 um from the centroid of the 14 ``STATUS`` and ``IRQ_ENABLE`` flip-flops. S is set from the four nearest registered signals on ``core_clk``'s own leaves (16 to 18 um away), cleared by the low-true strobe and the inverted data bit 7 through ``OR2x2``, kept by ``AO21x1`` and reset by ``AND2x2``. E takes the data bit through ``INVx1`` and ``AND2x2`` and goes on ``IRQ_ENABLE``'s gated clock net (``_03497_``, 11 sinks), so the group's clock gate and ``NAND2x1`` stay spare. Read data bit 7 takes two ``OA21x2`` factors ahead of its output inverter, with the selects of ``STATUS`` and ``IRQ_ENABLE`` that bit 6 reads (``_05325_``, ``_04417_``), and ``core_irq`` takes a third in front of its ``NOR2x1``. S's clock is the nearest ``core_clk`` leaf (``clknet_leaf_34_core_clk``, 15 sinks, 9.4 um). Both go into the chain after ``u_latency_table.p2_valid`` (9.4 um), ahead of ``u_builder.gen_source_range[14].source_range_value[31]``, with that member's scan enable. Two ``HB1xp67`` pad S's and E's data, and an ``HB1xp67`` and an ``HB4xp67`` the links after S and after E. The write data bit 7 is driven from ``u_registers.access_write_data[7]``, 292 um away at the west end, and the strobe 113 um away, so each is repeated by the ``BUFx4`` of groups along the way (``spare_r02``, ``r09`` and ``r03`` for the data, ``spare_r14`` for the strobe), every hop under 100 um. 40 inputs leave 10 tie nets, and the new connections run on M1 to M7, mostly M2 to M5.
      - minor
      - Done as a trial on a copy of the spare top, not released: 0 cells added, removed, resized or moved, 45 nets touched and 53 rerouted, no router violation. Without the repeaters the data bit's input slew reached 0.49 ns at the group (limit 0.32 ns), so a change far from its sources needs spare buffers on the way, not only in its own group. Still open: the trial's netlist is not compared with any RTL, because no RTL of the change exists, and the polarity of each source was taken from bit 6's logic, not proved.
-     - ``make spares-trial-top`` (``flow/dsk_top/spares_trial.tcl``): sign-off's ``frozen`` check against the spare top with ``base_layers``, ``placement``, ports, pins, pin order and outline kept passes, 6 of 6 items; ``signoff run signoff/dsk_top_spares_trial.toml --only slack,clocks,electrical`` passes slack and electrical (*runs/spares.rst*).
+     - ``make spares-trial-top`` (``flow/dsk_top/spares_trial.tcl``): sign-off's ``frozen`` check against the spare top with ``base_layers``, ``placement``, ports, pins, pin order and outline kept passes, 6 of 6 items; ``signoff run signoff/dsk_top_spares_trial.toml --only slack,clocks,electrical`` passes slack, clocks and electrical: setup +59.2 ps at SS on read data bit 7, whose two new factors add 90 ps, and hold +7.3 ps at FF, against +108.2 and +10.0 ps on the spare top (*runs/spares.rst*).
    * - R57
      - A change in link 1's logic channel of the slice worked on the spare layout: a sticky bit S of link 1's delay line with its enable E, set from four registered signals of the write stage, read back on one bit of ``cfg_read_data`` and ORed into ``event_drop[1]``. ``scripts/spare_pick.py --near 'g_link\\\[1\\\]\.u_link\.u_delay_line\.'`` gives ``spare_r07`` at (39.9, 90.3) um in the merge band, 34.0 um from the centroid of the delay line's 781 cells and 9.8 um from the register block's (``u_registers``, 45.0 by 94.8 um), whose read data register and event outputs the change feeds. The delay line's write stage lies up to 85 um below it in the channel, so its sources take the group's ``BUFx4`` where they run over 50 um, and the next group below (``spare_r03``, 38.3 um from the centroid) holds more. S and E go on ``clknet_leaf_24_core_clk`` (39 sinks, nearest sink 0.6 um from the group), two new sinks on a leaf of 39, and into the chain after ``g_link[1].u_link.u_delay_line.occupancy[1]`` (0.6 um), with its scan enable ``net1666``. Hold on the new paths is padded by the group's ``HB1xp67`` and ``HB4xp67``. A metal-only change of the slice changes its master, so all four copies in the top change with it, and the top's GDS takes the new slice GDS.
      - minor

@@ -500,7 +500,7 @@ The figures are from each level's sign-off run of release 1.1 (``runs/release_1.
 Hand-off set
 ------------
 
-``make handoff`` builds the views of both levels and of the top after ECO 1, writes the constraints of each mode against each final layout (``make handoff-sdc``), and then assembles the set in ``build/handoff/`` (``make handoff-files``). It fails when a file is missing or empty, when the views are older than the final files they were written from, when a pin order differs from the committed one, when a layout lacks a macro of its netlist, when a functional constraints file is not written for its grade's period (``constraints/dsk_grades.tcl``), or when the release check finds the withdrawn register file in a netlist, layout, abstract or timing model. The ECO's folder gets every check of release 1.3's top, and a file missing from it fails the assembly. ``make handoff-selftest`` shows each of these failing on a damaged copy of the set.
+``make handoff`` builds the views of both levels, of the top after ECO 1 and of release 1.5's spare slice and top, writes the constraints of each mode against each final layout (``make handoff-sdc``), and then assembles the set in ``build/handoff/`` (``make handoff-files``). It fails when a file is missing or empty, when the views are older than the final files they were written from, when a pin order differs from the committed one, when a layout lacks a macro of its netlist, when a functional constraints file is not written for its grade's period (``constraints/dsk_grades.tcl``), or when the release check finds the withdrawn register file in a netlist, layout, abstract or timing model. The ECO's folder gets every check of release 1.3's top, and a file missing from it fails the assembly. ``make handoff-selftest`` shows each of these failing on a damaged copy of the set.
 
 .. list-table:: Folders in ``build/handoff/``
    :header-rows: 1
@@ -517,8 +517,14 @@ Hand-off set
    * - ``dsk_top_eco1``
      - ``dsk_top``
      - the top after ECO 1 (*Interface*, Window misses (ECO 1)), made from release 1.3's final top by the ECO's layout stages, with the same ports and pin order and the same slice
+   * - ``dsk_slice_spares``
+     - ``dsk_slice``
+     - release 1.5's slice: release 1.3's with spare cells (*Spare cells*), the same ports, pin order and abstract
+   * - ``dsk_top_spares``
+     - ``dsk_top``
+     - release 1.5's top: the top after ECO 1 with spare cells, on the slice of ``dsk_slice_spares``
 
-The chip takes one of the two top folders with the slice's folder. Both tops are the cell ``dsk_top``, so their files carry the same names and only the folder tells them apart.
+The chip takes one top folder with the slice folder that it was built on: release 1.5's pair (``dsk_top_spares`` and ``dsk_slice_spares``), or an earlier top with ``dsk_slice``. The tops are all the cell ``dsk_top`` and the slices ``dsk_slice``, so their files carry the same names and only the folder tells them apart.
 
 .. list-table:: Files in each folder, LEVEL being the cell
    :header-rows: 1
@@ -541,6 +547,8 @@ The chip takes one of the two top folders with the slice's folder. Both tops are
      - scan chains: ports, length, clock
    * - ``LEVEL_pins.tsv``
      - pin order, equal to the committed one in ``views/``
+   * - ``LEVEL_spares.tsv``
+     - release 1.5's folders only: every spare cell with its cell, group, place, orientation and the tie net of each input; it must name exactly the cells of the netlist that are in spare state
 
 Beside the three folders the set holds the kit set-up script (``kit_setup.sh``) once, and ``MANIFEST.tsv`` with the SHA-256 sum of each file and the commit that the set was made from. The set of release 1.3 was built from a clean checkout of commit fe8b53a: 29 files, 316.3 MB, every check passed (26 of 26, ``runs/release_1.3.rst``). Both levels of that commit are signed off in both grades, each of the four configurations with SIGNOFF PASS in its whole run and in its release run. Against release 1.2 (commit 12ad37e, ``runs/release_1.2.rst``), release 1.3 adds grade 1125 and its constraints, and changes the top's layout by seven buffers on the slices' read bus; the slice and the RTL are unchanged.
 

@@ -49,6 +49,35 @@ Nets rerouted
 
 ``make spares-rerouted`` (``scripts/rerouted_nets.py``) compares the wiring of every net of the start's final DEF with the spare layout's. In the slice, 58 tie nets are new, none is added or removed otherwise, and 18 start nets were routed again. In the top, 142 tie nets are new and 48 start nets were routed again. Every one of them lies within 5 um of a new tie net's wiring: the router moved them aside to reach the new pins, as it moves neighbours in any incremental route. One of the top's is a gated clock net, ``clknet_0__03482_`` (33 sinks of the builder's ``SOURCE_RANGE`` registers), beside ``spare_r07``. Its cells, places and sinks are unchanged (sign-off's ``frozen`` ``clock_tree`` passes), and its timing is in the sign-off run below.
 
+Sign-off
+--------
+
+Release 1.5's recorded run on a clean clone (``runs/release_1.5.rst``) gives SIGNOFF PASS for ``dsk_slice_spares`` and ``dsk_slice_1125_spares`` (30 checks each) and for ``dsk_top_spares`` and ``dsk_top_1125_spares`` (31 checks each). Each keeps its start's ports, pins, pin order, outline, placement, clock tree and logic in its ``[frozen]`` table, with ``spare_*`` excepted: the check counts 292 cells added in the slice and 721 in the top (the spares less one ``TIEHIx1`` a group), none removed, resized or moved, and 76 and 190 nets rerouted, the tie nets and the start nets above. ``equiv`` and ``rtl`` pass with the spare flip-flops in the netlist.
+
+.. list-table:: Before and after, recorded runs
+   :header-rows: 1
+
+   * -
+     - Release 1.4, 1062 / 1125
+     - Release 1.5, 1062 / 1125
+   * - Slice setup at SS; hold at FF
+     - +104.6 / +51.6 ps; +2.3 ps
+     - +104.6 / +51.6 ps; +2.4 ps
+   * - Top setup at SS; hold at FF
+     - +108.2 / +55.2 ps; +10.0 ps
+     - +108.2 / +55.2 ps; +9.9 ps
+   * - Flat setup at SS; hold at FF
+     - +93.1 / +40.1 ps; +10.1 ps
+     - +93.1 / +40.1 ps; +10.0 ps
+   * - Power at TT, slice / top
+     - 116.7 / 500.3 mW; 123.6 / 530.1 mW
+     - the same
+   * - Static drop, slice / top, VDD and VSS
+     - 0.74, 0.70 / 1.36, 1.73%; 0.79, 0.74 / 1.44, 1.84%
+     - the same
+
+The spares' outputs drive nothing and their inputs are constant, so they add leakage alone, under the power figure's last digit. The gated clock net that the top's stage rerouted keeps the clock checks' figures: worst clock-pin slew 46.6 ps at TT (46.5 ps before) and port-register skew 6.9 ps on ``core_clk`` (7.0 ps before).
+
 Checks that changed
 -------------------
 
@@ -100,4 +129,4 @@ The trial
    [INFO FLW-0992] 45 nets routed again
    PASS  frozen       6 of 6 items passed
 
-Sign-off's ``frozen`` check (``signoff/dsk_top_spares_trial.toml``) against the spare top, keeping ``base_layers``, ``placement``, ports, pins, pin order and outline, passes with 0 cells added, removed, resized or moved and 53 nets rerouted: only metal and vias changed. The first version took the data bit straight from its register at the west end, 292 um away, and sign-off's electrical check failed 16 pins, the worst an input slew of 0.49 ns at the group (limit 0.32 ns); with the repeaters ``--only slack,clocks,electrical`` passes slack and electrical. The trial is not a release. Its netlist is compared with no RTL, since no RTL of the change exists, and the polarity of each source follows bit 6's logic without a proof.
+Sign-off's ``frozen`` check (``signoff/dsk_top_spares_trial.toml``) against the spare top, keeping ``base_layers``, ``placement``, ports, pins, pin order and outline, passes with 0 cells added, removed, resized or moved and 53 nets rerouted: only metal and vias changed. The first version took the data bit straight from its register at the west end, 292 um away, and sign-off's electrical check failed 16 pins, the worst an input slew of 0.49 ns at the group (limit 0.32 ns); with the repeaters ``signoff run signoff/dsk_top_spares_trial.toml --only slack,clocks,electrical`` passes all three (16 of 16 clock items). Setup at SS falls from +108.2 to +59.2 ps, on read data bit 7 from ``u_registers.access_address[0]``, where the two new ``OA21x2`` factors add 90 ps ahead of the output inverter. Hold at FF is +7.3 ps, against +10.0 ps. The trial is not a release. Its netlist is compared with no RTL, since no RTL of the change exists, and the polarity of each source follows bit 6's logic without a proof.

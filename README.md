@@ -6,37 +6,67 @@ Salema-DSK is the fabric deskew and path equalizer of an OTN switch chip. Cells 
 
 ![The top after ECO 1, with the 444 cells that the ECO added marked in red (make picture-top-eco1)](doc/images/dsk_top_eco1.png)
 
+![Release 1.5's top with its 752 spare cells marked in red (make picture-spares)](doc/images/dsk_top_spares.png)
+
 ## Targets and results
 
-The block has one layout and two speed grades, 1062 (1.0625 GHz, 0.941 ns) and 1125 (1.125 GHz, 0.888 ns), and both levels are signed off in both. Every figure of the slice and of release 1.3's top is from the release run of release 1.3, a clean checkout of commit 91748ce through `make signoff SIGNOFF_FLAGS="--record -j 8"`, then of its records commit fe8b53a through `signoff run signoff/NAME.toml --release` on all four configurations and `make handoff` (`runs/release_1.3.rst`), unless the row names another run; release 1.4's recorded run gave the same figures for them. The column of the top after ECO 1 (release 1.4, commit b09b0e9) is from release 1.4's recorded run on a clean clone (`runs/release_1.4.rst`), with NAME `dsk_top_eco1` and `dsk_top_1125_eco1`, and its own checks with the ECO's targets (`make signoff-own-eco1`, `make flat-timing-eco1-1062`, `make flat-timing-eco1-1125`). Sign-off runs are `signoff run signoff/NAME.toml`, with NAME `dsk_slice` and `dsk_top` for grade 1062 and `dsk_slice_1125` and `dsk_top_1125` for grade 1125; run records are in `runs/`.
+The block has one layout of each level and two speed grades, 1062 (1.0625 GHz, 0.941 ns) and 1125 (1.125 GHz, 0.888 ns), and both levels are signed off in both. The table gives release 1.5, the slice of release 1.3 and the top after ECO 1 with spare cells (`runs/spares.rst`). Every figure is from release 1.5's recorded run, a clean clone of commit a52833b through `make signoff SIGNOFF_FLAGS="--record -j 7" SIGNOFF_JOBS=2`, whose records are commit a4e7e98, and its own checks (`runs/release_1.5.rst`), unless the row names another run. Sign-off runs are `signoff run signoff/NAME.toml`, with NAME `dsk_slice_spares` and `dsk_top_spares` for grade 1062 and `dsk_slice_1125_spares` and `dsk_top_1125_spares` for grade 1125. Releases 1.3 and 1.4 are in their own sections below; run records are in `runs/`.
 
-| Target | Limit | Slice, 1062 / 1125 | Top, 1062 / 1125 | Top after ECO 1, 1062 / 1125 | Run |
-|---|---|---|---|---|---|
-| Core clock, setup at SS | 0.941 ns / 0.888 ns, slack >= 0 | +104.6 / +51.6 ps | +108.2 / +55.2 ps; flat across both levels +93.0 / +40.0 ps | +108.2 / +55.2 ps; flat +93.1 / +40.1 ps | each configuration's sign-off run; flat: `make flat-timing-1062`, `make flat-timing-1125` |
-| Hold at FF | slack >= 0 | +2.3 ps in both (shift; +8.7 ps functional) | +7.9 ps in both; +10.1 ps flat | +10.0 ps in both; +10.1 ps flat | as above |
-| Sustained throughput | 1.7 / 1.8 Tb/s | 1,700.3 / 1,801.8 Gb/s |  | 1,700.3 / 1,801.8 Gb/s (the ECO's bench) | bench `+test=workload` at each grade's period, goal of the top's sign-off runs |
-| Link word to egress beyond L | at most 6 cycles | 5 |  | 5 | bench `+test=workload`, both grades |
-| Lookup request to mask | at most 4 cycles | 3 |  | 3 | bench `+test=workload`, both grades |
-| Drops and late words in the workload | 0 | 0 and 0 |  | 0 and 0 | bench `+test=workload`, both grades |
-| Die area | at most 11,250 um2 slice; top at most 88,000 um2 (grade 1062) and 76,500 um2 (grade 1125), locked; top at most 78,000 um2 (the project's target) | 11,238.7 um2 (97.254 x 115.56 um) | 76,453 um2 (429.03 x 178.2 um) | 76,453 um2 | goal of each sign-off run; the 78,000 um2 target: `scripts/floorplan_check.py` (`make signoff-own`) |
-| Top aspect | 2.4 to 2.6 |  | 2.41 | 2.41 | `scripts/floorplan_check.py` (`make signoff-own`) |
-| Top's share of each path into and out of a slice | within the slice's budgets, the same in ps in both grades (`doc/plan.rst`, *Timing budgets*) |  | link 71.1 of 110 ps, into a slice 373.4 of 420, out of one 347.9 of 375, egress 62.5 of 80; every minimum met | link 71.7 of 110 ps, into a slice 378.0 of 420, out of one 347.8 of 375, egress 62.1 of 80; every minimum met | `make budgets-top` in `make signoff-own` |
-| The top's load on each slice output | at most the slice's 35 fF (read data, probe reports, events) and 25 fF (the rest) |  | worst 31.1 fF (read bus), 27.1 fF (probe reports), 19.4 fF (egress), 15.7 fF (scan, events) of 1,904 pins | worst 31.9 fF (read bus), 27.1 fF (probe reports), 19.7 fF (egress), 17.4 fF (scan), 16.5 fF (events) | `make slice-loads` in `make signoff-own` |
-| Port buffers | drive cells, no cell of the list of cells not to use at a port | `BUFx2` and `BUFx3` (`BUFx6f` on one input), 16 tie cells on the read bus's constant half | `BUFx2` to `BUFx6f` | as release 1.3 | `scripts/port_cells.py` (`make signoff-own`) |
-| SLVT share of cells | at most 28% | 0.5% | 13.6% | 13.7% | `scripts/slvt_share.py` on the final netlists (`make signoff-own`) |
-| Static IR drop per rail | 1% slice, 2% top | VDD 0.74 / 0.79%, VSS 0.70 / 0.74% | VDD 1.36 / 1.44%, VSS 1.73 / 1.84% | VDD 1.36 / 1.44%, VSS 1.73 / 1.84% | each configuration's sign-off run, with the grade's memory power, fed at the slice's M6 pins and at the top's bump points |
-| Power at TT, workload |  | 116.7 / 123.6 mW | 500.2 / 530.1 mW, the slices' included | 500.3 / 530.1 mW | each configuration's sign-off run, at its grade's period |
-| Port-register skew | 5% of the period, 47.05 / 44.4 ps | 20.6 ps | 7.8 ps (`core_clk`), 6.5 ps (`ring_clk`, of 250) | 7.0 ps (`core_clk`), 6.5 ps (`ring_clk`) | each sign-off run's clocks check |
-| Slice utilization at freeze | 56% | 56.3% |  |  | slice: sign-off run |
-| Channels between slices | at most 10 um |  | 9.88 um | 9.88 um | `scripts/floorplan_check.py` on the routed top (`make signoff-own`) |
-| Withdrawn macro in netlists and GDS | none | none | none | none | `scripts/release_check.py` |
-| Cells | about 24,000 a slice, 16,000 top, about 112,000 in all | 14,786 routed, 1,372 of them hold cells | 15,466 routed, 1,041 of them hold cells | 15,810 routed: 444 added, 100 removed | each level's sign-off run, taps and fill aside (the slice has 2,448 taps, the top 7,802); hold cells: `make hold-cells` |
-| Mutants caught | 85%, control 70% | 96.7%, 100% | 96.7%, 90% | 96.7%, 90% | each level's sign-off run |
-| Coverage, lines and branches | 90% each | 100%, 100% | 99.7%, 98.9% | 99.7%, 98.9% | as above |
+| Target | Limit | Slice, 1062 / 1125 | Top, 1062 / 1125 | Run |
+|---|---|---|---|---|
+| Core clock, setup at SS | 0.941 ns / 0.888 ns, slack >= 0 | +104.6 / +51.6 ps | +108.2 / +55.2 ps; flat across both levels +93.1 / +40.1 ps | each configuration's sign-off run; flat: `make flat-timing-spares-1062`, `-1125` |
+| Hold at FF | slack >= 0 | +2.4 ps in both (shift; +8.8 ps functional) | +9.9 ps in both; +10.0 ps flat | as above |
+| Sustained throughput | 1.7 / 1.8 Tb/s | 1,700.3 / 1,801.8 Gb/s | 1,700.3 / 1,801.8 Gb/s (ECO 1's bench) | bench `+test=workload` at each grade's period |
+| Link word to egress beyond L | at most 6 cycles | 5 | 5 | bench `+test=workload`, both grades |
+| Lookup request to mask | at most 4 cycles | 3 | 3 | bench `+test=workload`, both grades |
+| Drops and late words in the workload | 0 | 0 and 0 | 0 and 0 | bench `+test=workload`, both grades |
+| Die area | at most 11,250 um2 slice; top at most 88,000 um2 (grade 1062) and 76,500 um2 (grade 1125), locked; top at most 78,000 um2 (the project's target) | 11,238.7 um2 (97.254 x 115.56 um) | 76,453 um2 (429.03 x 178.2 um) | goal of each sign-off run; the 78,000 um2 target: `scripts/floorplan_check.py` (`make signoff-own-spares`) |
+| Top aspect | 2.4 to 2.6 |  | 2.41 | `scripts/floorplan_check.py` |
+| Top's share of each path into and out of a slice | within the slice's budgets (`doc/plan.rst`, *Timing budgets*) |  | link 71.7 of 110 ps, into a slice 378.0 of 420, out of one 347.6 of 375, egress 62.1 of 80; every minimum met | `make budgets-top-spares` |
+| The top's load on each slice output | at most the slice's 35 fF (read data, probe reports, events) and 25 fF (the rest) |  | worst 31.9 fF (read bus), 27.1 fF (probe reports), 19.7 fF (egress), 17.4 fF (scan), 16.5 fF (events) of 1,904 pins | `make slice-loads-spares` |
+| Port buffers | drive cells, no cell of the list of cells not to use at a port | `BUFx2` and `BUFx3` (`BUFx6f` on one input), 16 tie cells on the read bus's constant half | `BUFx2` to `BUFx6f` | `scripts/port_cells.py` (`make port-cells-spares`) |
+| SLVT share of cells | at most 28% | 0.5% | 13.7% | `scripts/slvt_share.py`, spares aside |
+| Static IR drop per rail | 1% slice, 2% top | VDD 0.74 / 0.79%, VSS 0.70 / 0.74% | VDD 1.36 / 1.44%, VSS 1.73 / 1.84% | each configuration's sign-off run |
+| Power at TT, workload |  | 116.7 / 123.6 mW | 500.3 / 530.1 mW, the slices' included | each configuration's sign-off run |
+| Port-register skew | 5% of the period, 47.05 / 44.4 ps | 20.6 ps | 6.9 ps (`core_clk`), 6.5 ps (`ring_clk`, of 250) | each sign-off run's clocks check |
+| Slice utilization | 56% at freeze, at most 56.8% with the spares | 56.5% |  | sign-off run; `make spares-check-slice` |
+| Channels between slices | at most 10 um |  | 9.88 um | `scripts/floorplan_check.py` |
+| Withdrawn macro in netlists and GDS | none | none | none | `scripts/release_check.py` |
+| Cells | about 24,000 a slice, 16,000 top, about 112,000 in all | 14,786 working, 1,372 of them hold cells, and 303 spares | 15,810 working, 1,041 of them hold cells, and 752 spares | each level's sign-off run, taps and fill aside; `make spares-check-slice spares-check-top` |
+| Spare groups, within 40 um of every cell | at most 5% of the cells, 0.5% (slice) and 1% (top) of the core | 9 register and 2 gate groups, 2.05%, 0.27%, worst 36.8 um | 20 register and 11 gate groups, 4.76%, 0.09%, worst 36.8 um | `make spares-check-slice spares-check-top` |
+| Mutants caught | 85%, control 70% | 96.7%, 100% | 96.7%, 90% | each level's sign-off run |
+| Coverage, lines and branches | 90% each | 100%, 100% | 99.7%, 98.9% | as above |
 
-The block holds 4 x 14,786 + 15,466 = 74,610 routed cells, or 92,204 with the taps, against the planned 112,000 (4 x 24,000 + 16,000). It stands below the plan at `DELAY_DEPTH` 128, the deepest line that the requirements allow, because only the occupancy bits and the entry arithmetic grow with the depth, while the register files, the four 100-bit pipelines of a slice and the counters do not (`doc/plan.rst`, *Sizing and freeze*). The 72 macros (64 register files and 8 RAMs) are as planned.
+The block holds 4 x 14,786 + 15,810 = 74,954 working cells, or 92,548 with the taps (4 x 303 + 752 = 1,964 spares aside), against the planned 112,000 (4 x 24,000 + 16,000). It stands below the plan at `DELAY_DEPTH` 128, the deepest line that the requirements allow, because only the occupancy bits and the entry arithmetic grow with the depth, while the register files, the four 100-bit pipelines of a slice and the counters do not (`doc/plan.rst`, *Sizing and freeze*). The 72 macros (64 register files and 8 RAMs) are as planned.
 
-Both levels are signed off in both grades: each of the four configurations gives SIGNOFF PASS with nothing pending, in its whole run with `--record` and in its release run. The top is judged on its main bench; the runs at `DELAY_DEPTH` 96 are the project's own regression of the depth range, in `make bench` and in CI. The RTL is frozen at commit 4653937 (`doc/plan.rst`, *Sizing and freeze*). The memory views are typical only, so timing, power and IR figures that involve the memories are estimates.
+Both levels are signed off in both grades: each of release 1.5's four configurations gives SIGNOFF PASS with nothing pending, in its whole run with `--record` and in its release run. The top is judged on its main bench; the runs at `DELAY_DEPTH` 96 are the project's own regression of the depth range, in `make bench` and in CI. The RTL is frozen at commit 4653937 (`doc/plan.rst`, *Sizing and freeze*). The memory views are typical only, so timing, power and IR figures that involve the memories are estimates.
+
+## Release 1.5
+
+Release 1.5 adds spare cells to both levels, so that the next functional fix after tape-out can be made in the metal and via layers alone. ECO 1 had to place 444 cells and change every layer of the top, because neither level had spares. A scripted stage (`flow/common/spares.tcl`) adds them to release 1.3's final slice and to the final top after ECO 1 as make rebuilds them (`runs/spares.rst`, `doc/plan.rst` *Spare cells*, `doc/integration.rst` *Spare cells*):
+
+- A register group holds what a change the size of ECO 1's `STATUS` bit 6 needs, in the netlist's own forms (two scan flip-flops, a clock gate, the decode, clear, read-back and interrupt gates, six delay cells, repeaters and a spare tie-high), with six tie-low cells for its 47 inputs. A gate group of ten cells serves the bands of port buffers and hold cells. Every input is tied low within 10 um, no output drives a net, and no spare is on a clock net or a chain.
+- `scripts/spare_plan.py` places the groups so that every flip-flop and gate lies within 40 um of a complete register group, and every port buffer and hold cell within 40 um of a group of either kind. The slice has 9 register and 2 gate groups (303 cells, 28.7 um2), in its master, so every copy carries them. The top has 20 and 11 (752 cells, 69.1 um2).
+- The stage removes the fill under each group's window only, places the groups into the freed sites with every start cell locked, routes the tie nets and fills the windows again. No start cell moved, changed or was removed. The slice's views are written again, its abstract is unchanged byte for byte, and the top merges the new slice GDS.
+- The checks that count flip-flops, chains or cells tell a spare by its state (every input tied, no load) and not by its name, so a spare brought into use is held to every rule of a working cell. `make spares-check-slice spares-check-top` judge the spares' own targets.
+- A change in metal only, `STATUS` and `IRQ_ENABLE` bit 7 from one group, was made as a trial on a copy of the spare top (`make spares-trial-top`, not released). Sign-off's frozen check with `base_layers` kept passes, with 0 cells added, moved or removed.
+
+`rtl/`, `tb/`, `eco/` and every script that builds releases 1.3 and 1.4 are unchanged, and `tb/` equals the lock.
+
+| | Release 1.4, 1062 / 1125 | Release 1.5, 1062 / 1125 |
+|---|---|---|
+| Slice setup at SS; hold at FF | +104.6 / +51.6 ps; +2.3 ps | +104.6 / +51.6 ps; +2.4 ps |
+| Top setup at SS; hold at FF | +108.2 / +55.2 ps; +10.0 ps | +108.2 / +55.2 ps; +9.9 ps |
+| Flat setup at SS; hold at FF | +93.1 / +40.1 ps; +10.1 ps | +93.1 / +40.1 ps; +10.0 ps |
+| Power at TT, slice / top | 116.7 / 500.3 mW; 123.6 / 530.1 mW | 116.7 / 500.3 mW; 123.6 / 530.1 mW |
+| Static drop, slice / top, VDD and VSS | 0.74, 0.70 / 1.36, 1.73%; 0.79, 0.74 / 1.44, 1.84% | the same |
+| Slice utilization | 56.3% | 56.5% |
+| Cells, slice / top (taps and fill aside) | 14,786 / 15,810 | the same, and 303 / 752 spares |
+| Start nets routed again, slice / top |  | 18 / 48, each beside a new tie net |
+
+Every release 1.5 figure is from `make signoff SIGNOFF_FLAGS="--record -j 7" SIGNOFF_JOBS=2` on a clean clone of a52833b (`runs/release_1.5.rst`): the four configurations give SIGNOFF PASS with nothing pending, and the own checks of both spare layouts pass (flat timing at both periods, four-state run, scan shift of both levels, release check, SLVT share, floorplan, port cells, budgets and loads of every slice copy, the spare checks and the rerouted nets). Setup moved by at most 0.004 ps and hold by at most 0.1 ps (flat) at any level and grade. Release 1.4's figures are from its recorded run (`runs/release_1.4.rst`).
+
+Releases 1.3 and 1.4 are rebuilt from this commit by make, which builds them exactly, since the spare stage writes into build folders of its own: `make signoff-1.4` builds release 1.3's slice and top and the top after ECO 1 and runs release 1.4's six configurations and own checks, and `make handoff` writes their sets beside release 1.5's.
 
 ## Release 1.4
 
@@ -148,19 +178,24 @@ Release 1.0 is commit 542c5c3 (`runs/release_1.0.rst`), signed off at both level
 
 | Command | What it does |
 |---|---|
-| `make test` | The landing test that CI runs: the project's own checks and their bad cases, the function checks of both levels (lock, design, bench, coverage and mutants of the slice; lock, design, bench and coverage of release 1.3's top; lock, design, bench, coverage and mutants of the top after ECO 1 on the patched sources; lock, design and bench in grade 1125 as well) and every bench run in four states, the 96-deep runs and the long run included, the slice through global placement with its gate and the equivalence of its netlist with the RTL (`make equivalence-slice`), the early constraint checks of both levels, and the floorplan and scan targets of the placed slice. It ends with a line `N passed, M failed`. |
+| `make test` | The landing test that CI runs: the project's own checks and their bad cases (the spare check's included), the function checks of both levels (lock, design, bench, coverage and mutants of the slice; lock, design, bench and coverage of release 1.3's top; lock, design, bench, coverage and mutants of the top after ECO 1 on the patched sources; lock, design and bench in grade 1125 as well) and every bench run in four states, the 96-deep runs and the long run included, the slice through global placement with its gate and the equivalence of its netlist with the RTL (`make equivalence-slice`), the early constraint checks of both levels, and the floorplan and scan targets of the placed slice. It ends with a line `N passed, M failed`. |
 | `make bench` | Every bench run in four-state simulation, with the 96-deep runs and the long run `+test=init_discards`. `make bench-selftest` runs each deliberate fault of `tests/cases/bench_*.patch` against the run it names. |
 | `make model` | The two Murphi models (outside CI; needs the Debian package `rumur`). |
 | `make views-slice`, `make views-top` | Each level to GDS and its hand-off views in `build/LEVEL/views/`: LEF, Liberty of each corner (one corner a session, without the outside driver), netlist, SPEF, SDC and the pin order. |
 | `make pin-orders` | Copies both pin orders into `views/`, where sign-off compares them with the ones just built. |
-| `make handoff` | The set that chip integration receives, in `build/handoff/`: for each level GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, each mode's constraints written against the final layout (the functional ones of both grades), the scan chain list and the pin order, and the kit set-up script, with the release check and a manifest of SHA-256 sums and the commit (`doc/integration.rst`). |
+| `make handoff` | The set that chip integration receives, in `build/handoff/`: for each level of releases 1.3, 1.4 and 1.5 GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, each mode's constraints written against the final layout (the functional ones of both grades), the scan chain list and the pin order (and in release 1.5's folders the list of spare cells), and the kit set-up script, with the release check and a manifest of SHA-256 sums and the commit (`doc/integration.rst`). |
 | `make clock-insertion` | Clock insertion delay and skew of both clocks across both levels, flat, at SS, FF and TT. |
 | `make hold-cells` | The hold cells of both final levels, each counted by the class of the pins it delays (`flow/common/hold_cells.tcl`). |
 | `make budgets-top` | The top's share of each path into and out of the slices against the slices' port budgets read from their constraints, for every copy from its own reference, maximum at SS and minimum at FF, the scan group in shift, each worst path split by kind of delay; fails on a share over its allowance (`BUDGET_STAGE=grt` for the global route). `make budgets-selftest` cuts each allowance in turn. |
 | `make slice-loads` | The routed top's load on every output pin of each slice copy against the load in the slice's constraints; fails on any pin over it. `make loads-selftest` cuts one load at a time. |
 | `make port-groups` | The worst setup and hold path of each port group of both final levels at the period of `GRADE`, split by kind of delay. |
 | `make port-cells` | The cells driving the outputs and the first cells behind the inputs of both final netlists, by name; fails on any cell of the list of cells not to use at a port or elsewhere outside hold repair's delay cells, and on a hold repair's cell at a port. |
-| `make signoff` | Every level from a clean checkout to GDS, ECO 1 on release 1.3's top, then the sign-off command on the slice and on both tops in both grades (six configurations) and the project's own checks on both tops (flat timing at both periods, four-state reset check, scan shift, release check, SLVT share, floorplan targets, port cells, budgets and loads; on the ECO top also the cells added and the equivalence of its RTL with release 1.3's). `SIGNOFF_FLAGS=--record` records the figures; `SIGNOFF_JOBS=N` runs N configurations of a level side by side. |
+| `make signoff` | Release 1.5: every level from a clean checkout to GDS (release 1.3's slice and top, ECO 1, and the spare stage of both levels), then the sign-off command on the spare slice and the spare top in both grades (`dsk_slice_spares`, `dsk_slice_1125_spares`, `dsk_top_spares`, `dsk_top_1125_spares`) and the project's own checks on both spare layouts (flat timing at both periods, four-state reset check of ECO 1's RTL, scan shift of both levels, release check, SLVT share, floorplan targets, port cells, budgets and loads of every slice copy, the spare check of each level and the nets that the stage routed again). `SIGNOFF_FLAGS=--record` records the figures; `SIGNOFF_JOBS=N` runs N configurations of a level side by side. |
+| `make signoff-1.4` | Release 1.4's six configurations and own checks as release 1.4 ran them: release 1.3's slice and top and the top after ECO 1, each in both grades. |
+| `make final-slice-spares`, `make views-slice-spares`, `make final-top-spares`, `make views-top-spares` | The spare stage on release 1.3's final slice and on the final top after ECO 1 (`flow/common/spares.tcl`, placed by `scripts/spare_plan.py`), each level's final files, GDS and views, in `build/dsk_slice_spares/` and `build/dsk_top_spares/` (`runs/spares.rst`). The releases' own builds are only read. |
+| `make spares-check-slice`, `make spares-check-top` | The spares' own targets on each spare layout (every group complete, spread, ties, isolation from clocks, chains and logic, names, threshold voltage, cell and area bounds), writing the list of spare cells; `make spares-check-selftest` runs the check's good and bad cases. `make spares-rerouted` lists the start nets that the stage routed again, with their cause. |
+| `make spares-trial-top` | A change in metal only on a copy of the spare top (`STATUS` and `IRQ_ENABLE` bit 7 from one group), judged by sign-off's frozen check with `base_layers` kept. Not a release. |
+| `make picture-spares` | Pictures of both spare layouts with the spare cells marked (`doc/images/dsk_slice_spares.png`, `dsk_top_spares.png`). |
 | `make eco1-src` | The patched sources of ECO 1 in `build/eco1/src`: `rtl/`, `tb/` and `model/` with `eco/rtl.patch` and `eco/tb.patch` applied. |
 | `make final-top-eco1`, `make views-top-eco1` | ECO 1 on release 1.3's final top (synthesis of the patched RTL, the patch, the edit and repair stages, the final files and GDS) and its views, in `build/dsk_top_eco1/` (`runs/eco1.rst`). The repair waits for `make eco1-edit-equivalence`, which proves the edit stage's netlist equal to the synthesis of the patched RTL in functional mode; `make eco1-edit-equivalence-selftest` gives one new gate another function and must fail. |
 | `make eco1-status`, `make xprop-eco1` | `STATUS` bit 6 at the edges of the register block of the patched RTL (`tests/eco1_status_tb.sv`: the rise one edge after `WINDOW_MISS`, a clear in each cycle from two before to two after it, a persisting miss, `IRQ_ENABLE` bit 6, a core reset); the four-state reset check on the patched RTL. Their `-selftest` targets run the faults of `tests/cases/eco1_status_*.patch` and `eco1_xprop_*.patch`. |
