@@ -1,7 +1,7 @@
 Release 1.5
 ===========
 
-Release 1.5 is commit a4e7e98, the records commit of a52833b. It adds spare cells to release 1.3's slice and to the top after ECO 1 by a scripted stage on their final layouts (``runs/spares.rst``), and hands the spare levels on beside releases 1.3 and 1.4. ``rtl/``, ``tb/``, ``eco/`` and every script that builds releases 1.3 and 1.4 are unchanged. The clean clone's release 1.3 slice and top and its top after ECO 1 were rebuilt by make, and their final DEFs equal those of the working build that release 1.4 was signed off on. Its spare slice and spare top equal the working tree's.
+Release 1.5 is commit a4e7e98, the records commit of a52833b. Its four configurations give SIGNOFF PASS with nothing pending in the recorded run and in the release run. It adds spare cells to release 1.3's slice and to the top after ECO 1 by a scripted stage on their final layouts (``runs/spares.rst``), and hands the spare levels on beside releases 1.3 and 1.4. ``rtl/``, ``tb/``, ``eco/`` and every script that builds releases 1.3 and 1.4 are unchanged. The clean clone's release 1.3 slice and top and its top after ECO 1 were rebuilt by make, and their final DEFs equal those of the working build that release 1.4 was signed off on. Its spare slice and spare top equal the working tree's.
 
 Commands
 --------
@@ -33,8 +33,12 @@ All ran on a fresh clone in ``/var/cache/dsk-rel15/main`` with an empty ``build/
      - 7 of 7: flat timing of the spare levels at both periods, the four-state run of ECO 1's RTL, scan shift of the spare slice and the spare top, ``make signoff-own-spares`` (release check, SLVT share, floorplan, port cells, budgets, loads, spare checks, rerouted nets), the spare check's self-test
    * - ``signoff run signoff/NAME.toml --release -j 3`` for ``dsk_slice_spares`` and ``dsk_slice_1125_spares``, ``-j 4`` for ``dsk_top_spares`` and ``dsk_top_1125_spares``, all four side by side on cores 0 to 13, each with ``--out build/signoff/NAME_release``, in a second clone at a4e7e98 sharing the first's ``build/``
      - a4e7e98
-     -
-     -
+     - 28.2 and 28.4 min (slices), 58.7 and 60.1 min (tops)
+     - SIGNOFF PASS in all four, nothing pending: the slices with 31 checks each and the tops with 32, antenna and faults not applicable; record 22 of 22 in each, goals 1 of 1 (slices) and 6 of 6 (tops), levels passed (the tops read the recorded slice runs); DRC on 155 of the top's 774 windows; the mutants' survivors are release 1.4's (slice 17; top 4, 106 and 108)
+   * - ``make handoff HANDOFF_CPUS=0-5`` in the first clone, then ``make handoff-files`` once that clone was brought to 1611000 with a clean tree
+     - 1611000
+     - 2.8 and 0.9 min
+     - 63 of 63 items, 73 files, 875.1 MB: releases 1.3 and 1.4 and release 1.5's ``dsk_slice_spares`` and ``dsk_top_spares``, each with its spare list (303 and 752 cells, each in spare state in the handed netlist); manifest at 1611000 with a clean tree
 
 Figures
 -------

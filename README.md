@@ -64,7 +64,7 @@ Release 1.5 adds spare cells to both levels, so that the next functional fix aft
 | Cells, slice / top (taps and fill aside) | 14,786 / 15,810 | the same, and 303 / 752 spares |
 | Start nets routed again, slice / top |  | 18 / 48, each beside a new tie net |
 
-Every release 1.5 figure is from `make signoff SIGNOFF_FLAGS="--record -j 7" SIGNOFF_JOBS=2` on a clean clone of a52833b (`runs/release_1.5.rst`): the four configurations give SIGNOFF PASS with nothing pending, and the own checks of both spare layouts pass (flat timing at both periods, four-state run, scan shift of both levels, release check, SLVT share, floorplan, port cells, budgets and loads of every slice copy, the spare checks and the rerouted nets). Setup moved by at most 0.004 ps and hold by at most 0.1 ps (flat) at any level and grade. Release 1.4's figures are from its recorded run (`runs/release_1.4.rst`).
+Every release 1.5 figure is from `make signoff SIGNOFF_FLAGS="--record -j 7" SIGNOFF_JOBS=2` on a clean clone of a52833b (`runs/release_1.5.rst`): the four configurations give SIGNOFF PASS with nothing pending, as they do in their release runs at a4e7e98 (31 checks for each slice and 32 for each top), and the own checks of both spare layouts pass (flat timing at both periods, four-state run, scan shift of both levels, release check, SLVT share, floorplan, port cells, budgets and loads of every slice copy, the spare checks and the rerouted nets). Setup moved by at most 0.004 ps and hold by at most 0.1 ps (flat) at any level and grade. Release 1.4's figures are from its recorded run (`runs/release_1.4.rst`).
 
 Releases 1.3 and 1.4 are rebuilt from this commit by make, which builds them exactly, since the spare stage writes into build folders of its own: `make signoff-1.4` builds release 1.3's slice and top and the top after ECO 1 and runs release 1.4's six configurations and own checks, and `make handoff` writes their sets beside release 1.5's.
 
