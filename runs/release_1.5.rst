@@ -93,4 +93,4 @@ The own checks, from ``make signoff-checks``: budgets link 71.7 of 110 ps, into 
 CI
 --
 
-Before: 1,319 s (22.0 min), ``.ci/run`` on a clean clone of 076db3a with an empty HOME on a quiet machine, the last measure of release 1.4.
+Before: 1,319 s (22.0 min), ``.ci/run`` on a clean clone of 076db3a with an empty HOME on a quiet machine, the last measure of release 1.4. After: 1,111 s (18.5 min), ``.ci/run`` on a clean clone of 86db74d with an empty HOME, with no other run on the machine, 5 of 5 steps passed. The landing test now prints each step's time: the project's own checks 39 s (the spare check's 19 cases and the new cases of the changed checks among them, about 15 s), the function checks 910 s, the slice through placement with its gate and equivalence 43 s, the early checks 118 s, the floorplan targets 1 s. Release 1.5 adds no step and drops none. The 208 s between the two measures are not explained by the project's changes, which add time, so they come from the machine, whose state differed between the two sessions. The commit after it adds only this figure.
