@@ -686,7 +686,7 @@ Every flip-flop and logic gate must lie within 40 um, x plus y, of a complete re
      - 70.63% to 70.72%
      - 36.8 um
 
-In the slice, two register groups sit in the receive band by the link pins (x of 8 and 84 um), two more at its top edge among the receive stages of links 1 and 2, one in link 0's channel (16, 32 um) and one in link 3's (82, 66 um), and three in the merge band, one of them in link 2's egress region. Links 1 and 2 reach groups above and below their channels. Gate groups cover the egress port buffers at (16, 98) and in link 3's egress region. In the top, two rows of register groups run along both edges of the strip, from the ring node and flow-table pins at the west end (x of 12 and 30 um) over the update engine and the builder, with three in the middle region over the chip time counter and the probe collector, to the scan ports at the east end (x of 424 um). One more stands in the channel between slices 1 and 2, which holds read-bus and scan gates (218, 72 um). Eight gate groups lie in the band under the slices along the link ports, two under each slice's gaps, and three in the strip for its port buffers and hold cells.
+In the slice, two register groups sit in the receive band by the link pins (x of 8 and 84 um), two more at its top edge among the receive stages of links 1 and 2, one in link 0's channel (16, 32 um) and one in link 3's (82, 66 um), and three in the merge band, one of them in link 2's egress region. Links 1 and 2 reach groups above and below their channels. Gate groups cover the egress port buffers at (16, 98) and in link 3's egress region. In the top, two rows of register groups run along both edges of the strip, from the ring node and flow-table pins at the west end (x of 12 and 30 um) over the update engine and the builder, with three in the middle region over the chip time counter and the probe collector, to the scan ports at the east end (x of 424 um). One more stands in the channel between slices 1 and 2, which holds read-bus and scan gates (218, 72 um). Eight gate groups lie in the band under the slices along the link ports, two under each slice, and three in the strip for its port buffers and hold cells.
 
 A change uses up its group. The spread holds for complete groups, so cells within reach of that group alone are then out of reach of a complete one until a farther group is taken. Of the counted cells, 1,902 of the slice's 13,386 and 5,815 of the top's 15,636 have one complete group in reach (``make spares-check-slice spares-check-top``). The next change near them takes a group beyond 40 um or uses spare cells of two groups.
 
