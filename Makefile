@@ -231,6 +231,20 @@ eco1-src:
 	@mkdir -p $(ECO1_SRC) && rsync -rc --delete $(ECO1_SRC).new/ $(ECO1_SRC)/ && rm -rf $(ECO1_SRC).new
 	@echo "eco1-src: $(ECO1_SRC) from release 1.3's rtl, tb and model with $(ECO1_PATCHES)"
 
+# ECO 2 (release 1.6): the twice-patched sources, ECO 1's patches and then eco/eco2_rtl.patch and
+# eco/eco2_tb.patch, in build/eco2/src; rtl/, tb/ and ECO 1's patches stay as they are.
+ECO2_SRC ?= build/eco2/src
+ECO2_PATCHES := $(ECO1_PATCHES) eco/eco2_rtl.patch $(wildcard eco/eco2_tb.patch)
+.PHONY: eco2-src
+eco2-src:
+	@rm -rf $(ECO2_SRC).new && mkdir -p $(ECO2_SRC).new
+	@cp -r rtl tb model $(ECO2_SRC).new/
+	@for patch in $(ECO2_PATCHES); do \
+	  patch -s -p1 -d $(ECO2_SRC).new --no-backup-if-mismatch < $$patch || { echo "eco2-src: $$patch does not apply"; exit 1; }; \
+	done
+	@mkdir -p $(ECO2_SRC) && rsync -rc --delete $(ECO2_SRC).new/ $(ECO2_SRC)/ && rm -rf $(ECO2_SRC).new
+	@echo "eco2-src: $(ECO2_SRC) from release 1.3's rtl, tb and model with $(ECO2_PATCHES)"
+
 # Release 1.5's own checks on both spare layouts: release check, SLVT share, floorplan, port
 # cells, budgets and loads of every slice copy, and the spares' own targets, each with its list
 # of spare cells.
