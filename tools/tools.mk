@@ -9,3 +9,4 @@ include $(wildcard $(TOOLS_DIR)/sim.mk)
 include $(TOOLS_DIR)/handoff.mk
 include $(TOOLS_DIR)/eco.mk
 include $(TOOLS_DIR)/spares.mk
+include $(TOOLS_DIR)/eco2.mk

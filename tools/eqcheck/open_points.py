@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Open points of the ECO's netlist against release 1.3's, held to the expected list."""
 import json
+import os
 import re
 import sys
 
+LABEL = os.environ.get("EQ_LABEL", "equivalence-eco1")
 CELL_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 KNOWN = ("eqcheck: the search is at work", "A B, step: storage cells of B with no partner",
          "the first of them fails in a state", "not proved: unmatched-registers")
@@ -11,7 +13,7 @@ RANGE = re.compile(r"^(?P<first>.+?)\[(?P<high>\d+)\](?P<tail>\S*) \.\. (?P<last
 
 
 def fail(message):
-    print(f"equivalence-eco1: {message}")
+    print(f"{LABEL}: {message}")
     sys.exit(1)
 
 
@@ -52,6 +54,7 @@ def read_report(path):
 
 def read_relation(path):
     proved = total = None
+    nothing_open = False
     false = set()
     try:
         lines = open(path).read().splitlines()
@@ -72,6 +75,9 @@ def read_relation(path):
             for item in items:
                 false.update(expand(item))
             continue
+        if text == "proved, with all lemmas taken as true: nothing is open":
+            nothing_open = True
+            continue
         if text.startswith("not decided"):
             fail(f"goals of the relation are undecided: {text[:200]}")
         match = re.fullmatch(r"the designs differ at (\S+)", text)
@@ -81,7 +87,7 @@ def read_relation(path):
         fail(f"unparsed line of the relation's output: {text[:200]}")
     if proved is not None and total - proved != len(false):
         fail(f"{total - proved} goals of the relation are not proved and {len(false)} are listed")
-    return proved, total, false
+    return proved, total, false, nothing_open
 
 
 def read_expected(path):
@@ -97,7 +103,7 @@ def main():
         fail("usage: open_points.py REPORT RELATION_OUTPUT EXPECTED FOUND")
     report, relation, expected_path, found_path = sys.argv[1:]
     unpaired, differing = read_report(report)
-    proved, total, false = read_relation(relation)
+    proved, total, false, nothing_open = read_relation(relation)
     expected = read_expected(expected_path)
 
     found = unpaired | differing | false
@@ -105,21 +111,24 @@ def main():
         file.write("".join(f"{point}\n" for point in sorted(found)))
 
     # a run that reaches a difference stops there and lists no false goals
-    if proved is None:
-        print("equivalence-eco1: points proved: not counted, the relation run ended on a difference")
+    if nothing_open:
+        print(f"{LABEL}: the relation of equal names leaves nothing open; open points {len(found)} from the register "
+              f"comparison ({len(unpaired)} registers without a partner, {len(differing)} points that differ)")
+    elif proved is None:
+        print(f"{LABEL}: points proved: not counted, the relation run ended on a difference")
     else:
-        print(f"equivalence-eco1: points proved {proved} of {total}, points open {len(found)} "
+        print(f"{LABEL}: points proved {proved} of {total}, points open {len(found)} "
               f"({len(unpaired)} registers without a partner, {len(found - unpaired)} points that differ)")
     for point in sorted(found - expected):
         print(f"  open, not expected: {point}")
-    if proved is not None:
+    if proved is not None or nothing_open:
         for point in sorted(expected - found):
             print(f"  expected, not open: {point}")
     if found != expected:
         fail(f"open points differ from {expected_path}")
-    if proved is None:
+    if proved is None and not nothing_open:
         fail("no count of the points proved")
-    print(f"equivalence-eco1: open points as in {expected_path}")
+    print(f"{LABEL}: open points as in {expected_path}")
 
 
 main()
