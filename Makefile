@@ -56,9 +56,9 @@ test-floorplan: place-slice
 # every level from the checkout to GDS, then the sign-off command and the project's own checks
 .PHONY: signoff signoff-slice signoff-top signoff-checks
 
-# Release 1.5: the slice and the top after ECO 1 with spare cells. The top chooses the slice's
-# views or their stand-in when make reads its rules, so each level runs in a make of its own,
-# the top's after the slice's views exist.
+# Release 1.6: the slice with spare cells and the top after ECO 2, a metal-only change of release
+# 1.5's spare top. The top chooses the slice's views or their stand-in when make reads its rules,
+# so each level runs in a make of its own, the top's after the slice's views exist.
 signoff:
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
@@ -80,8 +80,11 @@ slice-views-present:
 	@test -f build/dsk_slice/views/dsk_slice.lef -a -f build/dsk_slice/views/dsk_slice_slow.lib || \
 	  { echo "signoff-top: no views of the routed slice in build/dsk_slice/views; run make signoff-slice first"; exit 1; }
 
-TOP_CONFIGURATIONS := dsk_top_spares dsk_top_1125_spares
-signoff-top: slice-views-present views-top final-top-eco1 views-top-eco1 eco1-frozen-check views-top-spares
+# the top's stages from release 1.3's through ECO 1 and the spares to ECO 2, whose stop between
+# the edits and routing is an order-only prerequisite of its route
+TOP_CONFIGURATIONS := dsk_top_eco2 dsk_top_1125_eco2
+TOP_STAGES := slice-views-present views-top final-top-eco1 views-top-eco1 eco1-frozen-check views-top-spares
+signoff-top: $(TOP_STAGES) final-top-eco2 views-top-eco2 eco2-frozen-check
 	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-configuration-,$(TOP_CONFIGURATIONS))
 
 signoff-configuration-%:
@@ -89,7 +92,22 @@ signoff-configuration-%:
 	@$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) > build/signoff/$*.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|OPEN|SKIP|N/A) ' build/signoff/$*.log | cut -c1-160; tail -n 1 build/signoff/$*.log; exit $$status
 
-signoff-checks: final-slice-spares final-top-spares
+signoff-checks: final-slice-spares final-top-eco2
+	bash scripts/test_steps.sh flat-timing-eco2-1062 flat-timing-eco2-1125 xprop-eco2 scan-shift-slice-spares \
+	  scan-shift-top-eco2 signoff-own-eco2 spares-check-selftest
+
+# Release 1.5, whose four configurations stay runnable: the spare slice and the spare top, with
+# their own checks.
+.PHONY: signoff-1.5 signoff-top-1.5 signoff-checks-1.5
+signoff-1.5:
+	$(MAKE) signoff-slice
+	$(MAKE) signoff-top-1.5
+	$(MAKE) signoff-checks-1.5
+
+signoff-top-1.5: $(TOP_STAGES)
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) $(addprefix signoff-configuration-,dsk_top_spares dsk_top_1125_spares)
+
+signoff-checks-1.5: final-slice-spares final-top-spares
 	bash scripts/test_steps.sh flat-timing-spares-1062 flat-timing-spares-1125 xprop-eco1 scan-shift-slice-spares \
 	  scan-shift-top-spares signoff-own-spares spares-check-selftest
 
@@ -275,6 +293,39 @@ port-cells-spares:
 	$(PYTHON) scripts/port_cells.py build/dsk_top_spares/final/dsk_top.v --level dsk_top --clock core_clk --clock ring_clk \
 	  --lef build/kit/asap7/lef --lef build/dsk_top_spares/slice/dsk_slice.lef --dont-use '$(TOP_DONT_USE)' || status=1; \
 	exit $$status
+
+# Release 1.6's own checks on the top after ECO 2: release check, SLVT share, floorplan and
+# channels, port cells, budgets and loads of every slice copy, ECO 2's own targets (paths, clock
+# pins, spares, nets rerouted, frozen list, equivalence with ECO 1, the stop and its self-test).
+.PHONY: signoff-own-eco2 port-cells-eco2 eco2-rerouted
+signoff-own-eco2:
+	$(KLAYOUT_PYTHON) scripts/release_check.py build/dsk_slice_spares/final/dsk_slice.v build/dsk_slice_spares/final/dsk_slice.gds \
+	  build/dsk_top_eco2/final/dsk_top.v build/dsk_top_eco2/final/dsk_top.gds
+	$(PYTHON) scripts/slvt_share.py build/dsk_top_eco2/final/dsk_top.v --targets scripts/targets/dsk_top.json \
+	  --lef build/kit/asap7/lef --lef build/dsk_top_spares/slice/dsk_slice.lef
+	$(PYTHON) scripts/floorplan_check.py --targets scripts/targets/dsk_top.json --routed \
+	  --def build/dsk_top_eco2/final/dsk_top.def --config flow/dsk_top/config.mk --lef build/kit/asap7/lef \
+	  --lef build/dsk_top_spares/slice/dsk_slice.lef
+	$(MAKE) --no-print-directory port-cells-eco2
+	$(MAKE) --no-print-directory budgets-top-eco2
+	$(MAKE) --no-print-directory slice-loads-eco2
+	$(MAKE) --no-print-directory spares-check-eco2
+	$(MAKE) --no-print-directory eco2-rerouted
+	$(MAKE) --no-print-directory eco2-frozen-check
+	$(MAKE) --no-print-directory eco2-paths
+	$(MAKE) --no-print-directory eco2-clock eco2-clock-selftest
+	$(MAKE) --no-print-directory equivalence-eco2
+	$(MAKE) --no-print-directory eco2-edit-equivalence-selftest
+
+port-cells-eco2:
+	$(PYTHON) scripts/port_cells.py build/dsk_top_eco2/final/dsk_top.v --level dsk_top --clock core_clk --clock ring_clk \
+	  --lef build/kit/asap7/lef --lef build/dsk_top_spares/slice/dsk_slice.lef --dont-use '$(TOP_DONT_USE)'
+
+# nets of the spare top that ECO 2 routed again, each with its cause; fails on a net added or lost
+# other than those the edits create
+eco2-rerouted:
+	$(PYTHON) scripts/rerouted_nets.py build/dsk_top_spares/final/dsk_top.def build/dsk_top_eco2/final/dsk_top.def \
+	  --new eco2_ --touched build/dsk_top_eco2/route/touched.txt > build/dsk_top_eco2/final/rerouted.txt; status=$$?; grep -v "^  " build/dsk_top_eco2/final/rerouted.txt; exit $$status
 
 # the spares' own targets on each level's final layout against the layout it started from,
 # writing the list of spare cells that the hand-off carries

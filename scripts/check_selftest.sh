@@ -190,5 +190,21 @@ expect pass "" "rerouted nets with spare ties added" $rerouted $cases/spares_sta
 expect fail "rerouted nets: 0 nets added" "rerouted nets with the spare ties lost" \
     $rerouted $cases/spares_good.def $cases/spares_start.def
 
+# ECO 2's mapping of its gate list onto the spares of a small layout, and its path comparison
+map="python3 scripts/eco2_map.py --def $cases/spares_good.def --lef $platform_lef --tcl $work/eco2_edits.tcl \
+    --report $work/eco2_spares.tsv --frozen $work/eco2_frozen.toml --registers $work/eco2_registers.tsv"
+expect pass "" "eco2 map of a two-gate change" $map --gates $cases/eco2_gates_good.tsv
+expect fail "eco2-map: $cases/eco2_gates_unknown_net.tsv:3: no net g5_x" "eco2 map with a net the layout lacks" \
+    $map --gates $cases/eco2_gates_unknown_net.tsv
+expect fail "eco2-map: $cases/eco2_gates_no_spare.tsv:4: no free spare of type NOR3x1" "eco2 map with a cell no group holds" \
+    $map --gates $cases/eco2_gates_no_spare.tsv
+expect fail "eco2-map: new net eco2_probe has no load" "eco2 map with a new net that drives nothing" \
+    $map --gates $cases/eco2_gates_no_load.tsv
+paths="python3 scripts/eco2_paths.py --touched-min 20 --tolerance 2 --hold-min 5 --before $cases/eco2_paths_before.tsv"
+expect pass "" "eco2 paths within their bounds" $paths --label good --after $cases/eco2_paths_good.tsv
+for bad in touched_slow other_slower new_untouched hold; do
+    expect fail "eco2-paths $bad" "eco2 paths $bad" $paths --label $bad --after $cases/eco2_paths_$bad.tsv
+done
+
 echo "checks: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -550,4 +550,5 @@ if __name__ == "__main__":
     try:
         main()
     except InputError as error:
-        sys.exit(f"eco2-map: {error}")
+        print(f"FAIL eco2-map: {error}")
+        sys.exit(1)

@@ -97,7 +97,7 @@ def main():
         print(f"  {failure}")
     if len(failures) > 20:
         print(f"  and {len(failures) - 20} more")
-    print(f"eco2-paths {options.label}: {'FAIL' if failures else 'PASS'}")
+    print(f"{'FAIL' if failures else 'PASS'} eco2-paths {options.label}")
     sys.exit(1 if failures else 0)
 
 

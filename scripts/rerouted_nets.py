@@ -42,8 +42,15 @@ def main():
     parser.add_argument("final")
     parser.add_argument("--new", default="spare_", help="start of the names of the nets that the change adds")
     parser.add_argument("--near", type=float, default=5.0, help="um around a new net's wiring that counts as its neighbourhood")
+    parser.add_argument("--touched", help="file of the nets whose pins the change moved, one a line")
     options = parser.parse_args()
 
+    touched = set()
+    if options.touched:
+        try:
+            touched = {line.strip() for line in open(options.touched) if line.strip()}
+        except OSError as error:
+            raise SystemExit(f"rerouted-nets: {error}")
     start, units = read_nets(options.start)
     final, _ = read_nets(options.final)
     removed = sorted(set(start) - set(final))
@@ -60,7 +67,9 @@ def main():
     for name in changed:
         wiring = box(final[name], units)
         cause = "no new net near it"
-        if wiring:
+        if name in touched:
+            cause = "its pins changed"
+        elif wiring:
             x0, y0, x1, y1 = wiring
             for ax0, ay0, ax1, ay1 in areas:
                 if x0 <= ax1 + options.near and ax0 - options.near <= x1 and y0 <= ay1 + options.near and ay0 - options.near <= y1:
