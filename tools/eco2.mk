@@ -111,12 +111,26 @@ $(ECO2_BUILD)/edit_equivalence.stamp: $(ECO2_BUILD)/edit/dsk_top.odb $(ECO2_BUIL
 	@$(call content_stamp,$@,$< $(ECO2_BUILD)/synth/dsk_top.v $(TOP_FLOW)/eco1_netlist.tcl $(TOP_ROOT)/tools/eqcheck/eco1_edit.sh \
 	  $(TOP_ROOT)/tools/eqcheck/dsk_top_eco2_edit.yaml $(SPARE_TOP_SLICE)/dsk_slice.lib $(TOP_KIT).source,$(LAYPNR_VERSION) $(EQCHECK_VERSION))
 
+# $(call eco2_edit_equivalence,work,sed script that changes the netlist or nothing)
+eco2_edit_equivalence = cd $(TOP_ROOT) && EQ_WORK=$(1) EQ_CHANGE=$(2) EQ_DATABASE=$(ECO2_BUILD)/edit/dsk_top.odb \
+  EQ_SYNTHESIS=$(ECO2_BUILD)/synth/dsk_top.v EQ_KIT=$(TOP_KIT)/lib/NLDM EQ_SLICE_LIB=$(SPARE_TOP_SLICE)/dsk_slice.lib \
+  EQ_FLAVOURS='$(TOP_FLAVOURS)' EQ_THREADS=$(ECO_EQ_THREADS) EQ_CPUS=$(ECO_EQ_CPUS) EQ_LABEL=eco2-edit-equivalence \
+  EQ_JOB=tools/eqcheck/dsk_top_eco2_edit.yaml EQ_RENAME=$(ECO2_BUILD)/map/registers.tsv LAYPNR=$(LAYPNR) EQCHECK=$(EQCHECK) \
+  tools/eqcheck/eco1_edit.sh
 $(ECO2_EDIT_EQ)/equivalent.txt: $(ECO2_BUILD)/edit_equivalence.stamp
-	cd $(TOP_ROOT) && EQ_WORK=$(ECO2_EDIT_EQ) EQ_CHANGE= EQ_DATABASE=$(ECO2_BUILD)/edit/dsk_top.odb \
-	  EQ_SYNTHESIS=$(ECO2_BUILD)/synth/dsk_top.v EQ_KIT=$(TOP_KIT)/lib/NLDM EQ_SLICE_LIB=$(SPARE_TOP_SLICE)/dsk_slice.lib \
-	  EQ_FLAVOURS='$(TOP_FLAVOURS)' EQ_THREADS=$(ECO_EQ_THREADS) EQ_CPUS=$(ECO_EQ_CPUS) EQ_LABEL=eco2-edit-equivalence \
-	  EQ_JOB=tools/eqcheck/dsk_top_eco2_edit.yaml EQ_RENAME=$(ECO2_BUILD)/map/registers.tsv LAYPNR=$(LAYPNR) EQCHECK=$(EQCHECK) tools/eqcheck/eco1_edit.sh
+	$(call eco2_edit_equivalence,$(ECO2_EDIT_EQ),)
 	grep -o "Verdict: EQUIVALENT (exit 0).*" $(ECO2_EDIT_EQ)/run.log > $@
+
+# the stop with the gate that merges read data bit 7's new term given another function
+.PHONY: eco2-edit-equivalence-selftest
+eco2-edit-equivalence-selftest: $(ECO2_BUILD)/edit/dsk_top.odb $(ECO2_BUILD)/synth/dsk_top.v
+	@mkdir -p $(ECO2_BUILD)/equivalence
+	$(call eco2_edit_equivalence,$(ECO2_BUILD)/equivalence/edit_selftest,$(TOP_ROOT)/tests/cases/eco2_edit_read_merge.sed) \
+	  > $(ECO2_BUILD)/equivalence/edit_selftest.log 2>&1; \
+	  status=$$?; grep "^eco2-edit-equivalence\|^[<>] " $(ECO2_BUILD)/equivalence/edit_selftest.log | cut -c1-200; \
+	  test $$status -ne 0 && grep -q "^eco2-edit-equivalence: Verdict: NOT-EQUIVALENT (exit 1)" $(ECO2_BUILD)/equivalence/edit_selftest.log || \
+	  { echo "eco2-edit-equivalence-selftest: the stop did not find the changed gate (exit $$status)"; exit 1; }
+	@echo "eco2-edit-equivalence-selftest: a read gate of another function fails the stop"
 
 # the touched nets routed, once the stop has passed
 eco2-route: $(ECO2_BUILD)/route/dsk_top.odb
@@ -212,6 +226,40 @@ eco2-paths: $(ECO2_FINAL)/dsk_top.gds
 	  $(PYTHON) $(TOP_ROOT)/scripts/eco2_paths.py --label "flat $$mode" --touched-min 20 --tolerance 2 --hold-min 5 \
 	    --before $(ECO2_PATHS)/flat_$${mode}_before.tsv --after $(ECO2_PATHS)/flat_$${mode}_after.tsv || failed=1; \
 	done; test $$failed = 0
+
+# The checks that judge the spare top, on ECO 2's: flat timing at both periods, budgets and loads
+# of every slice copy on the spare slice's views, scan shift through every chain.
+.PHONY: flat-timing-eco2-1062 flat-timing-eco2-1125 budgets-top-eco2 slice-loads-eco2 scan-shift-top-eco2
+flat-timing-eco2-1062 flat-timing-eco2-1125: flat-timing-eco2-%:
+	$(MAKE) --no-print-directory flat-timing GRADE=$* REPORT_BUILD=$(ECO2_BUILD) SLICE_FINAL=$(SPARE_SLICE)/final
+
+budgets-top-eco2:
+	$(MAKE) --no-print-directory budgets-top REPORT_BUILD=$(ECO2_BUILD) TOP_SLICE_COPY=$(SPARE_TOP_SLICE)
+
+slice-loads-eco2:
+	$(MAKE) --no-print-directory slice-loads REPORT_BUILD=$(ECO2_BUILD) TOP_SLICE_COPY=$(SPARE_TOP_SLICE)
+
+scan-shift-top-eco2:
+	@mkdir -p $(ECO2_BUILD)/checks
+	$(MAKE) --no-print-directory scan-shift-top TOP_NETLIST=$(ECO2_FINAL)/dsk_top.v SLICE_NETLIST=$(SPARE_SLICE)/final/dsk_slice.v \
+	  CHECKS_BUILD=$(ECO2_BUILD)/checks SCAN_SLICE_LEF=$(SPARE_TOP_SLICE)/dsk_slice.lef
+
+# the clock pins of the spares that became registers and of their nets' other sinks at TT,
+# against sign-off's limit of 60 ps for ASAP7; the self-test holds them to 10 ps and must fail
+ECO2_CLOCK_LIMIT_PS := 60
+eco2_clock = cd $(TOP_ROOT) && KIT_DIR=$(TOP_KIT) CLOCK_TOP=$(ECO2_FINAL) CLOCK_SLICE=$(SPARE_TOP_SLICE) \
+  CLOCK_REGISTERS=$(ECO2_BUILD)/map/registers.tsv CLOCK_SLEW_LIMIT_PS=$(1) \
+  $(PINNED) $(LAYPNR) -threads $(TOP_THREADS) -no_splash -exit scripts/eco2_clock.tcl
+.PHONY: eco2-clock eco2-clock-selftest
+eco2-clock: $(ECO2_FINAL)/dsk_top.gds
+	@$(call eco2_clock,$(ECO2_CLOCK_LIMIT_PS)) > $(ECO2_BUILD)/final/clock.log 2>&1; status=$$?; \
+	  grep "^eco2 clock" $(ECO2_BUILD)/final/clock.log || tail -5 $(ECO2_BUILD)/final/clock.log; exit $$status
+
+eco2-clock-selftest: $(ECO2_FINAL)/dsk_top.gds
+	@if $(call eco2_clock,10) > $(ECO2_BUILD)/final/clock_selftest.log 2>&1; then \
+	  echo "eco2-clock-selftest: a limit of 10 ps passed"; exit 1; fi; \
+	  grep -q "^eco2 clock: FAIL" $(ECO2_BUILD)/final/clock_selftest.log || { tail -5 $(ECO2_BUILD)/final/clock_selftest.log; exit 1; }; \
+	  echo "eco2-clock-selftest: a limit of 10 ps fails"
 
 .DEFAULT_GOAL := $(eco2_mk_goal)
 endif
