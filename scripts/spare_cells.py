@@ -291,11 +291,15 @@ def centre(component, library, units):
     return component.x / units + width / 2.0, component.y / units + height / 2.0
 
 
-def core_area(design, library):
-    # the rows' outline, as the floorplan check takes it
+def core_box(design, library):
+    # the rows' outline in DEF units, as the floorplan check takes it
     options = type("Options", (), {"config": os.devnull})()
     check = floorplan_check.Check(design, library, {}, options)
-    core = check.core()
+    return check.core()
+
+
+def core_area(design, library):
+    core = core_box(design, library)
     return (core[2] - core[0]) * (core[3] - core[1]) / design.units ** 2
 
 

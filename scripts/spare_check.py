@@ -112,10 +112,12 @@ class Group:
         self.status = None
         self.faults = []
         self.centroid = None
+        self.used = []
 
 
 class SpareCheck:
-    def __init__(self, layout, start, rules, level):
+    def __init__(self, layout, start, rules, level, after=False):
+        self.after = after
         self.layout = layout
         self.start = start
         self.rules = rules
@@ -126,6 +128,7 @@ class SpareCheck:
         self.states = {}
         self.spares = None
         self.worst = None
+        self.misses = None
 
     def report(self, rule, passed, text):
         if not passed:
@@ -241,6 +244,7 @@ class SpareCheck:
                 group.faults.append(f"{instance} half in use ({reason})")
             elif state == "used":
                 used.append(instance)
+        group.used = used
         if group.faults:
             group.status = "faulty"
         elif used:
@@ -264,7 +268,13 @@ class SpareCheck:
         used = [group for group in groups if group.status == "used"]
         text = (f"{count[('register', 'complete')]} of {kinds['register']} register and "
                 f"{count[('gate', 'complete')]} of {kinds['gate']} gate groups complete")
-        if used:
+        if self.after:
+            whole = [group.name for group in used if set(group.members) <= set(group.used)]
+            part = [f"{group.name} ({len(group.used)} of {len(group.members)})" for group in used
+                    if group.name not in whole]
+            text += (f", {len(part)} used in part{': ' + ', '.join(part) if part else ''}, "
+                     f"{len(whole)} used whole{': ' + ', '.join(whole) if whole else ''}")
+        elif used:
             text += f", used {examples(f'{group.name} ({group.faults[-1]})' for group in used)}"
         problems = [f"{group.name}: {'; '.join(group.faults)}" for group in faulty]
         if self.stray:
@@ -324,6 +334,15 @@ class SpareCheck:
                     f"{examples(misses)}")
         if not checked:
             text = "no working cell to cover"
+        if self.after and checked:
+            # the groups a change uses leave cells out of reach, so the spread is a figure here
+            farthest = "none" if not misses else (
+                "no group in reach" if worst_miss == float("inf") else f"farthest {worst_miss:.1f} um")
+            print(f"spare-check {self.level} spread: FIGURE {len(misses):,} of {checked:,} counted cells without "
+                  f"a complete group within {reach:g} um ({farthest}), {single:,} with one in reach, "
+                  f"{len(register)} register and {len(either) - len(register)} gate groups complete")
+            self.misses = len(misses)
+            return
         self.report("spread", checked > 0 and not misses, text)
 
     # 3. ties
@@ -494,6 +513,226 @@ class SpareCheck:
         self.report("bounds", cells > 0 and not problems, text)
         return cells, area
 
+    # after a change: the start's cells
+
+    def rewired(self):
+        start = self.start
+        return sorted(name for name in self.layout.cells if name in start.cells
+                      and self.layout.connections.get(name) != start.connections.get(name))
+
+    def check_start(self):
+        layout, start = self.layout, self.start
+        problems = []
+        if layout.units != start.units:
+            problems.append(f"{layout.units} units a micron, {start.units} at the start")
+        if layout.design.die != start.design.die:
+            problems.append(f"die {layout.design.die}, {start.design.die} at the start")
+        if [tokens for tokens, _ in layout.design.rows] != [tokens for tokens, _ in start.design.rows]:
+            problems.append("rows differ from the start")
+
+        before, after = start.design.components, layout.design.components
+        added = sorted(set(after) - set(before))
+        removed = sorted(set(before) - set(after))
+        if added:
+            problems.append(f"{len(added)} cells added: {examples(added)}")
+        if removed:
+            problems.append(f"{len(removed)} cells removed: {examples(removed)}")
+        moved, resized = [], []
+        for name, old in before.items():
+            new = after.get(name)
+            if new is None:
+                continue
+            if new.master != old.master:
+                resized.append(f"{name} {old.master} to {new.master}")
+            if (new.x, new.y, new.orientation, new.status) != (old.x, old.y, old.orientation, old.status):
+                where = "unplaced" if new.x is None else f"({new.x / layout.units:.3f}, {new.y / layout.units:.3f})"
+                moved.append(f"{name} to {where} {new.orientation or ''} {new.status or ''}".rstrip())
+        if moved:
+            problems.append(f"{len(moved)} cells moved: {examples(moved)}")
+        if resized:
+            problems.append(f"{len(resized)} cells resized: {examples(resized)}")
+
+        ports = sorted(name for name in set(layout.design.pins) | set(start.design.pins)
+                       if name not in layout.design.pins or name not in start.design.pins
+                       or vars(layout.design.pins[name]) != vars(start.design.pins[name]))
+        if ports:
+            problems.append(f"{len(ports)} ports added, removed or changed: {examples(ports)}")
+
+        text = (f"{len(before):,} cells of the start in place at their size, none added or removed, "
+                f"{len(self.rewired())} rewired")
+        if problems:
+            text = "; ".join(problems)
+        self.report("start", not problems, text)
+
+    # after a change: spares in use
+
+    def in_use(self, instance):
+        """A spare of the start that now drives a load or takes a signal other than a tie."""
+        if instance in self.layout.spares or instance not in self.layout.cells:
+            return False
+        nets = self.layout.nets
+        if spare_cells.TIE.match(self.layout.cells[instance]):
+            return self.state(instance)[0] == "used"
+        live = any(net is not None and nets.drivers.get(net) and nets.tie_driver(net) is None
+                   for _, net in nets.inputs(instance))
+        loaded = any(net is not None and nets.others(net, instance, pin) for pin, net in nets.outputs(instance))
+        return live or loaded
+
+    def reaches_chain(self, instance, depth=4):
+        # through repeaters and hold cells to a scan input or a scan port
+        layout = self.layout
+        nets = layout.nets
+        frontier = [net for _, net in nets.outputs(instance) if net]
+        seen = set()
+        for _ in range(depth):
+            following = []
+            for net in frontier:
+                if net in seen:
+                    continue
+                seen.add(net)
+                for name, pin in nets.loads.get(net, []):
+                    if name == PORT:
+                        if SCAN_PORT.match(pin):
+                            return True
+                        continue
+                    master = layout.cells[name]
+                    if pin == "SI" and spare_cells.FLOP.match(master):
+                        return True
+                    if master in spare_cells.BLOCKS and SCAN_PORT.match(pin):
+                        return True
+                    if spare_cells.REPEATER.match(master) or spare_cells.HOLD.match(master):
+                        following.extend(other for _, other in nets.outputs(name) if other)
+            frontier = following
+        return False
+
+    def check_use(self):
+        layout, start = self.layout, self.start
+        nets = layout.nets
+        used = [name for name in sorted(start.spares) if self.in_use(name)]
+        rewired = [name for name in self.rewired() if name not in start.spares]
+        scan_enables = {start.connections[name].get("SE") for name, kind in start.classes.items() if kind == "flop"}
+        scan_enables.discard(None)
+        problems = []
+        highs = defaultdict(set)
+        flops = 0
+        for instance in used + rewired:
+            spare = instance in start.spares
+            before = start.connections.get(instance, {})
+            master = layout.cells[instance]
+
+            # a cell of the start is judged on the pins the change rewired
+            for pin, net in nets.inputs(instance):
+                if not spare and before.get(pin) == net:
+                    continue
+                drivers = nets.drivers.get(net, []) if net else []
+                if not drivers:
+                    problems.append(f"{instance}/{pin} open")
+                    continue
+                if len(drivers) > 1:
+                    problems.append(f"{instance}/{pin} on {net} with {len(drivers)} drivers")
+                    continue
+                tie = nets.tie_driver(net)
+                if tie is not None:
+                    if spare_cells.TIE_LOW.match(layout.cells[tie]):
+                        problems.append(f"{instance}/{pin} still on tie-low {tie}")
+                    else:
+                        highs[tie].add(net)
+                    continue
+                driver = drivers[0][0]
+                gated = driver != PORT and layout.cells[driver].startswith("ICG")
+                if pin == "CLK" and net not in layout.clocks and not gated:
+                    problems.append(f"{instance}/CLK on {net}, neither a clock net nor a clock gate's output")
+            for pin, net in nets.outputs(instance):
+                if not spare and before.get(pin) == net:
+                    continue
+                if net is None or not nets.others(net, instance, pin):
+                    problems.append(f"{instance}/{pin} drives nothing")
+
+            if spare and spare_cells.FLOP.match(master):
+                flops += 1
+                enable = layout.connections[instance].get("SE")
+                if enable not in scan_enables:
+                    problems.append(f"{instance}/SE on {enable}, no scan enable of the start")
+                if not self.reaches_chain(instance):
+                    problems.append(f"{instance} feeds no scan input")
+
+        # a tie-high wired on purpose keeps the reach and fanout of a spare's tie
+        wired = 0
+        for tie, tie_nets in sorted(highs.items()):
+            loads = [terminal for net in tie_nets for terminal in nets.loads.get(net, [])]
+            wired += len(loads)
+            if len(loads) > self.rules["tie_fanout"]:
+                problems.append(f"tie-high {tie} has {len(loads)} loads")
+            for name, pin in loads:
+                if name != PORT and tie in layout.centres and name in layout.centres:
+                    distance = layout.distance(tie, name)
+                    if distance > self.rules["tie_reach"]:
+                        problems.append(f"{name}/{pin} {distance:.1f} um from tie-high {tie}")
+
+        # cells the change left without a load are reported, not judged
+        orphans = []
+        for name in start.working():
+            if name in start.spares or name not in layout.cells:
+                continue
+            for pin, net in start.nets.outputs(name):
+                if net is None or not start.nets.others(net, name, pin):
+                    continue
+                now = layout.connections.get(name, {}).get(pin)
+                if now is None or not nets.others(now, name, pin):
+                    orphans.append(name)
+                    break
+
+        text = (f"{len(used)} spares in use and {len(rewired)} rewired cells of the start driven by logic with "
+                f"their outputs used, {flops} flops on a chain, {len(highs)} tie-high cells wired on purpose to {wired} "
+                f"{'input' if wired == 1 else 'inputs'}, "
+                f"{len(orphans)} cells of the start left without a load{': ' + examples(orphans) if orphans else ''}")
+        if not used:
+            text = "no spare in use"
+        if problems:
+            text = f"{len(problems)} {'fault' if len(problems) == 1 else 'faults'}: {examples(problems)}"
+        self.report("use", bool(used) and not problems, text)
+        return used
+
+    # after a change: spares left inside the core
+
+    def check_place(self):
+        layout = self.layout
+        core = spare_cells.core_box(layout.design, layout.library)
+        problems = []
+        spares = sorted(self.spare_set())
+        for instance in spares:
+            component = layout.design.components[instance]
+            if component.status not in spare_cells.PLACED or component.x is None:
+                problems.append(f"{instance} not placed")
+                continue
+            macro = layout.library.macros[component.master]
+            width, height = spare_cells.floorplan_check.placed_size(component.orientation, macro.width, macro.height)
+            right = component.x + round(width * layout.units)
+            top = component.y + round(height * layout.units)
+            if component.x < core[0] or component.y < core[1] or right > core[2] or top > core[3]:
+                problems.append(f"{instance} at ({component.x / layout.units:.3f}, "
+                                f"{component.y / layout.units:.3f}) outside the core")
+        text = (f"{len(spares):,} spares left, placed inside the core ({core[0] / layout.units:g}, "
+                f"{core[1] / layout.units:g}) to ({core[2] / layout.units:g}, {core[3] / layout.units:g})")
+        if not spares:
+            text = "no spare left"
+        if problems:
+            text = f"{len(problems)} of {len(spares):,} spares left out of place: {examples(problems)}"
+        self.report("place", bool(spares) and not problems, text)
+
+    def summary_after(self, used):
+        groups = sorted(self.groups.values(), key=lambda group: group.name)
+        complete = sum(1 for group in groups if group.status == "complete")
+        touched = [group for group in groups if group.status == "used"]
+        whole = sum(1 for group in touched if set(group.members) <= set(group.used))
+        left = self.spare_set()
+        area = sum(self.layout.area(instance) for instance in left)
+        misses = "unknown" if self.misses is None else f"{self.misses:,}"
+        verdict = "FAIL " + ", ".join(self.failed) if self.failed else "PASS"
+        print(f"spare-check {self.level} summary: {verdict}, {len(left)} spares left of {area:.1f} um2, "
+              f"{len(used)} in use, {complete} of {len(groups)} groups complete, {len(touched) - whole} used in part, "
+              f"{whole} used whole, {misses} counted cells without a complete group in reach")
+
     def summary(self, cells, area):
         groups = list(self.groups.values())
         register = sum(1 for group in groups if group.kind == "register")
@@ -507,7 +746,9 @@ class SpareCheck:
 
     def write_list(self, path):
         layout = self.layout
-        names = set(self.spare_set()) | {instance for instance in layout.cells if instance.startswith("spare_")}
+        names = set(self.spare_set())
+        if not self.after:
+            names |= {instance for instance in layout.cells if instance.startswith("spare_")}
         with open(path, "w") as handle:
             handle.write("instance\tcell\tgroup\tx_um\ty_um\torientation\tinputs\n")
             for instance in sorted(names, key=spare_cells.port_cells.natural):
@@ -527,8 +768,11 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="LEF file or folder, repeatable")
     parser.add_argument("--spec", required=True, help="spare group mix (spares.json)")
     parser.add_argument("--level", required=True, choices=("dsk_slice", "dsk_top"))
-    parser.add_argument("--start", required=True, help="DEF of the same level before the spares")
-    parser.add_argument("--list", help="TSV of every spare cell")
+    parser.add_argument("--start", required=True,
+                        help="DEF of the same level before the spares, or the spare layout with --after-change")
+    parser.add_argument("--after-change", action="store_true",
+                        help="judge a metal-only change made on the spare layout given as --start")
+    parser.add_argument("--list", help="TSV of every spare cell, or of the spares left with --after-change")
     options = parser.parse_args()
 
     try:
@@ -539,15 +783,22 @@ def main():
         print(f"spare-check {options.level} input: FAIL {error}")
         return 2
 
-    check = SpareCheck(layout, start, rules, options.level)
+    check = SpareCheck(layout, start, rules, options.level, after=options.after_change)
+    if options.after_change:
+        check.check_start()
     check.check_groups()
     check.check_spread()
     check.check_ties()
     check.check_isolation()
     check.check_names()
     check.check_vt()
-    cells, area = check.check_bounds()
-    check.summary(cells, area)
+    if options.after_change:
+        check.check_place()
+        used = check.check_use()
+        check.summary_after(used)
+    else:
+        cells, area = check.check_bounds()
+        check.summary(cells, area)
     if options.list:
         try:
             check.write_list(options.list)

@@ -54,6 +54,22 @@ if [ "$(grep -c '^spare_' "$work/spares_good.tsv")" -ne 64 ]; then
     failed=$((failed + 1))
 fi
 
+# a metal-only change on the good case
+while IFS=$'\t' read -r case rule; do
+    case $case in ''|'#'*) continue ;; esac
+    expect "$rule" "$case (after a change)" --after-change --def "$cases/$case.def" --start $cases/spares_good.def \
+        --spec $cases/spares_spec.json
+done < $cases/spares_eco_cases.tsv
+
+# the list after the change holds the spares left and none in use
+expect pass "spares_eco_good with a list" --after-change --def $cases/spares_eco_good.def \
+    --start $cases/spares_good.def --spec $cases/spares_spec.json --list "$work/spares_eco_good.tsv"
+if [ "$(grep -c '^spare_' "$work/spares_eco_good.tsv")" -ne 60 ] \
+    || grep -qE '^spare_r00_(flop0|and0|and1|high0)\s' "$work/spares_eco_good.tsv"; then
+    echo "not ok spares_eco_good list, expected the 60 spare cells left in $work/spares_eco_good.tsv"
+    failed=$((failed + 1))
+fi
+
 # inputs that can't be read
 head -n 400 $cases/spares_good.def > "$work/spares_truncated.def"
 expect input "truncated layout" --def "$work/spares_truncated.def" --start $cases/spares_start.def \
@@ -66,6 +82,8 @@ expect input "net on a pin the cell lacks" --def "$work/spares_unknown_pin.def" 
     --spec $cases/spares_spec.json
 expect input "missing layout" --def "$work/missing.def" --start $cases/spares_start.def --spec $cases/spares_spec.json
 expect input "missing spec" --def $cases/spares_good.def --start $cases/spares_start.def --spec "$work/missing.json"
+expect input "missing start after a change" --after-change --def $cases/spares_eco_good.def \
+    --start "$work/missing.def" --spec $cases/spares_spec.json
 
 echo "spare check self-test: $passed cases behave, $failed do not"
 [ $failed -eq 0 ]

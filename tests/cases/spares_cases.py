@@ -234,6 +234,78 @@ def tie_net(layout, instance, pin):
     raise KeyError(f"{instance}/{pin}")
 
 
+def change(layout):
+    # a spare flop at the end of the chain, its data from a spare AND of two working nets
+    for pin in ("A", "B"):
+        layout.disconnect("spare_r00_and0", pin)
+    layout.connect("in1", "spare_r00_and0", "A")
+    layout.connect("g5_y", "spare_r00_and0", "B")
+    for pin in ("CLK", "D", "SE", "SI"):
+        layout.disconnect("spare_r00_flop0", pin)
+    layout.connect("clk_leaf", "spare_r00_flop0", "CLK")
+    layout.connect("spare_r00_and0_y", "spare_r00_flop0", "D")
+    layout.connect("se", "spare_r00_flop0", "SE")
+    layout.connect("q7", "spare_r00_flop0", "SI")
+    layout.disconnect("output_so", "A")
+    layout.connect("spare_r00_flop0_qn", "output_so", "A")
+
+    # a spare AND as a buffer into g19, its B on the group's tie-high
+    for pin in ("A", "B"):
+        layout.disconnect("spare_r00_and1", pin)
+    layout.connect("g11_y", "spare_r00_and1", "A")
+    layout.connect("spare_r00_high0_h", "spare_r00_and1", "B")
+    layout.disconnect("g19", "B")
+    layout.connect("spare_r00_and1_y", "g19", "B")
+
+
+def changes(good):
+    found = {}
+    eco = copy.deepcopy(good)
+    change(eco)
+    found["spares_eco_good"] = (eco, "spare_r00_flop0, and0, and1 and high0 in use, metal only")
+
+    def case(name, note):
+        layout = copy.deepcopy(eco)
+        found[name] = (layout, note)
+        return layout
+
+    layout = case("spares_eco_tied_input", "spare_r00_and0 B left on its tie-low")
+    layout.disconnect("spare_r00_and0", "B")
+    layout.connect(tie_net(good, "spare_r00_and0", "B"), "spare_r00_and0", "B")
+
+    layout = case("spares_eco_open_spare", "spare_r01_or0 A cut open, the cell still spare")
+    layout.disconnect("spare_r01_or0", "A")
+
+    layout = case("spares_eco_tie_far", "spare_r00_or0 A moved to the tie of spare_r01_hold3, 18 um away")
+    layout.disconnect("spare_r00_or0", "A")
+    layout.connect(tie_net(good, "spare_r01_hold3", "A"), "spare_r00_or0", "A")
+
+    layout = case("spares_eco_tie_fanout", "spare_r01_and1 A moved to a tie that holds eight inputs")
+    layout.disconnect("spare_r01_and1", "A")
+    layout.connect(tie_net(good, "spare_r01_and0", "A"), "spare_r01_and1", "A")
+
+    layout = case("spares_eco_no_scan_enable", "spare_r00_flop0 SE on in2, no scan enable")
+    layout.disconnect("spare_r00_flop0", "SE")
+    layout.connect("in2", "spare_r00_flop0", "SE")
+
+    layout = case("spares_eco_moved", "f3 moved four sites")
+    layout.cells["f3"][1] += 4 * SITE
+
+    layout = case("spares_eco_added", "a new buffer eco_buf0 on the B input of spare_r00_and0")
+    layout.place("eco_buf0", "BUFx2", 20.0, 30)
+    layout.disconnect("spare_r00_and0", "B")
+    layout.connect("g5_y", "eco_buf0", "A")
+    layout.connect("eco_buf0_y", "eco_buf0", "Y")
+    layout.connect("eco_buf0_y", "spare_r00_and0", "B")
+
+    layout = case("spares_eco_removed", "fill FILLER_0_3 removed")
+    layout.remove("FILLER_0_3")
+
+    layout = case("spares_eco_resized", "g2 grown from INVx1 to INVx2")
+    layout.cells["g2"][0] = master("INVx2")
+    return found
+
+
 def cases():
     start = Layout()
     working(start)
@@ -290,6 +362,8 @@ def cases():
     for terminals in layout.nets.values():
         terminals[:] = [("extra_or0" if instance == "spare_g00_or0" else instance, pin)
                         for instance, pin in terminals]
+
+    found.update(changes(good))
     return found
 
 
