@@ -23,17 +23,17 @@ test-checks: xprop xprop-selftest scan-shift-selftest xprop-eco1 xprop-eco1-self
 	bash scripts/check_selftest.sh
 
 # Specification lock, design description, bench, coverage and mutants of the slice, of release
-# 1.3's top and of the top after ECO 1 on the patched sources, lock, design and bench of the
+# 1.3's top and of the top after ECO 2 on the twice-patched sources, lock, design and bench of the
 # 1.125 GHz grade, then every bench run in four states, with the 96-deep runs that regress the
-# depth range. Release 1.3's top, whose RTL and bench are frozen, leaves its mutants to make
-# signoff.
+# depth range. Release 1.3's top leaves its mutants, and ECO 1's top its bench, coverage and
+# mutants, to make signoff-1.4 and signoff-1.5: ECO 2's RTL holds ECO 1's.
 test-function:
 	$(SIGNOFF) run signoff/dsk_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice
 	$(SIGNOFF) run signoff/dsk_top.toml --only lock,design,bench,coverage --out build/signoff/ci_top
 	$(SIGNOFF) run signoff/dsk_slice_1125.toml --only lock,design,bench --out build/signoff/ci_slice_1125
 	$(SIGNOFF) run signoff/dsk_top_1125.toml --only lock,design,bench --out build/signoff/ci_top_1125
-	$(MAKE) eco1-src
-	$(SIGNOFF) run signoff/dsk_top_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_eco1
+	$(MAKE) eco2-src
+	$(SIGNOFF) run signoff/dsk_top_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_eco2
 	$(MAKE) bench
 
 # the slice through global placement, then equivalence of its netlist with the RTL
@@ -266,7 +266,7 @@ eco2-src:
 # Release 1.5's own checks on both spare layouts: release check, SLVT share, floorplan, port
 # cells, budgets and loads of every slice copy, and the spares' own targets, each with its list
 # of spare cells.
-.PHONY: signoff-own-spares spares-check-slice spares-check-top spares-check-selftest port-cells-spares
+.PHONY: signoff-own-spares spares-check-slice spares-check-top spares-check-eco2 spares-check-selftest port-cells-spares
 signoff-own-spares:
 	$(KLAYOUT_PYTHON) scripts/release_check.py build/dsk_slice_spares/final/dsk_slice.v build/dsk_slice_spares/final/dsk_slice.gds \
 	  build/dsk_top_spares/final/dsk_top.v build/dsk_top_spares/final/dsk_top.gds
@@ -338,6 +338,13 @@ spares-check-top:
 	$(PYTHON) scripts/spare_check.py --level dsk_top --def build/dsk_top_spares/final/dsk_top.def \
 	  --start build/dsk_top_eco1/final/dsk_top.def --lef build/kit/asap7/lef --lef build/dsk_top_spares/slice/dsk_slice.lef \
 	  --spec flow/common/spares.json --list build/dsk_top_spares/final/spares.tsv
+
+# the top after ECO 2 against the spare top: spares left and spares in use each held to their own rules,
+# writing the list of the spares left
+spares-check-eco2:
+	$(PYTHON) scripts/spare_check.py --after-change --level dsk_top --def build/dsk_top_eco2/final/dsk_top.def \
+	  --start build/dsk_top_spares/final/dsk_top.def --lef build/kit/asap7/lef --lef build/dsk_top_spares/slice/dsk_slice.lef \
+	  --spec flow/common/spares.json --list build/dsk_top_eco2/final/spares.tsv
 
 # start nets that the spare stage routed again, each with its cause; fails on a net added or lost
 .PHONY: spares-rerouted
