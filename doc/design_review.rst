@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. Findings R1 to R10 come from the first review of the plan and R11 to R15 from a second review of the plan as fixed. Every fix is in the plan and, where it shows at the ports, in *Interface*. Findings R16 to R26 come from a review of the plan as revised for release 1.1 (*Floorplan*, *Timing budgets* and *Sizing and freeze*), made against the figures of the chosen outline's trial layout before its release layout was built; it recomputed each derivation, timed each budget from the slices' reference clock on that layout, and read the scripts against the text. Findings R27 to R34 come from a review of *Timing budgets* and *Port buffers* as revised for release 1.2, made against the paths of the trial layout and of the release candidate before the release layout was built, which recomputed each budget and read the scripts against the text. Findings R35 to R37 come from a review of *Timing budgets* as revised for the two speed grades (0.941 ns and 0.888 ns on one layout), with the constraints and the budget and load scripts read against it, made on release 1.2's slice and the top after its load ECO; it recomputed every row at both periods and timed the worst path of each group, the reset and the crossings at 0.888 ns. Findings R38 to R47 come from a review of ECO 1 (the window-miss status), of its specification in *Interface*, its RTL patch, the patch generator and its layout stages, made on its routed layout before the release run, which worked each case through the patched RTL and timed the new paths and the touched clock leaves at both periods. Findings R48 to R55 come from a review of release 1.5's spare cells (*Plan*, Spare cells): the gate list of the change they are sized for, each group's mix, the ties and the spread, worked against the final layouts of release 1.3's slice and of the top after ECO 1 before the spares were laid out, and against the own checks that count flip-flops and cells. Rows R56 and R57 work two changes through the spare layouts before their sign-off, one in the top's register block and one in a slice's logic channel, with the group, leaf and chain link that ``scripts/spare_pick.py`` gives for each.
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. Findings R1 to R10 come from the first review of the plan and R11 to R15 from a second review of the plan as fixed. Every fix is in the plan and, where it shows at the ports, in *Interface*. Findings R16 to R26 come from a review of the plan as revised for release 1.1 (*Floorplan*, *Timing budgets* and *Sizing and freeze*), made against the figures of the chosen outline's trial layout before its release layout was built; it recomputed each derivation, timed each budget from the slices' reference clock on that layout, and read the scripts against the text. Findings R27 to R34 come from a review of *Timing budgets* and *Port buffers* as revised for release 1.2, made against the paths of the trial layout and of the release candidate before the release layout was built, which recomputed each budget and read the scripts against the text. Findings R35 to R37 come from a review of *Timing budgets* as revised for the two speed grades (0.941 ns and 0.888 ns on one layout), with the constraints and the budget and load scripts read against it, made on release 1.2's slice and the top after its load ECO; it recomputed every row at both periods and timed the worst path of each group, the reset and the crossings at 0.888 ns. Findings R38 to R47 come from a review of ECO 1 (the window-miss status), of its specification in *Interface*, its RTL patch, the patch generator and its layout stages, made on its routed layout before the release run, which worked each case through the patched RTL and timed the new paths and the touched clock leaves at both periods. Findings R48 to R55 come from a review of release 1.5's spare cells (*Plan*, Spare cells): the gate list of the change they are sized for, each group's mix, the ties and the spread, worked against the final layouts of release 1.3's slice and of the top after ECO 1 before the spares were laid out, and against the own checks that count flip-flops and cells. Rows R56 and R57 work two changes through the spare layouts before their sign-off, one in the top's register block and one in a slice's logic channel, with the group, leaf and chain link that ``scripts/spare_pick.py`` gives for each. Rows R58 to R67 work ECO 2 (the lookup-invalid status, *Plan*, ECO 2) through the spare top: they were made from the mapping of its gate list and the pre-route timing of the edits with placement parasitics (``make eco2-map eco2-judge``), before the touched nets were routed, and each was timed again on the routed layout (``make eco2-paths``).
 
 Testbench runs are named by their plusarg (``+test=NAME``). A run marked planned does not yet contain the case. The sign-off figures are from each level's whole run on the routed layout.
 
@@ -292,10 +292,60 @@ Testbench runs are named by their plusarg (``+test=NAME``). A run marked planned
    * - R56
      - The top's change worked on the spare layout: ``STATUS`` bit 7 (S) and ``IRQ_ENABLE`` bit 7 (E), as the plan's gate list. ``scripts/spare_pick.py --near 'u_registers\.(status|irq_enable)'`` gives group ``spare_r07`` at (306.0, 140.1) um, 25.3 um from the centroid of the 14 ``STATUS`` and ``IRQ_ENABLE`` flip-flops. S is set from the four nearest registered signals on ``core_clk``'s own leaves (16 to 18 um away), cleared by the low-true strobe and the inverted data bit 7 through ``OR2x2``, kept by ``AO21x1`` and reset by ``AND2x2``. E takes the data bit through ``INVx1`` and ``AND2x2`` and goes on ``IRQ_ENABLE``'s gated clock net (``_03497_``, 11 sinks), so the group's clock gate and ``NAND2x1`` stay spare. Read data bit 7 takes two ``OA21x2`` factors ahead of its output inverter, with the selects of ``STATUS`` and ``IRQ_ENABLE`` that bit 6 reads (``_05325_``, ``_04417_``), and ``core_irq`` takes a third in front of its ``NOR2x1``. S's clock is the nearest ``core_clk`` leaf (``clknet_leaf_34_core_clk``, 15 sinks, 9.4 um). Both go into the chain after ``u_latency_table.p2_valid`` (9.4 um), ahead of ``u_builder.gen_source_range[14].source_range_value[31]``, with that member's scan enable. Two ``HB1xp67`` pad S's and E's data, and an ``HB1xp67`` and an ``HB4xp67`` the links after S and after E. The write data bit 7 is driven from ``u_registers.access_write_data[7]``, 292 um away at the west end, and the strobe 113 um away, so each is repeated by the ``BUFx4`` of groups along the way (``spare_r02``, ``r09`` and ``r03`` for the data, ``spare_r14`` for the strobe), every hop under 100 um. 40 inputs leave 10 tie nets, and the new connections run on M1 to M7, mostly M2 to M5.
      - minor
-     - Done as a trial on a copy of the spare top, not released: 0 cells added, removed, resized or moved, 45 nets touched and 53 rerouted, no router violation. Without the repeaters the data bit's input slew reached 0.49 ns at the group (limit 0.32 ns), so a change far from its sources needs spare buffers on the way, not only in its own group. Still open: the trial's netlist is not compared with any RTL, because no RTL of the change exists, and the polarity of each source was taken from bit 6's logic, not proved.
+     - Done as a trial on a copy of the spare top, not released. Its E on ``_03497_`` was wrong, since that gate also opens on a write of ``RESTART_SHIFT`` and E has no hold term; ECO 2 gives E the group's own clock gate (R61). 0 cells added, removed, resized or moved, 45 nets touched and 53 rerouted, no router violation. Without the repeaters the data bit's input slew reached 0.49 ns at the group (limit 0.32 ns), so a change far from its sources needs spare buffers on the way, not only in its own group. Still open: the trial's netlist is not compared with any RTL, because no RTL of the change exists, and the polarity of each source was taken from bit 6's logic, not proved.
      - ``make spares-trial-top`` (``flow/dsk_top/spares_trial.tcl``): sign-off's ``frozen`` check against the spare top with ``base_layers``, ``placement``, ports, pins, pin order and outline kept passes, 6 of 6 items; ``signoff run signoff/dsk_top_spares_trial.toml --only slack,clocks,electrical`` passes slack, clocks and electrical: setup +59.2 ps at SS on read data bit 7, whose two new factors add 90 ps, and hold +7.3 ps at FF, against +108.2 and +10.0 ps on the spare top (*runs/spares.rst*).
    * - R57
      - A change in link 1's logic channel of the slice worked on the spare layout: a sticky bit S of link 1's delay line with its enable E, set from four registered signals of the write stage, read back on one bit of ``cfg_read_data`` and ORed into ``event_drop[1]``. ``scripts/spare_pick.py --near 'g_link\\\[1\\\]\.u_link\.u_delay_line\.'`` gives ``spare_r07`` at (39.9, 90.3) um in the merge band, 34.0 um from the centroid of the delay line's 781 cells and 9.8 um from the register block's (``u_registers``, 45.0 by 94.8 um), whose read data register and event outputs the change feeds. The delay line's write stage lies up to 85 um below it in the channel, so its sources take the group's ``BUFx4`` where they run over 50 um, and the next group below (``spare_r03``, 38.3 um from the centroid) holds more. S and E go on ``clknet_leaf_24_core_clk`` (39 sinks, nearest sink 0.6 um from the group), two new sinks on a leaf of 39, and into the chain after ``g_link[1].u_link.u_delay_line.occupancy[1]`` (0.6 um), with its scan enable ``net1666``. Hold on the new paths is padded by the group's ``HB1xp67`` and ``HB4xp67``. A metal-only change of the slice changes its master, so all four copies in the top change with it, and the top's GDS takes the new slice GDS.
      - minor
      - Worked from the layout only, not run as a trial. The slice's own views must be written again and the top's timing redone with them.
      - ``python3 scripts/spare_pick.py`` on ``build/dsk_slice_spares/final/dsk_slice.def``; spare check of the slice (the group is complete, ties within 5.3 um).
+   * - R58
+     - The request stage. ``u_flow_table.request_valid`` stands at (104.8, 166.6) um and ``request_read`` at (171.1, 172.3), 66 um apart, both on ``core_clk`` leaves. The set term ``request_valid & ~request_read`` is one ``INVx1`` on ``request_valid``'s inverted output (``_02705_``) and one ``AND2x2`` with ``request_read``'s (``_02663_``). Placed by its pins' centre, the inverter first went to ``spare_r11``, 48 um from its register, which stretched ``_02705_``, a net of the lookup path to ``read_valid``.
+     - minor
+     - The inverter is placed by its input alone: ``spare_g10_inv0``, 14.5 um from ``request_valid``. The ``AND2x2`` is ``spare_r13_and1``, 11.8 um from its pins' centre. ``_02705_`` spans 14.5 um (pre-route slew 84 ps) and ``_02663_`` 18.9 um. The lookup path keeps one pin on each register's output and no gate.
+     - ``make eco2-judge``; ``make eco2-paths``: ``u_flow_table.read_valid`` and ``read_enable`` within the listed moves; lookups in the bench (``+test=stale``, ``+test=resets``).
+   * - R59
+     - The groups. A group penalty of 20 um keeps a change in few groups. S, its next state and the interrupt factor take ``spare_r03`` (247.9, 125.8) um, by the clear's sources (``eco1_n_40`` at 264.9, 131.5 and ``_05058_`` at 258.3, 128.0); the clear's ``OR2x2`` stands in ``spare_r07``, between the strobe and the data bit's inverter at 296.8 um. E, its clock gate and the read-back take ``spare_r07`` (305.8, 140.0), by ``_04418_`` (290.3, 133.9), the selects (290.3 and 290.9, 129.6) and read data bit 7's ``AND5x1`` (311.8, 129.6).
+     - minor
+     - 17 gates on 6 groups: ``spare_r03`` 6 cells, ``spare_r07`` 8 cells and its ``TIEHIx1``, ``spare_g10``, ``spare_r13``, and the repeaters' ``spare_r06`` and ``spare_r09``. Each spare lies within 35.5 um of its pins' centre (limit 40).
+     - ``make eco2-map`` (``build/dsk_top_eco2/map/map.log``, ``spares.tsv``); its bad cases in ``make test-checks``.
+   * - R60
+     - Repeaters and weak outputs. The set net runs 107 um from ``spare_r13`` to S's ``OA21x2``, and the interrupt factor 126 um from ``spare_r03`` to ``core_irq``'s ``NOR2x1`` (148.8, 133.7). The QN of ``SDFHx1`` drove 70 to 74 um into the other group at 240 and 230 ps of slew before routing.
+     - minor
+     - ``spare_r06_buf1`` repeats the set net (hops 66.8 and 40.3 um) and ``spare_r09_buf0`` the interrupt factor (98.5 and 27.9 um). One ``BUFx4`` of each group's own copies S and E for the far loads and the chain, so each QN drives its own group only (pre-route slew 49 and 35 ps).
+     - ``make eco2-judge`` (net spans and slews); sign-off ``electrical`` of both ECO configurations.
+   * - R61
+     - ``IRQ_ENABLE`` bit 7 on ``u_control_gate``'s net would load write data bit 7 on a write of ``RESTART_SHIFT`` (R56). On its own clock gate it needs the enable ``IRQ_ENABLE`` write or reset, which the spare top holds only as ``_04418_``, the output of an ``OAI21x1`` whose loads lie within 3.8 um.
+     - serious
+     - ``spare_r07_gate0`` with ``ENA`` on ``_04418_`` and ``SE`` on ``u_control_gate``'s scan enable, on ``clknet_leaf_20_core_clk``, clocks E alone. With the gate at ``spare_r03`` (42 um), ``IRQ_ENABLE`` bit 6 became the top's worst path (+43.9 ps at 0.941 ns in the flow's final report); at ``spare_r07`` (21 um) bit 6 has +59.0 ps at 0.888 ns, against +107.3 ps before.
+     - The unit test of bit 7 (``make eco2-status``) and the bench's ``IRQ_ENABLE`` writes (*Interface*, ECO 2); ``make eco2-paths``.
+   * - R62
+     - Read data bit 7. The worst path from ``u_registers.access_address[0]`` reaches the ``AND5x1``'s output at 1022.4 ps and the flip-flop at 1053.2 ps through ``eco1_g_152`` (``INVx1``, 29.4 ps), for +69.3 ps at 0.888 ns. The trial's two ``OA21x2`` in series would add about 90 ps.
+     - serious
+     - The new term merges at the last gate: ``spare_r07_nand0`` replaces the inverter (51.5 ps), and the setup time rises 4.5 ps with its slower edge. Budget +43 ps; routed +45.1 ps at 0.888 ns (+98 at 0.941). Paths through the new ``OA21x2`` and ``AO21x1`` had +130 ps before routing.
+     - ``make eco2-paths`` (least path through a touched cell, ``top_read_data[7]``); sign-off ``slack`` at both grades; ``+test=ring,register_map``.
+   * - R63
+     - The freed inverter. ``eco1_g_152`` loses its load to the ``NAND2x1``. Its input on ``eco1_n_151`` would load the late product term, and the nearest tie-low net is 19 um away, beyond the ties' reach of 10 um.
+     - minor
+     - The inverter takes write data bit 7 with the reset (``_05058_``) for S's clear and, through a spare ``INVx1``, E's data, so no start cell is left without a load and ``_05058_`` gains one pin.
+     - ``make eco2-edit-equivalence``; spare check after the change.
+   * - R64
+     - Taps on weak drivers. S's reset was first taken from ``net6396``, an ``INVx1`` that also feeds ``WINDOW_MISS``'s sources: the new load cost about 40 ps on the paths behind that reset (``window_miss_value`` from +202.9 to +162.7 ps at 0.888 ns).
+     - serious
+     - S's reset comes from ``net1509``, the low-true reset from a ``BUFx5`` whose wire already reaches x = 256 um. The worst slack of the untouched endpoints is then +40.1 ps before and after, flat and at the top.
+     - ``make eco2-paths`` (worst slack of the other endpoints within 2 ps, each move listed).
+   * - R65
+     - Clock leaves and chain. S goes on ``clknet_leaf_24_core_clk`` (20 sinks, nearest 4.5 um) and the clock gate on ``clknet_leaf_20_core_clk`` (6 sinks, 6.3 um). S and E enter chain 2 after ``u_chip_time.slice_chip_time[15]`` (4.5 um), ahead of ``u_probe_queue.gen_entry[6].entry_value[4]``, with that member's scan enable. Two more inverting flip-flops keep the chain's polarity.
+     - minor
+     - Clock pins at TT: S 40.5 ps, the gate 28.1 ps, E 8.5 ps, each leaf's worst within 40.5 ps, limit 60. Chain 2 grows from 372 to 374 flip-flops.
+     - ``make eco2-clock eco2-clock-selftest``; ``make scan-shift-top-eco2`` (40 chains, 0 errors).
+   * - R66
+     - Hold on each new path. The group's six delay cells are for pads, but padding is wanted only where a path needs it.
+     - minor
+     - No pad is needed: hold at FF is +67.1 ps on S's data, +45.4 ps on its scan input, +219.7 and +72.1 ps on E's, +179.8 ps on the gate's enable and +51.7 ps on the next member's scan input. The delay cells stay spare.
+     - ``make eco2-paths`` (flat hold at FF +10.0 ps, limit +5); sign-off ``slack`` at FF.
+   * - R67
+     - The mapping's nets. A net of the list that names the wrong signal, or a gate of the wrong function, would pass the layout checks and show only at sign-off's equivalence.
+     - serious
+     - The stop between the edits and routing proves the edit stage's netlist equal to the synthesis of the twice-patched RTL, with the spares that become registers compared under their registers' names. It passed on the first mapping.
+     - ``make eco2-edit-equivalence`` (EQUIVALENT); ``make eco2-edit-equivalence-selftest`` (the merge gate as an ``AND2x2`` fails).

@@ -625,7 +625,7 @@ The list follows the netlist's own forms. The scan flip-flop has only an inverte
    * - A constant 1 for an input that a spare gate in use leaves free
      - ``TIEHIx1``
 
-The hold count follows ECO 1, whose repair added 157 delay cells for 40 new flip-flops (about 4 a flip-flop, ``runs/eco1.rst``). The three scan links are the two new flip-flops' inputs and the input of the flip-flop that follows them in the chain. A change whose E shares the load condition of an existing register (as ``IRQ_ENABLE`` bit 7 would) goes on that register's gated clock and leaves the group's clock gate and ``NAND2x1`` spare.
+The hold count follows ECO 1, whose repair added 157 delay cells for 40 new flip-flops (about 4 a flip-flop, ``runs/eco1.rst``). The three scan links are the two new flip-flops' inputs and the input of the flip-flop that follows them in the chain. E takes the group's own clock gate, enabled by its register's write strobe or the reset. It may share an existing gated clock only where that clock opens on exactly E's load condition, or with a hold term in E's data. ``IRQ_ENABLE`` bits 0 to 6 share ``u_control_gate`` with ``RESTART_SHIFT`` and hold through a load-enable term, so bit 7 on that gate's net with no hold term would load a write of ``RESTART_SHIFT`` (corrected in R56).
 
 Groups
 ~~~~~~
@@ -694,3 +694,80 @@ Counts and fill
 ~~~~~~~~~~~~~~~
 
 The stage removes the fill under a window of 6 by 6 um at each group's centre. It places the group in the freed sites with every start cell locked, ties and routes the inputs, and fills the window again with new fill. Outside the windows every fill and decap cell keeps its place, and after the stage every cell, fill included, is where a metal-only change must find it. The tie nets run on M1 to M5 in the slice and on M1 to M6 in the top, mostly on M1 to M3.
+
+After a change
+~~~~~~~~~~~~~~
+
+A metal-only change keeps every cell of the spare layout where it is, so the layout after it is checked against the spare layout (``scripts/spare_check.py --after-change``). No cell may be added, removed, moved or resized, and the die, rows and ports must be those of the spare layout. Spares are told by their state, as in the spare layout. A spare of the spare layout that still has every input on a tie and no load is a spare left. One that drives a load or takes a signal other than a tie is in use.
+
+Every spare left keeps every rule of the spare layout. Its inputs are tied low within the tie's reach and fanout, its output drives nothing, it touches no clock, scan or working net, it is of the level's threshold voltage, it is placed inside the core, and it is named ``spare_<group>_<role><n>``.
+
+A spare in use is held to the rules of a working cell:
+
+- Every input is driven by exactly one cell or input port, and none is open or on a ``TIELOx1``. A ``TIEHIx1`` may drive an input that the change holds at 1, and it keeps the reach and fanout of a spare's tie.
+- Every output drives a load.
+- A clock pin is on a clock net or on the output of a clock gate.
+- A flip-flop's scan enable is on a net that holds the scan enable of a flip-flop of the spare layout, and its output reaches a scan input or a scan port through at most three repeaters or hold cells.
+
+A start cell that the change rewires is held to the same rules on the pins that changed. A start cell left without a load is reported but does not fail the check. A layout with no spare in use fails, because it is not the change that the check was given. The function and timing of the cells in use are left to the change's equivalence and path checks.
+
+The spread is not a target after a change. A group that the change uses is no longer complete, so the cells that had it alone in reach are left without one. The check reports the groups still complete, those used in part and those used whole, and the count of counted cells without a complete group within 40 um. It writes the list of the spares left in the format of the spare layout's list.
+
+.. list-table:: The top after ECO 2 against the spare top (``make spares-check-eco2``)
+   :header-rows: 1
+
+   * - Spares in use
+     - Start cells rewired
+     - Spares left
+     - Groups complete
+     - Used in part
+     - Used whole
+     - Counted cells without a complete group within 40 um
+   * - 19
+     - 4
+     - 733
+     - 25 of 31
+     - 6
+     - 0
+     - 2,025 of 15,654
+
+ECO 2: lookup-invalid status
+----------------------------
+
+ECO 2 adds ``STATUS`` bit 7 (``lookup_invalid``) and ``IRQ_ENABLE`` bit 7 (*Interface*) to release 1.5's spare top in the metal and via layers alone. The RTL change is ``eco/eco2_rtl.patch`` on ECO 1's patched RTL. The layout change is written in the spare top's own forms, as a list of spare-cell gates on named nets of its final netlist (``eco/eco2_gates.tsv``), since a fresh synthesis gives whole new cones in forms that no group holds. ``scripts/eco2_map.py`` checks the list against the spare top, gives each gate the nearest free spare of its type and writes the connection edits, which ``flow/dsk_top/eco2_edit.tcl`` applies and routes.
+
+The request register of the flow table holds the taken request and whether it reads a valid copy (``request_valid``, ``request_read``). Their inverted outputs give the set term ``request_valid & ~request_read`` through one ``INVx1`` and one ``AND2x2`` beside them, so nothing is added to the lookup path but one pin on each register's output. S is kept by ``S & (~strobe | ~data)``, with the strobe and data bit 7 that ``STATUS`` bit 6 and the other bit-7 registers take, and reset through an ``OA21x2`` whose third input is a low-true reset driven by a ``BUFx5``. E is loaded by the group's clock gate, whose enable is the net that ``u_control_gate`` takes for the ``IRQ_ENABLE`` write or the reset.
+
+.. list-table:: The change's gates (``eco/eco2_gates.tsv``)
+   :header-rows: 1
+
+   * - Function
+     - Cells
+   * - S, E and E's clock gate
+     - 2 ``SDFHx1``, ``ICGx1``
+   * - Set: taken request, copy not valid
+     - ``INVx1``, ``AND2x2``
+   * - Next state of S, set winning, with reset
+     - ``INVx1``, ``OR2x2``, ``AND2x2``, ``OA21x2``, and the start's inverter ``eco1_g_152`` for the data bit
+   * - E's data with reset
+     - ``INVx1``
+   * - Copies of S and E for the other group and the chain
+     - 2 ``BUFx4``
+   * - Read-back
+     - ``AO21x1`` with the group's ``TIEHIx1``, ``OA21x2``, ``NAND2x1``
+   * - Interrupt
+     - ``OA21x2``
+   * - Repeaters on the way
+     - 2 ``BUFx4``
+
+Read-back form
+~~~~~~~~~~~~~~
+
+Read data bit 7 is an ``AND5x1`` product of (not select or not value) terms under an output inverter (``eco1_g_151``, ``eco1_g_152``), and its worst path starts at ``u_registers.access_address[0]`` and ends with +69.3 ps at 0.888 ns on the spare top (SS, the top on the slice's views). The trial of release 1.5 put two ``OA21x2`` factors in series ahead of the inverter, on that path's depth, and lost 90 ps. ECO 2 merges the new term at the last gate instead: a ``NAND2x1`` of the product and ``(~select_status | ~S) & (~select_enable | ~E)`` drives the flip-flop in place of the inverter, so the late select path crosses one ``NAND2x1`` where it crossed an ``INVx1``. The selects and S and E reach the new term off that depth. The budget from the spare top's arrival times is about 22 ps for the ``NAND2x1`` over the inverter and 4 ps more of setup for its slower edge, which leaves about +43 ps at 0.888 ns. The routed ECO gives +45.1 ps (``make eco2-paths``). The freed inverter takes write data bit 7 for the clear, so no start cell is left without a load.
+
+Rules of the change
+~~~~~~~~~~~~~~~~~~~
+
+A gate takes the nearest free spare of its type to the centre of its pins, with a penalty of 20 um on a group that no other gate uses; a gate on a path short of time is placed by its own pins alone (``near=``). A new wire longer than 100 um, x plus y, is repeated by a spare ``BUFx4`` of a group on the way, each hop at most 100 um. A tap on an existing net takes a copy whose wire already passes the group or whose driver is strong, because a weak driver's other paths lose the new load's delay. The two taps that have no closer spare, the select ``_04417_`` (``OR2x2``) and the enable ``_04418_`` (``OAI21x1``), about 4 fF each at 21 and 25 um, take ``IRQ_ENABLE`` bit 6 from +107.3 to +59.0 ps at 0.888 ns. S and the clock gate go on the nearest ``core_clk`` leaves, at most two new sinks a leaf. S and E enter the chain after the nearest working flip-flop on an ungated leaf, so the chain keeps its polarity. Cells are never added, moved or resized, and only the nets whose pins change are routed again.
+
+A cell touched by the change is a spare in use, a start cell with a new input, or a start cell whose output net gains a load. Every path through one is held to +20 ps at SS at 0.888 ns, at the top and flat. The worst slack of every other endpoint stays within 2 ps of release 1.5's. Single endpoints move by a few ps, from coupling to the new wires and the clock leaves routed again, and ``make eco2-paths`` lists them.
