@@ -305,44 +305,44 @@ Testbench runs are named by their plusarg (``+test=NAME``). A run marked planned
      - The inverter is placed by its input alone: ``spare_g10_inv0``, 14.5 um from ``request_valid``. The ``AND2x2`` is ``spare_r13_and1``, 11.8 um from its pins' centre. ``_02705_`` spans 14.5 um (pre-route slew 84 ps) and ``_02663_`` 18.9 um. The lookup path keeps one pin on each register's output and no gate.
      - ``make eco2-judge``; ``make eco2-paths``: ``u_flow_table.read_valid`` and ``read_enable`` within the listed moves; lookups in the bench (``+test=stale``, ``+test=resets``).
    * - R59
-     - The groups. A group penalty of 20 um keeps a change in few groups. S, its next state and the interrupt factor take ``spare_r03`` (247.9, 125.8) um, by the clear's sources (``eco1_n_40`` at 264.9, 131.5 and ``_05058_`` at 258.3, 128.0); the clear's ``OR2x2`` stands in ``spare_r07``, between the strobe and the data bit's inverter at 296.8 um. E, its clock gate and the read-back take ``spare_r07`` (305.8, 140.0), by ``_04418_`` (290.3, 133.9), the selects (290.3 and 290.9, 129.6) and read data bit 7's ``AND5x1`` (311.8, 129.6).
+     - The groups. A group penalty of 20 um keeps a change in few groups. Placed by its pins alone, S's cluster drifted to ``spare_r06`` (213.8, 135.8), 35 um west of its sources, and its data path became the top's worst (+50.6 ps at 0.941 ns in the flow's report). S is therefore placed by the clear's sources (``eco1_n_40`` at 264.9, 131.5 and ``_05058_`` at 258.3, 128.0) and takes ``spare_r03`` (247.9, 125.8) um with its next state and the interrupt factor; the clear's ``OR2x2`` and S's copy come from the gate group ``spare_g08`` beside it. E, its hold term and the read-back take ``spare_r07`` (305.8, 140.0), by ``_04418_`` (290.3, 133.9), the selects (290.3 and 290.9, 129.6) and read data bit 7's ``AND5x1`` (311.8, 129.6).
      - minor
-     - 17 gates on 6 groups: ``spare_r03`` 6 cells, ``spare_r07`` 8 cells and its ``TIEHIx1``, ``spare_g10``, ``spare_r13``, and the repeaters' ``spare_r06`` and ``spare_r09``. Each spare lies within 35.5 um of its pins' centre (limit 40).
+     - 21 gates (20 spares and the start's ``eco1_g_152``) and 2 repeaters on 7 groups: ``spare_r07`` 11 cells, ``spare_r03`` 5, ``spare_g08`` 2, ``spare_g10``, ``spare_r13``, and the repeaters' ``spare_r06`` and ``spare_r09``. Each spare lies within 25.7 um of its pins' centre (limit 40). Groups complete after the change: 24 of 31.
      - ``make eco2-map`` (``build/dsk_top_eco2/map/map.log``, ``spares.tsv``); its bad cases in ``make test-checks``.
    * - R60
      - Repeaters and weak outputs. The set net runs 107 um from ``spare_r13`` to S's ``OA21x2``, and the interrupt factor 126 um from ``spare_r03`` to ``core_irq``'s ``NOR2x1`` (148.8, 133.7). The QN of ``SDFHx1`` drove 70 to 74 um into the other group at 240 and 230 ps of slew before routing.
      - minor
-     - ``spare_r06_buf1`` repeats the set net (hops 66.8 and 40.3 um) and ``spare_r09_buf0`` the interrupt factor (98.5 and 27.9 um). One ``BUFx4`` of each group's own copies S and E for the far loads and the chain, so each QN drives its own group only (pre-route slew 49 and 35 ps).
+     - ``spare_r06_buf1`` repeats the set net (hops 66.8 and 40.3 um) and ``spare_r09_buf0`` the interrupt factor (98.5 and 27.9 um). A ``BUFx4`` beside each flip-flop copies S and E for the far loads and the chain, so each QN drives its own group only.
      - ``make eco2-judge`` (net spans and slews); sign-off ``electrical`` of both ECO configurations.
    * - R61
      - ``IRQ_ENABLE`` bit 7 on ``u_control_gate``'s net would load write data bit 7 on a write of ``RESTART_SHIFT`` (R56). On its own clock gate it needs the enable ``IRQ_ENABLE`` write or reset, which the spare top holds only as ``_04418_``, the output of an ``OAI21x1`` whose loads lie within 3.8 um.
      - serious
-     - ``spare_r07_gate0`` with ``ENA`` on ``_04418_`` and ``SE`` on ``u_control_gate``'s scan enable, on ``clknet_leaf_20_core_clk``, clocks E alone. With the gate at ``spare_r03`` (42 um), ``IRQ_ENABLE`` bit 6 became the top's worst path (+43.9 ps at 0.941 ns in the flow's final report); at ``spare_r07`` (21 um) bit 6 has +59.0 ps at 0.888 ns, against +107.3 ps before.
+     - First ``spare_r07_gate0`` with ``ENA`` on ``_04418_`` clocked E alone, but sign-off's frozen check counted the spare gate wired into the tree as a cell added (``cells_added`` 1, goal 0). E now sits on ``clknet_leaf_8_core_clk`` and loads through a hold term (E' = en ? data : E, en = ``_04418_`` through one ``INVx1``), which the RTL's clock gate equals as an enable. With the first gate at ``spare_r03`` (42 um), ``IRQ_ENABLE`` bit 6 became the top's worst path (+43.9 ps at 0.941 ns in the flow's final report); with the hold term's inverter at ``spare_r07`` (20 um) bit 6 has +51.2 ps at 0.888 ns, against +107.3 ps before, and E's data +41.8 ps.
      - The unit test of bit 7 (``make eco2-status``) and the bench's ``IRQ_ENABLE`` writes (*Interface*, ECO 2); ``make eco2-paths``.
    * - R62
      - Read data bit 7. The worst path from ``u_registers.access_address[0]`` reaches the ``AND5x1``'s output at 1022.4 ps and the flip-flop at 1053.2 ps through ``eco1_g_152`` (``INVx1``, 29.4 ps), for +69.3 ps at 0.888 ns. The trial's two ``OA21x2`` in series would add about 90 ps.
      - serious
-     - The new term merges at the last gate: ``spare_r07_nand0`` replaces the inverter (51.5 ps), and the setup time rises 4.5 ps with its slower edge. Budget +43 ps; routed +45.1 ps at 0.888 ns (+98 at 0.941). Paths through the new ``OA21x2`` and ``AO21x1`` had +130 ps before routing.
+     - The new term merges at the last gate: ``spare_r07_nand0`` replaces the inverter (51.5 ps), and the setup time rises 4.5 ps with its slower edge. Budget +43 ps; routed +43.7 ps at 0.888 ns (+96.7 at 0.941). Paths through the new ``OA21x2`` and ``AO21x1`` had +130 ps before routing.
      - ``make eco2-paths`` (least path through a touched cell, ``top_read_data[7]``); sign-off ``slack`` at both grades; ``+test=ring,register_map``.
    * - R63
      - The freed inverter. ``eco1_g_152`` loses its load to the ``NAND2x1``. Its input on ``eco1_n_151`` would load the late product term, and the nearest tie-low net is 19 um away, beyond the ties' reach of 10 um.
      - minor
-     - The inverter takes write data bit 7 with the reset (``_05058_``) for S's clear and, through a spare ``INVx1``, E's data, so no start cell is left without a load and ``_05058_`` gains one pin.
+     - The inverter takes write data bit 7 with the reset (``_05058_``) for S's clear and, through a spare ``INVx1``, E's load data, so no start cell is left without a load and ``_05058_`` gains one pin.
      - ``make eco2-edit-equivalence``; spare check after the change.
    * - R64
      - Taps on weak drivers. S's reset was first taken from ``net6396``, an ``INVx1`` that also feeds ``WINDOW_MISS``'s sources: the new load cost about 40 ps on the paths behind that reset (``window_miss_value`` from +202.9 to +162.7 ps at 0.888 ns).
      - serious
-     - S's reset comes from ``net1509``, the low-true reset from a ``BUFx5`` whose wire already reaches x = 256 um. The worst slack of the untouched endpoints is then +40.1 ps before and after, flat and at the top.
+     - S's reset comes from ``net1509``, the low-true reset from a ``BUFx5`` whose wire already reaches x = 256 um. The worst slack of the untouched endpoints is then +40.1 ps before and +39.7 ps after, flat and at the top.
      - ``make eco2-paths`` (worst slack of the other endpoints within 2 ps, each move listed).
    * - R65
-     - Clock leaves and chain. S goes on ``clknet_leaf_24_core_clk`` (20 sinks, nearest 4.5 um) and the clock gate on ``clknet_leaf_20_core_clk`` (6 sinks, 6.3 um). S and E enter chain 2 after ``u_chip_time.slice_chip_time[15]`` (4.5 um), ahead of ``u_probe_queue.gen_entry[6].entry_value[4]``, with that member's scan enable. Two more inverting flip-flops keep the chain's polarity.
+     - Clock leaves and chain. S goes on ``clknet_leaf_27_core_clk`` (27 sinks with S, nearest 1.4 um) and E on ``clknet_leaf_8_core_clk`` (14 sinks, 5.4 um). S and E enter the chain after ``u_chip_time.slice_chip_time[10]`` (1.4 um), ahead of ``u_probe_queue.gen_entry[1].entry_value[0]``, with that member's scan enable. Two more inverting flip-flops keep the chain's polarity.
      - minor
-     - Clock pins at TT: S 40.5 ps, the gate 28.1 ps, E 8.5 ps, each leaf's worst within 40.5 ps, limit 60. Chain 2 grows from 372 to 374 flip-flops.
-     - ``make eco2-clock eco2-clock-selftest``; ``make scan-shift-top-eco2`` (40 chains, 0 errors).
+     - Clock pins at TT: S 41.0 ps and E 51.0 ps, the leaves' worst 43.1 and 54.3 ps, limit 60. The chain grows by two flip-flops (*Integration*).
+     - ``make eco2-clock eco2-clock-selftest``; ``make scan-shift-top-eco2``.
    * - R66
      - Hold on each new path. The group's six delay cells are for pads, but padding is wanted only where a path needs it.
      - minor
-     - No pad is needed: hold at FF is +67.1 ps on S's data, +45.4 ps on its scan input, +219.7 and +72.1 ps on E's, +179.8 ps on the gate's enable and +51.7 ps on the next member's scan input. The delay cells stay spare.
+     - No pad is needed: hold at FF is +72.7 ps on S's data, +25.8 ps on its scan input, +60.5 and +91.7 ps on E's and +34.0 ps on the next member's scan input. The delay cells stay spare.
      - ``make eco2-paths`` (flat hold at FF +10.0 ps, limit +5); sign-off ``slack`` at FF.
    * - R67
      - The mapping's nets. A net of the list that names the wrong signal, or a gate of the wrong function, would pass the layout checks and show only at sign-off's equivalence.

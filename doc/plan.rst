@@ -723,38 +723,38 @@ The spread is not a target after a change. A group that the change uses is no lo
      - Used in part
      - Used whole
      - Counted cells without a complete group within 40 um
-   * - 19
+   * - 22
      - 4
-     - 733
-     - 25 of 31
-     - 6
+     - 730
+     - 24 of 31
+     - 7
      - 0
-     - 2,025 of 15,654
+     - 2,086 of 15,658
 
 ECO 2: lookup-invalid status
 ----------------------------
 
 ECO 2 adds ``STATUS`` bit 7 (``lookup_invalid``) and ``IRQ_ENABLE`` bit 7 (*Interface*) to release 1.5's spare top in the metal and via layers alone. The RTL change is ``eco/eco2_rtl.patch`` on ECO 1's patched RTL. The layout change is written in the spare top's own forms, as a list of spare-cell gates on named nets of its final netlist (``eco/eco2_gates.tsv``), since a fresh synthesis gives whole new cones in forms that no group holds. ``scripts/eco2_map.py`` checks the list against the spare top, gives each gate the nearest free spare of its type and writes the connection edits, which ``flow/dsk_top/eco2_edit.tcl`` applies and routes.
 
-The request register of the flow table holds the taken request and whether it reads a valid copy (``request_valid``, ``request_read``). Their inverted outputs give the set term ``request_valid & ~request_read`` through one ``INVx1`` and one ``AND2x2`` beside them, so nothing is added to the lookup path but one pin on each register's output. S is kept by ``S & (~strobe | ~data)``, with the strobe and data bit 7 that ``STATUS`` bit 6 and the other bit-7 registers take, and reset through an ``OA21x2`` whose third input is a low-true reset driven by a ``BUFx5``. E is loaded by the group's clock gate, whose enable is the net that ``u_control_gate`` takes for the ``IRQ_ENABLE`` write or the reset.
+The request register of the flow table holds the taken request and whether it reads a valid copy (``request_valid``, ``request_read``). Their inverted outputs give the set term ``request_valid & ~request_read`` through one ``INVx1`` and one ``AND2x2`` beside them, so nothing is added to the lookup path but one pin on each register's output. S is kept by ``S & (~strobe | ~data)``, with the strobe and data bit 7 that ``STATUS`` bit 6 and the other bit-7 registers take, and reset through an ``OA21x2`` whose third input is a low-true reset driven by a ``BUFx5``. E sits on a ``core_clk`` leaf and is loaded through a hold term while ``IRQ_ENABLE`` is written or the reset is on, from the net that ``u_control_gate`` takes as its enable. The group's clock gate stays spare, because sign-off's frozen check counts a spare clock gate wired into the tree as a cell added to it (``cells_added`` 1 with the gate, 0 with the hold term).
 
 .. list-table:: The change's gates (``eco/eco2_gates.tsv``)
    :header-rows: 1
 
    * - Function
      - Cells
-   * - S, E and E's clock gate
-     - 2 ``SDFHx1``, ``ICGx1``
+   * - S and E
+     - 2 ``SDFHx1`` on ``core_clk`` leaves
    * - Set: taken request, copy not valid
      - ``INVx1``, ``AND2x2``
    * - Next state of S, set winning, with reset
      - ``INVx1``, ``OR2x2``, ``AND2x2``, ``OA21x2``, and the start's inverter ``eco1_g_152`` for the data bit
-   * - E's data with reset
-     - ``INVx1``
+   * - Next state of E: load on write or reset, else hold
+     - 4 ``INVx1``, ``AND2x2``, ``AO21x1``
    * - Copies of S and E for the other group and the chain
      - 2 ``BUFx4``
    * - Read-back
-     - ``AO21x1`` with the group's ``TIEHIx1``, ``OA21x2``, ``NAND2x1``
+     - ``OR2x2``, ``OA21x2``, ``NAND2x1``
    * - Interrupt
      - ``OA21x2``
    * - Repeaters on the way
@@ -763,11 +763,11 @@ The request register of the flow table holds the taken request and whether it re
 Read-back form
 ~~~~~~~~~~~~~~
 
-Read data bit 7 is an ``AND5x1`` product of (not select or not value) terms under an output inverter (``eco1_g_151``, ``eco1_g_152``), and its worst path starts at ``u_registers.access_address[0]`` and ends with +69.3 ps at 0.888 ns on the spare top (SS, the top on the slice's views). The trial of release 1.5 put two ``OA21x2`` factors in series ahead of the inverter, on that path's depth, and lost 90 ps. ECO 2 merges the new term at the last gate instead: a ``NAND2x1`` of the product and ``(~select_status | ~S) & (~select_enable | ~E)`` drives the flip-flop in place of the inverter, so the late select path crosses one ``NAND2x1`` where it crossed an ``INVx1``. The selects and S and E reach the new term off that depth. The budget from the spare top's arrival times is about 22 ps for the ``NAND2x1`` over the inverter and 4 ps more of setup for its slower edge, which leaves about +43 ps at 0.888 ns. The routed ECO gives +45.1 ps (``make eco2-paths``). The freed inverter takes write data bit 7 for the clear, so no start cell is left without a load.
+Read data bit 7 is an ``AND5x1`` product of (not select or not value) terms under an output inverter (``eco1_g_151``, ``eco1_g_152``), and its worst path starts at ``u_registers.access_address[0]`` and ends with +69.3 ps at 0.888 ns on the spare top (SS, the top on the slice's views). The trial of release 1.5 put two ``OA21x2`` factors in series ahead of the inverter, on that path's depth, and lost 90 ps. ECO 2 merges the new term at the last gate instead: a ``NAND2x1`` of the product and ``(~select_status | ~S) & (~select_enable | ~E)`` drives the flip-flop in place of the inverter, so the late select path crosses one ``NAND2x1`` where it crossed an ``INVx1``. The selects and S and E reach the new term off that depth. The budget from the spare top's arrival times is about 22 ps for the ``NAND2x1`` over the inverter and 4 ps more of setup for its slower edge, which leaves about +43 ps at 0.888 ns. The routed ECO gives +43.7 ps (``make eco2-paths``). The freed inverter takes write data bit 7 for the clear, so no start cell is left without a load.
 
 Rules of the change
 ~~~~~~~~~~~~~~~~~~~
 
-A gate takes the nearest free spare of its type to the centre of its pins, with a penalty of 20 um on a group that no other gate uses; a gate on a path short of time is placed by its own pins alone (``near=``). A new wire longer than 100 um, x plus y, is repeated by a spare ``BUFx4`` of a group on the way, each hop at most 100 um. A tap on an existing net takes a copy whose wire already passes the group or whose driver is strong, because a weak driver's other paths lose the new load's delay. The two taps that have no closer spare, the select ``_04417_`` (``OR2x2``) and the enable ``_04418_`` (``OAI21x1``), about 4 fF each at 21 and 25 um, take ``IRQ_ENABLE`` bit 6 from +107.3 to +59.0 ps at 0.888 ns. S and the clock gate go on the nearest ``core_clk`` leaves, at most two new sinks a leaf. S and E enter the chain after the nearest working flip-flop on an ungated leaf, so the chain keeps its polarity. Cells are never added, moved or resized, and only the nets whose pins change are routed again.
+A gate takes the nearest free spare of its type to the centre of its pins, with a penalty of 20 um on a group that no other gate uses; a gate on a path short of time is placed by its own pins alone (``near=``). A new wire longer than 100 um, x plus y, is repeated by a spare ``BUFx4`` of a group on the way, each hop at most 100 um. A tap on an existing net takes a copy whose wire already passes the group or whose driver is strong, because a weak driver's other paths lose the new load's delay. The two taps that have no closer spare, the select ``_04417_`` (``OR2x2``) and the enable ``_04418_`` (``OAI21x1``), about 4 fF each at 20 and 25 um, take ``IRQ_ENABLE`` bit 6 from +107.3 to +51.2 ps at 0.888 ns. S and E go on the nearest ``core_clk`` leaves, at most two new sinks a leaf, and no spare clock gate joins the tree. S and E enter the chain after the nearest working flip-flop on an ungated leaf, so the chain keeps its polarity. Cells are never added, moved or resized, and only the nets whose pins change are routed again.
 
 A cell touched by the change is a spare in use, a start cell with a new input, or a start cell whose output net gains a load. Every path through one is held to +20 ps at SS at 0.888 ns, at the top and flat. The worst slack of every other endpoint stays within 2 ps of release 1.5's. Single endpoints move by a few ps, from coupling to the new wires and the clock leaves routed again, and ``make eco2-paths`` lists them.
