@@ -19,7 +19,7 @@ test:
 
 # the project's own checks on their good and bad cases
 test-checks: xprop xprop-selftest scan-shift-selftest xprop-eco1 xprop-eco1-selftest eco1-status eco1-status-selftest \
-  spares-check-selftest
+  spares-check-selftest gds-layers-selftest
 	bash scripts/check_selftest.sh
 
 # Specification lock, design description, bench, coverage and mutants of the slice, of release
@@ -201,6 +201,15 @@ picture-spares: spares-check-slice spares-check-top
 	$(KLAYOUT_PYTHON) scripts/picture_eco.py --def build/dsk_top_spares/final/dsk_top.def \
 	  $(addprefix --lef ,$(ECO_PICTURE_LEFS)) --cells build/dsk_top_spares/final/spares.tsv -o doc/images/dsk_top_spares.png
 
+# picture of the top after ECO 2 with the cells that the change uses marked (spares in use and
+# the start cell it takes over), from its final DEF and the mapping's list
+.PHONY: picture-top-eco2
+picture-top-eco2: eco2-map
+	awk -F'\t' 'BEGIN { print "instance\tcell\tgroup" } NR > 1 { print $$2 "\t" $$3 "\t" $$1 }' \
+	  build/dsk_top_eco2/map/spares.tsv > build/dsk_top_eco2/map/picture_cells.tsv
+	$(KLAYOUT_PYTHON) scripts/picture_eco.py --def build/dsk_top_eco2/final/dsk_top.def \
+	  $(addprefix --lef ,$(ECO_PICTURE_LEFS)) --cells build/dsk_top_eco2/map/picture_cells.tsv -o doc/images/dsk_top_eco2.png
+
 port-cells-eco1:
 	$(PYTHON) scripts/port_cells.py build/dsk_top_eco1/final/dsk_top.v --level dsk_top --clock core_clk --clock ring_clk \
 	  --lef build/kit/asap7/lef --lef build/dsk_top/slice/dsk_slice.lef --dont-use '$(TOP_DONT_USE)'
@@ -367,11 +376,12 @@ HANDOFF_SELFTEST_DIR ?= build/handoff_selftest
 
 # As for signoff, the views of each level are built in a make of their own, because the top
 # reads the slice's views when make parses its rules. The top after ECO 1 is handed on beside
-# release 1.3's, in HANDOFF_DIR/dsk_top_eco1.
+# release 1.3's, in HANDOFF_DIR/dsk_top_eco1, and the top after ECO 2 beside release 1.5's, in
+# HANDOFF_DIR/dsk_top_eco2.
 handoff:
 	$(MAKE) views-slice views-slice-spares
-	$(MAKE) views-top views-top-eco1 views-top-spares
-	$(MAKE) spares-check-slice spares-check-top
+	$(MAKE) views-top views-top-eco1 views-top-spares views-top-eco2
+	$(MAKE) spares-check-slice spares-check-top spares-check-eco2
 	$(MAKE) handoff-sdc
 	$(MAKE) handoff-files
 
@@ -384,3 +394,8 @@ handoff-files:
 # routed levels, so it stays out of the landing test
 handoff-selftest:
 	bash scripts/handoff_selftest.sh $(HANDOFF_SELFTEST_DIR) $(HANDOFF_BUILD)
+
+# the layer comparison of the hand-off's mask table, on small layouts written at run time
+.PHONY: gds-layers-selftest
+gds-layers-selftest:
+	PYTHON_EXE=$(KLAYOUT_PYTHON) bash scripts/gds_layers_selftest.sh build/gds_layers_selftest

@@ -500,7 +500,7 @@ The figures are from each level's sign-off run of release 1.1 (``runs/release_1.
 Hand-off set
 ------------
 
-``make handoff`` builds the views of both levels, of the top after ECO 1 and of release 1.5's spare slice and top, writes the constraints of each mode against each final layout (``make handoff-sdc``), and then assembles the set in ``build/handoff/`` (``make handoff-files``). It fails when a file is missing or empty, when the views are older than the final files they were written from, when a pin order differs from the committed one, when a layout lacks a macro of its netlist, when a functional constraints file is not written for its grade's period (``constraints/dsk_grades.tcl``), or when the release check finds the withdrawn register file in a netlist, layout, abstract or timing model. The ECO's folder gets every check of release 1.3's top, and a file missing from it fails the assembly. ``make handoff-selftest`` shows each of these failing on a damaged copy of the set.
+``make handoff`` builds the views of both levels, of the top after ECO 1, of release 1.5's spare slice and top and of the top after ECO 2, writes the constraints of each mode against each final layout (``make handoff-sdc``), and then assembles the set in ``build/handoff/`` (``make handoff-files``). It fails when a file is missing or empty, when the views are older than the final files they were written from, when a pin order differs from the committed one, when a layout lacks a macro of its netlist, when a functional constraints file is not written for its grade's period (``constraints/dsk_grades.tcl``), or when the release check finds the withdrawn register file in a netlist, layout, abstract or timing model. The ECO's folder gets every check of release 1.3's top, and a file missing from it fails the assembly. ECO 2's folder also fails when its layout differs from release 1.5's top in a layer below M1, in a memory or in the slice or its placements (``scripts/gds_layers.py``, shown failing by ``make gds-layers-selftest``). ``make handoff-selftest`` shows each of these failing on a damaged copy of the set.
 
 .. list-table:: Folders in ``build/handoff/``
    :header-rows: 1
@@ -523,8 +523,11 @@ Hand-off set
    * - ``dsk_top_spares``
      - ``dsk_top``
      - release 1.5's top: the top after ECO 1 with spare cells, on the slice of ``dsk_slice_spares``
+   * - ``dsk_top_eco2``
+     - ``dsk_top``
+     - release 1.6's top: release 1.5's top after ECO 2 (`ECO 2`_), changed in metal and vias only, on the slice of ``dsk_slice_spares``
 
-The chip takes one top folder with the slice folder that it was built on: release 1.5's pair (``dsk_top_spares`` and ``dsk_slice_spares``), or an earlier top with ``dsk_slice``. The tops are all the cell ``dsk_top`` and the slices ``dsk_slice``, so their files carry the same names and only the folder tells them apart.
+The chip takes one top folder with the slice folder that it was built on: release 1.6's ``dsk_top_eco2`` or release 1.5's ``dsk_top_spares``, each with ``dsk_slice_spares``, or an earlier top with ``dsk_slice``. The tops are all the cell ``dsk_top`` and the slices ``dsk_slice``, so their files carry the same names and only the folder tells them apart.
 
 .. list-table:: Files in each folder, LEVEL being the cell
    :header-rows: 1
@@ -548,11 +551,15 @@ The chip takes one top folder with the slice folder that it was built on: releas
    * - ``LEVEL_pins.tsv``
      - pin order, equal to the committed one in ``views/``
    * - ``LEVEL_spares.tsv``
-     - release 1.5's folders only: every spare cell with its cell, group, place, orientation and the tie net of each input; it must name exactly the cells of the netlist that are in spare state
+     - release 1.5's folders and ``dsk_top_eco2`` only: every spare cell with its cell, group, place, orientation and the tie net of each input; it must name exactly the cells of the netlist that are in spare state
+   * - ``LEVEL_masks.tsv``
+     - ``dsk_top_eco2`` only: each GDS layer and datatype of the top against ``dsk_top_spares/dsk_top.gds``, with its name in the kit's layer map, the shapes in each layout, the shapes found in one layout only, and whether the layer changed (``scripts/gds_layers.py``)
 
-Beside the three folders the set holds the kit set-up script (``kit_setup.sh``) once, and ``MANIFEST.tsv`` with the SHA-256 sum of each file and the commit that the set was made from. The set of release 1.3 was built from a clean checkout of commit fe8b53a: 29 files, 316.3 MB, every check passed (26 of 26, ``runs/release_1.3.rst``). Both levels of that commit are signed off in both grades, each of the four configurations with SIGNOFF PASS in its whole run and in its release run. Against release 1.2 (commit 12ad37e, ``runs/release_1.2.rst``), release 1.3 adds grade 1125 and its constraints, and changes the top's layout by seven buffers on the slices' read bus; the slice and the RTL are unchanged.
+Beside the folders the set holds the kit set-up script (``kit_setup.sh``) once, and ``MANIFEST.tsv`` with the SHA-256 sum of each file and the commit that the set was made from. The set of release 1.3 was built from a clean checkout of commit fe8b53a: 29 files, 316.3 MB, every check passed (26 of 26, ``runs/release_1.3.rst``). Both levels of that commit are signed off in both grades, each of the four configurations with SIGNOFF PASS in its whole run and in its release run. Against release 1.2 (commit 12ad37e, ``runs/release_1.2.rst``), release 1.3 adds grade 1125 and its constraints, and changes the top's layout by seven buffers on the slices' read bus; the slice and the RTL are unchanged.
 
 Assembled with the ECO's folder from the working tree (``make handoff-files`` on the final files and views of ECO 1, not a clean checkout), the set holds 43 files, 553.1 MB, and every check passed (38 of 38). The ECO's folder has 14 files of 236.8 MB. The ECO's constraints name another register as the reference of the ``core_clk`` ports (``u_builder.gen_source_range[13].source_range_value[1]$_SDFF_PP1_``, against ``u_builder.range_min[15]$_SDFFE_PP1P_`` in release 1.3), because the added flip-flops move the mean clock arrival. The ``ring_clk`` reference is unchanged, and the reference's arrival in the ECO's layout was not measured.
+
+With ECO 2's folder, ``make handoff`` on the working tree of commit ab78eda (not a clean checkout) built no layout stage and assembled 89 files, 1,112.3 MB, with every check passed (77 of 77). ECO 2's folder has 16 files of 237.2 MB. Its functional constraints take ``u_builder.range_max[6]$_SDFFE_PP0P_`` as the reference of the ``core_clk`` ports, against ``u_builder.range_max[3]$_SDFFE_PP0P_`` in release 1.5, and keep the ``ring_clk`` reference.
 
 Spare cells
 -----------
@@ -583,6 +590,126 @@ A spare gate is brought into use by taking its inputs off the tie net (the tie k
 #. Hold: the group's delay cells pad the new data, enable and scan paths to 10 ps at FF, the margin of the levels' hold repair, in place of new cells.
 
 Every spare keeps its place, so sign-off's ``frozen`` check of the changed layout against the released one with ``base_layers`` among its keeps shows that only metal and vias changed.
+
+ECO 2
+-----
+
+Release 1.6's top is release 1.5's after ECO 2, which adds ``STATUS`` bit 7 (``lookup_invalid``) and its enable, ``IRQ_ENABLE`` bit 7, for lookups answered from a flow table copy without a valid flag (*Interface*, Lookup-invalid status (ECO 2)). The change was made from release 1.5's final top in metal and vias alone, with spare cells of that layout, so the top keeps its ports, pin order, outline and slice.
+
+The two new flip-flops are spares of groups ``spare_r03`` (``STATUS`` bit 7) and ``spare_r07`` (``IRQ_ENABLE`` bit 7). Both went into chain 2 on ``core_clk``, one after the other, after ``u_chip_time.slice_chip_time[10]`` and ahead of ``u_probe_queue.gen_entry[1].entry_value[0]``. Chain 2 grows from 372 to 374 flip-flops and stays not inverting. The other 39 chains keep their lengths, and the 40 chains hold 17,456 flip-flops.
+
+.. list-table:: Spare cells of the top, release 1.5 and after ECO 2
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+     - ECO 2
+   * - spare cells left
+     - 752
+     - 730
+   * - in use
+     - 0
+     - 22, of 7 groups (``spare_g08``, ``spare_g10``, ``spare_r03``, ``spare_r06``, ``spare_r07``, ``spare_r09``, ``spare_r13``)
+   * - complete groups
+     - 31 of 31
+     - 24 of 31
+   * - spare flip-flops left
+     - 40
+     - 38
+
+``dsk_top_eco2/dsk_top_spares.tsv`` lists the spares left. With seven groups no longer complete, 2,086 of the top's 15,658 counted cells have no complete group within 40 um, the farthest at 63.8 um.
+
+The masks that ECO 2 remakes are those of M1 to M7 and V1 to V6. V7, M8, V8, M9 and every layer below M1 are unchanged, and so is the slice's layout in the top.
+
+.. list-table:: Layers of ``dsk_top`` that changed (``dsk_top_eco2/dsk_top_masks.tsv``), shapes
+   :header-rows: 1
+
+   * - Layer
+     - GDS
+     - Release 1.5
+     - ECO 2
+     - Release 1.5 only
+     - ECO 2 only
+   * - M1
+     - 19/0
+     - 728,126
+     - 728,166
+     - 130
+     - 170
+   * - V1
+     - 21/0
+     - 2,145,642
+     - 2,145,682
+     - 130
+     - 170
+   * - M2
+     - 20/0
+     - 400,027
+     - 400,291
+     - 626
+     - 890
+   * - V2
+     - 25/0
+     - 337,042
+     - 337,210
+     - 316
+     - 484
+   * - M3
+     - 30/0
+     - 441,869
+     - 442,216
+     - 674
+     - 1,021
+   * - V3
+     - 35/0
+     - 207,910
+     - 208,022
+     - 182
+     - 294
+   * - M4
+     - 40/0
+     - 308,329
+     - 308,648
+     - 331
+     - 650
+   * - V4
+     - 45/0
+     - 208,258
+     - 208,394
+     - 58
+     - 194
+   * - M5
+     - 50/0
+     - 205,257
+     - 205,610
+     - 185
+     - 538
+   * - V5
+     - 55/0
+     - 41,008
+     - 41,112
+     - 58
+     - 162
+   * - M6
+     - 60/0
+     - 61,506
+     - 61,639
+     - 124
+     - 257
+   * - V6
+     - 65/0
+     - 153,976
+     - 153,979
+     - 28
+     - 31
+   * - M7
+     - 70/0
+     - 19,869
+     - 19,873
+     - 44
+     - 48
+
+``scripts/gds_layers.py`` flattens the top with its cells and compares each layer shape by shape. The slice and the memories are left out of the table and compared as cells of their own, together with their placements, and a change below M1 fails the comparison. Labels (pin and cell names) make no mask and are not compared. A wire that was redrawn counts once in each of the last two columns. The figures of this section are from the ``make handoff`` run on the working tree of commit ab78eda (see `Hand-off set`_).
 
 Not checked
 -----------

@@ -12,13 +12,18 @@ sys.path.insert(0, os.path.join(ROOT, "scripts"))
 from floorplan_check import read_make_settings  # noqa: E402
 
 # folders of the set and the cell that each holds: release 1.3's two levels, the top after ECO 1,
-# and release 1.5's two levels with spare cells, each slice ahead of the tops built on it
+# release 1.5's two levels with spare cells and the top after ECO 2, each slice ahead of the tops
+# built on it
 FOLDERS = {"dsk_slice": "dsk_slice", "dsk_top": "dsk_top", "dsk_top_eco1": "dsk_top",
-           "dsk_slice_spares": "dsk_slice", "dsk_top_spares": "dsk_top"}
+           "dsk_slice_spares": "dsk_slice", "dsk_top_spares": "dsk_top", "dsk_top_eco2": "dsk_top"}
 # each top's slice folder in the set, and the copies of that slice's views that the top was built on
 TOP_SLICES = {"dsk_top": ("dsk_slice", "dsk_top/slice"), "dsk_top_eco1": ("dsk_slice", "dsk_top/slice"),
-              "dsk_top_spares": ("dsk_slice_spares", "dsk_top_spares/slice")}
-SPARE_FOLDERS = ("dsk_slice_spares", "dsk_top_spares")
+              "dsk_top_spares": ("dsk_slice_spares", "dsk_top_spares/slice"),
+              "dsk_top_eco2": ("dsk_slice_spares", "dsk_top_spares/slice")}
+SPARE_FOLDERS = ("dsk_slice_spares", "dsk_top_spares", "dsk_top_eco2")
+# a metal-only change's folder and the folder of the layout that it was made from
+MASK_CHANGES = {"dsk_top_eco2": "dsk_top_spares"}
+MACROS = ("dsk_slice", "fakeram_*")
 SPARE_LIST_COLUMNS = ("instance", "cell")
 CORNERS = ("slow", "fast", "typical")
 MODES = ("func", "shift")
@@ -118,7 +123,10 @@ class Assembly:
         return files
 
     def generated(self, folder):
-        return [f"{FOLDERS[folder]}_scan_chains.tsv"]
+        names = [f"{FOLDERS[folder]}_scan_chains.tsv"]
+        if folder in MASK_CHANGES:
+            names.append(f"{FOLDERS[folder]}_masks.tsv")
+        return names
 
     # inputs read but not handed on, a top's own copies of its slice's views among them
     def readings(self, folder):
@@ -432,6 +440,18 @@ class Assembly:
             self.report("gds", True, f"{folder}: top cell {level}, {layout.cells()} cells, "
                         f"holds {', '.join(described)}")
 
+    # the layers that the change redrew, against the handed layout that it was made from; a
+    # change below M1 fails
+    def masks(self, folder):
+        level = FOLDERS[folder]
+        start = MASK_CHANGES[folder]
+        command = [sys.executable, os.path.join(ROOT, "scripts", "gds_layers.py"),
+                   self.output(start, f"{FOLDERS[start]}.gds"), self.output(folder, f"{level}.gds"),
+                   "--top", level, "-o", self.output(folder, f"{level}_masks.tsv")]
+        for macro in MACROS:
+            command += ["--macro", macro]
+        self.run("masks", command)
+
     def release(self):
         paths = []
         for folder, level in FOLDERS.items():
@@ -477,7 +497,8 @@ class Assembly:
 
 def main():
     parser = argparse.ArgumentParser(description="Assemble the hand-off set of both levels, of the top after "
-                                     "ECO 1 and of both levels with spare cells from their final layouts and views, "
+                                     "ECO 1, of both levels with spare cells and of the top after ECO 2 from their final "
+                                     "layouts and views, "
                                      "check it and write its manifest.")
     parser.add_argument("--out", required=True, help="folder of the set")
     parser.add_argument("--build", default=os.path.join(ROOT, "build"), help="build folder to take the files from")
@@ -507,6 +528,8 @@ def main():
         assembly.layout(folder)
         if folder in SPARE_FOLDERS:
             assembly.spare_list(folder)
+        if folder in MASK_CHANGES:
+            assembly.masks(folder)
     shutil.copy2(os.path.join(ROOT, "scripts", "kit_setup.sh"), os.path.join(assembly.out, "kit_setup.sh"))
     assembly.release()
     files = assembly.complete()

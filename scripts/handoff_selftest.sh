@@ -14,7 +14,7 @@ scratch_tree() {
   local folder=$1 level top
   rm -rf "${folder:?}"
   mkdir -p "$folder/views"
-  for level in dsk_slice dsk_top dsk_top_eco1 dsk_slice_spares dsk_top_spares; do
+  for level in dsk_slice dsk_top dsk_top_eco1 dsk_slice_spares dsk_top_spares dsk_top_eco2; do
     [ -d "$build/$level/final" ] && [ -d "$build/$level/views" ] || return 1
     mkdir -p "$folder/build/$level"
     cp -rs "$build/$level/final" "$build/$level/views" "$folder/build/$level/" || return 1
@@ -35,7 +35,7 @@ assemble() {
     HANDOFF_PIN_ORDERS="$1/views" > "$1/handoff.log" 2>&1
 }
 
-scratch_tree "$work/clean" || { echo "handoff-selftest: no final files or views of both levels, the ECO top and both spare levels in $build"; exit 1; }
+scratch_tree "$work/clean" || { echo "handoff-selftest: no final files or views of both levels, both ECO tops and both spare levels in $build"; exit 1; }
 if ! assemble "$work/clean"; then
   grep -e '^FAIL' -e '^handoff:' "$work/clean/handoff.log"
   echo "handoff-selftest: the undamaged set fails, so no case can show its own fault"

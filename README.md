@@ -183,7 +183,7 @@ Release 1.0 is commit 542c5c3 (`runs/release_1.0.rst`), signed off at both level
 | `make model` | The two Murphi models (outside CI; needs the Debian package `rumur`). |
 | `make views-slice`, `make views-top` | Each level to GDS and its hand-off views in `build/LEVEL/views/`: LEF, Liberty of each corner (one corner a session, without the outside driver), netlist, SPEF, SDC and the pin order. |
 | `make pin-orders` | Copies both pin orders into `views/`, where sign-off compares them with the ones just built. |
-| `make handoff` | The set that chip integration receives, in `build/handoff/`: for each level of releases 1.3, 1.4 and 1.5 GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, each mode's constraints written against the final layout (the functional ones of both grades), the scan chain list and the pin order (and in release 1.5's folders the list of spare cells), and the kit set-up script, with the release check and a manifest of SHA-256 sums and the commit (`doc/integration.rst`). |
+| `make handoff` | The set that chip integration receives, in `build/handoff/`: for each level of releases 1.3 to 1.6 GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF, each mode's constraints written against the final layout (the functional ones of both grades), the scan chain list and the pin order (and in the folders of release 1.5 and ECO 2 the list of spare cells, and in ECO 2's the layers that it changed against release 1.5), and the kit set-up script, with the release check and a manifest of SHA-256 sums and the commit (`doc/integration.rst`). |
 | `make clock-insertion` | Clock insertion delay and skew of both clocks across both levels, flat, at SS, FF and TT. |
 | `make hold-cells` | The hold cells of both final levels, each counted by the class of the pins it delays (`flow/common/hold_cells.tcl`). |
 | `make budgets-top` | The top's share of each path into and out of the slices against the slices' port budgets read from their constraints, for every copy from its own reference, maximum at SS and minimum at FF, the scan group in shift, each worst path split by kind of delay; fails on a share over its allowance (`BUDGET_STAGE=grt` for the global route). `make budgets-selftest` cuts each allowance in turn. |
