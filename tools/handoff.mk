@@ -20,8 +20,10 @@ HANDOFF_SETS := func:1062:func func:1125:func_1125 shift::shift
 HANDOFF_TOPS := dsk_top dsk_top_eco1
 
 # Release 1.5's levels carry spare cells: the slice in build/dsk_slice_spares, and the top in
-# build/dsk_top_spares on the spare slice's views.
+# build/dsk_top_spares on the spare slice's views. ECO 2's top, in build/dsk_top_eco2, was made
+# from the spare top and reads the same slice views.
 HANDOFF_SPARE_SLICE_COPY := $(HANDOFF_ROOT)/build/dsk_top_spares/slice
+HANDOFF_SPARE_TOPS := dsk_top_spares dsk_top_eco2
 
 # $(call handoff_sdc,build folder,level,mode,grade,name,views of every corner,slow,fast,typical)
 handoff_sdc = cd $(HANDOFF_ROOT) && KIT_DIR=$(HANDOFF_KIT) MODE_LEVEL=$(2) MODE_NAME=$(3) DSK_GRADE=$(4) \
@@ -42,7 +44,9 @@ handoff-sdc:
 	    $(call handoff_sdc,$${top},dsk_top,$$mode,$$grade,$$name,$(HANDOFF_KIT)/lib/NLDM/fakeram_256x64.lib,$(HANDOFF_SLICE_COPY)/dsk_slice.lib,$(HANDOFF_SLICE_COPY)/dsk_slice_fast.lib,$(HANDOFF_SLICE_COPY)/dsk_slice_typical.lib); \
 	  done; \
 	  $(call handoff_sdc,dsk_slice_spares,dsk_slice,$$mode,$$grade,$$name,$(HANDOFF_KIT)/lib/NLDM/fakeregfile_64x64.lib); \
-	  $(call handoff_sdc,dsk_top_spares,dsk_top,$$mode,$$grade,$$name,$(HANDOFF_KIT)/lib/NLDM/fakeram_256x64.lib,$(HANDOFF_SPARE_SLICE_COPY)/dsk_slice.lib,$(HANDOFF_SPARE_SLICE_COPY)/dsk_slice_fast.lib,$(HANDOFF_SPARE_SLICE_COPY)/dsk_slice_typical.lib); \
+	  for top in $(HANDOFF_SPARE_TOPS); do \
+	    $(call handoff_sdc,$${top},dsk_top,$$mode,$$grade,$$name,$(HANDOFF_KIT)/lib/NLDM/fakeram_256x64.lib,$(HANDOFF_SPARE_SLICE_COPY)/dsk_slice.lib,$(HANDOFF_SPARE_SLICE_COPY)/dsk_slice_fast.lib,$(HANDOFF_SPARE_SLICE_COPY)/dsk_slice_typical.lib); \
+	  done; \
 	done
 
 endif
