@@ -19,7 +19,7 @@ test:
 
 # the project's own checks on their good and bad cases
 test-checks: xprop xprop-selftest scan-shift-selftest xprop-eco1 xprop-eco1-selftest eco1-status eco1-status-selftest \
-  spares-check-selftest gds-layers-selftest
+  xprop-eco2 xprop-eco2-selftest eco2-status eco2-status-selftest spares-check-selftest gds-layers-selftest
 	bash scripts/check_selftest.sh
 
 # Specification lock, design description, bench, coverage and mutants of the slice, of release

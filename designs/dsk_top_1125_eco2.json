@@ -64,7 +64,7 @@
       "+test=workload",
       "+test=delay_line",
       "+test=wrap",
-      "+test=probes",
+      "+test=probes,lookup_invalid",
       "+test=build,window_miss",
       "+test=epoch",
       "+test=stale",

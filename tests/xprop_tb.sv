@@ -333,7 +333,8 @@ module xprop_tb;
   endtask
 
   // No link is valid, so no source has a live record and WINDOW_MISS must stay 0. Every
-  // interrupt enable is set after the first reads, so that ring_irq shows every STATUS bit.
+  // interrupt enable is set after the first reads, so that ring_irq shows every STATUS bit; bit 7
+  // reads 0 and ignores the write before ECO 2.
   localparam logic [15:0] ADDRESS_STATUS = 16'h0008;
   localparam logic [15:0] ADDRESS_IRQ_ENABLE = 16'h0009;
   localparam logic [15:0] ADDRESS_WINDOW_MISS = 16'h000D;
@@ -357,7 +358,7 @@ module xprop_tb;
       ring_read(first_reads[index], data);
       check_window_miss(first_reads[index], data);
     end
-    ring_access(OPCODE_WRITE, ADDRESS_IRQ_ENABLE, 32'h7F, data);
+    ring_access(OPCODE_WRITE, ADDRESS_IRQ_ENABLE, 32'hFF, data);
     wait (core_running && core_cycle >= RUN_CYCLES - 200);
     @(posedge ring_clk);
     foreach (last_reads[index]) begin
