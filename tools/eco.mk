@@ -266,6 +266,57 @@ eco1-status-selftest:
 	  echo "$$name: caught"; \
 	done
 
+# STATUS bit 7 (ECO 2) at the edges of the register block of the twice-patched RTL: its rise one
+# edge after lookup_invalid, a clear in every cycle around it, the interrupt enable and its own
+# clock gate, and a core reset
+ECO2_PATCHED_SRC := $(ECO_ROOT)/build/eco2/src
+ECO2_CHECK_BUILD := $(ECO_ROOT)/build/dsk_top_eco2
+ECO2_STATUS_SOURCES := rtl/dsk_pkg.sv rtl/dsk_clock_gate.sv rtl/dsk_top_registers.sv sim/ICGx1_ASAP7_75t_L.sv tests/eco2_status_tb.sv
+ECO2_STATUS_CASES := $(sort $(wildcard $(ECO_ROOT)/tests/cases/eco2_status_*.patch))
+# $(call eco2_status_copy,folder)
+eco2_status_copy = rm -rf $(1) && mkdir -p $(1)/tests && cp -r $(ECO2_PATCHED_SRC)/rtl $(ECO_ROOT)/sim $(1)/ && \
+  cp $(ECO_ROOT)/tests/eco2_status_tb.sv $(1)/tests/
+.PHONY: eco2-status eco2-status-selftest
+
+eco2-status:
+	@$(MAKE) --no-print-directory -C $(ECO_ROOT) eco2-src
+	@$(call eco2_status_copy,$(ECO2_CHECK_BUILD)/status)
+	@cd $(ECO2_CHECK_BUILD)/status && $(SIM) --seed 1 $(ECO2_STATUS_SOURCES) --top eco2_status_tb > status.log 2>&1; \
+	  grep -h "^eco2_status: [0-9]" status.log; \
+	  grep -q "^eco2_status: PASS" status.log || { grep -m 10 "ERROR" status.log; echo "eco2-status: FAIL"; exit 1; }
+
+eco2-status-selftest:
+	@test -n "$(ECO2_STATUS_CASES)" || { echo "eco2-status-selftest: no tests/cases/eco2_status_*.patch"; exit 1; }
+	@$(MAKE) --no-print-directory -C $(ECO_ROOT) eco2-src
+	@for case in $(ECO2_STATUS_CASES); do \
+	  name=$$(basename $$case .patch); \
+	  copy=$(ECO2_CHECK_BUILD)/status_selftest/$$name; \
+	  $(call eco2_status_copy,$$copy) && \
+	  patch -s -p1 -d $$copy < $$case || { echo "$$name: the patch does not apply"; exit 1; }; \
+	  (cd $$copy && $(SIM) --seed 1 $(ECO2_STATUS_SOURCES) --top eco2_status_tb > status.log 2>&1); \
+	  if grep -q "^eco2_status: PASS" $$copy/status.log || ! grep -q "eco2_status: FAIL" $$copy/status.log; then \
+	    tail -n 20 $$copy/status.log; echo "$$name: not caught"; exit 1; \
+	  fi; \
+	  grep -m 2 "ERROR" $$copy/status.log; \
+	  echo "$$name: caught"; \
+	done
+
+# the four-state run of the twice-patched RTL, and its bad cases: ECO 1's and ECO 2's own
+.PHONY: xprop-eco2 xprop-eco2-selftest
+xprop-eco2:
+	@$(MAKE) --no-print-directory -C $(ECO_ROOT) eco2-src
+	@rm -rf $(ECO2_CHECK_BUILD)/xprop && mkdir -p $(ECO2_CHECK_BUILD)/xprop/tests
+	@cp -r $(ECO2_PATCHED_SRC)/rtl $(ECO_ROOT)/sim $(ECO2_CHECK_BUILD)/xprop/ && cp $(ECO_ROOT)/tests/xprop_tb.sv $(ECO2_CHECK_BUILD)/xprop/tests/
+	$(MAKE) --no-print-directory xprop PROJECT_ROOT=$(ECO2_CHECK_BUILD)/xprop CHECKS_BUILD=$(ECO2_CHECK_BUILD)/checks
+
+xprop-eco2-selftest:
+	@$(MAKE) --no-print-directory -C $(ECO_ROOT) eco2-src
+	@rm -rf $(ECO2_CHECK_BUILD)/xprop_selftest && mkdir -p $(ECO2_CHECK_BUILD)/xprop_selftest/tests
+	@cp -r $(ECO2_PATCHED_SRC)/rtl $(ECO_ROOT)/sim $(ECO2_CHECK_BUILD)/xprop_selftest/ && \
+	  cp $(ECO_ROOT)/tests/xprop_tb.sv $(ECO2_CHECK_BUILD)/xprop_selftest/tests/
+	$(MAKE) --no-print-directory xprop-selftest PROJECT_ROOT=$(ECO2_CHECK_BUILD)/xprop_selftest CHECKS_BUILD=$(ECO2_CHECK_BUILD)/checks \
+	  XPROP_CASES="$(sort $(wildcard $(ECO_ROOT)/tests/cases/eco1_xprop_*.patch $(ECO_ROOT)/tests/cases/eco2_xprop_*.patch))"
+
 # Equivalence of the patched RTL with release 1.3's. Each synthesized netlist is proved equal to
 # its own RTL, then the two netlists are compared register by register; what stays open must be
 # exactly eco/open_points.txt. The self-test synthesizes a patch that also changes another

@@ -1,6 +1,6 @@
 # Top-level testbench: every run in four states under poppy, and every run under Verilator built
 # as sign-off builds it, with the long run and the 96-deep runs. Outputs go to build/bench/, and
-# those of ECO 1's bench to build/bench_eco1/.
+# those of the ECO benches to build/bench_eco1/ and build/bench_eco2/.
 ifndef SIM_MK
 SIM_MK := 1
 
@@ -21,7 +21,7 @@ BENCH_RANDOM_START := +verilator+rand+reset+2 +verilator+seed+5
 BENCH_RTL = $(foreach file,$(shell sed -e 's|//.*||' -e '/^-f/d' $(SIM_ROOT)/rtl/top.f $(SIM_ROOT)/rtl/slice.f 2>/dev/null),\
   $(SIM_ROOT)/$(file))
 BENCH_MODELS := $(wildcard $(SIM_ROOT)/sim/*.v $(SIM_ROOT)/sim/*.sv)
-# rtl/top.f, model/ and tb/ are read from BENCH_SOURCE_ROOT, which make bench-eco1 moves
+# rtl/top.f, model/ and tb/ are read from BENCH_SOURCE_ROOT, which the ECO benches move
 BENCH_SOURCE_ROOT = $(SIM_ROOT)
 BENCH_SOURCES = $(addprefix $(BENCH_SOURCE_ROOT)/,model/dsk_model_pkg.sv tb/dsk_tb_pkg.sv tb/dsk_tb_ring.sv \
   tb/dsk_tb_core.sv tb/dsk_tb.sv)
@@ -44,7 +44,7 @@ timed() { \
 }
 endef
 
-.PHONY: bench bench-eco1 bench-verilator bench-selftest
+.PHONY: bench bench-eco1 bench-eco2 bench-verilator bench-selftest
 
 # ECO 1's bench on the patched sources, with the runs of its design file
 bench-eco1: eco1-src
@@ -52,8 +52,14 @@ bench-eco1: SIM_BUILD := $(SIM_ROOT)/build/bench_eco1
 bench-eco1: BENCH_SOURCE_ROOT := $(SIM_ROOT)/build/eco1/src
 bench-eco1: BENCH_RUNS := $(shell sed -n 's/^ *"+test=\([^" ]*\)",*$$/\1/p' $(SIM_ROOT)/designs/dsk_top_eco1.json)
 
+# ECO 2's bench on the twice-patched sources, likewise
+bench-eco2: eco2-src
+bench-eco2: SIM_BUILD := $(SIM_ROOT)/build/bench_eco2
+bench-eco2: BENCH_SOURCE_ROOT := $(SIM_ROOT)/build/eco2/src
+bench-eco2: BENCH_RUNS := $(shell sed -n 's/^ *"+test=\([^" ]*\)",*$$/\1/p' $(SIM_ROOT)/designs/dsk_top_eco2.json)
+
 # four-state runs, several at once
-bench bench-eco1:
+bench bench-eco1 bench-eco2:
 	@test -n "$(BENCH_RUNS)" || { echo "$@: no runs"; exit 1; }
 	@mkdir -p $(SIM_BUILD)/poppy
 	@rm -f $(SIM_BUILD)/poppy/failed
