@@ -89,6 +89,46 @@ Timing
 
 The moves come from coupling to the new wires and from the two clock leaves routed again. The new sinks' clock pins have 41.0 and 51.0 ps of slew at TT and their leaves' worst 43.1 and 54.3 ps, against 60 (``make eco2-clock``). Hold at FF is +72.7 and +60.5 ps on S's and E's data and +25.8, +91.7 and +34.0 ps on the three scan inputs that the chain link changes.
 
+Benches
+-------
+
+The twice-patched bench (``eco/eco2_tb.patch``) gives the model ``STATUS`` and ``IRQ_ENABLE`` bit 7 and adds ``+test=lookup_invalid`` to the ``probes`` run, so the design files keep twelve runs (22.1 s together in Verilator). On the twice-patched RTL, ``signoff run signoff/dsk_top_eco2.toml --only lock,design,bench,coverage,mutants`` passes 16 of 16 bench items, with lines and branches covered 99.7% and 98.9% and mutants caught 96.7% (29 of 30) and 90% in control logic (18 of 20); the three survivors are release 1.3's (the ring target's acknowledge, the builder's hand-off and ``init_discards[6]``), and no mutant was drawn in the new logic. ``dsk_top_1125_eco2`` passes its bench too, and ``make bench-eco2`` passes all 15 runs in four states. ``tests/cases/eco2_rtl_bad_set.patch`` (bit 7 set by every request) fails ``+test=lookup_invalid`` with ``MISMATCH 7999000 ps: lookups on a valid copy: STATUS 000000c8, expected bit 7 0``; no make target runs that case. ``make eco2-status`` (49 checks at the register block's edges) passes and its three bad cases fail, and ``make xprop-eco2`` passes eight seeds.
+
+The locked bench and ECO 1's bench, unchanged, were run on the twice-patched RTL with scratch design files (``--only lock,design,bench``). Each fails the same nine runs (``delay_line``, ``wrap``, ``probes``, ``build,window_miss``, ``epoch``, ``ring,register_map``, ``resets``, ``random``, ``write_back``) and nothing else, on the change alone: every power-up and reset of those runs looks up a copy with no valid flag, so ``STATUS`` reads bit 7 set (``read 000000cf, expected 0000004f``); ``IRQ_ENABLE`` keeps a written bit 7 (``000000c0`` for ``00000040``); and ``ring_irq`` rises where bit 7 is enabled. The locked bench also differs on bit 6, ECO 1's change. ``workload``, ``stale`` and ``crossing`` pass on both.
+
+Masks
+-----
+
+``scripts/gds_layers.py`` compares release 1.5's spare top with ECO 2's layer by layer, polygon by polygon, with the slice and the memories compared as cells of their own (``make handoff``, ``dsk_top_eco2/dsk_top_masks.tsv``). Thirteen layers change, M1 to M7 and V1 to V6: the masks that the change remakes. Every base layer (well, fin, gate, gate cut, active, selects, LIG, LISD, V0, threshold-voltage layers), V7 to M9, the outline, the slice and the memories are equal.
+
+.. list-table:: Changed layers (shapes only in release 1.5's top, only in ECO 2's)
+   :header-rows: 1
+
+   * - Layer
+     - Removed
+     - Added
+   * - M1, V1
+     - 130, 130
+     - 170, 170
+   * - M2, V2
+     - 626, 316
+     - 890, 484
+   * - M3, V3
+     - 674, 182
+     - 1,021, 294
+   * - M4, V4
+     - 331, 58
+     - 650, 194
+   * - M5, V5
+     - 185, 58
+     - 538, 162
+   * - M6, V6
+     - 124, 28
+     - 257, 31
+   * - M7
+     - 44
+     - 48
+
 Own checks
 ----------
 
