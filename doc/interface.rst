@@ -395,7 +395,7 @@ A lookup that reads a copy with no valid flag is answered with a zero mask, whic
 
 - **When the active copy has no valid flag.** A core reset clears both valid flags, and the active copy gets one at the first swap. A write of ``FABRIC_LATENCY`` or ``CHIP_TIME`` clears both flags at the rising edge that ends the cycle in which the core side carries out the write, so a request in that cycle still reads the flag as it was, and every later request reads no valid flag until the next swap. A swap takes place only at an epoch boundary at which a pass has finished (see `Builder and flow table`_), and it gives the new active copy its flag at the edge that ends the boundary cycle, so a request in that cycle reads the copy that was active before it. A boundary with no finished pass swaps nothing and the copy stays without its flag. In ring terms, every request after the response of such a write and before the next swap reads no valid flag, and every request from a swap to the next core reset or such write request reads a valid copy. ``BUILD_STATE`` shows both flags and the active copy.
 - **When bit 7 is set.** A request in cycle t (``lookup_req_valid`` 1) that reads a copy with no valid flag sets bit 7 at the rising edge that ends cycle t+1, so the bit reads 1 in the core domain from cycle t+2, one cycle before the zero mask is answered in cycle t+3. The flow number plays no part. A request that reads a valid copy sets nothing, whatever its mask, zero included. A request in reset, including the cycle in which the reset ends, is ignored (see `Lookups`_) and sets nothing.
-- **Clear and interrupt.** Bit 7 is sticky and W1C like the others, and a set in the same cycle as its clear wins: a clear that the core side carries out in cycle t+1 leaves the bit set by a request in cycle t, and one in cycle t+2 or later clears it. ``IRQ_ENABLE`` bit 7 selects it into ``ring_irq``, which follows as for the other bits (the core interrupt register one cycle later, then two ``ring_clk`` stages). ``IRQ_ENABLE`` bit 7 has a clock gate of its own, which only a write of ``IRQ_ENABLE`` or a core reset opens, so a write of ``RESTART_SHIFT`` or of any other register leaves it whatever that write's bit 7.
+- **Clear and interrupt.** Bit 7 is sticky and W1C like the others, and a set in the same cycle as its clear wins: a clear that the core side carries out in cycle t+1 leaves the bit set by a request in cycle t, and one in cycle t+2 or later clears it. ``IRQ_ENABLE`` bit 7 selects it into ``ring_irq``, which follows as for the other bits (the core interrupt register one cycle later, then two ``ring_clk`` stages). ``IRQ_ENABLE`` bit 7 loads only on a write of ``IRQ_ENABLE`` or a core reset (the RTL gives it a clock gate of its own, the layout a hold term), so a write of ``RESTART_SHIFT`` or of any other register leaves it whatever that write's bit 7.
 - **Reset.** A core reset clears ``STATUS`` bit 7 and ``IRQ_ENABLE`` bit 7.
 
 Seen from the ring, a read of ``STATUS`` returns bit 7 as it is in the cycle in which the core side carries out the read, and that cycle lies between the read's request and its response. A read whose request is sent after the answer to a request that read a copy with no valid flag therefore returns bit 7 set, unless a clear of bit 7 was sent after that lookup request. A read that follows the response of a clear returns bit 7 clear when no lookup request after that clear's request read a copy with no valid flag. A lookup request between a clear's request and its response may fall on either side of the clear, and only a simulation that sees the register's edges can check the cycle-exact order above.

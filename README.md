@@ -8,6 +8,8 @@ Salema-DSK is the fabric deskew and path equalizer of an OTN switch chip. Cells 
 
 ![Release 1.5's top with its 752 spare cells marked in red (make picture-spares)](doc/images/dsk_top_spares.png)
 
+![The top after ECO 2, with the 23 cells that the change uses marked in red (make picture-top-eco2)](doc/images/dsk_top_eco2.png)
+
 ## Targets and results
 
 The block has one layout of each level and two speed grades, 1062 (1.0625 GHz, 0.941 ns) and 1125 (1.125 GHz, 0.888 ns), and both levels are signed off in both. The table gives release 1.5, the slice of release 1.3 and the top after ECO 1 with spare cells (`runs/spares.rst`). Every figure is from release 1.5's recorded run, a clean clone of commit a52833b through `make signoff SIGNOFF_FLAGS="--record -j 7" SIGNOFF_JOBS=2`, whose records are commit a4e7e98, and its own checks (`runs/release_1.5.rst`), unless the row names another run. Sign-off runs are `signoff run signoff/NAME.toml`, with NAME `dsk_slice_spares` and `dsk_top_spares` for grade 1062 and `dsk_slice_1125_spares` and `dsk_top_1125_spares` for grade 1125. Releases 1.3 and 1.4 are in their own sections below; run records are in `runs/`.
@@ -178,7 +180,7 @@ Release 1.0 is commit 542c5c3 (`runs/release_1.0.rst`), signed off at both level
 
 | Command | What it does |
 |---|---|
-| `make test` | The landing test that CI runs: the project's own checks and their bad cases (the spare check's included), the function checks of both levels (lock, design, bench, coverage and mutants of the slice; lock, design, bench and coverage of release 1.3's top; lock, design, bench, coverage and mutants of the top after ECO 1 on the patched sources; lock, design and bench in grade 1125 as well) and every bench run in four states, the 96-deep runs and the long run included, the slice through global placement with its gate and the equivalence of its netlist with the RTL (`make equivalence-slice`), the early constraint checks of both levels, and the floorplan and scan targets of the placed slice. It ends with a line `N passed, M failed`. |
+| `make test` | The landing test that CI runs: the project's own checks and their bad cases (the spare check's included), the function checks of both levels (lock, design, bench, coverage and mutants of the slice; lock, design, bench and coverage of release 1.3's top; lock, design, bench, coverage and mutants of the top after ECO 2 on the twice-patched sources; lock, design and bench in grade 1125 as well) and every bench run in four states, the 96-deep runs and the long run included, the slice through global placement with its gate and the equivalence of its netlist with the RTL (`make equivalence-slice`), the early constraint checks of both levels, and the floorplan and scan targets of the placed slice. It ends with a line `N passed, M failed`. |
 | `make bench` | Every bench run in four-state simulation, with the 96-deep runs and the long run `+test=init_discards`. `make bench-selftest` runs each deliberate fault of `tests/cases/bench_*.patch` against the run it names. |
 | `make model` | The two Murphi models (outside CI; needs the Debian package `rumur`). |
 | `make views-slice`, `make views-top` | Each level to GDS and its hand-off views in `build/LEVEL/views/`: LEF, Liberty of each corner (one corner a session, without the outside driver), netlist, SPEF, SDC and the pin order. |
@@ -190,7 +192,8 @@ Release 1.0 is commit 542c5c3 (`runs/release_1.0.rst`), signed off at both level
 | `make slice-loads` | The routed top's load on every output pin of each slice copy against the load in the slice's constraints; fails on any pin over it. `make loads-selftest` cuts one load at a time. |
 | `make port-groups` | The worst setup and hold path of each port group of both final levels at the period of `GRADE`, split by kind of delay. |
 | `make port-cells` | The cells driving the outputs and the first cells behind the inputs of both final netlists, by name; fails on any cell of the list of cells not to use at a port or elsewhere outside hold repair's delay cells, and on a hold repair's cell at a port. |
-| `make signoff` | Release 1.5: every level from a clean checkout to GDS (release 1.3's slice and top, ECO 1, and the spare stage of both levels), then the sign-off command on the spare slice and the spare top in both grades (`dsk_slice_spares`, `dsk_slice_1125_spares`, `dsk_top_spares`, `dsk_top_1125_spares`) and the project's own checks on both spare layouts (flat timing at both periods, four-state reset check of ECO 1's RTL, scan shift of both levels, release check, SLVT share, floorplan targets, port cells, budgets and loads of every slice copy, the spare check of each level and the nets that the stage routed again). `SIGNOFF_FLAGS=--record` records the figures; `SIGNOFF_JOBS=N` runs N configurations of a level side by side. |
+| `make signoff` | Release 1.6: every level from a clean checkout to GDS (release 1.3's slice and top, ECO 1, the spare stage of both levels and ECO 2), then the sign-off command on the spare slice and the top after ECO 2 in both grades (`dsk_slice_spares`, `dsk_slice_1125_spares`, `dsk_top_eco2`, `dsk_top_1125_eco2`) and the project's own checks on the ECO's top (flat timing at both periods, four-state run of the twice-patched RTL, scan shift of both levels, `make signoff-own-eco2`: release check, SLVT share, floorplan targets, port cells, budgets and loads of every slice copy, the spare check after the change, nets routed again, frozen list, every endpoint against the spare top, clock pins, equivalence with ECO 1 and the stop's self-test). `SIGNOFF_FLAGS=--record` records the figures; `SIGNOFF_JOBS=N` runs N configurations of a level side by side. |
+| `make signoff-1.5` | Release 1.5's four configurations and own checks as release 1.5 ran them: the spare slice and the spare top, each in both grades. |
 | `make signoff-1.4` | Release 1.4's six configurations and own checks as release 1.4 ran them: release 1.3's slice and top and the top after ECO 1, each in both grades. |
 | `make final-slice-spares`, `make views-slice-spares`, `make final-top-spares`, `make views-top-spares` | The spare stage on release 1.3's final slice and on the final top after ECO 1 (`flow/common/spares.tcl`, placed by `scripts/spare_plan.py`), each level's final files, GDS and views, in `build/dsk_slice_spares/` and `build/dsk_top_spares/` (`runs/spares.rst`). The releases' own builds are only read. |
 | `make spares-check-slice`, `make spares-check-top` | The spares' own targets on each spare layout (every group complete, spread, ties, isolation from clocks, chains and logic, names, threshold voltage, cell and area bounds), writing the list of spare cells; `make spares-check-selftest` runs the check's good and bad cases. `make spares-rerouted` lists the start nets that the stage routed again, with their cause. |
@@ -200,6 +203,11 @@ Release 1.0 is commit 542c5c3 (`runs/release_1.0.rst`), signed off at both level
 | `make final-top-eco1`, `make views-top-eco1` | ECO 1 on release 1.3's final top (synthesis of the patched RTL, the patch, the edit and repair stages, the final files and GDS) and its views, in `build/dsk_top_eco1/` (`runs/eco1.rst`). The repair waits for `make eco1-edit-equivalence`, which proves the edit stage's netlist equal to the synthesis of the patched RTL in functional mode; `make eco1-edit-equivalence-selftest` gives one new gate another function and must fail. |
 | `make eco1-status`, `make xprop-eco1` | `STATUS` bit 6 at the edges of the register block of the patched RTL (`tests/eco1_status_tb.sv`: the rise one edge after `WINDOW_MISS`, a clear in each cycle from two before to two after it, a persisting miss, `IRQ_ENABLE` bit 6, a core reset); the four-state reset check on the patched RTL. Their `-selftest` targets run the faults of `tests/cases/eco1_status_*.patch` and `eco1_xprop_*.patch`. |
 | `make equivalence-eco1` | The patched RTL against release 1.3's: each proved against its netlist, the two netlists compared, the open points compared with `eco/open_points.txt`. `make equivalence-eco1-selftest` runs it on a patch with an extra change. |
+| `make eco2-src` | The twice-patched sources of ECO 2 in `build/eco2/src`: `rtl/`, `tb/` and `model/` with ECO 1's patches and then `eco/eco2_rtl.patch` and `eco/eco2_tb.patch`. |
+| `make final-top-eco2`, `make views-top-eco2` | ECO 2 on release 1.5's spare top in metal and vias only (`runs/eco2.rst`): synthesis of the twice-patched RTL, the mapping of `eco/eco2_gates.tsv` onto free spares (`make eco2-map`, `scripts/eco2_map.py`), the edits (`make eco2-edit`, judged before routing by `make eco2-judge`), the stop that proves them equal to the synthesis (`make eco2-edit-equivalence`, with its self-test), the touched nets routed, the final files, GDS and views, in `build/dsk_top_eco2/`. |
+| `make eco2-paths`, `make eco2-clock` | Every endpoint of the ECO's top against the spare top's, at the top and flat, both modes, at 0.888 ns: paths through a touched cell at least +20 ps, the worst of the others within 2 ps, flat hold at least +5 ps; the new sinks' clock pins against the clock slew limit. |
+| `make equivalence-eco2`, `make eco2-status`, `make xprop-eco2`, `make bench-eco2` | The twice-patched RTL against ECO 1's (open points as in `eco/eco2_open_points.txt`); `STATUS` bit 7 at the register block's edges; the four-state run; the ECO's bench in four states. The `-selftest` targets run their bad cases. |
+| `make spares-check-eco2`, `make eco2-rerouted`, `make eco2-frozen-check`, `make picture-top-eco2` | The spare check after the change (spares left, spares in use, groups complete), the nets routed again, the frozen exceptions against this build's mapping, and the picture with the change's cells marked. |
 | `make eco1-cells`, `make eco1-frozen-check` | The logic cells that the ECO added (at most 600), removed and resized; and the sign-off exceptions of `signoff/dsk_top_eco1_frozen.toml` against this build's patch (`make eco1-frozen` writes them). |
 
 The flow needs the tools named in `tools/README.rst`, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, and the sign-off command `signoff`, which is the project's sign-off. `build/` holds every result and may be a link to a cache folder. `GRADE=1125` on make's command line lays out and times against 0.888 ns instead of 0.941 ns; the release layouts are built at the default.
