@@ -139,6 +139,26 @@ dsk_top_1125_eco1,setup_slack_ns,0.055175
 dsk_top_1125_eco1,synth_cells,8973
 dsk_top_1125_eco1,timed_endpoints,19446
 dsk_top_1125_eco1,wire_length_um,397501
+dsk_top_1125_eco2,bench_drops,0
+dsk_top_1125_eco2,bench_egress_extra_cycles,5
+dsk_top_1125_eco2,bench_egress_gbps,1801.8
+dsk_top_1125_eco2,bench_late,0
+dsk_top_1125_eco2,bench_lookup_cycles,3
+dsk_top_1125_eco2,bench_window_end_ns,5560.5
+dsk_top_1125_eco2,bench_window_start_ns,3784.5
+dsk_top_1125_eco2,cell_area_um2,2345.15
+dsk_top_1125_eco2,core_area_um2,75146.2
+dsk_top_1125_eco2,die_area_um2,76453.1
+dsk_top_1125_eco2,excepted_endpoints,406
+dsk_top_1125_eco2,exceptions,20
+dsk_top_1125_eco2,hold_slack_ns,0.009946
+dsk_top_1125_eco2,max_delays_ns,15.888
+dsk_top_1125_eco2,period_ns,0.888
+dsk_top_1125_eco2,power_mw,530.128
+dsk_top_1125_eco2,setup_slack_ns,0.054748
+dsk_top_1125_eco2,synth_cells,9234
+dsk_top_1125_eco2,timed_endpoints,19454
+dsk_top_1125_eco2,wire_length_um,398704
 dsk_top_1125_spares,bench_drops,0
 dsk_top_1125_spares,bench_egress_extra_cycles,5
 dsk_top_1125_spares,bench_egress_gbps,1801.8
@@ -179,6 +199,26 @@ dsk_top_eco1,setup_slack_ns,0.108175
 dsk_top_eco1,synth_cells,8973
 dsk_top_eco1,timed_endpoints,19446
 dsk_top_eco1,wire_length_um,397501
+dsk_top_eco2,bench_drops,0
+dsk_top_eco2,bench_egress_extra_cycles,5
+dsk_top_eco2,bench_egress_gbps,1700.3
+dsk_top_eco2,bench_late,0
+dsk_top_eco2,bench_lookup_cycles,3
+dsk_top_eco2,bench_window_end_ns,5897.7
+dsk_top_eco2,bench_window_start_ns,4013.7
+dsk_top_eco2,cell_area_um2,2345.15
+dsk_top_eco2,core_area_um2,75146.2
+dsk_top_eco2,die_area_um2,76453.1
+dsk_top_eco2,excepted_endpoints,406
+dsk_top_eco2,exceptions,20
+dsk_top_eco2,hold_slack_ns,0.009946
+dsk_top_eco2,max_delays_ns,15.941
+dsk_top_eco2,period_ns,0.941
+dsk_top_eco2,power_mw,500.31
+dsk_top_eco2,setup_slack_ns,0.107748
+dsk_top_eco2,synth_cells,9234
+dsk_top_eco2,timed_endpoints,19454
+dsk_top_eco2,wire_length_um,398704
 dsk_top_spares,bench_drops,0
 dsk_top_spares,bench_egress_extra_cycles,5
 dsk_top_spares,bench_egress_gbps,1700.3
