@@ -12,36 +12,63 @@ Salema-DSK is the fabric deskew and path equalizer of an OTN switch chip. Cells 
 
 ## Targets and results
 
-The block has one layout of each level and two speed grades, 1062 (1.0625 GHz, 0.941 ns) and 1125 (1.125 GHz, 0.888 ns), and both levels are signed off in both. The table gives release 1.5, the slice of release 1.3 and the top after ECO 1 with spare cells (`runs/spares.rst`). Every figure is from release 1.5's recorded run, a clean clone of commit a52833b through `make signoff SIGNOFF_FLAGS="--record -j 7" SIGNOFF_JOBS=2`, whose records are commit a4e7e98, and its own checks (`runs/release_1.5.rst`), unless the row names another run. Sign-off runs are `signoff run signoff/NAME.toml`, with NAME `dsk_slice_spares` and `dsk_top_spares` for grade 1062 and `dsk_slice_1125_spares` and `dsk_top_1125_spares` for grade 1125. Releases 1.3 and 1.4 are in their own sections below; run records are in `runs/`.
+The block has one layout of each level and two speed grades, 1062 (1.0625 GHz, 0.941 ns) and 1125 (1.125 GHz, 0.888 ns), and both levels are signed off in both. The table gives release 1.6: release 1.5's slice with spare cells and the top after ECO 2, a metal-only change of release 1.5's spare top (`runs/eco2.rst`). Every figure is from release 1.6's recorded run in a clean checkout, `make signoff-slice` at commit ab78eda and `make signoff-top` and `make signoff-checks` at cbeb82e with `SIGNOFF_FLAGS="--record -j 5"` (slice) or `"--record -j 7"` (top) and `SIGNOFF_JOBS=2`, whose records are commit 1cb3f0b, and its own checks (`runs/release_1.6.rst`), unless the row names another run. Sign-off runs are `signoff run signoff/NAME.toml`, with NAME `dsk_slice_spares` and `dsk_top_eco2` for grade 1062 and `dsk_slice_1125_spares` and `dsk_top_1125_eco2` for grade 1125. Releases 1.3 to 1.5 are in their own sections below; run records are in `runs/`.
 
 | Target | Limit | Slice, 1062 / 1125 | Top, 1062 / 1125 | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS | 0.941 ns / 0.888 ns, slack >= 0 | +104.6 / +51.6 ps | +108.2 / +55.2 ps; flat across both levels +93.1 / +40.1 ps | each configuration's sign-off run; flat: `make flat-timing-spares-1062`, `-1125` |
-| Hold at FF | slack >= 0 | +2.4 ps in both (shift; +8.8 ps functional) | +9.9 ps in both; +10.0 ps flat | as above |
-| Sustained throughput | 1.7 / 1.8 Tb/s | 1,700.3 / 1,801.8 Gb/s | 1,700.3 / 1,801.8 Gb/s (ECO 1's bench) | bench `+test=workload` at each grade's period |
+| Core clock, setup at SS | 0.941 ns / 0.888 ns, slack >= 0 | +104.6 / +51.6 ps | +107.7 / +54.7 ps; flat across both levels +92.7 / +39.7 ps | each configuration's sign-off run; flat: `make flat-timing-eco2-1062`, `-1125` |
+| Hold at FF | slack >= 0; the top after ECO 2 at least +5 ps (goal) | +2.4 ps in both (shift; +8.8 ps functional) | +9.9 ps in both; +10.0 ps flat | as above |
+| Sustained throughput | 1.7 / 1.8 Tb/s | 1,700.3 / 1,801.8 Gb/s | 1,700.3 / 1,801.8 Gb/s (ECO 2's bench) | bench `+test=workload` at each grade's period |
 | Link word to egress beyond L | at most 6 cycles | 5 | 5 | bench `+test=workload`, both grades |
 | Lookup request to mask | at most 4 cycles | 3 | 3 | bench `+test=workload`, both grades |
 | Drops and late words in the workload | 0 | 0 and 0 | 0 and 0 | bench `+test=workload`, both grades |
-| Die area | at most 11,250 um2 slice; top at most 88,000 um2 (grade 1062) and 76,500 um2 (grade 1125), locked; top at most 78,000 um2 (the project's target) | 11,238.7 um2 (97.254 x 115.56 um) | 76,453 um2 (429.03 x 178.2 um) | goal of each sign-off run; the 78,000 um2 target: `scripts/floorplan_check.py` (`make signoff-own-spares`) |
+| Die area | at most 11,250 um2 slice; top at most 88,000 um2 (grade 1062) and 76,500 um2 (grade 1125), locked; top at most 78,000 um2 (the project's target) | 11,238.7 um2 (97.254 x 115.56 um) | 76,453 um2 (429.03 x 178.2 um) | goal of each sign-off run; the 78,000 um2 target: `scripts/floorplan_check.py` (`make signoff-own-eco2`) |
 | Top aspect | 2.4 to 2.6 |  | 2.41 | `scripts/floorplan_check.py` |
-| Top's share of each path into and out of a slice | within the slice's budgets (`doc/plan.rst`, *Timing budgets*) |  | link 71.7 of 110 ps, into a slice 378.0 of 420, out of one 347.6 of 375, egress 62.1 of 80; every minimum met | `make budgets-top-spares` |
-| The top's load on each slice output | at most the slice's 35 fF (read data, probe reports, events) and 25 fF (the rest) |  | worst 31.9 fF (read bus), 27.1 fF (probe reports), 19.7 fF (egress), 17.4 fF (scan), 16.5 fF (events) of 1,904 pins | `make slice-loads-spares` |
-| Port buffers | drive cells, no cell of the list of cells not to use at a port | `BUFx2` and `BUFx3` (`BUFx6f` on one input), 16 tie cells on the read bus's constant half | `BUFx2` to `BUFx6f` | `scripts/port_cells.py` (`make port-cells-spares`) |
+| Top's share of each path into and out of a slice | within the slice's budgets (`doc/plan.rst`, *Timing budgets*) |  | link 72.4 of 110 ps, into a slice 377.5 of 420, out of one 347.7 of 375, egress 61.4 of 80; every minimum met | `make budgets-top-eco2` |
+| The top's load on each slice output | at most the slice's 35 fF (read data, probe reports, events) and 25 fF (the rest) |  | worst 31.9 fF (read bus), 27.1 fF (probe reports), 19.7 fF (egress), 17.4 fF (scan), 16.5 fF (events) of 1,904 pins | `make slice-loads-eco2` |
+| Port buffers | drive cells, no cell of the list of cells not to use at a port | `BUFx2` and `BUFx3` (`BUFx6f` on one input), 16 tie cells on the read bus's constant half | `BUFx2` to `BUFx6f` | `scripts/port_cells.py` (`make port-cells-spares`, `port-cells-eco2`) |
 | SLVT share of cells | at most 28% | 0.5% | 13.7% | `scripts/slvt_share.py`, spares aside |
 | Static IR drop per rail | 1% slice, 2% top | VDD 0.74 / 0.79%, VSS 0.70 / 0.74% | VDD 1.36 / 1.44%, VSS 1.73 / 1.84% | each configuration's sign-off run |
 | Power at TT, workload |  | 116.7 / 123.6 mW | 500.3 / 530.1 mW, the slices' included | each configuration's sign-off run |
-| Port-register skew | 5% of the period, 47.05 / 44.4 ps | 20.6 ps | 6.9 ps (`core_clk`), 6.5 ps (`ring_clk`, of 250) | each sign-off run's clocks check |
+| Port-register skew | 5% of the period, 47.05 / 44.4 ps | 20.6 ps | 6.4 ps (`core_clk`), 6.5 ps (`ring_clk`, of 250) | each sign-off run's clocks check |
 | Slice utilization | 56% at freeze, at most 56.8% with the spares | 56.5% |  | sign-off run; `make spares-check-slice` |
 | Channels between slices | at most 10 um |  | 9.88 um | `scripts/floorplan_check.py` |
 | Withdrawn macro in netlists and GDS | none | none | none | `scripts/release_check.py` |
-| Cells | about 24,000 a slice, 16,000 top, about 112,000 in all | 14,786 working, 1,372 of them hold cells, and 303 spares | 15,810 working, 1,041 of them hold cells, and 752 spares | each level's sign-off run, taps and fill aside; `make spares-check-slice spares-check-top` |
-| Spare groups, within 40 um of every cell | at most 5% of the cells, 0.5% (slice) and 1% (top) of the core | 9 register and 2 gate groups, 2.05%, 0.27%, worst 36.8 um | 20 register and 11 gate groups, 4.76%, 0.09%, worst 36.8 um | `make spares-check-slice spares-check-top` |
+| Cells | about 24,000 a slice, 16,000 top, about 112,000 in all | 14,786 working, 1,372 of them hold cells, and 303 spares | 15,810 working, 1,041 of them hold cells, 22 spares in use and 730 left | each level's sign-off run, taps and fill aside; `make spares-check-slice spares-check-eco2` |
+| Spare groups, within 40 um of every cell | at most 5% of the cells, 0.5% (slice) and 1% (top) of the core; after a change reported, not a target | 9 register and 2 gate groups, 2.05%, 0.27%, worst 36.8 um | release 1.5: 20 register and 11 gate groups, 4.76%, 0.09%, worst 36.8 um; after ECO 2: 24 of 31 groups complete, 2,086 of 15,658 counted cells without one in reach (open) | `make spares-check-slice spares-check-top spares-check-eco2` |
+| ECO 2 in metal only | no cell added, removed, resized or moved (goals); paths through a touched cell +20 ps at 0.888 ns; other endpoints' worst within 2 ps |  | 0, 0, 0, 0 cells; 62 nets rerouted; least touched path +41.8 ps; others +40.1 to +39.7 ps at the top and flat | sign-off's frozen check and goals; `make eco2-paths` |
 | Mutants caught | 85%, control 70% | 96.7%, 100% | 96.7%, 90% | each level's sign-off run |
 | Coverage, lines and branches | 90% each | 100%, 100% | 99.7%, 98.9% | as above |
 
-The block holds 4 x 14,786 + 15,810 = 74,954 working cells, or 92,548 with the taps (4 x 303 + 752 = 1,964 spares aside), against the planned 112,000 (4 x 24,000 + 16,000). It stands below the plan at `DELAY_DEPTH` 128, the deepest line that the requirements allow, because only the occupancy bits and the entry arithmetic grow with the depth, while the register files, the four 100-bit pipelines of a slice and the counters do not (`doc/plan.rst`, *Sizing and freeze*). The 72 macros (64 register files and 8 RAMs) are as planned.
+The block holds 4 x 14,786 + 15,810 = 74,954 working cells, or 92,548 with the taps (4 x 303 + 752 = 1,964 spares aside, 22 of them in use after ECO 2), against the planned 112,000 (4 x 24,000 + 16,000). It stands below the plan at `DELAY_DEPTH` 128, the deepest line that the requirements allow, because only the occupancy bits and the entry arithmetic grow with the depth, while the register files, the four 100-bit pipelines of a slice and the counters do not (`doc/plan.rst`, *Sizing and freeze*). The 72 macros (64 register files and 8 RAMs) are as planned.
 
-Both levels are signed off in both grades: each of release 1.5's four configurations gives SIGNOFF PASS with nothing pending, in its whole run with `--record` and in its release run. The top is judged on its main bench; the runs at `DELAY_DEPTH` 96 are the project's own regression of the depth range, in `make bench` and in CI. The RTL is frozen at commit 4653937 (`doc/plan.rst`, *Sizing and freeze*). The memory views are typical only, so timing, power and IR figures that involve the memories are estimates.
+Both levels are signed off in both grades: each of release 1.6's four configurations gives SIGNOFF PASS with nothing pending in its whole run with `--record` (the release runs are in *Release 1.6*). The top is judged on its main bench; the runs at `DELAY_DEPTH` 96 are the project's own regression of the depth range, in `make bench` and in CI. The RTL is frozen at commit 4653937 (`doc/plan.rst`, *Sizing and freeze*). The memory views are typical only, so timing, power and IR figures that involve the memories are estimates.
+
+## Release 1.6
+
+Release 1.6 adds ECO 2, a lookup-invalid status, to the top: `STATUS` bit 7 is set by a lookup that is answered with a zero mask because the flow-table copy that it reads has no valid flag (after a core reset until the first swap, and after a write of `FABRIC_LATENCY` or `CHIP_TIME` until the next swap), and `IRQ_ENABLE` bit 7 selects it into `ring_irq` (`doc/interface.rst`, *Lookup-invalid status (ECO 2)*). The top is released with spare cells, so the change is made in the metal and via layers of release 1.5's final top alone (`runs/eco2.rst`, `doc/plan.rst` *ECO 2*):
+
+- `eco/eco2_rtl.patch` and `eco/eco2_tb.patch` apply after ECO 1's patches to a copy in `build/eco2/src` (`make eco2-src`). Synthesis of the twice-patched RTL is sign-off's reference; `make equivalence-eco2` leaves open against ECO 1's RTL exactly the two new registers, the new clock gate, `core_irq` and `top_read_data[7]`.
+- `eco/eco2_gates.tsv` writes the change as 21 gates in the spare top's own forms on named nets of its netlist. `scripts/eco2_map.py` checks it against the spare top and gives each gate a free spare: 22 spares of 7 groups, two of them repeaters, and read data bit 7's old inverter, which the new term's `NAND2x1` replaces at the bit's last gate. E loads through a hold term, because sign-off counts a spare clock gate wired into the tree as a cell added.
+- The edits are proved equal to the synthesis before routing (`make eco2-edit-equivalence`), only the touched nets are routed again, and the final files are written into `build/dsk_top_eco2`. S and E join chain 2 (374 flip-flops). No cell of the spare top, fill included, is added, removed, moved or resized; 13 masks change, M1 to M7 and V1 to V6.
+- The slice is not touched.
+
+| | Release 1.5 top, 1062 / 1125 | Release 1.6 top, 1062 / 1125 |
+|---|---|---|
+| Setup at SS, top / flat | +108.2 / +55.2 ps; flat +93.1 / +40.1 ps | +107.7 / +54.7 ps; flat +92.7 / +39.7 ps |
+| Hold at FF, top / flat | +9.9 ps; flat +10.0 ps | +9.9 ps; flat +10.0 ps |
+| Paths through a cell that the change touches, at 0.888 ns |  | least +41.8 ps (E's data), read data bit 7 +43.7 ps, `IRQ_ENABLE` bit 6 +51.2 ps (+107.3 before) |
+| Power at TT; static drop | 500.3 / 530.1 mW; 1.73 / 1.84% | 500.3 / 530.1 mW; 1.73 / 1.84% |
+| Port-register skew in func, `core_clk`; worst clock-pin slew at TT | 6.9 ps; 46.6 ps | 6.4 ps; 50.4 ps |
+| Frozen check: cells added, removed, resized, moved; nets rerouted | 721, 0, 0, 0; 190 | 0, 0, 0, 0; 62 |
+| Spares left; groups complete | 752; 31 of 31 | 730; 24 of 31 |
+| Mutants caught; coverage, lines and branches | 96.7% / 90%; 99.7% / 98.9% | 96.7% / 90%; 99.7% / 98.9% |
+
+Every release 1.6 figure is from its recorded run (`runs/release_1.6.rst`): the four configurations give SIGNOFF PASS with nothing pending, 30 checks for each slice and 31 for each top, and the own checks pass (7 of 7: flat timing at both periods, the four-state run of the twice-patched RTL, scan shift of both levels, and `make signoff-own-eco2` with the ECO's own targets). The twice-patched bench passes at both periods, on the RTL and, in sign-off's gate-level runs, on the ECO's netlist. The locked bench and ECO 1's bench, run unchanged on the twice-patched RTL, fail nine of their twelve runs each, every one on `STATUS` or `IRQ_ENABLE` bit 7 or on `ring_irq` where bit 7 is enabled (`runs/eco2.rst`, *Benches*). CI runs the lock, design, bench, coverage and mutants of `dsk_top_eco2` and leaves out ECO 1's bench, coverage and mutants, which `make signoff-1.4` and `make signoff-1.5` still run.
+
+Still open after release 1.6: 2,086 counted cells of the top have no complete spare group within 40 um; `IRQ_ENABLE` bit 6 keeps +51.2 ps at 0.888 ns after the change's two taps on its select and enable; and the items of release 1.5 below.
+
+Releases 1.3 to 1.5 are rebuilt from this commit by make, which builds each exactly, since ECO 2 writes into build folders of its own: `make signoff-1.5` rebuilds release 1.5's spare slice and spare top and runs its four configurations and own checks, `make signoff-1.4` release 1.4's six, and `make handoff` writes the sets of releases 1.3 to 1.6 side by side.
 
 ## Release 1.5
 
