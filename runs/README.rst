@@ -510,6 +510,15 @@ Each row is a run that decided something. Setup is at SS (0.63 V, 100 C) in the 
      -
      - 0 (sign-off)
      - 0 cells added, removed, resized or moved; 22 spares in use, 730 left; 62 nets rerouted
+   * - ``release_1.6`` release runs of the spare slice and the top after ECO 2 at commit 1cb3f0b, grades 1062 and 1125
+     - slice and top
+     - final, release sign-off
+     - +104.6 and +51.6 (slice), +107.7 and +54.7 (top, SS)
+     - 0
+     - +2.4 (slice), +9.9 (top, FF)
+     -
+     - 0 (sign-off)
+     - SIGNOFF PASS, 31 checks each slice and 32 each top, record 22 of 22
 
 Flat timing of the routed top with both levels' netlists and parasitics (``scripts/flat_timing.tcl``, ``make flat-timing``) gave setup +103.4 ps at SS and hold +10.0 ps at FF in the functional mode, and +5,249 ps and +10.0 ps in shift, before the builder's row decoders were rewritten. On the layout rebuilt from commit 4653937, the frozen RTL, it gives in the functional mode setup +91.1, +279.7 and +227.4 ps and hold +24.9, +7.1 and +15.5 ps at SS, FF and TT, and in shift setup +5,220.6, +5,590.3 and +5,455.7 ps with the same hold. Two rebuilds of the top from that commit, one after the top's constraints gained the switch for the outside driver, gave the same 17,574 cells and the same slacks.
 

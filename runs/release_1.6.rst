@@ -1,7 +1,7 @@
 Release 1.6
 ===========
 
-Release 1.6 is commit 1cb3f0b, the records commit of cbeb82e. It adds ECO 2, the lookup-invalid status, to release 1.5's spare top in the metal and via layers alone (``runs/eco2.rst``); the slice is release 1.5's. Its four configurations are ``dsk_slice_spares`` and ``dsk_slice_1125_spares``, unchanged, and ``dsk_top_eco2`` and ``dsk_top_1125_eco2``, which judge the ECO's final files against the twice-patched RTL and bench and keep the spare top's base layers, placement, ports, pins, pin order, outline and clock tree, with the goals ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` at most 0 and hold at least +5 ps.
+Release 1.6 is commit 1cb3f0b, the records commit of cbeb82e. Its four configurations give SIGNOFF PASS with nothing pending in the recorded run and in the release run. It adds ECO 2, the lookup-invalid status, to release 1.5's spare top in the metal and via layers alone (``runs/eco2.rst``); the slice is release 1.5's. Its four configurations are ``dsk_slice_spares`` and ``dsk_slice_1125_spares``, unchanged, and ``dsk_top_eco2`` and ``dsk_top_1125_eco2``, which judge the ECO's final files against the twice-patched RTL and bench and keep the spare top's base layers, placement, ports, pins, pin order, outline and clock tree, with the goals ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` at most 0 and hold at least +5 ps.
 
 Commands
 --------
@@ -32,6 +32,14 @@ All ran in the release clone ``/var/cache/dsk-rel15/main``, a clean checkout of 
      - 3.1 min
      - 7 of 7: flat timing of the ECO's top at both periods, the four-state run of the twice-patched RTL, scan shift of the spare slice and of the ECO's top, ``make signoff-own-eco2`` (among them ``eco2-paths``: 4 of 4), the spare check's self-test
 
+   * - ``signoff run signoff/NAME.toml --release -j 3`` for ``dsk_slice_spares`` and ``dsk_slice_1125_spares``, ``-j 4`` for ``dsk_top_eco2`` and ``dsk_top_1125_eco2``, all four side by side on cores 0 to 13, each with ``--out build/signoff/NAME_release``, in a second clone at 1cb3f0b sharing the build
+     - 1cb3f0b
+     - 28.2 and 28.5 min (slices), 60.6 and 62.5 min (tops)
+     - SIGNOFF PASS in all four, nothing pending: the slices with 31 checks each and the tops with 32, antenna and faults not applicable; record 22 of 22 in each, goals 1 of 1 (slices) and 11 of 11 (tops, the frozen figures and hold among them), levels passed (the tops read the recorded slice runs); mutants as recorded
+   * - ``make handoff HANDOFF_CPUS=14`` in the release clone
+     - 1cb3f0b
+     - 7.9 min
+     - 77 of 77 items, 89 files, 1,112.3 MB: releases 1.3 to 1.5 and release 1.6's ``dsk_top_eco2`` with its mask table and spare list (730 cells, each in spare state in the handed netlist); manifest at 1cb3f0b with a clean tree
 The slices' recorded runs and the top's are at two commits because the bench patch came after the slices had run; nothing that the slices' runs read changed between them.
 
 Figures
