@@ -22,18 +22,18 @@ test-checks: xprop xprop-selftest scan-shift-selftest xprop-eco1 xprop-eco1-self
   xprop-eco2 xprop-eco2-selftest eco2-status eco2-status-selftest spares-check-selftest gds-layers-selftest
 	bash scripts/check_selftest.sh
 
-# Specification lock, design description, bench, coverage and mutants of the slice, of release
-# 1.3's top and of the top after ECO 2 on the twice-patched sources, lock, design and bench of the
-# 1.125 GHz grade, then every bench run in four states, with the 96-deep runs that regress the
-# depth range. Release 1.3's top leaves its mutants, and ECO 1's top its bench, coverage and
-# mutants, to make signoff-1.4 and signoff-1.5: ECO 2's RTL holds ECO 1's.
+# Specification lock and design description of the slice and of both tops, bench, coverage and
+# mutants of the slice and of the top after ECO 2 on the twice-patched sources, lock, design and
+# bench of both at the 1.125 GHz grade, then every bench run in four states, with the 96-deep runs
+# that regress the depth range. The bench, coverage and mutants of release 1.3's top and of ECO
+# 1's are left to make signoff-1.4 and signoff-1.5: ECO 2's RTL holds both.
 test-function:
 	$(SIGNOFF) run signoff/dsk_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice
-	$(SIGNOFF) run signoff/dsk_top.toml --only lock,design,bench,coverage --out build/signoff/ci_top
+	$(SIGNOFF) run signoff/dsk_top.toml --only lock,design --out build/signoff/ci_top
 	$(SIGNOFF) run signoff/dsk_slice_1125.toml --only lock,design,bench --out build/signoff/ci_slice_1125
-	$(SIGNOFF) run signoff/dsk_top_1125.toml --only lock,design,bench --out build/signoff/ci_top_1125
 	$(MAKE) eco2-src
 	$(SIGNOFF) run signoff/dsk_top_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_eco2
+	$(SIGNOFF) run signoff/dsk_top_1125_eco2.toml --only lock,design,bench --out build/signoff/ci_top_1125_eco2
 	$(MAKE) bench
 
 # the slice through global placement, then equivalence of its netlist with the RTL
