@@ -22,19 +22,29 @@ test-checks: xprop xprop-selftest scan-shift-selftest xprop-eco1 xprop-eco1-self
   xprop-eco2 xprop-eco2-selftest eco2-status eco2-status-selftest spares-check-selftest gds-layers-selftest
 	bash scripts/check_selftest.sh
 
-# Specification lock and design description of the slice and of both tops, bench, coverage and
-# mutants of the slice and of the top after ECO 2 on the twice-patched sources, lock, design and
-# bench of both at the 1.125 GHz grade, then every bench run in four states, with the 96-deep runs
-# that regress the depth range. The bench, coverage and mutants of release 1.3's top and of ECO
-# 1's are left to make signoff-1.4 and signoff-1.5: ECO 2's RTL holds both.
+# Specification lock, design description, bench, coverage and mutants of the slice, of release
+# 1.3's top and of the top after ECO 2 on the twice-patched sources, lock, design and bench of each
+# at the 1.125 GHz grade, side by side, each into its own folder and log; then every bench run in
+# four states, with the 96-deep runs that regress the depth range. Release 1.3's top leaves its
+# mutants, and ECO 1's top its bench, coverage and mutants, to make signoff-1.4 and signoff-1.5:
+# ECO 2's RTL holds both.
+CI_RUNS := ci_slice ci_top ci_slice_1125 ci_top_1125 ci_top_eco2 ci_top_1125_eco2
+ci_slice_run := signoff/dsk_slice.toml --only lock,design,bench,coverage,mutants
+ci_top_run := signoff/dsk_top.toml --only lock,design,bench,coverage
+ci_slice_1125_run := signoff/dsk_slice_1125.toml --only lock,design,bench
+ci_top_1125_run := signoff/dsk_top_1125.toml --only lock,design,bench
+ci_top_eco2_run := signoff/dsk_top_eco2.toml --only lock,design,bench,coverage,mutants
+ci_top_1125_eco2_run := signoff/dsk_top_1125_eco2.toml --only lock,design,bench
 test-function:
-	$(SIGNOFF) run signoff/dsk_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice
-	$(SIGNOFF) run signoff/dsk_top.toml --only lock,design --out build/signoff/ci_top
-	$(SIGNOFF) run signoff/dsk_slice_1125.toml --only lock,design,bench --out build/signoff/ci_slice_1125
 	$(MAKE) eco2-src
-	$(SIGNOFF) run signoff/dsk_top_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_eco2
-	$(SIGNOFF) run signoff/dsk_top_1125_eco2.toml --only lock,design,bench --out build/signoff/ci_top_1125_eco2
+	$(MAKE) -j $(words $(CI_RUNS)) $(addprefix ci-run-,$(CI_RUNS))
 	$(MAKE) bench
+
+ci-run-%:
+	@mkdir -p build/signoff
+	@$(SIGNOFF) run $(ci_$*_run) --out build/signoff/$* > build/signoff/$*.log 2>&1; status=$$?; \
+	  echo "signoff run $(ci_$*_run):"; grep -E '^(PASS|FAIL|ERROR|OPEN) ' build/signoff/$*.log | cut -c1-160; \
+	  tail -n 1 build/signoff/$*.log; exit $$status
 
 # the slice through global placement, then equivalence of its netlist with the RTL
 test-flow: place-slice gate-slice gate-slice-selftest equivalence-slice

@@ -207,7 +207,7 @@ Release 1.0 is commit 542c5c3 (`runs/release_1.0.rst`), signed off at both level
 
 | Command | What it does |
 |---|---|
-| `make test` | The landing test that CI runs: the project's own checks and their bad cases (the spare check's included), the function checks of both levels (lock, design, bench, coverage and mutants of the slice and of the top after ECO 2 on the twice-patched sources; lock and design of release 1.3's top; lock, design and bench of the slice and of the top after ECO 2 in grade 1125 as well) and every bench run in four states, the 96-deep runs and the long run included, the slice through global placement with its gate and the equivalence of its netlist with the RTL (`make equivalence-slice`), the early constraint checks of both levels, and the floorplan and scan targets of the placed slice. It ends with a line `N passed, M failed`. |
+| `make test` | The landing test that CI runs: the project's own checks and their bad cases (the spare check's included), the function checks of both levels (lock, design, bench, coverage and mutants of the slice and of the top after ECO 2 on the twice-patched sources; lock, design, bench and coverage of release 1.3's top; lock, design and bench of each in grade 1125 as well; the six runs side by side) and every bench run in four states, the 96-deep runs and the long run included, the slice through global placement with its gate and the equivalence of its netlist with the RTL (`make equivalence-slice`), the early constraint checks of both levels, and the floorplan and scan targets of the placed slice. It ends with a line `N passed, M failed`. |
 | `make bench` | Every bench run in four-state simulation, with the 96-deep runs and the long run `+test=init_discards`. `make bench-selftest` runs each deliberate fault of `tests/cases/bench_*.patch` against the run it names. |
 | `make model` | The two Murphi models (outside CI; needs the Debian package `rumur`). |
 | `make views-slice`, `make views-top` | Each level to GDS and its hand-off views in `build/LEVEL/views/`: LEF, Liberty of each corner (one corner a session, without the outside driver), netlist, SPEF, SDC and the pin order. |
