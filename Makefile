@@ -42,8 +42,8 @@ test-function:
 
 ci-run-%:
 	@mkdir -p build/signoff
-	@$(SIGNOFF) run $(ci_$*_run) --out build/signoff/$* > build/signoff/$*.log 2>&1; status=$$?; \
-	  echo "signoff run $(ci_$*_run):"; grep -E '^(PASS|FAIL|ERROR|OPEN) ' build/signoff/$*.log | cut -c1-160; \
+	@$(SIGNOFF) run $($*_run) --out build/signoff/$* > build/signoff/$*.log 2>&1; status=$$?; \
+	  echo "signoff run $($*_run):"; grep -E '^(PASS|FAIL|ERROR|OPEN) ' build/signoff/$*.log | cut -c1-160; \
 	  tail -n 1 build/signoff/$*.log; exit $$status
 
 # the slice through global placement, then equivalence of its netlist with the RTL
