@@ -89,3 +89,9 @@ Figures
      - 9,234 cells
 
 Setup at the top lost 0.43 ps at both grades and flat 0.4 ps; hold did not move. The worst clock-pin slew is E's, 50.4 ps of 60.
+
+CI
+--
+
+Release 1.5's CI took 1,111 s on a quiet machine. With ECO 2's lock, design, bench, coverage and mutants in place of ECO 1's, a clean clone of 7a0e14d with an empty HOME took 1,314 s (5 of 5 steps), and a clone of c39d011, which also left release 1.3's top bench and coverage out, took 1,532 s on a machine about a fifth slower (``test-early`` 162 s against 137). The six function runs now go side by side, each into its own folder and log, with release 1.3's top bench and coverage and both grade-1125 top benches kept. ``.ci/run`` on a clean clone of e082d47 with an empty HOME, on an otherwise idle machine: 5 of 5 steps passed in 918 s (15.3 min): checks 106 s, function 589 s, flow 61 s, early 159 s, floorplan 3 s. CI leaves out ECO 1's bench, coverage and mutants and release 1.3's top mutants, which ``make signoff-1.4`` and ``make signoff-1.5`` run. (The clone of 4fcc348 stopped at once on a fault of the side-by-side rule, fixed in e082d47.)
+

@@ -64,7 +64,7 @@ Release 1.6 adds ECO 2, a lookup-invalid status, to the top: `STATUS` bit 7 is s
 | Spares left; groups complete | 752; 31 of 31 | 730; 24 of 31 |
 | Mutants caught; coverage, lines and branches | 96.7% / 90%; 99.7% / 98.9% | 96.7% / 90%; 99.7% / 98.9% |
 
-Every release 1.6 figure is from its recorded run (`runs/release_1.6.rst`): the four configurations give SIGNOFF PASS with nothing pending, 30 checks for each slice and 31 for each top, as they do in their release runs at 1cb3f0b (31 and 32 checks, record 22 of 22, goals 11 of 11 for each top), and the own checks pass (7 of 7: flat timing at both periods, the four-state run of the twice-patched RTL, scan shift of both levels, and `make signoff-own-eco2` with the ECO's own targets). The twice-patched bench passes at both periods, on the RTL and, in sign-off's gate-level runs, on the ECO's netlist. The locked bench and ECO 1's bench, run unchanged on the twice-patched RTL, fail nine of their twelve runs each, every one on `STATUS` or `IRQ_ENABLE` bit 7 or on `ring_irq` where bit 7 is enabled (`runs/eco2.rst`, *Benches*). CI runs the lock, design, bench, coverage and mutants of `dsk_top_eco2` and leaves out ECO 1's bench, coverage and mutants, which `make signoff-1.4` and `make signoff-1.5` still run.
+Every release 1.6 figure is from its recorded run (`runs/release_1.6.rst`): the four configurations give SIGNOFF PASS with nothing pending, 30 checks for each slice and 31 for each top, as they do in their release runs at 1cb3f0b (31 and 32 checks, record 22 of 22, goals 11 of 11 for each top), and the own checks pass (7 of 7: flat timing at both periods, the four-state run of the twice-patched RTL, scan shift of both levels, and `make signoff-own-eco2` with the ECO's own targets). The twice-patched bench passes at both periods, on the RTL and, in sign-off's gate-level runs, on the ECO's netlist. The locked bench and ECO 1's bench, run unchanged on the twice-patched RTL, fail nine of their twelve runs each, every one on `STATUS` or `IRQ_ENABLE` bit 7 or on `ring_irq` where bit 7 is enabled (`runs/eco2.rst`, *Benches*). CI runs the lock, design, bench, coverage and mutants of `dsk_top_eco2` and leaves out ECO 1's bench, coverage and mutants, which `make signoff-1.4` and `make signoff-1.5` still run; with its six function runs side by side it took 918 s on a clean clone of e082d47 (`runs/release_1.6.rst`, *CI*).
 
 Still open after release 1.6: 2,086 counted cells of the top have no complete spare group within 40 um; `IRQ_ENABLE` bit 6 keeps +51.2 ps at 0.888 ns after the change's two taps on its select and enable; and the items of release 1.5 below.
 
