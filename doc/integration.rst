@@ -125,7 +125,7 @@ Clocks
 
 The block has one layout for two speed grades, which differ only in the period of ``core_clk``. Both levels are signed off in both grades, each grade in a configuration of its own (``signoff/dsk_slice.toml`` and ``signoff/dsk_top.toml`` for grade 1062, ``signoff/dsk_slice_1125.toml`` and ``signoff/dsk_top_1125.toml`` for grade 1125). The chip takes the functional constraints of its grade, ``LEVEL_func.sdc`` or ``LEVEL_func_1125.sdc``, and the same timing views in either, because a timing model's arcs do not depend on the period. The port budgets below are in time and are the same in both grades, so the chip's own part of each path does not change with the grade.
 
-The two clocks are asynchronous, and the block has no timed path between them. The block is timed with 28 ps of setup and 8 ps of hold uncertainty, which must cover the jitter of the clocks that the chip delivers to the pins. ``core_clk`` must run at least four times as fast as ``ring_clk`` whenever register requests use the ring, because a ring reset relies on the core side finishing an access in fewer ring cycles than the reset lasts (*Plan*, Ring node and crossing). A bring-up with a slowed core clock must slow the ring clock with it.
+The two clocks are asynchronous, and the block has no timed path between them. The block is timed with 28 ps of setup and 8 ps of hold uncertainty, which must cover the jitter of the clocks that the chip delivers to the pins. ``core_clk`` must run at least four times as fast as ``ring_clk`` whenever register requests use the ring, because a ring reset relies on the core side finishing an access in fewer ring cycles than the reset lasts (*Plan*, Ring node and crossing). A bring-up with a slowed core clock must slow the ring clock with it. ``ring_clk`` may stop while no request is under way at the node; ``ring_irq`` then holds its value, and a core reset still needs its 4 ``ring_clk`` edges.
 
 Both trees start at the pins. The top's ``core_clk`` tree drives the top's registers, its RAMs and the ``core_clk`` pin of each slice, behind which each slice has a tree of its own. The slice's register files hang on the root of that tree (``runs/dsk_slice_hold.rst``), so they are clocked ahead of its flip-flops. The sign-off command's clock figures count the registers of one level only, so the insertion delay across both levels is measured by ``make clock-insertion`` (``scripts/clock_insertion.tcl``). It reads both final netlists and the parasitics of each slice copy under that copy's path, one corner in each session, with the functional constraints and propagated clocks, and writes a table per corner to ``build/dsk_top/clock_insertion/``. A pin's arrival is taken midway between its early and late arrival, which is its arrival without the 5% derate. ``make clock-insertion-selftest`` shows it failing on constraints without ``ring_clk`` and on a missing slice SPEF.
 
@@ -737,7 +737,7 @@ over those sources, which is possible when their latencies span at most ``D_MAX 
 #. Write ``FABRIC_LATENCY`` (or ``CHIP_TIME``).
 #. Enable the links again.
 
-The write stops the builder's pass and clears both copies of the flow table, so lookups return zero masks until a table for the new value is swapped in, for one pass and up to one epoch (about 5,100 core cycles at the default epoch of 4,096, an estimate). A ``CHIP_TIME`` write also marks the table not live, so the paths are measured again from new probes. ``EPOCH_LENGTH`` should stay well above the pass length of up to about 1,000 cycles, or every boundary reports ``build_overrun`` and no table is swapped in.
+The write stops the builder's pass and clears both copies of the flow table, so lookups return zero masks until a table for the new value is swapped in, for one pass and up to one epoch (about 5,100 core cycles at the default epoch of 4,096, an estimate). A ``CHIP_TIME`` write also marks the table not live, so the paths are measured again from new probes. ``EPOCH_LENGTH`` should stay well above the pass length of up to about 1,000 cycles, or the boundaries within a pass report ``build_overrun``, and each table is swapped in only at the first boundary after its pass.
 
 Interrupts
 ----------

@@ -194,21 +194,21 @@ Every enabled link may carry a data word in every cycle, and the delay lines acc
 
 The four links of one slice leave in the same cycle when their release times are equal. Words of different links are independent.
 
-A probe word (kind 2) that arrives in cycle a with send time s measures the latency ``a - s`` of its (source, path). A link forwards at most one probe in 64 cycles: a probe that arrives less than 64 cycles after the last forwarded probe of its link is discarded, the link's ``PROBE_DISCARDS`` counter counts it and ``event_probe_discard`` pulses. The first probe after reset, and the first after the link is enabled, is forwarded. Each link holds one forwarded probe until the slice's report port takes it, within four cycles, and a probe that finds that buffer still full (possible only just after the link is enabled again) is discarded and counted in the same way. Probes are never delayed, and leave no word on egress. A forwarded probe updates the path-latency table (see `Path-latency table`_).
+A probe word (kind 2) that arrives in cycle a with send time s measures the latency ``a - s`` of its (source, path). A link forwards at most one probe in 64 cycles: a probe that arrives less than 64 cycles after the last forwarded probe of its link is discarded, the link's ``PROBE_DISCARDS`` counter counts it and ``event_probe_discard`` pulses. The first probe after reset, and the first after its ``LINK_ENABLE`` bit changes from 0 to 1, is forwarded. Each link holds one forwarded probe until the slice's report port takes it, within four cycles, and a probe that finds that buffer still full (possible only just after the link is enabled again) is discarded and counted in the same way. Probes are never delayed, and leave no word on egress. A forwarded probe updates the path-latency table (see `Path-latency table`_).
 
 Chip time and ``L`` may be changed only while every link is disabled and the delay lines are empty (``DELAY_DEPTH + 8`` cycles after the last word was taken), because both move the release time of every stored word. A word that is stored when either changes may leave at any time or not at all. Disabling a link stops new words, and stored words still leave at their release time.
 
 Chip time
 ---------
 
-The chip time counter is 0 in the first cycle after the core reset ends and counts up by one every cycle, wrapping at 65,536, every 61.7 us in grade 1062 and 58.2 us in grade 1125. The core reset ends (see `Resets`_) in the cycle that begins at the third rising edge of ``core_clk`` that samples ``core_rst_n`` high: if ``core_rst_n`` is high at edges n, n+1 and n+2, the cycle after edge n+2 has chip time 0.
+The chip time counter is 0 in the first cycle out of the core reset and counts up by one every cycle, wrapping at 65,536, every 61.7 us in grade 1062 and 58.2 us in grade 1125. The core reset ends (see `Resets`_) at the third rising edge of ``core_clk`` that samples ``core_rst_n`` high: if ``core_rst_n`` is high at edges n, n+1 and n+2, it ends at edge n+2, and the cycle that edge n+2 begins has chip time 0.
 
 A write of ``CHIP_TIME`` loads the counter: the cycle in which the core side carries out the write is followed by a cycle whose chip time is the written value. Because the write crosses from ``ring_clk``, that cycle is known only to within the crossing's latency. A chip time load also marks every path-latency record not live and restarts the flow-table build (see `Builder and flow table`_).
 
 Lookups
 -------
 
-A request in cycle t (``lookup_req_valid`` 1, flow f) is answered in cycle ``t + 3`` with ``lookup_rsp_valid`` 1 and the mask of flow f in the copy of the flow table that was active in cycle t. If that copy is not valid, the mask is zero. A request can be made in every cycle. Requests in reset, including the cycle in which the reset ends, are ignored; a request in the first cycle of chip time 0 is answered.
+A request in cycle t (``lookup_req_valid`` 1, flow f) is answered in cycle ``t + 3`` with ``lookup_rsp_valid`` 1 and the mask of flow f in the copy of the flow table that was active in cycle t. If that copy is not valid, the mask is zero. A request can be made in every cycle. Requests sampled at or before the edge at which the core reset ends are ignored (see `Resets`_); a request in the cycle that this edge begins, chip time 0, is answered.
 
 Flow f belongs to source ``f[8:5]``, and every flow of a source holds the same mask.
 
@@ -223,7 +223,7 @@ A forwarded probe for (s, p) with latency x updates record (s, p):
 - Otherwise min becomes ``min(min, x)``, max becomes ``max(max, x)``, and the filtered latency f becomes ``f + ((x - f) >>> 3)``, computed in 17-bit signed arithmetic and kept to 16 bits.
 - The record becomes live, and its epoch becomes the current epoch number.
 
-Updates to one record are carried out in probe order. Reports from different links that reach the top in the same cycle are taken in an order that is free. The top queues up to 16 reports. The rate limit lets the 16 links send at most 16 reports in 64 cycles, and the table takes a report at least every 4 cycles even when all of them are for one record, so the queue cannot overflow.
+Updates to one record are carried out in probe order, except that probes that arrive on different links less than three cycles apart may update it in either order, because a slice passes its links' reports to the top one a cycle. Reports from different links that reach the top in the same cycle are taken in an order that is free. The top queues up to 16 reports. The rate limit lets the 16 links send at most 16 reports in 64 cycles, and the table takes a report at least every 4 cycles even when all of them are for one record, so the queue cannot overflow.
 
 After a core reset, and after a chip time load, every record is marked not live. This takes 256 cycles. Probe reports that reach the table meanwhile are discarded: ``INIT_DISCARDS`` counts them and the status bit ``init_discard`` is set.
 
@@ -232,7 +232,7 @@ A record is stale when its epoch lies more than ``AGE_LIMIT`` epochs behind the 
 Builder and flow table
 ----------------------
 
-An epoch is ``EPOCH_LENGTH`` cycles. The epoch counter starts at the end of the core reset and is not changed by a chip time load; each time it has counted ``EPOCH_LENGTH`` cycles there is an epoch boundary, the 15-bit epoch number increments, and the counter starts again with the value of ``EPOCH_LENGTH`` at that time.
+An epoch is ``EPOCH_LENGTH`` cycles. The epoch counter starts at the end of the core reset and is not changed by a chip time load; each time it has counted ``EPOCH_LENGTH`` cycles there is an epoch boundary, the 15-bit epoch number increments, and the counter starts again with the value of ``EPOCH_LENGTH`` at that time. The boundary is the last cycle of an epoch, and the first epoch begins with the cycle of chip time 0.
 
 The flow table has two copies, active and shadow, each with a valid flag. Both flags are cleared by a core reset. The builder runs passes over all 16 sources. For source s, path p is set in the mask when record (s, p) is live, not stale, and
 
@@ -243,9 +243,9 @@ computed without wrap. The mask is written to all 32 flows of source s in the sh
 
 When a pass has written all 16 sources, the shadow copy becomes valid, and at the next epoch boundary the copies swap and ``swap_done`` is set. The copy that becomes the shadow copy at a swap loses its valid flag, because the next pass rewrites it. A lookup registered before the swap reads the old copy, and one registered after it the new copy. The next pass starts only after every lookup that chose the old active copy has read it.
 
-A pass that is still running at an epoch boundary sets ``build_overrun``, and that boundary swaps nothing.
+A pass that is still running at an epoch boundary sets ``build_overrun``, and that boundary swaps nothing. The pass goes on, and the first boundary after it has written all 16 sources swaps.
 
-The first pass starts when the path-latency table has been marked not live after reset. A write of ``FABRIC_LATENCY`` or ``CHIP_TIME`` stops the pass that is running, clears both valid flags, so that lookups return zero masks until a new table is swapped in, and starts a new pass.
+The first pass starts when the path-latency table has been marked not live after reset. A write of ``FABRIC_LATENCY`` or ``CHIP_TIME`` stops the pass that is running, clears both valid flags, so that lookups return zero masks until a new table is swapped in, and starts a new pass. A pass never runs while the table is being marked; one asked for meanwhile starts when the marking ends. A boundary at which no pass is running and no table is finished sets neither ``swap_done`` nor ``build_overrun``.
 
 Registers
 ---------
@@ -284,7 +284,7 @@ Registers are reached over the ring (see `Ring node`_) and are 32 bits wide. Add
      - ``RESTART_SHIFT``
      - RW
      - 2
-     - 3:0 k: min and max restart when bits 14:k of the record's epoch differ from the current epoch number's; 15 never restarts
+     - 3:0 k: a record restarts (see `Path-latency table`_) when bits 14:k of its epoch differ from the current epoch number's; 15 never restarts
    * - 0x0005
      - ``DEPTH``
      - RO
@@ -394,7 +394,7 @@ Lookup-invalid status (ECO 2)
 A lookup that reads a copy with no valid flag is answered with a zero mask, which the requester cannot tell from a source with no path in the window. ``STATUS`` bit 7 (``lookup_invalid``) reports such answers. Before ECO 2 (release 1.3 and ECO 1) bit 7 of ``STATUS`` and ``IRQ_ENABLE`` reads 0 and ignores writes.
 
 - **When the active copy has no valid flag.** A core reset clears both valid flags, and the active copy gets one at the first swap. A write of ``FABRIC_LATENCY`` or ``CHIP_TIME`` clears both flags at the rising edge that ends the cycle in which the core side carries out the write, so a request in that cycle still reads the flag as it was, and every later request reads no valid flag until the next swap. A swap takes place only at an epoch boundary at which a pass has finished (see `Builder and flow table`_), and it gives the new active copy its flag at the edge that ends the boundary cycle, so a request in that cycle reads the copy that was active before it. A boundary with no finished pass swaps nothing and the copy stays without its flag. In ring terms, every request after the response of such a write and before the next swap reads no valid flag, and every request from a swap to the next core reset or such write request reads a valid copy. ``BUILD_STATE`` shows both flags and the active copy.
-- **When bit 7 is set.** A request in cycle t (``lookup_req_valid`` 1) that reads a copy with no valid flag sets bit 7 at the rising edge that ends cycle t+1, so the bit reads 1 in the core domain from cycle t+2, one cycle before the zero mask is answered in cycle t+3. The flow number plays no part. A request that reads a valid copy sets nothing, whatever its mask, zero included. A request in reset, including the cycle in which the reset ends, is ignored (see `Lookups`_) and sets nothing.
+- **When bit 7 is set.** A request in cycle t (``lookup_req_valid`` 1) that reads a copy with no valid flag sets bit 7 at the rising edge that ends cycle t+1, so the bit reads 1 in the core domain from cycle t+2, one cycle before the zero mask is answered in cycle t+3. The flow number plays no part. A request that reads a valid copy sets nothing, whatever its mask, zero included. A request sampled at or before the edge at which the core reset ends is ignored (see `Lookups`_) and sets nothing.
 - **Clear and interrupt.** Bit 7 is sticky and W1C like the others, and a set in the same cycle as its clear wins: a clear that the core side carries out in cycle t+1 leaves the bit set by a request in cycle t, and one in cycle t+2 or later clears it. ``IRQ_ENABLE`` bit 7 selects it into ``ring_irq``, which follows as for the other bits (the core interrupt register one cycle later, then two ``ring_clk`` stages). ``IRQ_ENABLE`` bit 7 loads only on a write of ``IRQ_ENABLE`` or a core reset (the RTL gives it a clock gate of its own, the layout a hold term), so a write of ``RESTART_SHIFT`` or of any other register leaves it whatever that write's bit 7.
 - **Reset.** A core reset clears ``STATUS`` bit 7 and ``IRQ_ENABLE`` bit 7.
 
@@ -431,9 +431,9 @@ The node serves one request at a time. It is serving from the cycle after it tak
 - A request that is being served when the core reset starts is ended with an error response, unless the core side had already answered it, in which case its normal response leaves. After an error response, whether a write took effect is not defined.
 - Any other flit addressed to the node is removed.
 
-A response that waits for a slot has priority over none: busy and error responses take the slot of their own request, and a waiting response takes the next empty slot.
+A response that waits for a slot has priority over none: busy and error responses take the slot of their own request, and a waiting response takes the next empty slot, so the response waits for as long as every slot that reaches the node holds a flit, busy responses to retried requests included; the ring must bring the node an empty slot.
 
-``ring_out_valid``, ``ring_out_data`` and ``ring_irq`` are 0 from the second rising edge of ``ring_clk`` after ``ring_rst_n`` falls until the ring reset ends.
+``ring_out_valid``, ``ring_out_data`` and ``ring_irq`` are 0 from the second rising edge of ``ring_clk`` after ``ring_rst_n`` falls up to the edge at which the ring reset ends (see `Resets`_).
 
 The ring side learns that the core reset has ended through a synchronizer, so requests that arrive up to 4 ``ring_clk`` cycles after the core reset ends may still get error responses. Software that resets the core domain waits that long, or retries on an error response.
 
@@ -456,13 +456,13 @@ Resets
      - the ring node and the ring half of the crossing
      - none: the core domain goes on, a transfer under way ends without effect on later requests
 
-Both resets are asserted asynchronously. The ring reset ends, like the core reset, in the cycle that begins at the third rising edge of ``ring_clk`` that samples ``ring_rst_n`` high. A reset that is low for less than its minimum may leave the design in any state and must be followed by a full reset.
+Both resets are asserted asynchronously. A reset ends at the third rising edge of its clock that samples its port high. Outputs are 0 up to that edge, transfers sampled at or before it are ignored, and the cycle that it begins is the first out of reset (chip time 0 for the core). A reset that is low for less than its minimum may leave the design in any state and must be followed by a full reset.
 
 In the core domain, outputs ``egress_valid``, ``lookup_rsp_valid`` and their data are 0 from the second rising edge of ``core_clk`` after ``core_rst_n`` falls, and stay so until the reset ends. No port of a domain accepts a transfer while that domain is in reset, and a transfer in the first cycle after the reset ends is accepted. For inputs, a domain is in reset from the second rising edge of its clock after its reset port falls, as for outputs: a transfer sampled at the first edge may still be taken, and is then lost or ended with an error response.
 
 The core side of the crossing takes a request only once it has seen the request line low since its reset ended, so a request is never carried out twice. The ring side likewise starts a new request only after it has seen the acknowledge line low since its reset ended. That takes one ``ring_clk`` cycle when the core side is idle, so a request in the first cycle after the ring reset ends gets a busy response, and one in the second cycle is carried out. Busy and error responses count as accepted transfers: the flit is taken and answered. The held read data is not reset.
 
-With ``test_mode`` at 1 the reset synchronizers pass ``core_rst_n`` and ``ring_rst_n`` straight through, so each reset ends in the cycle that begins at the first rising edge of its clock that samples its port high. With ``scan_en`` at 0 the block otherwise works as in the functional mode.
+With ``test_mode`` at 1 the reset synchronizers pass ``core_rst_n`` and ``ring_rst_n`` straight through, so each reset ends at the first rising edge of its clock that samples its port high. With ``scan_en`` at 0 the block otherwise works as in the functional mode.
 
 Slice ports
 -----------
