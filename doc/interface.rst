@@ -223,7 +223,7 @@ A forwarded probe for (s, p) with latency x updates record (s, p):
 - Otherwise min becomes ``min(min, x)``, max becomes ``max(max, x)``, and the filtered latency f becomes ``f + ((x - f) >>> 3)``, computed in 17-bit signed arithmetic and kept to 16 bits.
 - The record becomes live, and its epoch becomes the current epoch number.
 
-Updates to one record are carried out in probe order, except that probes that arrive on different links less than three cycles apart may update it in either order, because a slice passes its links' reports to the top one a cycle. Reports from different links that reach the top in the same cycle are taken in an order that is free. The top queues up to 16 reports. The rate limit lets the 16 links send at most 16 reports in 64 cycles, and the table takes a report at least every 4 cycles even when all of them are for one record, so the queue cannot overflow.
+Updates to one record are carried out in probe order, except that probes that arrive on different links less than four cycles apart may update it in either order, because a slice passes its links' reports to the top one a cycle. Reports from different links that reach the top in the same cycle are taken in an order that is free. The top queues up to 16 reports. The rate limit lets the 16 links send at most 16 reports in 64 cycles, and the table takes a report at least every 4 cycles even when all of them are for one record, so the queue cannot overflow.
 
 After a core reset, and after a chip time load, every record is marked not live. This takes 256 cycles. Probe reports that reach the table meanwhile are discarded: ``INIT_DISCARDS`` counts them and the status bit ``init_discard`` is set.
 
